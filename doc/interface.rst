@@ -1,0 +1,558 @@
+============================
+Mesh router tile interface
+============================
+
+The tile ``mesh_router`` has five router ports with the same link signals
+(``north_``, ``east_``, ``south_``, ``west_``, ``local_``), an AXI4-Lite
+configuration port, two clocks with their resets, and the test pins. This
+document gives every pin, the link protocol as seen at the pins, the register
+map, and the outcome wherever two requests can meet on one register or
+resource. Function and structure are in the *Mesh router tile specification*.
+
+Widths are given for a general ``NUM_VCS`` with ``VCW = $clog2(NUM_VCS)``,
+so ``3*VCW`` is 6 at the default of 4 VCs. A *cycle* is one ``clk_i`` period,
+and cycle *n* is the period that follows rising edge *n*.
+
+
+Pins
+====
+
+Triplicated signals
+-------------------
+
+A 3-bit triplicated signal carries copy *r* in bit *r*. A triplicated VC
+number carries copy *r* in bits ``[r*VCW +: VCW]``. The tile drives each copy
+from its own replica flop, so the copies are equal except after an upset,
+which the next edge repairs. The tile reads a triplicated input by a bitwise
+majority of the three copies, taken after its input register. A sender should
+drive all three copies equal.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 17 45
+
+   * - Pin
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_i``
+     - in
+     - 1
+     -
+     - core clock ``core_clk``, 12.8 ns (40 ns in shift)
+   * - ``rst_ni``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset, active low
+   * - ``clk_cfg_i``
+     - in
+     - 1
+     -
+     - configuration clock ``cfg_clk``, 25.6 ns, rising edges aligned with
+       every other ``clk_i`` rising edge (40 ns in shift)
+   * - ``rst_cfg_ni``
+     - in
+     - 1
+     - asynchronous
+     - configuration domain reset, active low
+   * - ``scan_en_i``
+     - in
+     - 3
+     - static in ``func``
+     - scan enable, one copy per replica, 0 in ``func``, all 1 in ``shift``
+   * - ``test_mode_i``
+     - in
+     - 3
+     - static
+     - test mode, one copy per replica, 0 in ``func``, all 1 in ``shift``.
+       Selects the reset pins in place of the synchronizers and deselects the
+       SRAMs (copy 0)
+   * - ``scan_in_i``
+     - in
+     - 16
+     - ``clk_i``, chain 15 ``clk_cfg_i``
+     - scan chain inputs, unused in ``func``
+   * - ``scan_out_o``
+     - out
+     - 16
+     - ``clk_i``, chain 15 ``clk_cfg_i``
+     - scan chain outputs. Low in the RTL, chain ends after stitching
+
+Router port
+-----------
+
+Each of the five router ports has these pins, with ``P`` standing for
+``north``, ``east``, ``south``, ``west`` or ``local``. All are on ``clk_i``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``P_in_flit_i``
+     - in
+     - 64
+     - flit from the neighbour, SEC-DED coded
+   * - ``P_in_valid_i``
+     - in
+     - 3
+     - the flit is valid, three copies
+   * - ``P_in_vc_i``
+     - in
+     - 3*VCW
+     - VC of the flit, three copies
+   * - ``P_in_credit_o``
+     - out
+     - 3
+     - one buffer slot of this input was freed, three copies
+   * - ``P_in_credit_vc_o``
+     - out
+     - 3*VCW
+     - VC of that slot, three copies
+   * - ``P_out_flit_o``
+     - out
+     - 64
+     - flit to the neighbour, the corrected code word
+   * - ``P_out_valid_o``
+     - out
+     - 3
+     - the flit is valid, three copies
+   * - ``P_out_vc_o``
+     - out
+     - 3*VCW
+     - VC of the flit, three copies
+   * - ``P_out_credit_i``
+     - in
+     - 3
+     - one slot of the neighbour's buffer was freed, three copies
+   * - ``P_out_credit_vc_i``
+     - in
+     - 3*VCW
+     - VC of that slot, three copies
+   * - ``P_ready_o``
+     - out
+     - 3
+     - this tile accepts flits on port P, three copies
+   * - ``P_ready_i``
+     - in
+     - 3
+     - the neighbour accepts flits from this tile on port P, three copies
+
+A port has 170 signal pins at ``NUM_VCS`` = 4. On a mesh link, ``P_out_*`` of
+one tile drives ``P_in_*`` of the neighbour (``north_out_*`` to the northern
+neighbour's ``south_in_*``), the credit pins pair up the same way, and
+``P_ready_o`` drives the neighbour's ``P_ready_i``.
+
+AXI4-Lite port
+--------------
+
+All on ``clk_cfg_i``. Addresses are byte addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``axi_awvalid_i``, ``axi_awready_o``
+     - in, out
+     - 1, 1
+     - write address handshake
+   * - ``axi_awaddr_i``
+     - in
+     - 12
+     - write address
+   * - ``axi_awprot_i``
+     - in
+     - 3
+     - ignored
+   * - ``axi_wvalid_i``, ``axi_wready_o``
+     - in, out
+     - 1, 1
+     - write data handshake
+   * - ``axi_wdata_i``
+     - in
+     - 32
+     - write data
+   * - ``axi_wstrb_i``
+     - in
+     - 4
+     - byte strobes, only bit 0 is used
+   * - ``axi_bvalid_o``, ``axi_bready_i``
+     - out, in
+     - 1, 1
+     - write response handshake
+   * - ``axi_bresp_o``
+     - out
+     - 2
+     - OKAY (00) or SLVERR (10)
+   * - ``axi_arvalid_i``, ``axi_arready_o``
+     - in, out
+     - 1, 1
+     - read address handshake
+   * - ``axi_araddr_i``
+     - in
+     - 12
+     - read address
+   * - ``axi_arprot_i``
+     - in
+     - 3
+     - ignored
+   * - ``axi_rvalid_o``, ``axi_rready_i``
+     - out, in
+     - 1, 1
+     - read data handshake
+   * - ``axi_rdata_o``
+     - out
+     - 32
+     - read data
+   * - ``axi_rresp_o``
+     - out
+     - 2
+     - OKAY (00) or SLVERR (10)
+
+Output values in and after reset
+--------------------------------
+
+During a core reset every ``P_out_valid_o``, ``P_in_credit_o`` and
+``P_ready_o`` is 0, and they stay 0 after it until the tile drives them. While
+either domain is in reset, ``axi_awready_o``, ``axi_wready_o`` and
+``axi_arready_o`` are 0, and a configuration reset also clears
+``axi_bvalid_o`` and ``axi_rvalid_o``. Credit VC and output VC pins are known
+after reset. ``P_out_flit_o`` is unspecified while ``P_out_valid_o`` is 0, as
+are ``axi_rdata_o`` and the response codes while their valid is 0.
+
+
+Link protocol
+=============
+
+Transfers
+---------
+
+* A flit is transferred on input P in a cycle in which the majority of
+  ``P_in_valid_i`` is 1 and ``P_ready_o`` is 1. Valid in a cycle where
+  ``P_ready_o`` is 0 is ignored. The flit is not stored, no credit returns
+  and no counter changes.
+* The sender must hold a credit for the VC of every flit it sends. The tile
+  never sends a flit on P without a credit for its output VC.
+* The tile sees ``P_ready_i`` through its link register. If the majority of
+  ``P_ready_i`` falls in cycle *n*, the tile may still send flits in cycles
+  *n+1* and *n+2*, and sends nothing on P from cycle *n+3* until it has
+  sampled ``P_ready_i`` high again. A receiver whose ready is low ignores the
+  late flits, and the packet they belong to is closed by an abort tail.
+* One credit returns in each cycle in which the majority of ``P_in_credit_o``
+  is 1, for the VC on ``P_in_credit_vc_o``. At most one credit per cycle
+  returns on a link.
+* Flits of one VC keep their order, and each VC carries whole packets (a head
+  or head-tail first, a tail or head-tail last). Flits of different VCs
+  interleave freely.
+* ``P_ready_o`` concerns only the input direction. The tile may send on
+  ``P_out_*`` while its own ``P_ready_o`` is 0.
+
+Credit depths
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Buffer
+     - Credits per VC
+   * - each mesh input of the tile
+     - ``floor(256/NUM_VCS)`` (64 at 4 VCs)
+   * - the local input of the tile
+     - ``floor(16/NUM_VCS)`` (4 at 4 VCs)
+   * - the neighbour's mesh input, seen by a mesh output
+     - ``floor(256/NUM_VCS)``
+   * - the local interface, seen by the local output
+     - ``LOCAL_OUT_DEPTH`` (8)
+
+A sender starts with these credits and loads them again, for every VC of P,
+each time it sees ``P_ready_i`` rise. A sender sees ``P_ready_o`` of the tile
+rise only when all the tile's input buffers of P are empty, so a reload never
+overstates the space.
+
+A head through the tile
+-----------------------
+
+A head-tail flit on ``west`` VC 0 to the eastern neighbour, with no
+contention, the VC empty and credit at the east output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - West pins
+     - East pins
+   * - 0
+     - ``west_in_valid_i`` = 111, ``west_in_vc_i`` = 0, flit
+     -
+   * - 1
+     - (in the link register)
+     -
+   * - 2
+     - (in staging)
+     -
+   * - 3
+     - ``west_in_credit_o`` = 111, ``west_in_credit_vc_o`` = 0
+     - (in traversal)
+   * - 4
+     -
+     - ``east_out_valid_o`` = 111, ``east_out_vc_o`` = lowest free class-0
+       VC with credit, ``east_out_flit_o`` = corrected flit
+
+The head is on the output pins three cycles after the edge that sampled it
+(edge 1 to edge 4). When the VC already has flits in the SRAM, or a refill
+writes staging in cycle 1, the flit goes through the SRAM and reaches the
+output pins in cycle 7. A body or tail follows the same timing as a head.
+
+Local credit loop
+-----------------
+
+For a local interface that registers its output and the credits it receives,
+one local VC with four credits and a flit to send in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Cycle
+     - ``local_in_valid_i``
+     - ``local_in_credit_o``
+   * - 0 to 3
+     - 1 (four flits, credits 4 to 0)
+     -
+   * - 3 to 6
+     -
+     - 1 (one credit per flit)
+   * - 4
+     - 0 (no credit)
+     -
+   * - 5 to 8
+     - 1 (credits returned in cycles 3 to 6)
+     -
+
+One VC alone carries four flits in every five cycles (0.8 flit per cycle).
+Two or more VCs carry one flit per cycle.
+
+Readiness and closing
+---------------------
+
+* Input P is open while ``P_ready_o`` is 1 and the majority of ``P_ready_i``
+  is 1. When it closes, every VC of input P that holds part of a packet
+  (head accepted, tail not yet) is closed with an abort tail,
+  0x2FBF_FFFF_FFFF_FFFF, on the same output VC as the packet, after every flit
+  of the packet that the tile had accepted. Abort tails of several VCs are
+  written in ascending VC order. No credit is returned for an abort tail and
+  no counter changes.
+* A flit accepted in the cycle in which input P closes belongs to the packet
+  and comes before its abort tail.
+* While the majority of ``P_ready_i`` is 0, or port P is disabled, output P
+  is down. The tile sends nothing on P, drains every packet that holds one
+  of P's output VCs from then on to its tail, and drains every new head
+  routed to P. Each head drained counts once in DROPPED of its input, and a
+  packet whose drain starts after its head left is not counted.
+* The neighbour is expected to do the same, so a packet that the tile
+  receives is always whole, or closed by the neighbour's abort tail.
+
+
+Configuration registers
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 34 16
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - TILE
+     - read, write
+     - [3:0] x, [7:4] y
+     - 0
+   * - 0x004
+     - PORT_ENABLE
+     - read, write
+     - [0] north, [1] east, [2] south, [3] west, [4] local
+     - 0
+   * - 0x008
+     - PORT_STATUS
+     - read only
+     - [4:0] ``P_ready_o`` per port (voted), [12:8] voted ``P_ready_i`` per
+       port, bit order as PORT_ENABLE
+     - live
+   * - 0x100 + 0x10 *p*
+     - CORRECTED[*p*]
+     - read, a write clears
+     - [15:0] corrected words at input *p*
+     - 0 (core reset)
+   * - 0x104 + 0x10 *p*
+     - UNCORRECTABLE[*p*]
+     - read, a write clears
+     - [15:0] uncorrectable words at input *p*
+     - 0 (core reset)
+   * - 0x108 + 0x10 *p*
+     - DROPPED[*p*]
+     - read, a write clears
+     - [15:0] drained packets and stray flits at input *p*
+     - 0 (core reset)
+
+Input *p* is 0 north, 1 east, 2 south, 3 west, 4 local, so the counters lie
+at 0x100 to 0x108 (north), 0x110 to 0x118 (east), 0x120 to 0x128 (south),
+0x130 to 0x138 (west) and 0x140 to 0x148 (local). TILE and PORT_ENABLE are
+reset by ``rst_cfg_ni``, the counters by ``rst_ni``.
+
+Access rules
+------------
+
+* Address bits [1:0] are ignored. Every other address is unmapped (0x00C,
+  0x10C, 0x14C and everything from 0x150 up, for example).
+* A read of an unmapped address returns 0 with SLVERR. A write there changes
+  nothing and returns SLVERR. A write to PORT_STATUS changes nothing and
+  returns SLVERR. Every other access returns OKAY.
+* Unused bits read 0. Writes to them are ignored.
+* TILE and PORT_ENABLE are written only when ``axi_wstrb_i[0]`` is 1. A write
+  with ``axi_wstrb_i[0]`` = 0 leaves them unchanged and returns OKAY.
+* A counter is cleared by any accepted write to its address, whatever the
+  data and strobes.
+* Each write needs both AW and W, in either order. The slave holds at most
+  one write and one read at a time. ``axi_awready_o`` and ``axi_wready_o``
+  may stay low until the previous write's B handshake, and ``axi_arready_o``
+  until the previous R handshake.
+* A write changes its register at the ``clk_cfg_i`` edge that completes the
+  later of its AW and W handshakes, and ``axi_bvalid_o`` rises at that edge.
+* A counter clear takes effect at the next ``clk_i`` edge after that, so a
+  read whose AR handshake comes at or after the B handshake sees the cleared
+  count (plus any events since).
+* A counter or PORT_STATUS read returns the value as it stood at a ``clk_i``
+  edge no more than one ``clk_cfg_i`` cycle before ``axi_rvalid_o`` rises.
+* Counters saturate at 0xFFFF.
+* The AXI port accepts nothing (``axi_awready_o``, ``axi_wready_o`` and
+  ``axi_arready_o`` low) while either domain is in reset. A core reset alone
+  only delays a transaction that is in progress. A configuration reset
+  abandons it, so the master must not rely on a transaction that overlaps
+  ``rst_cfg_ni``.
+
+
+Resets
+======
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain.
+
+Core reset
+----------
+
+* When ``rst_ni`` falls, every ``P_ready_o``, ``P_out_valid_o`` and
+  ``P_in_credit_o`` goes to 0 at once, every buffer is emptied, every error
+  counter and all core control state are cleared. TILE and PORT_ENABLE keep
+  their values.
+* When ``rst_ni`` rises before clock edge *a*, the synchronizer ends the
+  reset after edge *a+1*, and each enabled port raises ``P_ready_o`` at edge
+  *a+2*. If ``rst_ni`` rises within the setup window of edge *a*, every step
+  may come one edge later.
+* The first flit accepted after the reset is one whose valid is high in the
+  first cycle with ``P_ready_o`` at 1 (cycle *a+2*). It is handled like any
+  other flit.
+* Output credit counters start full, and a sender to the tile reloads its
+  own when it sees ``P_ready_o`` rise.
+
+Configuration reset
+-------------------
+
+* When ``rst_cfg_ni`` falls, TILE and every enable go to 0 at once. Because
+  this reaches the core asynchronously, every ``P_ready_o`` is 0 from the
+  first or second ``clk_i`` edge after the fall. Every output is then down,
+  so the tile drains what it holds and closes cut packets as in Link
+  protocol. The counters and the rest of the core state are kept, and count
+  the drained packets.
+* After ``rst_cfg_ni`` rises, every port stays disabled until PORT_ENABLE is
+  written. A flit presented in the first cycle after the reset is therefore
+  ignored.
+* An AXI request presented in the first cycle after either reset waits, with
+  its ready low, until both domains are out of reset (at the earliest at the
+  third ``clk_cfg_i`` edge after ``rst_cfg_ni`` rises), and then completes
+  normally.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - AXI write to a counter and a counted event at the same core edge
+     - The clear wins and that event is not counted. Events at later edges
+       count from 0.
+   * - Read and write of one register, AR handshake at the edge that
+       completes the write
+     - Order is free. The read returns the old or the new value, never a mix.
+       A read accepted after the B handshake returns the new value.
+   * - AW, W and AR valid together
+     - Order between the write and the read is free. Each completes as above.
+   * - Two heads in one cycle for the same output port
+     - One output grant per cycle. The winner takes the lowest free output VC
+       of its class with credit. The other head waits and takes the next
+       free VC, or waits for one. Which input wins is free, but a requesting
+       input is granted within four grants of that output (five at the local
+       output).
+   * - A tail freeing an output VC and a head wanting it
+     - A VC freed by a tail granted at edge *n* can be taken by a head
+       granted at edge *n+1* or later.
+   * - Two VCs of one input ready in the same cycle
+     - One pop per input per cycle, grants and drains alike, chosen round
+       robin among the VCs. Which VC goes first is free.
+   * - PORT_ENABLE bit P cleared while a packet crosses P
+     - From the ``clk_i`` cycle after the write edge, output P is down. The
+       packet that holds an output VC of P is drained from then on to its
+       tail, and the neighbour closes it with an abort tail. ``P_ready_o``
+       falls at the next ``clk_i`` edge. Flits accepted before that stay and
+       are forwarded or drained by their own outputs, and a packet cut on
+       input P gets an abort tail.
+   * - PORT_ENABLE bit P set
+     - Output P is up from the next cycle if ``P_ready_i`` is high.
+       ``P_ready_o`` rises at the first ``clk_i`` edge at which every input
+       buffer of P is empty.
+   * - TILE written while traffic flows
+     - A head keeps the route computed when it entered staging or the local
+       buffer. Heads written later use the new coordinates.
+   * - Refill and arrival at one input in the same cycle
+     - The refill writes staging. The arrival goes to the SRAM, so its VC
+       keeps its order, and its flits leave three cycles later than a
+       bypassed flit would.
+   * - Arrival and refill of the same VC
+     - Cannot meet. An arrival bypasses only when its VC has no flits in the
+       SRAM and no refill in flight.
+   * - SRAM write and read of one address
+     - Never in the same cycle. A word can be read from the edge after its
+       write.
+   * - ``P_ready_i`` rise and a credit for P at the same edge
+     - The reload wins. Every counter of P holds the full depth.
+   * - Body or tail at an idle input VC
+     - Discarded and counted in DROPPED, no output VC is touched.
+   * - Flit in the cycle before ``P_ready_o`` rises (during or after a
+       reset, or while a port is disabled)
+     - Ignored. No credit and no count.
+   * - Flit in the first cycle with ``P_ready_o`` high after a core reset
+     - Accepted and forwarded like any other flit.
+   * - Flit in the first cycle after a configuration reset
+     - Ignored, because every port is disabled.
+   * - AXI request in the first cycle after either reset
+     - Held off by its ready and served once both domains are out of reset.
