@@ -1,0 +1,125 @@
+# INPUTS
+# The layout stages write build/pnr. The placed design is checked now, the routed one once the flow
+# reaches routing.
+CHECK_DIR ?= build/checks
+CHECK_PNR_DIR ?= build/pnr
+CHECK_PLACED_DEF ?= $(CHECK_PNR_DIR)/2_place.def
+CHECK_ROUTED_DEF ?= $(CHECK_PNR_DIR)/5_route.def
+CHECK_SHIFT_DEF ?= $(CHECK_PLACED_DEF)
+CHECK_CHAINS ?= $(CHECK_PNR_DIR)/scan_chains.txt
+CHECK_SETTINGS ?= flow/settings.tcl flow/floorplan.tcl
+CHECK_SDC ?= constraints/mesh_router_func.sdc
+CHECK_SPEF ?=
+CHECK_UTILIZATION ?= 44
+CHECK_UTILIZATION_TOLERANCE ?= 4
+
+CHECK_KIT = $(PDK_ROOT)/sky130A/libs.ref
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+CHECK_CELL_LEF = $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CHECK_SRAM_LEF = $(CHECK_KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+CHECK_LEF = $(CHECK_CELL_LEF) $(CHECK_SRAM_LEF)
+CHECK_LIBERTY = $(CHECK_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(CHECK_KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+CHECK_RCX_RULES = $(CHECK_PLATFORM)/rcx_patterns.rules
+CHECK_CELL_MODELS = $(CHECK_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(CHECK_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CHECK_SRAM_MODEL = $(CHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+CHECK_MODELS = $(foreach model,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL),--model $(model)) \
+  --define FUNCTIONAL --define 'UNIT_DELAY=\#1'
+CHECK_LEF_OPTIONS = $(foreach lef,$(CHECK_LEF),--lef $(lef))
+CHECK_CELL_LEF_OPTIONS = $(foreach lef,$(CHECK_CELL_LEF),--lef $(lef))
+CHECK_PYTHON = python3 -B
+
+# NETLIST OF A LAYOUT
+$(CHECK_DIR)/%.v: $(CHECK_PNR_DIR)/%.def checks/def_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_LEF="$(CHECK_LEF)" CHECK_DEF=$< CHECK_NETLIST=$@ \
+	  $(CHECK_LAYOUT_SHELL) checks/def_netlist.tcl > $(CHECK_DIR)/$*.netlist.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/$*.netlist.log; exit 1; }
+
+CHECK_SHIFT_NETLIST = $(CHECK_DIR)/$(notdir $(CHECK_SHIFT_DEF:.def=.v))
+
+# CHECKS
+check-scan-shift: $(CHECK_SHIFT_NETLIST)
+	$(CHECK_PYTHON) checks/scan_shift.py --netlist $< --chains $(CHECK_CHAINS) $(CHECK_MODELS) \
+	  --simulator "$(CHECK_SIMULATE_NETLIST)" --work $(CHECK_DIR)/scan_shift
+
+check-four-state:
+	$(CHECK_PYTHON) checks/four_state.py --design design.json $(CHECK_MODELS) \
+	  --simulator "$(CHECK_SIMULATE_RTL)" --work $(CHECK_DIR)/four_state
+
+check-triplets: $(CHECK_DIR)/$(notdir $(CHECK_PLACED_DEF:.def=.v))
+	$(CHECK_PYTHON) checks/triplets.py $(CHECK_LEF_OPTIONS) --netlist $< --def $(CHECK_PLACED_DEF)
+
+check-floorplan:
+	$(CHECK_PYTHON) checks/floorplan.py $(CHECK_LEF_OPTIONS) --def $(CHECK_PLACED_DEF) \
+	  $(foreach file,$(CHECK_SETTINGS),--settings $(file)) --chains $(CHECK_CHAINS) \
+	  --utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
+
+# The timing part measures skew and insertion delay at the slow corner with the space-grade derates.
+$(CHECK_DIR)/clock_timing.txt: $(CHECK_ROUTED_DEF) checks/clock_timing.tcl $(CHECK_SDC)
+	@mkdir -p $(@D)
+	SIGNOFF_ROLE=slow CHECK_LEF="$(CHECK_LEF)" CHECK_LIBERTY="$(CHECK_LIBERTY)" CHECK_DEF=$< \
+	  CHECK_SDC="$(CHECK_SDC)" CHECK_SPEF="$(CHECK_SPEF)" CHECK_RCX_RULES=$(CHECK_RCX_RULES) CHECK_TIMING=$@ \
+	  $(CHECK_LAYOUT_SHELL) checks/clock_timing.tcl > $(CHECK_DIR)/clock_timing.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/clock_timing.log; exit 1; }
+
+check-clock-report: $(CHECK_DIR)/clock_timing.txt
+	$(CHECK_PYTHON) checks/clock_report.py $(CHECK_LEF_OPTIONS) --def $(CHECK_ROUTED_DEF) \
+	  --timing $< --out $(CHECK_DIR)/clock_report.rst
+
+# BAD INPUTS
+# Each check is run on a small broken input from tests/cases and must fail for the reason shown.
+CHECK_BAD = $(CHECK_DIR)/bad
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECK_BAD)
+	! $(CHECK_PYTHON) checks/scan_shift.py --netlist tests/cases/scan_shift_broken.v \
+	  --chains tests/cases/scan_shift_broken_chains.txt $(CHECK_MODELS) \
+	  --simulator "$(CHECK_SIMULATE_NETLIST)" --work $(CHECK_BAD)/scan_shift > $(CHECK_BAD)/scan_shift.log
+	cat $(CHECK_BAD)/scan_shift.log
+	grep -q "chain 1 length 3 BROKEN" $(CHECK_BAD)/scan_shift.log
+	grep -q "chain 0 length 3 passed" $(CHECK_BAD)/scan_shift.log
+
+check-four-state-bad:
+	@mkdir -p $(CHECK_BAD)
+	! $(CHECK_PYTHON) checks/four_state.py --top four_state_unreset --file tests/cases/four_state_unreset.sv \
+	  --clock clk_i=12.8 --clock clk_cfg_i=25.6 --reset rst_ni --reset rst_cfg_ni \
+	  --simulator "$(CHECK_SIMULATE_RTL)" --work $(CHECK_BAD)/four_state > $(CHECK_BAD)/four_state.log
+	cat $(CHECK_BAD)/four_state.log
+	grep -q "north_out_valid_o = xxx" $(CHECK_BAD)/four_state.log
+	! grep -q "north_ready_o =" $(CHECK_BAD)/four_state.log
+
+check-triplets-bad:
+	@mkdir -p $(CHECK_BAD)
+	! $(CHECK_PYTHON) checks/triplets.py $(CHECK_CELL_LEF_OPTIONS) --netlist tests/cases/triplets_merged.v \
+	  --def tests/cases/triplets_close.def > $(CHECK_BAD)/triplets.log
+	cat $(CHECK_BAD)/triplets.log
+	grep -q "u_state bit 0: replicas \[0, 1\]" $(CHECK_BAD)/triplets.log
+	grep -q "u_state.replica0\[1\].*/SCE: expected scan_en_i\[0\], found scan_en_i\[1\]" $(CHECK_BAD)/triplets.log
+	grep -q "replicas 0 and 1 3.22 um apart" $(CHECK_BAD)/triplets.log
+
+check-floorplan-bad:
+	@mkdir -p $(CHECK_BAD)
+	! $(CHECK_PYTHON) checks/floorplan.py $(CHECK_LEF_OPTIONS) --def tests/cases/floorplan_bad.def \
+	  --settings tests/cases/floorplan_bad_settings.mk --chains tests/cases/floorplan_bad_chains.txt \
+	  --keep-out 100 > $(CHECK_BAD)/floorplan.log
+	cat $(CHECK_BAD)/floorplan.log
+	grep -q "cells in the keep-out" $(CHECK_BAD)/floorplan.log
+	grep -q "macro u_macro has orientation W" $(CHECK_BAD)/floorplan.log
+	grep -q "north_in_valid_i\[0\] on S, wanted N" $(CHECK_BAD)/floorplan.log
+	grep -q "wanted 0 to 15" $(CHECK_BAD)/floorplan.log
+	grep -q "routing layers met1 to met4, wanted met1 to met5" $(CHECK_BAD)/floorplan.log
+
+check-clock-report-bad:
+	@mkdir -p $(CHECK_BAD)
+	! $(CHECK_PYTHON) checks/clock_report.py $(CHECK_CELL_LEF_OPTIONS) --def tests/cases/clock_trunk_thin.def \
+	  --clock-port clk_i --timing tests/cases/clock_trunk_thin_timing.txt --out $(CHECK_BAD)/clock_report.rst > $(CHECK_BAD)/clock_report.log
+	cat $(CHECK_BAD)/clock_report.log
+	grep -q "trunk clk_i: .*off met3/met4.*no non-default rule" $(CHECK_BAD)/clock_report.log
+	grep -q "clock core_clk: skew over 0.6" $(CHECK_BAD)/clock_report.log
+	grep -q "replica pairs closer than 8 um" $(CHECK_BAD)/clock_report.log
+
+check-bad: check-scan-shift-bad check-four-state-bad check-triplets-bad check-floorplan-bad check-clock-report-bad
+
+.PHONY: check-scan-shift check-four-state check-triplets check-floorplan check-clock-report
+.PHONY: check-scan-shift-bad check-four-state-bad check-triplets-bad check-floorplan-bad check-clock-report-bad check-bad

@@ -1,0 +1,96 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  read_liberty $::slow_lib
+  read_liberty $::sram_lib
+}
+
+proc read_constraints {} {
+  foreach sdc $::sdc_files {
+    read_sdc $sdc
+  }
+  source $::derate_script
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+# Tool-specific additions are kept apart from the flow, in files named by the make include.
+proc source_hook {stage} {
+  set name PNR_HOOK_[string toupper $stage]
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    source $::env($name)
+  }
+}
+
+proc write_stage {name} {
+  write_db $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc sram_instances {} {
+  set srams {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_cell} {
+      lappend srams $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+}
+
+# Replica of a triplet flop (0, 1 or 2), or -1 for any other instance.
+proc replica_of {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    foreach pattern $::replica_flop_patterns {
+      if {[regexp $pattern [$inst getName] -> replica]} {
+        return $replica
+      }
+    }
+  }
+  return -1
+}
+
+# Utilization counts standard cells and taps over the core less the macros and the keep-out.
+proc report_utilization {} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [[block] getCoreArea]
+  set die [[block] getDieArea]
+  set keepout_width [expr {min([$core xMax], [$die xMax]) - max([$core xMin], [$die xMax] - [dbu $::keepout_size])}]
+  set keepout_height [expr {min([$core yMax], [$die yMax]) - max([$core yMin], [$die yMax] - [dbu $::keepout_size])}]
+  set keepout_area [expr {[microns $keepout_width] * [microns $keepout_height]}]
+  set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area - $keepout_area}]
+  puts [format "Utilization %.1f%%: cells and taps %.0f um2 over %.0f um2 of core less macros and keep-out" \
+    [expr {100.0 * $cell_area / $free_area}] $cell_area $free_area]
+}
+
+proc report_timing_summary {title} {
+  puts "\n$title"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -group_path_count 5 -format end -digits 3
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3
+}

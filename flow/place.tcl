@@ -1,0 +1,101 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_db $results_dir/1_floorplan.odb
+read_constraints
+source_hook place
+
+source $flow_dir/drivers.tcl
+
+# ROOM FOR REPLICA FLOPS
+# Replica flops may stand only in the stripe rows, so the placer counts each half as wide again to
+# keep them from crowding where the stripes cannot hold them. The padding is gone before legalization.
+set replica_masters [dict create]
+foreach inst [[block] getInsts] {
+  if {[replica_of $inst] >= 0} {
+    dict lappend replica_masters [$inst getMaster] [$inst getName]
+  }
+}
+dict for {master names} $replica_masters {
+  set padding [expr {int(round([$master getWidth] / [dbu $site_width] * $replica_padding / 2.0))}]
+  set_placement_padding -instances [get_cells $names] -left $padding -right $padding
+}
+
+# GLOBAL PLACEMENT
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+if {[file exists $flow_dir/scan_stitch.tcl]} {
+  source $flow_dir/scan_stitch.tcl
+  global_placement -incremental -timing_driven -density $place_density
+}
+
+# REPLICA STRIPES
+# Stripes are set after global placement, so that the placer keeps each flop beside its logic and
+# legalization only moves it to the nearest row of its own stripe.
+source $flow_dir/stripes.tcl
+dict for {master names} $replica_masters {
+  set_placement_padding -instances [get_cells $names] -left 0 -right 0
+}
+
+# REPAIR AND LEGALIZATION
+# The legalizer takes partial blockages for hard ones, and taps stand under them, so they go once
+# global placement has used them.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+# The SRAM drivers were held during global placement and now only move onto legal sites.
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
+# Repair follows the first legalization, since flops can move some way into their stripes.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# SRAM DRIVER REACH
+set reach_dbu [dbu $sram_driver_reach]
+set far_drivers 0
+foreach name $driver_names {
+  set driver [[block] findInst $name]
+  set box [$driver getBBox]
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found pin_x pin_y
+      set dx [expr {max(0, max([$box xMin] - $pin_x, $pin_x - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - $pin_y, $pin_y - [$box yMax]))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$distance > $reach_dbu} {
+        incr far_drivers
+        puts "  $name stands [format %.1f [microns $distance]] um from its pin"
+      }
+    }
+  }
+}
+puts "SRAM drivers farther than $sram_driver_reach um from their pin: $far_drivers"
+
+# TIMING
+# Clocks are still ideal here; the derates and uncertainty are those of the slow corner.
+estimate_parasitics -placement
+report_timing_summary "Placed timing at the slow corner"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_setup -unconstrained_endpoints
+report_utilization
+
+write_stage 2_place

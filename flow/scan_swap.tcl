@@ -1,0 +1,87 @@
+# TEST NETS
+set block [ord::get_db_block]
+set scan_enables {}
+foreach replica {0 1 2} {
+    set net [$block findNet "scan_en_i\[$replica\]"]
+    if {$net eq "NULL"} {
+        error "scan swap: no net scan_en_i\[$replica\]"
+    }
+    lappend scan_enables $net
+}
+
+# Each copy of the scan enable must reach a tree that repair can buffer.
+foreach net $scan_enables {
+    $net setDoNotTouch 0
+    $net setSigType SIGNAL
+}
+
+# FLOPS TO SWAP
+# A flop of replica r is a tmr_reg replicaR or a reset_sync chainR. Every other flop takes copy 0,
+# the copy that already drives the test enables and reset tree of the single-copy logic, so a pulse
+# on copy 1 or 2 reaches one replica of each triplet and nothing else.
+set replica_patterns {{\.replica([012])\M} {^u_reset_[a-z]+\.chain([012])\M}}
+set db [ord::get_db]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} {
+        lappend flops $inst $kind $drive
+    }
+}
+
+# SCAN TWINS
+set swapped [dict create]
+set enable_count {0 0 0}
+foreach {inst kind drive} $flops {
+    set twin [$db findMaster sky130_fd_sc_hd__s${kind}_$drive]
+    foreach strength {4 2 1} {
+        if {$twin eq "NULL"} {
+            set twin [$db findMaster sky130_fd_sc_hd__s${kind}_$strength]
+        }
+    }
+    if {$twin eq "NULL"} {
+        error "scan swap: no scan twin of [[$inst getMaster] getName] ([$inst getName])"
+    }
+
+    set name [$inst getName]
+    set replica 0
+    foreach pattern $replica_patterns {
+        if {[regexp $pattern $name -> replica]} {
+            break
+        }
+    }
+
+    # The scan twin has two more pins, so swapMaster refuses it: the flop is built anew under its own name.
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect [lindex $scan_enables $replica]
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+        $scan_flop setOrient $orient
+        $scan_flop setLocation {*}$location
+        $scan_flop setPlacementStatus $status
+    }
+
+    dict incr swapped [$twin getName]
+    lset enable_count $replica [expr {[lindex $enable_count $replica] + 1}]
+}
+
+# REPORT
+foreach cell [lsort [dict keys $swapped]] {
+    puts [format "scan swap: %6d %s" [dict get $swapped $cell] $cell]
+}
+foreach replica {0 1 2} {
+    puts [format "scan swap: %6d flops on scan_en_i\[%d\]" [lindex $enable_count $replica] $replica]
+}

@@ -1,0 +1,93 @@
+# PLATFORM
+set design mesh_router
+set pdk_libs $::env(PDK_ROOT)/sky130A/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# The SRAM views are run-time copies under the results folder (see flow.mk).
+set sram_cell sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_lef $::env(PNR_SRAM_LEF)
+set sram_lib $::env(PNR_SRAM_LIB)
+set sram_clock_pins {clk0 clk1}
+
+set dont_use {
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+set thread_count 6
+set_thread_count $thread_count
+
+# INPUTS
+set netlist $::env(PNR_NETLIST)
+set sdc_files $::env(PNR_SDC)
+set derate_script $::env(PNR_DERATES)
+set results_dir $::env(PNR_DIR)
+set flow_dir [file dirname [info script]]
+
+# LAYERS
+set signal_layers met1-met5
+set trunk_layers met3-met4
+set pin_layer_vertical met2          ;# north and south edges
+set pin_layer_horizontal met3        ;# east and west edges
+
+# FLOORPLAN
+set target_utilization 0.44
+set tree_and_repair_growth 0.20      ;# share of the synthesized cell area
+set core_margin 10.0
+set keepout_size 200.0               ;# at the die's NE corner
+set keepout_layers {met1 met2 met3 met4}
+set side_band 60.0
+set top_band 110.0
+set bottom_band 110.0
+set keepout_clearance 60.0           ;# between the keep-out and the macro below it
+set least_channel 60.0
+set least_row_width 14.0
+set sram_grid 6.9
+set sram_grid_offset 0.8
+set macro_halo 4.0
+set mouth_depth 40.0
+set channel_density 60               ;# percent
+set widest_channel 300.0
+set tap_distance 14.0
+
+# PINS
+set pin_pitch_vertical 1.84          ;# 4 met2 tracks
+set pin_pitch_horizontal 2.04        ;# 3 met3 tracks
+set pin_pitch_south 1.38             ;# 3 met2 tracks, for the crowded south edge
+set pin_group_space 10.0
+
+# POWER
+set supply_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 40.48           ;# 44 met4 tracks, about 38 stay free
+set met5_strap_width 1.6
+set met5_strap_pitch 40.8
+set sram_grid_halo 2.0
+
+# PLACEMENT
+set place_density 0.60
+set sram_driver_cell sky130_fd_sc_hd__buf_4
+set sram_driver_reach 20.0
+set replica_gap 8.0
+set replica_stripe_rows 1
+set replica_region_type EXCLUSIVE
+set replica_padding 0.5              ;# flop widths of empty sites beside a replica flop in global placement
+set replica_flop_patterns {
+  {\.replica([012])\M}
+  {^u_reset_[a-z]+\.chain([012])\M}
+}
+set tie_padding_sites 1
+
+# ROUTING
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.20 met5 0.10}
