@@ -18,6 +18,48 @@ module error_counters
   logic [2:0]                   clear_changed;
   logic [2:0][NUM_COUNTERS-1:0] clear_now;
   logic [2:0][NUM_COUNTERS-1:0] count_event;
+  logic [2:0][NUM_PORTS-1:0]    dropped_q;
+  logic [NUM_PORTS-1:0][2:0]    corrected_q;
+  logic [NUM_PORTS-1:0][2:0]    uncorrectable_q;
+
+  // EVENT REGISTERS
+  // Events are registered before they are counted, which keeps the allocation loop and the
+  // traversal decoders off the counter adders. A count lands one cycle after its event.
+  tmr_reg #(.WIDTH(NUM_PORTS)) u_dropped (
+    .clk_i(clk_i),
+    .rst_ni(rst_ni),
+    .test_en_i(test_en_i),
+    .en_i(3'b111),
+    .d_i(dropped_i),
+    .q_o(dropped_q),
+    .raw_o(),
+    .mismatch_o()
+  );
+
+  // The decoder pulses exist once, so every replica of their triplets takes the same pulse.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_decoded
+    tmr_reg #(.WIDTH(1)) u_corrected (
+      .clk_i(clk_i),
+      .rst_ni(rst_ni),
+      .test_en_i(test_en_i),
+      .en_i(3'b111),
+      .d_i({3{corrected_i[p]}}),
+      .q_o(corrected_q[p]),
+      .raw_o(),
+      .mismatch_o()
+    );
+
+    tmr_reg #(.WIDTH(1)) u_uncorrectable (
+      .clk_i(clk_i),
+      .rst_ni(rst_ni),
+      .test_en_i(test_en_i),
+      .en_i(3'b111),
+      .d_i({3{uncorrectable_i[p]}}),
+      .q_o(uncorrectable_q[p]),
+      .raw_o(),
+      .mismatch_o()
+    );
+  end
 
   // CLEAR EDGE
   // A clear request stays high for two core cycles because it is launched on cfg_clk.
@@ -38,9 +80,9 @@ module error_counters
     assign clear_now[r] = clear_i[r] & ~clear_seen[r];
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-      assign count_event[r][3 * p] = corrected_i[p];
-      assign count_event[r][3 * p + 1] = uncorrectable_i[p];
-      assign count_event[r][3 * p + 2] = dropped_i[r][p];
+      assign count_event[r][3 * p] = corrected_q[p][r];
+      assign count_event[r][3 * p + 1] = uncorrectable_q[p][r];
+      assign count_event[r][3 * p + 2] = dropped_q[r][p];
     end
   end
 

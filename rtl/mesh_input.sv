@@ -21,6 +21,7 @@ module mesh_input
 
   // CONFIGURATION
   output logic [2:0]                              ready_in_o,
+  output logic [2:0]                              ready_own_o,    // own ready_o, voted per replica
   input  logic [2:0]                              enable_i,
   input  logic [2:0][COORD_WIDTH-1:0]             tile_x_i,
   input  logic [2:0][COORD_WIDTH-1:0]             tile_y_i,
@@ -42,6 +43,8 @@ module mesh_input
   localparam int SRAM_DEPTH = 256 / NUM_VCS;    // entries per VC region
   localparam int SRAM_PTRW = $clog2(SRAM_DEPTH);
   localparam int STAGE_DEPTH = 4;
+  localparam int READY_MIN_LOW = 4;             // cycles ready_o stays low once it falls (3 is the least safe value)
+  localparam int LOW_WIDTH = $clog2(READY_MIN_LOW + 1);
 
   // TYPES
   typedef struct packed {
@@ -90,6 +93,14 @@ module mesh_input
     logic           valid;
     logic [VCW-1:0] vc;
   } credit_t;
+
+  // The reset state counts as the first cycle with ready_o low.
+  typedef struct packed {
+    logic                 ready_in_last;    // voted ready_i of the cycle before
+    logic [LOW_WIDTH-1:0] low_count;        // cycles with ready_o low, saturating
+  } readiness_t;
+
+  localparam readiness_t READINESS_RESET = '{ready_in_last: 1'b0, low_count: LOW_WIDTH'(1)};
 
   // FUNCTIONS
   function automatic logic [NUM_VCS-1:0] lowest(input logic [NUM_VCS-1:0] request);
@@ -164,6 +175,8 @@ module mesh_input
   credit_t [2:0]                  credit_raw;
   logic [2:0]                     ready_d;
   logic [2:0]                     ready_q;
+  readiness_t [2:0]               readiness_d;
+  readiness_t [2:0]               readiness_q;
 
   logic [2:0][NUM_VCS-1:0]        link_hit;
   logic [2:0][NUM_VCS-1:0]        stage_push;
@@ -198,6 +211,8 @@ module mesh_input
   credit_t [2:0]                  unused_credit_voted;
   logic [2:0]                     unused_credit_mismatch;
   logic [2:0]                     unused_ready_mismatch;
+  logic [2:0][$bits(readiness_t)-1:0] unused_readiness_raw;
+  logic [2:0]                     unused_readiness_mismatch;
   logic                           unused_link_code;
   logic                           unused_refill_code;
 
@@ -237,6 +252,9 @@ module mesh_input
     logic                   arrival;
     logic                   closed;
     logic                   all_empty;
+    logic                   ready_in_fell;
+    logic                   low_done;
+    readiness_t             readiness_next;
     logic [HEADER_WIDTH-1:0] header;
     logic                   header_bad;
     tag_t                   head_tag [NUM_VCS];
@@ -385,9 +403,26 @@ module mesh_input
     assign credit_d[r].vc = index_of(pop_i[r]);
 
     // Link readiness
+    // Ready falls on a falling edge of the voted ready_i, not on its level, so two tiles cannot hold
+    // each other low. Once low it stays low for READY_MIN_LOW cycles, which covers the flits that
+    // the neighbour granted before it saw the fall, and it rises only with every buffer empty.
     assign all_empty = ~link_valid[r] & ~now.read_valid & ~now.refill_valid & (&sram_empty) &
                        (&stage_empty) & ~(|now.packet_open);
-    assign ready_d[r] = enable_i[r] & (ready_q[r] | all_empty);
+    assign ready_in_fell = readiness_q[r].ready_in_last & ~ready_in_o[r];
+    assign low_done = readiness_q[r].low_count == LOW_WIDTH'(READY_MIN_LOW);
+    assign ready_d[r] = enable_i[r] & (ready_q[r] ? ~ready_in_fell : low_done & all_empty);
+
+    always_comb begin
+      readiness_next.ready_in_last = ready_in_o[r];
+      readiness_next.low_count = readiness_q[r].low_count;
+      if (ready_d[r]) begin
+        readiness_next.low_count = '0;
+      end else if (!low_done) begin
+        readiness_next.low_count = readiness_q[r].low_count + 1'b1;
+      end
+    end
+
+    assign readiness_d[r] = readiness_next;
 
     // Head outputs
     always_comb begin
@@ -440,6 +475,19 @@ module mesh_input
     .raw_o(ready_o),
     .mismatch_o(unused_ready_mismatch)
   );
+
+  tmr_reg #(.WIDTH($bits(readiness_t)), .RESET_VALUE(READINESS_RESET)) u_readiness (
+    .clk_i(clk_i),
+    .rst_ni(rst_ni),
+    .test_en_i(test_en_i),
+    .en_i(3'b111),
+    .d_i(readiness_d),
+    .q_o(readiness_q),
+    .raw_o(unused_readiness_raw),
+    .mismatch_o(unused_readiness_mismatch)
+  );
+
+  assign ready_own_o = ready_q;
 
   // Each replica flop drives its own pin copy.
   for (genvar r = 0; r < 3; r++) begin : g_credit_pins

@@ -180,6 +180,7 @@ module mesh_router #(
   // INPUTS
   logic [NUM_PORTS-1:0][2:0]                              ready_out;
   logic [NUM_PORTS-1:0][2:0]                              ready_in;
+  logic [NUM_PORTS-1:0][2:0]                              ready_own;
   logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0]                 head_valid;
   logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0][1:0]            head_type;
   logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0][PORT_WIDTH-1:0] head_route;
@@ -211,6 +212,7 @@ module mesh_router #(
     .ready_o(ready_out[PORT_NORTH]),
     .ready_i(north_ready_i),
     .ready_in_o(ready_in[PORT_NORTH]),
+    .ready_own_o(ready_own[PORT_NORTH]),
     .enable_i(enable[PORT_NORTH]),
     .tile_x_i(tile_x),
     .tile_y_i(tile_y),
@@ -240,6 +242,7 @@ module mesh_router #(
     .ready_o(ready_out[PORT_EAST]),
     .ready_i(east_ready_i),
     .ready_in_o(ready_in[PORT_EAST]),
+    .ready_own_o(ready_own[PORT_EAST]),
     .enable_i(enable[PORT_EAST]),
     .tile_x_i(tile_x),
     .tile_y_i(tile_y),
@@ -269,6 +272,7 @@ module mesh_router #(
     .ready_o(ready_out[PORT_SOUTH]),
     .ready_i(south_ready_i),
     .ready_in_o(ready_in[PORT_SOUTH]),
+    .ready_own_o(ready_own[PORT_SOUTH]),
     .enable_i(enable[PORT_SOUTH]),
     .tile_x_i(tile_x),
     .tile_y_i(tile_y),
@@ -298,6 +302,7 @@ module mesh_router #(
     .ready_o(ready_out[PORT_WEST]),
     .ready_i(west_ready_i),
     .ready_in_o(ready_in[PORT_WEST]),
+    .ready_own_o(ready_own[PORT_WEST]),
     .enable_i(enable[PORT_WEST]),
     .tile_x_i(tile_x),
     .tile_y_i(tile_y),
@@ -326,6 +331,7 @@ module mesh_router #(
     .ready_o(ready_out[PORT_LOCAL]),
     .ready_i(local_ready_i),
     .ready_in_o(ready_in[PORT_LOCAL]),
+    .ready_own_o(ready_own[PORT_LOCAL]),
     .enable_i(enable[PORT_LOCAL]),
     .tile_x_i(tile_x),
     .tile_y_i(tile_y),
@@ -418,6 +424,7 @@ module mesh_router #(
     .test_en_i(scan_en_i),
     .enable_i(enable[PORT_NORTH]),
     .ready_in_i(ready_in[PORT_NORTH]),
+    .ready_own_i(ready_own[PORT_NORTH]),
     .output_up_o(output_up[PORT_NORTH]),
     .credit_ok_o(credit_ok[PORT_NORTH]),
     .vc_busy_o(vc_busy[PORT_NORTH]),
@@ -444,6 +451,7 @@ module mesh_router #(
     .test_en_i(scan_en_i),
     .enable_i(enable[PORT_EAST]),
     .ready_in_i(ready_in[PORT_EAST]),
+    .ready_own_i(ready_own[PORT_EAST]),
     .output_up_o(output_up[PORT_EAST]),
     .credit_ok_o(credit_ok[PORT_EAST]),
     .vc_busy_o(vc_busy[PORT_EAST]),
@@ -470,6 +478,7 @@ module mesh_router #(
     .test_en_i(scan_en_i),
     .enable_i(enable[PORT_SOUTH]),
     .ready_in_i(ready_in[PORT_SOUTH]),
+    .ready_own_i(ready_own[PORT_SOUTH]),
     .output_up_o(output_up[PORT_SOUTH]),
     .credit_ok_o(credit_ok[PORT_SOUTH]),
     .vc_busy_o(vc_busy[PORT_SOUTH]),
@@ -496,6 +505,7 @@ module mesh_router #(
     .test_en_i(scan_en_i),
     .enable_i(enable[PORT_WEST]),
     .ready_in_i(ready_in[PORT_WEST]),
+    .ready_own_i(ready_own[PORT_WEST]),
     .output_up_o(output_up[PORT_WEST]),
     .credit_ok_o(credit_ok[PORT_WEST]),
     .vc_busy_o(vc_busy[PORT_WEST]),
@@ -522,6 +532,7 @@ module mesh_router #(
     .test_en_i(scan_en_i),
     .enable_i(enable[PORT_LOCAL]),
     .ready_in_i(ready_in[PORT_LOCAL]),
+    .ready_own_i(ready_own[PORT_LOCAL]),
     .output_up_o(output_up[PORT_LOCAL]),
     .credit_ok_o(credit_ok[PORT_LOCAL]),
     .vc_busy_o(vc_busy[PORT_LOCAL]),

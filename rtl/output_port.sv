@@ -14,6 +14,7 @@ module output_port
   // PORT STATUS
   input  logic [2:0]                    enable_i,
   input  logic [2:0]                    ready_in_i,   // voted P_ready_i
+  input  logic [2:0]                    ready_own_i,  // own P_ready_o, voted
   output logic [2:0]                    output_up_o,
 
   // ALLOCATION
@@ -43,10 +44,10 @@ module output_port
   logic [2:0][NUM_VCS-1:0][CW-1:0] count_q;
   logic [2:0][NUM_VCS-1:0][CW-1:0] count_d;
   logic [2:0][NUM_VCS-1:0]         busy_d;
-  logic [2:0]                      ready_seen_q;
 
   // LINK REGISTERS
-  // A granted flit is held back when the neighbour dropped ready after the grant; the credit reload on the next rise covers it.
+  // A granted flit is held back when the neighbour dropped ready after the grant. Its credit comes
+  // back with the full depth that the counters hold while the output is down.
   for (genvar r = 0; r < 3; r++) begin : g_send
     assign send_valid[r] = grant_valid_i[r] & ready_in_i[r];
   end
@@ -71,11 +72,12 @@ module output_port
   );
 
   // CREDIT COUNTERS
+  // While the output is down every counter sits at the full depth and returned credits are dropped.
+  // A credit still on the wire from before a reset of either tile would otherwise be counted twice.
+  // The output is up only while the own P_ready_o is high too, because the neighbour treats its
+  // input as closed while its copy of that signal is low.
   for (genvar r = 0; r < 3; r++) begin : g_replica
-    logic rise;
-
-    assign rise = ready_in_i[r] & ~ready_seen_q[r];
-    assign output_up_o[r] = enable_i[r] & ready_in_i[r];
+    assign output_up_o[r] = enable_i[r] & ready_in_i[r] & ready_own_i[r];
 
     for (genvar w = 0; w < NUM_VCS; w++) begin : g_vc
       logic          returned;
@@ -89,7 +91,7 @@ module output_port
 
       // The late send select comes last, so the sums are ready before it.
       always_comb begin
-        if (rise) begin
+        if (!output_up_o[r]) begin
           count_d[r][w] = FULL;
         end else if (send_i[r] && send_vc_i[r][w]) begin
           count_d[r][w] = returned ? count_q[r][w] : count_down;
@@ -126,20 +128,6 @@ module output_port
     .en_i(3'b111),
     .d_i(busy_d),
     .q_o(vc_busy_o),
-    .raw_o(),
-    .mismatch_o()
-  );
-
-  // READY EDGE
-  tmr_reg #(
-    .WIDTH(1)
-  ) u_ready_seen (
-    .clk_i(clk_i),
-    .rst_ni(rst_ni),
-    .test_en_i(test_en_i),
-    .en_i(3'b111),
-    .d_i(ready_in_i),
-    .q_o(ready_seen_q),
     .raw_o(),
     .mismatch_o()
   );
