@@ -14,3 +14,55 @@ early: $(EARLY_INPUT) $(PNR_VIEWS)
 	signoff run signoff/mesh_router.toml --early $(EARLY_INPUT) -j 4
 
 .PHONY: all early
+
+# FLOW GATE
+# The placed design must have no constraint that matches nothing, no unconstrained endpoint, no
+# illegal macro and no open supply pin. gate-bad shows each of these caught on a damaged copy.
+GATE_STAGE ?= 2_place
+
+gate: $(PNR_DIR)/$(GATE_STAGE).odb
+	PNR_GATE_STAGE=$(GATE_STAGE) $(CHECK_LAYOUT_SHELL) flow/gate.tcl > $(PNR_DIR)/gate.log 2>&1 \
+	  || { grep -v '^  ' $(PNR_DIR)/gate.log | tail -20; exit 1; }
+	@grep 'GATE' $(PNR_DIR)/gate.log
+
+gate-bad: $(PNR_DIR)/$(GATE_STAGE).odb
+	! PNR_GATE_STAGE=$(GATE_STAGE) PNR_GATE_DAMAGE=tests/cases/gate_damage.tcl \
+	  $(CHECK_LAYOUT_SHELL) flow/gate.tcl > $(PNR_DIR)/gate_bad.log 2>&1
+	grep -q 'GATE FAIL: constraint matches nothing' $(PNR_DIR)/gate_bad.log
+	grep -q 'GATE FAIL: macro .* has orientation R90' $(PNR_DIR)/gate_bad.log
+	grep -q 'GATE FAIL: .* supply pins are not on a supply net' $(PNR_DIR)/gate_bad.log
+	@echo "gate-bad: the damaged copy was rejected"
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through placement, equivalence of the placed netlist with the RTL,
+# the early sign-off on the placed DEF and the floorplan targets.
+CI_DIR ?= build/ci
+CI_JOBS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+ci-function:
+	signoff run signoff/mesh_router.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_JOBS)
+
+ci-equiv: $(CHECK_DIR)/$(GATE_STAGE).v
+	$(MAKE) equiv NETLIST=$(CHECK_DIR)/$(GATE_STAGE).v
+
+ci-early: $(PNR_DIR)/$(GATE_STAGE).def
+	signoff run signoff/mesh_router.toml --early $(PNR_DIR)/$(GATE_STAGE).def --out $(CI_DIR)/early -j $(CI_JOBS)
+
+.PHONY: gate gate-bad ci-function ci-equiv ci-early
+
+# TEST COMMAND
+# Each step runs even when an earlier one fails, and the summary line counts them.
+TEST_STEPS ?= ci-function place gate gate-bad ci-equiv ci-early check-floorplan check-triplets check-bad
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: test

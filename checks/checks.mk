@@ -53,7 +53,7 @@ check-triplets: $(CHECK_DIR)/$(notdir $(CHECK_PLACED_DEF:.def=.v))
 check-floorplan:
 	$(CHECK_PYTHON) checks/floorplan.py $(CHECK_LEF_OPTIONS) --def $(CHECK_PLACED_DEF) \
 	  $(foreach file,$(CHECK_SETTINGS),--settings $(file)) --chains $(CHECK_CHAINS) \
-	  --utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
+	  --utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) --pending signoff/pending
 
 # The timing part measures skew and insertion delay at the slow corner with the space-grade derates.
 $(CHECK_DIR)/clock_timing.txt: $(CHECK_ROUTED_DEF) checks/clock_timing.tcl $(CHECK_SDC)

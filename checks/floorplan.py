@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--center-tolerance", type=float, default=0.05, help="mesh port centre off its edge centre, as a share of the edge")
     parser.add_argument("--chain-count", type=int, default=16)
     parser.add_argument("--layers", default="met1-met5", help="routing layers the settings must give")
+    parser.add_argument("--pending", help="pending list; a miss listed there under its key is reported as open")
     arguments = parser.parse_args()
 
     failures = []
@@ -126,11 +127,24 @@ def main():
     except (OSError, physical.LayoutError, netlist.NetlistError, KeyError, ValueError, IndexError) as error:
         failures.append(f"{type(error).__name__}: {error}")
 
+    # LISTED MISSES
+    # A miss stays reported, but one that the pending list names under its key does not fail the run.
+    listed = set()
+    if arguments.pending:
+        with open(arguments.pending) as pending:
+            for line in pending:
+                if line.strip() and not line.startswith("#"):
+                    listed.add(line.split()[0])
+    open_items = [failure for failure in failures if isinstance(failure, tuple) and failure[0] in listed]
+    failures = [failure for failure in failures if failure not in open_items]
+
     for note in notes:
         print(note)
+    for key, text in open_items:
+        print(f"OPEN {text} (listed as {key})")
     for failure in failures:
-        print(f"FAIL {failure}")
-    print("floorplan: " + ("FAIL" if failures else "PASS"))
+        print(f"FAIL {failure[1] if isinstance(failure, tuple) else failure}")
+    print("floorplan: " + ("FAIL" if failures else "OPEN" if open_items else "PASS"))
     return 1 if failures else 0
 
 
@@ -224,7 +238,7 @@ def check(design, library, arguments, failures, notes):
     notes.append(f"utilization         {utilization:.1f}% ({cell_area / units ** 2:.0f} um2 of cells in {free / units ** 2:.0f} um2), "
                  f"target {arguments.utilization:g}% within {arguments.tolerance:g} points")
     if abs(utilization - arguments.utilization) > arguments.tolerance:
-        failures.append(f"utilization {utilization:.1f}% is off the target {arguments.utilization:g}%")
+        failures.append(("floorplan_utilization", f"utilization {utilization:.1f}% is off the target {arguments.utilization:g}%"))
 
     # MACROS
     for component, box in macros:

@@ -8,6 +8,19 @@ proc read_views {} {
   read_liberty $::sram_lib
 }
 
+# Sessions that repair hold read the fast corner too. The SRAM has a typical view only, which
+# stands in at both corners.
+proc read_views_corners {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  read_liberty -corner slow $::slow_lib
+  read_liberty -corner slow $::sram_lib
+  read_liberty -corner fast $::fast_lib
+  read_liberty -corner fast $::sram_lib
+}
+
 proc read_constraints {} {
   foreach sdc $::sdc_files {
     read_sdc $sdc
@@ -15,6 +28,16 @@ proc read_constraints {} {
   source $::derate_script
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
+}
+
+# The test inputs are constant under the functional case analysis, so repair would leave their
+# nets alone, yet they switch in shift mode and sign-off holds them to the slew limit. Repair runs
+# with the test inputs free.
+proc repair_design_free_test {args} {
+  set test_ports [get_ports {scan_en_i test_mode_i}]
+  unset_case_analysis $test_ports
+  repair_design {*}$args
+  set_case_analysis 0 $test_ports
 }
 
 # Tool-specific additions are kept apart from the flow, in files named by the make include.

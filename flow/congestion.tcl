@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_views
-read_db $results_dir/2_place.odb
+set stage 2_place
+if {[info exists ::env(PNR_CONGESTION_STAGE)]} {
+  set stage $::env(PNR_CONGESTION_STAGE)
+}
+read_db $results_dir/$stage.odb
 read_constraints
 source_hook congestion
 
@@ -12,8 +16,7 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $results_dir/2_place_congestion.rpt \
-  -guide_file $results_dir/2_place.guide
+global_route -allow_congestion -verbose -congestion_report_file $results_dir/${stage}_congestion.rpt
 
 # OVERFLOW BY REGION
 # Each overflowing gcell of the report is counted in the band, channel or open area that holds it,

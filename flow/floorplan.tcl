@@ -46,6 +46,16 @@ set keepout_in_core [expr {pow($keepout_size - $core_margin, 2)}]
 set core_area [expr {$free_area + $macro_area + $keepout_in_core}]
 set core_side [expr {ceil(sqrt($core_area) / $row_height) * $row_height}]
 
+set derived_side [expr {ceil($core_side + 2 * $core_margin)}]
+
+# The eight macros do not route at the derived outline, so the die takes the smallest outline that
+# did. A trial outline can be forced, for example to find that one.
+set die_target $routed_outline
+if {[info exists ::env(PNR_DIE_SIDE)] && $::env(PNR_DIE_SIDE) ne ""} {
+  set die_target $::env(PNR_DIE_SIDE)
+}
+set core_side [expr {floor(($die_target - 2 * $core_margin) / $row_height) * $row_height}]
+
 # The core's corner sits on the site and row grid, and the die is square around it.
 set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -60,8 +70,10 @@ puts [format "  routed cells          %10.0f um2" $routed_area]
 puts [format "  free area             %10.0f um2  (at %.0f%%, taps %.1f%% of it)" $free_area [expr {100 * $target_utilization}] [expr {100 * $tap_share}]]
 puts [format "  macros                %10.0f um2" $macro_area]
 puts [format "  keep-out in the core  %10.0f um2" $keepout_in_core]
-puts [format "  core                  %10.0f um2, %.2f um square" $core_area $core_side]
-puts [format "  die                   %.2f um square" $die_side]
+puts [format "  core                  %10.0f um2, %.2f um square" $core_area [expr {sqrt($core_area)}]]
+puts [format "  die at %.0f%%           %.2f um square" [expr {100 * $target_utilization}] $derived_side]
+puts [format "  die used              %.2f um square, %.1f%% at the estimate" $die_side \
+  [expr {100.0 * ($routed_area + $tap_share * ($core_side * $core_side - $macro_area - $keepout_in_core)) / ($core_side * $core_side - $macro_area - $keepout_in_core)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_side $die_side] \

@@ -15,11 +15,16 @@ PNR_SRAM_LIB := $(PNR_DIR)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 SCAN_CHAINS_FILE := $(PNR_DIR)/scan_chains.txt
 
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_DERATES PNR_SRAM_LEF PNR_SRAM_LIB SCAN_CHAINS_FILE
-export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_CONGESTION
+export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_CONGESTION PNR_HOOK_CTS PNR_HOOK_ROUTE PNR_HOOK_ROUTED PNR_HOOK_FINISH PNR_HOOK_ECO PNR_HOOK_TRUNKS
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOOR_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_SCRIPTS := flow/place.tcl flow/drivers.tcl flow/stripes.tcl $(wildcard flow/scan_stitch.tcl)
+PNR_GDS_TOOL ?= klayout
+PNR_CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+PNR_SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+PNR_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(abspath $(PNR_SRAM_LEF))
 
 # CONTENT SUMS
 # A sum file is rewritten only when the file's content changes, so its time stamp marks a change.
@@ -52,20 +57,59 @@ $(PNR_DIR)/1_floorplan.odb: $(call sums,$(FLOW_COMMON) $(FLOOR_SCRIPTS) $(PNR_NE
 		$(PNR_CONSTRAINTS) $(PNR_VIEWS) | $(PNR_NETLIST)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
+# The placed design fails on an endpoint without a constraint or a constraint that names nothing.
+PNR_CONSTRAINT_FAULTS := unconstrained endpoint|not found|matches nothing
+
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(call sums,$(FLOW_COMMON) $(PLACE_SCRIPTS) $(PNR_HOOK_PLACE)) \
 		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
 	$(call run_stage,flow/place.tcl,2_place)
+	@if grep -i -E '$(PNR_CONSTRAINT_FAULTS)' $(PNR_DIR)/2_place.log; then rm -f $@; exit 1; fi
 
 $(PNR_DIR)/2_place_congestion.rpt: $(PNR_DIR)/2_place.odb $(call sums,$(FLOW_COMMON) flow/congestion.tcl $(PNR_HOOK_CONGESTION))
 	$(call run_stage,flow/congestion.tcl,2_place_congestion)
 
-$(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.odb $(call sums,flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$(PNR_DIR)/2_place.def PNR_PICTURE=$@ \
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(call sums,$(FLOW_COMMON) flow/cts.tcl $(PNR_HOOK_CTS) $(PNR_HOOK_TRUNKS)) \
+		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
+	$(call run_stage,flow/cts.tcl,3_cts)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/3_cts.odb \
+		$(call sums,$(FLOW_COMMON) flow/route.tcl $(PNR_HOOK_ROUTE) $(PNR_HOOK_TRUNKS) $(PNR_HOOK_ROUTED)) \
+		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
+	$(call run_stage,flow/route.tcl,5_route)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/5_route.odb \
+		$(call sums,$(FLOW_COMMON) flow/finish.tcl $(PNR_HOOK_FINISH)) $(PNR_CONSTRAINTS) $(PNR_VIEWS)
+	$(call run_stage,flow/finish.tcl,6_finish)
+
+# GDS
+# The cells' and the macro's layouts are merged into the routed DEF by KLayout.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(call sums,flow/gds_merge.py)
+	$(PNR_GDS_TOOL) -zz -r flow/gds_merge.py -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lefs="$(PNR_LEFS)" -rd cell_layouts="$(PNR_CELL_GDS) $(PNR_SRAM_GDS)" \
+	  -rd design=$(abspath $(PNR_DIR)/final.def) -rd top=mesh_router -rd output=$(abspath $@) \
+	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(call sums,flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$(PNR_DIR)/final.def PNR_PICTURE=$@ \
 	  $(PNR_PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
-.PHONY: floorplan place congestion picture
+# ECO
+# Fixes on the routed database are scripted in flow/eco.tcl and write their own database. The
+# repair reads sign-off's parasitics of the routed design, from the run named here.
+PNR_ECO_PARASITICS ?= build/signoff/mesh_router/parasitics
+export PNR_ECO_PARASITICS
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/final.odb $(call sums,$(FLOW_COMMON) flow/eco.tcl $(PNR_HOOK_ECO))
+	$(call run_stage,flow/eco.tcl,7_eco)
+
+.PHONY: floorplan place congestion cts route finish gds picture eco
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 congestion: $(PNR_DIR)/2_place_congestion.rpt
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds $(PNR_DIR)/layout.png
 picture: $(PNR_DIR)/layout.png
+eco: $(PNR_DIR)/eco.odb

@@ -1,19 +1,45 @@
 # MACRO SITES
-# Each mesh port's pair stands near its own edge, with the read port (top edge at R0) facing the logic
-# and the write port facing the port's link register where it can. The middle row has no centre
-# macro, which leaves the middle of the die to the crossbar and allocators, and the east column steps
-# down under the keep-out. MY puts the write-side address pins, which are on the left at R0, on the
-# east side for the east pair.
-set sram_sites {
-  u_input_north.u_sram_high  top     west    MX
-  u_input_north.u_sram_low   top     centre  MX
-  u_input_west.u_sram_low    middle  west    MX
-  u_input_west.u_sram_high   bottom  west    R0
-  u_input_south.u_sram_low   bottom  centre  R0
-  u_input_south.u_sram_high  bottom  east    R0
-  u_input_east.u_sram_low    middle  east    MY
-  u_input_east.u_sram_high   top     east    R180
+# At the outline of the specification the eight macros fill about 60% of the core, and a three by
+# three grid less its NE slot is the only way they fit with channels between them. The arrangements
+# below differ in which slots are used and where the pairs stand. Each entry names the instance,
+# its column, its row and its orientation. In R0 the write port faces down and the read data up.
+set sram_arrangements {
+  grid {
+    u_input_north.u_sram_low   west    top     MX
+    u_input_north.u_sram_high  centre  top     MX
+    u_input_west.u_sram_low    west    middle  R0
+    u_input_west.u_sram_high   centre  middle  R0
+    u_input_east.u_sram_low    east    middle  MX
+    u_input_south.u_sram_low   west    bottom  R0
+    u_input_south.u_sram_high  centre  bottom  R0
+    u_input_east.u_sram_high   east    bottom  R0
+  }
+  ring {
+    u_input_north.u_sram_high  west    top     MX
+    u_input_north.u_sram_low   centre  top     MX
+    u_input_west.u_sram_low    west    middle  MX
+    u_input_west.u_sram_high   west    bottom  R0
+    u_input_south.u_sram_low   centre  bottom  R0
+    u_input_south.u_sram_high  east    bottom  R0
+    u_input_east.u_sram_low    east    between MY
+    u_input_east.u_sram_high   east    under   R180
+  }
+  brick {
+    u_input_north.u_sram_low   west    top     MX
+    u_input_north.u_sram_high  centre  top     MX
+    u_input_west.u_sram_low    inner_west  inner  R0
+    u_input_west.u_sram_high   west    bottom  R0
+    u_input_south.u_sram_low   centre  bottom  R0
+    u_input_south.u_sram_high  inner_east  inner  MX
+    u_input_east.u_sram_low    east    bottom  R0
+    u_input_east.u_sram_high   east    under   MX
+  }
 }
+if {[info exists ::env(PNR_ARRANGEMENT)] && $::env(PNR_ARRANGEMENT) ne ""} {
+  set sram_arrangement $::env(PNR_ARRANGEMENT)
+}
+set sram_sites [dict get $sram_arrangements $sram_arrangement]
+puts "Macro arrangement: $sram_arrangement"
 
 set sram_master [[ord::get_db] findMaster $sram_cell]
 set sram_width [microns [$sram_master getWidth]]
@@ -25,24 +51,25 @@ set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 
 # COLUMNS
+# The macro LEF obstructs met4 over nearly its whole width, so only met5 crosses a macro and the
+# pins of a port facing one must run along the band beside it. The inner columns are a pair centred
+# on the die, which leaves the middle of the west and east edges free for the port pins there.
 set column_x(west) [expr {$core_left + $side_band}]
 set column_x(east) [expr {$core_right - $side_band - $sram_width}]
 set column_x(centre) [expr {($column_x(west) + $column_x(east)) / 2.0}]
+set column_x(inner_west) [expr {$die_side / 2.0 - $least_channel / 2.0 - $site_width - $sram_width}]
+set column_x(inner_east) [expr {$die_side / 2.0 + $least_channel / 2.0}]
 
 # ROWS
-# A column's middle macro is centred between its bottom and top sites. The east column's top site
-# ends below the keep-out.
+# The under row ends the keep-out clearance below the keep-out. The middle row is centred between
+# the bottom and top rows and the between row under the under row. The inner row stands a channel below the under row, since the inner
+# east macro lies beneath it.
 set row_y(bottom) [expr {$core_bottom + $bottom_band}]
 set row_y(top) [expr {$core_top - $top_band - $sram_height}]
-set east_top [expr {$keepout_y - $keepout_clearance - $sram_height}]
-foreach column {west centre east} {
-  set column_top($column) $row_y(top)
-}
-foreach {path row column orient} $sram_sites {
-  if {$column eq "east" && $row eq "top"} {
-    set column_top(east) $east_top
-  }
-}
+set row_y(under) [expr {$keepout_y - $keepout_clearance - $sram_height}]
+set row_y(middle) [expr {($row_y(bottom) + $row_y(top)) / 2.0}]
+set row_y(between) [expr {($row_y(bottom) + $row_y(under)) / 2.0}]
+set row_y(inner) [expr {min($row_y(middle), $row_y(under) - $least_channel - $sram_grid - $sram_height)}]
 
 proc snap_to_sram_grid {y height} {
   # Macro top edges go 0.8 um above a multiple of 6.9 um, where their pins meet the tracks.
@@ -55,13 +82,9 @@ proc snap_to_sites {x} {
 }
 
 set placed {}
-foreach {path row column orient} $sram_sites {
+foreach {path column row orient} $sram_sites {
   set x $column_x($column)
-  switch -- $row {
-    bottom { set y $row_y(bottom) }
-    middle { set y [expr {($row_y(bottom) + $column_top($column)) / 2.0}] }
-    top    { set y $column_top($column) }
-  }
+  set y $row_y($row)
 
   # Rows narrower than the tap rule allows are avoided by pushing the macro onto the core edge.
   if {$x - $core_left < $least_row_width} { set x $core_left }

@@ -18,6 +18,6 @@ set view {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -width 1200 $::env(PNR_PICTURE)
+  save_image -width 800 $::env(PNR_PICTURE)
 }
 gui::show $view false

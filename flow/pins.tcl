@@ -6,6 +6,14 @@ set link_signals {
   ready_o ready_i
 }
 
+# The south and west edges take each signal's partner where the north and east edges have the
+# signal, so that the facing pins of two abutted tiles meet at the same coordinate.
+set partner_signals {
+  out_flit_o out_valid_o out_vc_o out_credit_i out_credit_vc_i
+  in_flit_i in_valid_i in_vc_i in_credit_o in_credit_vc_o
+  ready_i ready_o
+}
+
 set axi_signals {
   awvalid_i awready_o awaddr_i awprot_i
   wvalid_i wready_o wdata_i wstrb_i
@@ -14,20 +22,16 @@ set axi_signals {
   rvalid_o rready_i rdata_o rresp_o
 }
 
-# South edge, west to east. A group is packed after the one before it, packed to end just before a
-# channel of the bottom row, put in such a channel, or centred on the edge (the south port). The clocks
-# stand in the west channel, so that their trunks run straight up between the macros. The AXI and
-# local ports lie west of the south port, since the south pair's read data and staging pull the south
-# port's wires into the east channel.
+# South edge, west to east, in the order of the integration notes. A group is packed after the one
+# before it, packed to end just before the south port, or centred on the edge (the south port). The
+# clocks stand next to the south port, which keeps their roots near the middle of the edge.
 set south_table {
-  test       pack     {}
-  axi        pack     {}
-  local      before   1
-  clk_cfg_i  channel  1
-  clk_i      pack     {}
-  rst_ni     pack     {}
-  rst_cfg_ni pack     {}
-  south      centre   {}
+  test       pack
+  axi        pack
+  clocks     before
+  south      centre
+  local      pack
+  scan_out_o pack
 }
 
 proc group_ports {group} {
@@ -41,17 +45,27 @@ proc group_ports {group} {
     }
     test {
       set names {}
-      foreach signal {scan_en_i test_mode_i scan_in_i scan_out_o} {
+      foreach signal {scan_in_i scan_en_i test_mode_i} {
         lappend names {*}[bus_ports $signal]
       }
       return $names
     }
-    north - east - south - west - local {
+    south - west {
+      set names {}
+      foreach signal $::partner_signals {
+        lappend names {*}[bus_ports ${group}_$signal]
+      }
+      return $names
+    }
+    north - east - local {
       set names {}
       foreach signal $::link_signals {
         lappend names {*}[bus_ports ${group}_$signal]
       }
       return $names
+    }
+    clocks {
+      return {rst_cfg_ni clk_cfg_i clk_i rst_ni}
     }
     default {
       return [bus_ports $group]
@@ -115,37 +129,28 @@ place_centred [group_ports west] left $die_centre $pin_pitch_horizontal
 place_centred [group_ports east] right $die_centre $pin_pitch_horizontal
 
 # SOUTH EDGE
-# Channels of the bottom row, west to east.
-set bottom_row {}
-foreach macro [sram_instances] {
-  set box [$macro getBBox]
-  if {abs([microns [$box yMin]] - $row_y(bottom)) < $sram_grid} {
-    lappend bottom_row [list [microns [$box xMin]] [microns [$box xMax]]]
-  }
-}
-set bottom_row [lsort -real -index 0 $bottom_row]
-set channel_centres {}
-for {set i 1} {$i < [llength $bottom_row]} {incr i} {
-  lappend channel_centres [expr {([lindex $bottom_row [expr {$i - 1}] 1] + [lindex $bottom_row $i 0]) / 2.0}]
-}
-
+set south_first [expr {$die_centre - ([llength [group_ports south]] - 1) * $pin_pitch_vertical / 2.0}]
 set position [expr {$core_left + $side_band}]
 set pin_span {}
-foreach {group kind where} $south_table {
+foreach {group kind} $south_table {
   set names [group_ports $group]
-  set width [expr {([llength $names] - 1) * $pin_pitch_south}]
+  switch -- $group {
+    south   { set pitch $pin_pitch_vertical }
+    clocks  { set pitch $pin_group_space }
+    default { set pitch $pin_pitch_south }
+  }
+  set width [expr {([llength $names] - 1) * $pitch}]
   switch -- $kind {
     pack    { set first $position }
-    before  { set first [expr {[lindex $channel_centres [expr {$where - 1}]] - $pin_group_space - $width}] }
-    channel { set first [expr {[lindex $channel_centres [expr {$where - 1}]] - $width / 2.0}] }
-    centre  { set first [expr {$die_centre - $width / 2.0}] }
+    before  { set first [expr {$south_first - $pin_group_space - $width}] }
+    centre  { set first $south_first }
   }
   if {$first < $position} {
     error "pins of $group at $first um reach into the group before it"
   }
-  set end [place_row_of_pins $names bottom $first $pin_pitch_south]
-  lappend pin_span [list $group $first [expr {$end - $pin_pitch_south}]]
-  set position [expr {$end - $pin_pitch_south + $pin_group_space}]
+  set end [place_row_of_pins $names bottom $first $pitch]
+  lappend pin_span [list $group $first [expr {$end - $pitch}]]
+  set position [expr {$end - $pitch + $pin_group_space}]
 }
 if {$position > $keepout_x} {
   error "south edge pins run to $position um, past the keep-out"

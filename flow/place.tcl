@@ -7,6 +7,10 @@ source_hook place
 
 source $flow_dir/drivers.tcl
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, so the outside sees one cell whatever the logic.
+buffer_ports
+
 # ROOM FOR REPLICA FLOPS
 # Replica flops may stand only in the stripe rows, so the placer counts each half as wide again to
 # keep them from crowding where the stripes cannot hold them. The padding is gone before legalization.
@@ -28,6 +32,20 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN CHAINS
 if {[file exists $flow_dir/scan_stitch.tcl]} {
   source $flow_dir/scan_stitch.tcl
+
+  # The scan inputs drove nothing when the ports were buffered, so each gets its buffer now.
+  set scan_in_count 0
+  foreach port [[block] getBTerms] {
+    if {![string match {scan_in_i*} [$port getName]] || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set box [$port getBBox]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports [$port getName]]] \
+      -location [list [microns [$box xMin]] [expr {[microns [$box yMax]] + 5.0}]] \
+      -buffer_name scan_in_buffer_$scan_in_count -net_name scan_in_net_$scan_in_count
+    incr scan_in_count
+  }
+  puts "Scan input buffers: $scan_in_count"
   global_placement -incremental -timing_driven -density $place_density
 }
 
@@ -57,7 +75,7 @@ detailed_placement
 
 # Repair follows the first legalization, since flops can move some way into their stripes.
 estimate_parasitics -placement
-repair_design
+repair_design_free_test
 detailed_placement
 optimize_mirroring
 global_connect

@@ -94,7 +94,7 @@ proc scan_buffer_tree {net label master size} {
         foreach group [scan_split $loads $size] {
             set name "${label}_tree_${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block "${name}_net"]
             set x 0
             set y 0
             foreach load $group {

@@ -5,11 +5,21 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/sky130hd.lyt
+set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
 set site unithd
 set row_height 2.72
 set site_width 0.46
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_buffer_cell sky130_fd_sc_hd__buf_2
+set fill_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
 
 # The SRAM views are run-time copies under the results folder (see flow.mk).
 set sram_cell sky130_sram_1kbyte_1rw1r_32x256_8
@@ -24,6 +34,9 @@ set dont_use {
 }
 
 set thread_count 6
+if {[info exists ::env(PNR_THREADS)]} {
+  set thread_count $::env(PNR_THREADS)
+}
 set_thread_count $thread_count
 
 # INPUTS
@@ -36,19 +49,21 @@ set flow_dir [file dirname [info script]]
 # LAYERS
 set signal_layers met1-met5
 set trunk_layers met3-met4
-set pin_layer_vertical met2          ;# north and south edges
+set pin_layer_vertical met4          ;# north and south edges, over the macros
 set pin_layer_horizontal met3        ;# east and west edges
 
 # FLOORPLAN
 set target_utilization 0.44
+set routed_outline 1931.0            ;# um, smallest trial outline whose global route came near closing
 set tree_and_repair_growth 0.20      ;# share of the synthesized cell area
 set core_margin 10.0
 set keepout_size 200.0               ;# at the die's NE corner
 set keepout_layers {met1 met2 met3 met4}
-set side_band 60.0
-set top_band 110.0
-set bottom_band 110.0
-set keepout_clearance 60.0           ;# between the keep-out and the macro below it
+set sram_arrangement ring
+set side_band 30.0
+set top_band 60.0
+set bottom_band 60.0
+set keepout_clearance 40.0           ;# between the keep-out and the macro below it
 set least_channel 60.0
 set least_row_width 14.0
 set sram_grid 6.9
@@ -60,9 +75,9 @@ set widest_channel 300.0
 set tap_distance 14.0
 
 # PINS
-set pin_pitch_vertical 1.84          ;# 4 met2 tracks
-set pin_pitch_horizontal 2.04        ;# 3 met3 tracks
-set pin_pitch_south 1.38             ;# 3 met2 tracks, for the crowded south edge
+set pin_pitch_vertical 2.76          ;# 3 met4 tracks, mesh ports
+set pin_pitch_horizontal 2.72        ;# 4 met3 tracks
+set pin_pitch_south 1.84             ;# 2 met4 tracks, other south groups
 set pin_group_space 10.0
 
 # POWER
@@ -78,6 +93,7 @@ set sram_grid_halo 2.0
 # PLACEMENT
 set place_density 0.60
 set sram_driver_cell sky130_fd_sc_hd__buf_4
+set port_buffer_cell sky130_fd_sc_hd__buf_2
 set sram_driver_reach 20.0
 set replica_gap 8.0
 set replica_stripe_rows 1
@@ -88,6 +104,25 @@ set replica_flop_patterns {
   {^u_reset_[a-z]+\.chain([012])\M}
 }
 set tie_padding_sites 1
+
+# CLOCK TREE
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_skew_target 0.6
+set clock_insertion_target 3.5
+set clock_slew_target 0.6
+set clock_cluster_size 20
+set clock_cluster_diameter 60.0
+set trunk_width 0.6                  ;# twice the met3 and met4 width
+set trunk_spacing 0.6                ;# twice the met3 and met4 spacing
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_4
+set clock_balance_step 0.10          ;# ns left between the mean arrivals of the two clocks
+
+# REPAIR
+set slew_margin 15                   ;# percent, for extracted wires after global routing
+set cap_margin 10                    ;# percent
+set setup_margin 0.0
+set hold_margin 0.08
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.20 met5 0.10}

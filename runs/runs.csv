@@ -1,0 +1,19 @@
+run,date,stage,die_um,util_pct,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+fp1-grid-1651,2026-12-20,trial route,1651,46.8,-1.483,-206.0,,121514,,511687,three by three grid; 52.2% of gcells over capacity
+fp2-ring-1651,2026-12-20,trial route,1651,46.3,-0.422,-1.30,,51397,,506149,open middle; 19.1% of gcells over capacity
+fp3-brick-1651,2026-12-20,trial route,1651,47.2,-1.554,-229.7,,88263,,515481,centred middle pair; 39.0% of gcells over capacity
+fp4-ring-1771,2026-12-20,trial route,1771,33.8,0.288,0.0,,9525,,505953,open middle; 2.5% of gcells over capacity
+fp4-ring-1851,2026-12-20,trial route,1851,28.5,0.527,0.0,,5181,,510208,open middle; 2.0% of gcells over capacity
+fp4-ring-1891,2026-12-20,trial route,1891,26.2,0.544,0.0,,2899,,506661,open middle; 0.3% of gcells over capacity
+fp4-ring-1931,2026-12-20,trial route,1931,24.4,0.506,0.0,,511,,508593,open middle; tightest gcell 101%
+fp4-ring-1971,2026-12-20,trial route,1971,22.7,0.147,0.0,,781,,509585,open middle; 0.1% of gcells over capacity
+fp4-ring-2011,2026-12-20,trial route,2011,21.5,0.661,0.0,,803,,515263,open middle; 0.1% of gcells over capacity
+fp4-ring-inset-1851,2026-12-20,trial route,1851,28.7,0.388,0.0,,9995,,513490,middle macros 120 um in from the edges and 100 um bands
+fp4-ring-inset-1891,2026-12-20,trial route,1891,26.7,0.332,0.0,,2072,,514396,middle macros 120 um in from the edges and 100 um bands
+fp4-ring-inset-1931,2026-12-20,trial route,1931,24.5,0.167,0.0,,1307,,511093,middle macros 120 um in from the edges and 100 um bands
+pr1-ring-1931-r1,2026-12-20,final,1931,27.1,0.054,0.0,0.016,0,0,565694,first full flow; sign-off slack pass; 12 slew pins at 1.37 ns and 22 ports without a buffer
+pr1-ring-1931-r2,2026-12-20,final,1931,26.9,0.217,0.0,0.083,0,0,560820,port buffers and test nets repaired; new netlist of 37908 cells; 2 antenna nets left
+pr1-ring-1931-r3,2026-12-20,final,1931,26.6,-0.204,-1.352,0.047,0,0,553537,scan input and antenna buffers; sign-off setup -0.117 ns at 21 ends
+pr1-ring-1931-r4,2026-12-20,final,1931,26.9,0.034,0.0,0.109,0,0,561373,repair on extracted wires; sign-off slack and electrical pass; 63 voter faults in the triplet check
+pr1-ring-1931-r5,2026-12-20,final,1931,26.6,0.029,0.0,-0.003,0,0,554969,replica flop nets kept from repair; triplet check passes; sign-off setup -0.020 ns at 2 ends
+pr1-ring-1931-r6,2026-12-20,final,1931,27.3,0.377,0.0,0.065,0,0,568705,trunk rule on every net above the leaves; sign-off slack and electrical pass; clock skew 0.946 ns and insertion 5.37 ns
