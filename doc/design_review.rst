@@ -4,9 +4,15 @@ Mesh router tile design review
 
 The plan in the *Mesh router tile specification* was reviewed against the
 requirements before any design work, in three readings: ordinary operation,
-limits and mode changes, and budgets. Every finding below came with a worked
-failing case, and every one was fixed in the plan. No requirement was eased. Work that later changes the
-architecture is reviewed the same way and added here.
+limits and mode changes, and budgets. Every finding R1 to R14 came with a
+worked failing case, and every one was fixed in the plan. No requirement was
+eased. Work that later changed the architecture is reviewed the same way and
+added here. L1 to L4 are such later findings, counterexamples of the link
+model (specification, section Protocol models), which changed the link rules.
+
+Tests are testbench runs (``+test=`` name), the protocol models
+(``make model``), the floorplan runs (fp1 to fp4, pr1), the floorplan check
+and the flow gate in CI, and the sign-off checks.
 
 .. list-table::
    :header-rows: 1
@@ -16,17 +22,17 @@ architecture is reviewed the same way and added here.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - East output without credit. Flits 1 to 3 of a west VC 0 packet bypass
        into a three-entry staging queue, and flit 4 still meets the bypass
        condition and overwrites flit 1.
      - high
-     - Bypass only into a free staging entry with no refill in flight for the
+     - Bypass only into a free staging entry with no read in flight for the
        VC, otherwise write the SRAM.
-     - Pipeline model (staging never overflows). ``test=blocked_output``
-       holds an output at zero credit for 10 cycles in mid-packet and checks
-       order, data and credit balance.
+     - Pipeline model (staging never overflows, and fails within 4 cycles
+       with the rule removed). ``backpressure`` holds east at zero credit in
+       mid-packet and closes a full VC, checking order, data and credits.
    * - R2
      - With east blocked, packets to east and then north queue in one VC's
        SRAM region. The north head comes back by refill without header
@@ -35,27 +41,30 @@ architecture is reviewed the same way and added here.
      - Header correction and route compute at the staging write port, fed by
        the link register or the refill register. Four staging entries per
        VC for full-rate refill.
-     - Pipeline model. ``test=refill_routes`` queues packets to several
-       outputs behind a blocked output and checks that each arrives at its
-       own port.
+     - Pipeline model (every staging head carries a route, and fails without
+       route compute on refill). ``backpressure`` queues packets to north,
+       south, local and east behind a blocked east on one VC and checks that
+       each arrives at its own port.
    * - R3
      - Four credits per local VC against a five-cycle credit loop carry 0.8
        flit per cycle on one VC. A local interface depth of 4 limits the
        local output the same way.
      - medium
-     - Loop derived in the specification, one local VC alone stated at 0.8
-       flit per cycle, local interface depth 8, traffic spread over VCs,
-       allocation prefers a free output VC with credit.
-     - ``test=workload`` (``FIGURE output_gbps`` at least 4.375).
-       ``test=local_single_vc`` checks the stated 0.8 rate.
+     - At ``NUM_VCS`` = 2 each local VC has 8 credits, more than the loop,
+       so one VC alone carries one flit per cycle. Local interface depth
+       ``LOCAL_OUT_DEPTH`` = 8. Allocation prefers a free output VC with
+       credit.
+     - ``workload`` (``FIGURE output_gbps`` at least 4.375). ``local``
+       checks one local VC alone, two VCs and one stream into the local
+       output at one flit per cycle.
    * - R4
      - The local output arbitrated only the mesh inputs, so a local-to-local
        head was never granted and blocked its VC.
      - high
      - Full 5x5 crossbar for the local port, the local output arbitrates
        five inputs.
-     - ``test=self_addressed`` sends a self-addressed packet, then ordinary
-       packets on the same and another VC.
+     - ``local`` sends self-addressed packets on both VCs between ordinary
+       ones.
    * - R5
      - Clearing east's enable after a packet's head has left drains the
        rest, so the neighbour's VC waits for a tail forever. Enabling again
@@ -64,20 +73,21 @@ architecture is reviewed the same way and added here.
      - Drain or forward decided at the head and held to the tail. An output
        going down drains the packets that hold its VCs. Bodies at an idle VC
        are discarded and counted. Cut packets are closed with an abort tail.
-     - ``test=enable_toggle`` toggles every enable by AXI at random flit
-       positions, and ``test=config_reset`` pulses ``rst_cfg_ni`` the same
-       way. Neighbour models check whole packets and released VCs.
+     - ``enables`` toggles every enable by AXI at random flit positions, and
+       ``cfg_reset`` pulses ``rst_cfg_ni`` the same way. Neighbour models
+       check whole packets and released VCs.
    * - R6
      - The tile resets its core with neighbours' flits in its buffers. The
        neighbours keep sending into link registers held in reset and later
        overflow its buffers.
      - high
      - Triplicated ``P_ready_o`` and ``P_ready_i``. Senders hold while not
-       ready, drain and close cut packets, and reload their credits when
-       ready rises.
-     - Link model with reset and disable in mid-packet. ``test=core_reset``
-       pulses ``rst_ni`` during sustained traffic, checks credit balance and
-       sends a flit in the first cycle after release.
+       ready, drain and close cut packets. Credit handling as fixed by L1 to
+       L4.
+     - Link model with reset and disable in mid-packet. ``core_reset`` and
+       ``local`` pulse ``rst_ni`` during sustained traffic, check credit
+       balance and send a flit and an AXI request in the first cycle after
+       release.
    * - R7
      - A double error turns destination x from 0 to 3 at tile (1, 1), so an
        east input routes back east and is never granted. A corrupted type
@@ -85,65 +95,112 @@ architecture is reviewed the same way and added here.
      - high
      - Head or body decided by the input VC's state. Uncorrectable heads and
        U-turns drained and counted.
-     - ``test=ecc_inject`` injects double errors into heads, bodies and
-       tails, and checks the counters and later delivery on the same VC.
+     - ``errors`` injects single and double errors into heads, bodies, tails
+       and check bits, including that case, and checks counters and later
+       delivery on the same VC.
    * - R8
      - A pulse on the shared scan enable tree at a clock edge loads scan data
        into all three replicas of many triplets.
      - high
      - ``scan_en_i`` and ``test_mode_i`` triplicated, copy *r* wired only to
-       replica *r*.
-     - The triplet check queries the netlist so that no buffer of one copy
-       drives two replicas of a triplet. A gate-level run,
-       ``test=scan_en_pulse``, forces a pulse on one copy during traffic.
+       replica *r*. Flops of no triplet take copy 0, which already drives
+       their test enables and resets.
+     - The triplet check on the placed netlist (no buffer of one copy drives
+       two replicas of a triplet). ``upsets`` pulses one copy of
+       ``scan_en_i`` and of ``test_mode_i`` for a cycle during traffic.
    * - R9
      - A rotated east pair 999.6 um tall starting at y 482.5 ends at
        1,482.1 um, inside the keep-out that starts at 1,412 um.
      - high
-     - No rotated macros. Three rows of sites, with the keep-out's site left
-       to logic.
-     - Floorplan script and the floorplan check in CI (no macro in the
-       keep-out, spacing held), and no illegal macro at global placement.
+     - No rotated macros, and no macro site in the keep-out.
+     - Floorplan script (stops on a row or supply below met5 in the
+       keep-out), fp1 to fp4 and pr1, the floorplan check in CI and the flow
+       gate (no illegal macro).
    * - R10
      - The north pair covers x 45 to 1,045 under the north pins, and a 45 um
        band has 66 met3 tracks for about 140 wires. The clock trunk is
        blocked at the south.
      - high
-     - Bands of 110 um where pins face macros, gaps that carry the ports
-       inwards, clock pins at a gap.
-     - Global route without overflow in the bands and gaps, then detailed
-       route without violations (sign-off routing check).
+     - Bands where pins face macros, channels that carry the ports inwards,
+       clock pins beside the south port. The 44% outline does not route, so
+       the layout uses 1,931 um.
+     - fp1 to fp3 (no arrangement routes at 1,651 um), fp4 (outline search),
+       pr1 (detailed route with no violation), sign-off routing check.
    * - R11
      - Cell area underestimated. 8,600 scan flops and 3,750 voters alone
        take 282,300 of the 450,000 um2 planned, and the real total is about
        505,000 um2 before four-entry staging.
      - medium
-     - Area per unit from Liberty areas. Outline set from the measured area
-       at RTL freeze, about 580,000 um2 and 1,700 um on a side.
-     - First synthesis area report with the tap count, and the utilization
-       check in CI.
+     - Outline derived by the floorplan script from the synthesized area,
+       with scan growth and 20% for the tree and repair.
+     - First synthesis, fp4 (506,000 to 515,000 um2 placed), the
+       utilization figure in the floorplan check in CI.
    * - R12
      - A macro turned by 90 degrees has its met4 bars parallel to the met5
        straps, so no via lands and the macro has no supply.
      - high
      - Macros keep R0, MX, MY or R180.
-     - Power grid script, the supply check in CI, and the sign-off grid and
-       IR reports per macro.
+     - Power grid script, the floorplan check (macro orientation), the flow
+       gate (no open supply pin), and the sign-off grid and IR checks.
    * - R13
      - Derates of 0.95 and 1.13 applied to the SRAMs, which have only a
        typical view, fall short of the rule for typical-only cells.
      - low
      - Macros at 0.90 early, 1.10 late and 1.18 late at the slow corner, and
        their figures marked as estimates.
-     - ``signoff run --only timing``, its sdc check.
+     - Sign-off sdc check (``signoff run --only timing``).
    * - R14
      - One address net to both macros of a pair carries about 60 fF, and no
        kit cell reaches the macros' 0.04 ns transition there.
      - low
      - A driver per macro pin placed by script, and the pins listed as macro
        pins with the reason.
-     - Sign-off electrical check on every macro input pin.
+     - Sign-off electrical check on every macro input pin (passes in pr1,
+       round 4).
+   * - L1
+     - The sender's core is reset for one cycle while a head it sent sits in
+       the receiver's link register. The receiver keeps ``P_ready_o`` high,
+       the sender loads full credits, and the old head's credit then takes
+       the counter to 3 with a depth of 2.
+     - high
+     - ``P_ready_o`` also falls on a falling edge of the voted ``P_ready_i``
+       and rises only with the input buffers empty and no packet open.
+     - Link model. ``backpressure`` and ``registers`` lower a neighbour's
+       ready and check that ``P_ready_o`` falls and comes back, and
+       ``core_reset`` resets the sender side.
+   * - L2
+     - The sender is reset for one cycle while a credit is on the wire. It
+       sees ``P_ready_i`` still high, so no reload takes place, and the stale
+       credit takes the counter past the depth.
+     - high
+     - Every credit counter of P is held at the full depth while output P is
+       down, and arriving credits are ignored. The voted ``P_ready_i``
+       register resets to 0.
+     - Link model. ``core_reset`` and ``local`` pulse ``rst_ni`` with
+       credits in flight and check that no output sends beyond its credits.
+   * - L3
+     - The sender's own ``P_ready_o`` is still low while the receiver is
+       ready. It grants a head that the receiver ignores, and the body is
+       then accepted at an idle VC. The head's credit never returns.
+     - high
+     - Output P is up only when port P is enabled, the voted ``P_ready_i``
+       is high and the own ``P_ready_o`` is high.
+     - Link model. ``enables`` disables and re-enables a port whose input
+       holds flits behind a blocked output, with a neighbour that keeps its
+       ready up.
+   * - L4
+     - The receiver's core is reset for one cycle right after the sender
+       granted a head and a body. ``P_ready_o`` is low for two cycles, the
+       head is ignored and the body lands at an idle VC.
+     - high
+     - ``P_ready_o`` stays low for at least 3 cycles once it falls (the
+       round trip of the ready, allocation and output registers). The RTL
+       uses 4.
+     - Link model (fails with a minimum of 2). ``core_reset`` and ``local``
+       pulse ``rst_ni`` for a few cycles right after traffic and check that
+       no headless body is delivered or counted.
 
-The floorplan at the 44% outline remains the highest risk. If the eight
-macros cannot be arranged at 44% after three distinct attempts, the smallest
-outline that routes is recorded with its figures.
+The floorplan was the highest risk, and it is the one requirement missed. No
+arrangement of the eight macros routes at the 44% outline after three
+distinct attempts (fp1 to fp3). The layout uses the smallest outline whose
+trial route came near closing, 1,931 um (fp4), at 26.9% routed (pr1).

@@ -2,10 +2,11 @@
 Mesh router tile integration notes
 ====================================
 
-The tile is a hard block of about 1,700 x 1,700 um with eight SRAM macros
-inside and a 200 x 200 um keep-out at its NE corner. The SoC uses nine of
-them in a 3x3 mesh, one per compute tile. The outline is a trial until RTL
-freeze, and the figures here follow it.
+The tile is a hard block of 1,931 x 1,931 um with eight SRAM macros inside
+and a 200 x 200 um keep-out at its NE corner. The SoC uses nine of them in a
+3x3 mesh, one per compute tile. The outline is the one used by the current
+layout (specification, section Floorplan). It is larger than the
+specification's 44% outline, which does not route with the eight macros.
 
 Placing the block
 =================
@@ -13,8 +14,9 @@ Placing the block
 * Place every tile at R0. Mirroring would swap the east and west or the
   north and south ports.
 * Tiles of one mesh row share the same y and tiles of one column the same x,
-  so facing mesh pins line up (see Pins).
-* The NE keep-out (x 1,500 to 1,700, y 1,500 to 1,700 in block coordinates)
+  so the ports of neighbours face each other (see Pins for the offset within
+  a link).
+* The NE keep-out (x 1,731 to 1,931, y 1,731 to 1,931 in block coordinates)
   is the site of the dose and process monitor. The block has no cells,
   macros or wires below met5 there, and its met5 supply straps pass over it.
   The top places the monitor there and routes it on met1 to met4 from the
@@ -25,19 +27,29 @@ Placing the block
 Pins
 ====
 
-Each mesh port is centred on its own edge, at a 2.76 um pitch on the north
-and south edges and 2.72 um on the east and west edges, 460 to 466 um long.
-Facing edges of two neighbours pair pin for pin at the same coordinate:
-``south_in_flit_i[k]`` of a tile lies opposite ``north_out_flit_o[k]`` of the
-tile below it, ``south_ready_o`` opposite ``north_ready_i``, and so on. The
-north edge therefore mirrors the roles of the south edge, and the west edge
-those of the east edge.
+North and south pins are on met4, west and east pins on met3. Each mesh port
+(158 pins) is centred on its own edge at 965.5 um, at a 2.76 um pitch on the
+north and south edges (748.8 to 1,182.2 um) and 2.72 um on the west and east
+edges (752.0 to 1,179.0 um).
+
+Every port keeps the same order along its edge: ``P_in_flit_i[0]`` to
+``[63]``, ``P_in_valid_i``, ``P_in_vc_i``, ``P_in_credit_o``,
+``P_in_credit_vc_o``, ``P_out_flit_o[0]`` to ``[63]``, ``P_out_valid_o``,
+``P_out_vc_o``, ``P_out_credit_i``, ``P_out_credit_vc_i``, ``P_ready_o``,
+``P_ready_i``, each bus from bit 0. The order runs west to east on the north
+and south edges and south to north on the west and east edges. Facing edges
+of two neighbours therefore carry the same names at the same coordinate
+(``south_in_flit_i[k]`` of a tile lies opposite ``north_in_flit_i[k]`` of the
+tile below it), and every link wire is offset by 76 pin positions along the
+edge between its two ends: 209.76 um between north and south edges, 206.72 um
+between east and west edges. The top must route that offset in the channel
+between the tiles.
 
 The south edge carries, from west to east:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 20 28
+   :widths: 40 12 24 24
 
    * - Pins
      - Count
@@ -45,35 +57,37 @@ The south edge carries, from west to east:
      - Pitch
    * - ``scan_in_i[15:0]``, ``scan_en_i[2:0]``, ``test_mode_i[2:0]``
      - 22
-     - 70.0 to 185.9
-     - 5.52 um
+     - 40.1 to 78.8
+     - 1.84 um
    * - AXI4-Lite, ``axi_*``
      - 112
-     - 215.0 to 521.4
-     - 2.76 um
+     - 88.8 to 293.0
+     - 1.84 um
    * - ``rst_cfg_ni``, ``clk_cfg_i``, ``clk_i``, ``rst_ni``
      - 4
-     - 560, 570, 580, 590
-     - at the west column gap
+     - 708.8, 718.8, 728.8, 738.8
+     - 10 um
    * - south port, ``south_*``
-     - 170
-     - 616.8 to 1,083.2
-     - 2.76 um, centred at 850
+     - 158
+     - 748.8 to 1,182.2
+     - 2.76 um, centred at 965.5
    * - local port, ``local_*``
-     - 170
-     - 1,170.0 to 1,636.4
-     - 2.76 um
+     - 158
+     - 1,192.2 to 1,481.0
+     - 1.84 um
    * - ``scan_out_o[15:0]``
      - 16
-     - 1,646.0 to 1,687.4
-     - 2.76 um
+     - 1,491.0 to 1,518.6
+     - 1.84 um
 
-Within the south port the order is ``south_in_flit_i[63:0]``, the input
-valid, VC, credit and credit VC copies, ``south_ready_o``, ``south_ready_i``,
-the output credit, valid and VC copies, then ``south_out_flit_o[63:0]``. The
-local port keeps the same order. This table is the proposed order, and the
-pin placement script confirms it and writes the final positions, which the
-LEF then carries.
+Groups are 10 um apart. The AXI pins run in the order ``awvalid``,
+``awready``, ``awaddr``, ``awprot``, ``wvalid``, ``wready``, ``wdata``,
+``wstrb``, ``bvalid``, ``bready``, ``bresp``, ``arvalid``, ``arready``,
+``araddr``, ``arprot``, ``rvalid``, ``rready``, ``rdata``, ``rresp``, each bus
+from bit 0, and the local port in the order of a mesh port. The x values
+are those the pin script computes, and each pin then snaps to the nearest
+met4 track (less than 0.5 um away). The LEF of the routed block carries the
+final positions.
 
 Clocks
 ======
@@ -93,22 +107,26 @@ Clocks
      - the same source divided by two, each rising edge aligned with every
        other ``clk_i`` rising edge
 
-The block balances its ``cfg_clk`` tree to the ``core_clk`` tree (about
-3.5 ns of insertion at the slow corner), and times the paths between the two
-domains as synchronous. Any offset between the two pins, and the skew between
-neighbouring tiles' clocks, are checked by the flat timing run over the top
-and the tiles. In ``shift`` both pins run at 40 ns.
+The block balances its ``cfg_clk`` tree to the ``core_clk`` tree and times
+the paths between the two domains as synchronous. Insertion at the slow
+corner is 3.4 to 4.1 ns in pr1-ring-1931. Any offset between the two pins,
+and the skew between neighbouring tiles' clocks, are checked by the flat
+timing run over the top and the tiles. In ``shift`` both pins run at 40 ns.
 
 Resets
 ======
 
 ``rst_ni`` (core) and ``rst_cfg_ni`` (configuration) are asynchronous,
 active low, and may be asserted together or alone. Each is released through
-a synchronizer inside the block, so its clock must run for three edges after
-release before the block responds. A transient on either reset net resets its
-whole domain, so the top keeps these nets short and drives them from a
-hardened source. What each reset does alone is in the *Mesh router tile
-specification*, section Resets.
+a synchronizer inside the block. After ``rst_ni`` rises, each enabled port
+raises ``P_ready_o`` at the sixth ``clk_i`` edge. The AXI port accepts a
+request at the second ``clk_cfg_i`` edge after the later of the two
+synchronized releases. A configuration reset drops any AXI transaction in
+progress without a response, so the AXI master must be reset with
+``rst_cfg_ni``. A transient on either reset net resets its whole domain, so
+the top keeps these nets short and drives them from a hardened source. What
+each reset does alone is in the *Mesh router tile specification*, section
+Resets.
 
 A tile is brought up by releasing both resets, writing TILE with its mesh
 coordinates, and then setting PORT_ENABLE for the local port and every port
@@ -127,22 +145,26 @@ Neighbour links
 * At the mesh boundary a port has no neighbour. Tie its ``P_in_valid_i``,
   ``P_out_credit_i`` and ``P_ready_i`` to 0 and leave it disabled. A head
   addressed outside the mesh then finds its output down and is drained.
-* The local interface must start each VC at ``LOCAL_OUT_DEPTH`` (8) free
-  slots, return one credit per flit it removes, and treat the tile's
-  ``local_ready_o`` by the same rules as a mesh neighbour.
+* The local interface follows the link rules of the specification (section
+  Links) in both directions. It starts each VC at ``LOCAL_OUT_DEPTH`` (8)
+  free slots, returns one credit per flit it removes, sends to the tile
+  (8 credits per VC) only while ``local_ready_o`` and its own ready are
+  high, and holds its counters at the full depth while that link is down.
 
 Power
 =====
 
-The standard cells and the SRAMs share one supply pair (VDD and VSS), which
-leaves the block as horizontal met5 straps, 3.2 um wide at a pitch of
-54.4 um, reaching the west and east edges. The top joins them on met5 at
-those edges.
+The standard cells and the SRAMs share one supply pair, ``VPWR`` and
+``VGND``. The block's supply pins are its horizontal met5 straps, 1.6 um wide
+at a pitch of 40.8 um per net, which span the core from x 10.12 to
+1,919.12 um, about 10 um inside the west and east edges. The top joins them
+on met5 from those edges.
 
 The block's static drop is held within 2.5% of the supply per rail, counted
-from the strap ends, with 6 mW per SRAM macro. The estimate is about 0.35% at
-about 100 mW. In the chip the drops of the levels add, so the top's own drop
-to the strap ends must stay within the chip's budget less the block's 2.5%.
+from the strap ends, with 6 mW per SRAM macro. The estimate is about 8 mV at
+about 100 mW, and the sign-off IR run has not been made yet. In the chip the
+drops of the levels add, so the top's own drop to the strap ends must stay
+within the chip's budget less the block's 2.5%.
 
 Hand-off views
 ==============

@@ -10,7 +10,7 @@ map, and the outcome wherever two requests can meet on one register or
 resource. Function and structure are in the *Mesh router tile specification*.
 
 Widths are given for a general ``NUM_VCS`` with ``VCW = $clog2(NUM_VCS)``,
-so ``3*VCW`` is 6 at the default of 4 VCs. A *cycle* is one ``clk_i`` period,
+so ``3*VCW`` is 3 at the built value of 2 VCs. A *cycle* is one ``clk_i`` period,
 and cycle *n* is the period that follows rising edge *n*.
 
 
@@ -146,7 +146,7 @@ Each of the five router ports has these pins, with ``P`` standing for
      - 3
      - the neighbour accepts flits from this tile on port P, three copies
 
-A port has 170 signal pins at ``NUM_VCS`` = 4. On a mesh link, ``P_out_*`` of
+A port has 158 signal pins at ``NUM_VCS`` = 2. On a mesh link, ``P_out_*`` of
 one tile drives ``P_in_*`` of the neighbour (``north_out_*`` to the northern
 neighbour's ``south_in_*``), the credit pins pair up the same way, and
 ``P_ready_o`` drives the neighbour's ``P_ready_i``.
@@ -240,16 +240,19 @@ Transfers
 ---------
 
 * A flit is transferred on input P in a cycle in which the majority of
-  ``P_in_valid_i`` is 1 and ``P_ready_o`` is 1. Valid in a cycle where
-  ``P_ready_o`` is 0 is ignored. The flit is not stored, no credit returns
-  and no counter changes.
+  ``P_in_valid_i`` is 1 and ``P_ready_o`` is 1, whatever ``P_ready_i``.
+  Valid in a cycle where ``P_ready_o`` is 0 is ignored. The flit is not
+  stored, no credit returns and no counter changes.
+* A flit whose VC number (majority of ``P_in_vc_i``) is ``NUM_VCS`` or above
+  is ignored in the same way. At ``NUM_VCS`` = 2 no such number exists.
 * The sender must hold a credit for the VC of every flit it sends. The tile
   never sends a flit on P without a credit for its output VC.
 * The tile sees ``P_ready_i`` through its link register. If the majority of
-  ``P_ready_i`` falls in cycle *n*, the tile may still send flits in cycles
-  *n+1* and *n+2*, and sends nothing on P from cycle *n+3* until it has
-  sampled ``P_ready_i`` high again. A receiver whose ready is low ignores the
-  late flits, and the packet they belong to is closed by an abort tail.
+  ``P_ready_i`` falls in cycle *n*, the tile may still send a flit in cycle
+  *n+1*, and sends nothing on P from cycle *n+2* until output P is up again
+  (see Readiness). A flit granted before the fall but not yet in the output
+  register is dropped there. A receiver whose ready is low ignores the late
+  flit, and the packet it belongs to is closed by an abort tail.
 * One credit returns in each cycle in which the majority of ``P_in_credit_o``
   is 1, for the VC on ``P_in_credit_vc_o``. At most one credit per cycle
   returns on a link.
@@ -269,18 +272,18 @@ Credit depths
    * - Buffer
      - Credits per VC
    * - each mesh input of the tile
-     - ``floor(256/NUM_VCS)`` (64 at 4 VCs)
+     - ``floor(256/NUM_VCS)`` (128 at 2 VCs)
    * - the local input of the tile
-     - ``floor(16/NUM_VCS)`` (4 at 4 VCs)
+     - ``floor(16/NUM_VCS)`` (8 at 2 VCs)
    * - the neighbour's mesh input, seen by a mesh output
      - ``floor(256/NUM_VCS)``
    * - the local interface, seen by the local output
      - ``LOCAL_OUT_DEPTH`` (8)
 
-A sender starts with these credits and loads them again, for every VC of P,
-each time it sees ``P_ready_i`` rise. A sender sees ``P_ready_o`` of the tile
-rise only when all the tile's input buffers of P are empty, so a reload never
-overstates the space.
+A sender starts with these credits. While output P is down, every counter
+of P is held at its full depth and credits arriving on P are ignored. A
+sender sees ``P_ready_o`` of the tile rise only when all the tile's input
+buffers of P are empty, so the full depth never overstates the space.
 
 A head through the tile
 -----------------------
@@ -309,8 +312,8 @@ contention, the VC empty and credit at the east output:
      - (in traversal)
    * - 4
      -
-     - ``east_out_valid_o`` = 111, ``east_out_vc_o`` = lowest free class-0
-       VC with credit, ``east_out_flit_o`` = corrected flit
+     - ``east_out_valid_o`` = 111, ``east_out_vc_o`` = 0 (the class-0 VC),
+       ``east_out_flit_o`` = corrected flit
 
 The head is on the output pins three cycles after the edge that sampled it
 (edge 1 to edge 4). When the VC already has flits in the SRAM, or a refill
@@ -321,48 +324,37 @@ Local credit loop
 -----------------
 
 For a local interface that registers its output and the credits it receives,
-one local VC with four credits and a flit to send in every cycle:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - Cycle
-     - ``local_in_valid_i``
-     - ``local_in_credit_o``
-   * - 0 to 3
-     - 1 (four flits, credits 4 to 0)
-     -
-   * - 3 to 6
-     -
-     - 1 (one credit per flit)
-   * - 4
-     - 0 (no credit)
-     -
-   * - 5 to 8
-     - 1 (credits returned in cycles 3 to 6)
-     -
-
-One VC alone carries four flits in every five cycles (0.8 flit per cycle).
-Two or more VCs carry one flit per cycle.
+a credit spent on a flit sent in cycle 0 is back on ``local_in_credit_o`` in
+cycle 3 and can be spent again in cycle 5. With 8 credits per VC, one local
+VC alone sends a flit in every cycle. (At ``NUM_VCS`` = 4 it would have 4
+credits and send 4 flits in every 5 cycles.) The local output starts each VC
+at ``LOCAL_OUT_DEPTH`` = 8, which covers the same loop seen from the
+interface.
 
 Readiness and closing
 ---------------------
 
+* ``P_ready_o`` falls at the second rising edge of ``clk_i`` after the
+  majority of ``P_ready_i`` falls, at the first edge after port P is
+  disabled, and with a core reset. It stays low for at least 4 cycles and
+  rises only when port P is enabled, every input buffer of P is empty and no
+  packet of P is open. It follows a falling edge of ``P_ready_i``, not its
+  level, so it may rise again while ``P_ready_i`` is still low.
+* Output P is up while port P is enabled, the majority of ``P_ready_i`` is 1
+  and ``P_ready_o`` is 1. While it is down the tile sends nothing on P,
+  drains every packet that holds one of P's output VCs from then on to its
+  tail, and drains every new head routed to P.
 * Input P is open while ``P_ready_o`` is 1 and the majority of ``P_ready_i``
-  is 1. When it closes, every VC of input P that holds part of a packet
+  is 1. While it is closed, every VC of input P that holds part of a packet
   (head accepted, tail not yet) is closed with an abort tail,
-  0x2FBF_FFFF_FFFF_FFFF, on the same output VC as the packet, after every flit
-  of the packet that the tile had accepted. Abort tails of several VCs are
-  written in ascending VC order. No credit is returned for an abort tail and
-  no counter changes.
-* A flit accepted in the cycle in which input P closes belongs to the packet
-  and comes before its abort tail.
-* While the majority of ``P_ready_i`` is 0, or port P is disabled, output P
-  is down. The tile sends nothing on P, drains every packet that holds one
-  of P's output VCs from then on to its tail, and drains every new head
-  routed to P. Each head drained counts once in DROPPED of its input, and a
-  packet whose drain starts after its head left is not counted.
+  0x2FBF_FFFF_FFFF_FFFF, after every flit of the packet that the tile had
+  accepted. Abort tails of several VCs are written one per cycle, lowest VC
+  first. No credit is returned for an abort tail and no counter changes.
+* A flit accepted in the cycle in which input P closes, or while only
+  ``P_ready_i`` is low, belongs to the packet and comes before its abort
+  tail.
+* Each head drained counts once in DROPPED of its input. A packet whose drain
+  starts after its head left is not counted.
 * The neighbour is expected to do the same, so a packet that the tile
   receives is always whole, or closed by the neighbour's abort tail.
 
@@ -429,23 +421,35 @@ Access rules
   with ``axi_wstrb_i[0]`` = 0 leaves them unchanged and returns OKAY.
 * A counter is cleared by any accepted write to its address, whatever the
   data and strobes.
-* Each write needs both AW and W, in either order. The slave holds at most
-  one write and one read at a time. ``axi_awready_o`` and ``axi_wready_o``
-  may stay low until the previous write's B handshake, and ``axi_arready_o``
-  until the previous R handshake.
-* A write changes its register at the ``clk_cfg_i`` edge that completes the
-  later of its AW and W handshakes, and ``axi_bvalid_o`` rises at that edge.
-* A counter clear takes effect at the next ``clk_i`` edge after that, so a
-  read whose AR handshake comes at or after the B handshake sees the cleared
-  count (plus any events since).
-* A counter or PORT_STATUS read returns the value as it stood at a ``clk_i``
-  edge no more than one ``clk_cfg_i`` cycle before ``axi_rvalid_o`` rises.
 * Counters saturate at 0xFFFF.
-* The AXI port accepts nothing (``axi_awready_o``, ``axi_wready_o`` and
-  ``axi_arready_o`` low) while either domain is in reset. A core reset alone
-  only delays a transaction that is in progress. A configuration reset
-  abandons it, so the master must not rely on a transaction that overlaps
-  ``rst_cfg_ni``.
+
+Handshakes and timing
+---------------------
+
+All edges in this section are rising edges of ``clk_cfg_i`` unless stated.
+
+* AW and W are accepted in either order, each held until the write is
+  performed. ``axi_awready_o`` is high only while no write address is held
+  and no B response is pending, ``axi_wready_o`` likewise for write data,
+  and ``axi_arready_o`` only while no R response is pending.
+* The write is performed at the edge after both AW and W are held, and
+  ``axi_bvalid_o`` rises at that edge. With AW and W together and
+  ``axi_bready_i`` high, a write takes 3 cycles. A read returns its data with
+  ``axi_rvalid_o`` at the edge after the AR handshake and takes 2 cycles.
+* Read data is taken at the AR handshake edge from the state before that
+  edge.
+
+Let F be the edge that raises ``axi_bvalid_o`` of a write.
+
+* TILE and PORT_ENABLE change at F. A read whose AR handshake is at or
+  before F returns the old value, and one after F the new value.
+* A counter is cleared at the ``clk_i`` edge F + 12.8 ns. The count that
+  would land at that same edge (an event in the core cycle that ends at F)
+  is lost, and every count that lands from F + 25.6 ns on is kept. Each
+  accepted write clears exactly once. A read whose AR handshake is at or
+  before F returns the count before the clear.
+* A counter or PORT_STATUS read returns the value as it stood at the AR
+  handshake edge.
 
 
 Resets
@@ -461,15 +465,19 @@ Core reset
   ``P_in_credit_o`` goes to 0 at once, every buffer is emptied, every error
   counter and all core control state are cleared. TILE and PORT_ENABLE keep
   their values.
-* When ``rst_ni`` rises before clock edge *a*, the synchronizer ends the
-  reset after edge *a+1*, and each enabled port raises ``P_ready_o`` at edge
-  *a+2*. If ``rst_ni`` rises within the setup window of edge *a*, every step
-  may come one edge later.
+* When ``rst_ni`` rises before ``clk_i`` edge *a*, the internal reset ends
+  after edge *a+1*, and each enabled port raises ``P_ready_o`` at edge
+  *a+5*, the sixth edge after the release. If ``rst_ni`` rises within the
+  setup window of edge *a*, every step may come one edge later.
 * The first flit accepted after the reset is one whose valid is high in the
-  first cycle with ``P_ready_o`` at 1 (cycle *a+2*). It is handled like any
+  first cycle with ``P_ready_o`` at 1 (cycle *a+5*). It is handled like any
   other flit.
-* Output credit counters start full, and a sender to the tile reloads its
-  own when it sees ``P_ready_o`` rise.
+* Output credit counters are at the full depth, and the tile sends on P only
+  once output P is up.
+* On the AXI port, ``axi_awready_o``, ``axi_wready_o`` and ``axi_arready_o``
+  are low while the reset lasts. A write whose AW is held completes after the
+  reset, with its W held off until then. A pending B or R response is still
+  delivered during the reset.
 
 Configuration reset
 -------------------
@@ -480,13 +488,20 @@ Configuration reset
   so the tile drains what it holds and closes cut packets as in Link
   protocol. The counters and the rest of the core state are kept, and count
   the drained packets.
+* Held AW and W and a pending B or R response are dropped, without a B
+  response. The AXI master must be reset with this domain.
 * After ``rst_cfg_ni`` rises, every port stays disabled until PORT_ENABLE is
   written. A flit presented in the first cycle after the reset is therefore
   ignored.
-* An AXI request presented in the first cycle after either reset waits, with
-  its ready low, until both domains are out of reset (at the earliest at the
-  third ``clk_cfg_i`` edge after ``rst_cfg_ni`` rises), and then completes
-  normally.
+
+AXI requests across a reset
+---------------------------
+
+While either synchronized reset is low, ``axi_awready_o``, ``axi_wready_o``
+and ``axi_arready_o`` are 0. A request that waits through a reset is
+accepted at the second ``clk_cfg_i`` edge after the later of the two
+synchronized releases, and then completes normally.
+
 
 
 Where requests meet
@@ -498,27 +513,30 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - AXI write to a counter and a counted event at the same core edge
-     - The clear wins and that event is not counted. Events at later edges
-       count from 0.
-   * - Read and write of one register, AR handshake at the edge that
-       completes the write
-     - Order is free. The read returns the old or the new value, never a mix.
-       A read accepted after the B handshake returns the new value.
+   * - AXI write to a counter and a counted event
+     - The clear wins against the count that lands at the same ``clk_i``
+       edge (F + 12.8 ns, see Handshakes and timing), and that event is lost.
+       Counts landing later are kept.
+   * - Read and write of one register
+     - Decided by edges. A read whose AR handshake is at or before F returns
+       the old value, and a later one the new value, never a mix.
    * - AW, W and AR valid together
-     - Order between the write and the read is free. Each completes as above.
+     - With nothing pending, all three are accepted at the same edge. The
+       read returns the old value, because the write is performed at the
+       next edge.
    * - Two heads in one cycle for the same output port
      - One output grant per cycle. The winner takes the lowest free output VC
-       of its class with credit. The other head waits and takes the next
-       free VC, or waits for one. Which input wins is free, but a requesting
-       input is granted within four grants of that output (five at the local
-       output).
+       of its class with credit (at ``NUM_VCS`` = 2 the one VC of its class).
+       The other head waits for a free VC. Which input wins is free, but a
+       requesting input is granted within four grants of that output (five
+       at the local output). After reset the lowest-numbered requesting
+       input wins first.
    * - A tail freeing an output VC and a head wanting it
      - A VC freed by a tail granted at edge *n* can be taken by a head
        granted at edge *n+1* or later.
    * - Two VCs of one input ready in the same cycle
      - One pop per input per cycle, grants and drains alike, chosen round
-       robin among the VCs. Which VC goes first is free.
+       robin among the VCs. VC 0 goes first after reset.
    * - PORT_ENABLE bit P cleared while a packet crosses P
      - From the ``clk_i`` cycle after the write edge, output P is down. The
        packet that holds an output VC of P is drained from then on to its
@@ -527,9 +545,9 @@ Where requests meet
        are forwarded or drained by their own outputs, and a packet cut on
        input P gets an abort tail.
    * - PORT_ENABLE bit P set
-     - Output P is up from the next cycle if ``P_ready_i`` is high.
-       ``P_ready_o`` rises at the first ``clk_i`` edge at which every input
-       buffer of P is empty.
+     - ``P_ready_o`` rises at the first ``clk_i`` edge at which every input
+       buffer of P is empty, no packet of P is open and it has been low for
+       4 cycles. Output P is up from then on if ``P_ready_i`` is high.
    * - TILE written while traffic flows
      - A head keeps the route computed when it entered staging or the local
        buffer. Heads written later use the new coordinates.
@@ -543,10 +561,21 @@ Where requests meet
    * - SRAM write and read of one address
      - Never in the same cycle. A word can be read from the edge after its
        write.
-   * - ``P_ready_i`` rise and a credit for P at the same edge
-     - The reload wins. Every counter of P holds the full depth.
+   * - A credit for P while output P is down
+     - Ignored. Every counter of P holds the full depth.
+   * - A flit granted to P and a fall of ``P_ready_i`` before it reaches the
+       output register
+     - The flit is dropped at the output register, and its credit is
+       restored by the full depth.
    * - Body or tail at an idle input VC
-     - Discarded and counted in DROPPED, no output VC is touched.
+     - A clean one is discarded and counted in DROPPED, and no output VC is
+       touched. An uncorrectable one is taken as a head and drained to its
+       tail.
+   * - Abort tail due while a flit arrives or the refill register writes
+       staging
+     - The abort tail waits. It is written in a later cycle with the VC's
+       SRAM part empty, no read in flight, a free staging entry, an idle
+       refill register and no arrival.
    * - Flit in the cycle before ``P_ready_o`` rises (during or after a
        reset, or while a port is disabled)
      - Ignored. No credit and no count.
@@ -555,4 +584,5 @@ Where requests meet
    * - Flit in the first cycle after a configuration reset
      - Ignored, because every port is disabled.
    * - AXI request in the first cycle after either reset
-     - Held off by its ready and served once both domains are out of reset.
+     - Held off by its ready and accepted at the second ``clk_cfg_i`` edge
+       after the later synchronized release.

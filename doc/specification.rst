@@ -5,8 +5,8 @@ Mesh router tile specification
 The mesh router tile (``mesh_router``) is one flat sky130hd block that moves
 64-bit coded flits between four mesh neighbours and the local network
 interface of a compute tile at 78.125 MHz. It has five ports (north, east,
-south, west, local), wormhole switching, four virtual channels (VCs) per input
-in two message classes, credit flow control and XY routing. Each mesh input
+south, west, local), wormhole switching, two virtual channels (VCs) per input,
+one per message class, credit flow control and XY routing. Each mesh input
 buffers its flits in two 256x32 SRAM macros, the local input in 16 flit
 registers. Route compute, VC and switch allocation and every control flop are
 triplicated with a voter per replica, and every stored or transmitted flit
@@ -16,9 +16,8 @@ of these tiles in a 3x3 mesh.
 
 The pins, the link signalling at the pins and the register map are given in
 the *Mesh router tile interface*. This document covers the function, the
-structure and the physical plan. Figures marked as estimates rest on synthesis
-estimates or on the SRAM's typical-only timing model and will be replaced by
-run results.
+structure and the physical design. Figures marked as estimates rest on
+hand calculation or on the SRAM's typical-only timing model.
 
 
 Names
@@ -33,7 +32,7 @@ Names
    * - top module, level, sign-off configuration
      - ``mesh_router``
    * - sizing parameters
-     - ``NUM_VCS`` (2, 4 or 6, default 4), ``LOCAL_OUT_DEPTH`` (default 8),
+     - ``NUM_VCS`` (2, 4 or 6, set to 2), ``LOCAL_OUT_DEPTH`` (8),
        ``VCW = $clog2(NUM_VCS)``
    * - modes
      - ``func``, ``shift``
@@ -58,8 +57,8 @@ Names
      - ``u_input_<dir>.u_sram_low.u_macro`` (flit bits 31:0) and
        ``u_input_<dir>.u_sram_high.u_macro`` (bits 63:32)
 
-All figures below are for ``NUM_VCS`` = 4 unless stated. ``NUM_VCS`` is fixed
-after the first synthesis at the value whose cell count lands nearest 38,000.
+All figures below are for ``NUM_VCS`` = 2 unless stated. The RTL keeps 4 and
+6 as legal values, and rules that only matter there are marked.
 
 
 Flits and the SEC-DED code
@@ -140,33 +139,71 @@ receiving register and a single upset wire or flop is masked. No
 combinational path runs from an input pin to an output pin.
 
 Readiness
-  ``P_ready_o`` says that this tile accepts flits on port P. It is high when
-  the core domain is out of reset and port P is enabled, and it rises only
-  once every input buffer of P is empty. A receiver ignores valid while its
-  own ``P_ready_o`` is low. A sender sends nothing on P while its voted
-  ``P_ready_i`` is low, and treats output P as down.
+---------
+
+``P_ready_o`` says that this tile accepts flits on port P. The rules below
+come from the link model (see Protocol models).
+
+* ``P_ready_o`` falls when port P is disabled, during a core reset, and on a
+  falling edge of the voted ``P_ready_i``. It follows the edge and not the
+  level, so the two ends of a link cannot hold each other low.
+* Once low, ``P_ready_o`` stays low for at least 4 core cycles. The model
+  needs 3, the round trip of the ``P_ready_i`` register, the allocation
+  register and the output register into the link register, and 4 leaves one
+  cycle of margin.
+* It rises only when port P is enabled, every input buffer of P is empty and
+  no packet of P is open.
+* ``P_ready_o`` falls at the second rising edge after the neighbour's
+  ``P_ready_i`` pin falls. After a core reset it rises at the fourth edge
+  after the internal reset ends, the sixth edge after ``rst_ni`` rises.
+* The voted ``P_ready_i`` register resets to 0.
+
+Output P is up only while port P is enabled, the voted ``P_ready_i`` is high
+and the tile's own voted ``P_ready_o`` is high. Otherwise it is down, the tile
+sends nothing on P, and every credit counter of P is held at the full depth
+while credits that arrive are ignored. A credit still on the wire from before
+a reset of either tile can therefore never be counted on top of a full
+counter. A flit already granted to P is dropped at the output register only
+if the voted ``P_ready_i`` has fallen since the grant.
+
+A receiver ignores valid while its own ``P_ready_o`` is low. A flit that
+arrives while ``P_ready_o`` is high but the voted ``P_ready_i`` is already
+low is written like any other, and the packet is closed behind it. The link
+model drops such a flit in the write stage instead, so this case is not
+model-checked. Its credit balance was checked by hand (the flit's credit
+returns when it leaves staging, and the sender's counters sit at the full
+depth until its output is up again).
 
 Credits
-  A sender keeps one credit counter per output VC, starting at the
-  receiver's depth for that VC (``floor(256/NUM_VCS)`` = 64 for a mesh
-  neighbour, ``LOCAL_OUT_DEPTH`` = 8 for the local interface). When the voted
-  ``P_ready_i`` rises, every counter of P is loaded with the full depth. A
-  receiver returns one credit when a flit leaves its staging (granted or
-  drained), so at most one credit per cycle returns on a link. No credit is
-  returned for an abort tail, which consumed none.
+-------
+
+A sender keeps one credit counter per output VC, starting at the receiver's
+depth for that VC (``floor(256/NUM_VCS)`` = 128 for a mesh neighbour,
+``LOCAL_OUT_DEPTH`` = 8 for the local interface). A receiver returns one
+credit when a flit leaves its staging or local buffer (granted or drained),
+so at most one credit per cycle returns on a link. No credit is returned for
+an abort tail, which consumed none. A flit whose VC number is ``NUM_VCS`` or
+above is ignored and returns no credit (possible only at ``NUM_VCS`` = 6).
 
 Abort tails
-  Input P is open while its own ``P_ready_o`` and the voted ``P_ready_i`` are
-  both high. When it closes, every VC of input P that has written a head but
-  not yet its tail gets an abort tail, written after everything the VC
-  already holds, through the normal write path (staging when the bypass
-  condition holds, the SRAM otherwise). Downstream therefore always sees whole
-  packets. The abort tails of several VCs are written in ascending VC order,
-  one per cycle, and a VC whose buffer region is full waits until a flit
-  leaves it.
+-----------
 
-The pin-level timing of these rules is in the *Mesh router tile interface*,
-section Link protocol.
+Input P is open while its own ``P_ready_o`` and the voted ``P_ready_i`` are
+both high. In every cycle in which it is closed, each VC of input P that has
+an open packet (a head written to staging, its tail not yet) is given an abort
+tail. At a mesh input the abort tail is written into staging only, never into
+the SRAM, and only in a cycle in which all of these hold:
+
+* the VC's SRAM part is empty and no read for it is in flight,
+* its staging has a free entry,
+* the refill register is idle,
+* no flit arrives from the link register.
+
+Several VCs are served lowest VC first, one per cycle. At the local input an
+abort tail waits for a free buffer entry and a cycle without an arrival.
+Whether a packet is open is tracked at the staging or buffer write, from the
+corrected type of the flit written. Downstream therefore always sees whole
+packets, and the abort tail always follows everything its VC held.
 
 
 Routing and virtual channels
@@ -185,10 +222,12 @@ arbitrates all five inputs, while each mesh output arbitrates the four inputs
 other than its own.
 
 VCs below ``NUM_VCS/2`` carry class 0 (requests) and the others class 1
-(responses). A packet keeps its class from input to output. A head takes the
+(responses), so at ``NUM_VCS`` = 2 VC 0 carries requests and VC 1 responses.
+A packet keeps its class from input to output. A head takes the
 lowest-numbered free output VC of its class that has at least one credit at
 its output, and waits while there is none. A tail frees its output VC when it
-is granted.
+is granted. Both round-robin pointers (VCs at an input, inputs at an output)
+reset to the last index, so after reset the lowest index wins first.
 
 
 Pipeline
@@ -209,10 +248,10 @@ three cycles after edge 1, against the specification's limit of 6.
      - flit, triplicated valid and VC on the pins
      - edge 1, link register (valid gated by own ``P_ready_o``)
    * - Input
-     - full syndrome of the link register's flit, header-only correction of
-       data[55:46], route compute in three replicas, bypass or SRAM choice
-     - edge 2, staging entry with triplicated tags (type, route, bad
-       header), or SRAM port 0 at address ``VC*depth + write pointer``
+     - header-only decode of the link register and the refill register, route
+       compute in three replicas, bypass or SRAM choice
+     - edge 2, staging entry with triplicated tags (type, route, bad header,
+       abort tail), or SRAM port 0 at address ``VC*depth + write pointer``
    * - Allocation
      - per input a round-robin choice among VCs whose staging head can go,
        per output a round-robin choice among requesting inputs, credit check,
@@ -224,6 +263,12 @@ three cycles after edge 1, against the specification's limit of 6.
        decoder (correction and counting) and the crossbar
      - edge 4, output register
 
+Each mesh input has two header-only decoders, one on the link register and
+one on the refill register. Each replica picks its header after decoding,
+which keeps the wide source multiplexer off the tag path. The router holds 9
+header-only decoders (two per mesh input, one at the local input) and 5 full
+decoders. A staging entry keeps the raw word for the full decoder.
+
 A staging head can go when it is a head (or head-tail) with a free output VC
 of its class that has credit at an output that is up, when it is a body or
 tail whose packet's output VC has credit, or when its packet is being drained
@@ -233,7 +278,7 @@ round-robin choice but needs no output.
 The stalls and bypasses are exactly these:
 
 * The link register's flit bypasses the SRAM into its VC's staging when the
-  VC has nothing in the SRAM, no refill in flight, a free staging entry, and
+  VC has nothing in the SRAM, no read in flight, a free staging entry, and
   the refill register is not writing staging in that cycle. Otherwise it is
   written into the SRAM. A full staging queue is never written.
 * Each input has one staging write port, so at most one staging write per
@@ -256,22 +301,22 @@ Refill
 SRAM port 1 reads one flit per cycle per mesh input, for a VC chosen round
 robin among those whose SRAM part is not empty and whose staging occupancy
 plus reads in flight is below 4. A read issued at edge *k* has its data after
-the falling edge, is captured raw in the refill register at edge *k+1*, takes
-the same header correction and route compute as a bypassed flit, and is
-written into staging at edge *k+2*. A read counts as in flight from edge *k*
-to edge *k+2*. With two reads in flight and one entry at the head, four
-staging entries let one VC stream from the SRAM at one flit per cycle without
-waiting for the same cycle's grant. A head that goes through the SRAM leaves
-three cycles later than a bypassed one, on the output pins after edge 7,
-which just meets the limit of 6 cycles.
+the falling edge, is captured raw in the refill register at edge *k+1*, is
+decoded and routed like a bypassed flit, and is written into staging at edge
+*k+2*. A read counts as in flight from edge *k* to edge *k+2*. With two reads
+in flight and one entry at the head, four staging entries let one VC stream
+from the SRAM at one flit per cycle without waiting for the same cycle's
+grant. A head that goes through the SRAM leaves three cycles later than a
+bypassed one, on the output pins after edge 7, which just meets the limit of
+6 cycles.
 
 Local input
 -----------
 
 The local input has no SRAM. Its 16 flit registers are split statically into
-``floor(16/NUM_VCS)`` entries per VC, written at edge 2 with the same header
-correction, route compute and tags as staging. Allocation and traversal are
-the same as for a mesh input.
+``floor(16/NUM_VCS)`` = 8 entries per VC, written at edge 2 with the same
+header correction, route compute and tags as staging, from one header-only
+decoder. Allocation and traversal are the same as for a mesh input.
 
 
 Buffers and credits
@@ -285,22 +330,22 @@ Buffers and credits
      - Size per VC
      - Credits advertised per VC
    * - mesh input, SRAM region
-     - ``floor(256/NUM_VCS)`` = 64 entries
-     - 64
+     - ``floor(256/NUM_VCS)`` = 128 entries
+     - 128
    * - mesh input, staging
      - 4 entries
      - (not advertised)
    * - local input
-     - ``floor(16/NUM_VCS)`` = 4 entries
-     - 4
+     - ``floor(16/NUM_VCS)`` = 8 entries
+     - 8
    * - local output (interface side)
      - ``LOCAL_OUT_DEPTH`` = 8
      - counter start value
 
-A mesh VC holds at most 64 flits (its credits) in 68 places, so its SRAM
-region can never overflow. The two macros of a mesh input share address and
-control and hold flit bits 31:0 and 63:32. At ``NUM_VCS`` = 6 each region is
-42 entries and four SRAM words are unused.
+A mesh VC holds at most 128 credited flits in 132 places, so its SRAM region
+never overflows, and its abort tail takes a staging entry only once the SRAM
+part is empty. The two macros of a mesh input share address and control and
+hold flit bits 31:0 and 63:32.
 
 The local credit loop is five cycles:
 
@@ -311,34 +356,34 @@ The local credit loop is five cycles:
 5. the interface's credit register captures the credit (edge 4), and the
    interface can spend it on the flit it sends in cycle 5.
 
-With four credits per local VC, one VC alone sends four flits in every five
-cycles, or 0.8 flit per cycle (3.5 Gb/s of data at 56 bits per flit). Two or
-more active VCs carry one flit per cycle. The local output uses
-``LOCAL_OUT_DEPTH`` = 8, more than the same loop seen from the interface, so
-it carries one flit per cycle on one VC. A full output moves one flit per
-cycle, 56 x 78.125 MHz = 4.375 Gb/s of data. Mesh VCs, at 64 credits, never
-limit the rate.
+With 8 credits per local VC, more than the loop, one VC alone carries one
+flit per cycle. (At ``NUM_VCS`` = 4 a local VC would have 4 credits and carry
+4 flits in 5 cycles, 0.8 flit per cycle.) The local output uses
+``LOCAL_OUT_DEPTH`` = 8, which covers the same loop seen from the interface.
+A full output moves one flit per cycle, 56 x 78.125 MHz = 4.375 Gb/s of data.
+Mesh VCs, at 128 credits, never limit the rate.
 
 
 Draining and closing
 ====================
 
-Output P is down when port P is disabled or the voted ``P_ready_i`` is low.
 The decision to forward or drain a packet is taken at its head and held to
 its tail, so enables and readiness take effect per VC at packet boundaries.
 
 * A head is drained when its header is uncorrectable, when it routes back out
-  of its own mesh port, or when its output is down. Its packet's flits are
-  popped from staging without traversal, their credits are returned, and the
-  packet is counted once as dropped.
+  of its own mesh port, when its route code is 5 to 7 (only an upset tag can
+  give one), or when its output is down. Its packet's flits are popped from
+  staging without traversal, their credits are returned, and the packet
+  counts once as dropped.
 * A packet that holds an output VC when that output goes down is drained from
-  then on to its tail, and its tail frees the output VC. Such a packet is not
-  counted, since its head was forwarded.
-* An input VC decides head or body from its own state. An idle VC treats the
-  next flit as a head, so a body or tail that reaches an idle VC is discarded
-  and counted as dropped. An active VC treats every flit as a body until one
-  with the tail bit, so a head type inside a packet is carried as a body.
-* When input P closes, its cut packets are closed with abort tails as in
+  then on to its tail, and its tail frees the output VC. It does not count as
+  dropped, since its head was forwarded.
+* An input VC decides head or body from its own state. At an idle VC a clean
+  body or tail is discarded and counts as dropped. An uncorrectable flit at
+  an idle VC is taken as a head and drained to its tail. An active VC treats
+  every flit as a body until one with the tail bit, so a head type inside a
+  packet is carried as a body.
+* When input P closes, its open packets are closed with abort tails as in
   Links.
 
 Uncorrectable body and tail words are forwarded unchanged and counted.
@@ -353,15 +398,19 @@ Each input port has three 16-bit saturating counters in the core domain.
   traversal decoder.
 * Uncorrectable: forwarded words with any other non-zero syndrome at the
   traversal decoder.
-* Dropped: one per drained packet (at its head) and one per stray body or
-  tail discarded at an idle VC.
+* Dropped: one per head drained at an idle VC and one per stray body or tail
+  discarded at an idle VC.
 
 Words that are drained are not decoded and count only as part of the dropped
-packet. The header-only correction at the staging write port counts nothing,
-so a word with a single error is counted once, when it leaves. A counter is
-cleared by a write to its address, and a clear in the same core cycle as an
-event wins. The addresses and the crossing rules are in the interface
-document, section Configuration registers.
+packet. The header-only decoders count nothing, so a word with a single
+error is counted once, when it leaves.
+
+Events are registered before the counters, which keeps the allocation loop
+and the traversal decoders off the counter adders, so a count lands one core
+cycle after its event. A clear wins against the registered event, so an event
+in cycle *c* that meets a clear in cycle *c+1* is lost. The clear timing seen
+from the AXI port is in the interface document, section Configuration
+registers.
 
 
 Configuration
@@ -370,9 +419,16 @@ Configuration
 The configuration registers live in the configuration domain and hold the
 tile coordinates and one enable per port. All ports are disabled after reset.
 Core logic reads the registers on timed synchronous paths, because
-``cfg_clk`` is ``core_clk`` divided by two with aligned rising edges. The
-AXI4-Lite port accepts nothing while either domain is in reset. The map,
-access rules and responses are in the *Mesh router tile interface*, section
+``cfg_clk`` is ``core_clk`` divided by two with aligned rising edges.
+
+The AXI4-Lite slave keeps AW and W each in its own triplet, in either order,
+with the write address held as a decoded register code. The write is
+performed at the next ``cfg_clk`` edge after both are held, which also raises
+``bvalid``. A write therefore takes 3 ``cfg_clk`` cycles and a read 2. A
+triplet reset by both domains' resets gates all three readys, and sets at the
+first ``cfg_clk`` edge after both resets are released, so the port accepts
+nothing while either domain is in reset. The map, the access rules and the
+timing at the pins are in the *Mesh router tile interface*, section
 Configuration registers.
 
 
@@ -385,18 +441,20 @@ alone.
 Core reset (``rst_ni``)
   Every buffer is emptied, the error counters and all core control state are
   cleared, and the configuration is kept. Every ``P_ready_o`` is low from the
-  assertion of ``rst_ni`` until the reset has left the synchronizer, so the
-  neighbours see their output towards this tile go down, drain the packets
-  that held VCs towards it and close the packets that this tile was sending
-  them. Flits presented during the reset are ignored. When it ends, each
-  enabled port raises ``P_ready_o`` and the neighbours reload their credits.
+  assertion of ``rst_ni``, so the neighbours see their output towards this
+  tile go down, drain the packets that held VCs towards it and close the
+  packets that this tile was sending them. Flits presented during the reset
+  are ignored. Each enabled port raises ``P_ready_o`` at the sixth core edge
+  after ``rst_ni`` rises. A write whose AW is held completes after the reset
+  (its W is held off until then), and a pending response is still delivered.
 
 Configuration reset (``rst_cfg_ni``)
   The tile coordinates return to (0, 0) and every enable to 0. Every
   ``P_ready_o`` falls within two core edges and every output is down, so the
   tile drains what it holds (each head drained counts as dropped) and closes
-  its cut packets, while the neighbours close theirs. The counters are kept
-  and the core is not reset.
+  its cut packets, while the neighbours close theirs. Held AW and W and a
+  pending response are dropped without a B response, so the AXI master must
+  be reset with this domain. The counters are kept and the core is not reset.
 
 The pin-level timing after each reset is in the interface document, section
 Resets.
@@ -423,9 +481,10 @@ Modular Redundancy for Wide-Link, Low-Latency NoC Routers*, slides
   has one clock gate per replica, and the gate of replica *r* is forced open
   for one cycle when voter *r* sees a disagreement anywhere in its group.
 * Copy *r* of ``scan_en_i`` and ``test_mode_i`` drives only replica *r*'s scan
-  enables, gate test enables and reset selects, so a transient on one test
-  net upsets at most one replica. The SRAMs are deselected by
-  ``test_mode_i[0]``.
+  enables, gate test enables and reset selects. Copy 0 also drives the test
+  enables, the reset tree and the SRAM deselect of all single-copy logic. A
+  pulse on copy 1 or 2 therefore reaches one replica only, and a pulse on
+  copy 0 reaches replica 0 and the data flops, which the code protects.
 * Outputs to the pins that travel as three copies are the raw replica flops
   (``raw_o``), one wire per replica.
 * One clock tree serves all replicas. Resets are per replica. Each domain has
@@ -436,8 +495,8 @@ Modular Redundancy for Wide-Link, Low-Latency NoC Routers*, slides
   Methodologies in Triple Modular Redundant Circuits*, sections "LTMR And
   Metastability" and "DTMR And Metastability".
 * No two flops of one triplet are closer than 8 um (gap between cell
-  outlines). The placement puts each replica's flops in its own interleaved
-  stripes with an 8 um gap between stripes of different replicas.
+  outlines). Placement puts each replica's flops in its own stripes (see
+  Floorplan, Replica stripes).
 
 
 Units and size
@@ -445,84 +504,57 @@ Units and size
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 55 20
+   :widths: 30 70
 
    * - Unit
      - Function
-     - Cells (estimate)
    * - ``mesh_router``
      - top, port wiring
-     -
    * - ``link_rx``, ``link_tx``
      - link registers, triplicated valid, VC, credit and ready, voters
-     - 800
    * - ``mesh_input`` (x4)
-     - SRAM FIFO per VC, refill register, staging, header correction and
-       route compute at the staging write port
-     - 15,000
+     - SRAM FIFO per VC, refill register, staging, two header-only decoders,
+       route compute at the staging write port, readiness and abort tails
    * - ``local_input``
-     - 16-flit register buffer, header correction, route compute
-     - 2,500
+     - 16-flit register buffer, header-only decoder, route compute,
+       readiness and abort tails
    * - ``secded_decode``
-     - syndrome, correction, flags (5 full, 5 header-only)
-     - 450 each
+     - syndrome, correction, flags (5 full, 9 header-only)
    * - ``switch_alloc``
      - VC and switch allocation, three replicas
-     - 6,000
    * - ``output_port`` (x5)
      - credit counters, output VC state, output register
-     - 3,000
    * - ``crossbar``
-     - 5x5 on the coded flit, the crosspoints that XY routing uses
-     - 1,000
+     - 5x5 on the coded flit, without the four U-turn crosspoints
    * - ``cfg_regs``
-     - AXI4-Lite slave, coordinates, enables
-     - 1,200
+     - AXI4-Lite slave, coordinates, enables, counter clears
    * - ``error_counters``
-     - 15 counters
-     - 1,500
+     - event registers and 15 counters
    * - ``tmr_reg``, ``tmr_voter``
      - triplets and voters
-     - (in the above)
    * - ``clock_gate``, ``reset_sync``, ``sram_256x32``
      - wrappers of the gate cell, synchronizer and macro
-     - 200
 
-The planned total is about 37,000 cells, of which about 10,000 are flops and
-4,200 of those in triplets. The cell area is estimated from Liberty areas:
+The plan estimated about 37,000 cells at ``NUM_VCS`` = 4. The first synthesis
+was run at each legal value, and ``NUM_VCS`` was set to the one nearest the
+specification's estimate of 38,000 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 30 70
 
-   * - Part
-     - Count
-     - Area um2 (estimate)
-   * - data flops with scan (``sdfxtp_1``, 26.3 um2): staging 4,096, local
-       buffer 1,024, link, refill and output registers 896
-     - 6,000
-     - 158,000
-   * - triplet flops with scan and reset (``sdfrtp_1``, 31.3 um2)
-     - 4,200
-     - 131,000
-   * - voters (``maj3_1``, 10.0 um2)
-     - 4,200
-     - 42,000
-   * - other logic, about 8 um2 a cell
-     - 22,800
-     - 182,000
-   * - clock gates and macro pin drivers
-     - 550
-     - 6,000
-   * - taps, one per 28 um of row outside the macros
-     - 17,400
-     - 22,000
-   * - clock tree, repair and hold buffers (about 7%)
-     -
-     - 39,000
-   * - total
-     -
-     - 580,000
+   * - ``NUM_VCS``
+     - Cells, first synthesis
+   * - 2
+     - 36,150
+   * - 4
+     - 56,003
+   * - 6
+     - 80,861
+
+After the input-side and readiness changes, synthesis gives 37,916 cells,
+including the 8 macros, 7,716 registers and 291 clock gates, with
+381,312 um2 of standard cells.
 
 
 Clocks and modes
@@ -581,8 +613,9 @@ uncertainty), because the next capturing edge of the other clock is never
 further away.
 
 The internal budgets at the slow corner, with the space-grade derates, are
-estimates. The aging part is the 8 points of the 1.13 cell
-derate, about 7% of each derated figure.
+the plan's estimates at ``NUM_VCS`` = 4 (4:1 VC arbitration, now 2:1). The
+aging part is the 8 points of the 1.13 cell derate, about 7% of each derated
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +660,9 @@ derate, about 7% of each derated figure.
 The SRAM read path starts at the falling edge (6.4 ns). The macro's read
 arc is 0.34 to 0.48 ns in its typical view, 0.57 ns with the 1.18 derate,
 and about 1 ns of wiring and setup follows, which gives 8.0 ns. That figure
-is an estimate because it rests on the typical-only model.
+is an estimate because it rests on the typical-only model. The routed layout
+of run pr1-ring-1931 (round 4) has +0.034 ns of setup slack and +0.109 ns of
+hold slack, the flow's own figures on extracted wires.
 
 
 Space-grade view
@@ -661,8 +696,8 @@ A script applies these settings to every timing run at build time.
   met4 at double width (0.6 um) and double spacing (0.6 um).
 * The SRAM's 0.04 ns transition limit on its address and write mask pins is
   met by no kit cell at the real load. Every macro input pin has its own
-  driver within about 20 um, the SDC sets a limit on those pins that such a
-  driver can meet, and they are listed as macro pins with that reason.
+  driver within about 20 um, and those pins are listed as macro pins with
+  that reason.
 
 Figures that rest on the macros' timing are estimates.
 
@@ -670,284 +705,356 @@ Figures that rest on the macros' timing are estimates.
 Floorplan
 =========
 
-The outline is a trial until RTL freeze, when it is set from the measured
-cell area at 44% utilization. Utilization here is the standard-cell area of
-the routed design (taps included, fill and decap excluded) over the core area
-less the macros and the keep-out. (The sign-off's own utilization figure
-counts the macros in, and would read about 73% for the same layout.)
+Utilization here is the standard-cell area (taps included, fill and decap
+excluded) over the core area less the macros and the keep-out.
 
-Outline
--------
+Outline at 44%
+--------------
 
-Each macro is 479.78 x 397.5 um (the kit's LEF), 190,712 um2, and the eight
-take 1,525,700 um2. With the keep-out of 40,000 um2, 580,000 um2 of cells at
-44% need a core of 1,318,000 + 1,525,700 + 40,000 = 2,883,700 um2, a square of
-1,698 um. We use 1,700 x 1,700 um, which gives 1,324,300 um2 for cells and
-43.8% at the estimate. Coordinates below are in um from the lower-left
-corner, and the core fills the die.
-
-The macros sit in three rows of sites with 110 um bands at the north and
-south edges, 60 um bands at the west and east edges, column gaps of
-(1,700 - 120 - 3 x 479.78) / 2 = 70.33 um and row gaps of
-(1,700 - 220 - 3 x 397.5) / 2 = 143.75 um.
+The floorplan script derives the specification's 44% outline from the
+synthesized netlist. For the netlist above it prints (floorplan stage of
+pr1-ring-1931):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 60 40
 
-   * - Site
-     - x (lower left)
-     - y (lower left)
-     - Macros
-   * - top west, top centre
-     - 60.00, 610.11
-     - 1,192.50
-     - north low, north high (MX)
-   * - top east
-     - 1,160.22
-     - 1,192.50
-     - none (keep-out), logic
-   * - middle west, middle centre
-     - 60.00, 610.11
-     - 651.25
-     - west low, west high (R0)
-   * - middle east
-     - 1,160.22
-     - 651.25
-     - east low (MX)
-   * - bottom west, bottom centre
-     - 60.00, 610.11
-     - 110.00
-     - south low, south high (R0)
-   * - bottom east
-     - 1,160.22
-     - 110.00
-     - east high (R0)
+   * - Item
+     - um2
+   * - synthesized standard cells
+     - 381,312
+   * - scan flops, growth over plain flops
+     - 48,515
+   * - clock tree and repair, 20% of the cells
+     - 76,262
+   * - routed cells
+     - 506,090
+   * - free area at 44% (taps take 1.6% of it)
+     - 1,194,815
+   * - eight macros, 479.78 x 397.5 um each
+     - 1,525,700
+   * - keep-out inside the core
+     - 36,100
+   * - core, 1,660.3 um square
+     - 2,756,616
 
-The columns span x 60.00 to 539.78, 610.11 to 1,089.89 and 1,160.22 to
-1,640.00, and the rows y 110.00 to 507.50, 651.25 to 1,048.75 and 1,192.50
-to 1,590.00. The floorplan script places each macro by its instance name and
-snaps it to the row grid, keeping each top edge about 0.8 um above a multiple
-of 6.9 um, which has routed cleanly for these macros on this kit.
+With a 10 um margin this gives a die of 1,682 um (fp4-ring-outline). The 20%
+growth comes from the placed runs, which measured 506,000 to 515,000 um2 of
+cells and taps against 441,600 um2 at the floorplan of the earlier netlist,
+whose 44% outline (with 10% growth) was 1,651 um.
+
+Why the 44% outline does not route
+----------------------------------
+
+The macro LEF obstructs met4 from x 7.1 to 472.7 um of each macro, so no
+vertical wire crosses a macro and met5 is the only layer over one. All
+vertical traffic must pass a channel between macros or a side band. Three
+distinct arrangements were placed at 1,651 um and routed globally:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Run
+     - Arrangement
+     - Overflow (tracks)
+     - Gcells over 100%
+   * - fp1-grid-1651
+     - three by three grid less the NE slot
+     - 121,514
+     - 52.2%
+   * - fp2-ring-1651
+     - open middle ("ring")
+     - 51,397
+     - 19.1%
+   * - fp3-brick-1651
+     - centred middle pair ("brick")
+     - 88,263
+     - 39.0%
+
+None routes. The ring was then stepped up in size (fp4-ring-outline). Up to
+1,891 um its column channels still overflow over their whole height. At
+1,931 um the trial route has 511 tracks of overflow and no gcell above its
+capacity, and larger outlines do no better, because what remains is local to
+the bands where port pins face a macro. The die is therefore 1,931 um, the
+outline used by the current layout. Its utilization is 24.4% at placement
+(fp4-ring-outline) and 26.9% routed (pr1-ring-1931, round 4) against the
+specification's 44%, which is missed.
+
+Outline as built
+----------------
+
+The die is 1,931 x 1,931 um, and the core is x 10.12 to 1,919.12 and
+y 10.88 to 1,920.32 um, on the site and row grid. Coordinates are in um from
+the lower-left corner of the die.
+
+The ring leaves the middle of the die open for the crossbar, the allocator,
+the staging of all inputs and the counters. Macros stand in three columns
+(30 um side bands) and in rows with 60 um bands at the north and south edges.
+Each macro's top edge is snapped 0.8 um above a multiple of 6.9 um, where its
+pins meet the tracks, which moves the bands slightly (63.4 um at the north,
+54.7 um at the south).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 16 26
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+     - Site
+   * - north high
+     - 40.02
+     - 1,459.40
+     - MX
+     - west column, top row
+   * - north low
+     - 724.50
+     - 1,459.40
+     - MX
+     - centre column, top row
+   * - west low
+     - 40.02
+     - 762.50
+     - MX
+     - west column, middle row
+   * - west high
+     - 40.02
+     - 65.60
+     - R0
+     - west column, bottom row
+   * - south low
+     - 724.50
+     - 65.60
+     - R0
+     - centre column, bottom row
+   * - south high
+     - 1,408.98
+     - 65.60
+     - R0
+     - east column, bottom row
+   * - east low
+     - 1,408.98
+     - 679.70
+     - MY
+     - east column, between bottom and under
+   * - east high
+     - 1,408.98
+     - 1,286.90
+     - R180
+     - east column, 40 um under the keep-out
+
+The open middle spans x 519.80 to 1,408.98 and y 463.10 to 1,459.40. The
+channels between macros are 204.7 um wide in the top and bottom rows,
+299.4 um in the west column and 209.7 and 216.6 um in the east column. The
+keep-out takes the east slot of the top row, and east high stands 46.6 um
+below it.
 
 Macro orientation
 -----------------
 
-Macros are placed only at R0, MX, MY or R180 (here R0 and MX), so their met4
-supply bars stay vertical under the horizontal met5 straps. In R0 a macro's
-port-0 pins (write data, write clock, ``addr0[0]`` and the write mask) are on
-its bottom edge, with the rest of the port-0 address and selects on its west
-edge. Its port-1 read data and read clock are on the top edge, and the port-1
-address and select are split between the east and bottom edges. Each pair is turned so that its read
-data faces the row gap where that input's refill register and staging sit.
+Macros are placed only at R0, MX, MY or R180, so their met4 supply bars stay
+vertical under the horizontal met5 straps. In R0 the write port faces down
+and the read data up. The north pair (MX) and the south pair (R0) read into
+the open middle. The two halves of the west pair face each other across the
+west column channel, and those of the east pair across the upper east
+channel.
 
-* North (MX) reads into the upper row gap and takes its writes from the north
-  band.
-* West (R0) reads into the upper row gap and takes its writes from the lower
-  row gap and the west band.
-* South (R0) reads into the lower row gap and takes its writes from the south
-  band.
-* East is the only pair split over two rows, because the keep-out takes the
-  top east site. Both halves read into the lower row gap (middle east
-  mirrored, bottom east upright), and the writes come from the upper row gap
-  and the south band.
+Channels and bands
+------------------
 
-Regions
--------
+The placer packs channels solid unless held back, and global routing then
+overflows there. Every channel narrower than 300 um between macros and every
+side band beside a macro takes cells only up to 60% density, and the first
+40 um at each mouth of a channel is a soft blockage. Rows stop 4 um from the
+macros (their halo), and no row piece narrower than 14 um is kept.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 16 50
-
-   * - Region
-     - Area um2
-     - Expected content
-   * - south band (y 0 to 110)
-     - 187,000
-     - south and local link and output registers, ``cfg_regs``, south and
-       east macro drivers
-   * - north band (y 1,590 to 1,700, x below 1,500)
-     - 165,000
-     - north link and output registers, north macro drivers
-   * - west band (x 0 to 60)
-     - 88,800
-     - west link and output registers
-   * - east band (x 1,640 to 1,700, y below 1,500)
-     - 83,400
-     - east link and output registers
-   * - upper row gap
-     - 227,100
-     - north and west refill and staging
-   * - lower row gap
-     - 227,100
-     - south and east refill and staging, local buffer
-   * - column gaps
-     - 139,800
-     - crossbar, clock trunk, port wires to the gaps
-   * - top east site beside the keep-out
-     - 206,100
-     - switch allocation, output VC state and credit counters, error
-       counters
-   * - total
-     - 1,324,300
-     -
-
-The crossbar and allocator lie between the staging regions and beside the
-keep-out, and this is the tightest spot of the design. The mouths of the
-column gaps get soft placement blockages, so the placer does not pack them
-solid.
-
-Bands and tracks
-----------------
-
-A mesh port has 170 signal pins at ``NUM_VCS`` = 4 (182 at 6). Placed at a
-2.76 um pitch it spans about 466 um, centred on its edge, which for every
-mesh port lies against a macro. The band carries the port's wires sideways to
-the nearest gaps, half to each side.
+A mesh port has 158 signal pins. Where they face a macro, the band carries
+the port's wires sideways, half to each side. The track counts across the
+bands, at the kit's pitches (met1 0.34, met2 0.46, met3 0.68, met4 0.92 um),
+are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 20 20
+   :widths: 34 36 30
 
-   * - Region
+   * - Band
      - Tracks across it
      - Wires along it
-     - Use of the main layer
-   * - north or south band, 110 um
-     - met3 161, met1 323, met5 32
-     - 85 each way
-     - 53% of met3
-   * - west or east band, 60 um
-     - met2 130, met4 65 (less 4 for straps)
-     - 85 each way
-     - 45% of met2 and met4
-   * - row gap, 143.75 um
-     - met3 211, met1 422, met5 42
-     - staging and crossbar buses
-     -
-   * - column gap, 70.33 um
-     - met2 152, met4 76
-     - port wires and the trunk
-     -
+   * - north, 63.4 um
+     - met3 93, met1 186
+     - 79 each way
+   * - south, 54.7 um
+     - met3 80, met1 160
+     - 79 each way, plus the local port and AXI
+   * - west or east, 30 um
+     - met2 65, met4 32
+     - 79 each way
 
-Keep-out, pins and macro drivers
---------------------------------
+The south band is the tightest. The trial routes of fp4-ring-outline leave
+overflow in the west and east bands beside the middle macros and in the south
+band, and pr1-ring-1931 routes with no violation.
 
-* The 200 x 200 um NE corner (x 1,500 to 1,700, y 1,500 to 1,700) is a
-  placement and routing blockage up to met4, with no rows, rails or met4
-  straps. Met5 straps pass over it.
-* Each mesh port is centred on its own edge. The south edge carries the AXI
-  port, the clocks and resets, the south port, the local port and the test
-  pins, in the order given in the *Mesh router tile integration notes*.
-  Clock pins stand at the south mouth of the west column gap.
-* Every macro input pin has its own driver, placed by script within about
-  20 um of the pin.
-* Triplet spacing is held by the replica stripes (Triple modular
-  redundancy) and checked on the placed design.
+Keep-out
+--------
 
-If no arrangement of the eight macros routes at the 44% outline, the smallest
-outline that does is recorded with its figures after three distinct attempts.
+The 200 x 200 um NE corner (x and y 1,731 to 1,931) is a placement blockage
+and a routing obstruction on met1 to met4. Rows are cut at it, so it has no
+cells, taps or rails. The floorplan script stops if a row or any supply shape
+other than met5 lies in it.
+
+Replica stripes
+---------------
+
+Rows are grouped in periods of 12: a stripe row for replica 0, three gap
+rows, a stripe row for replica 1, three gap rows, a stripe row for replica 2
+and three gap rows. Replica *r*'s flops (``tmr_reg`` replicas and
+synchronizer chains) may only go into the rows of stripe *r*, and no other
+cell may. The three gap rows (8.16 um) keep any two flops of one triplet at
+least the 8 um apart. The script stops if the three replicas' flop counts
+differ.
+
+Pins
+----
+
+North and south pins are on met4, west and east pins on met3. Each mesh port
+is centred on its edge at 965.5 um, at a 2.76 um pitch (3 met4 tracks) on the
+north and south edges and 2.72 um (4 met3 tracks) on the west and east edges,
+so it spans about 748.8 to 1,182.2 um (752.0 to 1,179.0 um at the sides).
+Within a port the order is ``in_flit_i``, ``in_valid_i``, ``in_vc_i``,
+``in_credit_o``, ``in_credit_vc_o``, ``out_flit_o``, ``out_valid_o``,
+``out_vc_o``, ``out_credit_i``, ``out_credit_vc_i``, ``ready_o``,
+``ready_i``, each bus from bit 0, running west to east on the north and south
+edges and south to north on the west and east edges. The other south edge
+groups are at a 1.84 um pitch (2 met4 tracks) with 10 um between groups, in
+the order given in the *Mesh router tile integration notes*. The clock and
+reset pins stand at a 10 um pitch just west of the south port.
+
+Each macro input pin has its own driver (``buf_4``), placed by script within
+20 um of the pin, and every port has its own buffer.
 
 
 Power grid
 ==========
 
 The grid uses met1 rails along the rows, met4 vertical straps and met5
-horizontal straps, with vias at every crossing. The met5 straps cross the
-macros and land on their vertical met4 supply bars (``vccd1`` and ``vssd1``,
-two of each per macro, 1.74 um wide at both side edges). There are no met4
-straps over the macros or in the keep-out.
+horizontal straps on the nets ``VPWR`` and ``VGND``. The macros' supply pins
+(``vccd1``, ``vssd1``) join the same nets. The met5 straps cross the macros
+and land on their vertical met4 supply bars. The core's met4 straps stop at
+the macros, and no supply shape below met5 enters the keep-out. The met5
+straps are the block's supply pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 15 15 30 40
 
    * - Layer
      - Width
-     - Pitch of a VDD and VSS pair
+     - Pitch per net
      - Reason
    * - met1
      - 0.48 um
-     - row pitch
+     - row pitch (2.72 um)
      - cell rails
    * - met4
      - 1.6 um
-     - 54.28 um (59 met4 tracks)
-     - half the stock density, to free met4 for the trunks and the gaps
+     - 40.48 um (44 met4 tracks)
+     - about 38 of every 44 tracks stay free for the clock trunks and the
+       channels
    * - met5
-     - 3.2 um
-     - 54.4 um (16 met5 tracks)
-     - 7 straps per net cross each macro
+     - 1.6 um
+     - 40.8 um (12 met5 tracks)
+     - 9 to 10 straps per net cross each macro
 
-Every column gap holds at least one met4 pair, because the gaps are wider
-than the pitch.
+Straps start half a pitch in from the core edge. Vias join met1 to met4 and
+met4 to met5 at every crossing.
 
-The IR estimate assumes the worst feeding that the top can give, at the ends
-of every met5 strap on the west and east edges. The power is an estimate of
-about 55 mW for the logic at the typical corner (clock pins and internal
-clock energy of 10,000 flops, and 10% activity on the rest) plus 6 mW per
-macro, about 100 mW or 57 mA at 1.8 V.
+The IR estimate assumes that every met5 strap is fed at both ends, at the
+west and east edges. The power is an estimate of about 55 mW for the logic at
+the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
 
-* A met5 strap is 1,700 um of 3.2 um wire at 0.0285 ohm/sq, 15.1 ohm. The
-  logic's 31 mA over 31 straps per net is 1.0 mA a strap, and a uniformly
-  loaded strap fed at both ends drops I R / 8 = 1.9 mV at its middle.
-* The straps over the middle row also carry its three macros, 3.3 mA per
-  macro over 7 straps, which adds about 3.1 mV at the die centre.
-* A met1 rail between met4 straps 54 um apart drops a few microvolts, and the
-  met4 segments and via stacks add about 1 mV.
+* A met5 strap is 1,909 um of 1.6 um wire at 0.0285 ohm/sq, 34.0 ohm. The
+  logic's 31 mA over 47 straps per net is 0.65 mA a strap, and a uniformly
+  loaded strap fed at both ends drops I R / 8 = 2.8 mV at its middle.
+* A strap over the bottom row also carries part of three macros, 3.3 mA per
+  macro over about 9.7 straps. Solved along the strap, logic and macros
+  together drop about 7.0 mV at its middle.
+* The met1 rails between met4 straps 40 um apart, the met4 segments and the
+  via stacks add about 1 mV.
 
-The estimate is about 6 mV per rail, 0.35% of 1.8 V, against the
-specification's 2.5% (45 mV). The pitch is therefore set by routing, not by
-the drop. The sign-off IR run will give the real figure.
+The estimate is about 8 mV per rail, under 0.5% of the supply, against the
+specification's 2.5%. The sign-off IR run has not been made yet.
 
 
 Clock tree
 ==========
 
-``clk_i`` enters at the south mouth of the west column gap (x about 575). Its
-trunk runs north through that gap to the lower row gap and east to the
-middle of the lower row gap (850, 579), the root of the distribution, since
-the die centre lies on the middle centre macro. From the root the tree
-splits west and east to the two column junctions (575, 579) and (1,125, 579),
-each of which serves its south quadrant and continues north through its
-column gap to the upper junction, (575, 1,121) or (1,125, 1,121), for its
-north quadrant. The four junctions are symmetric about the die centre, and
-the extra 541 um to the north junctions is balanced by the tree builder in
-the south branches.
+``clk_i`` enters on the south edge at x 728.8 um, between ``clk_cfg_i``
+(718.8) and ``rst_ni`` (738.8), just west of the south port (pr1-ring-1931,
+round 3, moved the clocks there). One tree of ``core_clk`` serves all three
+replicas and the macros' clock pins. It is built from the pin with a
+``clkbuf_16`` root and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` buffers,
+sinks clustered 20 at a time within 60 um, a skew limit of 0.6 ns and a
+transition limit of 0.6 ns. The topology is left to the tree builder, not
+drawn by hand.
+
+The ``cfg_clk`` tree is far smaller and arrives early. The clock tree script
+inserts ``clkbuf_4`` buffers at its root, one at a time, until its mean
+arrival at the slow corner lies within 0.10 ns of the core tree's, so the two
+clocks stay aligned at the registers of both domains.
+
+Every clock net that drives a buffer, an inverter or a clock gate lies above
+the last buffer level and is a trunk net. Trunk nets take a rule of 0.6 um
+width and 0.6 um spacing on met3 and met4, and every clock net is routed on
+met3 and met4. The nets of the replica flops are kept from timing repair, so
+each voter input stays on its own replica's net.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 20 40
 
    * - Item
      - Target
+     - pr1-ring-1931
    * - skew at the slow corner
      - 0.6 ns
+     - 0.68 ns (round 3), missed
    * - insertion delay at the slow corner
      - 3.5 ns
+     - 3.4 to 4.1 ns, missed
    * - clock transition
      - 0.6 ns
-   * - trunk (above the last buffer level)
-     - met3 and met4, 0.6 um wide, 0.6 um spacing
-   * - link and output registers
-     - within 3% of the period (0.38 ns) of the mean arrival
+     - electrical check passes (round 4)
+   * - trunk layers and rule
+     - met3 and met4, 0.6 / 0.6 um
+     - applied by the script
 
-The trunk is about 0.85 mm from the pin to the root and 0.82 mm from the root
-to the farthest junction. We estimate 2.5 to 3 ns of insertion at the slow
-corner with derates. ``clk_cfg_i`` enters beside ``clk_i`` and follows the
-same gap, and its tree is balanced to the core tree's insertion so that the
-two clocks stay aligned at the registers of both domains. The clock-gate
-cells of gated triplet groups sit below the last trunk level.
+The tree builder delays the trees by up to 1.7 ns to spare hold repair
+between them, and cluster sizes of 12 to 40 sinks and a tighter skew limit
+did not bring the core tree under 3.4 ns (pr1-ring-1931).
 
 
 Scan
 ====
 
-Full scan on 16 chains of about 630 flops each, stitched by location after
-the first global placement. Chains never mix clock domains. The
-configuration domain's few hundred flops form chain 15, and the core's are
-spread evenly over chains 0 to 14, about 650 each. No chain ends on the first stage of a reset
-synchronizer.
+Full scan on 16 chains, stitched by location after the first global
+placement. Every flop is swapped for its scan twin after the floorplan. A
+flop of replica *r* takes ``scan_en_i[r]`` as its scan enable, and a flop of
+no triplet takes ``scan_en_i[0]`` (see Triple modular redundancy). Each copy
+of the scan enable gets its own buffer tree, so no buffer serves two replicas.
+
+* Chains 0 to 14 hold the core domain, cut into vertical stripes of equal
+  flop count, one chain a stripe. Chain 15 holds the configuration domain.
+  Gated clocks count with the port that they come from.
+* Each chain is ordered nearest neighbour first, starting at its scan input
+  pin.
+* A synchronizer's first stage is always followed directly by its second, so
+  no chain ends on a first stage.
+* A lockup latch is placed only where the clock root changes along a chain
+  (or where a chain would pass from a rising-edge to a falling-edge flop,
+  which the design does not have).
+* Each ``scan_out_o`` pin is driven by its own buffer after the last flop.
 
 In ``shift`` every copy of ``scan_en_i`` and ``test_mode_i`` is 1. The clock
 gates are then open through their test enable, every replica's reset comes
@@ -958,10 +1065,73 @@ run at 40 ns. A scan shift simulation flushes every chain.
 Protocol models
 ===============
 
-The link protocol and the input pipeline are each checked by a Murphi model
-before their RTL. Their results are not recorded yet. What they find, the
-decisions they force and what each model leaves out will be stated here, and
-every counterexample becomes a testbench run.
+The link protocol and the mesh input pipeline were checked in Murphi before
+their RTL was written. Both models step one clock cycle per rule, with the
+environment's choices as rule parameters, and leave idle fields undefined so
+that a tag never computed fails the run. ``make model`` builds and runs them
+outside CI. Their contents, sizes and faulty variants are described in the
+notes *Protocol models* kept with the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Model
+     - Contents and size
+     - States
+     - Time (``make model``)
+   * - link
+     - one direction of one link, sender output port and receiver input
+       port, 2 VCs, 2 credits and 3 slots per VC, packets of 2 or 3 flits,
+       one reset or disable per run
+     - 1,075,503
+     - 124 s
+   * - pipeline
+     - one mesh input cycle by cycle with every table of the Pipeline
+       section, 2 VCs, 2 outputs, 3 SRAM entries and 2 staging entries per
+       VC, packets of head and tail
+     - 125,584
+     - 15 s
+
+The pipeline passes as specified. The link rules of the plan needed four
+changes, each found as a counterexample with one fault, and each is now in
+Links, Readiness:
+
+* L1. ``P_ready_o`` fell only with its own reset or enable. A one-cycle reset
+  of the sender while its head sat in the receiver's link register let the
+  sender reload full credits and then take the old head's credit on top.
+  ``P_ready_o`` now also falls on a falling edge of the voted ``P_ready_i``.
+* L2. Credits were reloaded when ``P_ready_i`` rose. A one-cycle sender reset
+  with a credit on the wire saw no rise, so the stale credit pushed the
+  counter past the depth. Counters are now held at the full depth while the
+  output is down, and arriving credits are ignored.
+* L3. A sender sent whenever the voted ``P_ready_i`` was high. With its own
+  ``P_ready_o`` still low, the receiver dropped the head and then accepted
+  the body at an idle VC, and the head's credit never returned. The output
+  is now up only with its own ``P_ready_o`` high too.
+* L4. ``P_ready_o`` could rise in the cycle after it fell, so a head was
+  ignored and its body accepted. It now stays low for at least 3 cycles
+  (2 fails), and the RTL uses 4.
+
+Decisions taken while writing the models:
+
+* Closing is level sensitive, and abort tails are written one per cycle,
+  lowest VC first, after any flit in the link register.
+* An abort tail takes a buffer place without a credit.
+* The voted ``P_ready_i`` register resets to 0.
+* A refill counts only entries written at earlier edges, so no separate
+  read-write interlock is needed.
+* The bypass uses the staging occupancy before the same edge's pop.
+
+The RTL departs from the models in two places, neither model-checked. The
+receiver writes a flit that arrives while only the voted ``P_ready_i`` is low
+(the model drops it), and the abort tail goes into staging only, under the
+conditions in Links (the model writes it through the normal path, staging or
+SRAM). The models leave out data coding and drains of bad heads and U-turns,
+triplication (each triplet is one voted bit), round-robin fairness, more than
+one fault per link run, more than one input contending for an output, body
+flits, head-tail packets and packets of four or more flits in the pipeline
+model, and the local input.
 
 
 Verification
@@ -969,15 +1139,50 @@ Verification
 
 The testbench is self-checking and written from this document and the
 interface document. It checks delivery, per-VC order, data after correction,
-counters and credit balance against the reference model. Its main runs are:
+counters and credit balance against the reference model. Its runs, selected
+with ``+test=``, are:
 
-* ``test=workload``, every output offered one flit per cycle (W to E, E to N,
-  N to S, S to local, local to W, traffic spread over the VCs), reporting
-  ``FIGURE output_gbps`` for the slowest output (goal at least 4.375),
-* ``test=latency``, one uncontended head, reporting
-  ``FIGURE head_latency_cycles`` (goal at most 6, expected 3),
-* the runs named in the *Mesh router tile design review*, one or more per
-  finding.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - every output offered one flit per cycle (W to E, E to N, N to S, S to
+       local, local to W), reporting ``FIGURE output_gbps`` for the slowest
+       output (goal at least 4.375)
+   * - ``latency``
+     - one uncontended head from every input to every output, reporting
+       ``FIGURE head_latency_cycles`` (goal at most 6, expected 3)
+   * - ``backpressure``
+     - an output held at zero credit in mid-packet, a VC closed while full,
+       packets to several outputs queued behind a blocked one, four inputs
+       against one output, random stalls
+   * - ``local``
+     - self-addressed packets, one local VC alone, two VCs, one stream into
+       the local output, core resets under sustained traffic
+   * - ``core_reset``
+     - ``rst_ni`` pulsed during traffic, a flit and an AXI request in the
+       first cycle after the release, counters after the reset
+   * - ``cfg_reset``
+     - ``rst_cfg_ni`` pulsed at random flit positions, a flit and an AXI
+       request in the first cycle after the release
+   * - ``enables``
+     - enables toggled by AXI at random flit positions, a port held
+       disabled, a neighbour that keeps its ready up
+   * - ``errors``
+     - single and double errors in headers, bodies, tails and check bits,
+       U-turns, stray bodies and tails, counters and clears
+   * - ``upsets``
+     - one copy of a triplicated link wire wrong, one-cycle pulses on one
+       copy of ``scan_en_i`` and ``test_mode_i`` during traffic
+   * - ``registers``
+     - reset values, fields, strobes, channel order, unmapped addresses,
+       PORT_STATUS, counter clears against counted words, a read meeting a
+       write
+   * - ``saturate``
+     - every corrected counter driven past 65,535, then cleared
 
 Sign-off adds equivalence, clock-domain crossings, timing in both modes at
 the slow and fast corners, electrical rules, placement, routing, the power
