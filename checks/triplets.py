@@ -8,6 +8,7 @@ import physical
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df")
+VOTED_ENABLE = "u_scan_en_vote"
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp")
 REPLICA = re.compile(r"^(?P<owner>.+)\.replica(?P<replica>[0-2])(?:\[(?P<bit>\d+)\])?(?:\$.*)?$")
 STAGE = re.compile(r"^(?P<owner>u_reset_[a-z]+)\.chain(?P<replica>[0-2])\[(?P<bit>\d+)\](?:\$.*)?$")
@@ -110,7 +111,7 @@ def check_netlist(path, library, failures):
         failures.append(f"{len(voter_faults)} voter faults")
 
     # SCAN ENABLE COPIES
-    # A replica r flop or clock gate takes copy r, every other flop copy 0.
+    # A replica r flop or clock gate takes copy r, every other flop or gate the vote of the three.
     scan_flops = {name: instance for name, instance in flops.items() if SCAN_FLOP.match(instance.cell)}
     gates = {name: instance for name, instance in design.instances.items() if CLOCK_GATE.match(instance.cell)}
     if scan_flops and len(scan_flops) != len(flops):
@@ -122,11 +123,16 @@ def check_netlist(path, library, failures):
     for name, instance in sinks:
         if name in gates:
             match = GATE.search(name)
-            expected = int(match["replica"]) if match else 0
+            expected = int(match["replica"]) if match else None
         else:
             expected = replica_of(name)
-            expected = 0 if expected is None else expected
         source, passed, inverted = trace_back(design, design.pin_net(instance, "SCE"))
+        if expected is None:
+            voted = isinstance(source, tuple) and source[0].name.startswith(VOTED_ENABLE)
+            if not voted or inverted:
+                found = source[0].name if isinstance(source, tuple) else source
+                wrong.append(f"{name}/SCE: expected the voted scan enable, found {found}{' inverted' if inverted else ''}")
+            continue
         if source != f"scan_en_i[{expected}]" or inverted:
             found = source[0].name if isinstance(source, tuple) else source
             wrong.append(f"{name}/SCE: expected scan_en_i[{expected}], found {found}{' inverted' if inverted else ''}")

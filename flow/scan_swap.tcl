@@ -9,6 +9,19 @@ foreach replica {0 1 2} {
     lappend scan_enables $net
 }
 
+# The single-copy data flops take the vote of the three copies, the net that the RTL already uses
+# for their clock gates' test enables.
+set voted_enable "NULL"
+foreach inst [$block getInsts] {
+    if {[string match "u_scan_en_vote*" [$inst getName]] && [string match "*maj3*" [[$inst getMaster] getName]]} {
+        set voted_enable [[$inst findITerm X] getNet]
+    }
+}
+if {$voted_enable eq "NULL"} {
+    error "scan swap: no voted scan enable (u_scan_en_vote)"
+}
+lappend scan_enables $voted_enable
+
 # Each copy of the scan enable must reach a tree that repair can buffer.
 foreach net $scan_enables {
     $net setDoNotTouch 0
@@ -16,9 +29,8 @@ foreach net $scan_enables {
 }
 
 # FLOPS TO SWAP
-# A flop of replica r is a tmr_reg replicaR or a reset_sync chainR. Every other flop takes copy 0,
-# the copy that already drives the test enables and reset tree of the single-copy logic, so a pulse
-# on copy 1 or 2 reaches one replica of each triplet and nothing else.
+# A flop of replica r is a tmr_reg replicaR or a reset_sync chainR and takes copy r. Every other flop
+# takes the voted enable, so a pulse on any one copy reaches one replica of each triplet and no data.
 set replica_patterns {{\.replica([012])\M} {^u_reset_[a-z]+\.chain([012])\M}}
 set db [ord::get_db]
 set flops {}
@@ -30,7 +42,7 @@ foreach inst [$block getInsts] {
 
 # SCAN TWINS
 set swapped [dict create]
-set enable_count {0 0 0}
+set enable_count {0 0 0 0}
 foreach {inst kind drive} $flops {
     set twin [$db findMaster sky130_fd_sc_hd__s${kind}_$drive]
     foreach strength {4 2 1} {
@@ -43,7 +55,7 @@ foreach {inst kind drive} $flops {
     }
 
     set name [$inst getName]
-    set replica 0
+    set replica 3
     foreach pattern $replica_patterns {
         if {[regexp $pattern $name -> replica]} {
             break
@@ -85,3 +97,4 @@ foreach cell [lsort [dict keys $swapped]] {
 foreach replica {0 1 2} {
     puts [format "scan swap: %6d flops on scan_en_i\[%d\]" [lindex $enable_count $replica] $replica]
 }
+puts [format "scan swap: %6d flops on the voted scan enable" [lindex $enable_count 3]]

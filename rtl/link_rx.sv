@@ -8,6 +8,7 @@ module link_rx
   input  logic                  clk_i,
   input  logic [2:0]            rst_ni,
   input  logic [2:0]            test_en_i,
+  input  logic                  data_test_en_i,   // voted copy for the single-copy flit register
 
   // PINS
   input  logic [FLIT_WIDTH-1:0] flit_i,
@@ -66,7 +67,7 @@ module link_rx
   clock_gate u_flit_gate (
     .clk_i(clk_i),
     .en_i(flit_load),
-    .test_en_i(test_en_i[0]),
+    .test_en_i(data_test_en_i),
     .gclk_o(flit_clk)
   );
 

@@ -8,6 +8,7 @@ module local_input
   input  logic                                    clk_i,
   input  logic [2:0]                              rst_ni,
   input  logic [2:0]                              test_en_i,
+  input  logic                                    data_test_en_i,  // voted copy for single-copy data
 
   // LINK PINS
   input  logic [FLIT_WIDTH-1:0]                   in_flit_i,
@@ -172,6 +173,7 @@ module local_input
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
+    .data_test_en_i(data_test_en_i),
     .flit_i(in_flit_i),
     .valid_i(in_valid_i),
     .vc_i(in_vc_i),
@@ -415,7 +417,7 @@ module local_input
       clock_gate u_entry_gate (
         .clk_i(clk_i),
         .en_i(tag_write[0]),
-        .test_en_i(test_en_i[0]),
+        .test_en_i(data_test_en_i),
         .gclk_o(entry_clk)
       );
 

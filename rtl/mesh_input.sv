@@ -8,6 +8,7 @@ module mesh_input
   input  logic                                    clk_i,
   input  logic [2:0]                              rst_ni,
   input  logic [2:0]                              test_en_i,
+  input  logic                                    data_test_en_i,  // voted copy for single-copy data
   input  logic                                    test_mode_i,    // deselects the SRAMs in scan
 
   // LINK PINS
@@ -221,6 +222,7 @@ module mesh_input
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
+    .data_test_en_i(data_test_en_i),
     .flit_i(in_flit_i),
     .valid_i(in_valid_i),
     .vc_i(in_vc_i),
@@ -538,7 +540,7 @@ module mesh_input
   clock_gate u_refill_gate (
     .clk_i(clk_i),
     .en_i(control_q[0].read_valid),
-    .test_en_i(test_en_i[0]),
+    .test_en_i(data_test_en_i),
     .gclk_o(refill_clk)
   );
 
@@ -606,7 +608,7 @@ module mesh_input
       clock_gate u_entry_gate (
         .clk_i(clk_i),
         .en_i(tag_write[0]),
-        .test_en_i(test_en_i[0]),
+        .test_en_i(data_test_en_i),
         .gclk_o(entry_clk)
       );
 
