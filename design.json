@@ -48,12 +48,23 @@
     "top": "mesh_router_tb",
     "files": [
       "tb/router_model.sv",
+      "tb/router_scoreboard.sv",
       "tb/mesh_router_tb.sv"
     ],
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=errors",
+      "+test=upsets",
+      "+test=enables",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=local",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1322 @@
+`timescale 1ns/1ps
+
+module mesh_router_tb;
+  import router_model::*;
+  import router_scoreboard::*;
+
+  localparam int AXI_TIMEOUT = 64;            // configuration cycles
+
+  // CLOCKS AND RESETS
+  real  period_ns = 12.8;
+  logic clk_i = 1'b0;
+  logic clk_cfg_i = 1'b0;
+  logic rst_ni = 1'b1;
+  logic rst_cfg_ni = 1'b1;
+
+  // The configuration clock toggles on core rising edges, so every other core
+  // rising edge is also a configuration rising edge.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_i = 1'b1;
+      clk_cfg_i = ~clk_cfg_i;
+      #(period_ns / 2.0);
+      clk_i = 1'b0;
+    end
+  end
+
+  // TEST PINS
+  logic [2:0]  scan_en_i = '0;
+  logic [2:0]  test_mode_i = '0;
+  logic [15:0] scan_in_i = '0;
+  logic [15:0] scan_out_o;
+
+  // LINKS
+  logic [63:0]      in_flit [NUM_PORTS];
+  logic [2:0]       in_valid [NUM_PORTS];
+  logic [3*VCW-1:0] in_vc [NUM_PORTS];
+  logic [2:0]       in_credit [NUM_PORTS];
+  logic [3*VCW-1:0] in_credit_vc [NUM_PORTS];
+  logic [63:0]      out_flit [NUM_PORTS];
+  logic [2:0]       out_valid [NUM_PORTS];
+  logic [3*VCW-1:0] out_vc [NUM_PORTS];
+  logic [2:0]       out_credit [NUM_PORTS];
+  logic [3*VCW-1:0] out_credit_vc [NUM_PORTS];
+  logic [2:0]       ready_out [NUM_PORTS];     // router's P_ready_o
+  logic [2:0]       ready_in [NUM_PORTS];      // neighbour's ready, router's P_ready_i
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      in_flit[p] = '0;
+      in_valid[p] = '0;
+      in_vc[p] = '0;
+      out_credit[p] = '0;
+      out_credit_vc[p] = '0;
+      ready_in[p] = '0;
+    end
+  end
+
+  // AXI4-LITE
+  logic        axi_awvalid = 1'b0;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic        axi_wvalid = 1'b0;
+  logic        axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+  logic        axi_bvalid;
+  logic        axi_bready = 1'b0;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid = 1'b0;
+  logic        axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic        axi_rvalid;
+  logic        axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+
+  // DESIGN
+  mesh_router dut (
+    .clk_i(clk_i),
+    .rst_ni(rst_ni),
+    .clk_cfg_i(clk_cfg_i),
+    .rst_cfg_ni(rst_cfg_ni),
+    .scan_en_i(scan_en_i),
+    .test_mode_i(test_mode_i),
+    .scan_in_i(scan_in_i),
+    .scan_out_o(scan_out_o),
+    .north_in_flit_i(in_flit[NORTH]),
+    .north_in_valid_i(in_valid[NORTH]),
+    .north_in_vc_i(in_vc[NORTH]),
+    .north_in_credit_o(in_credit[NORTH]),
+    .north_in_credit_vc_o(in_credit_vc[NORTH]),
+    .north_out_flit_o(out_flit[NORTH]),
+    .north_out_valid_o(out_valid[NORTH]),
+    .north_out_vc_o(out_vc[NORTH]),
+    .north_out_credit_i(out_credit[NORTH]),
+    .north_out_credit_vc_i(out_credit_vc[NORTH]),
+    .north_ready_o(ready_out[NORTH]),
+    .north_ready_i(ready_in[NORTH]),
+    .east_in_flit_i(in_flit[EAST]),
+    .east_in_valid_i(in_valid[EAST]),
+    .east_in_vc_i(in_vc[EAST]),
+    .east_in_credit_o(in_credit[EAST]),
+    .east_in_credit_vc_o(in_credit_vc[EAST]),
+    .east_out_flit_o(out_flit[EAST]),
+    .east_out_valid_o(out_valid[EAST]),
+    .east_out_vc_o(out_vc[EAST]),
+    .east_out_credit_i(out_credit[EAST]),
+    .east_out_credit_vc_i(out_credit_vc[EAST]),
+    .east_ready_o(ready_out[EAST]),
+    .east_ready_i(ready_in[EAST]),
+    .south_in_flit_i(in_flit[SOUTH]),
+    .south_in_valid_i(in_valid[SOUTH]),
+    .south_in_vc_i(in_vc[SOUTH]),
+    .south_in_credit_o(in_credit[SOUTH]),
+    .south_in_credit_vc_o(in_credit_vc[SOUTH]),
+    .south_out_flit_o(out_flit[SOUTH]),
+    .south_out_valid_o(out_valid[SOUTH]),
+    .south_out_vc_o(out_vc[SOUTH]),
+    .south_out_credit_i(out_credit[SOUTH]),
+    .south_out_credit_vc_i(out_credit_vc[SOUTH]),
+    .south_ready_o(ready_out[SOUTH]),
+    .south_ready_i(ready_in[SOUTH]),
+    .west_in_flit_i(in_flit[WEST]),
+    .west_in_valid_i(in_valid[WEST]),
+    .west_in_vc_i(in_vc[WEST]),
+    .west_in_credit_o(in_credit[WEST]),
+    .west_in_credit_vc_o(in_credit_vc[WEST]),
+    .west_out_flit_o(out_flit[WEST]),
+    .west_out_valid_o(out_valid[WEST]),
+    .west_out_vc_o(out_vc[WEST]),
+    .west_out_credit_i(out_credit[WEST]),
+    .west_out_credit_vc_i(out_credit_vc[WEST]),
+    .west_ready_o(ready_out[WEST]),
+    .west_ready_i(ready_in[WEST]),
+    .local_in_flit_i(in_flit[LOCAL]),
+    .local_in_valid_i(in_valid[LOCAL]),
+    .local_in_vc_i(in_vc[LOCAL]),
+    .local_in_credit_o(in_credit[LOCAL]),
+    .local_in_credit_vc_o(in_credit_vc[LOCAL]),
+    .local_out_flit_o(out_flit[LOCAL]),
+    .local_out_valid_o(out_valid[LOCAL]),
+    .local_out_vc_o(out_vc[LOCAL]),
+    .local_out_credit_i(out_credit[LOCAL]),
+    .local_out_credit_vc_i(out_credit_vc[LOCAL]),
+    .local_ready_o(ready_out[LOCAL]),
+    .local_ready_i(ready_in[LOCAL]),
+    .axi_awvalid_i(axi_awvalid),
+    .axi_awready_o(axi_awready),
+    .axi_awaddr_i(axi_awaddr),
+    .axi_awprot_i(3'b000),
+    .axi_wvalid_i(axi_wvalid),
+    .axi_wready_o(axi_wready),
+    .axi_wdata_i(axi_wdata),
+    .axi_wstrb_i(axi_wstrb),
+    .axi_bvalid_o(axi_bvalid),
+    .axi_bready_i(axi_bready),
+    .axi_bresp_o(axi_bresp),
+    .axi_arvalid_i(axi_arvalid),
+    .axi_arready_o(axi_arready),
+    .axi_araddr_i(axi_araddr),
+    .axi_arprot_i(3'b000),
+    .axi_rvalid_o(axi_rvalid),
+    .axi_rready_i(axi_rready),
+    .axi_rdata_o(axi_rdata),
+    .axi_rresp_o(axi_rresp)
+  );
+
+  // VERDICT
+  scoreboard board = new();
+  string     test_name = "workload";
+  int        seed = 1;
+  longint    watchdog_cycles = 20000;
+
+  task automatic finish_run();
+    if (board.error_count == 0) begin
+      $display("%s: no errors in %0d cycles", test_name, board.cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, board.error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // UPSETS
+  // Each mask flips copies of a triplicated input for upset_cycles cycles.
+  logic [2:0]       valid_upset [NUM_PORTS];
+  logic [3*VCW-1:0] vc_upset [NUM_PORTS];
+  logic [2:0]       credit_upset [NUM_PORTS];
+  logic [3*VCW-1:0] credit_vc_upset [NUM_PORTS];
+  logic [2:0]       ready_upset [NUM_PORTS];
+  int               upset_cycles = 0;
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      valid_upset[p] = '0;
+      vc_upset[p] = '0;
+      credit_upset[p] = '0;
+      credit_vc_upset[p] = '0;
+      ready_upset[p] = '0;
+    end
+  end
+
+  // CYCLE
+  always @(posedge clk_i) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      board.out_flit[p] = out_flit[p];
+      board.out_valid[p] = out_valid[p];
+      board.out_vc[p] = out_vc[p];
+      board.in_credit[p] = in_credit[p];
+      board.in_credit_vc[p] = in_credit_vc[p];
+      board.ready_out[p] = ready_out[p];
+    end
+    board.reset_n = rst_ni;
+    board.tick();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      in_flit[p] <= board.drive_flit[p];
+      in_valid[p] <= board.drive_valid[p] ^ (upset_cycles > 0 ? valid_upset[p] : 3'b000);
+      in_vc[p] <= board.drive_vc[p] ^ (upset_cycles > 0 ? vc_upset[p] : '0);
+      out_credit[p] <= board.drive_credit[p] ^ (upset_cycles > 0 ? credit_upset[p] : 3'b000);
+      out_credit_vc[p] <= board.drive_credit_vc[p] ^ (upset_cycles > 0 ? credit_vc_upset[p] : '0);
+      ready_in[p] <= {3{board.own_ready[p]}} ^ (upset_cycles > 0 ? ready_upset[p] : 3'b000);
+    end
+    if (upset_cycles > 0) upset_cycles--;
+    if (board.cycle > watchdog_cycles) begin
+      board.fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+    if (board.error_count > MAX_ERRORS) finish_run();
+  end
+
+  // AXI MONITOR
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int ar_count = 0;
+  int r_count = 0;
+
+  int cfg_edges_since_reset = 100;
+
+  always @(posedge clk_cfg_i) begin
+    if (!rst_cfg_ni) cfg_edges_since_reset = 0;
+    else if (cfg_edges_since_reset < 100) cfg_edges_since_reset++;
+    if (board.judging) begin
+      if ((!rst_ni || !rst_cfg_ni) && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        board.fail($sformatf("AXI ready during reset (core %b, configuration %b): aw %b w %b ar %b", rst_ni, rst_cfg_ni,
+                       axi_awready, axi_wready, axi_arready));
+      end
+      if (cfg_edges_since_reset <= 2 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)) begin
+        board.fail($sformatf("AXI ready at configuration edge %0d after the configuration reset, third edge at the earliest",
+                             cfg_edges_since_reset));
+      end
+      if (axi_bvalid === 1'b1 && (aw_count == b_count || w_count == b_count)) begin
+        board.fail("AXI write response without a write");
+      end
+      if (axi_rvalid === 1'b1 && ar_count == r_count) board.fail("AXI read data without a read");
+      if (axi_awvalid && axi_awready === 1'b1) aw_count++;
+      if (axi_wvalid && axi_wready === 1'b1) w_count++;
+      if (axi_bready && axi_bvalid === 1'b1) b_count++;
+      if (axi_arvalid && axi_arready === 1'b1) ar_count++;
+      if (axi_rready && axi_rvalid === 1'b1) r_count++;
+    end
+  end
+
+  // AXI MASTER
+  // The channels are driven from clocked processes, so a request from a test
+  // shows on the pins from the next configuration edge on.
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0]  write_strobe = '0;
+  int          write_order = 0;              // 0 AW and W together, 1 AW first, 2 W first
+  bit          write_start = 1'b0;
+  bit          write_busy = 1'b0;
+  bit          write_done = 1'b0;
+  bit          aw_done = 1'b0;
+  bit          w_done = 1'b0;
+  int          write_waited = 0;
+  logic [1:0]  write_response = '0;
+  logic [11:0] read_address = '0;
+  bit          read_start = 1'b0;
+  bit          read_busy = 1'b0;
+  bit          read_done = 1'b0;
+  bit          ar_done = 1'b0;
+  int          read_waited = 0;
+  logic [31:0] read_data = '0;
+  logic [1:0]  read_response = '0;
+
+  always @(posedge clk_cfg_i) begin
+    if (write_start && !write_busy) begin
+      write_start <= 1'b0;
+      write_busy <= 1'b1;
+      aw_done <= 1'b0;
+      w_done <= 1'b0;
+      write_waited <= 0;
+      axi_awaddr <= write_address;
+      axi_wdata <= write_data;
+      axi_wstrb <= write_strobe;
+      axi_awvalid <= (write_order != 2);
+      axi_wvalid <= (write_order != 1);
+      axi_bready <= 1'b1;
+    end else if (write_busy) begin
+      write_waited <= write_waited + 1;
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        aw_done <= 1'b1;
+        axi_awvalid <= 1'b0;
+        if (write_order == 1) axi_wvalid <= 1'b1;
+      end
+      if (axi_wvalid && axi_wready === 1'b1) begin
+        w_done <= 1'b1;
+        axi_wvalid <= 1'b0;
+        if (write_order == 2) axi_awvalid <= 1'b1;
+      end
+      if (aw_done && w_done && axi_bvalid === 1'b1) begin
+        write_response <= axi_bresp;
+        axi_bready <= 1'b0;
+        write_busy <= 1'b0;
+        write_done <= 1'b1;
+      end else if (write_waited > AXI_TIMEOUT) begin
+        board.fail($sformatf("AXI write to %h unanswered (aw %b w %b)", write_address, aw_done, w_done));
+        write_response <= 2'bxx;
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_bready <= 1'b0;
+        write_busy <= 1'b0;
+        write_done <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk_cfg_i) begin
+    if (read_start && !read_busy) begin
+      read_start <= 1'b0;
+      read_busy <= 1'b1;
+      ar_done <= 1'b0;
+      read_waited <= 0;
+      axi_araddr <= read_address;
+      axi_arvalid <= 1'b1;
+      axi_rready <= 1'b1;
+    end else if (read_busy) begin
+      read_waited <= read_waited + 1;
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        ar_done <= 1'b1;
+        axi_arvalid <= 1'b0;
+      end
+      if (ar_done && axi_rvalid === 1'b1) begin
+        read_data <= axi_rdata;
+        read_response <= axi_rresp;
+        axi_rready <= 1'b0;
+        read_busy <= 1'b0;
+        read_done <= 1'b1;
+      end else if (read_waited > AXI_TIMEOUT) begin
+        board.fail($sformatf("AXI read of %h unanswered (ar %b)", read_address, ar_done));
+        read_data <= 'x;
+        read_response <= 2'bxx;
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b0;
+        read_busy <= 1'b0;
+        read_done <= 1'b1;
+      end
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input int order = 0);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_order = order;
+    write_done = 1'b0;
+    write_start = 1'b1;
+    while (!write_done) @(negedge clk_i);
+    response = write_response;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    read_address = address;
+    read_done = 1'b0;
+    read_start = 1'b1;
+    while (!read_done) @(negedge clk_i);
+    data = read_data;
+    response = read_response;
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected, input int order = 0);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response, order);
+    if (response !== expected) begin
+      board.fail($sformatf("AXI write to %h answered %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] expected_response);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected_response) begin
+      board.fail($sformatf("AXI read of %h answered %b, expected %b", address, response, expected_response));
+    end
+    if (data !== expected) begin
+      board.fail($sformatf("AXI read of %h gave %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  // CONFIGURATION
+  task automatic set_tile(int x, int y);
+    write_expect(ADDR_TILE, {24'h0, y[3:0], x[3:0]}, 4'hf, RESP_OKAY);
+    board.tile_written(x, y);
+    board.target_x = x;
+    board.target_y = y;
+  endtask
+
+  // Ports whose enable changes are disturbed from the write until it has crossed.
+  task automatic set_enable(bit [4:0] enable);
+    bit [4:0] changed;
+    changed = enable ^ board.model.enable;
+    for (int p = 0; p < NUM_PORTS; p++) if (changed[p]) board.disturb_port(p, 24);
+    write_expect(ADDR_PORT_ENABLE, {27'h0, enable}, 4'hf, RESP_OKAY);
+    board.model.enable = enable;
+    for (int p = 0; p < NUM_PORTS; p++) board.disabled_since[p] = enable[p] ? -1 : board.cycle;
+    for (int p = 0; p < NUM_PORTS; p++) if (changed[p]) board.disturb_port(p, 24);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_i);
+  endtask
+
+  task automatic wait_ready(bit [4:0] ports, int limit = 1000);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      bit all_up;
+      all_up = 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) if (ports[p] && !board.tx_up[p]) all_up = 1'b0;
+      if (all_up) return;
+      @(negedge clk_i);
+      waited++;
+    end
+    board.fail($sformatf("ready_o of ports %b not up after %0d cycles", ports, limit));
+  endtask
+
+  // Both resets from the first nanosecond on, so that a netlist starting
+  // from any state sees an edge on them.
+  task automatic power_on_reset();
+    #1;
+    rst_ni = 1'b0;
+    rst_cfg_ni = 1'b0;
+    wait_cycles(2);
+    board.judging = 1'b1;
+    wait_cycles(4);
+    rst_ni = 1'b1;
+    rst_cfg_ni = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic start_up(int x, int y);
+    power_on_reset();
+    set_tile(x, y);
+    set_enable(5'b11111);
+    wait_ready(5'b11111);
+    wait_cycles(4);
+    for (int p = 0; p < NUM_PORTS; p++) board.vc_rule_known[p] = 1'b1;
+  endtask
+
+  // TRAFFIC
+  // Keeps every source's VCs topped up with packets to random allowed outputs.
+  task automatic feed(int cycles, bit [4:0] sources, bit [4:0] targets, int max_length, int error_percent = 0);
+    packet pkt;
+    int vc;
+    repeat (cycles) begin
+      @(negedge clk_i);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (!sources[p]) continue;
+        vc = $urandom_range(NUM_VCS - 1, 0);
+        if (board.queued_flits_vc(p, vc) < 2 * max_length) begin
+          pkt = board.send_packet(p, vc, board.random_output(p, targets), $urandom_range(max_length, 1));
+          if (error_percent > 0) board.sprinkle_errors(pkt, error_percent);
+        end
+      end
+    end
+  endtask
+
+  task automatic feed_permutation(int cycles, int min_length, int max_length);
+    repeat (cycles) begin
+      @(negedge clk_i);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (board.queued_flits_vc(p, v) < 2 * max_length) begin
+            void'(board.send_packet(p, v, board.permutation(p), $urandom_range(max_length, min_length)));
+          end
+        end
+      end
+    end
+  endtask
+
+  // SETTLING
+  task automatic settle(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!board.quiet() && waited < limit) begin
+      @(negedge clk_i);
+      waited++;
+    end
+    board.settle_checks(limit);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    logic [1:0] response;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        axi_read(counter_address(p, k), data, response);
+        board.check_counter(p, k, data, response);
+      end
+    end
+  endtask
+
+  // Events from the start of the write until shortly after its response may
+  // or may not survive the clear.
+  task automatic clear_counter(int port, int kind, logic [3:0] strobe = 4'hf, int order = 0);
+    board.clear_counter(port, kind, board.cycle, board.cycle + 1000);
+    write_expect(counter_address(port, kind), 32'hffff_ffff, strobe, RESP_OKAY, order);
+    board.clear_end[port][kind] = board.cycle + 4;
+  endtask
+
+  task automatic clear_counters();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 3; k++) clear_counter(p, k);
+    end
+  endtask
+
+  // Every input VC carries one short packet to an output of its choice.
+  task automatic sweep_vcs();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        void'(board.send_packet(p, v, (p == LOCAL) ? (v % NUM_PORTS) : board.permutation(p), 1 + v));
+      end
+    end
+    settle();
+  endtask
+
+  // With every neighbour holding its credits, each output VC must carry
+  // exactly the neighbour's depth and stop; all output VCs must be free to
+  // take a packet.
+  task automatic check_output_credits();
+    int out;
+    for (int p = 0; p < NUM_PORTS; p++) board.rx_stall[p] = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      out = board.permutation(p);
+      for (int v = 0; v < NUM_VCS; v++) void'(board.send_packet(p, v, out, output_depth(out) + 4));
+    end
+    wait_cycles(NUM_VCS * MESH_DEPTH + 100);
+    board.check_stalled_outputs();
+    for (int p = 0; p < NUM_PORTS; p++) board.rx_stall[p] = 1'b0;
+    settle();
+  endtask
+
+  task automatic final_checks();
+    settle();
+    sweep_vcs();
+    check_output_credits();
+    check_counters();
+  endtask
+
+  // TESTS
+  int run_cycles = 2000;
+
+  // Uncontended head latency on every input to output pair.
+  task automatic test_latency();
+    packet pkt;
+    int latency;
+    int worst;
+    int best;
+    int waited;
+    watchdog_cycles = 3000;
+    start_up(1, 1);
+    worst = 0;
+    best = 1000;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int out = 0; out < NUM_PORTS; out++) begin
+        if (out == p && p != LOCAL) continue;
+        for (int length = 1; length <= 4; length += 3) begin
+          pkt = board.send_packet(p, $urandom_range(NUM_VCS - 1, 0), out, length);
+          waited = 0;
+          while (pkt.observed < pkt.length && waited < 60) begin
+            @(negedge clk_i);
+            waited++;
+          end
+          if (pkt.observed == 0) begin
+            board.fail($sformatf("packet %0d from %s to %s never arrived", pkt.id, port_name(p), port_name(out)));
+            continue;
+          end
+          latency = int'(pkt.head_out_cycle - pkt.head_send_cycle) - 2;
+          if (latency > worst) worst = latency;
+          if (latency < best) best = latency;
+          if (latency > 6) begin
+            board.fail($sformatf("head from %s to %s took %0d cycles, limit 6", port_name(p), port_name(out), latency));
+          end
+          wait_cycles(4);
+        end
+      end
+    end
+    board.note($sformatf("head latency %0d to %0d cycles from input pins to output pins", best, worst));
+    $display("FIGURE head_latency_cycles %0d", worst);
+    final_checks();
+  endtask
+
+  // Every output offered one flit per cycle by the permutation, traffic over all VCs.
+  task automatic test_workload();
+    longint start_count [NUM_PORTS];
+    longint slowest;
+    int slowest_port;
+    real gbps;
+    void'($value$plusargs("cycles=%d", run_cycles));
+    watchdog_cycles = run_cycles + 2500;
+    start_up(1, 1);
+    fork
+      feed_permutation(run_cycles + 400, 4, 8);
+      begin
+        wait_cycles(200);
+        for (int p = 0; p < NUM_PORTS; p++) start_count[p] = board.flits_out[p];
+        $display("FIGURE window_start_ns %0.1f", $realtime);
+        wait_cycles(run_cycles);
+        $display("FIGURE window_end_ns %0.1f", $realtime);
+        slowest = run_cycles;
+        slowest_port = 0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          board.note($sformatf("%s output: %0d flits in %0d cycles", port_name(p), board.flits_out[p] - start_count[p], run_cycles));
+          if (board.flits_out[p] - start_count[p] < slowest) begin
+            slowest = board.flits_out[p] - start_count[p];
+            slowest_port = p;
+          end
+        end
+        gbps = real'(slowest) * 56.0 / (real'(run_cycles) * period_ns);
+        $display("FIGURE output_gbps %0.4f", gbps);
+        if (slowest < run_cycles) begin
+          board.fail($sformatf("%s output carried %0d flits in %0d cycles, one per cycle required", port_name(slowest_port),
+                         slowest, run_cycles));
+        end
+      end
+    join
+    settle();
+    check_counters();
+  endtask
+
+  // Core reset alone in mid-traffic, with a flit and an AXI read in the
+  // first cycle after it.
+  task automatic core_reset_midtraffic(int length, bit permuted);
+    packet early [NUM_PORTS];
+    packet first [NUM_PORTS];
+    logic [31:0] data;
+    logic [1:0] response;
+    int x;
+    int y;
+    @(negedge clk_i);
+    rst_ni = 1'b0;
+    board.core_reset_begin(length);
+    fork
+      begin
+        // a read issued during the reset waits for its end
+        axi_read(ADDR_TILE, data, response);
+        if (data !== {24'h0, board.model.tile_y[3:0], board.model.tile_x[3:0]} || response !== RESP_OKAY) begin
+          board.fail($sformatf("TILE read %h (%b) across a core reset, expected the kept value", data, response));
+        end
+      end
+      begin
+        wait_cycles(length);
+        rst_ni = 1'b1;
+        board.disturb_all(40);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          board.destination(permuted ? board.permutation(p) : (p == LOCAL ? LOCAL : (p + 2) % 4), x, y);
+          early[p] = board.make_packet(p, p % NUM_VCS, x, y, 1);
+          first[p] = board.make_packet(p, (p + 1) % NUM_VCS, x, y, 1);
+          board.rogue[p] = early[p];
+        end
+        fork
+          write_expect(ADDR_TILE, {24'h0, board.model.tile_y[3:0], board.model.tile_x[3:0]}, 4'hf, RESP_OKAY);
+          begin
+            // ready_o rises at the second edge after the release edge
+            for (int k = 0; k < 4; k++) begin
+              @(negedge clk_i);
+              if (k == 1) for (int p = 0; p < NUM_PORTS; p++) board.rogue[p] = first[p];
+              for (int p = 0; p < NUM_PORTS; p++) begin
+                if (board.model.enable[p] && board.dut_ready[p] != (k == 3)) begin
+                  board.fail($sformatf("%s_ready_o is %b %0d edges after the core reset release edge, expected %b",
+                                       port_name(p), board.dut_ready[p], k, k == 3));
+                end
+              end
+            end
+            @(negedge clk_i);
+            for (int p = 0; p < NUM_PORTS; p++) begin
+              if (early[p].accepted != 0) begin
+                board.fail($sformatf("%s input accepted a flit in the first cycle after core reset", port_name(p)));
+              end
+              if (board.model.enable[p] && first[p].accepted != 1) begin
+                board.fail($sformatf("%s input ignored a flit in its first cycle with ready_o high after core reset",
+                                     port_name(p)));
+              end
+            end
+          end
+        join
+      end
+    join
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    watchdog_cycles = 6000;
+    start_up(1, 1);
+    fork
+      feed(600, 5'b11111, 5'b11111, 6, 3);
+      begin
+        wait_cycles(250);
+        core_reset_midtraffic(5, 1'b0);
+        wait_ready(5'b11111);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          for (int k = 0; k < 3; k++) begin
+            // traffic goes on, so only the bound from the events since the reset holds
+            axi_read(counter_address(p, k), data, response);
+            if (response !== RESP_OKAY || data[15:0] > board.model.high(p, k)) begin
+              board.fail($sformatf("%s counter %0d reads %0d after core reset, expected at most %0d", port_name(p), k,
+                             data[15:0], board.model.high(p, k)));
+            end
+          end
+        end
+      end
+    join
+    final_checks();
+  endtask
+
+  // Configuration reset alone, pulsed at random flit positions.
+  task automatic test_cfg_reset();
+    packet early [NUM_PORTS];
+    int x;
+    int y;
+    watchdog_cycles = 9000;
+    start_up(1, 1);
+    board.ready_delay[WEST] = 2;
+    fork
+      feed(1400, 5'b11111, 5'b11111, 8, 3);
+      begin
+        for (int round = 0; round < 4; round++) begin
+          wait_cycles($urandom_range(160, 40));
+          @(negedge clk_i);
+          rst_cfg_ni = 1'b0;
+          board.disturb_all(40);
+          board.configuration_reset();
+          for (int p = 0; p < NUM_PORTS; p++) board.disabled_since[p] = board.cycle;
+          wait_cycles(3);
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            if (board.dut_ready[p]) board.fail($sformatf("%s_ready_o high two edges into a configuration reset", port_name(p)));
+          end
+          wait_cycles($urandom_range(3, 0) * 2);
+          rst_cfg_ni = 1'b1;
+          board.disturb_all(40);
+
+          // a flit and an AXI request in the first cycle after the release
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            board.destination(board.permutation(p), x, y);
+            early[p] = board.make_packet(p, 0, x, y, 1);
+            board.rogue[p] = early[p];
+          end
+          if (round % 2 == 0) read_expect(ADDR_PORT_ENABLE, 32'h0, RESP_OKAY);
+          else begin
+            write_expect(ADDR_TILE, 32'h11, 4'hf, RESP_OKAY, round % 3);
+            board.tile_written(1, 1);
+          end
+          wait_cycles(6);
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            if (board.dut_ready[p]) board.fail($sformatf("%s_ready_o high after configuration reset", port_name(p)));
+            if (early[p].accepted != 0) board.fail($sformatf("%s input accepted a flit after configuration reset", port_name(p)));
+          end
+          read_expect(ADDR_TILE, (round % 2 == 0) ? 32'h0 : 32'h11, RESP_OKAY);
+          read_expect(ADDR_PORT_STATUS, 32'h1f00, RESP_OKAY);
+          wait_cycles($urandom_range(30, 5));
+          set_tile(1, 1);
+          set_enable(5'b11111);
+          wait_ready(5'b11111);
+        end
+      end
+    join
+    final_checks();
+  endtask
+
+  // Single and double errors in heads, bodies and tails.
+  task automatic test_errors();
+    packet pkt;
+    int out;
+    int positions [$];
+    watchdog_cycles = 7000;
+    start_up(1, 1);
+    positions = '{54, 55, 50, 51, 52, 53, 46, 47, 48, 49, 0, 20, 30, 45, 56, 57, 58, 59, 60, 61, 62, 63};
+
+    // single errors in every header bit, in payload and check bits
+    foreach (positions[i]) begin
+      int p;
+      p = i % NUM_PORTS;
+      out = board.random_output(p, 5'b11111);
+      pkt = board.send_packet(p, $urandom_range(NUM_VCS - 1, 0), out, 3);
+      board.inject(pkt, 0, ERROR_SINGLE, positions[i]);
+      board.inject(pkt, 1, ERROR_SINGLE, positions[(i + 3) % positions.size()]);
+      board.inject(pkt, 2, ERROR_SINGLE, positions[(i + 7) % positions.size()]);
+    end
+    settle();
+
+    // double errors in bodies and tails are forwarded as they are
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        pkt = board.send_packet(p, $urandom_range(NUM_VCS - 1, 0), board.random_output(p, 5'b11111), 4);
+        board.inject(pkt, 1 + k % 3, ERROR_DOUBLE);
+        if (k == 3) board.inject(pkt, 2, ERROR_SINGLE);
+      end
+    end
+    settle();
+
+    // an uncorrectable head drains its packet; the VC then carries on
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        pkt = board.send_packet(p, v, board.random_output(p, 5'b11111), 1 + v);
+        board.inject(pkt, 0, ERROR_DOUBLE);
+        if (v == 1 && pkt.length > 1) board.inject(pkt, 1, ERROR_SINGLE);
+        void'(board.send_packet(p, v, board.random_output(p, 5'b11111), 3));
+      end
+    end
+    settle();
+
+    // a double error that turns destination x 0 into 3 at an east input
+    pkt = board.make_packet(EAST, 0, 0, 1, 4);
+    board.inject(pkt, 0, ERROR_DOUBLE, DEST_X_LSB, DEST_X_LSB + 1);
+    board.enqueue(pkt);
+    void'(board.send_packet(EAST, 0, WEST, 2));
+
+    // U-turns drain, clean headers or not
+    for (int p = 0; p < LOCAL; p++) begin
+      pkt = board.send_packet(p, p % NUM_VCS, p, 3);
+      if (p == NORTH) board.inject(pkt, 1, ERROR_SINGLE);
+      void'(board.send_packet(p, p % NUM_VCS, (p + 2) % 4, 2));
+    end
+    settle();
+
+    // headless bodies and tails at idle VCs are discarded and counted
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      board.enqueue(board.make_stray(p, 1, 1'b0));
+      board.enqueue(board.make_stray(p, 1, 1'b1));
+      void'(board.send_packet(p, 1, board.random_output(p, 5'b11111), 2));
+      board.enqueue(board.make_stray(p, 0, 1'b1));
+      void'(board.send_packet(p, 0, board.random_output(p, 5'b11111), 1));
+    end
+    settle();
+    check_counters();
+
+    // the same through the buffers behind a blocked output
+    board.rx_stall[EAST] = 1'b1;
+    board.rx_stall[LOCAL] = 1'b1;
+    fork
+      feed(500, 5'b11111, 5'b11111, 6, 8);
+      begin
+        wait_cycles(200);
+        board.rx_stall[EAST] = 1'b0;
+        wait_cycles(100);
+        board.rx_stall[LOCAL] = 1'b0;
+      end
+    join
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      pkt = board.send_packet(p, NUM_VCS - 1, board.random_output(p, 5'b11111), 5);
+      board.inject(pkt, 0, ERROR_DOUBLE);
+    end
+    settle();
+    check_counters();
+    clear_counters();
+    check_counters();
+    final_checks();
+  endtask
+
+  // One copy of a triplicated wire wrong, and pulses on one copy of the test pins.
+  task automatic test_upsets();
+    int port;
+    int copy;
+    watchdog_cycles = 6000;
+    start_up(1, 1);
+    board.rx_rate[EAST] = 45;
+    board.rx_rate[NORTH] = 70;
+    board.rx_rate[LOCAL] = 60;
+    fork
+      feed(1500, 5'b11111, 5'b11111, 6);
+      begin
+        for (int round = 0; round < 36; round++) begin
+          wait_cycles($urandom_range(35, 15));
+          port = $urandom_range(NUM_PORTS - 1, 0);
+          copy = $urandom_range(2, 0);
+          case (round % 6)
+            0: valid_upset[port] = 3'b001 << copy;
+            1: vc_upset[port] = ({{(2*VCW){1'b0}}, {VCW{1'b1}}} << (copy * VCW));
+            2: credit_upset[port] = 3'b001 << copy;
+            3: credit_vc_upset[port] = ({{(2*VCW){1'b0}}, {VCW{1'b1}}} << (copy * VCW));
+            4: ready_upset[port] = 3'b001 << copy;
+            default: ;
+          endcase
+          if (round % 6 != 5) begin
+            upset_cycles = (round % 6 == 4) ? 4 : 2;
+            wait_cycles(5);
+            valid_upset[port] = '0;
+            vc_upset[port] = '0;
+            credit_upset[port] = '0;
+            credit_vc_upset[port] = '0;
+            ready_upset[port] = '0;
+          end else begin
+            // one cycle on one copy of scan_en_i, then of test_mode_i
+            scan_en_i[copy] = 1'b1;
+            @(negedge clk_i);
+            scan_en_i[copy] = 1'b0;
+            wait_cycles($urandom_range(9, 3));
+            test_mode_i[round / 6 % 3] = 1'b1;
+            @(negedge clk_i);
+            test_mode_i[round / 6 % 3] = 1'b0;
+          end
+        end
+      end
+    join
+    for (int p = 0; p < NUM_PORTS; p++) board.rx_rate[p] = 100;
+    final_checks();
+  endtask
+
+  // Port enables toggled by AXI in mid-packet.
+  task automatic test_enables();
+    int port;
+    packet pkt;
+    watchdog_cycles = 9000;
+    start_up(1, 1);
+    board.ready_delay[NORTH] = 2;
+    board.ready_delay[LOCAL] = 1;
+    fork
+      feed(1600, 5'b11111, 5'b11111, 8);
+      begin
+        for (int round = 0; round < 10; round++) begin
+          wait_cycles($urandom_range(60, 10));
+          port = $urandom_range(NUM_PORTS - 1, 0);
+          // a neighbour that keeps its ready up returns held credits while the port is disabled
+          board.rx_keep[port] = (round % 4 == 3);
+          if (board.rx_keep[port]) begin
+            board.rx_stall[port] = 1'b1;
+            wait_cycles(20);
+          end
+          set_enable(board.model.enable & ~(5'b00001 << port));
+          if (round % 3 == 1) set_enable(board.model.enable & ~(5'b00001 << ((port + 1) % NUM_PORTS)));
+          wait_cycles(8);
+          board.rx_stall[port] = 1'b0;
+          wait_cycles($urandom_range(80, 8));
+          set_enable(5'b11111);
+          wait_ready(5'b11111);
+          board.rx_keep[port] = 1'b0;
+        end
+
+        // a port held disabled: packets routed to it drain and count
+        set_enable(5'b11101);
+        wait_cycles(60);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (p == EAST) continue;
+          pkt = board.send_packet(p, $urandom_range(NUM_VCS - 1, 0), EAST, 3);
+        end
+        wait_cycles(60);
+        set_enable(5'b11111);
+        wait_ready(5'b11111);
+      end
+    join
+    settle();
+
+    // credits that the east neighbour returns while east is disabled must
+    // count, because no reload follows while its ready stays up
+    board.rx_keep[EAST] = 1'b1;
+    board.rx_stall[EAST] = 1'b1;
+    for (int v = 0; v < NUM_VCS; v++) void'(board.send_packet(WEST, v, EAST, 24));
+    wait_cycles(60);
+    set_enable(5'b11101);
+    board.rx_stall[EAST] = 1'b0;
+    wait_cycles(60);
+    set_enable(5'b11111);
+    wait_ready(5'b11111);
+    board.rx_keep[EAST] = 1'b0;
+    final_checks();
+  endtask
+
+  // Backpressure: an output held at zero credit in mid-packet (R1), packets to
+  // several outputs queued behind a blocked one (R2), then random stalls.
+  task automatic test_backpressure();
+    longint start_count [NUM_PORTS];
+    packet long_packet;
+    packet queued [$];
+    packet other [$];
+    int total;
+    watchdog_cycles = 9000;
+    start_up(1, 1);
+
+    board.rx_stall[EAST] = 1'b1;
+    long_packet = board.send_packet(WEST, 0, EAST, MESH_DEPTH + 56);
+    total = 0;
+    for (int waited = 0; waited < 400 && total < MESH_DEPTH; waited++) begin
+      @(negedge clk_i);
+      total = 0;
+      for (int v = 0; v < NUM_VCS; v++) total += board.occupancy[EAST][v];
+    end
+    if (total != MESH_DEPTH) board.fail($sformatf("east output sent %0d flits against %0d credits", total, MESH_DEPTH));
+    wait_cycles(10);
+    total = 0;
+    for (int v = 0; v < NUM_VCS; v++) total += board.occupancy[EAST][v];
+    if (total != MESH_DEPTH) board.fail($sformatf("east output sent %0d flits with no credit left", total - MESH_DEPTH));
+    board.rx_stall[EAST] = 1'b0;
+    settle();
+
+    // the west input closes with its VC full: the abort tail must still follow
+    board.rx_stall[EAST] = 1'b1;
+    long_packet = board.send_packet(WEST, NUM_VCS - 1, EAST, 3 * MESH_DEPTH);
+    total = 0;
+    for (int waited = 0; waited < 600 && long_packet.accepted < 2 * MESH_DEPTH; waited++) @(negedge clk_i);
+    if (long_packet.accepted != 2 * MESH_DEPTH) begin
+      board.fail($sformatf("west VC %0d took %0d flits against %0d credits at the west input and the east output",
+                           NUM_VCS - 1, long_packet.accepted, 2 * MESH_DEPTH));
+    end
+    wait_cycles(10);
+    board.own_ready_request[WEST] = 1'b0;
+    wait_cycles(20);
+    board.own_ready_request[WEST] = 1'b1;
+    board.rx_stall[EAST] = 1'b0;
+    settle();
+    if (!long_packet.aborted || long_packet.observed != 2 * MESH_DEPTH) begin
+      board.fail($sformatf("packet %0d cut behind a full VC: %0d flits then %s", long_packet.id, long_packet.observed,
+                           long_packet.aborted ? "an abort tail" : "no abort tail"));
+    end
+
+    board.rx_stall[EAST] = 1'b1;
+    void'(board.send_packet(WEST, 1, EAST, MESH_DEPTH + 10));
+    for (int k = 0; k < 3; k++) begin
+      queued.push_back(board.send_packet(WEST, 1, NORTH, 5 + k));
+      queued.push_back(board.send_packet(WEST, 1, SOUTH, 3));
+      queued.push_back(board.send_packet(WEST, 1, LOCAL, 4 + k));
+      queued.push_back(board.send_packet(WEST, 1, EAST, 2));
+    end
+    for (int k = 0; k < 4; k++) other.push_back(board.send_packet(WEST, 0, board.random_output(WEST, 5'b10101), 6));
+    wait_cycles(250);
+    foreach (queued[i]) begin
+      if (queued[i].observed != 0) board.fail($sformatf("packet %0d overtook a blocked packet on its VC", queued[i].id));
+    end
+    foreach (other[i]) begin
+      if (other[i].observed != other[i].length) begin
+        board.fail($sformatf("packet %0d on another VC held up by a blocked output", other[i].id));
+      end
+    end
+    board.rx_stall[EAST] = 1'b0;
+    settle();
+
+    // four inputs against one output: none starves
+    for (int p = 0; p < NUM_PORTS; p++) start_count[p] = board.flits_from[EAST][p];
+    fork
+      feed(600, 5'b11101, 5'b00010, 8);
+    join
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p != EAST && board.flits_from[EAST][p] - start_count[p] < 60) begin
+        board.fail($sformatf("%s input got %0d of the east output's flits in 600 cycles", port_name(p),
+                             board.flits_from[EAST][p] - start_count[p]));
+      end
+    end
+    settle();
+
+    fork
+      feed(1500, 5'b11111, 5'b11111, 10);
+      begin
+        for (int round = 0; round < 30; round++) begin
+          for (int p = 0; p < NUM_PORTS; p++) board.rx_rate[p] = $urandom_range(100, 10);
+          board.rx_stall[$urandom_range(NUM_PORTS - 1, 0)] = 1'b1;
+          wait_cycles($urandom_range(70, 20));
+          for (int p = 0; p < NUM_PORTS; p++) board.rx_stall[p] = 1'b0;
+        end
+      end
+    join
+    for (int p = 0; p < NUM_PORTS; p++) board.rx_rate[p] = 100;
+    final_checks();
+  endtask
+
+  // Registers, responses and counters over AXI.
+  task automatic test_registers();
+    logic [31:0] first;
+    logic [1:0] response;
+    logic [1:0] second;
+    logic [11:0] unmapped [$];
+    packet pkt;
+    watchdog_cycles = 9000;
+    power_on_reset();
+
+    // reset values
+    read_expect(ADDR_TILE, 32'h0, RESP_OKAY);
+    read_expect(ADDR_PORT_ENABLE, 32'h0, RESP_OKAY);
+    read_expect(ADDR_PORT_STATUS, 32'h1f00, RESP_OKAY);
+    for (int p = 0; p < NUM_PORTS; p++) for (int k = 0; k < 3; k++) read_expect(counter_address(p, k), 32'h0, RESP_OKAY);
+
+    // TILE: fields, unused bits, strobes, channel order, ignored address bits
+    write_expect(ADDR_TILE, 32'hffff_ff5a, 4'hf, RESP_OKAY);
+    read_expect(ADDR_TILE, 32'h5a, RESP_OKAY);
+    write_expect(ADDR_TILE, 32'h0000_0033, 4'he, RESP_OKAY, 1);
+    read_expect(ADDR_TILE, 32'h5a, RESP_OKAY);
+    write_expect(ADDR_TILE, 32'h0000_0021, 4'h1, RESP_OKAY, 2);
+    read_expect(ADDR_TILE | 12'h3, 32'h21, RESP_OKAY);
+    write_expect(ADDR_TILE | 12'h2, 32'h0000_0011, 4'hf, RESP_OKAY);
+    read_expect(ADDR_TILE, 32'h11, RESP_OKAY);
+    board.tile_written(1, 1);
+
+    // PORT_ENABLE and PORT_STATUS
+    write_expect(ADDR_PORT_ENABLE, 32'hffff_ffe5, 4'hf, RESP_OKAY, 1);
+    read_expect(ADDR_PORT_ENABLE, 32'h05, RESP_OKAY);
+    board.model.enable = 5'b00101;
+    wait_ready(5'b00101);
+    wait_cycles(8);
+    read_expect(ADDR_PORT_STATUS, 32'h1f05, RESP_OKAY);
+    write_expect(ADDR_PORT_ENABLE | 12'h1, 32'h1a, 4'h0, RESP_OKAY, 2);
+    read_expect(ADDR_PORT_ENABLE, 32'h05, RESP_OKAY);
+    write_expect(ADDR_PORT_STATUS, 32'hffff_ffff, 4'hf, RESP_SLVERR);
+    read_expect(ADDR_PORT_ENABLE, 32'h05, RESP_OKAY);
+    read_expect(ADDR_TILE, 32'h11, RESP_OKAY);
+    set_enable(5'b11111);
+    wait_ready(5'b11111);
+    board.own_ready_request[EAST] = 1'b0;
+    wait_cycles(10);
+    read_expect(ADDR_PORT_STATUS, 32'h1d1f, RESP_OKAY);
+    board.own_ready_request[EAST] = 1'b1;
+    wait_ready(5'b11111);
+    wait_cycles(10);
+    read_expect(ADDR_PORT_STATUS, 32'h1f1f, RESP_OKAY);
+
+    // addresses outside the map
+    unmapped = '{12'h00c, 12'h010, 12'h0fc, 12'h10c, 12'h11c, 12'h14c, 12'h150, 12'h200, 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], 32'h0, RESP_SLVERR);
+      write_expect(unmapped[i], 32'hffff_ffff, 4'hf, RESP_SLVERR, i % 3);
+    end
+    read_expect(ADDR_TILE, 32'h11, RESP_OKAY);
+    read_expect(ADDR_PORT_ENABLE, 32'h1f, RESP_OKAY);
+
+    // counters count, hold and clear one at a time
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 2 + p; k++) begin
+        pkt = board.send_packet(p, k % NUM_VCS, board.random_output(p, 5'b11111), 3);
+        board.inject(pkt, 1, ERROR_SINGLE);
+        board.inject(pkt, 2, (k % 2) ? ERROR_DOUBLE : ERROR_SINGLE);
+        pkt = board.send_packet(p, (k + 1) % NUM_VCS, board.random_output(p, 5'b11111), 2);
+        if (k % 2) board.inject(pkt, 0, ERROR_DOUBLE);
+      end
+    end
+    settle();
+    check_counters();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        clear_counter(p, k, (p + k) % 2 ? 4'h0 : 4'hf, (p + k) % 3);
+        check_counters();
+      end
+    end
+
+    // a clear that meets a stream of counted words
+    fork
+      begin
+        for (int i = 0; i < 40; i++) begin
+          pkt = board.send_packet(WEST, i % NUM_VCS, EAST, 4);
+          for (int j = 0; j < 4; j++) board.inject(pkt, j, ERROR_SINGLE);
+        end
+      end
+      begin
+        wait_cycles(60);
+        clear_counter(WEST, COUNT_CORRECTED);
+      end
+    join
+    settle();
+    check_counters();
+
+    // a read and a write of TILE meeting: the read gives the old or the new value
+    fork
+      axi_write(ADDR_TILE, 32'h22, 4'hf, response);
+      axi_read(ADDR_TILE, first, second);
+    join
+    if (response !== RESP_OKAY || second !== RESP_OKAY || (first !== 32'h11 && first !== 32'h22)) begin
+      board.fail($sformatf("meeting read and write of TILE: read %h (%b), write %b", first, second, response));
+    end
+    read_expect(ADDR_TILE, 32'h22, RESP_OKAY);
+    fork
+      axi_write(ADDR_PORT_ENABLE, 32'h1f, 4'hf, response, 2);
+      axi_read(ADDR_PORT_ENABLE, first, second);
+    join
+    if (first !== 32'h1f) board.fail($sformatf("PORT_ENABLE read %h while rewritten with its own value", first));
+    set_tile(1, 1);
+
+    final_checks();
+  endtask
+
+  // Every corrected counter driven past 65535 words, then cleared.
+  task automatic test_saturate();
+    packet pkt;
+    watchdog_cycles = 75000;
+    start_up(1, 1);
+    for (int n = 0; n < 66000 / 16; n++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        while (board.queued_flits(p) >= 64) @(negedge clk_i);
+        pkt = board.send_packet(p, n % NUM_VCS, board.permutation(p), 16);
+        for (int j = 0; j < 16; j++) board.inject(pkt, j, ERROR_SINGLE);
+      end
+    end
+    settle();
+    check_counters();
+    for (int p = 0; p < NUM_PORTS; p++) read_expect(counter_address(p, COUNT_CORRECTED), 32'hffff, RESP_OKAY);
+    clear_counters();
+    check_counters();
+    final_checks();
+  endtask
+
+  // Local port: self-addressed packets (R4), single-VC rate (R3) and core
+  // reset under sustained traffic (R6).
+  task automatic test_local();
+    real stated;
+    packet self_packet;
+    packet pkt;
+    longint count;
+    real rate;
+    watchdog_cycles = 9000;
+    start_up(1, 1);
+
+    self_packet = board.send_packet(LOCAL, 0, LOCAL, 3);
+    void'(board.send_packet(LOCAL, 0, LOCAL, 1));
+    void'(board.send_packet(LOCAL, 0, EAST, 4));
+    void'(board.send_packet(LOCAL, 1, NORTH, 2));
+    void'(board.send_packet(LOCAL, NUM_VCS - 1, LOCAL, 5));
+    void'(board.send_packet(LOCAL, NUM_VCS - 1, WEST, 2));
+    settle();
+
+    // one local VC alone carries its credits once per 5-cycle credit loop
+    // (0.8 flit per cycle at four VCs)
+    stated = (LOCAL_IN_DEPTH >= LOCAL_LOOP) ? 1.0 : real'(LOCAL_IN_DEPTH) / real'(LOCAL_LOOP);
+    for (int k = 0; k < 12; k++) void'(board.send_packet(LOCAL, 0, WEST, 30));
+    wait_cycles(60);
+    count = board.flits_accepted[LOCAL];
+    wait_cycles(200);
+    rate = real'(board.flits_accepted[LOCAL] - count) / 200.0;
+    board.note($sformatf("local input, one VC: %0.3f flits per cycle", rate));
+    if (rate < stated - 0.02 || rate > stated + 0.02) begin
+      board.fail($sformatf("one local VC carried %0.3f flits per cycle, %0.3f stated", rate, stated));
+    end
+    settle();
+
+    // two VCs reach one flit per cycle
+    for (int k = 0; k < 8; k++) begin
+      void'(board.send_packet(LOCAL, 0, WEST, 30));
+      void'(board.send_packet(LOCAL, NUM_VCS - 1, NORTH, 30));
+    end
+    wait_cycles(60);
+    count = board.flits_accepted[LOCAL];
+    wait_cycles(200);
+    rate = real'(board.flits_accepted[LOCAL] - count) / 200.0;
+    board.note($sformatf("local input, two VCs: %0.3f flits per cycle", rate));
+    if (rate < 0.99) board.fail($sformatf("two local VCs carried %0.3f flits per cycle, 1 stated", rate));
+    settle();
+
+    // one packet stream into the local output
+    for (int k = 0; k < 12; k++) void'(board.send_packet(SOUTH, 0, LOCAL, 24));
+    wait_cycles(60);
+    count = board.flits_out[LOCAL];
+    wait_cycles(200);
+    rate = real'(board.flits_out[LOCAL] - count) / 200.0;
+    board.note($sformatf("local output, one input VC: %0.3f flits per cycle", rate));
+    if (rate < 0.99) board.fail($sformatf("local output carried %0.3f flits per cycle from one VC", rate));
+    settle();
+
+    // core reset pulsed during sustained traffic
+    fork
+      feed_permutation(900, 2, 8);
+      begin
+        wait_cycles(300);
+        core_reset_midtraffic(3, 1'b1);
+        wait_ready(5'b11111);
+        wait_cycles(250);
+        core_reset_midtraffic(2, 1'b1);
+        wait_ready(5'b11111);
+      end
+    join
+    final_checks();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "errors": test_errors();
+      "upsets": test_upsets();
+      "enables": test_enables();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "local": test_local();
+      "saturate": test_saturate();
+      default: board.fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  // The model against the worked example in the Mesh router tile specification,
+  // section Flits and the SEC-DED code.
+  function automatic void check_model();
+    logic [63:0] word;
+    word = encode(56'h48_4000_0000_0123);
+    if (word !== 64'hB348_4000_0000_0123) board.fail($sformatf("model encodes the example as %h", word));
+    word[50] = ~word[50];
+    if (syndrome(word) !== 8'hC1 || error_position(word) != 50) board.fail("model misses the example's single error");
+    if (abort_flit() !== 64'h2FBF_FFFF_FFFF_FFFF) board.fail($sformatf("model's abort tail is %h", abort_flit()));
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    check_model();
+    run_test();
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,1018 @@
+`timescale 1ns/1ps
+
+package router_scoreboard;
+  import router_model::*;
+
+  // SIZES
+  localparam int NUM_VCS = 2;                  // as built into mesh_router
+  localparam int VCW = $clog2(NUM_VCS);
+  localparam int LOCAL_OUT_DEPTH = 8;
+  localparam int CLASS_VCS = NUM_VCS / 2;
+  localparam int MESH_DEPTH = 256 / NUM_VCS;
+  localparam int LOCAL_IN_DEPTH = 16 / NUM_VCS;
+  localparam int LOCAL_LOOP = 5;               // cycles of the local input's credit loop
+  localparam int READY_SLACK = 3;              // cycles the router may still send after its ready input falls
+  localparam int RESOLVE_DELAY = 4;            // cycles from a head's credit to its decision being known
+  localparam int MAX_ERRORS = 40;
+
+  function automatic int input_depth(int port);
+    return (port == LOCAL) ? LOCAL_IN_DEPTH : MESH_DEPTH;
+  endfunction
+
+  function automatic int output_depth(int port);
+    return (port == LOCAL) ? LOCAL_OUT_DEPTH : MESH_DEPTH;
+  endfunction
+
+  // VOTING
+  function automatic logic vote(logic [2:0] copies);
+    return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
+  endfunction
+
+  function automatic int vote_vc(logic [3*VCW-1:0] copies);
+    logic [VCW-1:0] a;
+    logic [VCW-1:0] b;
+    logic [VCW-1:0] c;
+    a = copies[0 +: VCW];
+    b = copies[VCW +: VCW];
+    c = copies[2*VCW +: VCW];
+    return int'((a & b) | (a & c) | (b & c));
+  endfunction
+
+  function automatic bit copies_agree(logic [2:0] copies);
+    return (copies === 3'b000) || (copies === 3'b111);
+  endfunction
+
+  function automatic bit vc_copies_agree(logic [3*VCW-1:0] copies);
+    return (copies[0 +: VCW] === copies[VCW +: VCW]) && (copies[0 +: VCW] === copies[2*VCW +: VCW])
+           && !$isunknown(copies);
+  endfunction
+
+  function automatic logic [3*VCW-1:0] vc_copies(int vc);
+    return {3{vc[VCW-1:0]}};
+  endfunction
+
+  // Neighbour models on the five links and the scoreboard that judges what
+  // the router delivers against the reference model.
+  class scoreboard;
+
+    // PINS AS SAMPLED
+    logic [63:0]      out_flit [NUM_PORTS];
+    logic [2:0]       out_valid [NUM_PORTS];
+    logic [3*VCW-1:0] out_vc [NUM_PORTS];
+    logic [2:0]       in_credit [NUM_PORTS];
+    logic [3*VCW-1:0] in_credit_vc [NUM_PORTS];
+    logic [2:0]       ready_out [NUM_PORTS];
+    logic             reset_n;
+
+    // VERDICT
+    int     error_count = 0;
+    longint cycle = 0;
+    bit     judging = 1'b0;
+
+    function void fail(string message);
+      error_count++;
+      if (error_count <= MAX_ERRORS) $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    function void note(string message);
+      $display("cycle %0d: %s", cycle, message);
+    endfunction
+
+    // REFERENCE
+    reference model;
+    packet    packets [int];
+    int       next_id = 1;
+    packet    live [$];                          // accepted heads not yet accounted for
+    packet    head_order [NUM_PORTS][NUM_VCS][$];  // accepted heads per input VC, oldest first
+    longint   clear_start [NUM_PORTS][3];
+    longint   clear_end [NUM_PORTS][3];
+    longint   open_until [NUM_PORTS];
+    longint   close_events [NUM_PORTS][$];
+    bit       vc_rule_known [NUM_PORTS];
+    int       tile_x_history [$];                // every TILE value written, oldest first
+    int       tile_y_history [$];
+    int       target_x = 1;                      // tile the generated traffic is addressed from
+    int       target_y = 1;
+
+    // SENDERS
+    // Queues held in arrays are changed by assignment only, and a front
+    // element is dropped by an explicit test. Verilator 5.046 applies
+    // push_back and delete to a copy when the index is a variable, and gives
+    // back the element itself for q[1:$] of a one-element queue.
+    packet  tx_queue [NUM_PORTS][NUM_VCS][$];    // front packet is the one being sent
+    int     tx_index [NUM_PORTS][NUM_VCS];
+    int     credits [NUM_PORTS][NUM_VCS];
+    int     credit_arrived [NUM_PORTS][NUM_VCS];
+    int     rogue_debt [NUM_PORTS][NUM_VCS];
+    int     tx_turn [NUM_PORTS];
+    bit     tx_up [NUM_PORTS];
+    bit     tx_router_seen [NUM_PORTS];          // delayed view of the router's ready
+    int     ready_delay [NUM_PORTS];
+    bit     ready_history [NUM_PORTS][4];
+    bit     dut_ready [NUM_PORTS];
+    packet  sent_packet [NUM_PORTS];             // flit driven in the last cycle
+    int     sent_index [NUM_PORTS];
+    int     accepted_vc [NUM_PORTS];             // VC of the flit accepted at this edge, or -1
+    bit     sent_rogue [NUM_PORTS];
+    packet  rogue [NUM_PORTS];                   // head to drive once whatever the link state
+    packet  pop_packet [NUM_PORTS][NUM_VCS][$];  // accepted flits awaiting their credit
+    int     pop_index [NUM_PORTS][NUM_VCS][$];
+    packet  resolve_packet [$];
+    longint resolve_due [$];
+    longint resolve_when [$];
+    longint flits_accepted [NUM_PORTS];
+
+    // RECEIVERS
+    int     occupancy [NUM_PORTS][NUM_VCS];
+    packet  rx_packet [NUM_PORTS][NUM_VCS];
+    int     rx_next [NUM_PORTS][NUM_VCS];
+    packet  closing_packet [NUM_PORTS][NUM_VCS];
+    longint closing_until [NUM_PORTS][NUM_VCS];
+    int     rx_total [NUM_PORTS][NUM_VCS];
+    int     returned_total [NUM_PORTS][NUM_VCS];
+    int     returned_history [NUM_PORTS][NUM_VCS][8];
+    bit     rx_stall [NUM_PORTS];
+    int     rx_rate [NUM_PORTS];
+    int     rx_turn [NUM_PORTS];
+    bit     rx_keep [NUM_PORTS];                 // keep ready up and go on returning credits when the router closes
+    bit     rx_was_open [NUM_PORTS];
+    bit     own_ready [NUM_PORTS];
+    bit     own_ready_request [NUM_PORTS];
+    longint own_ready_fall [NUM_PORTS];
+    longint reopen_at [NUM_PORTS];
+    longint disabled_since [NUM_PORTS];          // cycle the port's enable was seen cleared, -1 while enabled
+    longint flits_out [NUM_PORTS];
+    longint flits_from [NUM_PORTS][NUM_PORTS];   // per output and input port
+    longint last_out_cycle = 0;
+
+    // DRIVE VALUES
+    logic [63:0]      drive_flit [NUM_PORTS];
+    logic [2:0]       drive_valid [NUM_PORTS];
+    logic [3*VCW-1:0] drive_vc [NUM_PORTS];
+    logic [2:0]       drive_credit [NUM_PORTS];
+    logic [3*VCW-1:0] drive_credit_vc [NUM_PORTS];
+
+    function new();
+      model = new();
+      tile_written(0, 0);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        open_until[p] = 0;
+        vc_rule_known[p] = 1'b1;
+        for (int k = 0; k < 3; k++) begin
+          clear_start[p][k] = -100;
+          clear_end[p][k] = -100;
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        tx_turn[p] = 0;
+        tx_up[p] = 1'b0;
+        tx_router_seen[p] = 1'b0;
+        ready_delay[p] = 0;
+        dut_ready[p] = 1'b0;
+        sent_packet[p] = null;
+        sent_index[p] = 0;
+        accepted_vc[p] = -1;
+        sent_rogue[p] = 1'b0;
+        rogue[p] = null;
+        flits_accepted[p] = 0;
+        rx_stall[p] = 1'b0;
+        rx_rate[p] = 100;
+        rx_turn[p] = 0;
+        rx_keep[p] = 1'b0;
+        rx_was_open[p] = 1'b0;
+        own_ready[p] = 1'b1;
+        own_ready_request[p] = 1'b1;
+        own_ready_fall[p] = -100;
+        reopen_at[p] = 0;
+        disabled_since[p] = -1;
+        flits_out[p] = 0;
+        for (int q = 0; q < NUM_PORTS; q++) flits_from[p][q] = 0;
+        drive_flit[p] = '0;
+        drive_valid[p] = '0;
+        drive_vc[p] = '0;
+        drive_credit[p] = '0;
+        drive_credit_vc[p] = '0;
+        for (int h = 0; h < 4; h++) ready_history[p][h] = 1'b0;
+        for (int v = 0; v < NUM_VCS; v++) begin
+          tx_index[p][v] = 0;
+          credits[p][v] = 0;
+          credit_arrived[p][v] = 0;
+          rogue_debt[p][v] = 0;
+          occupancy[p][v] = 0;
+          rx_packet[p][v] = null;
+          rx_next[p][v] = 0;
+          closing_packet[p][v] = null;
+          closing_until[p][v] = 0;
+          rx_total[p][v] = 0;
+          returned_total[p][v] = 0;
+          for (int h = 0; h < 8; h++) returned_history[p][v][h] = 0;
+        end
+      end
+    endfunction
+
+    // Counts an event at the router's cycle when; events inside a clear's
+    // window may or may not survive it.
+    function void count_event(int port, int kind, longint when);
+      if (when < clear_start[port][kind] - 2) return;
+      if (when <= clear_end[port][kind] + 2) model.add_spread(port, kind);
+      else model.add(port, kind);
+    endfunction
+
+    function void clear_counter(int port, int kind, longint from, longint to);
+      model.clear(port, kind);
+      clear_start[port][kind] = from;
+      clear_end[port][kind] = to;
+    endfunction
+
+    // Packets in the router when a port changes state may end in any legal way.
+    function void disturb_port(int port, int settle);
+      packet pkt;
+      if (open_until[port] < cycle + settle) open_until[port] = cycle + settle;
+      vc_rule_known[port] = 1'b0;
+      foreach (live[i]) begin
+        pkt = live[i];
+        if (pkt.source == port || pkt.out_port == port) pkt.fate = FATE_OPEN;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          for (int i = 0; i < tx_queue[p][v].size(); i++) begin
+            pkt = tx_queue[p][v][i];
+            if (pkt.sent > 0 && (p == port || pkt.out_port == port)) pkt.fate = FATE_OPEN;
+          end
+        end
+      end
+    endfunction
+
+    function void disturb_all(int settle);
+      for (int p = 0; p < NUM_PORTS; p++) disturb_port(p, settle);
+    endfunction
+
+    // PACKETS
+    function packet make_packet(int source, int vc, int dest_x, int dest_y, int length);
+      packet pkt;
+      logic [1:0] flit_type;
+      logic [7:0] upper;
+      logic [55:0] data;
+      pkt = new(next_id, source, vc);
+      next_id++;
+      pkt.dest_x = dest_x & 15;
+      pkt.dest_y = dest_y & 15;
+      pkt.length = length;
+      for (int i = 0; i < length; i++) begin
+        if (length == 1) flit_type = TYPE_HEAD_TAIL;
+        else if (i == 0) flit_type = TYPE_HEAD;
+        else if (i == length - 1) flit_type = TYPE_TAIL;
+        else flit_type = TYPE_BODY;
+        upper = (i == 0) ? {dest_x[3:0], dest_y[3:0]} : 8'($urandom);
+        data = flit_data(flit_type, pkt.id, i, upper, 18'($urandom));
+        pkt.data.push_back(data);
+        pkt.code.push_back(encode(data));
+        pkt.error.push_back(ERROR_NONE);
+      end
+      packets[pkt.id] = pkt;
+      return pkt;
+    endfunction
+
+    // A lone body or tail for an idle VC, which the router must discard.
+    function packet make_stray(int source, int vc, bit tail);
+      packet pkt;
+      logic [55:0] data;
+      pkt = new(next_id, source, vc);
+      next_id++;
+      pkt.length = 1;
+      pkt.stray = 1'b1;
+      pkt.fate = FATE_DRAIN;
+      data = flit_data(tail ? TYPE_TAIL : TYPE_BODY, pkt.id, 0, 8'($urandom), 18'($urandom));
+      pkt.data.push_back(data);
+      pkt.code.push_back(encode(data));
+      pkt.error.push_back(ERROR_NONE);
+      packets[pkt.id] = pkt;
+      return pkt;
+    endfunction
+
+    function void inject(packet pkt, int index, error_e kind, int first = -1, int second = -1);
+      if (kind == ERROR_SINGLE) begin
+        if (first < 0) first = $urandom_range(63, 0);
+        pkt.code[index][first] = ~pkt.code[index][first];
+      end else if (kind == ERROR_DOUBLE) begin
+        if (first < 0) first = double_position($urandom_range(33, 0));
+        if (second < 0 || second == first) begin
+          do second = double_position($urandom_range(33, 0)); while (second == first);
+        end
+        pkt.code[index][first] = ~pkt.code[index][first];
+        pkt.code[index][second] = ~pkt.code[index][second];
+      end
+      pkt.error[index] = kind;
+    endfunction
+
+    // TILE VALUES
+    // A head takes its route when it enters staging, which for a head that
+    // waited in the SRAM can be after a later TILE write, so every value
+    // since its acceptance is allowed.
+    function void tile_written(int x, int y);
+      model.tile_x = x;
+      model.tile_y = y;
+      tile_x_history.push_back(x);
+      tile_y_history.push_back(y);
+    endfunction
+
+    function void configuration_reset();
+      model.reset_config();
+      tile_written(0, 0);
+    endfunction
+
+    function bit route_allowed(packet pkt, int port);
+      for (int k = pkt.tile_index; k < tile_x_history.size(); k++) begin
+        if (route(tile_x_history[k], tile_y_history[k], pkt.dest_x, pkt.dest_y) == port) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Destination that XY routing at the traffic's tile sends to output port.
+
+    function void destination(int port, output int dest_x, output int dest_y);
+      dest_x = target_x;
+      dest_y = target_y;
+      case (port)
+        EAST: dest_x = $urandom_range(15, target_x + 1);
+        WEST: dest_x = $urandom_range(target_x - 1, 0);
+        NORTH: dest_y = $urandom_range(15, target_y + 1);
+        SOUTH: dest_y = $urandom_range(target_y - 1, 0);
+        default: ;
+      endcase
+    endfunction
+
+    // PIN CHECKS
+    function void check_pins();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (!copies_agree(ready_out[p])) fail($sformatf("%s_ready_o copies disagree: %b", port_name(p), ready_out[p]));
+        if (!copies_agree(out_valid[p])) fail($sformatf("%s_out_valid_o copies disagree: %b", port_name(p), out_valid[p]));
+        if (!copies_agree(in_credit[p])) fail($sformatf("%s_in_credit_o copies disagree: %b", port_name(p), in_credit[p]));
+        if (out_valid[p] === 3'b111 && !vc_copies_agree(out_vc[p])) begin
+          fail($sformatf("%s_out_vc_o copies disagree: %b", port_name(p), out_vc[p]));
+        end
+        if (out_valid[p] === 3'b111 && $isunknown(out_flit[p])) begin
+          fail($sformatf("%s_out_flit_o unknown while valid", port_name(p)));
+        end
+        if (in_credit[p] === 3'b111 && !vc_copies_agree(in_credit_vc[p])) begin
+          fail($sformatf("%s_in_credit_vc_o copies disagree: %b", port_name(p), in_credit_vc[p]));
+        end
+        if (!reset_n && ready_out[p] !== 3'b000) begin
+          fail($sformatf("%s_ready_o is %b during core reset", port_name(p), ready_out[p]));
+        end
+        if (!reset_n && (out_valid[p] !== 3'b000 || in_credit[p] !== 3'b000)) begin
+          fail($sformatf("%s port sends a flit or credit during core reset", port_name(p)));
+        end
+      end
+    endfunction
+
+    // ACCEPTANCE
+    // A flit driven in the last cycle was taken if the router's ready was high
+    // at the edge that sampled it.
+    function void accept_flit(int port);
+      packet pkt;
+      int index;
+      pkt = sent_packet[port];
+      index = sent_index[port];
+      sent_packet[port] = null;
+      accepted_vc[port] = -1;
+      if (pkt == null) return;
+      if (!(reset_n && vote(ready_out[port]))) return;
+      if (sent_rogue[port]) rogue_debt[port][pkt.vc]++;
+      if (index != pkt.accepted) begin
+        fail($sformatf("bench: packet %0d flit %0d accepted after a lost flit", pkt.id, index));
+      end
+      pkt.accepted++;
+      accepted_vc[port] = pkt.vc;
+      flits_accepted[port]++;
+      pop_packet[port][pkt.vc] = {pop_packet[port][pkt.vc], pkt};
+      pop_index[port][pkt.vc] = {pop_index[port][pkt.vc], index};
+      if (pkt.stray) return;
+      if (index == 0) begin
+        pkt.head_accept_cycle = cycle;
+        pkt.out_port = model.output_of(pkt.dest_x, pkt.dest_y);
+        pkt.tile_index = tile_x_history.size() - 1;
+        predict_fate(pkt);
+        head_order[port][pkt.vc] = {head_order[port][pkt.vc], pkt};
+        live.push_back(pkt);
+      end
+      if (index == pkt.length - 1) pkt.tail_accept_cycle = cycle;
+    endfunction
+
+    function void predict_fate(packet pkt);
+      bit [4:0] output_up;
+      int out;
+      for (int p = 0; p < NUM_PORTS; p++) output_up[p] = model.enable[p] && own_ready[p];
+      out = model.predict(pkt.source, pkt.dest_x, pkt.dest_y, pkt.error[0] == ERROR_DOUBLE, output_up);
+      if (pkt.fate == FATE_OPEN) return;
+      if (out < 0) pkt.fate = FATE_DRAIN;
+      else pkt.fate = FATE_DELIVER;
+      if (cycle < open_until[pkt.source] || cycle < open_until[pkt.out_port]) pkt.fate = FATE_OPEN;
+    endfunction
+
+    // CREDITS FROM THE ROUTER
+    function void take_credit(int port);
+      int vc;
+      packet pkt;
+      int index;
+      if (in_credit[port] !== 3'b111) return;
+      vc = vote_vc(in_credit_vc[port]);
+      if (pop_packet[port][vc].size() == 0) begin
+        fail($sformatf("%s input returned a credit on VC %0d with no flit outstanding", port_name(port), vc));
+        return;
+      end
+      pkt = pop_packet[port][vc][0];
+      index = pop_index[port][vc][0];
+      if (pop_packet[port][vc].size() <= 1) pop_packet[port][vc] = {};
+      else pop_packet[port][vc] = pop_packet[port][vc][1:$];
+      if (pop_index[port][vc].size() <= 1) pop_index[port][vc] = {};
+      else pop_index[port][vc] = pop_index[port][vc][1:$];
+      pkt.popped++;
+      if (index == 0 || pkt.stray) begin
+        resolve_packet.push_back(pkt);
+        resolve_due.push_back(cycle + RESOLVE_DELAY);
+        resolve_when.push_back(cycle - 1);
+      end
+      if (tx_up[port]) credit_arrived[port][vc]++;
+    endfunction
+
+    // A head whose credit came back without the head reaching an output was drained.
+    function void resolve_heads();
+      packet pkt;
+      longint when;
+      while (resolve_due.size() > 0 && resolve_due[0] <= cycle) begin
+        pkt = resolve_packet[0];
+        when = resolve_when[0];
+        resolve_packet.delete(0);
+        resolve_due.delete(0);
+        resolve_when.delete(0);
+        if (pkt.stray) begin
+          count_event(pkt.source, COUNT_DROPPED, when);
+        end else if (pkt.observed == 0 && !pkt.vanished) begin
+          pkt.drained = 1'b1;
+          if (pkt.fate == FATE_DELIVER) begin
+            fail($sformatf("packet %0d from %s VC %0d drained, expected at %s", pkt.id, port_name(pkt.source),
+                           pkt.vc, port_name(pkt.out_port)));
+          end
+          count_event(pkt.source, COUNT_DROPPED, when);
+        end
+      end
+    endfunction
+
+    // READY AND LINK STATE
+    function void follow_ready(int port);
+      bit seen;
+      bit up;
+      bit open_now;
+      seen = vote(ready_out[port]) === 1'b1;
+      for (int h = 3; h > 0; h--) ready_history[port][h] = ready_history[port][h-1];
+      ready_history[port][0] = seen;
+      if (seen != dut_ready[port]) disturb_port(port, 12);
+      dut_ready[port] = seen;
+
+      // receiving side closes when either end of the link is down
+      open_now = own_ready[port] && seen;
+      if (rx_was_open[port] && !open_now) close_receiver(port);
+      rx_was_open[port] = open_now;
+
+      // sending side
+      up = ready_history[port][ready_delay[port]] && own_ready[port];
+      if (ready_history[port][ready_delay[port]] && !tx_up_router(port)) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (pop_packet[port][v].size() > ((v == accepted_vc[port]) ? 1 : 0)) begin
+            fail($sformatf("%s_ready_o rose with %0d flits of VC %0d still in the router", port_name(port),
+                           pop_packet[port][v].size(), v));
+          end
+          credits[port][v] = input_depth(port) - rogue_debt[port][v];
+          rogue_debt[port][v] = 0;
+          credit_arrived[port][v] = 0;
+        end
+      end
+      if (tx_up[port] && !up) abandon(port);
+      tx_router_seen[port] = ready_history[port][ready_delay[port]];
+      tx_up[port] = up;
+    endfunction
+
+    function bit tx_up_router(int port);
+      return tx_router_seen[port];
+    endfunction
+
+    // The neighbour drains what it was sending when the link goes down.
+    function void abandon(int port);
+      packet pkt;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (tx_index[port][v] != 0) begin
+          pkt = tx_queue[port][v][0];
+          if (tx_queue[port][v].size() <= 1) tx_queue[port][v] = {};
+          else tx_queue[port][v] = tx_queue[port][v][1:$];
+          pkt.fate = FATE_OPEN;
+          tx_index[port][v] = 0;
+        end
+      end
+      close_events[port] = {close_events[port], cycle};
+    endfunction
+
+    // The router's buffers empty and its counters clear when its core is reset.
+    function void core_reset_begin(int length);
+      packet pkt;
+      disturb_all(40);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          for (int i = 0; i < pop_packet[p][v].size(); i++) begin
+            pkt = pop_packet[p][v][i];
+            pkt.vanished = 1'b1;
+          end
+          pop_packet[p][v] = {};
+          pop_index[p][v] = {};
+        end
+      end
+      vanish_live();
+      for (int p = 0; p < NUM_PORTS; p++) for (int k = 0; k < 3; k++) clear_counter(p, k, cycle, cycle + length + 4);
+    endfunction
+
+    // Packets inside the router when its core is reset.
+    function void vanish_live();
+      packet pkt;
+      foreach (live[i]) begin
+        pkt = live[i];
+        if (!pkt.finished()) pkt.vanished = 1'b1;
+      end
+    endfunction
+
+    function void close_receiver(int port);
+      packet pkt;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (rx_packet[port][v] != null) begin
+          pkt = rx_packet[port][v];
+          pkt.closed = 1'b1;
+          if (pkt.fate == FATE_DELIVER) begin
+            fail($sformatf("packet %0d cut at %s VC %0d without a disturbance", pkt.id, port_name(port), v));
+          end
+          closing_packet[port][v] = pkt;
+          closing_until[port][v] = cycle + READY_SLACK;
+          rx_packet[port][v] = null;
+        end
+      end
+      close_events[port] = {close_events[port], cycle};
+      if (!rx_keep[port] || !own_ready[port]) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          occupancy[port][v] = 0;
+          rx_total[port][v] = 0;
+          returned_total[port][v] = 0;
+          for (int h = 0; h < 8; h++) returned_history[port][v][h] = 0;
+        end
+        if (own_ready[port]) begin
+          own_ready[port] = 1'b0;
+          own_ready_fall[port] = cycle;
+          reopen_at[port] = cycle + 3;
+          disturb_port(port, 12);
+        end
+      end
+    endfunction
+
+    // OUTPUT MONITOR
+    function void observe_output(int port);
+      int vc;
+      logic [63:0] word;
+      if (out_valid[port] !== 3'b111) return;
+      vc = vote_vc(out_vc[port]);
+      word = out_flit[port];
+      flits_out[port]++;
+      last_out_cycle = cycle;
+      if (disabled_since[port] >= 0 && cycle > disabled_since[port] + 3) begin
+        fail($sformatf("%s output sent a flit %0d cycles after the port was disabled", port_name(port),
+                       cycle - disabled_since[port]));
+      end
+      if (!own_ready[port]) begin
+        if (cycle - own_ready_fall[port] > READY_SLACK) begin
+          fail($sformatf("%s output sent a flit %0d cycles after its ready input fell", port_name(port),
+                         cycle - own_ready_fall[port]));
+        end
+        void'(count_word(word, 1'b0));
+        return;
+      end
+      occupancy[port][vc]++;
+      rx_total[port][vc]++;
+      if (occupancy[port][vc] > output_depth(port)) begin
+        fail($sformatf("%s output VC %0d overflows the neighbour's %0d-flit buffer", port_name(port), vc,
+                       output_depth(port)));
+      end
+      score(port, vc, word);
+    endfunction
+
+    // Counts a forwarded word against its input port.
+    function packet count_word(logic [63:0] word, bit quiet);
+      packet pkt;
+      int index;
+      logic [63:0] fixed;
+      fixed = correct(word);
+      index = flit_index(fixed[55:0]);
+      if (!packets.exists(flit_id(fixed[55:0]))) begin
+        if (!quiet) fail($sformatf("unknown flit %h", word));
+        return null;
+      end
+      pkt = packets[flit_id(fixed[55:0])];
+      if (index >= pkt.length) return pkt;
+      if (pkt.error[index] == ERROR_SINGLE) count_event(pkt.source, COUNT_CORRECTED, cycle - 1);
+      if (pkt.error[index] == ERROR_DOUBLE) count_event(pkt.source, COUNT_UNCORRECTABLE, cycle - 1);
+      return pkt;
+    endfunction
+
+    function bit abort_allowed(packet pkt);
+      if (pkt.fate != FATE_OPEN) return 1'b0;
+      for (int i = 0; i < close_events[pkt.source].size(); i++) begin
+        if (close_events[pkt.source][i] + 3 >= pkt.head_accept_cycle
+            && (pkt.tail_accept_cycle < 0 || pkt.tail_accept_cycle + 3 >= close_events[pkt.source][i])) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void score(int port, int vc, logic [63:0] word);
+      packet pkt;
+      packet current;
+      int index;
+      logic [63:0] expected;
+      current = rx_packet[port][vc];
+
+      // abort tail
+      if (word == abort_flit()) begin
+        if (current == null) begin
+          fail($sformatf("abort tail on idle VC %0d at %s", vc, port_name(port)));
+          return;
+        end
+        if (!abort_allowed(current)) begin
+          fail($sformatf("packet %0d from %s closed by an abort tail at %s without its input closing",
+                         current.id, port_name(current.source), port_name(port)));
+        end else if (current.observed != current.accepted) begin
+          fail($sformatf("packet %0d closed by an abort tail after %0d of the %0d flits accepted", current.id,
+                         current.observed, current.accepted));
+        end
+        current.aborted = 1'b1;
+        rx_packet[port][vc] = null;
+        return;
+      end
+
+      pkt = count_word(word, 1'b0);
+      if (pkt == null) return;
+      index = flit_index(correct(word));
+
+      flits_from[port][pkt.source]++;
+
+      // data after correction
+      if (index >= pkt.length) begin
+        fail($sformatf("packet %0d has no flit %0d", pkt.id, index));
+        return;
+      end
+      expected = pkt.expected_word(index);
+      if (word !== expected) begin
+        fail($sformatf("packet %0d flit %0d at %s: %h, expected %h (sent %h)", pkt.id, index, port_name(port),
+                       word, expected, pkt.code[index]));
+      end
+      if (index >= pkt.accepted) begin
+        fail($sformatf("packet %0d flit %0d left the router before it was accepted", pkt.id, index));
+      end
+      if (pkt.stray) begin
+        fail($sformatf("stray flit %0d from %s VC %0d was forwarded to %s", pkt.id, port_name(pkt.source), pkt.vc,
+                       port_name(port)));
+        return;
+      end
+
+      // continuation of a packet cut at this receiver
+      if (current == null && closing_packet[port][vc] == pkt && cycle <= closing_until[port][vc]) begin
+        pkt.observed++;
+        return;
+      end
+
+      if (current == null) begin
+        if (index != 0) begin
+          fail($sformatf("packet %0d flit %0d arrived at %s VC %0d without its head", pkt.id, index, port_name(port), vc));
+          return;
+        end
+        check_head(port, vc, pkt);
+        rx_packet[port][vc] = pkt;
+        rx_next[port][vc] = 1;
+        pkt.observed = 1;
+        pkt.head_out_cycle = cycle;
+      end else begin
+        if (pkt != current) begin
+          fail($sformatf("packet %0d flit %0d interleaved into packet %0d on %s VC %0d", pkt.id, index, current.id,
+                         port_name(port), vc));
+          return;
+        end
+        if (index != rx_next[port][vc]) begin
+          fail($sformatf("packet %0d at %s: flit %0d where flit %0d was due", pkt.id, port_name(port), index,
+                         rx_next[port][vc]));
+        end
+        rx_next[port][vc] = index + 1;
+        pkt.observed++;
+      end
+      if (index == pkt.length - 1) rx_packet[port][vc] = null;
+    endfunction
+
+    function void check_head(int port, int vc, packet pkt);
+      packet older;
+      int estimate;
+      if (pkt.fate == FATE_DRAIN) begin
+        fail($sformatf("packet %0d from %s VC %0d reached %s but must drain at its input", pkt.id,
+                       port_name(pkt.source), pkt.vc, port_name(port)));
+      end
+      if (port != pkt.out_port && !(pkt.fate == FATE_OPEN && route_allowed(pkt, port))) begin
+        fail($sformatf("packet %0d from %s to (%0d,%0d) left at %s, expected %s", pkt.id, port_name(pkt.source),
+                       pkt.dest_x, pkt.dest_y, port_name(port), port_name(pkt.out_port)));
+      end
+      if (vc_class(vc, NUM_VCS) != vc_class(pkt.vc, NUM_VCS)) begin
+        fail($sformatf("packet %0d changed class: input VC %0d, output VC %0d", pkt.id, pkt.vc, vc));
+      end
+
+      // order per input VC
+      if (head_order[pkt.source][pkt.vc].size() == 0) begin
+        fail($sformatf("packet %0d head seen twice or never accepted", pkt.id));
+      end
+      while (head_order[pkt.source][pkt.vc].size() > 0) begin
+        older = head_order[pkt.source][pkt.vc][0];
+        if (head_order[pkt.source][pkt.vc].size() <= 1) head_order[pkt.source][pkt.vc] = {};
+        else head_order[pkt.source][pkt.vc] = head_order[pkt.source][pkt.vc][1:$];
+        if (older == pkt) break;
+        if (older.observed > 0 && !older.finished()) begin
+          fail($sformatf("packet %0d head left %s VC %0d before packet %0d's tail", pkt.id, port_name(pkt.source),
+                         pkt.vc, older.id));
+        end else if (older.observed == 0 && older.fate == FATE_DELIVER && !older.drained) begin
+          fail($sformatf("packet %0d overtook packet %0d on %s VC %0d", pkt.id, older.id, port_name(pkt.source),
+                         pkt.vc));
+        end
+      end
+
+      // lowest free output VC of the class with credit
+      if (!vc_rule_known[port]) return;
+      for (int lower = vc_class(vc, NUM_VCS) * CLASS_VCS; lower < vc; lower++) begin
+        if (rx_packet[port][lower] != null) continue;
+        estimate = output_depth(port) - rx_total[port][lower] + returned_history[port][lower][(cycle + 2) % 8];
+        if (estimate >= 1) begin
+          fail($sformatf("packet %0d took %s VC %0d while VC %0d was free with %0d credits", pkt.id, port_name(port),
+                         vc, lower, estimate));
+        end
+      end
+    endfunction
+
+    // CREDITS TO THE ROUTER
+    function void return_credit(int port);
+      int vc;
+      drive_credit[port] = '0;
+      drive_credit_vc[port] = drive_credit_vc[port];
+      if (!own_ready[port] || rx_stall[port]) return;
+      if (rx_rate[port] < 100 && $urandom_range(99, 0) >= rx_rate[port]) return;
+      for (int step = 1; step <= NUM_VCS; step++) begin
+        vc = (rx_turn[port] + step) % NUM_VCS;
+        if (occupancy[port][vc] > 0) begin
+          occupancy[port][vc]--;
+          returned_total[port][vc]++;
+          rx_turn[port] = vc;
+          drive_credit[port] = 3'b111;
+          drive_credit_vc[port] = vc_copies(vc);
+          return;
+        end
+      end
+    endfunction
+
+    // SENDING
+    function void send(int port);
+      packet pkt;
+      int vc;
+      drive_valid[port] = '0;
+      drive_flit[port] = {$urandom, $urandom};
+      sent_rogue[port] = 1'b0;
+
+      // a head for the first cycle after a reset, ignoring the link state
+      if (rogue[port] != null) begin
+        pkt = rogue[port];
+        rogue[port] = null;
+        drive_flit[port] = pkt.code[0];
+        drive_valid[port] = 3'b111;
+        drive_vc[port] = vc_copies(pkt.vc);
+        sent_packet[port] = pkt;
+        sent_index[port] = 0;
+        sent_rogue[port] = !tx_up[port];
+        pkt.sent = 1;
+        pkt.head_send_cycle = cycle;
+      end else if (tx_up[port]) begin
+        for (int step = 1; step <= NUM_VCS; step++) begin
+          vc = (tx_turn[port] + step) % NUM_VCS;
+          if (tx_queue[port][vc].size() == 0 || credits[port][vc] <= 0) continue;
+          pkt = tx_queue[port][vc][0];
+          drive_flit[port] = pkt.code[tx_index[port][vc]];
+          drive_valid[port] = 3'b111;
+          drive_vc[port] = vc_copies(vc);
+          sent_packet[port] = pkt;
+          sent_index[port] = tx_index[port][vc];
+          if (tx_index[port][vc] == 0) pkt.head_send_cycle = cycle;
+          pkt.sent++;
+          credits[port][vc]--;
+          tx_turn[port] = vc;
+          tx_index[port][vc]++;
+          if (tx_index[port][vc] == pkt.length) begin
+            if (tx_queue[port][vc].size() <= 1) tx_queue[port][vc] = {};
+            else tx_queue[port][vc] = tx_queue[port][vc][1:$];
+            tx_index[port][vc] = 0;
+          end
+          break;
+        end
+      end
+
+      // credits sampled at this edge are usable from the next decision on
+      for (int v = 0; v < NUM_VCS; v++) begin
+        credits[port][v] += credit_arrived[port][v];
+        credit_arrived[port][v] = 0;
+        if (tx_up[port] && credits[port][v] + pop_packet[port][v].size() > input_depth(port)) begin
+          fail($sformatf("%s input VC %0d: %0d credits held and %0d flits outstanding exceed its depth %0d",
+                         port_name(port), v, credits[port][v], pop_packet[port][v].size(), input_depth(port)));
+        end
+      end
+    endfunction
+
+    // CYCLE
+    function void apply_own_ready(int port);
+      bit wanted;
+      wanted = own_ready_request[port];
+      if (!own_ready[port] && cycle < reopen_at[port]) wanted = 1'b0;
+      if (wanted != own_ready[port]) begin
+        own_ready[port] = wanted;
+        if (!wanted) own_ready_fall[port] = cycle;
+        disturb_port(port, 12);
+      end
+    endfunction
+
+    function void tick();
+      cycle++;
+      if (!judging) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          drive_valid[p] = '0;
+          drive_credit[p] = '0;
+        end
+        return;
+      end
+      check_pins();
+      for (int p = 0; p < NUM_PORTS; p++) accept_flit(p);
+      for (int p = 0; p < NUM_PORTS; p++) observe_output(p);
+      for (int p = 0; p < NUM_PORTS; p++) take_credit(p);
+      resolve_heads();
+      for (int p = 0; p < NUM_PORTS; p++) follow_ready(p);
+      for (int p = 0; p < NUM_PORTS; p++) apply_own_ready(p);
+      for (int p = 0; p < NUM_PORTS; p++) send(p);
+      for (int p = 0; p < NUM_PORTS; p++) return_credit(p);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) returned_history[p][v][cycle % 8] = returned_total[p][v];
+      end
+    endfunction
+
+
+    // TRAFFIC
+    function int queued_flits(int port);
+      int total;
+      total = 0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        for (int i = 0; i < tx_queue[port][v].size(); i++) total += tx_queue[port][v][i].length;
+      end
+      return total;
+    endfunction
+
+    function int queued_flits_vc(int port, int vc);
+      int total;
+      total = 0;
+      for (int i = 0; i < tx_queue[port][vc].size(); i++) total += tx_queue[port][vc][i].length;
+      return total;
+    endfunction
+
+    function void enqueue(packet pkt);
+      tx_queue[pkt.source][pkt.vc] = {tx_queue[pkt.source][pkt.vc], pkt};
+    endfunction
+
+    function packet send_packet(int source, int vc, int out, int length);
+      packet pkt;
+      int x;
+      int y;
+      destination(out, x, y);
+      pkt = make_packet(source, vc, x, y, length);
+      enqueue(pkt);
+      return pkt;
+    endfunction
+
+    function int random_output(int source, bit [4:0] targets);
+      int out;
+      int tries;
+      tries = 0;
+      do begin
+        out = $urandom_range(NUM_PORTS - 1, 0);
+        tries++;
+      end while ((!targets[out] || (out == source && source != LOCAL)) && tries < 50);
+      return out;
+    endfunction
+
+    // Keeps every source's VCs topped up with packets to random allowed outputs.
+    function void sprinkle_errors(packet pkt, int percent);
+      for (int i = 0; i < pkt.length; i++) begin
+        if ($urandom_range(99, 0) < percent) begin
+          if (i > 0 && $urandom_range(3, 0) == 0) inject(pkt, i, ERROR_DOUBLE);
+          else inject(pkt, i, ERROR_SINGLE);
+        end
+      end
+    endfunction
+
+    // Permutation W to E, E to N, N to S, S to local, local to W.
+    function int permutation(int source);
+      case (source)
+        WEST: return EAST;
+        EAST: return NORTH;
+        NORTH: return SOUTH;
+        SOUTH: return LOCAL;
+        default: return WEST;
+      endcase
+    endfunction
+
+    // SETTLING
+    function bit quiet();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (sent_packet[p] != null || rogue[p] != null) return 1'b0;
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (tx_up[p] && tx_queue[p][v].size() != 0) return 1'b0;
+          if (pop_packet[p][v].size() != 0) return 1'b0;
+        end
+      end
+      return resolve_due.size() == 0 && cycle - last_out_cycle > 12;
+    endfunction
+
+
+    // SETTLING
+    // Once the traffic has drained, every packet is held to its fate and
+    // every link to its credit balance.
+    function void settle_checks(int limit);
+      packet pkt;
+      if (!quiet()) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          for (int v = 0; v < NUM_VCS; v++) begin
+            if (pop_packet[p][v].size() != 0 || (tx_up[p] && tx_queue[p][v].size() != 0)) begin
+              note($sformatf("%s VC %0d: %0d flits in the router without credit back, %0d packets to send, %0d credits",
+                             port_name(p), v, pop_packet[p][v].size(), tx_queue[p][v].size(), credits[p][v]));
+            end
+          end
+        end
+      end
+
+      foreach (live[i]) begin
+        pkt = live[i];
+        if (pkt.fate == FATE_DELIVER && (pkt.observed != pkt.length || pkt.aborted || pkt.closed)) begin
+          fail($sformatf("packet %0d from %s VC %0d to %s: %0d of %0d flits arrived%s", pkt.id, port_name(pkt.source),
+                         pkt.vc, port_name(pkt.out_port), pkt.observed, pkt.length,
+                         pkt.aborted ? ", then an abort tail" : ""));
+        end
+      end
+      live.delete();
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          head_order[p][v] = {};
+          if (tx_up[p] && credits[p][v] != input_depth(p)) begin
+            fail($sformatf("credit balance at %s input VC %0d: %0d of %0d credits returned", port_name(p), v,
+                           credits[p][v], input_depth(p)));
+          end
+          if (rx_packet[p][v] != null) begin
+            fail($sformatf("%s output VC %0d left open by packet %0d (%0d of %0d flits)", port_name(p), v,
+                           rx_packet[p][v].id, rx_packet[p][v].observed, rx_packet[p][v].length));
+            rx_packet[p][v] = null;
+          end
+        end
+        if (model.enable[p] && own_ready[p] && !dut_ready[p]) begin
+          fail($sformatf("%s_ready_o low with the port enabled", port_name(p)));
+        end
+        vc_rule_known[p] = 1'b1;
+      end
+    endfunction
+
+    function void check_counter(int port, int kind, logic [31:0] data, logic [1:0] response);
+      string name;
+      name = (kind == COUNT_CORRECTED) ? "corrected" : (kind == COUNT_UNCORRECTABLE) ? "uncorrectable" : "dropped";
+      if (response !== RESP_OKAY) fail($sformatf("%s %s counter read answered %b", port_name(port), name, response));
+      if (data[31:16] !== 16'h0 || int'(data[15:0]) < model.low(port, kind) || int'(data[15:0]) > model.high(port, kind)) begin
+        fail($sformatf("%s %s counter reads %0d, expected %0d%s", port_name(port), name, data, model.low(port, kind),
+                       model.high(port, kind) != model.low(port, kind) ? $sformatf(" to %0d", model.high(port, kind)) : ""));
+      end
+    endfunction
+
+    // With the neighbours holding their credits each output VC carries
+    // exactly the neighbour's depth.
+    function void check_stalled_outputs();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (occupancy[p][v] != output_depth(p)) begin
+            fail($sformatf("credit balance at %s output VC %0d: %0d flits sent against %0d credits", port_name(p), v,
+                           occupancy[p][v], output_depth(p)));
+          end
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage
