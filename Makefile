@@ -53,7 +53,7 @@ ci-early: $(PNR_DIR)/$(GATE_STAGE).def
 
 # TEST COMMAND
 # Each step runs even when an earlier one fails, and the summary line counts them.
-TEST_STEPS ?= ci-function place gate gate-bad ci-equiv ci-early check-floorplan check-triplets check-bad
+TEST_STEPS ?= ci-function synth place gate gate-bad ci-equiv ci-early check-floorplan check-triplets check-bad
 
 test:
 	@passed=0; failed=0; \
@@ -66,3 +66,28 @@ test:
 	test $$failed -eq 0
 
 .PHONY: test
+
+# SIGN-OFF
+# Rebuilds the level from the RTL to GDS, runs the sign-off command on it and then the project's own
+# checks of the final layout: scan shift through every chain, four-state outputs after reset,
+# triplets, floorplan targets and the clock trunk and tree report.
+SIGNOFF_JOBS ?= 8
+
+SIGNOFF_STEPS ?= signoff-run check-scan-shift check-four-state check-triplets check-floorplan check-clock-report
+
+signoff: gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step CHECK_SHIFT_DEF=$(PNR_DIR)/final.def \
+	      CHECK_TRIPLETS_DEF=$(PNR_DIR)/final.def CHECK_ROUTED_DEF=$(PNR_DIR)/final.def; then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run signoff/mesh_router.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff signoff-run

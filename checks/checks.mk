@@ -47,8 +47,10 @@ check-four-state:
 	$(CHECK_PYTHON) checks/four_state.py --design design.json $(CHECK_MODELS) \
 	  --simulator "$(CHECK_SIMULATE_RTL)" --work $(CHECK_DIR)/four_state
 
-check-triplets: $(CHECK_DIR)/$(notdir $(CHECK_PLACED_DEF:.def=.v))
-	$(CHECK_PYTHON) checks/triplets.py $(CHECK_LEF_OPTIONS) --netlist $< --def $(CHECK_PLACED_DEF)
+CHECK_TRIPLETS_DEF ?= $(CHECK_PLACED_DEF)
+
+check-triplets: $(CHECK_DIR)/$(notdir $(CHECK_TRIPLETS_DEF:.def=.v))
+	$(CHECK_PYTHON) checks/triplets.py $(CHECK_LEF_OPTIONS) --netlist $< --def $(CHECK_TRIPLETS_DEF)
 
 check-floorplan:
 	$(CHECK_PYTHON) checks/floorplan.py $(CHECK_LEF_OPTIONS) --def $(CHECK_PLACED_DEF) \

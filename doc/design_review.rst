@@ -103,8 +103,8 @@ and the flow gate in CI, and the sign-off checks.
        into all three replicas of many triplets.
      - high
      - ``scan_en_i`` and ``test_mode_i`` triplicated, copy *r* wired only to
-       replica *r*. Flops of no triplet take copy 0, which already drives
-       their test enables and resets.
+       replica *r*. Flops of no triplet, their clock gates and the SRAM
+       deselect take the vote of the three copies (see T1).
      - The triplet check on the placed netlist (no buffer of one copy drives
        two replicas of a triplet). ``upsets`` pulses one copy of
        ``scan_en_i`` and of ``test_mode_i`` for a cycle during traffic.
@@ -199,6 +199,18 @@ and the flow gate in CI, and the sign-off checks.
      - Link model (fails with a minimum of 2). ``core_reset`` and ``local``
        pulse ``rst_ni`` for a few cycles right after traffic and check that
        no headless body is delivered or counted.
+   * - T1
+     - A one-cycle pulse on ``scan_en_i[0]`` during traffic opens the clock
+       gates of the flit and staging data registers, and a pulse on
+       ``test_mode_i[0]`` deselects the SRAMs. Traffic is corrupted beyond
+       what SEC-DED corrects (found by ``upsets``).
+     - high
+     - The single-copy data registers, their clock gates and the SRAM
+       deselect take the majority of the three copies (``u_scan_en_vote``,
+       ``u_test_mode_vote``), and scan insertion gives the same voted enable
+       to every flop outside a triplet.
+     - ``upsets`` pulses one copy of each test signal in traffic; the
+       triplet check holds every flop's scan enable to its copy or the vote.
 
 The floorplan was the highest risk, and it is the one requirement missed. No
 arrangement of the eight macros routes at the 44% outline after three

@@ -70,8 +70,8 @@ Clocks, resets and test
      - 3
      - static
      - test mode, one copy per replica, 0 in ``func``, all 1 in ``shift``.
-       Selects the reset pins in place of the synchronizers and deselects the
-       SRAMs (copy 0)
+       Selects the reset pins in place of the synchronizers and, by the vote
+       of the three copies, deselects the SRAMs
    * - ``scan_in_i``
      - in
      - 16

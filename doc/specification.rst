@@ -481,10 +481,11 @@ Modular Redundancy for Wide-Link, Low-Latency NoC Routers*, slides
   has one clock gate per replica, and the gate of replica *r* is forced open
   for one cycle when voter *r* sees a disagreement anywhere in its group.
 * Copy *r* of ``scan_en_i`` and ``test_mode_i`` drives only replica *r*'s scan
-  enables, gate test enables and reset selects. Copy 0 also drives the test
-  enables, the reset tree and the SRAM deselect of all single-copy logic. A
-  pulse on copy 1 or 2 therefore reaches one replica only, and a pulse on
-  copy 0 reaches replica 0 and the data flops, which the code protects.
+  enables, gate test enables and reset selects. The single-copy data flops,
+  their clock gates and the SRAM deselect take the majority of the three
+  copies (``u_scan_en_vote``, ``u_test_mode_vote``), so a pulse on any one
+  copy reaches one replica of each triplet and no data. Copy 0 also selects
+  the reset of the single-copy logic.
 * Outputs to the pins that travel as three copies are the raw replica flops
   (``raw_o``), one wire per replica.
 * One clock tree serves all replicas. Resets are per replica. Each domain has
@@ -1041,7 +1042,7 @@ Scan
 Full scan on 16 chains, stitched by location after the first global
 placement. Every flop is swapped for its scan twin after the floorplan. A
 flop of replica *r* takes ``scan_en_i[r]`` as its scan enable, and a flop of
-no triplet takes ``scan_en_i[0]`` (see Triple modular redundancy). Each copy
+no triplet takes the voted enable (see Triple modular redundancy). Each copy
 of the scan enable gets its own buffer tree, so no buffer serves two replicas.
 
 * Chains 0 to 14 hold the core domain, cut into vertical stripes of equal

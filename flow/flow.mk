@@ -38,6 +38,9 @@ $(PNR_SUMS)%.sum: FORCE
 
 .PHONY: FORCE
 
+# The netlist's sum needs the netlist, which synthesis makes on a clean checkout.
+$(PNR_SUMS)$(abspath $(PNR_NETLIST)).sum: $(PNR_NETLIST)
+
 # RUN-TIME VIEWS
 # Copies of the macro's LEF and Liberty with antenna areas and a transition limit that the kit can meet.
 $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) &: $(call sums,flow/sram_views.sh $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib)

@@ -17,3 +17,6 @@ pr1-ring-1931-r3,2026-12-20,final,1931,26.6,-0.204,-1.352,0.047,0,0,553537,scan 
 pr1-ring-1931-r4,2026-12-20,final,1931,26.9,0.034,0.0,0.109,0,0,561373,repair on extracted wires; sign-off slack and electrical pass; 63 voter faults in the triplet check
 pr1-ring-1931-r5,2026-12-20,final,1931,26.6,0.029,0.0,-0.003,0,0,554969,replica flop nets kept from repair; triplet check passes; sign-off setup -0.020 ns at 2 ends
 pr1-ring-1931-r6,2026-12-20,final,1931,27.3,0.377,0.0,0.065,0,0,568705,trunk rule on every net above the leaves; sign-off slack and electrical pass; clock skew 0.946 ns and insertion 5.37 ns
+syn1-num-vcs-2,2026-12-19,synthesis,,,0.001,,,,,362106,NUM_VCS 2: 36150 cells; chosen as nearest 38000
+syn1-num-vcs-4,2026-12-19,synthesis,,,0.05,,,,,553746,NUM_VCS 4: 56003 cells
+syn1-num-vcs-6,2026-12-19,synthesis,,,0.21,,,,,768912,NUM_VCS 6: 80861 cells
