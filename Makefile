@@ -38,7 +38,7 @@ gate-bad: $(PNR_DIR)/$(GATE_STAGE).odb
 # the early sign-off on the placed DEF and the floorplan targets.
 CI_DIR ?= build/ci
 CI_JOBS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run signoff/mesh_router.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_JOBS)

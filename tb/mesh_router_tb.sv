@@ -649,6 +649,7 @@ module mesh_router_tb;
   // first cycle after it.
   task automatic core_reset_midtraffic(int length, bit permuted);
     packet early [NUM_PORTS];
+    packet late [NUM_PORTS];
     packet first [NUM_PORTS];
     logic [31:0] data;
     logic [1:0] response;
@@ -672,27 +673,22 @@ module mesh_router_tb;
         for (int p = 0; p < NUM_PORTS; p++) begin
           board.destination(permuted ? board.permutation(p) : (p == LOCAL ? LOCAL : (p + 2) % 4), x, y);
           early[p] = board.make_packet(p, p % NUM_VCS, x, y, 1);
+          late[p] = board.make_packet(p, p % NUM_VCS, x, y, 1);
           first[p] = board.make_packet(p, (p + 1) % NUM_VCS, x, y, 1);
           board.rogue[p] = early[p];
         end
         fork
           write_expect(ADDR_TILE, {24'h0, board.model.tile_y[3:0], board.model.tile_x[3:0]}, 4'hf, RESP_OKAY);
           begin
-            // ready_o rises at the second edge after the release edge
-            for (int k = 0; k < 4; k++) begin
-              @(negedge clk_i);
-              if (k == 1) for (int p = 0; p < NUM_PORTS; p++) board.rogue[p] = first[p];
-              for (int p = 0; p < NUM_PORTS; p++) begin
-                if (board.model.enable[p] && board.dut_ready[p] != (k == 3)) begin
-                  board.fail($sformatf("%s_ready_o is %b %0d edges after the core reset release edge, expected %b",
-                                       port_name(p), board.dut_ready[p], k, k == 3));
-                end
-              end
-            end
+            // Flits in cycles a, a+4 and a+5, where edge a follows the release.
+            expect_reset_ready(board.model.enable, late, first);
             @(negedge clk_i);
             for (int p = 0; p < NUM_PORTS; p++) begin
               if (early[p].accepted != 0) begin
                 board.fail($sformatf("%s input accepted a flit in the first cycle after core reset", port_name(p)));
+              end
+              if (late[p].accepted != 0) begin
+                board.fail($sformatf("%s input accepted a flit in the cycle before its ready_o rose", port_name(p)));
               end
               if (board.model.enable[p] && first[p].accepted != 1) begin
                 board.fail($sformatf("%s input ignored a flit in its first cycle with ready_o high after core reset",
@@ -703,6 +699,97 @@ module mesh_router_tb;
         join
       end
     join
+  endtask
+
+  // Called between the release of rst_ni and the next edge a. P_ready_o of
+  // every enabled port rises at edge a+5. The given packets go out as flits
+  // in cycles a+4 and a+5.
+  task automatic expect_reset_ready(bit [4:0] ports, packet late [NUM_PORTS], packet first [NUM_PORTS]);
+    for (int offset = -1; offset <= RESET_READY_EDGES; offset++) begin
+      @(negedge clk_i);
+      if (offset == RESET_READY_EDGES - 3) for (int p = 0; p < NUM_PORTS; p++) if (late[p] != null) board.rogue[p] = late[p];
+      if (offset == RESET_READY_EDGES - 2) for (int p = 0; p < NUM_PORTS; p++) if (first[p] != null) board.rogue[p] = first[p];
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (ports[p] && board.dut_ready[p] != (offset == RESET_READY_EDGES)) begin
+          board.fail($sformatf("%s_ready_o is %b in cycle a%s%0d after the core reset release, expected %b", port_name(p),
+                               board.dut_ready[p], offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                               offset == RESET_READY_EDGES));
+        end
+      end
+    end
+  endtask
+
+  // Protocol model case L1 with L2: the west neighbour's core is reset for one
+  // cycle while a head of VC 0 sits in the link register and a credit of an
+  // earlier packet is on its way back. The head waits behind a blocked
+  // output, so its own credit comes back long after the neighbour's reset.
+  task automatic neighbour_reset_case();
+    packet blocker;
+    packet earlier;
+    packet cut;
+    int waited;
+    board.rx_stall[EAST] = 1'b1;
+    blocker = board.send_packet(SOUTH, 0, EAST, MESH_DEPTH + 8);
+    for (waited = 0; waited < 400 && board.occupancy[EAST][0] < MESH_DEPTH; waited++) @(negedge clk_i);
+    wait_cycles(10);
+
+    earlier = board.send_packet(WEST, 1, NORTH, 3);
+    while (earlier.sent < 3) @(negedge clk_i);
+    cut = board.send_packet(WEST, 0, EAST, 4);
+    @(negedge clk_i);
+    if (cut.sent != 1 || board.pop_packet[WEST][1].size() == 0) begin
+      board.fail($sformatf("neighbour reset case: head sent %0d, %0d credits to come", cut.sent,
+                           board.pop_packet[WEST][1].size()));
+    end
+    board.neighbour_reset[WEST] = 1;
+
+    // ready_o falls at the second edge after the neighbour's ready
+    wait_cycles(3);
+    if (!board.dut_ready[WEST]) board.fail("west_ready_o fell earlier than the second edge after the neighbour reset");
+    @(negedge clk_i);
+    if (board.dut_ready[WEST]) board.fail("west_ready_o still high after the neighbour reset");
+
+    // and stays low while the cut packet is held
+    wait_cycles(60);
+    if (board.dut_ready[WEST] || cut.observed != 0) begin
+      board.fail($sformatf("west_ready_o is %b with the cut head held behind east, %0d flits out", board.dut_ready[WEST],
+                           cut.observed));
+    end
+    board.rx_stall[EAST] = 1'b0;
+    for (waited = 0; waited < 600 && !board.dut_ready[WEST]; waited++) @(negedge clk_i);
+    if (!cut.aborted || cut.observed != 1 || blocker.observed != blocker.length) begin
+      board.fail($sformatf("west_ready_o rose with the cut packet %0d at %0d flits%s", cut.id, cut.observed,
+                           cut.aborted ? " and its abort tail" : " and no abort tail"));
+    end
+    if (earlier.observed != earlier.length) board.fail($sformatf("packet %0d lost around the neighbour reset", earlier.id));
+    settle();
+  endtask
+
+  // Protocol model case L4: rst_ni pulsed between two edges right after the
+  // west neighbour sent a head (offset 0) or a head and a body (offset 1).
+  task automatic short_reset_case(int offset);
+    packet none [NUM_PORTS];
+    packet pkt;
+    longint pulse;
+    board.ready_delay[WEST] = 1;
+    pkt = board.send_packet(WEST, 0, EAST, 6);
+    while (pkt.sent < 1 + offset) @(negedge clk_i);
+    #(period_ns / 4.0);
+    rst_ni = 1'b0;
+    board.core_reset_begin(1);
+    pulse = board.cycle;
+    #(period_ns / 8.0);
+    rst_ni = 1'b1;
+    expect_reset_ready(board.model.enable, none, none);
+    settle();
+    board.ready_delay[WEST] = 0;
+    if (pkt.last_accept_cycle > pulse || pkt.observed != 0) begin
+      board.fail($sformatf("packet %0d: flit %0d accepted after a short core reset, %0d flits delivered", pkt.id,
+                           pkt.accepted - 1, pkt.observed));
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 3; k++) read_expect(counter_address(p, k), 32'h0, RESP_OKAY);
+    end
   endtask
 
   task automatic test_core_reset();
@@ -728,6 +815,10 @@ module mesh_router_tb;
         end
       end
     join
+    settle();
+    neighbour_reset_case();
+    short_reset_case(0);
+    short_reset_case(1);
     final_checks();
   endtask
 
@@ -738,7 +829,7 @@ module mesh_router_tb;
     int y;
     watchdog_cycles = 9000;
     start_up(1, 1);
-    board.ready_delay[WEST] = 2;
+    board.ready_delay[WEST] = 1;
     fork
       feed(1400, 5'b11111, 5'b11111, 8, 3);
       begin
@@ -924,13 +1015,52 @@ module mesh_router_tb;
     final_checks();
   endtask
 
+  // Protocol model case L3: north is disabled and enabled again while the
+  // north input holds flits behind the blocked south output. The north
+  // neighbour's ready is up again, but output north must stay down until the
+  // router's own north_ready_o rises.
+  task automatic reenable_case();
+    packet held;
+    packet towards [$];
+    longint sent_before;
+    int waited;
+    board.rx_stall[SOUTH] = 1'b1;
+    held = board.send_packet(NORTH, 0, SOUTH, MESH_DEPTH + 40);
+    for (waited = 0; waited < 600 && held.accepted < MESH_DEPTH + 20; waited++) @(negedge clk_i);
+    set_enable(5'b11110);
+    wait_cycles(30);
+    set_enable(5'b11111);
+    for (int k = 0; k < 4; k++) begin
+      towards.push_back(board.send_packet(WEST, k % NUM_VCS, NORTH, 3));
+      towards.push_back(board.send_packet(LOCAL, k % NUM_VCS, NORTH, 2));
+    end
+    wait_cycles(40);
+    sent_before = board.flits_out[NORTH];
+    wait_cycles(60);
+    if (!board.own_ready[NORTH] || board.dut_ready[NORTH]) begin
+      board.fail($sformatf("re-enable case: neighbour ready %b, north_ready_o %b, expected 1 and 0",
+                           board.own_ready[NORTH], board.dut_ready[NORTH]));
+    end
+    if (board.flits_out[NORTH] != sent_before) begin
+      board.fail($sformatf("north output sent %0d flits while north_ready_o was low",
+                           board.flits_out[NORTH] - sent_before));
+    end
+    board.rx_stall[SOUTH] = 1'b0;
+    settle();
+    foreach (towards[i]) begin
+      if (!towards[i].drained && towards[i].observed != towards[i].length) begin
+        board.fail($sformatf("packet %0d to north neither drained nor delivered whole", towards[i].id));
+      end
+    end
+  endtask
+
   // Port enables toggled by AXI in mid-packet.
   task automatic test_enables();
     int port;
     packet pkt;
     watchdog_cycles = 9000;
     start_up(1, 1);
-    board.ready_delay[NORTH] = 2;
+    board.ready_delay[NORTH] = 1;
     board.ready_delay[LOCAL] = 1;
     fork
       feed(1600, 5'b11111, 5'b11111, 8);
@@ -938,9 +1068,8 @@ module mesh_router_tb;
         for (int round = 0; round < 10; round++) begin
           wait_cycles($urandom_range(60, 10));
           port = $urandom_range(NUM_PORTS - 1, 0);
-          // a neighbour that keeps its ready up returns held credits while the port is disabled
-          board.rx_keep[port] = (round % 4 == 3);
-          if (board.rx_keep[port]) begin
+          // a neighbour that holds its credits when the port is disabled drains after it
+          if (round % 4 == 3) begin
             board.rx_stall[port] = 1'b1;
             wait_cycles(20);
           end
@@ -951,7 +1080,6 @@ module mesh_router_tb;
           wait_cycles($urandom_range(80, 8));
           set_enable(5'b11111);
           wait_ready(5'b11111);
-          board.rx_keep[port] = 1'b0;
         end
 
         // a port held disabled: packets routed to it drain and count
@@ -967,10 +1095,10 @@ module mesh_router_tb;
       end
     join
     settle();
+    reenable_case();
 
-    // credits that the east neighbour returns while east is disabled must
-    // count, because no reload follows while its ready stays up
-    board.rx_keep[EAST] = 1'b1;
+    // Credits that the east neighbour returns while east is disabled are
+    // ignored, and every east counter starts again from the full depth.
     board.rx_stall[EAST] = 1'b1;
     for (int v = 0; v < NUM_VCS; v++) void'(board.send_packet(WEST, v, EAST, 24));
     wait_cycles(60);
@@ -979,7 +1107,6 @@ module mesh_router_tb;
     wait_cycles(60);
     set_enable(5'b11111);
     wait_ready(5'b11111);
-    board.rx_keep[EAST] = 1'b0;
     final_checks();
   endtask
 
@@ -988,6 +1115,8 @@ module mesh_router_tb;
   task automatic test_backpressure();
     longint start_count [NUM_PORTS];
     packet long_packet;
+    packet first_packet;
+    packet second_packet;
     packet queued [$];
     packet other [$];
     int total;
@@ -1028,6 +1157,35 @@ module mesh_router_tb;
     if (!long_packet.aborted || long_packet.observed != 2 * MESH_DEPTH) begin
       board.fail($sformatf("packet %0d cut behind a full VC: %0d flits then %s", long_packet.id, long_packet.observed,
                            long_packet.aborted ? "an abort tail" : "no abort tail"));
+    end
+
+    // Protocol model case: east at zero credit in mid-packet with a second
+    // packet queued behind it on the same west VC, then the west neighbour's
+    // ready falls. The abort tail must follow everything the VC holds.
+    board.rx_stall[EAST] = 1'b1;
+    first_packet = board.send_packet(WEST, 0, EAST, MESH_DEPTH + 12);
+    second_packet = board.send_packet(WEST, 0, NORTH, MESH_DEPTH);
+    for (int waited = 0; waited < 600 && first_packet.accepted + second_packet.accepted < 2 * MESH_DEPTH; waited++) begin
+      @(negedge clk_i);
+    end
+    if (first_packet.observed != MESH_DEPTH || second_packet.accepted == 0) begin
+      board.fail($sformatf("queued packets: %0d flits out at zero credit, second packet %0d flits in", first_packet.observed,
+                           second_packet.accepted));
+    end
+    board.own_ready_request[WEST] = 1'b0;
+    wait_cycles(20);
+    board.own_ready_request[WEST] = 1'b1;
+    wait_cycles(20);
+    board.rx_stall[EAST] = 1'b0;
+    settle();
+    if (first_packet.observed != first_packet.length || first_packet.aborted) begin
+      board.fail($sformatf("packet %0d ahead of the cut: %0d of %0d flits%s", first_packet.id, first_packet.observed,
+                           first_packet.length, first_packet.aborted ? " and an abort tail" : ""));
+    end
+    if (!second_packet.aborted || second_packet.observed != second_packet.accepted) begin
+      board.fail($sformatf("packet %0d cut behind a queued packet: %0d of %0d accepted flits then %s", second_packet.id,
+                           second_packet.observed, second_packet.accepted,
+                           second_packet.aborted ? "an abort tail" : "no abort tail"));
     end
 
     board.rx_stall[EAST] = 1'b1;
@@ -1120,13 +1278,19 @@ module mesh_router_tb;
     read_expect(ADDR_TILE, 32'h11, RESP_OKAY);
     set_enable(5'b11111);
     wait_ready(5'b11111);
-    board.own_ready_request[EAST] = 1'b0;
-    wait_cycles(10);
-    read_expect(ADDR_PORT_STATUS, 32'h1d1f, RESP_OKAY);
-    board.own_ready_request[EAST] = 1'b1;
-    wait_ready(5'b11111);
-    wait_cycles(10);
-    read_expect(ADDR_PORT_STATUS, 32'h1f1f, RESP_OKAY);
+
+    // ready_o follows the falling edge of the neighbour's ready, so it is up
+    // again while that ready stays low
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      board.own_ready_request[p] = 1'b0;
+      wait_cycles(10);
+      if (!board.dut_ready[p]) board.fail($sformatf("%s_ready_o still low 10 cycles after its ready input fell", port_name(p)));
+      read_expect(ADDR_PORT_STATUS, {19'h0, 5'h1f & ~(5'h01 << p), 8'h1f}, RESP_OKAY);
+      board.own_ready_request[p] = 1'b1;
+      wait_ready(5'b11111);
+      wait_cycles(10);
+      read_expect(ADDR_PORT_STATUS, 32'h1f1f, RESP_OKAY);
+    end
 
     // addresses outside the map
     unmapped = '{12'h00c, 12'h010, 12'h0fc, 12'h10c, 12'h11c, 12'h14c, 12'h150, 12'h200, 12'h800, 12'hffc};

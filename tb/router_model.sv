@@ -151,6 +151,7 @@ package router_model;
     bit          drained;       // discarded at its input
     longint      head_accept_cycle;
     longint      tail_accept_cycle;
+    longint      last_accept_cycle;
     longint      head_send_cycle;
     longint      head_out_cycle;
 
@@ -163,6 +164,7 @@ package router_model;
       tile_index = 0;
       head_accept_cycle = -1;
       tail_accept_cycle = -1;
+      last_accept_cycle = -1;
       head_send_cycle = -1;
       head_out_cycle = -1;
     endfunction

@@ -13,6 +13,8 @@ package router_scoreboard;
   localparam int LOCAL_LOOP = 5;               // cycles of the local input's credit loop
   localparam int READY_SLACK = 3;              // cycles the router may still send after its ready input falls
   localparam int RESOLVE_DELAY = 4;            // cycles from a head's credit to its decision being known
+  localparam int READY_MIN_LOW = 4;            // cycles a ready output stays low once it falls
+  localparam int RESET_READY_EDGES = 5;        // edges from the first edge after a core reset release to ready
   localparam int MAX_ERRORS = 40;
 
   function automatic int input_depth(int port);
@@ -106,7 +108,8 @@ package router_scoreboard;
     int     rogue_debt [NUM_PORTS][NUM_VCS];
     int     tx_turn [NUM_PORTS];
     bit     tx_up [NUM_PORTS];
-    bit     tx_router_seen [NUM_PORTS];          // delayed view of the router's ready
+    int     neighbour_reset [NUM_PORTS];         // cycles of core reset left to the neighbour
+    bit     in_reset [NUM_PORTS];
     int     ready_delay [NUM_PORTS];
     bit     ready_history [NUM_PORTS][4];
     bit     dut_ready [NUM_PORTS];
@@ -117,6 +120,7 @@ package router_scoreboard;
     packet  rogue [NUM_PORTS];                   // head to drive once whatever the link state
     packet  pop_packet [NUM_PORTS][NUM_VCS][$];  // accepted flits awaiting their credit
     int     pop_index [NUM_PORTS][NUM_VCS][$];
+    bit     pop_rogue [NUM_PORTS][NUM_VCS][$];
     packet  resolve_packet [$];
     longint resolve_due [$];
     longint resolve_when [$];
@@ -134,12 +138,12 @@ package router_scoreboard;
     bit     rx_stall [NUM_PORTS];
     int     rx_rate [NUM_PORTS];
     int     rx_turn [NUM_PORTS];
-    bit     rx_keep [NUM_PORTS];                 // keep ready up and go on returning credits when the router closes
     bit     rx_was_open [NUM_PORTS];
     bit     own_ready [NUM_PORTS];
     bit     own_ready_request [NUM_PORTS];
     longint own_ready_fall [NUM_PORTS];
     longint reopen_at [NUM_PORTS];
+    int     dut_low_cycles [NUM_PORTS];          // cycles the router's ready has been low
     longint disabled_since [NUM_PORTS];          // cycle the port's enable was seen cleared, -1 while enabled
     longint flits_out [NUM_PORTS];
     longint flits_from [NUM_PORTS][NUM_PORTS];   // per output and input port
@@ -166,7 +170,8 @@ package router_scoreboard;
       for (int p = 0; p < NUM_PORTS; p++) begin
         tx_turn[p] = 0;
         tx_up[p] = 1'b0;
-        tx_router_seen[p] = 1'b0;
+        neighbour_reset[p] = 0;
+        in_reset[p] = 1'b0;
         ready_delay[p] = 0;
         dut_ready[p] = 1'b0;
         sent_packet[p] = null;
@@ -178,12 +183,12 @@ package router_scoreboard;
         rx_stall[p] = 1'b0;
         rx_rate[p] = 100;
         rx_turn[p] = 0;
-        rx_keep[p] = 1'b0;
         rx_was_open[p] = 1'b0;
         own_ready[p] = 1'b1;
         own_ready_request[p] = 1'b1;
         own_ready_fall[p] = -100;
         reopen_at[p] = 0;
+        dut_low_cycles[p] = 0;
         disabled_since[p] = -1;
         flits_out[p] = 0;
         for (int q = 0; q < NUM_PORTS; q++) flits_from[p][q] = 0;
@@ -387,6 +392,8 @@ package router_scoreboard;
       flits_accepted[port]++;
       pop_packet[port][pkt.vc] = {pop_packet[port][pkt.vc], pkt};
       pop_index[port][pkt.vc] = {pop_index[port][pkt.vc], index};
+      pop_rogue[port][pkt.vc] = {pop_rogue[port][pkt.vc], sent_rogue[port]};
+      pkt.last_accept_cycle = cycle;
       if (pkt.stray) return;
       if (index == 0) begin
         pkt.head_accept_cycle = cycle;
@@ -402,7 +409,7 @@ package router_scoreboard;
     function void predict_fate(packet pkt);
       bit [4:0] output_up;
       int out;
-      for (int p = 0; p < NUM_PORTS; p++) output_up[p] = model.enable[p] && own_ready[p];
+      for (int p = 0; p < NUM_PORTS; p++) output_up[p] = model.enable[p] && own_ready[p] && dut_ready[p];
       out = model.predict(pkt.source, pkt.dest_x, pkt.dest_y, pkt.error[0] == ERROR_DOUBLE, output_up);
       if (pkt.fate == FATE_OPEN) return;
       if (out < 0) pkt.fate = FATE_DRAIN;
@@ -415,6 +422,7 @@ package router_scoreboard;
       int vc;
       packet pkt;
       int index;
+      bit rogue_flit;
       if (in_credit[port] !== 3'b111) return;
       vc = vote_vc(in_credit_vc[port]);
       if (pop_packet[port][vc].size() == 0) begin
@@ -423,6 +431,9 @@ package router_scoreboard;
       end
       pkt = pop_packet[port][vc][0];
       index = pop_index[port][vc][0];
+      rogue_flit = pop_rogue[port][vc][0];
+      if (pop_rogue[port][vc].size() <= 1) pop_rogue[port][vc] = {};
+      else pop_rogue[port][vc] = pop_rogue[port][vc][1:$];
       if (pop_packet[port][vc].size() <= 1) pop_packet[port][vc] = {};
       else pop_packet[port][vc] = pop_packet[port][vc][1:$];
       if (pop_index[port][vc].size() <= 1) pop_index[port][vc] = {};
@@ -433,7 +444,10 @@ package router_scoreboard;
         resolve_due.push_back(cycle + RESOLVE_DELAY);
         resolve_when.push_back(cycle - 1);
       end
+      // A sender whose output is down ignores credits. The credit of a flit
+      // sent while down settles its debt instead.
       if (tx_up[port]) credit_arrived[port][vc]++;
+      else if (rogue_flit && rogue_debt[port][vc] > 0) rogue_debt[port][vc]--;
     endfunction
 
     // A head whose credit came back without the head reaching an output was drained.
@@ -467,6 +481,24 @@ package router_scoreboard;
       seen = vote(ready_out[port]) === 1'b1;
       for (int h = 3; h > 0; h--) ready_history[port][h] = ready_history[port][h-1];
       ready_history[port][0] = seen;
+
+      // the router's own ready
+      if (seen && !dut_ready[port]) begin
+        if (dut_low_cycles[port] < READY_MIN_LOW) begin
+          fail($sformatf("%s_ready_o rose after %0d cycles low, %0d at least", port_name(port), dut_low_cycles[port],
+                         READY_MIN_LOW));
+        end
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (pop_packet[port][v].size() > ((v == accepted_vc[port]) ? 1 : 0)) begin
+            fail($sformatf("%s_ready_o rose with %0d flits of VC %0d still in the router", port_name(port),
+                           pop_packet[port][v].size(), v));
+          end
+        end
+      end
+      if (seen && own_ready_fall[port] == cycle - 3) begin
+        fail($sformatf("%s_ready_o still high two edges after its ready input fell", port_name(port)));
+      end
+      dut_low_cycles[port] = seen ? 0 : dut_low_cycles[port] + 1;
       if (seen != dut_ready[port]) disturb_port(port, 12);
       dut_ready[port] = seen;
 
@@ -476,25 +508,38 @@ package router_scoreboard;
       rx_was_open[port] = open_now;
 
       // sending side
+      // Counters sit at the full depth while the output is down. A flit sent
+      // while down is owed back once the output comes up.
       up = ready_history[port][ready_delay[port]] && own_ready[port];
-      if (ready_history[port][ready_delay[port]] && !tx_up_router(port)) begin
+      if (!up) begin
         for (int v = 0; v < NUM_VCS; v++) begin
-          if (pop_packet[port][v].size() > ((v == accepted_vc[port]) ? 1 : 0)) begin
-            fail($sformatf("%s_ready_o rose with %0d flits of VC %0d still in the router", port_name(port),
-                           pop_packet[port][v].size(), v));
-          end
+          credits[port][v] = input_depth(port);
+          credit_arrived[port][v] = 0;
+        end
+      end else if (!tx_up[port]) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
           credits[port][v] = input_depth(port) - rogue_debt[port][v];
           rogue_debt[port][v] = 0;
-          credit_arrived[port][v] = 0;
         end
       end
       if (tx_up[port] && !up) abandon(port);
-      tx_router_seen[port] = ready_history[port][ready_delay[port]];
       tx_up[port] = up;
     endfunction
 
-    function bit tx_up_router(int port);
-      return tx_router_seen[port];
+    // The neighbour's core in reset: no flit, credit or ready, its buffers
+    // emptied, and its ready back at the sixth edge after the release.
+    function void step_neighbour_reset(int port);
+      in_reset[port] = neighbour_reset[port] > 0;
+      if (!in_reset[port]) return;
+      if (own_ready[port]) begin
+        own_ready[port] = 1'b0;
+        own_ready_fall[port] = cycle;
+        disturb_port(port, 12);
+      end
+      reopen_at[port] = cycle + neighbour_reset[port] + RESET_READY_EDGES;
+      rogue[port] = null;
+      for (int v = 0; v < NUM_VCS; v++) occupancy[port][v] = 0;
+      neighbour_reset[port]--;
     endfunction
 
     // The neighbour drains what it was sending when the link goes down.
@@ -524,6 +569,8 @@ package router_scoreboard;
           end
           pop_packet[p][v] = {};
           pop_index[p][v] = {};
+          pop_rogue[p][v] = {};
+          rogue_debt[p][v] = 0;
         end
       end
       vanish_live();
@@ -554,19 +601,11 @@ package router_scoreboard;
         end
       end
       close_events[port] = {close_events[port], cycle};
-      if (!rx_keep[port] || !own_ready[port]) begin
-        for (int v = 0; v < NUM_VCS; v++) begin
-          occupancy[port][v] = 0;
-          rx_total[port][v] = 0;
-          returned_total[port][v] = 0;
-          for (int h = 0; h < 8; h++) returned_history[port][v][h] = 0;
-        end
-        if (own_ready[port]) begin
-          own_ready[port] = 1'b0;
-          own_ready_fall[port] = cycle;
-          reopen_at[port] = cycle + 3;
-          disturb_port(port, 12);
-        end
+      if (own_ready[port]) begin
+        own_ready[port] = 1'b0;
+        own_ready_fall[port] = cycle;
+        reopen_at[port] = cycle + READY_MIN_LOW;
+        disturb_port(port, 12);
       end
     endfunction
 
@@ -579,6 +618,9 @@ package router_scoreboard;
       word = out_flit[port];
       flits_out[port]++;
       last_out_cycle = cycle;
+      if (!ready_history[port][1]) begin
+        fail($sformatf("%s output sent a flit granted while its own ready_o was low", port_name(port)));
+      end
       if (disabled_since[port] >= 0 && cycle > disabled_since[port] + 3) begin
         fail($sformatf("%s output sent a flit %0d cycles after the port was disabled", port_name(port),
                        cycle - disabled_since[port]));
@@ -761,7 +803,7 @@ package router_scoreboard;
       int vc;
       drive_credit[port] = '0;
       drive_credit_vc[port] = drive_credit_vc[port];
-      if (!own_ready[port] || rx_stall[port]) return;
+      if (in_reset[port] || rx_stall[port]) return;
       if (rx_rate[port] < 100 && $urandom_range(99, 0) >= rx_rate[port]) return;
       for (int step = 1; step <= NUM_VCS; step++) begin
         vc = (rx_turn[port] + step) % NUM_VCS;
@@ -785,7 +827,9 @@ package router_scoreboard;
       sent_rogue[port] = 1'b0;
 
       // a head for the first cycle after a reset, ignoring the link state
-      if (rogue[port] != null) begin
+      if (in_reset[port]) begin
+        // nothing leaves a tile in reset
+      end else if (rogue[port] != null) begin
         pkt = rogue[port];
         rogue[port] = null;
         drive_flit[port] = pkt.code[0];
@@ -824,6 +868,10 @@ package router_scoreboard;
       for (int v = 0; v < NUM_VCS; v++) begin
         credits[port][v] += credit_arrived[port][v];
         credit_arrived[port][v] = 0;
+        if (credits[port][v] > input_depth(port)) begin
+          fail($sformatf("%s neighbour holds %0d credits for VC %0d, depth %0d", port_name(port), credits[port][v], v,
+                         input_depth(port)));
+        end
         if (tx_up[port] && credits[port][v] + pop_packet[port][v].size() > input_depth(port)) begin
           fail($sformatf("%s input VC %0d: %0d credits held and %0d flits outstanding exceed its depth %0d",
                          port_name(port), v, credits[port][v], pop_packet[port][v].size(), input_depth(port)));
@@ -832,13 +880,25 @@ package router_scoreboard;
     endfunction
 
     // CYCLE
+    // The neighbour's ready stays low for the minimum time and until its
+    // buffers are empty, like the router's own.
     function void apply_own_ready(int port);
       bit wanted;
       wanted = own_ready_request[port];
       if (!own_ready[port] && cycle < reopen_at[port]) wanted = 1'b0;
+      for (int v = 0; v < NUM_VCS; v++) if (!own_ready[port] && occupancy[port][v] != 0) wanted = 1'b0;
       if (wanted != own_ready[port]) begin
         own_ready[port] = wanted;
-        if (!wanted) own_ready_fall[port] = cycle;
+        if (!wanted) begin
+          own_ready_fall[port] = cycle;
+          reopen_at[port] = cycle + READY_MIN_LOW;
+        end else begin
+          for (int v = 0; v < NUM_VCS; v++) begin
+            rx_total[port][v] = 0;
+            returned_total[port][v] = 0;
+            for (int h = 0; h < 8; h++) returned_history[port][v][h] = 0;
+          end
+        end
         disturb_port(port, 12);
       end
     endfunction
@@ -857,6 +917,7 @@ package router_scoreboard;
       for (int p = 0; p < NUM_PORTS; p++) observe_output(p);
       for (int p = 0; p < NUM_PORTS; p++) take_credit(p);
       resolve_heads();
+      for (int p = 0; p < NUM_PORTS; p++) step_neighbour_reset(p);
       for (int p = 0; p < NUM_PORTS; p++) follow_ready(p);
       for (int p = 0; p < NUM_PORTS; p++) apply_own_ready(p);
       for (int p = 0; p < NUM_PORTS; p++) send(p);
