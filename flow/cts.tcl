@@ -24,6 +24,21 @@ foreach inst [[block] getInsts] {
 }
 puts "Replica flop nets kept from repair: $replica_nets"
 
+# CLOCK GATE DRIVE
+# Synthesis keeps the clock gates at the size the RTL names, and repair leaves them alone, so the
+# gated branches are driven up here. At the smallest size 1,049 gated clock pins had 294 ps of slew
+# at the typical corner, against 150 ps.
+set gate_master [[ord::get_db] findMaster $clock_gate_strong_cell]
+set resized_gates 0
+foreach inst [[block] getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized_gates
+  }
+}
+detailed_placement
+puts "Clock gates resized: $resized_gates"
+
 # CLOCK TREES
 # One tree serves all three replicas of core_clk, and the macros' clock pins hang on the same tree
 # as the flops. Options that only the layout tool has, such as its skew limit, come from the hook.

@@ -108,6 +108,8 @@ set tie_padding_sites 1
 # CLOCK TREE
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_skew_target 0.6
 set clock_insertion_target 3.5
 set clock_slew_target 0.6
