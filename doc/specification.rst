@@ -744,6 +744,36 @@ growth comes from the placed runs, which measured 506,000 to 515,000 um2 of
 cells and taps against 441,600 um2 at the floorplan of the earlier netlist,
 whose 44% outline (with 10% growth) was 1,651 um.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at the commit that votes the test signal copies for the
+single-copy data path (see the runs table, run freeze-rtl). The routed design
+of that RTL (pr2-ring-1931) has 557,072 um2 of standard cells and taps. At the
+specification's 44% this gives the square outline below, with the macros and
+the keep-out as placed and the same core margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - free area at 44%
+     - 1,266,073 um2
+   * - macros
+     - 1,525,700 um2
+   * - keep-out inside the core
+     - 35,615 um2
+   * - core
+     - x 10.12 to 1,691.60 um, y 10.88 to 1,692.36 um (1,681.48 um square)
+   * - die
+     - 1,703.48 um square, 2,901,857 um2
+
+This outline lies between the 1,651 um of fp1 to fp3 and the 1,771 um of
+fp4, both of which overflowed in the trial global route, so the layout keeps
+the 1,931 um outline below and the 44% target stays missed.
+
 Why the 44% outline does not route
 ----------------------------------
 

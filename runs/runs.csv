@@ -20,3 +20,4 @@ pr1-ring-1931-r6,2026-12-20,final,1931,27.3,0.377,0.0,0.065,0,0,568705,trunk rul
 syn1-num-vcs-2,2026-12-19,synthesis,,,0.001,,,,,362106,NUM_VCS 2: 36150 cells; chosen as nearest 38000
 syn1-num-vcs-4,2026-12-19,synthesis,,,0.05,,,,,553746,NUM_VCS 4: 56003 cells
 syn1-num-vcs-6,2026-12-19,synthesis,,,0.21,,,,,768912,NUM_VCS 6: 80861 cells
+pr2-ring-1931-r1,2026-12-20,final,1931,27.1,0.152,0.0,0.034,0,0,564169,mirrored link pins and voted test signals; full sign-off: all layout and timing checks pass but gated clock pin slew 293.79 ps at tt
