@@ -1000,10 +1000,14 @@ module mesh_router_tb;
             ready_upset[port] = '0;
           end else begin
             // one cycle on one copy of scan_en_i, then of test_mode_i
+            board.test_upset_copy = copy;
+            board.test_upset_until = board.cycle + 4;
             scan_en_i[copy] = 1'b1;
             @(negedge clk_i);
             scan_en_i[copy] = 1'b0;
             wait_cycles($urandom_range(9, 3));
+            board.test_upset_copy = round / 6 % 3;
+            board.test_upset_until = board.cycle + 4;
             test_mode_i[round / 6 % 3] = 1'b1;
             @(negedge clk_i);
             test_mode_i[round / 6 % 3] = 1'b0;

@@ -69,6 +69,8 @@ package router_scoreboard;
     // VERDICT
     int     error_count = 0;
     longint cycle = 0;
+    int test_upset_copy = -1;          // copy of a test signal pulsed last
+    longint test_upset_until = 0;
     bit     judging = 1'b0;
 
     function void fail(string message);
@@ -348,18 +350,37 @@ package router_scoreboard;
     endfunction
 
     // PIN CHECKS
+    // A pulse on one copy of a test signal may upset that replica's flops in a scan netlist, and
+    // the replica's pin copy may then differ for a few cycles while the other two agree, which is
+    // what the receiver's vote allows. Everywhere else all three copies must agree.
+    function bit pin_copies_agree(logic [2:0] copies);
+      logic [2:0] others;
+      if (test_upset_copy < 0 || cycle > test_upset_until) return copies_agree(copies);
+      others = copies;
+      others[test_upset_copy] = copies[(test_upset_copy + 1) % 3];
+      return copies_agree(others);
+    endfunction
+
+    function bit pin_vc_copies_agree(logic [3*VCW-1:0] copies);
+      logic [3*VCW-1:0] others;
+      if (test_upset_copy < 0 || cycle > test_upset_until) return vc_copies_agree(copies);
+      others = copies;
+      others[test_upset_copy * VCW +: VCW] = copies[((test_upset_copy + 1) % 3) * VCW +: VCW];
+      return vc_copies_agree(others);
+    endfunction
+
     function void check_pins();
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (!copies_agree(ready_out[p])) fail($sformatf("%s_ready_o copies disagree: %b", port_name(p), ready_out[p]));
-        if (!copies_agree(out_valid[p])) fail($sformatf("%s_out_valid_o copies disagree: %b", port_name(p), out_valid[p]));
-        if (!copies_agree(in_credit[p])) fail($sformatf("%s_in_credit_o copies disagree: %b", port_name(p), in_credit[p]));
-        if (out_valid[p] === 3'b111 && !vc_copies_agree(out_vc[p])) begin
+        if (!pin_copies_agree(ready_out[p])) fail($sformatf("%s_ready_o copies disagree: %b", port_name(p), ready_out[p]));
+        if (!pin_copies_agree(out_valid[p])) fail($sformatf("%s_out_valid_o copies disagree: %b", port_name(p), out_valid[p]));
+        if (!pin_copies_agree(in_credit[p])) fail($sformatf("%s_in_credit_o copies disagree: %b", port_name(p), in_credit[p]));
+        if (vote(out_valid[p]) === 1'b1 && !pin_vc_copies_agree(out_vc[p])) begin
           fail($sformatf("%s_out_vc_o copies disagree: %b", port_name(p), out_vc[p]));
         end
         if (out_valid[p] === 3'b111 && $isunknown(out_flit[p])) begin
           fail($sformatf("%s_out_flit_o unknown while valid", port_name(p)));
         end
-        if (in_credit[p] === 3'b111 && !vc_copies_agree(in_credit_vc[p])) begin
+        if (vote(in_credit[p]) === 1'b1 && !pin_vc_copies_agree(in_credit_vc[p])) begin
           fail($sformatf("%s_in_credit_vc_o copies disagree: %b", port_name(p), in_credit_vc[p]));
         end
         if (!reset_n && ready_out[p] !== 3'b000) begin
