@@ -21,3 +21,4 @@ syn1-num-vcs-2,2026-12-19,synthesis,,,0.001,,,,,362106,NUM_VCS 2: 36150 cells; c
 syn1-num-vcs-4,2026-12-19,synthesis,,,0.05,,,,,553746,NUM_VCS 4: 56003 cells
 syn1-num-vcs-6,2026-12-19,synthesis,,,0.21,,,,,768912,NUM_VCS 6: 80861 cells
 pr2-ring-1931-r1,2026-12-20,final,1931,27.1,0.152,0.0,0.034,0,0,564169,mirrored link pins and voted test signals; full sign-off: all layout and timing checks pass but gated clock pin slew 293.79 ps at tt
+pr2-ring-1931-r2,2026-12-20,final,1931,26.7,0.405,0.0,0.076,0,0,557072,clock gates sized before the tree; full sign-off so-pr2: 25 checks pass; gated clock pin slew 288.81 ps at tt; skew 0.774 ns and insertion 4.131 ns
