@@ -32,18 +32,18 @@ North and south pins are on met4, west and east pins on met3. Each mesh port
 north and south edges (748.8 to 1,182.2 um) and 2.72 um on the west and east
 edges (752.0 to 1,179.0 um).
 
-Every port keeps the same order along its edge: ``P_in_flit_i[0]`` to
-``[63]``, ``P_in_valid_i``, ``P_in_vc_i``, ``P_in_credit_o``,
+The north and east ports keep this order along their edge: ``P_in_flit_i[0]``
+to ``[63]``, ``P_in_valid_i``, ``P_in_vc_i``, ``P_in_credit_o``,
 ``P_in_credit_vc_o``, ``P_out_flit_o[0]`` to ``[63]``, ``P_out_valid_o``,
 ``P_out_vc_o``, ``P_out_credit_i``, ``P_out_credit_vc_i``, ``P_ready_o``,
-``P_ready_i``, each bus from bit 0. The order runs west to east on the north
-and south edges and south to north on the west and east edges. Facing edges
-of two neighbours therefore carry the same names at the same coordinate
-(``south_in_flit_i[k]`` of a tile lies opposite ``north_in_flit_i[k]`` of the
-tile below it), and every link wire is offset by 76 pin positions along the
-edge between its two ends: 209.76 um between north and south edges, 206.72 um
-between east and west edges. The top must route that offset in the channel
-between the tiles.
+``P_ready_i``, each bus from bit 0. The south and west ports take the partner
+of each signal in the same position (``P_out_flit_o`` where the north port has
+``P_in_flit_i``, ``P_ready_i`` where it has ``P_ready_o``, and so on). The order
+runs west to east on the north and south edges and south to north on the west
+and east edges. Facing pins of two abutted tiles therefore meet at the same
+coordinate: ``north_out_flit_o[k]`` of a tile lies opposite
+``south_in_flit_i[k]`` of the tile above it, and every link wire runs straight
+across the gap between the tiles (pins as placed by run pr2-ring-1931).
 
 The south edge carries, from west to east:
 
