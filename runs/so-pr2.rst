@@ -60,3 +60,25 @@ Figures written to ``runs/signoff.csv`` by this run: setup slack
 118.05 mW on the workload (SRAM power from the specification's 6 mW per
 macro, an estimate), 38,254 synthesized cells, 523,253 um2 of cell area
 without taps, fill or decap, and 3.48 m of signal wire.
+
+Worst setup paths
+=================
+
+From ``timing/func/ss_100C_1v60/setup.rpt`` of this run (slow corner with the
+space-grade derates, propagated clocks, extracted parasitics):
+
+======== ============================================================= =====================================================
+Slack ns Start                                                         End
+======== ============================================================= =====================================================
+0.405    ``u_input_east.u_control.replica0[1]``                        ``u_output_west.u_link_tx.flit_o[25]``
+0.417    ``u_input_east.g_vc[0].g_entry[2].u_tag.replica2[3]``         ``u_input_north.u_control.replica0[14]``
+0.428    ``u_input_west.g_vc[1].g_entry[2].u_tag.replica0[2]``         ``u_output_local.u_credit.replica2[3]``
+0.434    ``u_input_east.g_vc[1].g_entry[0].u_tag.replica0[2]``         ``u_input_local.u_control.replica0[4]``
+======== ============================================================= =====================================================
+
+The first is the traversal (staging entry, decoder, crossbar, output
+register); the others are the allocation loop from a staging head's tags to
+another input's pointer or an output's credit counter, the path that the
+plan names as the known risk. At placement the same layout had WNS +0.314 ns
+with ideal clocks (place stage of pr2-ring-1931, round 2), inside the bar of
+-0.64 ns.
