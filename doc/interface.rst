@@ -395,12 +395,13 @@ Configuration registers
    * - 0x104 + 0x10 *p*
      - UNCORRECTABLE[*p*]
      - read, a write clears
-     - [15:0] uncorrectable words at input *p*
+     - [15:0] uncorrectable words granted at input *p*
      - 0 (core reset)
    * - 0x108 + 0x10 *p*
      - DROPPED[*p*]
      - read, a write clears
-     - [15:0] drained packets and stray flits at input *p*
+     - [15:0] drained packets, stray flits and uncorrectable words
+       discarded at input *p*
      - 0 (core reset)
 
 Input *p* is 0 north, 1 east, 2 south, 3 west, 4 local, so the counters lie
@@ -568,9 +569,20 @@ Where requests meet
      - The flit is dropped at the output register, and its credit is
        restored by the full depth.
    * - Body or tail at an idle input VC
-     - A clean one is discarded and counted in DROPPED, and no output VC is
-       touched. An uncorrectable one is taken as a head and drained to its
-       tail.
+     - A readable one (clean or corrected) is discarded and counted in
+       DROPPED, and no output VC is touched.
+   * - Uncorrectable word at an input VC with no open packet
+     - Discarded alone and counted once in DROPPED, whatever its type bits
+       say. The VC stays idle, so the bodies and tail that follow are
+       discarded as strays until the next readable head.
+   * - Uncorrectable word inside an open packet (head accepted, tail not
+       yet)
+     - It ends the packet. The abort tail 0x2FBF_FFFF_FFFF_FFFF leaves in
+       its place, the output VC is freed, its credit is returned and it
+       counts once in UNCORRECTABLE. The rest of the packet is discarded as
+       strays at the idle VC.
+   * - Uncorrectable word of a packet that is being drained
+     - It ends the drain like a tail, and its credit is returned.
    * - Abort tail due while a flit arrives or the refill register writes
        staging
      - The abort tail waits. It is written in a later cycle with the VC's

@@ -115,7 +115,8 @@ data XOR the received check byte.
      - flip that data bit
    * - weight 2, 4, 6, 8, 5 or 7
      - uncorrectable
-     - word passes unchanged and is flagged
+     - flagged, and the word decides no packet boundary (see
+       Uncorrectable words)
 
 A corrected word leaves the tile as the whole corrected code word (data and
 check bits). As an example, a head to (2, 1) with payload 0x123 has data
@@ -263,11 +264,15 @@ three cycles after edge 1, against the specification's limit of 6.
        decoder (correction and counting) and the crossbar
      - edge 4, output register
 
-Each mesh input has two header-only decoders, one on the link register and
-one on the refill register. Each replica picks its header after decoding,
-which keeps the wide source multiplexer off the tag path. The router holds 9
-header-only decoders (two per mesh input, one at the local input) and 5 full
-decoders. A staging entry keeps the raw word for the full decoder.
+Each replica has its own header-only decoders, one on the link register and
+one on the refill register at a mesh input and one at the local input. A
+transient in a decoder shared by the replicas would give all three tag
+flops the same wrong type or destination, which no voter can see, so the
+decoders are not shared and synthesis keeps every instance apart. Each
+replica picks its header after decoding, which keeps the wide source
+multiplexer off the tag path. The router holds 27 header-only decoders
+(six per mesh input, three at the local input) and 5 full decoders. A
+staging entry keeps the raw word for the full decoder.
 
 A staging head can go when it is a head (or head-tail) with a free output VC
 of its class that has credit at an output that is up, when it is a body or
@@ -379,14 +384,35 @@ its tail, so enables and readiness take effect per VC at packet boundaries.
   then on to its tail, and its tail frees the output VC. It does not count as
   dropped, since its head was forwarded.
 * An input VC decides head or body from its own state. At an idle VC a clean
-  body or tail is discarded and counts as dropped. An uncorrectable flit at
-  an idle VC is taken as a head and drained to its tail. An active VC treats
-  every flit as a body until one with the tail bit, so a head type inside a
-  packet is carried as a body.
+  body or tail is discarded and counts as dropped. An active VC treats every
+  readable flit as a body until one with the tail bit, so a head type inside
+  a packet is carried as a body.
 * When input P closes, its open packets are closed with abort tails as in
   Links.
 
-Uncorrectable body and tail words are forwarded unchanged and counted.
+Uncorrectable words
+-------------------
+
+A double error can change the type bits, and the code cannot restore them,
+so an uncorrectable word never decides where a packet starts or ends. The
+staging write (the buffer write at the local input) tracks open packets per
+VC from the corrected type, and it handles an uncorrectable word as follows.
+
+* Inside an open packet the word is written as that packet's tail, with the
+  bad tag set, and the packet closes. When it is granted, the abort tail
+  leaves in its place and the output VC is freed. The raw word stays in
+  staging, so the traversal decoder counts it once as uncorrectable. Its
+  credit is returned like any other. If the packet is being drained, the
+  drain ends at this word.
+* With no open packet the word is tagged bad and opens nothing. The idle VC
+  discards it alone and counts it once as dropped.
+* The rest of a packet cut this way arrives at an idle VC and is discarded
+  as stray bodies and a stray tail, each counted as dropped, until the next
+  readable head.
+
+So one uncorrectable tail can no longer join two packets or hold an output
+VC, and an uncorrectable head-tail that reads as a head can no longer start
+a drain that swallows the next good packet.
 
 
 Error counting
@@ -396,10 +422,13 @@ Each input port has three 16-bit saturating counters in the core domain.
 
 * Corrected: forwarded words whose syndrome is of weight 1 or 3 at the
   traversal decoder.
-* Uncorrectable: forwarded words with any other non-zero syndrome at the
-  traversal decoder.
-* Dropped: one per head drained at an idle VC and one per stray body or tail
-  discarded at an idle VC.
+* Uncorrectable: granted words with any other non-zero syndrome at the
+  traversal decoder. A word that was already uncorrectable at the staging
+  write leaves as the abort tail (see Uncorrectable words). One that became
+  uncorrectable while held in staging leaves unchanged.
+* Dropped: one per head drained at an idle VC, one per stray body or tail
+  discarded at an idle VC and one per uncorrectable word discarded at an idle
+  VC.
 
 Words that are drained are not decoded and count only as part of the dropped
 packet. The header-only decoders count nothing, so a word with a single
@@ -481,11 +510,22 @@ Modular Redundancy for Wide-Link, Low-Latency NoC Routers*, slides
   has one clock gate per replica, and the gate of replica *r* is forced open
   for one cycle when voter *r* sees a disagreement anywhere in its group.
 * Copy *r* of ``scan_en_i`` and ``test_mode_i`` drives only replica *r*'s scan
-  enables, gate test enables and reset selects. The single-copy data flops,
-  their clock gates and the SRAM deselect take the majority of the three
-  copies (``u_scan_en_vote``, ``u_test_mode_vote``), so a pulse on any one
-  copy reaches one replica of each triplet and no data. Copy 0 also selects
-  the reset of the single-copy logic.
+  enables, gate test enables and reset selects. Copy 0 also selects the
+  reset of the single-copy logic.
+* The single-copy data takes the majority of the three copies through local
+  voters, never through one shared net. Each data clock gate has its own
+  voter for its test enable, and each SRAM macro its own voter for its
+  deselect. The scan step gives the data flops of each unit one voter per
+  bit position (``scan_vote`` cells), so the voter for bit *i* of a unit
+  serves bit *i* of every word in that unit and no other bit. A transient on
+  one copy is masked, and a transient on a voter or a buffer after it can
+  flip at most one bit of any code word, which the code corrects. A
+  transient at a clock gate's own voter can still reload that one word, and
+  one at a macro's voter can lose half of one SRAM word, which the code then
+  flags as uncorrectable.
+* No cell with two or more inputs lies ahead of two replicas of one
+  triplet. Single-input cells on a single-copy net are allowed, since a
+  transient there looks like an upset of that net's source.
 * Outputs to the pins that travel as three copies are the raw replica flops
   (``raw_o``), one wire per replica.
 * One clock tree serves all replicas. Resets are per replica. Each domain has
@@ -514,13 +554,15 @@ Units and size
    * - ``link_rx``, ``link_tx``
      - link registers, triplicated valid, VC, credit and ready, voters
    * - ``mesh_input`` (x4)
-     - SRAM FIFO per VC, refill register, staging, two header-only decoders,
-       route compute at the staging write port, readiness and abort tails
+     - SRAM FIFO per VC, refill register, staging, two header-only decoders
+       per replica, route compute at the staging write port, readiness and
+       abort tails
    * - ``local_input``
-     - 16-flit register buffer, header-only decoder, route compute,
+     - 16-flit register buffer, header-only decoder per replica, route
+       compute,
        readiness and abort tails
    * - ``secded_decode``
-     - syndrome, correction, flags (5 full, 9 header-only)
+     - syndrome, correction, flags (5 full, 27 header-only)
    * - ``switch_alloc``
      - VC and switch allocation, three replicas
    * - ``output_port`` (x5)
@@ -1071,9 +1113,12 @@ Scan
 
 Full scan on 16 chains, stitched by location after the first global
 placement. Every flop is swapped for its scan twin after the floorplan. A
-flop of replica *r* takes ``scan_en_i[r]`` as its scan enable, and a flop of
-no triplet takes the voted enable (see Triple modular redundancy). Each copy
-of the scan enable gets its own buffer tree, so no buffer serves two replicas.
+flop of replica *r* takes ``scan_en_i[r]`` as its scan enable. A flop of no
+triplet takes the output of a ``scan_vote`` majority cell that the scan step
+adds for its unit and bit position (see Triple modular redundancy), and the
+bit position is the flop's last index. Each copy of the scan enable gets its
+own buffer tree, so no buffer serves two replicas, and repair buffers after a
+voter serve only that voter's bit.
 
 * Chains 0 to 14 hold the core domain, cut into vertical stripes of equal
   flop count, one chain a stripe. Chain 15 holds the configuration domain.

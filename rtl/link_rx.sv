@@ -8,7 +8,6 @@ module link_rx
   input  logic                  clk_i,
   input  logic [2:0]            rst_ni,
   input  logic [2:0]            test_en_i,
-  input  logic                  data_test_en_i,   // voted copy for the single-copy flit register
 
   // PINS
   input  logic [FLIT_WIDTH-1:0] flit_i,
@@ -35,6 +34,7 @@ module link_rx
   logic [2:0][2+VCW-1:0] unused_raw;
   logic [2:0]            unused_mismatch;
   logic                  flit_load;
+  logic                  flit_test_en;
   logic                  flit_clk;
 
   // VALID, VC AND READY
@@ -64,10 +64,20 @@ module link_rx
   // because the voted valid stays low.
   assign flit_load = |(valid_i & accept_i);
 
+  // Every single-copy gate votes the scan enable copies next to itself, so one transient opens
+  // one gate at most.
+  tmr_voter #(.WIDTH(1)) u_flit_test_vote (
+    .a_i(test_en_i[0]),
+    .b_i(test_en_i[1]),
+    .c_i(test_en_i[2]),
+    .y_o(flit_test_en),
+    .mismatch_o()
+  );
+
   clock_gate u_flit_gate (
     .clk_i(clk_i),
     .en_i(flit_load),
-    .test_en_i(data_test_en_i),
+    .test_en_i(flit_test_en),
     .gclk_o(flit_clk)
   );
 

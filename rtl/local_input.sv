@@ -8,7 +8,6 @@ module local_input
   input  logic                                    clk_i,
   input  logic [2:0]                              rst_ni,
   input  logic [2:0]                              test_en_i,
-  input  logic                                    data_test_en_i,  // voted copy for single-copy data
 
   // LINK PINS
   input  logic [FLIT_WIDTH-1:0]                   in_flit_i,
@@ -65,6 +64,7 @@ module local_input
     logic                                 traverse_valid;
     logic [VCW-1:0]                       traverse_vc;
     logic [BUFFER_DEPTH-1:0]              traverse_entry;
+    logic                                 traverse_bad;    // popped entry leaves as the abort tail
   } control_t;
 
   function automatic control_t control_reset();
@@ -150,12 +150,10 @@ module local_input
   tag_t [2:0]                     write_tag;
   tag_t [2:0]                     tag_q [NUM_VCS][BUFFER_DEPTH];
 
-  logic [FLIT_WIDTH-1:0]          header_code;
-  logic                           header_bad;
-  logic                           header_corrected;
   logic [FLIT_WIDTH-1:0]          buffer_flit;
   logic [FLIT_WIDTH-1:0]          buffer_data [NUM_VCS][BUFFER_DEPTH];
   logic [FLIT_WIDTH-1:0]          traverse_flit;
+  logic [FLIT_WIDTH-1:0]          traverse_code;
   logic                           traverse_corrected;
   logic                           traverse_uncorrectable;
 
@@ -166,14 +164,12 @@ module local_input
   logic [2:0]                     unused_ready_mismatch;
   logic [2:0][$bits(readiness_t)-1:0] unused_readiness_raw;
   logic [2:0]                     unused_readiness_mismatch;
-  logic                           unused_header;
 
   // LINK REGISTER
   link_rx #(.NUM_VCS(NUM_VCS)) u_link_rx (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
-    .data_test_en_i(data_test_en_i),
     .flit_i(in_flit_i),
     .valid_i(in_valid_i),
     .vc_i(in_vc_i),
@@ -201,6 +197,11 @@ module local_input
     logic                   ready_in_fell;
     logic                   low_done;
     readiness_t             readiness_next;
+    logic [FLIT_WIDTH-1:0]  header_code;
+    logic                   header_corrected;
+    logic                   header_bad;
+    logic                   header_open;
+    logic                   unused_header;
     tag_t                   head_tag [NUM_VCS];
 
     assign now = control_q[r];
@@ -234,7 +235,23 @@ module local_input
 
     assign buffer_push[r] = link_hit | abort_grant;
 
+    // Header decode
+    // Each replica has its own decoder, so a transient in one reaches one tag replica.
+    secded_decode #(.HEADER_ONLY(1'b1)) u_decode (
+      .code_i(link_flit),
+      .code_o(header_code),
+      .corrected_o(header_corrected),
+      .uncorrectable_o(header_bad)
+    );
+
+    assign unused_header = ^{header_corrected, header_code[FLIT_WIDTH-1:HEADER_LSB+HEADER_WIDTH],
+                             header_code[HEADER_LSB-1:0]};
+
     // Buffer write tag
+    // An uncorrectable word inside an open packet is written as its tail, because its type bits
+    // cannot be trusted. One outside a packet is tagged bad and opens nothing.
+    assign header_open = (link_hit & now.packet_open) != '0;
+
     always_comb begin
       if (abort_push[r]) begin
         write_tag[r] = ABORT_TAG;
@@ -244,6 +261,9 @@ module local_input
         write_tag[r].route = xy_route(header_code[DEST_X_LSB +: COORD_WIDTH],
                                       header_code[DEST_Y_LSB +: COORD_WIDTH], tile_x_i[r], tile_y_i[r]);
         write_tag[r].flit_type = header_code[TYPE_LSB +: 2];
+        if (header_bad && header_open) begin
+          write_tag[r].flit_type = FLIT_TAIL;
+        end
       end
     end
 
@@ -264,7 +284,7 @@ module local_input
           next.packet_open[v] = ~write_tag[r].flit_type[1];
         end
         if (buffer_push[r][v] && !now.packet_open[v]) begin
-          next.packet_open[v] = write_tag[r].flit_type == FLIT_HEAD;
+          next.packet_open[v] = (write_tag[r].flit_type == FLIT_HEAD) & ~write_tag[r].bad;
         end
       end
 
@@ -272,9 +292,11 @@ module local_input
       if (pop_i[r] != '0) begin
         next.traverse_vc = index_of(pop_i[r]);
         next.traverse_entry = '0;
+        next.traverse_bad = 1'b0;
         for (int v = 0; v < NUM_VCS; v++) begin
           if (pop_i[r][v]) begin
             next.traverse_entry = next.traverse_entry | now.buffer_read[v];
+            next.traverse_bad = next.traverse_bad | head_tag[v].bad;
           end
         end
       end
@@ -378,16 +400,7 @@ module local_input
   end
 
   // BUFFER WRITE PORT
-  // Tags come from the corrected header, while the entry keeps the raw word for the full decoder.
-  secded_decode #(.HEADER_ONLY(1'b1)) u_header_decode (
-    .code_i(link_flit),
-    .code_o(header_code),
-    .corrected_o(header_corrected),
-    .uncorrectable_o(header_bad)
-  );
-
-  assign unused_header = ^{header_corrected, header_code[FLIT_WIDTH-1:HEADER_LSB+HEADER_WIDTH],
-                           header_code[HEADER_LSB-1:0]};
+  // The entry keeps the raw word for the full decoder.
   assign buffer_flit = abort_push[0] ? ABORT_FLIT : link_flit;
 
   // BUFFER
@@ -396,6 +409,7 @@ module local_input
       logic [2:0]                      tag_write;
       logic [2:0][$bits(tag_t)-1:0]    unused_tag_raw;
       logic [2:0]                      unused_tag_mismatch;
+      logic                            entry_test_en;
       logic                            entry_clk;
       logic [FLIT_WIDTH-1:0]           entry_data;
 
@@ -414,10 +428,18 @@ module local_input
         .mismatch_o(unused_tag_mismatch)
       );
 
+      tmr_voter #(.WIDTH(1)) u_entry_test_vote (
+        .a_i(test_en_i[0]),
+        .b_i(test_en_i[1]),
+        .c_i(test_en_i[2]),
+        .y_o(entry_test_en),
+        .mismatch_o()
+      );
+
       clock_gate u_entry_gate (
         .clk_i(clk_i),
         .en_i(tag_write[0]),
-        .test_en_i(data_test_en_i),
+        .test_en_i(entry_test_en),
         .gclk_o(entry_clk)
       );
 
@@ -445,10 +467,14 @@ module local_input
 
   secded_decode #(.HEADER_ONLY(1'b0)) u_decode (
     .code_i(traverse_flit),
-    .code_o(flit_o),
+    .code_o(traverse_code),
     .corrected_o(traverse_corrected),
     .uncorrectable_o(traverse_uncorrectable)
   );
+
+  // A word that was uncorrectable at the buffer write still passes the decoder, so it is counted
+  // once, and the abort tail leaves in its place.
+  assign flit_o = control_q[0].traverse_bad ? ABORT_FLIT : traverse_code;
 
   assign corrected_o = control_q[0].traverse_valid & traverse_corrected;
   assign uncorrectable_o = control_q[0].traverse_valid & traverse_uncorrectable;

@@ -8,8 +8,7 @@ module mesh_input
   input  logic                                    clk_i,
   input  logic [2:0]                              rst_ni,
   input  logic [2:0]                              test_en_i,
-  input  logic                                    data_test_en_i,  // voted copy for single-copy data
-  input  logic                                    test_mode_i,    // deselects the SRAMs in scan
+  input  logic [2:0]                              test_mode_i,    // deselects the SRAMs in scan
 
   // LINK PINS
   input  logic [FLIT_WIDTH-1:0]                   in_flit_i,
@@ -76,6 +75,7 @@ module mesh_input
     logic                                traverse_valid;
     logic [VCW-1:0]                      traverse_vc;
     logic [STAGE_DEPTH-1:0]              traverse_entry;
+    logic                                traverse_bad;    // popped entry leaves as the abort tail
   } control_t;
 
   function automatic control_t control_reset();
@@ -188,15 +188,10 @@ module mesh_input
   tag_t [2:0]                     tag_q [NUM_VCS][STAGE_DEPTH];
 
   logic [FLIT_WIDTH-1:0]          refill_flit;
-  logic [FLIT_WIDTH-1:0]          link_code;
-  logic [FLIT_WIDTH-1:0]          refill_code;
-  logic                           link_bad;
-  logic                           refill_bad;
-  logic                           link_corrected;
-  logic                           refill_corrected;
   logic [FLIT_WIDTH-1:0]          stage_flit;
   logic [FLIT_WIDTH-1:0]          stage_data [NUM_VCS][STAGE_DEPTH];
   logic [FLIT_WIDTH-1:0]          traverse_flit;
+  logic [FLIT_WIDTH-1:0]          traverse_code;
   logic                           traverse_corrected;
   logic                           traverse_uncorrectable;
 
@@ -205,6 +200,7 @@ module mesh_input
   logic                           sram_read_enable;
   logic [7:0]                     sram_read_address;
   logic [FLIT_WIDTH-1:0]          sram_read_data;
+  logic                           refill_test_en;
   logic                           refill_clk;
 
   logic [2:0][$bits(control_t)-1:0] unused_control_raw;
@@ -214,15 +210,12 @@ module mesh_input
   logic [2:0]                     unused_ready_mismatch;
   logic [2:0][$bits(readiness_t)-1:0] unused_readiness_raw;
   logic [2:0]                     unused_readiness_mismatch;
-  logic                           unused_link_code;
-  logic                           unused_refill_code;
 
   // LINK REGISTER
   link_rx #(.NUM_VCS(NUM_VCS)) u_link_rx (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
-    .data_test_en_i(data_test_en_i),
     .flit_i(in_flit_i),
     .valid_i(in_valid_i),
     .vc_i(in_vc_i),
@@ -257,8 +250,17 @@ module mesh_input
     logic                   ready_in_fell;
     logic                   low_done;
     readiness_t             readiness_next;
+    logic [FLIT_WIDTH-1:0]  link_code;
+    logic [FLIT_WIDTH-1:0]  refill_code;
+    logic                   link_corrected;
+    logic                   refill_corrected;
+    logic                   link_bad;
+    logic                   refill_bad;
+    logic                   unused_link_code;
+    logic                   unused_refill_code;
     logic [HEADER_WIDTH-1:0] header;
     logic                   header_bad;
+    logic                   header_open;
     tag_t                   head_tag [NUM_VCS];
 
     assign now = control_q[r];
@@ -302,10 +304,37 @@ module mesh_input
 
     assign stage_push[r] = refill_hit | bypass_push | abort_grant;
 
+    // Header decode
+    // Each replica decodes both sources itself, so a transient in one decoder reaches one tag
+    // replica. Synthesis keeps the instances apart. Each replica picks its header after the
+    // decoders, which keeps the wide source multiplexer off the tag path.
+    secded_decode #(.HEADER_ONLY(1'b1)) u_link_decode (
+      .code_i(link_flit),
+      .code_o(link_code),
+      .corrected_o(link_corrected),
+      .uncorrectable_o(link_bad)
+    );
+
+    secded_decode #(.HEADER_ONLY(1'b1)) u_refill_decode (
+      .code_i(refill_flit),
+      .code_o(refill_code),
+      .corrected_o(refill_corrected),
+      .uncorrectable_o(refill_bad)
+    );
+
+    assign unused_link_code = ^{link_corrected, link_code[FLIT_WIDTH-1:HEADER_LSB+HEADER_WIDTH],
+                                link_code[HEADER_LSB-1:0]};
+    assign unused_refill_code = ^{refill_corrected, refill_code[FLIT_WIDTH-1:HEADER_LSB+HEADER_WIDTH],
+                                  refill_code[HEADER_LSB-1:0]};
+
     // Staging write tag
+    // An uncorrectable word inside an open packet is written as its tail, because its type bits
+    // cannot be trusted. One outside a packet is tagged bad and opens nothing.
     assign header = now.refill_valid ? refill_code[HEADER_LSB +: HEADER_WIDTH] :
                                        link_code[HEADER_LSB +: HEADER_WIDTH];
     assign header_bad = now.refill_valid ? refill_bad : link_bad;
+    assign header_open = now.refill_valid ? (refill_hit & now.packet_open) != '0 :
+                                            (link_hit[r] & now.packet_open) != '0;
 
     always_comb begin
       if (abort_push[r]) begin
@@ -316,6 +345,9 @@ module mesh_input
         write_tag[r].route = xy_route(header[DEST_X_LSB-HEADER_LSB +: COORD_WIDTH],
                                       header[DEST_Y_LSB-HEADER_LSB +: COORD_WIDTH], tile_x_i[r], tile_y_i[r]);
         write_tag[r].flit_type = header[TYPE_LSB-HEADER_LSB +: 2];
+        if (header_bad && header_open) begin
+          write_tag[r].flit_type = FLIT_TAIL;
+        end
       end
     end
 
@@ -360,7 +392,7 @@ module mesh_input
           next.packet_open[v] = ~write_tag[r].flit_type[1];
         end
         if (stage_push[r][v] && !now.packet_open[v]) begin
-          next.packet_open[v] = write_tag[r].flit_type == FLIT_HEAD;
+          next.packet_open[v] = (write_tag[r].flit_type == FLIT_HEAD) & ~write_tag[r].bad;
         end
       end
 
@@ -376,9 +408,11 @@ module mesh_input
       if (pop_i[r] != '0) begin
         next.traverse_vc = index_of(pop_i[r]);
         next.traverse_entry = '0;
+        next.traverse_bad = 1'b0;
         for (int v = 0; v < NUM_VCS; v++) begin
           if (pop_i[r][v]) begin
             next.traverse_entry = next.traverse_entry | now.stage_read[v];
+            next.traverse_bad = next.traverse_bad | head_tag[v].bad;
           end
         end
       end
@@ -537,10 +571,18 @@ module mesh_input
   );
 
   // REFILL REGISTER
+  tmr_voter #(.WIDTH(1)) u_refill_test_vote (
+    .a_i(test_en_i[0]),
+    .b_i(test_en_i[1]),
+    .c_i(test_en_i[2]),
+    .y_o(refill_test_en),
+    .mismatch_o()
+  );
+
   clock_gate u_refill_gate (
     .clk_i(clk_i),
     .en_i(control_q[0].read_valid),
-    .test_en_i(data_test_en_i),
+    .test_en_i(refill_test_en),
     .gclk_o(refill_clk)
   );
 
@@ -549,28 +591,7 @@ module mesh_input
   end
 
   // STAGING WRITE PORT
-  // Both sources are decoded in parallel and each replica picks its header after the decoders,
-  // which keeps the wide source multiplexer off the tag path. The entry keeps the raw word for
-  // the full decoder.
-  secded_decode #(.HEADER_ONLY(1'b1)) u_link_decode (
-    .code_i(link_flit),
-    .code_o(link_code),
-    .corrected_o(link_corrected),
-    .uncorrectable_o(link_bad)
-  );
-
-  secded_decode #(.HEADER_ONLY(1'b1)) u_refill_decode (
-    .code_i(refill_flit),
-    .code_o(refill_code),
-    .corrected_o(refill_corrected),
-    .uncorrectable_o(refill_bad)
-  );
-
-  assign unused_link_code = ^{link_corrected, link_code[FLIT_WIDTH-1:HEADER_LSB+HEADER_WIDTH],
-                              link_code[HEADER_LSB-1:0]};
-  assign unused_refill_code = ^{refill_corrected, refill_code[FLIT_WIDTH-1:HEADER_LSB+HEADER_WIDTH],
-                                refill_code[HEADER_LSB-1:0]};
-
+  // The entry keeps the raw word for the full decoder.
   always_comb begin
     stage_flit = link_flit;
     if (control_q[0].refill_valid) begin
@@ -587,6 +608,7 @@ module mesh_input
       logic [2:0]                      tag_write;
       logic [2:0][$bits(tag_t)-1:0]    unused_tag_raw;
       logic [2:0]                      unused_tag_mismatch;
+      logic                            entry_test_en;
       logic                            entry_clk;
       logic [FLIT_WIDTH-1:0]           entry_data;
 
@@ -605,10 +627,18 @@ module mesh_input
         .mismatch_o(unused_tag_mismatch)
       );
 
+      tmr_voter #(.WIDTH(1)) u_entry_test_vote (
+        .a_i(test_en_i[0]),
+        .b_i(test_en_i[1]),
+        .c_i(test_en_i[2]),
+        .y_o(entry_test_en),
+        .mismatch_o()
+      );
+
       clock_gate u_entry_gate (
         .clk_i(clk_i),
         .en_i(tag_write[0]),
-        .test_en_i(data_test_en_i),
+        .test_en_i(entry_test_en),
         .gclk_o(entry_clk)
       );
 
@@ -636,10 +666,14 @@ module mesh_input
 
   secded_decode #(.HEADER_ONLY(1'b0)) u_decode (
     .code_i(traverse_flit),
-    .code_o(flit_o),
+    .code_o(traverse_code),
     .corrected_o(traverse_corrected),
     .uncorrectable_o(traverse_uncorrectable)
   );
+
+  // A word that was uncorrectable at the staging write still passes the decoder, so it is counted
+  // once, and the abort tail leaves in its place.
+  assign flit_o = control_q[0].traverse_bad ? ABORT_FLIT : traverse_code;
 
   assign corrected_o = control_q[0].traverse_valid & traverse_corrected;
   assign uncorrectable_o = control_q[0].traverse_valid & traverse_uncorrectable;

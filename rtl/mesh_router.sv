@@ -130,28 +130,6 @@ module mesh_router #(
     .rst_no(cfg_rst_n)
   );
 
-  // TEST SIGNALS OF THE DATA PATH
-  // Flit registers, staging data and the SRAMs have one copy, so they take the vote of the three
-  // test signal copies. A transient on one copy then opens no data gate and deselects no macro.
-  logic scan_en_voted;
-  logic test_mode_voted;
-
-  tmr_voter #(.WIDTH(1)) u_scan_en_vote (
-    .a_i(scan_en_i[0]),
-    .b_i(scan_en_i[1]),
-    .c_i(scan_en_i[2]),
-    .y_o(scan_en_voted),
-    .mismatch_o()
-  );
-
-  tmr_voter #(.WIDTH(1)) u_test_mode_vote (
-    .a_i(test_mode_i[0]),
-    .b_i(test_mode_i[1]),
-    .c_i(test_mode_i[2]),
-    .y_o(test_mode_voted),
-    .mismatch_o()
-  );
-
   // SCAN
   // Chains are stitched in the layout flow, which connects scan_in_i and drives scan_out_o.
   assign scan_out_o = '0;
@@ -225,8 +203,7 @@ module mesh_router #(
     .clk_i(clk_i),
     .rst_ni(core_rst_n),
     .test_en_i(scan_en_i),
-    .data_test_en_i(scan_en_voted),
-    .test_mode_i(test_mode_voted),
+    .test_mode_i(test_mode_i),
     .in_flit_i(north_in_flit_i),
     .in_valid_i(north_in_valid_i),
     .in_vc_i(north_in_vc_i),
@@ -256,8 +233,7 @@ module mesh_router #(
     .clk_i(clk_i),
     .rst_ni(core_rst_n),
     .test_en_i(scan_en_i),
-    .data_test_en_i(scan_en_voted),
-    .test_mode_i(test_mode_voted),
+    .test_mode_i(test_mode_i),
     .in_flit_i(east_in_flit_i),
     .in_valid_i(east_in_valid_i),
     .in_vc_i(east_in_vc_i),
@@ -287,8 +263,7 @@ module mesh_router #(
     .clk_i(clk_i),
     .rst_ni(core_rst_n),
     .test_en_i(scan_en_i),
-    .data_test_en_i(scan_en_voted),
-    .test_mode_i(test_mode_voted),
+    .test_mode_i(test_mode_i),
     .in_flit_i(south_in_flit_i),
     .in_valid_i(south_in_valid_i),
     .in_vc_i(south_in_vc_i),
@@ -318,8 +293,7 @@ module mesh_router #(
     .clk_i(clk_i),
     .rst_ni(core_rst_n),
     .test_en_i(scan_en_i),
-    .data_test_en_i(scan_en_voted),
-    .test_mode_i(test_mode_voted),
+    .test_mode_i(test_mode_i),
     .in_flit_i(west_in_flit_i),
     .in_valid_i(west_in_valid_i),
     .in_vc_i(west_in_vc_i),
@@ -349,7 +323,6 @@ module mesh_router #(
     .clk_i(clk_i),
     .rst_ni(core_rst_n),
     .test_en_i(scan_en_i),
-    .data_test_en_i(scan_en_voted),
     .in_flit_i(local_in_flit_i),
     .in_valid_i(local_in_valid_i),
     .in_vc_i(local_in_vc_i),

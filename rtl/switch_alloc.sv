@@ -346,7 +346,9 @@ module switch_alloc
             end
           end
 
-          // An idle VC takes its next flit as a head, unless a clean header says body or tail.
+          // An idle VC takes its next flit as a head, unless a clean header says body or tail. It
+          // discards an uncorrectable flit alone and stays idle, since the type bits of that flit
+          // cannot say whether a packet follows.
           idle[p][v] = !active_q[p][r][v] && !drain_q[p][r][v];
           stray[p][v] = !head_bad_i[p][r][v] && !head_type_i[p][r][v][0];
           uturn = (p != PORT_LOCAL) && (route == PORT_WIDTH'(p));
@@ -452,7 +454,7 @@ module switch_alloc
             active_next[p][v] = !tail;
           end
           if (popped && idle[p][v] && !granted[p]) begin
-            drain_next[p][v] = !stray[p][v] && !tail;
+            drain_next[p][v] = !stray[p][v] && !head_bad_i[p][r][v] && !tail;
           end
           if (popped && !idle[p][v] && tail) begin
             active_next[p][v] = 1'b0;
