@@ -38,6 +38,11 @@ if {[dict get $options NUM_VCS] ne ""} {
 }
 read_rtl -top $top {*}$parameters {*}[regsub -all {[",]} $files " "]
 
+# HIERARCHY
+# Every replica has its own header decoders, which read the same flit register, so a flat build
+# would merge them into one. The decoder module is kept whole, which keeps each instance apart.
+set_keep_hierarchy secded_decode
+
 # REGISTERS
 # Triplets must stay three flops each, so no register is joined, dropped as constant or stored inverted.
 set_register_policy keep
@@ -53,7 +58,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 
 # SYNTHESIS
 synthesize -stages $out/stages
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v
 
 # REPORTS
 report_results > $out/results.rpt
