@@ -48,9 +48,26 @@ check-four-state:
 	  --simulator "$(CHECK_SIMULATE_RTL)" --work $(CHECK_DIR)/four_state
 
 CHECK_TRIPLETS_DEF ?= $(CHECK_PLACED_DEF)
+CHECK_SYNTH_NETLIST ?= build/synth/mesh_router.v
+
+# Logic that feeds two replicas of one bit fails the triplet check unless an entry here allows it,
+# as --allow-shared TRIPLETS SOURCES REASON (see checks/triplets.py --help).
+CHECK_SHARED_ALLOWED ?= \
+  --allow-shared 'u_error_counters.g_decoded[*].u_*' 'u_input_*.g_vc[*].g_entry[*].entry_data,u_input_*.u_control.replica*' \
+    'The counter events describe the single-copy data path. They come from its traversal decoder and the VC select that steers it, so a transient there miscounts one word.' \
+  --allow-shared '*' '{owner}.replica*' \
+    'Synthesis joins the disagreement detectors of a gated group. A false disagreement only reloads the voted value, and a missed one delays the reload by one cycle.' \
+  --allow-shared 'u_cfg_regs.u_*' 'axi_*' \
+    'The AXI4-Lite address arrives as one copy, so its decode is as single as the pins.'
 
 check-triplets: $(CHECK_DIR)/$(notdir $(CHECK_TRIPLETS_DEF:.def=.v))
-	$(CHECK_PYTHON) checks/triplets.py $(CHECK_LEF_OPTIONS) --netlist $< --def $(CHECK_TRIPLETS_DEF)
+	$(CHECK_PYTHON) checks/triplets.py $(CHECK_LEF_OPTIONS) --netlist $< --def $(CHECK_TRIPLETS_DEF) \
+	  $(CHECK_SHARED_ALLOWED)
+
+# The synthesized netlist has no scan flops yet, so only the shared logic and the clock gates'
+# scan enables are checked there.
+check-triplets-synth: $(CHECK_SYNTH_NETLIST)
+	$(CHECK_PYTHON) checks/triplets.py $(CHECK_LEF_OPTIONS) --netlist $< --before-scan $(CHECK_SHARED_ALLOWED)
 
 check-floorplan:
 	$(CHECK_PYTHON) checks/floorplan.py $(CHECK_LEF_OPTIONS) --def $(CHECK_PLACED_DEF) \
@@ -99,6 +116,39 @@ check-triplets-bad:
 	grep -q "u_state bit 0: replicas \[0, 1\]" $(CHECK_BAD)/triplets.log
 	grep -q "u_state.replica0\[1\].*/SCE: expected scan_en_i\[0\], found scan_en_i\[1\]" $(CHECK_BAD)/triplets.log
 	grep -q "replicas 0 and 1 3.22 um apart" $(CHECK_BAD)/triplets.log
+	! $(CHECK_PYTHON) checks/triplets.py $(CHECK_CELL_LEF_OPTIONS) --netlist tests/cases/triplets_shared.v \
+	  --before-scan > $(CHECK_BAD)/triplets_shared.log
+	cat $(CHECK_BAD)/triplets_shared.log
+	grep -q "u_tag <- u_link.flit_o by data pins: 1 cells, 1 bits, e.g. _101_ (nand2_1)" $(CHECK_BAD)/triplets_shared.log
+	grep -q "u_held <- en_i, u_held.replica{0} by clock gate: 1 cells" $(CHECK_BAD)/triplets_shared.log
+	! grep -q "_103_" $(CHECK_BAD)/triplets_shared.log
+	grep -q "_105_/B: net floating has 0 drivers" $(CHECK_BAD)/triplets_shared.log
+	! $(CHECK_PYTHON) checks/triplets.py $(CHECK_CELL_LEF_OPTIONS) --netlist tests/cases/triplets_shared.v --before-scan \
+	  --allow-shared u_tag u_link.flit_o 'The decoder output is itself checked.' \
+	  --allow-shared u_held 'en_i,{owner}.replica*' 'A false enable only reloads the voted value.' \
+	  --allow-shared 'u_none*' '*' 'Matches nothing.' > $(CHECK_BAD)/triplets_allowed.log
+	cat $(CHECK_BAD)/triplets_allowed.log
+	grep -q "allowed 1 cells ahead of u_tag from u_link.flit_o" $(CHECK_BAD)/triplets_allowed.log
+	grep -q "allowed 1 cells ahead of u_held from en_i,{owner}.replica\*" $(CHECK_BAD)/triplets_allowed.log
+	! grep -q " <- " $(CHECK_BAD)/triplets_allowed.log
+	grep -q "allowed sharing ahead of u_none\* from \* matches no cell" $(CHECK_BAD)/triplets_allowed.log
+	! $(CHECK_PYTHON) checks/triplets.py $(CHECK_CELL_LEF_OPTIONS) --netlist tests/cases/triplets_scan_vote.v \
+	  > $(CHECK_BAD)/triplets_scan_vote.log
+	cat $(CHECK_BAD)/triplets_scan_vote.log
+	grep -q "u_link.flit_o: 2 flops on u_scan_en_vote.g_bit\[0\].u_maj" $(CHECK_BAD)/triplets_scan_vote.log
+	grep -q "u_scan_en_vote.g_bit\[0\].u_maj: 1 clock gates and 2 flops" $(CHECK_BAD)/triplets_scan_vote.log
+	grep -q "u_refill.flit\[0\].*/SCE: voter refill_voter_0 takes scan_en_i\[0\], scan_en_i\[0\], scan_en_i\[2\]" \
+	  $(CHECK_BAD)/triplets_scan_vote.log
+	grep -q "u_refill.flit\[1\].*/SCE: inverted after the voter refill_voter_1" $(CHECK_BAD)/triplets_scan_vote.log
+	! grep -q "u_out" $(CHECK_BAD)/triplets_scan_vote.log
+	! $(CHECK_PYTHON) checks/triplets.py $(CHECK_CELL_LEF_OPTIONS) --netlist tests/cases/triplets_unreadable.v \
+	  > $(CHECK_BAD)/triplets_unreadable.log
+	cat $(CHECK_BAD)/triplets_unreadable.log
+	grep -q "FAIL tests/cases/triplets_unreadable.v line 6: .* connects pins by order" $(CHECK_BAD)/triplets_unreadable.log
+	! $(CHECK_PYTHON) checks/triplets.py $(CHECK_CELL_LEF_OPTIONS) --netlist $(CHECK_BAD)/no_such_netlist.v \
+	  > $(CHECK_BAD)/triplets_missing.log
+	cat $(CHECK_BAD)/triplets_missing.log
+	grep -q "FAIL .*No such file.*no_such_netlist.v" $(CHECK_BAD)/triplets_missing.log
 
 check-floorplan-bad:
 	@mkdir -p $(CHECK_BAD)
@@ -123,5 +173,5 @@ check-clock-report-bad:
 
 check-bad: check-scan-shift-bad check-four-state-bad check-triplets-bad check-floorplan-bad check-clock-report-bad
 
-.PHONY: check-scan-shift check-four-state check-triplets check-floorplan check-clock-report
+.PHONY: check-scan-shift check-four-state check-triplets check-triplets-synth check-floorplan check-clock-report
 .PHONY: check-scan-shift-bad check-four-state-bad check-triplets-bad check-floorplan-bad check-clock-report-bad check-bad

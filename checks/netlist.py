@@ -21,7 +21,8 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def tokens(text):
+def tokens(text, reached=None):
+    """Yields (kind, value) pairs. reached, a one-item list, follows the end of the last token."""
     position = 0
     while position < len(text):
         match = TOKEN.match(text, position)
@@ -29,6 +30,8 @@ def tokens(text):
             line = text.count("\n", 0, position) + 1
             raise NetlistError(f"line {line}: cannot read {text[position:position + 30]!r}")
         position = match.end()
+        if reached is not None:
+            reached[0] = position
         kind = match.lastgroup
         if kind in ("space", "comment"):
             continue
@@ -169,7 +172,8 @@ def read(path):
     """Read a flat netlist. Any statement that is not understood raises NetlistError."""
     with open(path) as handle:
         text = handle.read()
-    stream = _Stream(tokens(text))
+    reached = [0]
+    stream = _Stream(tokens(text, reached))
     netlist = Netlist()
     width_of = {}
     modules = 0
@@ -264,6 +268,10 @@ def read(path):
                 raise NetlistError(f"unexpected {value!r}")
     except StopIteration:
         raise NetlistError(f"{path} ends inside a statement")
+    except NetlistError as error:
+        if str(error).startswith("line "):
+            raise NetlistError(f"{path} {error}")
+        raise NetlistError(f"{path} line {text.count(chr(10), 0, reached[0]) + 1}: {error}")
     if modules != 1:
         raise NetlistError(f"{path} holds no module")
     return netlist
