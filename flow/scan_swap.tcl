@@ -9,28 +9,42 @@ foreach replica {0 1 2} {
     lappend scan_enables $net
 }
 
-# The single-copy data flops take the vote of the three copies, the net that the RTL already uses
-# for their clock gates' test enables.
-set voted_enable "NULL"
-foreach inst [$block getInsts] {
-    if {[string match "u_scan_en_vote*" [$inst getName]] && [string match "*maj3*" [[$inst getMaster] getName]]} {
-        set voted_enable [[$inst findITerm X] getNet]
-    }
-}
-if {$voted_enable eq "NULL"} {
-    error "scan swap: no voted scan enable (u_scan_en_vote)"
-}
-lappend scan_enables $voted_enable
-
 # Each copy of the scan enable must reach a tree that repair can buffer.
 foreach net $scan_enables {
     $net setDoNotTouch 0
     $net setSigType SIGNAL
 }
 
+# DATA FLOP VOTERS
+# A single-copy data flop takes its scan enable from a majority cell of the three copies. Each unit
+# gets one voter per bit position, so a transient on a voter or on a buffer behind it reaches one bit
+# of each code word at most, which the code corrects. The unit is the first level of the name and
+# the bit position the last index.
+set voter_master [[ord::get_db] findMaster sky130_fd_sc_hd__maj3_1]
+set data_voters [dict create]
+
+proc data_voter {name} {
+    global block voter_master data_voters scan_enables
+    if {![regexp {^([^.]+)\..*?\\?\[([0-9]+)\\?\](\$.*)?$} $name -> unit bit]} {
+        error "scan swap: no bit position in the data flop $name"
+    }
+    set key "${unit}_$bit"
+    if {![dict exists $data_voters $key]} {
+        set voter [odb::dbInst_create $block $voter_master "scan_vote_$key"]
+        foreach pin {A B C} net $scan_enables {
+            [$voter findITerm $pin] connect $net
+        }
+        set net [odb::dbNet_create $block "scan_vote_${key}_enable"]
+        [$voter findITerm X] connect $net
+        dict set data_voters $key $net
+    }
+    return [dict get $data_voters $key]
+}
+
 # FLOPS TO SWAP
 # A flop of replica r is a tmr_reg replicaR or a reset_sync chainR and takes copy r. Every other flop
-# takes the voted enable, so a pulse on any one copy reaches one replica of each triplet and no data.
+# takes its unit's voter for its bit position, so a pulse on any one copy reaches one replica of each
+# triplet and no data.
 set replica_patterns {{\.replica([012])\M} {^u_reset_[a-z]+\.chain([012])\M}}
 set db [ord::get_db]
 set flops {}
@@ -79,7 +93,11 @@ foreach {inst kind drive} $flops {
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }
-    [$scan_flop findITerm SCE] connect [lindex $scan_enables $replica]
+    if {$replica < 3} {
+        [$scan_flop findITerm SCE] connect [lindex $scan_enables $replica]
+    } else {
+        [$scan_flop findITerm SCE] connect [data_voter $name]
+    }
     if {$status ne "NONE" && $status ne "UNPLACED"} {
         $scan_flop setOrient $orient
         $scan_flop setLocation {*}$location
@@ -97,4 +115,4 @@ foreach cell [lsort [dict keys $swapped]] {
 foreach replica {0 1 2} {
     puts [format "scan swap: %6d flops on scan_en_i\[%d\]" [lindex $enable_count $replica] $replica]
 }
-puts [format "scan swap: %6d flops on the voted scan enable" [lindex $enable_count 3]]
+puts [format "scan swap: %6d data flops on %d voters" [lindex $enable_count 3] [dict size $data_voters]]

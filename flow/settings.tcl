@@ -113,6 +113,7 @@ set clock_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_skew_target 0.6
 set clock_insertion_target 3.5
 set clock_slew_target 0.6
+set clock_sink_slew_target 0.22      ;# ns at the slow corner, about 135 ps at the typical one
 set clock_cluster_size 20
 set clock_cluster_diameter 60.0
 set trunk_width 0.6                  ;# twice the met3 and met4 width
