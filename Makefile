@@ -6,6 +6,7 @@ include tools/checks.mk
 -include model/model.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include tests/fault.mk
 
 # EARLY SIGN-OFF
 EARLY_INPUT ?= $(SYNTH_DIR)/mesh_router.v
@@ -53,7 +54,8 @@ ci-early: $(PNR_DIR)/$(GATE_STAGE).def
 
 # TEST COMMAND
 # Each step runs even when an earlier one fails, and the summary line counts them.
-TEST_STEPS ?= ci-function synth place gate gate-bad ci-equiv ci-early check-floorplan check-triplets check-bad
+TEST_STEPS ?= ci-function check-faults check-faults-bad synth check-triplets-synth place gate gate-bad ci-equiv ci-early \
+  check-floorplan check-triplets check-bad
 
 test:
 	@passed=0; failed=0; \

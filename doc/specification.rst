@@ -1240,16 +1240,27 @@ with ``+test=``, are:
        the local output, core resets under sustained traffic
    * - ``core_reset``
      - ``rst_ni`` pulsed during traffic, a flit and an AXI request in the
-       first cycle after the release, counters after the reset
+       first cycle after the release, counters after the reset, the west
+       neighbour's core reset for ten cycles while the west input holds
+       about 60 of its flits behind a blocked output, and the router's own
+       core reset for ten cycles while the east neighbour holds about 60 of
+       its flits and returns their credits slowly
    * - ``cfg_reset``
      - ``rst_cfg_ni`` pulsed at random flit positions, a flit and an AXI
        request in the first cycle after the release
    * - ``enables``
      - enables toggled by AXI at random flit positions, a port held
-       disabled, a neighbour that keeps its ready up
+       disabled, a neighbour that keeps its ready up, and one VC of the
+       west input draining packets for a neighbour whose ready is low while
+       the other VC streams to a working output
    * - ``errors``
-     - single and double errors in headers, bodies, tails and check bits,
-       U-turns, stray bodies and tails, counters and clears
+     - uncorrectable tails that read as a body or as a head, a head-tail
+       that reads as a head at an idle VC, a body in mid-packet and the
+       tail of a drained U-turn packet, each followed by a clean packet on
+       its VC, and an uncorrectable tail with nothing behind it, directly,
+       through the SRAM and at the local input, and single and double errors in
+       headers, bodies, tails and check bits, U-turns, stray bodies and
+       tails, counters and clears
    * - ``upsets``
      - one copy of a triplicated link wire wrong, one-cycle pulses on one
        copy of ``scan_en_i`` and ``test_mode_i`` during traffic
@@ -1259,6 +1270,12 @@ with ``+test=``, are:
        write
    * - ``saturate``
      - every corrected counter driven past 65,535, then cleared
+
+Every receiver in the testbench takes the majority of the three copies of
+valid and credit, as a neighbour does. Outside sign-off, ``make
+check-faults`` runs the ``latency`` run with one replica's header decoder
+at the west input forced for one cycle, once turning a tail into a body and
+once changing a head's destination, and the voters must mask both.
 
 Sign-off adds equivalence, clock-domain crossings, timing in both modes at
 the slow and fast corners, electrical rules, placement, routing, the power

@@ -792,11 +792,164 @@ module mesh_router_tb;
     end
   endtask
 
+  // Packets that a test expects whole, or ended by the abort tail.
+  function automatic void expect_whole(packet pkt, string what);
+    if (pkt.aborted) begin
+      board.fail($sformatf("%s: packet %0d gave %0d of %0d flits and an abort tail", what, pkt.id, pkt.observed,
+                           pkt.length));
+    end else if (pkt.observed != pkt.length || pkt.closed) begin
+      board.fail($sformatf("%s: packet %0d gave %0d of %0d flits", what, pkt.id, pkt.observed, pkt.length));
+    end
+  endfunction
+
+  function automatic void expect_aborted(packet pkt, string what);
+    if (!pkt.aborted) begin
+      board.fail($sformatf("%s: packet %0d gave %0d of its %0d accepted flits and no abort tail", what, pkt.id,
+                           pkt.observed, pkt.accepted));
+    end else if (pkt.observed != pkt.accepted) begin
+      board.fail($sformatf("%s: packet %0d gave %0d of its %0d accepted flits before its abort tail", what, pkt.id,
+                           pkt.observed, pkt.accepted));
+    end
+  endfunction
+
+  // The west neighbour's core alone is reset for ten cycles while the west input holds about 60
+  // flits of VC 0 behind the blocked east output. west_ready_o falls at the second edge and stays
+  // low until the west buffers are empty, although the neighbour's ready is back long before.
+  // The neighbour's counters restart at the full depth and it has a long packet waiting, so a
+  // rise with flits still held would let it overfill the VC, which the scoreboard checks at every
+  // accepted flit.
+  task automatic neighbour_held_reset_case();
+    packet blocker;
+    packet held [$];
+    packet cut;
+    packet waiting;
+    longint accepted_before;
+    longint returned_before;
+    longint accepted_at_reset;
+    longint low_since;
+    int waited;
+
+    // about 60 flits held behind the blocked east output
+    board.rx_stall[EAST] = 1'b1;
+    blocker = board.send_packet(SOUTH, 0, EAST, MESH_DEPTH + 8);
+    for (waited = 0; waited < 400 && board.occupancy[EAST][0] < MESH_DEPTH; waited++) @(negedge clk_i);
+    accepted_before = board.flits_accepted_vc[WEST][0];
+    returned_before = board.credits_returned[WEST][0];
+    for (int k = 0; k < 4; k++) held.push_back(board.send_packet(WEST, 0, EAST, 15));
+    cut = board.send_packet(WEST, 0, EAST, 40);
+    waiting = board.send_packet(WEST, 0, EAST, 100);
+    for (waited = 0; waited < 200 && cut.accepted < 5; waited++) @(negedge clk_i);
+    if (board.pop_packet[WEST][0].size() < 60) begin
+      board.fail($sformatf("held reset case: west VC 0 holds %0d flits, 60 wanted", board.pop_packet[WEST][0].size()));
+    end
+    board.neighbour_reset[WEST] = 10;
+
+    // ready_o falls at the second edge after the neighbour's ready
+    wait_cycles(3);
+    if (!board.dut_ready[WEST]) board.fail("west_ready_o fell earlier than the second edge after the neighbour reset");
+    @(negedge clk_i);
+    if (board.dut_ready[WEST]) board.fail("west_ready_o still high three edges after the neighbour reset");
+    low_since = board.cycle;
+    accepted_at_reset = board.flits_accepted_vc[WEST][0];
+
+    // The neighbour is up again after its reset, but the router holds its flits.
+    wait_cycles(80);
+    if (!board.own_ready[WEST]) board.fail("held reset case: the west neighbour's ready did not return");
+    if (board.dut_ready[WEST] || board.flits_accepted_vc[WEST][0] != accepted_at_reset) begin
+      board.fail($sformatf("west_ready_o is %b with %0d west flits held, %0d accepted since the reset",
+                           board.dut_ready[WEST], board.pop_packet[WEST][0].size(),
+                           board.flits_accepted_vc[WEST][0] - accepted_at_reset));
+    end
+
+    // ready_o rises only once the held flits have left
+    board.rx_stall[EAST] = 1'b0;
+    for (waited = 0; waited < 800 && !board.dut_ready[WEST]; waited++) begin
+      @(negedge clk_i);
+      if (board.dut_ready[WEST] && board.pop_packet[WEST][0].size() + board.pop_packet[WEST][1].size() > 0) begin
+        board.fail($sformatf("west_ready_o rose with %0d flits of VC 0 held", board.pop_packet[WEST][0].size()));
+      end
+    end
+    if (!board.dut_ready[WEST]) board.fail("west_ready_o stayed low after the west buffers emptied");
+    board.note($sformatf("west_ready_o low for %0d cycles around a 10-cycle neighbour reset", board.cycle - low_since));
+
+    settle();
+    expect_whole(blocker, "held reset case, blocker");
+    foreach (held[i]) expect_whole(held[i], "held reset case, packet ahead of the reset");
+    expect_aborted(cut, "held reset case, packet cut by the reset");
+    expect_whole(waiting, "held reset case, packet sent after the reset");
+    if (board.flits_accepted_vc[WEST][0] - accepted_before != board.credits_returned[WEST][0] - returned_before) begin
+      board.fail($sformatf("held reset case: west VC 0 took %0d flits and returned %0d credits",
+                           board.flits_accepted_vc[WEST][0] - accepted_before,
+                           board.credits_returned[WEST][0] - returned_before));
+    end
+  endtask
+
+  // The router's own core is reset for ten cycles while the east neighbour still holds about 60
+  // of its flits and returns their credits slowly. The neighbour keeps its ready low until its
+  // buffer is empty. The router must send nothing east until that ready rises, and then no more
+  // than the neighbour's depth, although credits came back while its counters were held.
+  task automatic own_reset_held_case();
+    packet none [NUM_PORTS];
+    packet ahead [$];
+    packet towards [$];
+    longint sent_before;
+    int waited;
+
+    // about 60 flits held by the stalled east neighbour
+    for (waited = 0; waited < 300 && board.occupancy[EAST][0] + board.occupancy[EAST][1] > 0; waited++) @(negedge clk_i);
+    board.rx_stall[EAST] = 1'b1;
+    for (int k = 0; k < 4; k++) ahead.push_back(board.send_packet(WEST, 0, EAST, 15));
+    for (waited = 0; waited < 300 && board.occupancy[EAST][0] < 60; waited++) @(negedge clk_i);
+    foreach (ahead[i]) expect_whole(ahead[i], "own reset case, packet held by the east neighbour");
+    @(negedge clk_i);
+    rst_ni = 1'b0;
+    board.core_reset_begin(10);
+    wait_cycles(10);
+    rst_ni = 1'b1;
+    board.disturb_all(40);
+    expect_reset_ready(board.model.enable, none, none);
+    if (board.own_ready[EAST]) board.fail("own reset case: the east neighbour's ready is up while it holds flits");
+
+    // heads for east while its neighbour is not ready drain
+    sent_before = board.flits_out[EAST];
+    board.rx_stall[EAST] = 1'b0;
+    board.rx_rate[EAST] = 20;
+    wait_cycles(16);
+    for (int k = 0; k < 3; k++) towards.push_back(board.send_packet(NORTH, 0, EAST, 4));
+    for (waited = 0; waited < 1200 && !board.own_ready[EAST]; waited++) begin
+      @(negedge clk_i);
+      if (board.flits_out[EAST] != sent_before) begin
+        board.fail($sformatf("east output sent %0d flits before the east neighbour's ready rose",
+                             board.flits_out[EAST] - sent_before));
+        sent_before = board.flits_out[EAST];
+      end
+    end
+    if (!board.own_ready[EAST]) board.fail("own reset case: the east neighbour's ready never rose");
+    board.note($sformatf("east neighbour's ready back %0d cycles after the core reset, nothing sent east before",
+                         board.cycle - board.own_ready_fall[EAST]));
+    foreach (towards[i]) if (!towards[i].drained) board.fail($sformatf("packet %0d to east was not drained", towards[i].id));
+
+    // once up, exactly the neighbour's depth goes out against a stalled neighbour
+    board.rx_rate[EAST] = 100;
+    board.rx_stall[EAST] = 1'b1;
+    wait_cycles(8);
+    for (int k = 0; k < 2; k++) void'(board.send_packet(WEST, 0, EAST, MESH_DEPTH / 2 + 10));
+    wait_cycles(MESH_DEPTH + 120);
+    if (board.occupancy[EAST][0] != MESH_DEPTH) begin
+      board.fail($sformatf("east output sent %0d flits after the reset against %0d credits", board.occupancy[EAST][0],
+                           MESH_DEPTH));
+    end
+    board.rx_stall[EAST] = 1'b0;
+    settle();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0] response;
     watchdog_cycles = 6000;
     start_up(1, 1);
+    neighbour_held_reset_case();
+    own_reset_held_case();
     fork
       feed(600, 5'b11111, 5'b11111, 6, 3);
       begin
@@ -876,13 +1029,116 @@ module mesh_router_tb;
     final_checks();
   endtask
 
+  function automatic void expect_cut(packet pkt, string what);
+    if (!pkt.cut_seen) begin
+      board.fail($sformatf("%s: packet %0d gave %0d flits and no abort tail, expected %0d and the abort tail", what,
+                           pkt.id, pkt.observed, pkt.cut_index()));
+    end else if (pkt.observed != pkt.cut_index()) begin
+      board.fail($sformatf("%s: packet %0d gave %0d flits before the abort tail, expected %0d", what, pkt.id,
+                           pkt.observed, pkt.cut_index()));
+    end
+  endfunction
+
+  // An uncorrectable word decides no packet boundary. Each packet below has a double error that
+  // reaches its type bits or sits in mid-packet: a tail that reads as a body, a tail that reads as
+  // a head, a head-tail that reads as a head at an idle VC, a body with two flits behind it, the
+  // tail of a drained U-turn packet, and last a tail with nothing behind it on its VC. With blocked
+  // set, the east output is held first, so the words go through the SRAM and the refill register.
+  task automatic uncorrectable_case(int source, bit blocked, inout int uncorrectable, inout int dropped);
+    packet blocker;
+    packet body_tail;
+    packet head_tail;
+    packet single;
+    packet middle;
+    packet uturn;
+    packet last;
+    packet other;
+    packet next [$];
+    string where;
+    int waited;
+    where = $sformatf("uncorrectable words from %s", port_name(source));
+    if (blocked) begin
+      where = {where, " through the SRAM"};
+      board.rx_stall[EAST] = 1'b1;
+      blocker = board.send_packet(SOUTH, 0, EAST, MESH_DEPTH + 8);
+      for (waited = 0; waited < 400 && board.occupancy[EAST][0] < MESH_DEPTH; waited++) @(negedge clk_i);
+    end
+
+    // each cut packet followed by a clean one on the same VC
+    body_tail = board.send_packet(source, 0, EAST, 3);
+    board.inject(body_tail, 2, ERROR_DOUBLE, 55, 5);
+    next.push_back(board.send_packet(source, 0, EAST, 2));
+    head_tail = board.send_packet(source, 0, EAST, 3);
+    board.inject(head_tail, 2, ERROR_DOUBLE, 55, 54);
+    next.push_back(board.send_packet(source, 0, EAST, 2));
+    single = board.send_packet(source, 0, EAST, 1);
+    board.inject(single, 0, ERROR_DOUBLE, 55, 7);
+    next.push_back(board.send_packet(source, 0, EAST, 3));
+    middle = board.send_packet(source, 0, EAST, 5);
+    board.inject(middle, 2, ERROR_DOUBLE, 10, 12);
+    next.push_back(board.send_packet(source, 0, EAST, 2));
+    uncorrectable += 3;
+    dropped += 3;
+    if (source != LOCAL) begin
+      uturn = board.send_packet(source, 0, source, 3);
+      board.inject(uturn, 2, ERROR_DOUBLE, 55, 5);
+      next.push_back(board.send_packet(source, 0, EAST, 2));
+      dropped++;
+    end
+
+    // nothing behind the last one
+    last = board.send_packet(source, 0, EAST, 3);
+    board.inject(last, 2, ERROR_DOUBLE, 55, 9);
+    uncorrectable++;
+
+    if (blocked) begin
+      wait_cycles(60);
+      board.rx_stall[EAST] = 1'b0;
+    end
+    for (waited = 0; waited < 800 && !last.cut_seen; waited++) @(negedge clk_i);
+
+    // the output VC that the last packet held must be free for another input's packet
+    other = board.send_packet(NORTH, 0, EAST, 2);
+    for (waited = 0; waited < 40 && other.observed < other.length; waited++) @(negedge clk_i);
+    expect_whole(other, $sformatf("%s, packet to the same output VC after the last cut", where));
+    settle();
+
+    // what each packet gave
+    expect_cut(body_tail, $sformatf("%s, tail read as a body", where));
+    expect_cut(head_tail, $sformatf("%s, tail read as a head", where));
+    expect_cut(middle, $sformatf("%s, body in mid-packet", where));
+    expect_cut(last, $sformatf("%s, tail with nothing behind it", where));
+    if (!single.drained || single.observed != 0) board.fail($sformatf("%s: head-tail %0d not discarded", where, single.id));
+    if (source != LOCAL && (!uturn.drained || uturn.observed != 0)) begin
+      board.fail($sformatf("%s: U-turn packet %0d not drained", where, uturn.id));
+    end
+    foreach (next[i]) expect_whole(next[i], $sformatf("%s, clean packet behind", where));
+    if (blocked) expect_whole(blocker, $sformatf("%s, blocker", where));
+  endtask
+
   // Single and double errors in heads, bodies and tails.
   task automatic test_errors();
     packet pkt;
     int out;
     int positions [$];
+    int uncorrectable [NUM_PORTS];
+    int dropped [NUM_PORTS];
     watchdog_cycles = 7000;
     start_up(1, 1);
+
+    // uncorrectable words at a mesh input, directly and through the SRAM, and at the local input
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      uncorrectable[p] = 0;
+      dropped[p] = 0;
+    end
+    uncorrectable_case(WEST, 1'b0, uncorrectable[WEST], dropped[WEST]);
+    uncorrectable_case(LOCAL, 1'b0, uncorrectable[LOCAL], dropped[LOCAL]);
+    uncorrectable_case(WEST, 1'b1, uncorrectable[WEST], dropped[WEST]);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      read_expect(counter_address(p, COUNT_UNCORRECTABLE), uncorrectable[p], RESP_OKAY);
+      read_expect(counter_address(p, COUNT_DROPPED), dropped[p], RESP_OKAY);
+    end
+    check_counters();
     positions = '{54, 55, 50, 51, 52, 53, 46, 47, 48, 49, 0, 20, 30, 45, 56, 57, 58, 59, 60, 61, 62, 63};
 
     // single errors in every header bit, in payload and check bits
@@ -897,7 +1153,7 @@ module mesh_router_tb;
     end
     settle();
 
-    // double errors in bodies and tails are forwarded as they are
+    // a double error in a body or tail ends its packet with the abort tail
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int k = 0; k < 4; k++) begin
         pkt = board.send_packet(p, $urandom_range(NUM_VCS - 1, 0), board.random_output(p, 5'b11111), 4);
@@ -907,7 +1163,8 @@ module mesh_router_tb;
     end
     settle();
 
-    // an uncorrectable head drains its packet; the VC then carries on
+    // an uncorrectable head is discarded alone and the rest of its packet as strays; the VC
+    // then carries on
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
         pkt = board.send_packet(p, v, board.random_output(p, 5'b11111), 1 + v);
@@ -1058,6 +1315,73 @@ module mesh_router_tb;
     end
   endtask
 
+  // West VC 0 holds a backlog of packets for north behind a blocker at zero credit when the north
+  // neighbour drops its ready. The blocker is then drained to its tail and every west VC 0 head
+  // for north is drained, while west VC 1 streams to east. The input pops one flit per cycle for
+  // drains and grants alike, so both VCs must keep moving, every drained head counts once, and
+  // each VC must get back exactly the credits of its flits.
+  task automatic drain_beside_stream_case();
+    packet blocker;
+    packet drained [$];
+    packet streamed [$];
+    longint accepted_before [NUM_VCS];
+    longint returned_before [NUM_VCS];
+    longint accepted [NUM_VCS];
+    longint returned [NUM_VCS];
+    int waited;
+    clear_counter(WEST, COUNT_DROPPED);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      accepted_before[v] = board.flits_accepted_vc[WEST][v];
+      returned_before[v] = board.credits_returned[WEST][v];
+    end
+
+    // backlog on west VC 0 behind the blocker
+    board.rx_stall[NORTH] = 1'b1;
+    blocker = board.send_packet(SOUTH, 0, NORTH, MESH_DEPTH + 8);
+    for (waited = 0; waited < 400 && board.occupancy[NORTH][0] < MESH_DEPTH; waited++) @(negedge clk_i);
+    for (int k = 0; k < 12; k++) drained.push_back(board.send_packet(WEST, 0, NORTH, 8));
+    for (waited = 0; waited < 200 && board.pop_packet[WEST][0].size() < 96; waited++) @(negedge clk_i);
+
+    // north goes down, VC 0 drains and VC 1 streams
+    board.own_ready_request[NORTH] = 1'b0;
+    board.rx_stall[NORTH] = 1'b0;
+    for (int v = 0; v < NUM_VCS; v++) returned[v] = board.credits_returned[WEST][v];
+    for (int t = 0; t < 400; t++) begin
+      @(negedge clk_i);
+      if (board.queued_flits_vc(WEST, 0) < 16) drained.push_back(board.send_packet(WEST, 0, NORTH, $urandom_range(8, 1)));
+      if (board.queued_flits_vc(WEST, 1) < 16) streamed.push_back(board.send_packet(WEST, 1, EAST, $urandom_range(8, 1)));
+      if (t == 200) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (board.credits_returned[WEST][v] - returned[v] < 60) begin
+            board.fail($sformatf("drain beside a stream: west VC %0d moved %0d flits in 200 cycles",
+                                 v, board.credits_returned[WEST][v] - returned[v]));
+          end
+        end
+      end
+    end
+    settle();
+
+    // credit balance per VC, drops and deliveries
+    for (int v = 0; v < NUM_VCS; v++) begin
+      accepted[v] = board.flits_accepted_vc[WEST][v] - accepted_before[v];
+      returned[v] = board.credits_returned[WEST][v] - returned_before[v];
+      board.note($sformatf("west VC %0d: %0d flits sent, %0d credits returned", v, accepted[v], returned[v]));
+      if (returned[v] != accepted[v]) begin
+        board.fail($sformatf("drain beside a stream: west VC %0d sent %0d flits and got %0d credits back", v,
+                             accepted[v], returned[v]));
+      end
+    end
+    foreach (drained[i]) begin
+      if (!drained[i].drained || drained[i].observed != 0) begin
+        board.fail($sformatf("drain beside a stream: packet %0d to north was not drained", drained[i].id));
+      end
+    end
+    foreach (streamed[i]) expect_whole(streamed[i], "drain beside a stream, packet to east");
+    read_expect(counter_address(WEST, COUNT_DROPPED), drained.size(), RESP_OKAY);
+    board.own_ready_request[NORTH] = 1'b1;
+    wait_ready(5'b11111);
+  endtask
+
   // Port enables toggled by AXI in mid-packet.
   task automatic test_enables();
     int port;
@@ -1100,6 +1424,7 @@ module mesh_router_tb;
     join
     settle();
     reenable_case();
+    drain_beside_stream_case();
 
     // Credits that the east neighbour returns while east is disabled are
     // ignored, and every east counter starts again from the full depth.

@@ -149,6 +149,7 @@ package router_model;
     bit          closed;        // cut by the receiving neighbour
     bit          vanished;      // lost in a core reset
     bit          drained;       // discarded at its input
+    bit          cut_seen;      // abort tail seen in place of its uncorrectable flit
     longint      head_accept_cycle;
     longint      tail_accept_cycle;
     longint      last_accept_cycle;
@@ -170,12 +171,26 @@ package router_model;
     endfunction
 
     function bit finished();
-      return (observed == length) || aborted || closed || vanished || drained;
+      return (observed == length) || aborted || closed || vanished || drained || cut_seen;
+    endfunction
+
+    // An uncorrectable flit ends its packet. The abort tail leaves in its place, and the flits
+    // behind it reach an idle VC as strays. An uncorrectable head is discarded alone and the rest
+    // of its packet as strays.
+    function int cut_index();
+      foreach (error[i]) if (error[i] == ERROR_DOUBLE) return i;
+      return -1;
+    endfunction
+
+    // Flit that closes the packet at the router's buffer write.
+    function int last_index();
+      int cut;
+      cut = cut_index();
+      return (cut > 0) ? cut : length - 1;
     endfunction
 
     // Output word for flit index after correction in the router.
     function logic [63:0] expected_word(int index);
-      if (error[index] == ERROR_DOUBLE) return code[index];
       return encode(data[index]);
     endfunction
   endclass
@@ -201,8 +216,8 @@ package router_model;
   endfunction
 
   // ERROR INJECTION
-  // Double errors stay clear of the type, packet number and position bits,
-  // so the flit keeps its identity and a tail stays a tail.
+  // Random double errors stay clear of the type, packet number and position
+  // bits, so the flit keeps its identity.
   function automatic int double_position(int choice);
     if (choice < 18) return choice;
     if (choice < 26) return 46 + (choice - 18);

@@ -124,9 +124,12 @@ package router_scoreboard;
     int     pop_index [NUM_PORTS][NUM_VCS][$];
     bit     pop_rogue [NUM_PORTS][NUM_VCS][$];
     packet  resolve_packet [$];
+    int     resolve_index [$];
     longint resolve_due [$];
     longint resolve_when [$];
     longint flits_accepted [NUM_PORTS];
+    longint flits_accepted_vc [NUM_PORTS][NUM_VCS];
+    longint credits_returned [NUM_PORTS][NUM_VCS];
 
     // RECEIVERS
     int     occupancy [NUM_PORTS][NUM_VCS];
@@ -205,6 +208,8 @@ package router_scoreboard;
           credits[p][v] = 0;
           credit_arrived[p][v] = 0;
           rogue_debt[p][v] = 0;
+          flits_accepted_vc[p][v] = 0;
+          credits_returned[p][v] = 0;
           occupancy[p][v] = 0;
           rx_packet[p][v] = null;
           rx_next[p][v] = 0;
@@ -411,9 +416,17 @@ package router_scoreboard;
       pkt.accepted++;
       accepted_vc[port] = pkt.vc;
       flits_accepted[port]++;
+      flits_accepted_vc[port][pkt.vc]++;
       pop_packet[port][pkt.vc] = {pop_packet[port][pkt.vc], pkt};
       pop_index[port][pkt.vc] = {pop_index[port][pkt.vc], index};
       pop_rogue[port][pkt.vc] = {pop_rogue[port][pkt.vc], sent_rogue[port]};
+
+      // Seen from the sender, the flits taken less the credits returned never exceed the credits
+      // that the input advertises.
+      if (pop_packet[port][pkt.vc].size() > input_depth(port)) begin
+        fail($sformatf("%s input VC %0d holds %0d flits without credit back, more than its %0d credits",
+                       port_name(port), pkt.vc, pop_packet[port][pkt.vc].size(), input_depth(port)));
+      end
       pkt.last_accept_cycle = cycle;
       if (pkt.stray) return;
       if (index == 0) begin
@@ -424,7 +437,7 @@ package router_scoreboard;
         head_order[port][pkt.vc] = {head_order[port][pkt.vc], pkt};
         live.push_back(pkt);
       end
-      if (index == pkt.length - 1) pkt.tail_accept_cycle = cycle;
+      if (index == pkt.last_index()) pkt.tail_accept_cycle = cycle;
     endfunction
 
     function void predict_fate(packet pkt);
@@ -444,7 +457,7 @@ package router_scoreboard;
       packet pkt;
       int index;
       bit rogue_flit;
-      if (in_credit[port] !== 3'b111) return;
+      if (vote(in_credit[port]) !== 1'b1) return;
       vc = vote_vc(in_credit_vc[port]);
       if (pop_packet[port][vc].size() == 0) begin
         fail($sformatf("%s input returned a credit on VC %0d with no flit outstanding", port_name(port), vc));
@@ -460,10 +473,15 @@ package router_scoreboard;
       if (pop_index[port][vc].size() <= 1) pop_index[port][vc] = {};
       else pop_index[port][vc] = pop_index[port][vc][1:$];
       pkt.popped++;
-      if (index == 0 || pkt.stray) begin
+      credits_returned[port][vc]++;
+      if (index == 0 || pkt.stray || index == pkt.cut_index()) begin
         resolve_packet.push_back(pkt);
+        resolve_index.push_back(index);
         resolve_due.push_back(cycle + RESOLVE_DELAY);
         resolve_when.push_back(cycle - 1);
+      end else if (pkt.cut_index() >= 0 && index > pkt.cut_index()) begin
+        // a stray behind the uncorrectable flit
+        count_event(pkt.source, COUNT_DROPPED, cycle - 1);
       end
       // A sender whose output is down ignores credits. The credit of a flit
       // sent while down settles its debt instead.
@@ -471,18 +489,31 @@ package router_scoreboard;
       else if (rogue_flit && rogue_debt[port][vc] > 0) rogue_debt[port][vc]--;
     endfunction
 
-    // A head whose credit came back without the head reaching an output was drained.
+    // A head whose credit came back without the head reaching an output was drained. An
+    // uncorrectable flit inside a packet must have left as the abort tail by then, unless the
+    // packet was drained, which counts nothing, or cut by a disturbance, which leaves it open.
     function void resolve_heads();
       packet pkt;
+      int index;
       longint when;
       while (resolve_due.size() > 0 && resolve_due[0] <= cycle) begin
         pkt = resolve_packet[0];
+        index = resolve_index[0];
         when = resolve_when[0];
         resolve_packet.delete(0);
+        resolve_index.delete(0);
         resolve_due.delete(0);
         resolve_when.delete(0);
         if (pkt.stray) begin
           count_event(pkt.source, COUNT_DROPPED, when);
+        end else if (index > 0) begin
+          if (pkt.cut_seen || pkt.vanished || pkt.drained) continue;
+          if (pkt.fate == FATE_DELIVER) begin
+            fail($sformatf("packet %0d from %s VC %0d: no abort tail at %s in place of its uncorrectable flit %0d",
+                           pkt.id, port_name(pkt.source), pkt.vc, port_name(pkt.out_port), index));
+          end else if (pkt.fate == FATE_OPEN) begin
+            model.add_spread(pkt.source, COUNT_UNCORRECTABLE);
+          end
         end else if (pkt.observed == 0 && !pkt.vanished) begin
           pkt.drained = 1'b1;
           if (pkt.fate == FATE_DELIVER) begin
@@ -634,7 +665,7 @@ package router_scoreboard;
     function void observe_output(int port);
       int vc;
       logic [63:0] word;
-      if (out_valid[port] !== 3'b111) return;
+      if (vote(out_valid[port]) !== 1'b1) return;
       vc = vote_vc(out_vc[port]);
       word = out_flit[port];
       flits_out[port]++;
@@ -651,7 +682,12 @@ package router_scoreboard;
           fail($sformatf("%s output sent a flit %0d cycles after its ready input fell", port_name(port),
                          cycle - own_ready_fall[port]));
         end
-        void'(count_word(word, 1'b0));
+        if (word == abort_flit()) begin
+          if (take_cut(rx_packet[port][vc])) rx_packet[port][vc] = null;
+          else void'(take_cut(closing_packet[port][vc]));
+        end else begin
+          void'(count_word(word, 1'b0));
+        end
         return;
       end
       occupancy[port][vc]++;
@@ -677,8 +713,17 @@ package router_scoreboard;
       pkt = packets[flit_id(fixed[55:0])];
       if (index >= pkt.length) return pkt;
       if (pkt.error[index] == ERROR_SINGLE) count_event(pkt.source, COUNT_CORRECTED, cycle - 1);
-      if (pkt.error[index] == ERROR_DOUBLE) count_event(pkt.source, COUNT_UNCORRECTABLE, cycle - 1);
       return pkt;
+    endfunction
+
+    // An abort tail that stands for the packet's uncorrectable flit, which the traversal decoder
+    // counts as it passes.
+    function bit take_cut(packet pkt);
+      if (pkt == null || pkt.cut_seen) return 1'b0;
+      if (pkt.cut_index() != pkt.observed || pkt.accepted <= pkt.observed) return 1'b0;
+      pkt.cut_seen = 1'b1;
+      count_event(pkt.source, COUNT_UNCORRECTABLE, cycle - 1);
+      return 1'b1;
     endfunction
 
     function bit abort_allowed(packet pkt);
@@ -699,10 +744,15 @@ package router_scoreboard;
       logic [63:0] expected;
       current = rx_packet[port][vc];
 
-      // abort tail
+      // abort tail, in place of an uncorrectable flit or closing a cut packet
       if (word == abort_flit()) begin
+        if (current == null && cycle <= closing_until[port][vc] && take_cut(closing_packet[port][vc])) return;
         if (current == null) begin
           fail($sformatf("abort tail on idle VC %0d at %s", vc, port_name(port)));
+          return;
+        end
+        if (take_cut(current)) begin
+          rx_packet[port][vc] = null;
           return;
         end
         if (!abort_allowed(current)) begin
@@ -729,7 +779,10 @@ package router_scoreboard;
         return;
       end
       expected = pkt.expected_word(index);
-      if (word !== expected) begin
+      if (pkt.cut_index() >= 0 && index >= pkt.cut_index()) begin
+        fail($sformatf("packet %0d flit %0d left at %s, but its flit %0d was uncorrectable and ends it", pkt.id,
+                       index, port_name(port), pkt.cut_index()));
+      end else if (word !== expected) begin
         fail($sformatf("packet %0d flit %0d at %s: %h, expected %h (sent %h)", pkt.id, index, port_name(port),
                        word, expected, pkt.code[index]));
       end
@@ -1044,7 +1097,18 @@ package router_scoreboard;
 
       foreach (live[i]) begin
         pkt = live[i];
-        if (pkt.fate == FATE_DELIVER && (pkt.observed != pkt.length || pkt.aborted || pkt.closed)) begin
+        if (pkt.fate != FATE_DELIVER) continue;
+        if (pkt.cut_index() > 0) begin
+          if (!pkt.cut_seen) begin
+            fail($sformatf("packet %0d from %s VC %0d to %s: %0d flits arrived and no abort tail, due after %0d",
+                           pkt.id, port_name(pkt.source), pkt.vc, port_name(pkt.out_port), pkt.observed,
+                           pkt.cut_index()));
+          end else if (pkt.observed != pkt.cut_index() || pkt.aborted || pkt.closed) begin
+            fail($sformatf("packet %0d from %s VC %0d to %s: %0d flits arrived before the abort tail, %0d due",
+                           pkt.id, port_name(pkt.source), pkt.vc, port_name(pkt.out_port), pkt.observed,
+                           pkt.cut_index()));
+          end
+        end else if (pkt.observed != pkt.length || pkt.aborted || pkt.closed) begin
           fail($sformatf("packet %0d from %s VC %0d to %s: %0d of %0d flits arrived%s", pkt.id, port_name(pkt.source),
                          pkt.vc, port_name(pkt.out_port), pkt.observed, pkt.length,
                          pkt.aborted ? ", then an abort tail" : ""));
