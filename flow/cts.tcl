@@ -48,6 +48,31 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none {*}$clock_tree_options
 
+# DATA GATE VOTERS
+# Each single-copy data clock gate takes its test enable from a voter of its own, which placement
+# put near the gate's first place. The tree builder moves gates to their registers, up to 600 um
+# away, and the voter's net then broke the slew limit in shift mode. The voter follows its gate.
+set moved_voters 0
+foreach inst [[block] getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm SCE] getNet]
+  if {$enable_net eq "NULL" || [llength [$enable_net getITerms]] != 2} {
+    continue
+  }
+  foreach iterm [$enable_net getITerms] {
+    set voter [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *maj3* [[$voter getMaster] getName]]} {
+      $voter setLocation {*}[$inst getLocation]
+      $voter setPlacementStatus PLACED
+      incr moved_voters
+    }
+  }
+}
+detailed_placement
+puts "Data gate voters moved beside their gates: $moved_voters"
+
 # CONFIGURATION CLOCK
 # The configuration tree is far smaller, so it arrives early. Buffers at its root delay it until its
 # mean arrival at the slow corner lies within one step of the core tree's.

@@ -31,7 +31,26 @@ estimate_parasitics -global_routing
 report_timing_summary "Timing on global routes at the slow corner"
 repair_design_free_test -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# The replica flops' nets are kept from repair since the clock tree stage, but a scan hop from a
+# replica flop to a gated data flop can miss hold at the slow corner. Hold repair only adds delay
+# cells in front of the failing pin, so it may work on them.
+set replica_nets {}
+foreach inst [[block] getInsts] {
+  if {[replica_of $inst] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      lappend replica_nets [$iterm getNet]
+    }
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach net $replica_nets {
+  $net setDoNotTouch 1
+}
 detailed_placement
 global_connect
 global_route -start_incremental
@@ -109,8 +128,14 @@ if {$antenna_buffers > 0} {
 }
 
 # REPAIR ON EXTRACTED WIRES
-set routed_setup_margin 0.05
+set routed_setup_margin 0.15          ;# sign-off read 88 ps less than the router's extraction (pr3, round 1)
+
+# The scan enable voters' nets are constant under the functional case analysis, yet sign-off holds
+# them to the slew limit, and routing lengthens them. The test inputs are freed for this repair too.
+set test_ports [get_ports {scan_en_i test_mode_i}]
+unset_case_analysis $test_ports
 source_hook routed
+set_case_analysis 0 $test_ports
 check_antennas -report_file $results_dir/5_route_antenna.rpt
 
 global_connect

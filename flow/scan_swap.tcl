@@ -16,10 +16,11 @@ foreach net $scan_enables {
 }
 
 # DATA FLOP VOTERS
-# A single-copy data flop takes its scan enable from a majority cell of the three copies. Each unit
+# A single-copy data flop takes its scan enable from a majority cell of the three copies. Each group
 # gets one voter per bit position, so a transient on a voter or on a buffer behind it reaches one bit
-# of each code word at most, which the code corrects. The unit is the first level of the name and
-# the bit position the last index.
+# of each code word at most, which the code corrects. The group is the unit, the first level of the
+# name, with its link register apart, since that lies at the pins far from the unit's buffers. The
+# bit position is the last index.
 set voter_master [[ord::get_db] findMaster sky130_fd_sc_hd__maj3_1]
 set data_voters [dict create]
 
@@ -28,7 +29,11 @@ proc data_voter {name} {
     if {![regexp {^([^.]+)\..*?\\?\[([0-9]+)\\?\](\$.*)?$} $name -> unit bit]} {
         error "scan swap: no bit position in the data flop $name"
     }
-    set key "${unit}_$bit"
+    set group $unit
+    if {[regexp {^[^.]+\.(u_link_[a-z]+)\.} $name -> link]} {
+        set group ${unit}_$link
+    }
+    set key "${group}_$bit"
     if {![dict exists $data_voters $key]} {
         set voter [odb::dbInst_create $block $voter_master "scan_vote_$key"]
         foreach pin {A B C} net $scan_enables {
