@@ -9,6 +9,10 @@ worked failing case, and every one was fixed in the plan. No requirement was
 eased. Work that later changed the architecture is reviewed the same way and
 added here. L1 to L4 are such later findings, counterexamples of the link
 model (specification, section Protocol models), which changed the link rules.
+S1 to S5 come from a second reading of the plan against the requirements,
+after the first full layout. Each case got a directed test or check that
+was run on the design as it stood. Three failed and were fixed at the cause,
+and two held.
 
 Tests are testbench runs (``+test=`` name), the protocol models
 (``make model``), the floorplan runs (fp1 to fp4, pr1), the floorplan check
@@ -206,11 +210,83 @@ and the flow gate in CI, and the sign-off checks.
        what SEC-DED corrects (found by ``upsets``).
      - high
      - The single-copy data registers, their clock gates and the SRAM
-       deselect take the majority of the three copies (``u_scan_en_vote``,
-       ``u_test_mode_vote``), and scan insertion gives the same voted enable
-       to every flop outside a triplet.
+       deselect take the majority of the three copies, and scan insertion
+       gives a voted enable to every flop outside a triplet. The one shared
+       voter of this fix was later split into local voters (S5).
      - ``upsets`` pulses one copy of each test signal in traffic; the
        triplet check holds every flop's scan enable to its copy or the vote.
+
+   * - S1
+     - The core of tile A alone is reset while tile B's west VC 0 holds
+       60 flits behind a busy output. If B kept its ready high, A would see
+       a rise after its reset, load full credits and overwrite B's stored
+       flits.
+     - high
+     - Already in the plan from L1 to L4. B's ``P_ready_o`` follows the fall
+       of A's ready, stays low for at least 4 cycles and rises only once its
+       input buffers are empty and no packet is open, and A's counters sit
+       at the full depth while its output is down. No change.
+     - ``core_reset`` resets the west neighbour's core for ten cycles while
+       the west input holds 65 of its flits, and the own core while the
+       east neighbour holds 60, checking ready, order and that the sender
+       never has more flits out than credits. Passed before and after.
+   * - S2
+     - A double error hits a stored tail and one flipped bit is a type bit,
+       so the tail reads as a body. The VC stays active, the next packet's
+       head is carried as a body to the first packet's output, and without
+       a next packet the output VC stays held here and downstream. An
+       uncorrectable head-tail that reads as a head starts a drain that
+       swallows the next good packet.
+     - high
+     - An uncorrectable word inside an open packet is written as its tail
+       and leaves as the abort tail. Outside a packet it is discarded alone,
+       and what follows is discarded as strays until the next readable head
+       (specification, Uncorrectable words).
+     - ``errors`` injects uncorrectable tails, a head-tail, a body and a
+       drained tail, each followed by a clean packet on its VC. Failed on
+       the design as it stood (the next packet was carried inside the first,
+       and a drain swallowed a good packet), passes after the fix.
+   * - S3
+     - At one input, VC 0 drains a packet whose output is down while VC 1
+       streams to another output. If both left in one cycle, two credits
+       would be due and the link carries one, so VC 0's sender would lose a
+       credit each time and hang after 128.
+     - high
+     - Already in the plan. A draining VC takes part in its input's VC
+       round robin without needing an output, so one flit leaves an input
+       per cycle, granted or drained. No change.
+     - ``enables`` drains west VC 0 for a neighbour whose ready is low while
+       VC 1 streams east for 400 cycles, and checks credits returned against
+       flits sent per VC. Passed before and after.
+   * - S4
+     - One header decoder per input fed all three replicas' route compute
+       and tag flops. A transient in it before edge 2 turns a tail into a
+       body, or changes a destination, in all three tag replicas alike, so
+       no voter sees it.
+     - high
+     - Each replica has its own header-only decoders (27 in all), and
+       synthesis keeps the decoder module whole so that the instances are
+       not merged.
+     - ``make check-faults`` forces one replica's decoder output for one
+       cycle (a tail's type, a head's destination). Both failed on the
+       design as it stood and are masked after the fix. The triplet check
+       fails on any multi-input cell ahead of two replicas of one bit (1,543
+       shared decoder cells on pr2, none on pr3).
+   * - S5
+     - About 4,000 single-copy data flops took their scan enable from one
+       voted net. A transient near its root loads every data flop from its
+       scan neighbour, and a quarter of the corrupted words pass as good or
+       are miscorrected.
+     - high
+     - The scan step adds a voter for each unit and bit position (the link
+       registers apart), so a voter or a buffer behind it serves one bit of
+       any code word. Each data clock gate and each SRAM macro votes the
+       copies itself. A transient at a gate's own voter can still reload
+       that one word (listed as a weakness).
+     - The triplet check (``make check-triplets``) on the layout holds each
+       single-copy flop to a voter that serves one bit of each word and
+       each data gate to a voter of its own. It failed on pr2 (one voter
+       for 3,984 flops and 57 gates) and passes on pr3.
 
 The floorplan was the highest risk, and it is the one requirement missed. No
 arrangement of the eight macros routes at the 44% outline after three

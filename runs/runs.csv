@@ -22,3 +22,7 @@ syn1-num-vcs-4,2026-12-19,synthesis,,,0.05,,,,,553746,NUM_VCS 4: 56003 cells
 syn1-num-vcs-6,2026-12-19,synthesis,,,0.21,,,,,768912,NUM_VCS 6: 80861 cells
 pr2-ring-1931-r1,2026-12-20,final,1931,27.1,0.152,0.0,0.034,0,0,564169,mirrored link pins and voted test signals; full sign-off: all layout and timing checks pass but gated clock pin slew 293.79 ps at tt
 pr2-ring-1931-r2,2026-12-20,final,1931,26.7,0.405,0.0,0.076,0,0,557072,clock gates sized before the tree; full sign-off so-pr2: 25 checks pass; gated clock pin slew 288.81 ps at tt; skew 0.774 ns and insertion 4.131 ns
+pr3-ring-1931-r1,2026-12-20,final,1931,29.8,-0.052,-0.097,-0.053,0,0,621143,review fixes in RTL (40207 cells); scan enable voter per unit and bit; clock sink slew aim; 27 slew pins on voter nets
+pr3-ring-1931-r2,2026-12-20,final,1931,29.9,0.359,0.0,0.132,0,0,622178,link registers get their own voters; hold repair may touch replica nets; 5 slew pins on data gate voters
+pr3-ring-1931-r3,2026-12-20,final,1931,29.9,0.240,0.0,0.120,0,0,,data gate voters moved beside their gates (cell area not kept); gatesim passes; 2 slew pins; skew 0.799 ns and insertion 4.564 ns
+pr3-ring-1931-r4,2026-12-20,final,1931,29.9,0.238,0.0,0.124,0,0,623045,test inputs free in the routed repair; sign-off slack and electrical pass
