@@ -595,9 +595,12 @@ specification's estimate of 38,000 cells.
    * - 6
      - 80,861
 
-After the input-side and readiness changes, synthesis gives 37,916 cells,
+After the input-side and readiness changes, synthesis gave 37,916 cells,
 including the 8 macros, 7,716 registers and 291 clock gates, with
-381,312 um2 of standard cells.
+381,312 um2 of standard cells. The review changes after the freeze (own
+decoders per replica, local test signal voters, the abort tail for
+uncorrectable words) bring it to 40,207 cells, 7,731 registers and
+408,598 um2 (run rtl-review).
 
 
 Clocks and modes
@@ -815,6 +818,9 @@ the keep-out as placed and the same core margins.
 This outline lies between the 1,651 um of fp1 to fp3 and the 1,771 um of
 fp4, both of which overflowed in the trial global route, so the layout keeps
 the 1,931 um outline below and the 44% target stays missed.
+
+The RTL changed once after the freeze, for review cases S2, S4 and S5 (run
+rtl-review). The outline above stays as fixed at the freeze.
 
 Why the 44% outline does not route
 ----------------------------------

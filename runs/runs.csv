@@ -26,3 +26,4 @@ pr3-ring-1931-r1,2026-12-20,final,1931,29.8,-0.052,-0.097,-0.053,0,0,621143,revi
 pr3-ring-1931-r2,2026-12-20,final,1931,29.9,0.359,0.0,0.132,0,0,622178,link registers get their own voters; hold repair may touch replica nets; 5 slew pins on data gate voters
 pr3-ring-1931-r3,2026-12-20,final,1931,29.9,0.240,0.0,0.120,0,0,,data gate voters moved beside their gates (cell area not kept); gatesim passes; 2 slew pins; skew 0.799 ns and insertion 4.564 ns
 pr3-ring-1931-r4,2026-12-20,final,1931,29.9,0.238,0.0,0.124,0,0,623045,test inputs free in the routed repair; sign-off slack and electrical pass
+rtl-review,2026-12-20,synthesis,,,,,,,,408598,RTL change after the freeze for review cases S2 S4 S5; 40207 cells
