@@ -341,9 +341,9 @@ module local_input
     end
 
     // CHECKS
-    assert property (@(posedge clk_i) (buffer_push[r] & buffer_full) == '0);
-    assert property (@(posedge clk_i) (pop_i[r] & buffer_empty) == '0);
-    assert property (@(posedge clk_i) (pop_i[r] & (pop_i[r] - 1'b1)) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (buffer_push[r] & buffer_full) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & buffer_empty) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & (pop_i[r] - 1'b1)) == '0);
   end
 
   // CONTROL REGISTERS

@@ -471,11 +471,11 @@ module mesh_input
     end
 
     // CHECKS
-    assert property (@(posedge clk_i) (stage_push[r] & stage_full) == '0);
-    assert property (@(posedge clk_i) (bypass_push & read_grant[r]) == '0);
-    assert property (@(posedge clk_i) (sram_push[r] & sram_full) == '0);
-    assert property (@(posedge clk_i) (pop_i[r] & stage_empty) == '0);
-    assert property (@(posedge clk_i) (pop_i[r] & (pop_i[r] - 1'b1)) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (stage_push[r] & stage_full) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (bypass_push & read_grant[r]) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (sram_push[r] & sram_full) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & stage_empty) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & (pop_i[r] - 1'b1)) == '0);
   end
 
   // CONTROL REGISTERS
