@@ -70,12 +70,13 @@ test:
 .PHONY: test
 
 # SIGN-OFF
-# Rebuilds the level from the RTL to GDS, runs the sign-off command on it and then the project's own
-# checks of the final layout: scan shift through every chain, four-state outputs after reset,
-# triplets, floorplan targets and the clock trunk and tree report.
+# Rebuilds the level from the RTL to GDS, runs the sign-off command on it, writes the hand-off views
+# from its extraction and then runs the project's own checks of the final layout: scan shift through
+# every chain, four-state outputs after reset, triplets, floorplan targets and the clock trunk and
+# tree report.
 SIGNOFF_JOBS ?= 8
 
-SIGNOFF_STEPS ?= signoff-run check-scan-shift check-four-state check-triplets check-floorplan check-clock-report
+SIGNOFF_STEPS ?= signoff-run views check-scan-shift check-four-state check-triplets check-floorplan check-clock-report
 
 signoff: gds
 	@passed=0; failed=0; \

@@ -151,6 +151,20 @@ Neighbour links
   (8 credits per VC) only while ``local_ready_o`` and its own ready are
   high, and holds its counters at the full depth while that link is down.
 
+Test signals
+============
+
+``scan_en_i`` and ``test_mode_i`` arrive as three copies each. Copy *r*
+reaches only replica *r* of every triplet, and the single-copy data takes
+the majority of the three through voters inside the block, one per data
+clock gate, one per SRAM macro and one per unit and bit position for the
+data flops' scan enables. A transient on one copy is masked only if the
+copies are separate up to the pins, so the chip must drive each copy from
+its own buffer and route the three apart, like the link copies. In
+functional operation all six pins are held at 0. In ``shift`` all are 1,
+and both clocks run at 40 ns (16 chains, ``scan_in_i`` to ``scan_out_o``,
+lengths in ``build/pnr/scan_chains.txt``).
+
 Power
 =====
 
@@ -161,23 +175,47 @@ at a pitch of 40.8 um per net, which span the core from x 10.12 to
 on met5 from those edges.
 
 The block's static drop is held within 2.5% of the supply per rail, counted
-from the strap ends, with 6 mW per SRAM macro. The estimate is about 8 mV at
-about 100 mW, and the sign-off IR run has not been made yet. In the chip the
-drops of the levels add, so the top's own drop to the strap ends must stay
-within the chip's budget less the block's 2.5%.
+from the strap ends, with 6 mW per SRAM macro. Sign-off measured it with
+the grid fed over all its met5 pin shapes (run so-pr3), which is the drop
+inside the block only. In the chip the drops of the levels add, so the top's
+own drop to the strap ends must stay within the chip's budget less the
+block's 2.5%.
 
 Hand-off views
 ==============
 
-The build produces these views of the routed block:
+``make views`` writes these views of the routed block to
+``build/pnr/handoff``, after the sign-off run (``make signoff`` runs it):
 
-* GDS of the block with its macros merged,
-* LEF abstract with pins, supply straps and obstructions,
-* Liberty timing views at the slow, typical and fast corners, each written
-  in a session of its own,
-* the gate-level netlist (with scan chains stitched),
-* SPEF at each corner,
-* SDC for the ``func`` and ``shift`` modes.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``mesh_router.gds``
+     - GDS with the cells and the eight macros merged
+   * - ``mesh_router.lef``
+     - abstract, 1,931 um square, 944 signal pins and the ``VPWR`` and
+       ``VGND`` straps on met5. The keep-out carries no met1 to met4
+       obstruction, so the top can place and route the monitor there.
+   * - ``mesh_router_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - timing models of the ``func`` mode, each written in a session of
+       its own on sign-off's extraction of that corner, with the
+       space-grade derates at the slow corner and without the port drivers
+   * - ``mesh_router_<corner>.spef``
+     - sign-off's extraction at each of the three corners
+   * - ``mesh_router.v``
+     - the routed netlist with the scan chains stitched
+   * - ``mesh_router_func.sdc``, ``mesh_router_shift.sdc``,
+       ``space_grade.tcl``
+     - the constraints of both modes as written, with the reason for each
+       exception. They source the sign-off command's SDC helper.
+
+The slow model gives ``clk_i`` a minimum period of 12.56 ns (pr3-ring-1931,
+round 4), which is the 12.8 ns period less the block's setup slack. There is
+no model of the ``shift`` mode.
 
 Timing through the block's pins does not reach the SRAMs, but the block's
 internal figures that rest on the SRAM's typical-only model are estimates.

@@ -106,7 +106,51 @@ export PNR_ECO_PARASITICS
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/final.odb $(call sums,$(FLOW_COMMON) flow/eco.tcl $(PNR_HOOK_ECO))
 	$(call run_stage,flow/eco.tcl,7_eco)
 
-.PHONY: floorplan place congestion cts route finish gds picture eco
+# HAND-OFF VIEWS
+# Each corner's timing model comes from a session of its own, on sign-off's extraction of that
+# corner, which is handed over as the SPEF. The models are timed with a run-time copy of the
+# functional constraints without the port drivers, which would otherwise be counted into every
+# arc. The mode constraints are handed over as written, with the derate script that they source.
+PNR_VIEW_PARASITICS ?= build/signoff/mesh_router/parasitics
+export PNR_VIEW_PARASITICS
+HANDOFF_DIR := $(PNR_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SDC := $(PNR_DIR)/views/mesh_router_func_undriven.sdc
+HANDOFF_MODES := constraints/mesh_router_func.sdc constraints/mesh_router_shift.sdc constraints/space_grade.tcl
+
+$(HANDOFF_SDC): $(call sums,$(PNR_SDC) $(dir $(PNR_SDC))space_grade.tcl)
+	@mkdir -p $(@D)
+	cp $(dir $(PNR_SDC))space_grade.tcl $(@D)/space_grade.tcl
+	sed '/^ *set_driving_cell /d' $(PNR_SDC) > $@
+	! grep -n 'set_driving_cell' $@
+
+$(HANDOFF_DIR)/mesh_router_%.lib $(HANDOFF_DIR)/mesh_router_%.spef &: $(PNR_DIR)/final.odb \
+		$(PNR_VIEW_PARASITICS)/%.spef $(call sums,$(FLOW_COMMON) flow/views.tcl $(PNR_DERATES)) $(HANDOFF_SDC) $(PNR_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)
+	PNR_VIEW_CORNER=$* PNR_SDC=$(HANDOFF_SDC) $(PNR_TOOL) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
+	  || { tail -40 $(PNR_DIR)/views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/mesh_router.lef: $(PNR_DIR)/final.odb $(call sums,$(FLOW_COMMON) flow/abstract.tcl) $(PNR_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,flow/abstract.tcl,abstract)
+
+$(HANDOFF_DIR)/mesh_router.v: $(PNR_DIR)/final.v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/mesh_router.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_MODES))): $(HANDOFF_DIR)/%: constraints/%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/mesh_router.lef $(HANDOFF_DIR)/mesh_router.v $(HANDOFF_DIR)/mesh_router.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mesh_router_$(corner).lib $(HANDOFF_DIR)/mesh_router_$(corner).spef) \
+  $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_MODES)))
+
+.PHONY: floorplan place congestion cts route finish gds picture eco views
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 congestion: $(PNR_DIR)/2_place_congestion.rpt
@@ -116,3 +160,4 @@ finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds $(PNR_DIR)/layout.png
 picture: $(PNR_DIR)/layout.png
 eco: $(PNR_DIR)/eco.odb
+views: $(HANDOFF_VIEWS)
