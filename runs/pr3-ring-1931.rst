@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 pr3-ring-1931: review fixes, local scan enable voters, clock sink slew
-=====================================================================
+======================================================================
 
 pr3 rebuilds pr2's floorplan (open middle, 1,931 um) from the RTL that
 answers review cases S2, S4 and S5 (design review): uncorrectable words end

@@ -9,42 +9,45 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/specification.rst](doc/specification.rst), its pins and registers in
 [doc/interface.rst](doc/interface.rst).
 
-**The block is not signed off.** The layout routes cleanly and the sign-off command's layout,
-timing and logic checks pass on it (25 of the command's checks in run so-pr2), but the 44%
-utilization target, the clock tree's slew, skew and insertion targets, one gate-level run and the
-mutant bars are open (see Status).
+**The block is not signed off.** The sign-off command passes 27 of its checks on the routed
+layout (run so-pr3), among them DRC, LVS, timing in both modes at every corner, clocks and the
+gate-level runs. Its verdict is OPEN because the mutant bars are missed, which the project lists
+as a fault of the command (see Status). The 44% utilization target and the clock tree's skew and
+insertion targets are missed and listed too.
 
 ![Routed layout, 1,931 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
 The picture is `build/pnr/layout.png`, made by `make picture` (flow/picture.tcl) from the
-routed DEF of run pr2-ring-1931.
+routed DEF of run pr3-ring-1931, round 4.
 
 ## Targets and results
 
-Figures are from run pr2-ring-1931, round 2 (layout at commit e21a1c7, RTL frozen at 7256ac8) and its full sign-off
-run so-pr2 (runs/so-pr2.rst, figures in runs/signoff.csv), unless the row names another run. Timing is at ss, 1.60 V, 100 C with the space-grade
-derates and OCV, hold also at ff.
+Figures are from run pr3-ring-1931, round 4 (layout flow and RTL at commit 6986627; the later
+commits change only assertions, with the same netlist, and add the hand-off views and records)
+and its full sign-off run so-pr3 (runs/so-pr3.rst, figures in runs/signoff.csv), unless the row
+names another run. Timing is at ss, 1.60 V, 100 C with the space-grade derates and OCV, hold also
+at ff.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.405 ns | so-pr2 | met |
-| hold at ss and ff | slack >= 0 | slack +0.076 ns | so-pr2 | met |
-| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-pr2 | met |
-| maximum transition | 1.0 ns data, 0.6 ns clock | met (electrical check) | so-pr2 | met |
-| clock pin slew at tt (sign-off) | 150 ps | 288.81 ps on 1,000 of 7,716 pins, all behind clock gates | so-pr2 | open |
-| clock skew at ss | 0.6 ns | 0.774 ns | pr2-ring-1931 r2, clock report | open |
-| clock insertion delay at ss | 3.5 ns | 4.131 ns core, 3.863 ns cfg | pr2-ring-1931 r2, clock report | open |
-| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | 263 of 263 | pr2-ring-1931 r2, clock report | met |
-| square outline at 44% utilization | 44% | 26.7% at 1,931 um (44% outline, 1,703 um, does not route) | pr2-ring-1931 r2; fp1 to fp4 | open |
+| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.238 ns | so-pr3 | met |
+| hold at ss and ff | slack >= 0 | slack +0.124 ns | so-pr3 | met |
+| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-pr3 | met |
+| maximum transition | 1.0 ns data, 0.6 ns clock | met (electrical check) | so-pr3 | met |
+| clock pin slew at tt (sign-off) | 150 ps | 114.49 ps, no pin over | so-pr3 | met |
+| clock skew at ss | 0.6 ns | 0.800 ns | pr3-ring-1931 r4, clock report | open |
+| clock insertion delay at ss | 3.5 ns | 4.564 ns core, 4.031 ns cfg | pr3-ring-1931 r4, clock report | open |
+| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | 683 of 683 | pr3-ring-1931 r4, clock report | met |
+| square outline at 44% utilization | 44% | 29.9% at 1,931 um (44% outline, 1,703 um, does not route) | pr3-ring-1931 r4; fp1 to fp4 | open |
 | keep-out 200 x 200 um at NE, no routing below met5 | empty | empty, blocked met1 to met4 | floorplan check | met |
-| routing met1 to met5, straps on met4 and met5 | | routing check clean, 0 DRC, LVS clean | so-pr2 | met |
-| static IR drop per rail | 2.5% with 6 mW per macro | 0.06% (VPWR and VGND, fed at the met5 pins) | so-pr2 | met |
-| no triplet merged, replicas 8 um apart | 8 um | 1,244 triplets, smallest gap 8.16 um | pr2-ring-1931 r2, triplet check | met |
+| routing met1 to met5, straps on met4 and met5 | | routing check clean, 0 DRC, LVS clean | so-pr3 | met |
+| static IR drop per rail | 2.5% with 6 mW per macro | 0.06% (VPWR and VGND, fed at the met5 pins) | so-pr3 | met |
+| no triplet merged, replicas 8 um apart | 8 um | 1,249 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas | pr3-ring-1931 r4, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
-| cells | about 38,000 | 38,254 after synthesis | so-pr2; syn1-num-vcs for the choice of `NUM_VCS` | met |
+| cells | about 38,000 | 40,199 after synthesis, plus the 8 macros | so-pr3; rtl-review for the change | met |
 | scan | 16 chains | 16 chains, all shift a pattern | scan shift check on the routed netlist | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 50% and 65% | so-pr2 | mutants open |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 40% and 65% | so-pr3 | mutants open |
 
 ## Status
 
@@ -54,36 +57,45 @@ Closed:
   models (`make model`: link 1,075,503 states in 124 s, pipeline 125,584 states in 15 s), whose
   four counterexamples changed the link readiness rules and are bench tests.
 - The RTL at full size, frozen at commit 7256ac8 (runs/freeze-rtl.rst), with `NUM_VCS` = 2 set
-  from the first synthesis count (runs/syn1-num-vcs.rst).
-- The testbench: eleven runs pass on the RTL and the synthesized netlist, ten on the routed
-  netlist; coverage is 100% of lines and branches.
-- Layout to GDS: routed with no DRC, LVS, antenna or routing violation; setup (+0.405 ns) and
-  hold (+0.076 ns) met at every corner in both modes; equivalence, RTL match, structure,
-  crossings, power and IR pass (run so-pr2).
-- The own checks: scan shift through all 16 chains, four-state outputs after reset, triplets,
-  floorplan targets and the hand-off clock report, each seen to fail on a bad input
-  (`make check-bad`, `make gate-bad`).
+  from the first synthesis count (runs/syn1-num-vcs.rst), and changed once after the freeze for
+  review cases S2, S4 and S5 (runs/rtl-review.rst): an uncorrectable word ends its packet with
+  the abort tail, every replica has its own header decoders, and the data clock gates, the SRAMs
+  and the data flops' scan enables take local voters of the test signal copies.
+- The design review's second reading (S1 to S5 in doc/design_review.rst), each case with a
+  directed test or check that was run before and after.
+- The testbench: eleven runs pass on the RTL, the synthesized and the routed netlist (gatesim,
+  three random starts and all ones); coverage is 100% of lines and branches. `make check-faults`
+  forces one replica's header decoder and checks that the voters mask it.
+- Layout to GDS: routed with no DRC, LVS, antenna or routing violation; setup and hold met at
+  every corner in both modes; clock pin slew, equivalence, RTL match, structure, crossings,
+  power and IR pass (run so-pr3). `make views` writes the hand-off LEF, Liberty per corner,
+  SPEF, SDC, netlist and GDS (doc/integration.rst).
+- The own checks: scan shift through all 16 chains, four-state outputs after reset, triplets
+  (with shared logic and scan enable voters), floorplan targets and the hand-off clock report,
+  each seen to fail on a bad input (`make check-bad`, `make gate-bad`, `make check-faults-bad`).
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- Utilization: 26.7% against 44%. Three macro arrangements at the 44% outline overflowed because
+- Utilization: 29.9% against 44%. Three macro arrangements at the 44% outline overflowed because
   the SRAM obstructs met4 over its whole width, and 1,931 um is the smallest outline that routed
   (runs fp1 to fp4).
-- Clock tree: core skew 0.774 ns against 0.6 ns and insertion 4.131 ns against 3.5 ns
-  (pr2-ring-1931).
-- Mutants: 15 of 30 and 13 of 20 caught. The survivors are faults in one replica of a triplet,
-  which the voters mask before any pin. The sign-off command's proof that would set them aside
-  does not finish on a design of this size, so the row is a `tool:` row.
+- Clock tree: core skew 0.800 ns against 0.6 ns and insertion 4.564 ns against 3.5 ns. Cluster
+  and skew settings (pr1), sized gates (pr2) and five tree trials in pr3, cloned gates among them,
+  came no nearer than 0.7 ns (runs/pr3-ring-1931.rst). Buffering the gated nets, which the slew
+  limit needs, added a level to the gated registers.
+- Mutants: 12 of 30 and 13 of 20 caught. Every survivor is a fault in one replica of a triplet
+  (or the flit register gate), which the voters mask before any pin. The sign-off command's proof
+  that would set them aside does not finish on a design of this size, so the rows are `tool:`
+  rows; the triplet check stands in.
 - The locked limits plan 76,000 cells, twice the hand-off sheet's estimate; listed as a note.
-- Clock pin slew at the typical corner: 288.81 ps against 150 ps on the 1,000 pins behind clock
-  gates (so-pr2). Sizing the gates did not help, so the gated nets' wires, spread by the replica
-  stripes, need buffering below the gates.
-- Gate-level `test=upsets` fails on the routed, scan-stitched netlist (a lost flit and lost
-  credits after a one-copy pulse on `scan_en_i` or `test_mode_i`); the RTL and the synthesized
-  netlist pass it. Not yet diagnosed.
-- Not judged by sign-off and not tested: the configuration reset asserts asynchronously into
-  core logic that reads the port enables. The IR figure feeds the grid over all its met5 pin
-  shapes, and the SRAM power is the specification's 6 mW per macro, so both are estimates.
+- Weaknesses found and not fixed: the configuration reset asserts asynchronously into core logic
+  that reads the port enables (not judged by sign-off, not tested); a transient at a data clock
+  gate's own test voter can reload that one word; the drain test of review case S3 does not
+  catch a VC pointer that stops advancing on drains; the scoreboard does not count a corrected
+  word that is dropped at the output register; the counter clear check allows two cycles either
+  way; the IR figure feeds the grid over all its met5 pin shapes and the SRAM power is the
+  specification's 6 mW per macro, so both are estimates; `rtl` rests 1,244 compare points on
+  random cycles (equivalence proves the same netlist in full).
 
 ## Building and testing
 
@@ -91,11 +103,12 @@ The test command, which `.ci/run` calls, is
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, synthesis, the layout flow
-through placement with its gate (no unmatched constraint, unconstrained endpoint, illegal macro
-or open supply pin), equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF, the floorplan and triplet checks, and each own check on its bad input. It ends
-with a line `N passed, N failed`.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the decoder
+fault test, synthesis with the triplet check on its netlist, the layout flow through placement
+with its gate (no unmatched constraint, unconstrained endpoint, illegal macro or open supply
+pin), equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the
+floorplan and triplet checks, and each own check on its bad input. It ends with a line
+`N passed, N failed`.
 
 Other targets:
 
@@ -103,7 +116,9 @@ Other targets:
 |---|---|
 | `make synth` | synthesis to `build/synth/mesh_router.v` |
 | `make gds` | floorplan, placement with scan, clock tree, routing, fill and GDS under `build/pnr` |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml` and the own checks |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the hand-off views and runs the own checks |
+| `make views` | hand-off LEF, Liberty and SPEF per corner, SDC, netlist and GDS under `build/pnr/handoff`, from the sign-off run's extraction |
+| `make check-faults` | the decoder fault test on the RTL |
 | `make model` | the Murphi models of the link and the input pipeline (needs rumur; outside CI) |
 | `make equiv NETLIST=...` | proves a netlist of the flow equal to the RTL |
 
