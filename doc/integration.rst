@@ -175,9 +175,9 @@ at a pitch of 40.8 um per net, which span the core from x 10.12 to
 on met5 from those edges.
 
 The block's static drop is held within 2.5% of the supply per rail, counted
-from the strap ends, with 6 mW per SRAM macro. Sign-off measured it with
-the grid fed over all its met5 pin shapes (run so-pr3), which is the drop
-inside the block only. In the chip the drops of the levels add, so the top's
+from the strap ends, with 6 mW per SRAM macro. Sign-off measures it with the
+grid fed at both ends of each met5 strap, 0.31% on VGND and 0.30% on VPWR
+(run so-pr3-ir), worst at the two middle macros. In the chip the drops of the levels add, so the top's
 own drop to the strap ends must stay within the chip's budget less the
 block's 2.5%.
 

@@ -56,7 +56,8 @@ Notes worth keeping:
   netlist is a full proof.
 * ``drc`` did not check density, and neither ``drc`` nor ``lvs`` looks
   inside the SRAM macros.
-* ``ir`` feeds the grid over all 93 met5 pin shapes: 1.04 mV, 0.06%.
+* ``ir`` fed the grid over all 93 met5 pin shapes: 1.04 mV, 0.06%. See the
+  last section for the drop with realistic feed points.
 * The mutant rows stay open as ``tool:`` rows (signoff/pending). Every
   survivor is a fault in one replica of a triplet, or the flit register
   gate, and the voters mask it before any pin.
@@ -102,3 +103,20 @@ clock report        fail    core skew 0.800 ns, insertion 4.564 ns, cfg insertio
 The clock report's misses are listed as ``clock_tree``. Its trunk table
 holds all 683 nets above the last buffer level on met3 and met4 at double
 width and spacing.
+
+Feed points for the drop (so-pr3-ir)
+====================================
+
+Fed over the whole length of its met5 pins, the grid shows almost no drop.
+The top joins each strap at its west and east ends (integration notes,
+Power), so the configuration now gives those 94 and 92 points as the
+supplies' sources, and ``signoff run --only power,ir`` was run again on the
+same layout::
+
+  PASS  ir           2 of 2 items passed, 440 s
+          note: static, with ideal supplies: VGND at the 92 points of power.sources;
+                VPWR at the 94 points of power.sources
+  drop/VGND: 0.30656 % (at most 2.5), 5.52 mV at u_input_north.u_sram_low.u_macro (964.39, 1658.15)
+  drop/VPWR: 0.30094 % (at most 2.5), 5.42 mV at u_input_south.u_sram_low.u_macro (964.39, 264.35)
+
+The worst points are the two middle macros, furthest from both strap ends.

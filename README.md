@@ -41,7 +41,7 @@ at ff.
 | square outline at 44% utilization | 44% | 29.9% at 1,931 um (44% outline, 1,703 um, does not route) | pr3-ring-1931 r4; fp1 to fp4 | open |
 | keep-out 200 x 200 um at NE, no routing below met5 | empty | empty, blocked met1 to met4 | floorplan check | met |
 | routing met1 to met5, straps on met4 and met5 | | routing check clean, 0 DRC, LVS clean | so-pr3 | met |
-| static IR drop per rail | 2.5% with 6 mW per macro | 0.06% (VPWR and VGND, fed at the met5 pins) | so-pr3 | met |
+| static IR drop per rail | 2.5% with 6 mW per macro | 0.31% VGND, 0.30% VPWR, fed at both ends of each met5 strap | so-pr3-ir | met |
 | no triplet merged, replicas 8 um apart | 8 um | 1,249 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas | pr3-ring-1931 r4, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
@@ -93,8 +93,8 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   gate's own test voter can reload that one word; the drain test of review case S3 does not
   catch a VC pointer that stops advancing on drains; the scoreboard does not count a corrected
   word that is dropped at the output register; the counter clear check allows two cycles either
-  way; the IR figure feeds the grid over all its met5 pin shapes and the SRAM power is the
-  specification's 6 mW per macro, so both are estimates; `rtl` rests 1,244 compare points on
+  way; the SRAM power is the specification's 6 mW per macro, so power and IR drop are
+  estimates; `rtl` rests 1,244 compare points on
   random cycles (equivalence proves the same netlist in full).
 
 ## Building and testing
