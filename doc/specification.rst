@@ -1287,5 +1287,9 @@ Sign-off adds equivalence, clock-domain crossings, timing in both modes at
 the slow and fast corners, electrical rules, placement, routing, the power
 grid and static IR drop, DRC and LVS. The project's own scripts cover the
 scan shift simulation, a four-state simulation in which no control output is
-unknown after reset, the floorplan and scan targets, the triplet spacing and
-the clock trunk layers and widths.
+unknown after reset, the floorplan and scan targets, the triplets (three
+flops and voters per bit, no logic with two or more inputs ahead of two
+replicas of one bit unless a written reason allows it, each replica on its
+own scan enable copy, every data flop on a voter that serves one bit of
+each code word, and 8 um between replicas) and the clock trunk layers and
+widths.
