@@ -129,6 +129,7 @@ if {$antenna_buffers > 0} {
 
 # REPAIR ON EXTRACTED WIRES
 set routed_setup_margin 0.15          ;# sign-off read 88 ps less than the router's extraction (pr3, round 1)
+set clock_skew_aim 0.25               ;# the tree's own measure; the clock report reads more (pr3, round 5)
 
 # The scan enable voters' nets are constant under the functional case analysis, yet sign-off holds
 # them to the slew limit, and routing lengthens them. The test inputs are freed for this repair too.
