@@ -100,6 +100,38 @@ Slack and electrical passed (so4): setup +0.238 ns, hold +0.124 ns, no pin
 over the slew, capacitance or fanout limits. The tree is round 3's, so the
 clock figures above stand. The full sign-off run on this layout is so-pr3.
 
+Round 5
+=======
+
+The core skew of round 3 and 4, 0.800 ns by the clock report, came from a
+few hundred registers at the ends of the arrival spread (3.87 to 4.65 ns at
+the slow corner, with 91 registers under 4.0 ns and 118 over 4.5 ns). The
+layout tool's tree repair evens out a routed tree on extracted wires and
+undoes rounds that lose slack or break a limit. Trials on round 4's routed
+database:
+
+============== ======= ============================ ==============================
+Skew aim (ns)  Rounds  Tool's skew, core_clk (ps)   Clock report, core_clk (ns)
+============== ======= ============================ ==============================
+none           0       756                          0.800
+0.35           3       507                          0.564
+0.25           5       479                          not measured
+============== ======= ============================ ==============================
+
+The flow now runs it after the routed repair, with an aim of 0.25 ns and
+three rounds. Round 5's figures (``make check-clock-report``, so5):
+
+=========== ======= ========= ============== =========
+Clock       Sinks   Skew (ns) Insertion (ns) Target
+=========== ======= ========= ============== =========
+core_clk    7,562   0.481     4.558          0.6, 3.5
+cfg_clk     169     0.141     4.240          0.6, 3.5
+=========== ======= ========= ============== =========
+
+Setup +0.257 ns and hold +0.096 ns at sign-off (so5), no pin over a limit,
+682 trunk nets all on met3 and met4 at double width and spacing, and 29.8%
+utilization. The full sign-off run on this layout is so-pr3b.
+
 Clock tree attempts
 ===================
 
@@ -123,6 +155,6 @@ clock gates cloned (pr3 placement)       2.92 to 3.37     452        against 3.2
 Cloning the gates took one level off the gated branches and 0.15 ns off
 the estimate, far from the 0.9 ns missing, raised skew by 180 ps, made 860
 gates of 291 and gave cloned data gates a shared test enable voter. It was
-not kept. No trial reached the targets, which stay open with round 3's
-figures. The registers farthest from the south clock pin are about 2.9 mm of
+not kept. No trial reached the insertion target, which stays open with
+round 5's figure. The registers farthest from the south clock pin are about 2.9 mm of
 wire away, and the tree needs eight to eleven cells to reach 7,562 sinks.

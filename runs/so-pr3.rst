@@ -120,3 +120,42 @@ same layout::
   drop/VPWR: 0.30094 % (at most 2.5), 5.42 mV at u_input_south.u_sram_low.u_macro (964.39, 264.35)
 
 The worst points are the two middle macros, furthest from both strap ends.
+
+so-pr3b: round 5
+================
+
+The same command on pr3-ring-1931 round 5 (routed trees evened out), in a
+clean checkout of commit 9298a7d, which also feeds the grid at the strap
+ends::
+
+  PASS  slack        45 of 45 items passed, 321 s
+  PASS  gatesim      22 of 22 items passed, 574 s
+  OPEN  mutants      0 of 2 items passed, 708 s
+  PASS  ir           2 of 2 items passed, 795 s
+  PASS  lvs          10 of 10 items passed, 1336 s
+  PASS  drc          3 of 3 items passed, 2386 s
+  PASS  clocks       16 of 16 items passed, 2458 s
+  SIGNOFF OPEN mesh_router (not signed off): 27 passed; open: mutants
+
+  slew/func/tt_025C_1v80: 123.27 ps (at most 150), u_input_north.u_link_rx.flit_o[38]$_DFF_P_/CLK
+  drop/VGND: 0.306 % (at most 2.5), 5.51 mV at u_input_north.u_sram_low.u_macro
+  drop/VPWR: 0.30028 % (at most 2.5), 5.41 mV at u_input_south.u_sram_low.u_macro
+
+All other checks pass as in so-pr3, with the same notes. Figures written to
+``runs/signoff.csv``: setup slack +0.257 ns, hold slack +0.096 ns, power
+122.3 mW, 587,580 um2 of cell area and 3.90 m of signal wire. These are the
+figures of the README.
+
+==================== ========== ==========
+Figure               so-pr3     so-pr3b
+==================== ========== ==========
+setup slack (ns)     +0.238     +0.257
+hold slack (ns)      +0.124     +0.096
+clock pin slew, tt   114.49 ps  123.27 ps
+core skew (report)   0.800 ns   0.481 ns
+core insertion       4.564 ns   4.558 ns
+IR drop, worst       0.06%      0.31%
+==================== ========== ==========
+
+The drop rose because so-pr3b feeds the grid only at the strap ends (see
+above), not because the layout changed.

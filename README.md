@@ -10,44 +10,43 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/interface.rst](doc/interface.rst).
 
 **The block is not signed off.** The sign-off command passes 27 of its checks on the routed
-layout (run so-pr3), among them DRC, LVS, timing in both modes at every corner, clocks and the
+layout (run so-pr3b), among them DRC, LVS, timing in both modes at every corner, clocks and the
 gate-level runs. Its verdict is OPEN because the mutant bars are missed, which the project lists
-as a fault of the command (see Status). The 44% utilization target and the clock tree's skew and
-insertion targets are missed and listed too.
+as a fault of the command (see Status). The 44% utilization target and the clock insertion
+delay target are missed and listed too.
 
 ![Routed layout, 1,931 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
 The picture is `build/pnr/layout.png`, made by `make picture` (flow/picture.tcl) from the
-routed DEF of run pr3-ring-1931, round 4.
+routed DEF of run pr3-ring-1931, round 5.
 
 ## Targets and results
 
-Figures are from run pr3-ring-1931, round 4 (layout flow and RTL at commit 6986627; the later
-commits change only assertions, with the same netlist, and add the hand-off views and records)
-and its full sign-off run so-pr3 (runs/so-pr3.rst, figures in runs/signoff.csv), unless the row
-names another run. Timing is at ss, 1.60 V, 100 C with the space-grade derates and OCV, hold also
-at ff.
+Figures are from run pr3-ring-1931, round 5 (RTL and layout flow at commit 9298a7d; later commits
+change only records) and its full sign-off run so-pr3b (runs/so-pr3.rst, figures in
+runs/signoff.csv), unless the row names another run. Timing is at ss, 1.60 V, 100 C with the
+space-grade derates and OCV, hold also at ff.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.238 ns | so-pr3 | met |
-| hold at ss and ff | slack >= 0 | slack +0.124 ns | so-pr3 | met |
-| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-pr3 | met |
-| maximum transition | 1.0 ns data, 0.6 ns clock | met (electrical check) | so-pr3 | met |
-| clock pin slew at tt (sign-off) | 150 ps | 114.49 ps, no pin over | so-pr3 | met |
-| clock skew at ss | 0.6 ns | 0.800 ns | pr3-ring-1931 r4, clock report | open |
-| clock insertion delay at ss | 3.5 ns | 4.564 ns core, 4.031 ns cfg | pr3-ring-1931 r4, clock report | open |
-| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | 683 of 683 | pr3-ring-1931 r4, clock report | met |
-| square outline at 44% utilization | 44% | 29.9% at 1,931 um (44% outline, 1,703 um, does not route) | pr3-ring-1931 r4; fp1 to fp4 | open |
+| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.257 ns | so-pr3b | met |
+| hold at ss and ff | slack >= 0 | slack +0.096 ns | so-pr3b | met |
+| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-pr3b | met |
+| maximum transition | 1.0 ns data, 0.6 ns clock | met (electrical check) | so-pr3b | met |
+| clock pin slew at tt (sign-off) | 150 ps | 123.27 ps, no pin over | so-pr3b | met |
+| clock skew at ss | 0.6 ns | 0.481 ns | pr3-ring-1931 r5, clock report | met |
+| clock insertion delay at ss | 3.5 ns | 4.558 ns core, 4.240 ns cfg | pr3-ring-1931 r5, clock report | open |
+| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | 682 of 682 | pr3-ring-1931 r5, clock report | met |
+| square outline at 44% utilization | 44% | 29.8% at 1,931 um (44% outline, 1,703 um, does not route) | pr3-ring-1931 r5; fp1 to fp4 | open |
 | keep-out 200 x 200 um at NE, no routing below met5 | empty | empty, blocked met1 to met4 | floorplan check | met |
-| routing met1 to met5, straps on met4 and met5 | | routing check clean, 0 DRC, LVS clean | so-pr3 | met |
-| static IR drop per rail | 2.5% with 6 mW per macro | 0.31% VGND, 0.30% VPWR, fed at both ends of each met5 strap | so-pr3-ir | met |
-| no triplet merged, replicas 8 um apart | 8 um | 1,249 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas | pr3-ring-1931 r4, triplet check | met |
+| routing met1 to met5, straps on met4 and met5 | | routing check clean, 0 DRC, LVS clean | so-pr3b | met |
+| static IR drop per rail | 2.5% with 6 mW per macro | 0.31% VGND, 0.30% VPWR, fed at both ends of each met5 strap | so-pr3b | met |
+| no triplet merged, replicas 8 um apart | 8 um | 1,249 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas | pr3-ring-1931 r5, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
-| cells | about 38,000 | 40,199 after synthesis, plus the 8 macros | so-pr3; rtl-review for the change | met |
+| cells | about 38,000 | 40,199 after synthesis, plus the 8 macros | so-pr3b; rtl-review for the change | met |
 | scan | 16 chains | 16 chains, all shift a pattern | scan shift check on the routed netlist | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 40% and 65% | so-pr3 | mutants open |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 40% and 65% | so-pr3b | mutants open |
 
 ## Status
 
@@ -68,7 +67,7 @@ Closed:
   forces one replica's header decoder and checks that the voters mask it.
 - Layout to GDS: routed with no DRC, LVS, antenna or routing violation; setup and hold met at
   every corner in both modes; clock pin slew, equivalence, RTL match, structure, crossings,
-  power and IR pass (run so-pr3). `make views` writes the hand-off LEF, Liberty per corner,
+  power and IR pass (run so-pr3b). `make views` writes the hand-off LEF, Liberty per corner,
   SPEF, SDC, netlist and GDS (doc/integration.rst).
 - The own checks: scan shift through all 16 chains, four-state outputs after reset, triplets
   (with shared logic and scan enable voters), floorplan targets and the hand-off clock report,
@@ -76,13 +75,13 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- Utilization: 29.9% against 44%. Three macro arrangements at the 44% outline overflowed because
+- Utilization: 29.8% against 44%. Three macro arrangements at the 44% outline overflowed because
   the SRAM obstructs met4 over its whole width, and 1,931 um is the smallest outline that routed
   (runs fp1 to fp4).
-- Clock tree: core skew 0.800 ns against 0.6 ns and insertion 4.564 ns against 3.5 ns. Cluster
-  and skew settings (pr1), sized gates (pr2) and five tree trials in pr3, cloned gates among them,
-  came no nearer than 0.7 ns (runs/pr3-ring-1931.rst). Buffering the gated nets, which the slew
-  limit needs, added a level to the gated registers.
+- Clock insertion delay: 4.558 ns against 3.5 ns (core; cfg 4.240 ns). Cluster and skew settings
+  (pr1), sized gates (pr2) and five tree trials in pr3, cloned gates among them, came no nearer
+  than 0.7 ns (runs/pr3-ring-1931.rst). Buffering the gated nets, which the slew limit needs,
+  added a level to the gated registers. Skew is met since the routed trees are evened out.
 - Mutants: 12 of 30 and 13 of 20 caught. Every survivor is a fault in one replica of a triplet
   (or the flit register gate), which the voters mask before any pin. The sign-off command's proof
   that would set them aside does not finish on a design of this size, so the rows are `tool:`
