@@ -213,8 +213,8 @@ Hand-off views
      - the constraints of both modes as written, with the reason for each
        exception. They source the sign-off command's SDC helper.
 
-The slow model gives ``clk_i`` a minimum period of 12.56 ns (pr3-ring-1931,
-round 4), which is the 12.8 ns period less the block's setup slack. There is
+The slow model gives ``clk_i`` a minimum period of 12.54 ns (pr3-ring-1931,
+round 5), which is the 12.8 ns period less the block's setup slack. There is
 no model of the ``shift`` mode.
 
 Timing through the block's pins does not reach the SRAMs, but the block's
