@@ -159,3 +159,23 @@ IR drop, worst       0.06%      0.31%
 
 The drop rose because so-pr3b feeds the grid only at the strap ends (see
 above), not because the layout changed.
+
+make signoff from a clean checkout
+==================================
+
+``make signoff`` in a fresh clone of commit b147ae8, with an empty build
+folder, rebuilt synthesis and the layout (the synthesized netlist and
+``final.def`` are the same byte for byte as round 5's), ran the sign-off
+command, wrote the hand-off views and ran the own checks::
+
+  SIGNOFF OPEN mesh_router (not signed off): 28 passed; open: mutants
+  === views
+  scan shift: PASS
+  four state: PASS
+  triplets: PASS
+  floorplan: OPEN          (utilization, listed as floorplan_utilization)
+  clock report: FAIL       (core_clk insertion 4.558 ns, cfg_clk 4.240 ns, listed as clock_tree)
+  6 passed, 1 failed
+
+The command's figures equal so-pr3b's. The record check, which so-pr3b
+could not judge, passed here against the committed ``runs/signoff.csv``.

@@ -69,6 +69,9 @@ Closed:
   every corner in both modes; clock pin slew, equivalence, RTL match, structure, crossings,
   power and IR pass (run so-pr3b). `make views` writes the hand-off LEF, Liberty per corner,
   SPEF, SDC, netlist and GDS (doc/integration.rst).
+- `make signoff` from a clean checkout (commit b147ae8) rebuilt the same netlist and layout
+  byte for byte, gave SIGNOFF OPEN with 28 checks passed and only the mutant rows open, wrote the
+  hand-off views and passed every own check but the clock report's insertion delay (listed).
 - The own checks: scan shift through all 16 chains, four-state outputs after reset, triplets
   (with shared logic and scan enable voters), floorplan targets and the hand-off clock report,
   each seen to fail on a bad input (`make check-bad`, `make gate-bad`, `make check-faults-bad`).
