@@ -64,3 +64,7 @@ min = 4.375
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 2902000

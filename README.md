@@ -44,7 +44,7 @@ space-grade derates and OCV, hold also at ff.
 | no triplet merged, replicas 8 um apart | 8 um | 1,249 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas | pr3-ring-1931 r5, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
-| cells | about 38,000 | 40,199 after synthesis, plus the 8 macros | so-pr3b; rtl-review for the change | met |
+| cells | about 38,000 (estimate; the limits' size check allows 76,000) | 40,199 after synthesis, plus the 8 macros | so-pr3b; rtl-review for the change | met |
 | scan | 16 chains | 16 chains, all shift a pattern | scan shift check on the routed netlist | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 40% and 65% | so-pr3b | mutants open |
 
@@ -89,7 +89,8 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   (or the flit register gate), which the voters mask before any pin. The sign-off command's proof
   that would set them aside does not finish on a design of this size, so the rows are `tool:`
   rows; the triplet check stands in.
-- The locked limits plan 76,000 cells, twice the hand-off sheet's estimate; listed as a note.
+- Die area: the specification's limits hold the frozen outline of 1,703.48 um (2,902,000 um2) as a
+  goal; the routed layout is 1,931 um square.
 - Weaknesses found and not fixed: the configuration reset asserts asynchronously into core logic
   that reads the port enables (not judged by sign-off, not tested); a transient at a data clock
   gate's own test voter can reload that one word; the drain test of review case S3 does not
