@@ -70,8 +70,8 @@ Clocks, resets and test
      - 3
      - static
      - test mode, one copy per replica, 0 in ``func``, all 1 in ``shift``.
-       Selects the reset pins in place of the synchronizers and, by the vote
-       of the three copies, deselects the SRAMs
+       Selects the reset pins in place of the clearing synchronizers and, by
+       the vote of the three copies, deselects the SRAMs
    * - ``scan_in_i``
      - in
      - 16
@@ -225,12 +225,13 @@ Output values in and after reset
 --------------------------------
 
 During a core reset every ``P_out_valid_o``, ``P_in_credit_o`` and
-``P_ready_o`` is 0, and they stay 0 after it until the tile drives them. While
-either domain is in reset, ``axi_awready_o``, ``axi_wready_o`` and
-``axi_arready_o`` are 0, and a configuration reset also clears
-``axi_bvalid_o`` and ``axi_rvalid_o``. Credit VC and output VC pins are known
-after reset. ``P_out_flit_o`` is unspecified while ``P_out_valid_o`` is 0, as
-are ``axi_rdata_o`` and the response codes while their valid is 0.
+``P_ready_o`` is 0, and they stay 0 after it until the tile drives them. The
+AXI port follows either reset from the second ``clk_cfg_i`` edge after its
+pin falls: ``axi_awready_o``, ``axi_wready_o`` and ``axi_arready_o`` are then
+0, and a configuration reset also holds ``axi_bvalid_o`` and ``axi_rvalid_o``
+at 0 (see Resets). Credit VC and output VC pins are known after reset.
+``P_out_flit_o`` is unspecified while ``P_out_valid_o`` is 0, as are
+``axi_rdata_o`` and the response codes while their valid is 0.
 
 
 Link protocol
@@ -449,59 +450,72 @@ Let F be the edge that raises ``axi_bvalid_o`` of a write.
   is lost, and every count that lands from F + 25.6 ns on is kept. Each
   accepted write clears exactly once. A read whose AR handshake is at or
   before F returns the count before the clear.
-* A counter or PORT_STATUS read returns the value as it stood at the AR
-  handshake edge.
+* A counter read returns the value as it stood at the AR handshake edge. A
+  PORT_STATUS read returns the value one ``clk_i`` cycle older, because the
+  status passes a register in the core domain.
 
 
 Resets
 ======
 
-Each reset asserts asynchronously and is released through a two-flop
-synchronizer in its own domain.
+Each reset asserts at once in its own domain and is released through a
+two-flop synchronizer. The configuration registers, the AXI port, the error
+counters and PORT_STATUS follow a second, synchronous copy of each reset
+instead, which asserts and releases on ``clk_cfg_i`` edges. Below, c1, c2 and
+c3 are the first three ``clk_cfg_i`` edges after a reset pin falls, and e1 to
+e5 the first five after it rises. If a pin changes within the setup window of
+an edge, every step may come one edge later.
 
 Core reset
 ----------
 
 * When ``rst_ni`` falls, every ``P_ready_o``, ``P_out_valid_o`` and
-  ``P_in_credit_o`` goes to 0 at once, every buffer is emptied, every error
-  counter and all core control state are cleared. TILE and PORT_ENABLE keep
-  their values.
+  ``P_in_credit_o`` goes to 0 at once, every buffer is emptied and all core
+  control state is cleared. TILE and PORT_ENABLE keep their values.
+* ``axi_awready_o``, ``axi_wready_o`` and ``axi_arready_o`` are 0 from c2
+  until e3, so the last request that can be accepted is one at c2. Every
+  error counter and PORT_STATUS are cleared at the ``clk_i`` edge
+  c2 + 12.8 ns. A counter read accepted between the fall and c2 returns the
+  count before the reset, with or without an event of the ``clk_i`` cycle in
+  which ``rst_ni`` fell.
 * When ``rst_ni`` rises before ``clk_i`` edge *a*, the internal reset ends
   after edge *a+1*, and each enabled port raises ``P_ready_o`` at edge
-  *a+5*, the sixth edge after the release. If ``rst_ni`` rises within the
-  setup window of edge *a*, every step may come one edge later.
+  *a+5*, the sixth edge after the release.
 * The first flit accepted after the reset is one whose valid is high in the
   first cycle with ``P_ready_o`` at 1 (cycle *a+5*). It is handled like any
   other flit.
 * Output credit counters are at the full depth, and the tile sends on P only
   once output P is up.
-* On the AXI port, ``axi_awready_o``, ``axi_wready_o`` and ``axi_arready_o``
-  are low while the reset lasts. A write whose AW is held completes after the
-  reset, with its W held off until then. A pending B or R response is still
-  delivered during the reset.
+* The counters count again from the ``clk_i`` edge e3 + 12.8 ns, before any
+  flit can be accepted. An AXI request made in the first cycle after the
+  release, or one that waited through the reset, is accepted at e4. A write
+  whose AW is held completes after the reset, with its W held off until then.
+  A pending B or R response is still delivered during the reset.
 
 Configuration reset
 -------------------
 
-* When ``rst_cfg_ni`` falls, TILE and every enable go to 0 at once. Because
-  this reaches the core asynchronously, every ``P_ready_o`` is 0 from the
-  first or second ``clk_i`` edge after the fall. Every output is then down,
-  so the tile drains what it holds and closes cut packets as in Link
-  protocol. The counters and the rest of the core state are kept, and count
-  the drained packets.
-* Held AW and W and a pending B or R response are dropped, without a B
-  response. The AXI master must be reset with this domain.
-* After ``rst_cfg_ni`` rises, every port stays disabled until PORT_ENABLE is
-  written. A flit presented in the first cycle after the reset is therefore
-  ignored.
+* When ``rst_cfg_ni`` falls, the AXI port and the registers go on as before
+  until c2. After c2, ``axi_awready_o``, ``axi_wready_o``, ``axi_arready_o``,
+  ``axi_bvalid_o`` and ``axi_rvalid_o`` are 0.
+* At c3, TILE and every enable go to 0, and held AW and W, a pending B or R
+  response and a counter clear request are dropped, without a B response.
+  The AXI master must be reset with this domain.
+* The core sees the enables fall at c3. Every ``P_ready_o`` is 0 from the
+  ``clk_i`` edge c3 + 12.8 ns, and every output is down, so the tile drains
+  what it holds and closes cut packets as in Link protocol. The counters and
+  the rest of the core state are kept, and count the drained packets.
+* After ``rst_cfg_ni`` rises, the readys are 0 until e4, and an AXI request
+  made in the first cycle after the release is accepted at e5. Every port
+  stays disabled until PORT_ENABLE is written, so a flit presented in the
+  first cycle after the reset is ignored.
 
 AXI requests across a reset
 ---------------------------
 
-While either synchronized reset is low, ``axi_awready_o``, ``axi_wready_o``
-and ``axi_arready_o`` are 0. A request that waits through a reset is
-accepted at the second ``clk_cfg_i`` edge after the later of the two
-synchronized releases, and then completes normally.
+The readys are 0 while either synchronous reset is asserted. A request that
+waits through both resets is accepted at the later of the two edges above (e4
+after ``rst_ni``, e5 after ``rst_cfg_ni``), and then completes normally.
 
 
 
@@ -596,5 +610,6 @@ Where requests meet
    * - Flit in the first cycle after a configuration reset
      - Ignored, because every port is disabled.
    * - AXI request in the first cycle after either reset
-     - Held off by its ready and accepted at the second ``clk_cfg_i`` edge
-       after the later synchronized release.
+     - Held off by its ready and accepted at the fourth ``clk_cfg_i`` edge
+       after ``rst_ni`` rises or the fifth after ``rst_cfg_ni`` rises,
+       whichever is later.

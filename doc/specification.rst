@@ -52,7 +52,8 @@ Names
    * - configuration and counters
      - ``u_cfg_regs``, ``u_error_counters``
    * - reset synchronizers
-     - ``u_reset_core``, ``u_reset_cfg`` (``reset_sync``)
+     - ``u_reset_core``, ``u_reset_readout``, ``u_reset_cfg``,
+       ``u_reset_registers`` (``reset_sync``)
    * - SRAM macros
      - ``u_input_<dir>.u_sram_low.u_macro`` (flit bits 31:0) and
        ``u_input_<dir>.u_sram_high.u_macro`` (bits 63:32)
@@ -448,15 +449,17 @@ Configuration
 The configuration registers live in the configuration domain and hold the
 tile coordinates and one enable per port. All ports are disabled after reset.
 Core logic reads the registers on timed synchronous paths, because
-``cfg_clk`` is ``core_clk`` divided by two with aligned rising edges.
+``cfg_clk`` is ``core_clk`` divided by two with aligned rising edges, and the
+registers change only on ``cfg_clk`` edges, in reset too (see Resets).
 
 The AXI4-Lite slave keeps AW and W each in its own triplet, in either order,
 with the write address held as a decoded register code. The write is
 performed at the next ``cfg_clk`` edge after both are held, which also raises
-``bvalid``. A write therefore takes 3 ``cfg_clk`` cycles and a read 2. A
-triplet reset by both domains' resets gates all three readys, and sets at the
-first ``cfg_clk`` edge after both resets are released, so the port accepts
-nothing while either domain is in reset. The map, the access rules and the
+``bvalid``. A write therefore takes 3 ``cfg_clk`` cycles and a read 2. The
+readys are gated by both synchronous resets of the next section, which fall
+one edge before the registers or the counters take their reset, so the port
+accepts nothing while the logic behind it is in reset. PORT_STATUS is read
+through a register in the core domain. The map, the access rules and the
 timing at the pins are in the *Mesh router tile interface*, section
 Configuration registers.
 
@@ -465,25 +468,82 @@ Resets
 ======
 
 Each domain has its own asynchronous reset input, and either can be used
-alone.
+alone. Each pin passes two synchronizers of three two-flop chains, voted after
+the last flop.
+
+* The first clears its chains as the pin falls and releases on an edge of its
+  own clock. Its output resets the domain's own logic at once.
+* The second samples the first, replica by replica, on ``cfg_clk`` and has no
+  clear, so its output asserts and releases on a ``cfg_clk`` edge, which is
+  also a ``core_clk`` edge. It is the synchronous reset of every flop that
+  the other domain reads.
+
+Every path between the domains therefore starts at a flop that changes only
+on a clock edge and is timed like any other path between the two clocks.
+Because the second synchronizer samples the first, a pin pulse shorter than
+a clock period still reaches both. The readout registers sample core logic
+that the first synchronizer clears at once, so they can take that change late
+in a cycle. Nothing reads them before the next core edge, so they act as the
+first stage of a synchronizer for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 46
+
+   * - Synchronizer
+     - Clock
+     - Samples
+     - Resets
+   * - ``u_reset_core``
+     - ``core_clk``
+     - ``rst_ni``
+     - all core logic but the readout below, at once
+   * - ``u_reset_readout``
+     - ``cfg_clk``
+     - ``u_reset_core``
+     - error counters with their event and clear registers, and the port
+       status register
+   * - ``u_reset_cfg``
+     - ``cfg_clk``
+     - ``rst_cfg_ni``
+     - only ``u_reset_registers``
+   * - ``u_reset_registers``
+     - ``cfg_clk``
+     - ``u_reset_cfg``
+     - every configuration flop
+
+In the rest of this section c1, c2 and c3 are the first three ``cfg_clk``
+edges after a reset pin falls. The second synchronizer asserts at c2. The
+readys of the AXI port fall with it, and the flops on it take their reset at
+the next edge of their clock.
 
 Core reset (``rst_ni``)
-  Every buffer is emptied, the error counters and all core control state are
-  cleared, and the configuration is kept. Every ``P_ready_o`` is low from the
-  assertion of ``rst_ni``, so the neighbours see their output towards this
-  tile go down, drain the packets that held VCs towards it and close the
-  packets that this tile was sending them. Flits presented during the reset
-  are ignored. Each enabled port raises ``P_ready_o`` at the sixth core edge
-  after ``rst_ni`` rises. A write whose AW is held completes after the reset
-  (its W is held off until then), and a pending response is still delivered.
+  Every buffer is emptied and all core control state is cleared at once.
+  Every ``P_ready_o`` is low from the assertion of ``rst_ni``, so the
+  neighbours see their output towards this tile go down, drain the packets
+  that held VCs towards it and close the packets that this tile was sending
+  them. Flits presented during the reset are ignored. Each enabled port raises
+  ``P_ready_o`` at the sixth core edge after ``rst_ni`` rises.
+
+  In the configuration domain the tile coordinates and enables are kept. The
+  AXI readys fall at c2, and the error counters and port status are cleared
+  at the core edge after it. Transfers accepted up to c2 complete normally. A
+  counter read among them may or may not include an event of the core cycle in
+  which ``rst_ni`` fell, because that cycle's events come from logic that is
+  already clearing. A write whose AW is held completes after the reset (its W
+  is held off until then), and a pending response is still delivered.
 
 Configuration reset (``rst_cfg_ni``)
-  The tile coordinates return to (0, 0) and every enable to 0. Every
-  ``P_ready_o`` falls within two core edges and every output is down, so the
-  tile drains what it holds (each head drained counts as dropped) and closes
-  its cut packets, while the neighbours close theirs. Held AW and W and a
-  pending response are dropped without a B response, so the AXI master must
-  be reset with this domain. The counters are kept and the core is not reset.
+  The AXI readys and response valids fall at c2. At c3 the tile coordinates
+  return to (0, 0), every enable to 0, and held AW and W, a pending response
+  and a counter clear request are dropped without a B response, so the AXI
+  master must be reset with this domain.
+
+  The core is not reset and the counters are kept. It sees the enables fall
+  at c3 as an ordinary change: every ``P_ready_o`` falls at the next core
+  edge and every output is down, so the tile drains what it holds (each head
+  drained counts as dropped) and closes its cut packets, while the neighbours
+  close theirs.
 
 The pin-level timing after each reset is in the interface document, section
 Resets.
@@ -528,10 +588,13 @@ Modular Redundancy for Wide-Link, Low-Latency NoC Routers*, slides
   transient there looks like an upset of that net's source.
 * Outputs to the pins that travel as three copies are the raw replica flops
   (``raw_o``), one wire per replica.
-* One clock tree serves all replicas. Resets are per replica. Each domain has
-  three two-flop synchronizer chains, voted only after the last flop, with
-  one voter per replica's reset tree. ``test_mode_i[r]`` selects the raw pin
-  for replica *r*. Voting after the last stage keeps voters out of the
+* One clock tree serves all replicas. Resets are per replica. Each
+  synchronizer of Resets has three two-flop chains, voted only after the last
+  flop, with one voter per replica's reset tree, and chain *r* of a second
+  synchronizer samples replica *r* of the first. ``test_mode_i[r]`` selects
+  the raw pin for replica *r* at the first. The second has no bypass, since
+  its reset is synchronous and scan controls it through the chain flops.
+  Voting after the last stage keeps voters out of the
   metastability path, as in *Revisions to Conventional Clock Domain Crossing
   Methodologies in Triple Modular Redundant Circuits*, sections "LTMR And
   Metastability" and "DTMR And Metastability".
@@ -600,7 +663,8 @@ including the 8 macros, 7,716 registers and 291 clock gates, with
 381,312 um2 of standard cells. The review changes after the freeze (own
 decoders per replica, local test signal voters, the abort tail for
 uncorrectable words) bring it to 40,207 cells, 7,731 registers and
-408,598 um2 (run rtl-review).
+408,598 um2 (run rtl-review). The synchronous resets of Resets give 40,740
+cells, 7,770 registers and 405,207 um2 (run rtl-reset).
 
 
 Clocks and modes
@@ -656,7 +720,8 @@ them.
 Minimum input and output delays are 0. Paths between the two domains are
 timed as synchronous paths over one core period (12.42 ns after
 uncertainty), because the next capturing edge of the other clock is never
-further away.
+further away. Every flop at the start of such a path changes only on a clock
+edge, in reset too (see Resets).
 
 The internal budgets at the slow corner, with the space-grade derates, are
 the plan's estimates at ``NUM_VCS`` = 4 (4:1 VC arbitration, now 2:1). The
@@ -1139,8 +1204,10 @@ voter serve only that voter's bit.
 * Each ``scan_out_o`` pin is driven by its own buffer after the last flop.
 
 In ``shift`` every copy of ``scan_en_i`` and ``test_mode_i`` is 1. The clock
-gates are then open through their test enable, every replica's reset comes
-from its pin (which is held high), and the SRAMs are deselected. Both clocks
+gates are then open through their test enable, every asynchronous reset
+comes from its pin (which is held high), and the SRAMs are deselected. The
+synchronous resets follow the shifted chain flops, which shift ignores
+because they act only through the functional data inputs. Both clocks
 run at 40 ns. A scan shift simulation flushes every chain.
 
 
@@ -1245,15 +1312,20 @@ with ``+test=``, are:
      - self-addressed packets, one local VC alone, two VCs, one stream into
        the local output, core resets under sustained traffic
    * - ``core_reset``
-     - ``rst_ni`` pulsed during traffic, a flit and an AXI request in the
-       first cycle after the release, counters after the reset, the west
-       neighbour's core reset for ten cycles while the west input holds
+     - ``rst_ni`` pulsed during traffic, an AXI read that waits through it, a
+       flit and an AXI request in the first cycle after the release with the
+       edge at which the requests are accepted, counters after the reset, the
+       west neighbour's core reset for ten cycles while the west input holds
        about 60 of its flits behind a blocked output, and the router's own
        core reset for ten cycles while the east neighbour holds about 60 of
        its flits and returns their credits slowly
    * - ``cfg_reset``
-     - ``rst_cfg_ni`` pulsed at random flit positions, a flit and an AXI
-       request in the first cycle after the release
+     - ``rst_cfg_ni`` falling during traffic at 10, 30, 50, 70 and 90% of the
+       core period after a core edge, once where that edge is a ``cfg_clk``
+       edge and once where it is not, with ``P_ready_o`` and the AXI readys
+       checked at every core edge until they fall, the counters before and
+       after, and a flit and an AXI request in the first cycle after the
+       release with the edge at which the request is accepted
    * - ``enables``
      - enables toggled by AXI at random flit positions, a port held
        disabled, a neighbour that keeps its ready up, and one VC of the

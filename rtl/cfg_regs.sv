@@ -4,9 +4,9 @@ module cfg_regs
 (
   // CLOCK AND RESETS
   input  logic                        clk_i,
-  input  logic [2:0]                  rst_ni,
+  input  logic [2:0]                  rst_ni,             // synchronous to clk_i
   input  logic [2:0]                  test_en_i,
-  input  logic [2:0]                  core_rst_ni,        // core domain, holds off new transfers
+  input  logic [2:0]                  core_rst_ni,        // core readout reset, synchronous to clk_i
 
   // AXI4-LITE WRITE
   input  logic                        axi_awvalid_i,
@@ -99,7 +99,7 @@ module cfg_regs
   endfunction
 
   // REPLICA VIEWS
-  logic [2:0]              core_ready;
+  logic [2:0]              open_port;
   write_state_t [2:0]      write_state;
   write_state_t [2:0]      write_next;
   read_state_t [2:0]       read_state;
@@ -125,25 +125,14 @@ module cfg_regs
   logic [2:0]              config_write;
   logic [2:0]              clear_enable;
 
-  // CORE OUT OF RESET
-  // Cleared by either reset and set one edge after both are released. The core reset
-  // is released on a core edge, so its recovery path to this triplet is timed against cfg_clk.
-  tmr_reg #(.WIDTH(1)) u_core_ready (
-    .clk_i(clk_i),
-    .rst_ni(rst_ni & core_rst_ni),
-    .test_en_i(test_en_i),
-    .en_i(3'b111),
-    .d_i(3'b111),
-    .q_o(core_ready),
-    .raw_o(),
-    .mismatch_o()
-  );
-
   // HANDSHAKES
+  // Both resets come from flops on this clock, so the readys fall at the edge before the one at which
+  // the registers or the counters take their reset, and no transfer is accepted into logic in reset.
   for (genvar r = 0; r < 3; r++) begin : g_handshake
-    assign aw_ready[r] = core_ready[r] & ~write_state[r].address_held & ~write_state[r].response;
-    assign w_ready[r] = core_ready[r] & ~write_state[r].data_held & ~write_state[r].response;
-    assign ar_ready[r] = core_ready[r] & ~read_state[r].response;
+    assign open_port[r] = rst_ni[r] & core_rst_ni[r];
+    assign aw_ready[r] = open_port[r] & ~write_state[r].address_held & ~write_state[r].response;
+    assign w_ready[r] = open_port[r] & ~write_state[r].data_held & ~write_state[r].response;
+    assign ar_ready[r] = open_port[r] & ~read_state[r].response;
 
     assign aw_take[r] = axi_awvalid_i & aw_ready[r];
     assign w_take[r] = axi_wvalid_i & w_ready[r];
@@ -165,7 +154,7 @@ module cfg_regs
     assign read_next[r].error = ar_take[r] ? read_target[r] == TARGET_NONE : read_state[r].error;
   end
 
-  tmr_reg #(.WIDTH($bits(write_state_t))) u_write_state (
+  tmr_reg #(.WIDTH($bits(write_state_t)), .SYNC_RESET(1'b1)) u_write_state (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -176,7 +165,7 @@ module cfg_regs
     .mismatch_o()
   );
 
-  tmr_reg #(.WIDTH($bits(read_state_t))) u_read_state (
+  tmr_reg #(.WIDTH($bits(read_state_t)), .SYNC_RESET(1'b1)) u_read_state (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -189,7 +178,7 @@ module cfg_regs
 
   // HELD WRITE ADDRESS AND DATA
   // The address is kept decoded, as a register target.
-  tmr_reg #(.WIDTH(5), .GATED(1'b1)) u_write_target (
+  tmr_reg #(.WIDTH(5), .GATED(1'b1), .SYNC_RESET(1'b1)) u_write_target (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -200,7 +189,7 @@ module cfg_regs
     .mismatch_o()
   );
 
-  tmr_reg #(.WIDTH($bits(write_data_t)), .GATED(1'b1)) u_write_data (
+  tmr_reg #(.WIDTH($bits(write_data_t)), .GATED(1'b1), .SYNC_RESET(1'b1)) u_write_data (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -229,7 +218,7 @@ module cfg_regs
     assign port_enable_o[r] = config_state[r].enable;
   end
 
-  tmr_reg #(.WIDTH($bits(config_t)), .GATED(1'b1)) u_config (
+  tmr_reg #(.WIDTH($bits(config_t)), .GATED(1'b1), .SYNC_RESET(1'b1)) u_config (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -251,7 +240,7 @@ module cfg_regs
     assign clear_enable[r] = write_fire[r] | (|clear_state[r]);
   end
 
-  tmr_reg #(.WIDTH(NUM_COUNTERS), .GATED(1'b1)) u_clear (
+  tmr_reg #(.WIDTH(NUM_COUNTERS), .GATED(1'b1), .SYNC_RESET(1'b1)) u_clear (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -283,7 +272,7 @@ module cfg_regs
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni[0]) begin
+  always_ff @(posedge clk_i) begin
     if (!rst_ni[0]) begin
       read_data <= '0;
     end else if (ar_take[0]) begin
@@ -294,11 +283,11 @@ module cfg_regs
   // AXI OUTPUTS
   assign axi_awready_o = aw_ready[0];
   assign axi_wready_o = w_ready[0];
-  assign axi_bvalid_o = write_state[0].response;
+  assign axi_bvalid_o = rst_ni[0] & write_state[0].response;
   assign axi_bresp_o = write_state[0].error ? RESP_SLVERR : RESP_OKAY;
 
   assign axi_arready_o = ar_ready[0];
-  assign axi_rvalid_o = read_state[0].response;
+  assign axi_rvalid_o = rst_ni[0] & read_state[0].response;
   assign axi_rresp_o = read_state[0].error ? RESP_SLVERR : RESP_OKAY;
   assign axi_rdata_o = {16'h0000, read_data};
 

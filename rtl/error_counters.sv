@@ -3,7 +3,7 @@ module error_counters
   import router_pkg::*;
 (
   input  logic                      clk_i,
-  input  logic [2:0]                rst_ni,
+  input  logic [2:0]                rst_ni,           // readout reset, synchronous to clk_i
   input  logic [2:0]                test_en_i,
   input  logic [NUM_PORTS-1:0]      corrected_i,
   input  logic [NUM_PORTS-1:0]      uncorrectable_i,
@@ -25,7 +25,10 @@ module error_counters
   // EVENT REGISTERS
   // Events are registered before they are counted, which keeps the allocation loop and the
   // traversal decoders off the counter adders. A count lands one cycle after its event.
-  tmr_reg #(.WIDTH(NUM_PORTS)) u_dropped (
+  // A core reset clears the event sources at once and these registers only later, so a pulse that
+  // the reset cuts may be taken late in a cycle. It then has a full cycle to settle before it
+  // reaches a counter's clock gate.
+  tmr_reg #(.WIDTH(NUM_PORTS), .SYNC_RESET(1'b1)) u_dropped (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -38,7 +41,7 @@ module error_counters
 
   // The decoder pulses exist once, so every replica of their triplets takes the same pulse.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_decoded
-    tmr_reg #(.WIDTH(1)) u_corrected (
+    tmr_reg #(.WIDTH(1), .SYNC_RESET(1'b1)) u_corrected (
       .clk_i(clk_i),
       .rst_ni(rst_ni),
       .test_en_i(test_en_i),
@@ -49,7 +52,7 @@ module error_counters
       .mismatch_o()
     );
 
-    tmr_reg #(.WIDTH(1)) u_uncorrectable (
+    tmr_reg #(.WIDTH(1), .SYNC_RESET(1'b1)) u_uncorrectable (
       .clk_i(clk_i),
       .rst_ni(rst_ni),
       .test_en_i(test_en_i),
@@ -64,7 +67,7 @@ module error_counters
   // CLEAR EDGE
   // A clear request stays high for two core cycles because it is launched on cfg_clk.
   // Only the first of them clears, so an event in the second one is counted.
-  tmr_reg #(.WIDTH(NUM_COUNTERS), .GATED(1'b1)) u_clear_seen (
+  tmr_reg #(.WIDTH(NUM_COUNTERS), .GATED(1'b1), .SYNC_RESET(1'b1)) u_clear_seen (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
     .test_en_i(test_en_i),
@@ -98,7 +101,7 @@ module error_counters
       assign count_next[r] = clear_now[r][i] ? 16'h0000 : count[r] + 16'h0001;
     end
 
-    tmr_reg #(.WIDTH(16), .GATED(1'b1)) u_count (
+    tmr_reg #(.WIDTH(16), .GATED(1'b1), .SYNC_RESET(1'b1)) u_count (
       .clk_i(clk_i),
       .rst_ni(rst_ni),
       .test_en_i(test_en_i),

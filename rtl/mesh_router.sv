@@ -113,21 +113,44 @@ module mesh_router #(
   localparam int MESH_DEPTH = 256 / NUM_VCS;
 
   // RESETS
+  // Flops that the other domain reads take a reset that asserts and releases on a configuration
+  // edge, which is also a core edge, so their paths across stay timed. Each such reset samples its
+  // domain's clearing synchronizer, which holds even a short pulse for two edges.
   logic [2:0] core_rst_n;
   logic [2:0] cfg_rst_n;
+  logic [2:0] readout_rst_n;      // core counters and port status
+  logic [2:0] registers_rst_n;    // every configuration flop
 
   reset_sync u_reset_core (
     .clk_i(clk_i),
-    .rst_ni(rst_ni),
+    .rst_ni({3{rst_ni}}),
     .test_mode_i(test_mode_i),
     .rst_no(core_rst_n)
   );
 
+  reset_sync #(
+    .CLEAR(1'b0)
+  ) u_reset_readout (
+    .clk_i(clk_cfg_i),
+    .rst_ni(core_rst_n),
+    .test_mode_i(test_mode_i),
+    .rst_no(readout_rst_n)
+  );
+
   reset_sync u_reset_cfg (
     .clk_i(clk_cfg_i),
-    .rst_ni(rst_cfg_ni),
+    .rst_ni({3{rst_cfg_ni}}),
     .test_mode_i(test_mode_i),
     .rst_no(cfg_rst_n)
+  );
+
+  reset_sync #(
+    .CLEAR(1'b0)
+  ) u_reset_registers (
+    .clk_i(clk_cfg_i),
+    .rst_ni(cfg_rst_n),
+    .test_mode_i(test_mode_i),
+    .rst_no(registers_rst_n)
   );
 
   // SCAN
@@ -146,9 +169,9 @@ module mesh_router #(
 
   cfg_regs u_cfg_regs (
     .clk_i(clk_cfg_i),
-    .rst_ni(cfg_rst_n),
+    .rst_ni(registers_rst_n),
     .test_en_i(scan_en_i),
-    .core_rst_ni(core_rst_n),
+    .core_rst_ni(readout_rst_n),
     .axi_awvalid_i(axi_awvalid_i),
     .axi_awready_o(axi_awready_o),
     .axi_awaddr_i(axi_awaddr_i),
@@ -353,19 +376,31 @@ module mesh_router #(
   assign local_ready_o = ready_out[PORT_LOCAL];
 
   // PORT STATUS
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_status
-    tmr_voter #(
-      .WIDTH(1)
-    ) u_ready_vote (
-      .a_i(ready_out[p][0]),
-      .b_i(ready_out[p][1]),
-      .c_i(ready_out[p][2]),
-      .y_o(status_ready_out[p]),
-      .mismatch_o()
-    );
+  // The readys are cleared at once by a core reset, so the configuration port reads them through
+  // a register on the readout reset, one core cycle late.
+  logic [2:0][2*NUM_PORTS-1:0] status_next;
+  logic [2:0][2*NUM_PORTS-1:0] status;
 
-    assign status_ready_in[p] = ready_in[p][0];
+  for (genvar r = 0; r < 3; r++) begin : g_status
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+      assign status_next[r][p] = ready_own[p][r];
+      assign status_next[r][NUM_PORTS + p] = ready_in[p][r];
+    end
   end
+
+  tmr_reg #(.WIDTH(2 * NUM_PORTS), .SYNC_RESET(1'b1)) u_status (
+    .clk_i(clk_i),
+    .rst_ni(readout_rst_n),
+    .test_en_i(scan_en_i),
+    .en_i(3'b111),
+    .d_i(status_next),
+    .q_o(status),
+    .raw_o(),
+    .mismatch_o()
+  );
+
+  assign status_ready_out = status[0][NUM_PORTS-1:0];
+  assign status_ready_in = status[0][2*NUM_PORTS-1:NUM_PORTS];
 
   // ALLOCATION
   logic [NUM_PORTS-1:0][2:0]                              dropped;
@@ -561,7 +596,7 @@ module mesh_router #(
 
   error_counters u_error_counters (
     .clk_i(clk_i),
-    .rst_ni(core_rst_n),
+    .rst_ni(readout_rst_n),
     .test_en_i(scan_en_i),
     .corrected_i(corrected),
     .uncorrectable_i(uncorrectable),

@@ -28,3 +28,4 @@ pr3-ring-1931-r3,2026-12-20,final,1931,29.9,0.240,0.0,0.120,0,0,,data gate voter
 pr3-ring-1931-r4,2026-12-20,final,1931,29.9,0.238,0.0,0.124,0,0,623045,test inputs free in the routed repair; sign-off slack and electrical pass
 rtl-review,2026-12-20,synthesis,,,,,,,,408598,RTL change after the freeze for review cases S2 S4 S5; 40207 cells
 pr3-ring-1931-r5,2026-12-20,final,1931,29.8,0.257,0.0,0.096,0,0,621396,routed clock trees evened out; core skew 0.481 ns; insertion 4.558 ns
+rtl-reset,2026-12-20,synthesis,,,0.07,,,,,405207,synchronous resets for the flops that the other domain reads; 40740 cells

@@ -238,19 +238,17 @@ module mesh_router_tb;
   int ar_count = 0;
   int r_count = 0;
 
-  int cfg_edges_since_reset = 100;
+  // Reset pins at the last four configuration edges, the latest in bit 0. A pin seen low two or
+  // three edges back, or four for the configuration reset, holds every ready at 0.
+  logic [3:0] core_low_edges = '0;
+  logic [3:0] cfg_low_edges = '0;
 
   always @(posedge clk_cfg_i) begin
-    if (!rst_cfg_ni) cfg_edges_since_reset = 0;
-    else if (cfg_edges_since_reset < 100) cfg_edges_since_reset++;
     if (board.judging) begin
-      if ((!rst_ni || !rst_cfg_ni) && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
-        board.fail($sformatf("AXI ready during reset (core %b, configuration %b): aw %b w %b ar %b", rst_ni, rst_cfg_ni,
-                       axi_awready, axi_wready, axi_arready));
-      end
-      if (cfg_edges_since_reset <= 2 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)) begin
-        board.fail($sformatf("AXI ready at configuration edge %0d after the configuration reset, third edge at the earliest",
-                             cfg_edges_since_reset));
+      if ((core_low_edges[2:1] != '0 || cfg_low_edges[3:1] != '0) &&
+          (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        board.fail($sformatf("AXI ready during reset (core pin low %b, configuration pin low %b at the last edges): aw %b w %b ar %b",
+                             core_low_edges, cfg_low_edges, axi_awready, axi_wready, axi_arready));
       end
       if (axi_bvalid === 1'b1 && (aw_count == b_count || w_count == b_count)) begin
         board.fail("AXI write response without a write");
@@ -262,6 +260,8 @@ module mesh_router_tb;
       if (axi_arvalid && axi_arready === 1'b1) ar_count++;
       if (axi_rready && axi_rvalid === 1'b1) r_count++;
     end
+    core_low_edges = {core_low_edges[2:0], !rst_ni};
+    cfg_low_edges = {cfg_low_edges[2:0], !rst_cfg_ni};
   end
 
   // AXI MASTER
@@ -442,12 +442,13 @@ module mesh_router_tb;
   endtask
 
   // Both resets from the first nanosecond on, so that a netlist starting
-  // from any state sees an edge on them.
+  // from any state sees an edge on them. The configuration domain takes its
+  // reset at the second configuration edge, so judging starts after the third.
   task automatic power_on_reset();
     #1;
     rst_ni = 1'b0;
     rst_cfg_ni = 1'b0;
-    wait_cycles(2);
+    wait_cycles(6);
     board.judging = 1'b1;
     wait_cycles(4);
     rst_ni = 1'b1;
@@ -653,6 +654,7 @@ module mesh_router_tb;
     packet first [NUM_PORTS];
     logic [31:0] data;
     logic [1:0] response;
+    int accepted;
     int x;
     int y;
     @(negedge clk_i);
@@ -660,7 +662,8 @@ module mesh_router_tb;
     board.core_reset_begin(length);
     fork
       begin
-        // a read issued during the reset waits for its end
+        // a read issued once the readys have fallen waits for the end of the reset
+        wait_cycles(3);
         axi_read(ADDR_TILE, data, response);
         if (data !== {24'h0, board.model.tile_y[3:0], board.model.tile_x[3:0]} || response !== RESP_OKAY) begin
           board.fail($sformatf("TILE read %h (%b) across a core reset, expected the kept value", data, response));
@@ -678,6 +681,7 @@ module mesh_router_tb;
           board.rogue[p] = early[p];
         end
         fork
+          first_handshake(accepted);
           write_expect(ADDR_TILE, {24'h0, board.model.tile_y[3:0], board.model.tile_x[3:0]}, 4'hf, RESP_OKAY);
           begin
             // Flits in cycles a, a+4 and a+5, where edge a follows the release.
@@ -697,6 +701,11 @@ module mesh_router_tb;
             end
           end
         join
+        // after four cycles or more of reset the readys have fallen before the release
+        if (length >= 4 && accepted != 4) begin
+          board.fail($sformatf("AXI requests waiting through a core reset accepted at configuration edge %0d, expected 4",
+                               accepted));
+        end
       end
     join
   endtask
@@ -975,55 +984,134 @@ module mesh_router_tb;
     final_checks();
   endtask
 
-  // Configuration reset alone, pulsed at random flit positions.
-  task automatic test_cfg_reset();
+  // Edge count of the first AW, W or AR handshake after the call, counted in configuration edges.
+  task automatic first_handshake(output int handshake_edge);
+    bit taken;
+    handshake_edge = 0;
+    taken = 1'b0;
+    while (!taken && handshake_edge < AXI_TIMEOUT) begin
+      @(posedge clk_cfg_i);
+      handshake_edge++;
+      taken = (axi_awvalid && axi_awready === 1'b1) || (axi_wvalid && axi_wready === 1'b1) ||
+              (axi_arvalid && axi_arready === 1'b1);
+    end
+  endtask
+
+  // Configuration reset alone in mid-traffic, falling at the given share of the core period after a
+  // core edge that is a configuration edge too, or after one between configuration edges. Every
+  // port stays up through the third configuration edge after the fall and its ready_o falls at the
+  // next core edge. The AXI readys are 0 after the second, the counters are kept, and an access
+  // made in the first cycle after the release is accepted at the fifth configuration edge.
+  task automatic cfg_reset_case(int percent, bit between, int round);
     packet early [NUM_PORTS];
+    logic [31:0] counted [NUM_PORTS][3];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit [4:0] up;
+    int fall_edge;
+    int axi_edge;
+    int accepted;
     int x;
     int y;
-    watchdog_cycles = 9000;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 3; k++) axi_read(counter_address(p, k), counted[p][k], response);
+    end
+    wait_cycles($urandom_range(40, 10));
+
+    // fall
+    do begin
+      @(posedge clk_i);
+      #(period_ns * percent / 100.0);
+    end while (clk_cfg_i !== !between);
+    for (int p = 0; p < NUM_PORTS; p++) up[p] = ready_out[p] === 3'b111;
+    if (up != 5'b11111) board.fail($sformatf("configuration reset case: ports %b up before the reset", up));
+    rst_cfg_ni = 1'b0;
+    board.disturb_all(40);
+
+    // Pins after core edge k from the fall, seen at mid-cycle so that a netlist with cell delays has
+    // settled. The third configuration edge is k = 5 between, else 6.
+    fall_edge = between ? 6 : 7;
+    axi_edge = fall_edge - 3;
+    for (int k = 1; k <= fall_edge; k++) begin
+      @(posedge clk_i);
+      @(negedge clk_i);
+      if (k == fall_edge - 1) begin
+        board.configuration_reset();
+        for (int p = 0; p < NUM_PORTS; p++) board.disabled_since[p] = board.cycle;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (up[p] && ready_out[p] !== (k < fall_edge ? 3'b111 : 3'b000)) begin
+          board.fail($sformatf("%s_ready_o is %b at core edge %0d after a configuration reset at %0d%%%s, expected %s",
+                               port_name(p), ready_out[p], k, percent, between ? " between configuration edges" : "",
+                               k < fall_edge ? "up" : "down"));
+        end
+      end
+      if ({axi_awready, axi_wready, axi_arready} !== (k < axi_edge ? 3'b111 : 3'b000)) begin
+        board.fail($sformatf("AXI readys aw %b w %b ar %b at core edge %0d after a configuration reset at %0d%%%s",
+                             axi_awready, axi_wready, axi_arready, k, percent,
+                             between ? " between configuration edges" : ""));
+      end
+    end
+    wait_cycles($urandom_range(3, 0) * 2);
+    @(negedge clk_i);
+    rst_cfg_ni = 1'b1;
+    board.disturb_all(40);
+
+    // a flit and an AXI request in the first cycle after the release
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      board.destination(board.permutation(p), x, y);
+      early[p] = board.make_packet(p, 0, x, y, 1);
+      board.rogue[p] = early[p];
+    end
+    fork
+      first_handshake(accepted);
+      if (round % 2 == 0) read_expect(ADDR_PORT_ENABLE, 32'h0, RESP_OKAY);
+      else begin
+        write_expect(ADDR_TILE, 32'h11, 4'hf, RESP_OKAY, round % 3);
+        board.tile_written(1, 1);
+      end
+    join
+    if (accepted != 5) begin
+      board.fail($sformatf("AXI request after a configuration reset accepted at configuration edge %0d, expected 5",
+                           accepted));
+    end
+    wait_cycles(6);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (board.dut_ready[p]) board.fail($sformatf("%s_ready_o high after configuration reset", port_name(p)));
+      if (early[p].accepted != 0) board.fail($sformatf("%s input accepted a flit after configuration reset", port_name(p)));
+    end
+    read_expect(ADDR_TILE, (round % 2 == 0) ? 32'h0 : 32'h11, RESP_OKAY);
+    read_expect(ADDR_PORT_STATUS, 32'h1f00, RESP_OKAY);
+
+    // counters go on from their values before the reset
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        axi_read(counter_address(p, k), data, response);
+        if (response !== RESP_OKAY || data[15:0] < counted[p][k][15:0]) begin
+          board.fail($sformatf("%s counter %0d reads %0d (%b) after a configuration reset, %0d before", port_name(p), k,
+                               data[15:0], response, counted[p][k][15:0]));
+        end
+      end
+    end
+
+    set_tile(1, 1);
+    set_enable(5'b11111);
+    wait_ready(5'b11111);
+  endtask
+
+  // Configuration reset alone at five phases of the core period, on both configuration phases.
+  task automatic test_cfg_reset();
+    bit done;
+    watchdog_cycles = 12000;
     start_up(1, 1);
     board.ready_delay[WEST] = 1;
+    done = 1'b0;
     fork
-      feed(1400, 5'b11111, 5'b11111, 8, 3);
+      while (!done) feed(20, 5'b11111, 5'b11111, 8, 3);
       begin
-        for (int round = 0; round < 4; round++) begin
-          wait_cycles($urandom_range(160, 40));
-          @(negedge clk_i);
-          rst_cfg_ni = 1'b0;
-          board.disturb_all(40);
-          board.configuration_reset();
-          for (int p = 0; p < NUM_PORTS; p++) board.disabled_since[p] = board.cycle;
-          wait_cycles(3);
-          for (int p = 0; p < NUM_PORTS; p++) begin
-            if (board.dut_ready[p]) board.fail($sformatf("%s_ready_o high two edges into a configuration reset", port_name(p)));
-          end
-          wait_cycles($urandom_range(3, 0) * 2);
-          rst_cfg_ni = 1'b1;
-          board.disturb_all(40);
-
-          // a flit and an AXI request in the first cycle after the release
-          for (int p = 0; p < NUM_PORTS; p++) begin
-            board.destination(board.permutation(p), x, y);
-            early[p] = board.make_packet(p, 0, x, y, 1);
-            board.rogue[p] = early[p];
-          end
-          if (round % 2 == 0) read_expect(ADDR_PORT_ENABLE, 32'h0, RESP_OKAY);
-          else begin
-            write_expect(ADDR_TILE, 32'h11, 4'hf, RESP_OKAY, round % 3);
-            board.tile_written(1, 1);
-          end
-          wait_cycles(6);
-          for (int p = 0; p < NUM_PORTS; p++) begin
-            if (board.dut_ready[p]) board.fail($sformatf("%s_ready_o high after configuration reset", port_name(p)));
-            if (early[p].accepted != 0) board.fail($sformatf("%s input accepted a flit after configuration reset", port_name(p)));
-          end
-          read_expect(ADDR_TILE, (round % 2 == 0) ? 32'h0 : 32'h11, RESP_OKAY);
-          read_expect(ADDR_PORT_STATUS, 32'h1f00, RESP_OKAY);
-          wait_cycles($urandom_range(30, 5));
-          set_tile(1, 1);
-          set_enable(5'b11111);
-          wait_ready(5'b11111);
-        end
+        for (int round = 0; round < 10; round++) cfg_reset_case(10 + 20 * (round % 5), round >= 5, round);
+        done = 1'b1;
       end
     join
     final_checks();
