@@ -256,8 +256,11 @@ and the flow gate in CI, and the sign-off checks.
        round robin without needing an output, so one flit leaves an input
        per cycle, granted or drained. No change.
      - ``enables`` drains west VC 0 for a neighbour whose ready is low while
-       VC 1 streams east for 400 cycles, and checks credits returned against
-       flits sent per VC. Passed before and after.
+       VC 1 streams east from a backlog of its own, checks credits returned
+       against flits sent per VC, and checks that the credits alternate
+       between the VCs while both hold 8 flits or more. Passed before and
+       after. A copy whose VC pointer advances on grants only fails it
+       ("west VC 0 popped twice running while VC 1 held 102 flits").
    * - S4
      - One header decoder per input fed all three replicas' route compute
        and tag flops. A transient in it before edge 2 turns a tail into a

@@ -22,10 +22,11 @@ Triplicated signals
 
 A 3-bit triplicated signal carries copy *r* in bit *r*. A triplicated VC
 number carries copy *r* in bits ``[r*VCW +: VCW]``. The tile drives each copy
-from its own replica flop, so the copies are equal except after an upset,
-which the next edge repairs. The tile reads a triplicated input by a bitwise
-majority of the three copies, taken after its input register. A sender should
-drive all three copies equal.
+from its own replica flop. From reset on, the three copies of an output are
+equal in every cycle, whether its valid or credit is high or not, unless an
+upset hits the tile, and the next edge repairs such a difference. The tile
+reads a triplicated input by a bitwise majority of the three copies, taken
+after its input register. A sender should drive all three copies equal.
 
 Clocks, resets and test
 -----------------------
@@ -252,8 +253,11 @@ Transfers
   ``P_ready_i`` falls in cycle *n*, the tile may still send a flit in cycle
   *n+1*, and sends nothing on P from cycle *n+2* until output P is up again
   (see Readiness). A flit granted before the fall but not yet in the output
-  register is dropped there. A receiver whose ready is low ignores the late
-  flit, and the packet it belongs to is closed by an abort tail.
+  register is dropped there. That is the one flit granted at edge *n+1*,
+  whose credit is on its input's ``P_in_credit_o`` in cycle *n+1*. Any other
+  flit that returns a credit is on the output pins in the cycle after that
+  credit, unless it is drained. A receiver whose ready is low ignores the
+  late flit, and the packet it belongs to is closed by an abort tail.
 * One credit returns in each cycle in which the majority of ``P_in_credit_o``
   is 1, for the VC on ``P_in_credit_vc_o``. At most one credit per cycle
   returns on a link.
@@ -450,6 +454,12 @@ Let F be the edge that raises ``axi_bvalid_o`` of a write.
   is lost, and every count that lands from F + 25.6 ns on is kept. Each
   accepted write clears exactly once. A read whose AR handshake is at or
   before F returns the count before the clear.
+* A corrected or uncorrectable word counts at the ``clk_i`` edge that ends
+  its cycle on ``P_out_flit_o``, or the cycle it would have had there if it
+  was dropped at the output register. A word counted in DROPPED counts at the
+  edge that ends the cycle of its credit on ``P_in_credit_o``. A clear
+  therefore loses the count of a word seen in the ``clk_i`` cycle that starts
+  at F and keeps the count of one seen in the next cycle.
 * A counter read returns the value as it stood at the AR handshake edge. A
   PORT_STATUS read returns the value one ``clk_i`` cycle older, because the
   status passes a register in the core domain.
@@ -581,7 +591,9 @@ Where requests meet
    * - A flit granted to P and a fall of ``P_ready_i`` before it reaches the
        output register
      - The flit is dropped at the output register, and its credit is
-       restored by the full depth.
+       restored by the full depth. It passed the traversal decoder, so it
+       still counts in CORRECTED or UNCORRECTABLE of its input. If it is a
+       head, its packet is drained and not counted in DROPPED.
    * - Body or tail at an idle input VC
      - A readable one (clean or corrected) is discarded and counted in
        DROPPED, and no output VC is touched.

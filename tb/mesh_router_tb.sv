@@ -264,6 +264,15 @@ module mesh_router_tb;
     cfg_low_edges = {cfg_low_edges[2:0], !rst_cfg_ni};
   end
 
+  // Core edge that raised axi_bvalid_o last, sampled between edges.
+  longint response_edge = 0;
+  logic   bvalid_before = 1'b0;
+
+  always @(negedge clk_i) begin
+    if (axi_bvalid === 1'b1 && bvalid_before !== 1'b1) response_edge = board.cycle;
+    bvalid_before = axi_bvalid;
+  end
+
   // AXI MASTER
   // The channels are driven from clocked processes, so a request from a test
   // shows on the pins from the next configuration edge on.
@@ -518,12 +527,10 @@ module mesh_router_tb;
     end
   endtask
 
-  // Events from the start of the write until shortly after its response may
-  // or may not survive the clear.
   task automatic clear_counter(int port, int kind, logic [3:0] strobe = 4'hf, int order = 0);
-    board.clear_counter(port, kind, board.cycle, board.cycle + 1000);
+    board.clear_begin(port, kind);
     write_expect(counter_address(port, kind), 32'hffff_ffff, strobe, RESP_OKAY, order);
-    board.clear_end[port][kind] = board.cycle + 4;
+    board.clear_done(port, kind, response_edge);
   endtask
 
   task automatic clear_counters();
@@ -1204,6 +1211,25 @@ module mesh_router_tb;
     if (blocked) expect_whole(blocker, $sformatf("%s, blocker", where));
   endtask
 
+  // Every flit from west to east carries a single error when the east neighbour drops its ready
+  // in mid-stream. The flit granted in the cycle before the router sees the fall is dropped at the
+  // output register after the traversal decoder counted it, and the rest of its packet drains
+  // uncounted, so the corrected counter holds the flits that left and that one.
+  task automatic dropped_word_case();
+    packet pkt;
+    clear_counter(WEST, COUNT_CORRECTED);
+    for (int k = 0; k < 12; k++) begin
+      pkt = board.send_packet(WEST, k % NUM_VCS, EAST, 8);
+      for (int j = 0; j < 8; j++) board.inject(pkt, j, ERROR_SINGLE);
+    end
+    wait_cycles(30);
+    board.own_ready_request[EAST] = 1'b0;
+    wait_cycles(20);
+    board.own_ready_request[EAST] = 1'b1;
+    settle();
+    check_counters();
+  endtask
+
   // Single and double errors in heads, bodies and tails.
   task automatic test_errors();
     packet pkt;
@@ -1308,6 +1334,7 @@ module mesh_router_tb;
     check_counters();
     clear_counters();
     check_counters();
+    dropped_word_case();
     final_checks();
   endtask
 
@@ -1404,18 +1431,25 @@ module mesh_router_tb;
   endtask
 
   // West VC 0 holds a backlog of packets for north behind a blocker at zero credit when the north
-  // neighbour drops its ready. The blocker is then drained to its tail and every west VC 0 head
-  // for north is drained, while west VC 1 streams to east. The input pops one flit per cycle for
-  // drains and grants alike, so both VCs must keep moving, every drained head counts once, and
-  // each VC must get back exactly the credits of its flits.
+  // neighbour drops its ready, and west VC 1 one for east behind another blocker. The north blocker
+  // is then drained to its tail and every west VC 0 head for north is drained, while west VC 1
+  // streams to east. The input pops one flit per cycle for drains and grants alike, taking turns
+  // between its VCs, so once both VCs move their credits must alternate while both hold a backlog.
+  // Every drained head counts once, and each VC must get back exactly the credits of its flits.
   task automatic drain_beside_stream_case();
+    localparam int BACKLOG = 8;               // more than the flits on their way to staging
     packet blocker;
+    packet east_blocker;
     packet drained [$];
     packet streamed [$];
     longint accepted_before [NUM_VCS];
     longint returned_before [NUM_VCS];
     longint accepted [NUM_VCS];
     longint returned [NUM_VCS];
+    longint seen [NUM_VCS];
+    bit moving [NUM_VCS];
+    int last_vc;
+    int popped_vc;
     int waited;
     clear_counter(WEST, COUNT_DROPPED);
     for (int v = 0; v < NUM_VCS; v++) begin
@@ -1423,19 +1457,50 @@ module mesh_router_tb;
       returned_before[v] = board.credits_returned[WEST][v];
     end
 
-    // backlog on west VC 0 behind the blocker
+    // backlogs on west VC 0 behind the north blocker and on west VC 1 behind the east one
     board.rx_stall[NORTH] = 1'b1;
+    board.rx_stall[EAST] = 1'b1;
     blocker = board.send_packet(SOUTH, 0, NORTH, MESH_DEPTH + 8);
-    for (waited = 0; waited < 400 && board.occupancy[NORTH][0] < MESH_DEPTH; waited++) @(negedge clk_i);
-    for (int k = 0; k < 12; k++) drained.push_back(board.send_packet(WEST, 0, NORTH, 8));
-    for (waited = 0; waited < 200 && board.pop_packet[WEST][0].size() < 96; waited++) @(negedge clk_i);
+    east_blocker = board.send_packet(NORTH, 1, EAST, MESH_DEPTH + 8);
+    for (waited = 0; waited < 400 && (board.occupancy[NORTH][0] < MESH_DEPTH || board.occupancy[EAST][1] < MESH_DEPTH);
+         waited++) begin
+      @(negedge clk_i);
+    end
+    for (int k = 0; k < 12; k++) begin
+      drained.push_back(board.send_packet(WEST, 0, NORTH, 8));
+      streamed.push_back(board.send_packet(WEST, 1, EAST, 8));
+    end
+    for (waited = 0; waited < 400 && (board.pop_packet[WEST][0].size() < 96 || board.pop_packet[WEST][1].size() < 96);
+         waited++) begin
+      @(negedge clk_i);
+    end
 
     // north goes down, VC 0 drains and VC 1 streams
     board.own_ready_request[NORTH] = 1'b0;
     board.rx_stall[NORTH] = 1'b0;
+    board.rx_stall[EAST] = 1'b0;
     for (int v = 0; v < NUM_VCS; v++) returned[v] = board.credits_returned[WEST][v];
+    seen = returned;
+    moving = '{default: 1'b0};
+    last_vc = -1;
     for (int t = 0; t < 400; t++) begin
       @(negedge clk_i);
+      popped_vc = -1;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (board.credits_returned[WEST][v] != seen[v]) popped_vc = v;
+        seen[v] = board.credits_returned[WEST][v];
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (popped_vc >= 0 && popped_vc == last_vc && v != popped_vc && moving[v]
+            && board.pop_packet[WEST][v].size() >= BACKLOG) begin
+          board.fail($sformatf("drain beside a stream: west VC %0d popped twice running while VC %0d held %0d flits",
+                               popped_vc, v, board.pop_packet[WEST][v].size()));
+        end
+      end
+      if (popped_vc >= 0) begin
+        last_vc = popped_vc;
+        moving[popped_vc] = 1'b1;
+      end
       if (board.queued_flits_vc(WEST, 0) < 16) drained.push_back(board.send_packet(WEST, 0, NORTH, $urandom_range(8, 1)));
       if (board.queued_flits_vc(WEST, 1) < 16) streamed.push_back(board.send_packet(WEST, 1, EAST, $urandom_range(8, 1)));
       if (t == 200) begin
@@ -1465,6 +1530,7 @@ module mesh_router_tb;
       end
     end
     foreach (streamed[i]) expect_whole(streamed[i], "drain beside a stream, packet to east");
+    expect_whole(east_blocker, "drain beside a stream, blocker at east");
     read_expect(counter_address(WEST, COUNT_DROPPED), drained.size(), RESP_OKAY);
     board.own_ready_request[NORTH] = 1'b1;
     wait_ready(5'b11111);

@@ -150,6 +150,10 @@ package router_model;
     bit          vanished;      // lost in a core reset
     bit          drained;       // discarded at its input
     bit          cut_seen;      // abort tail seen in place of its uncorrectable flit
+    bit          head_dropped;  // head granted, then dropped at the output register
+    bit          ended;         // last flit through its output VC left or went missing
+    int          held_port;     // output whose VC its head took, -1 before
+    longint      drain_pop;     // first pop that drains it at its input, -1 while forwarded
     longint      head_accept_cycle;
     longint      tail_accept_cycle;
     longint      last_accept_cycle;
@@ -162,6 +166,8 @@ package router_model;
       this.vc = vc;
       fate = FATE_DELIVER;
       out_port = -1;
+      held_port = -1;
+      drain_pop = -1;
       tile_index = 0;
       head_accept_cycle = -1;
       tail_accept_cycle = -1;

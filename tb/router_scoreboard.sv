@@ -90,6 +90,9 @@ package router_scoreboard;
     packet    head_order [NUM_PORTS][NUM_VCS][$];  // accepted heads per input VC, oldest first
     longint   clear_start [NUM_PORTS][3];
     longint   clear_end [NUM_PORTS][3];
+    bit       clear_pending [NUM_PORTS][3];      // AXI clear issued, its response edge not yet seen
+    longint   clear_edge [NUM_PORTS][3];         // core edge that raised bvalid of the last AXI clear
+    longint   pending_events [NUM_PORTS][3][$];
     longint   open_until [NUM_PORTS];
     longint   close_events [NUM_PORTS][$];
     bit       vc_rule_known [NUM_PORTS];
@@ -131,6 +134,16 @@ package router_scoreboard;
     longint flits_accepted_vc [NUM_PORTS][NUM_VCS];
     longint credits_returned [NUM_PORTS][NUM_VCS];
 
+    // DEPARTURES
+    // A popped flit is on its output pins in the cycle after its credit, unless it was drained or
+    // dropped at the output register.
+    packet  departing [NUM_PORTS];               // flit whose credit was seen at the last edge
+    int     departing_index [NUM_PORTS];
+    longint departing_cycle [NUM_PORTS];
+    bit     departed [NUM_PORTS];
+    packet  holders [NUM_PORTS][$];              // forwarded packets holding an output VC, by output
+    bit     own_ready_after [NUM_PORTS][4];      // own ready as driven at the end of each cycle, modulo 4
+
     // RECEIVERS
     int     occupancy [NUM_PORTS][NUM_VCS];
     packet  rx_packet [NUM_PORTS][NUM_VCS];
@@ -170,6 +183,8 @@ package router_scoreboard;
         for (int k = 0; k < 3; k++) begin
           clear_start[p][k] = -100;
           clear_end[p][k] = -100;
+          clear_pending[p][k] = 1'b0;
+          clear_edge[p][k] = -100;
         end
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -182,6 +197,9 @@ package router_scoreboard;
         sent_packet[p] = null;
         sent_index[p] = 0;
         accepted_vc[p] = -1;
+        departing[p] = null;
+        departed[p] = 1'b0;
+        for (int h = 0; h < 4; h++) own_ready_after[p][h] = 1'b1;
         sent_rogue[p] = 1'b0;
         rogue[p] = null;
         flits_accepted[p] = 0;
@@ -222,12 +240,33 @@ package router_scoreboard;
       end
     endfunction
 
-    // Counts an event at the router's cycle when; events inside a clear's
-    // window may or may not survive it.
+    // Counts an event whose count lands at edge when + 1. An AXI clear takes every count that lands
+    // up to the core edge after its response edge F, so only events with when > F survive it. Events
+    // inside a core reset's window may or may not survive the reset.
     function void count_event(int port, int kind, longint when);
+      if (clear_pending[port][kind]) begin
+        pending_events[port][kind] = {pending_events[port][kind], when};
+        return;
+      end
+      if (when <= clear_edge[port][kind]) return;
       if (when < clear_start[port][kind] - 2) return;
       if (when <= clear_end[port][kind] + 2) model.add_spread(port, kind);
       else model.add(port, kind);
+    endfunction
+
+    function void clear_begin(int port, int kind);
+      model.clear(port, kind);
+      clear_pending[port][kind] = 1'b1;
+      pending_events[port][kind] = {};
+    endfunction
+
+    function void clear_done(int port, int kind, longint response_edge);
+      longint held [$];
+      held = pending_events[port][kind];
+      pending_events[port][kind] = {};
+      clear_pending[port][kind] = 1'b0;
+      clear_edge[port][kind] = response_edge;
+      foreach (held[i]) count_event(port, kind, held[i]);
     endfunction
 
     function void clear_counter(int port, int kind, longint from, longint to);
@@ -355,9 +394,10 @@ package router_scoreboard;
     endfunction
 
     // PIN CHECKS
-    // A pulse on one copy of a test signal may upset that replica's flops in a scan netlist, and
-    // the replica's pin copy may then differ for a few cycles while the other two agree, which is
-    // what the receiver's vote allows. Everywhere else all three copies must agree.
+    // Every copy comes from its own replica flop, so all three agree in every cycle after reset,
+    // valid or not, and a fault in one replica's logic shows here although the receiver's vote
+    // hides it. A pulse on one copy of a test signal may upset that replica's flops in a scan
+    // netlist, and that copy alone may then differ for a few cycles.
     function bit pin_copies_agree(logic [2:0] copies);
       logic [2:0] others;
       if (test_upset_copy < 0 || cycle > test_upset_until) return copies_agree(copies);
@@ -379,13 +419,11 @@ package router_scoreboard;
         if (!pin_copies_agree(ready_out[p])) fail($sformatf("%s_ready_o copies disagree: %b", port_name(p), ready_out[p]));
         if (!pin_copies_agree(out_valid[p])) fail($sformatf("%s_out_valid_o copies disagree: %b", port_name(p), out_valid[p]));
         if (!pin_copies_agree(in_credit[p])) fail($sformatf("%s_in_credit_o copies disagree: %b", port_name(p), in_credit[p]));
-        if (vote(out_valid[p]) === 1'b1 && !pin_vc_copies_agree(out_vc[p])) begin
-          fail($sformatf("%s_out_vc_o copies disagree: %b", port_name(p), out_vc[p]));
-        end
+        if (!pin_vc_copies_agree(out_vc[p])) fail($sformatf("%s_out_vc_o copies disagree: %b", port_name(p), out_vc[p]));
         if (out_valid[p] === 3'b111 && $isunknown(out_flit[p])) begin
           fail($sformatf("%s_out_flit_o unknown while valid", port_name(p)));
         end
-        if (vote(in_credit[p]) === 1'b1 && !pin_vc_copies_agree(in_credit_vc[p])) begin
+        if (!pin_vc_copies_agree(in_credit_vc[p])) begin
           fail($sformatf("%s_in_credit_vc_o copies disagree: %b", port_name(p), in_credit_vc[p]));
         end
         if (!reset_n && ready_out[p] !== 3'b000) begin
@@ -474,6 +512,10 @@ package router_scoreboard;
       else pop_index[port][vc] = pop_index[port][vc][1:$];
       pkt.popped++;
       credits_returned[port][vc]++;
+      departing[port] = pkt;
+      departing_index[port] = index;
+      departing_cycle[port] = cycle;
+      departed[port] = 1'b0;
       if (index == 0 || pkt.stray || index == pkt.cut_index()) begin
         resolve_packet.push_back(pkt);
         resolve_index.push_back(index);
@@ -511,8 +553,6 @@ package router_scoreboard;
           if (pkt.fate == FATE_DELIVER) begin
             fail($sformatf("packet %0d from %s VC %0d: no abort tail at %s in place of its uncorrectable flit %0d",
                            pkt.id, port_name(pkt.source), pkt.vc, port_name(pkt.out_port), index));
-          end else if (pkt.fate == FATE_OPEN) begin
-            model.add_spread(pkt.source, COUNT_UNCORRECTABLE);
           end
         end else if (pkt.observed == 0 && !pkt.vanished) begin
           pkt.drained = 1'b1;
@@ -520,7 +560,7 @@ package router_scoreboard;
             fail($sformatf("packet %0d from %s VC %0d drained, expected at %s", pkt.id, port_name(pkt.source),
                            pkt.vc, port_name(pkt.out_port)));
           end
-          count_event(pkt.source, COUNT_DROPPED, when);
+          if (!pkt.head_dropped) count_event(pkt.source, COUNT_DROPPED, when);
         end
       end
     endfunction
@@ -624,6 +664,8 @@ package router_scoreboard;
           pop_rogue[p][v] = {};
           rogue_debt[p][v] = 0;
         end
+        departing[p] = null;
+        holders[p] = {};
       end
       vanish_live();
       for (int p = 0; p < NUM_PORTS; p++) for (int k = 0; k < 3; k++) clear_counter(p, k, cycle, cycle + length + 4);
@@ -683,10 +725,10 @@ package router_scoreboard;
                          cycle - own_ready_fall[port]));
         end
         if (word == abort_flit()) begin
-          if (take_cut(rx_packet[port][vc])) rx_packet[port][vc] = null;
-          else void'(take_cut(closing_packet[port][vc]));
+          if (take_cut(rx_packet[port][vc], port)) rx_packet[port][vc] = null;
+          else void'(take_cut(closing_packet[port][vc], port));
         end else begin
-          void'(count_word(word, 1'b0));
+          void'(count_word(word, 1'b0, port));
         end
         return;
       end
@@ -700,7 +742,7 @@ package router_scoreboard;
     endfunction
 
     // Counts a forwarded word against its input port.
-    function packet count_word(logic [63:0] word, bit quiet);
+    function packet count_word(logic [63:0] word, bit quiet, int port);
       packet pkt;
       int index;
       logic [63:0] fixed;
@@ -712,18 +754,106 @@ package router_scoreboard;
       end
       pkt = packets[flit_id(fixed[55:0])];
       if (index >= pkt.length) return pkt;
+      depart(pkt, index, port);
       if (pkt.error[index] == ERROR_SINGLE) count_event(pkt.source, COUNT_CORRECTED, cycle - 1);
       return pkt;
     endfunction
 
     // An abort tail that stands for the packet's uncorrectable flit, which the traversal decoder
     // counts as it passes.
-    function bit take_cut(packet pkt);
+    function bit take_cut(packet pkt, int port);
       if (pkt == null || pkt.cut_seen) return 1'b0;
       if (pkt.cut_index() != pkt.observed || pkt.accepted <= pkt.observed) return 1'b0;
+      depart(pkt, pkt.cut_index(), port);
       pkt.cut_seen = 1'b1;
       count_event(pkt.source, COUNT_UNCORRECTABLE, cycle - 1);
       return 1'b1;
+    endfunction
+
+    // DEPARTURES
+    // A flit seen at an output must be the one whose credit its input returned at the edge before.
+    function void depart(packet pkt, int index, int port);
+      if (departing[pkt.source] != pkt || departing_index[pkt.source] != index || departed[pkt.source]) begin
+        fail($sformatf("packet %0d flit %0d left at %s without its credit at the edge before", pkt.id, index,
+                       port_name(port)));
+        return;
+      end
+      departed[pkt.source] = 1'b1;
+      if (pkt.drain_pop >= 0 && departing_cycle[pkt.source] - 1 >= pkt.drain_pop) begin
+        fail($sformatf("packet %0d flit %0d left at %s after its packet began to drain", pkt.id, index,
+                       port_name(port)));
+      end
+      if (index == 0 && pkt.held_port < 0) begin
+        pkt.held_port = port;
+        holders[port] = {holders[port], pkt};
+      end
+      if (index == pkt.last_index()) pkt.ended = 1'b1;
+    endfunction
+
+    // Output whose neighbour's ready fell exactly when this flit was granted, or -1. The flit
+    // granted in the cycle before the router's link register sees the fall is dropped at the
+    // output register. Its grant needed the output up, which ready_o in that cycle and in the next
+    // (after a disable) shows.
+    function int dropped_at(packet pkt, int index);
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (index == 0 ? (!route_allowed(pkt, o) || (o == pkt.source && o != LOCAL)) : (o != pkt.held_port)) continue;
+        if (own_ready_fall[o] == cycle - 3 && ready_history[o][0] && ready_history[o][1]) return o;
+      end
+      return -1;
+    endfunction
+
+    // A popped flit that did not leave was either drained at its input or, as the one flit granted
+    // before its output saw the neighbour's ready fall, dropped at the output register. Only the
+    // dropped flit passed the traversal decoder, so only it counts as corrected or uncorrectable.
+    // A packet that holds an output VC drains only after its output was down, so any other missing
+    // flit is lost.
+    function void check_departure(int port);
+      packet pkt;
+      int index;
+      int out;
+      longint popped_at;
+      pkt = departing[port];
+      index = departing_index[port];
+      popped_at = departing_cycle[port] - 1;
+      departing[port] = null;
+      if (pkt == null || departed[port] || pkt.vanished || pkt.stray) return;
+      if (pkt.cut_index() == 0 || (pkt.cut_index() > 0 && index > pkt.cut_index())) return;
+      if (index == pkt.last_index()) pkt.ended = 1'b1;
+      if (pkt.drain_pop >= 0 && popped_at >= pkt.drain_pop) return;
+      out = dropped_at(pkt, index);
+      if (out >= 0) begin
+        if (pkt.error[index] == ERROR_SINGLE) count_event(pkt.source, COUNT_CORRECTED, cycle - 1);
+        if (index == pkt.cut_index()) count_event(pkt.source, COUNT_UNCORRECTABLE, cycle - 1);
+        if (index == 0) begin
+          pkt.head_dropped = 1'b1;
+          pkt.held_port = out;
+          holders[out] = {holders[out], pkt};
+        end
+        return;
+      end
+      if (index == 0 && pkt.held_port < 0) begin
+        pkt.drain_pop = popped_at;
+        return;
+      end
+      fail($sformatf("packet %0d flit %0d from %s VC %0d was popped and lost: output %s was up and the packet not draining",
+                     pkt.id, index, port_name(pkt.source), pkt.vc, port_name(pkt.held_port)));
+      pkt.drain_pop = popped_at;
+    endfunction
+
+    // Output o was up in the cycle that ended at the last edge if the router's link register held
+    // the neighbour's ready (driven two edges before) and ready_o was high in that cycle and after
+    // it. A packet that holds a VC of a down output drains from the next pop on.
+    function void track_drains(int o);
+      packet kept [$];
+      packet pkt;
+      bit up;
+      up = own_ready_after[o][(cycle - 3) % 4] && ready_history[o][1] && ready_history[o][0];
+      foreach (holders[o][i]) begin
+        pkt = holders[o][i];
+        if (!up && pkt.drain_pop < 0) pkt.drain_pop = cycle;
+        if (pkt.drain_pop < 0 && !pkt.ended && !pkt.vanished) kept.push_back(pkt);
+      end
+      holders[o] = kept;
     endfunction
 
     function bit abort_allowed(packet pkt);
@@ -746,12 +876,12 @@ package router_scoreboard;
 
       // abort tail, in place of an uncorrectable flit or closing a cut packet
       if (word == abort_flit()) begin
-        if (current == null && cycle <= closing_until[port][vc] && take_cut(closing_packet[port][vc])) return;
+        if (current == null && cycle <= closing_until[port][vc] && take_cut(closing_packet[port][vc], port)) return;
         if (current == null) begin
           fail($sformatf("abort tail on idle VC %0d at %s", vc, port_name(port)));
           return;
         end
-        if (take_cut(current)) begin
+        if (take_cut(current, port)) begin
           rx_packet[port][vc] = null;
           return;
         end
@@ -767,7 +897,7 @@ package router_scoreboard;
         return;
       end
 
-      pkt = count_word(word, 1'b0);
+      pkt = count_word(word, 1'b0, port);
       if (pkt == null) return;
       index = flit_index(correct(word));
 
@@ -989,15 +1119,18 @@ package router_scoreboard;
       check_pins();
       for (int p = 0; p < NUM_PORTS; p++) accept_flit(p);
       for (int p = 0; p < NUM_PORTS; p++) observe_output(p);
+      for (int p = 0; p < NUM_PORTS; p++) check_departure(p);
       for (int p = 0; p < NUM_PORTS; p++) take_credit(p);
       resolve_heads();
       for (int p = 0; p < NUM_PORTS; p++) step_neighbour_reset(p);
       for (int p = 0; p < NUM_PORTS; p++) follow_ready(p);
+      for (int p = 0; p < NUM_PORTS; p++) track_drains(p);
       for (int p = 0; p < NUM_PORTS; p++) apply_own_ready(p);
       for (int p = 0; p < NUM_PORTS; p++) send(p);
       for (int p = 0; p < NUM_PORTS; p++) return_credit(p);
       for (int p = 0; p < NUM_PORTS; p++) begin
         for (int v = 0; v < NUM_VCS; v++) returned_history[p][v][cycle % 8] = returned_total[p][v];
+        own_ready_after[p][cycle % 4] = own_ready[p];
       end
     endfunction
 
