@@ -76,7 +76,8 @@ test:
 # tree report.
 SIGNOFF_JOBS ?= 8
 
-SIGNOFF_STEPS ?= signoff-run views check-scan-shift check-four-state check-triplets check-floorplan check-clock-report
+SIGNOFF_STEPS ?= check-feed-points signoff-run views check-scan-shift check-four-state check-triplets check-floorplan \
+  check-clock-report
 
 signoff: gds
 	@passed=0; failed=0; \
@@ -93,4 +94,9 @@ signoff: gds
 signoff-run:
 	signoff run signoff/mesh_router.toml -j $(SIGNOFF_JOBS)
 
-.PHONY: signoff signoff-run
+# The IR feed points in the sign-off configuration are written from the routed DEF's met5 straps
+# by flow/power_sources.py; this step fails when the layout's straps have moved since.
+check-feed-points:
+	python3 flow/power_sources.py $(PNR_DIR)/final.def signoff/mesh_router.toml --check
+
+.PHONY: signoff signoff-run check-feed-points

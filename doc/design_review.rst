@@ -12,7 +12,10 @@ model (specification, section Protocol models), which changed the link rules.
 S1 to S5 come from a second reading of the plan against the requirements,
 after the first full layout. Each case got a directed test or check that
 was run on the design as it stood. Three failed and were fixed at the cause,
-and two held.
+and two held. P1 to P11 come from a reading of the new floorplan at
+1,852 um (specification, sections Floorplan and Power grid) and the
+integration notes by a reviewer who had no part in it, with the macro's LEF
+and the kit's track pitches.
 
 Tests are testbench runs (``+test=`` name), the protocol models
 (``make model``), the floorplan runs (fp1 to fp4, pr1), the floorplan check
@@ -290,8 +293,97 @@ and the flow gate in CI, and the sign-off checks.
        single-copy flop to a voter that serves one bit of each word and
        each data gate to a voter of its own. It failed on pr2 (one voter
        for 3,984 flops and 57 gates) and passes on pr3.
+   * - P1
+     - The integration notes gave a 1,931 um block with the ports centred at
+       965.5 um and the keep-out at 1,731 um. Placed by those figures on the
+       1,852 um die, S would sit 39.5 um off centre and the monitor site
+       79 um off.
+     - high
+     - The notes now give the 1,852 um outline, the keep-out at 1,652 um
+       and every south group's span from the floorplan stage's own report.
+     - Floorplan log of pr4-ring-1851; the floorplan check holds the pin
+       sides and the centring in CI.
+   * - P2
+     - At the west end of the south cluster the test pins and 42 local pins
+       face west high, whose own 42 bottom-edge pins also need the south
+       band. At x 520 um about 106 wires must run along a 34 um band of
+       95 tracks.
+     - high
+     - The demand is now in the channel table. The trial route's last
+       overflow (231 tracks) lies there, and detailed routing clears it.
+     - pr4-ring-1851 routes with no violation; sign-off routing and DRC
+       (so-pr4).
+   * - P3
+     - Assuming VPWR and VGND straps interleaved at half the 40.48 um pitch,
+       the row pieces in the 30 um side bands beside the corner macros are
+       crossed by one net's strap only, so the other net's rails there
+       would be open.
+     - high
+     - No fault: the grid script places both nets' straps so that every
+       row piece reaches both. The floorplan stage's grid check reports
+       every shape of both nets connected.
+     - ``check_power_grid`` in the floorplan stage; sign-off grid and LVS
+       (so-pr4).
+   * - P4
+     - met4 straps that stop at a macro's edge can land on its edge pins:
+       north low ``din0[15]`` lies under the strap at x 879.6 to 881.2 um.
+     - medium
+     - The macro grid stops the core straps 2 um from each macro (its
+       halo), so no strap reaches a pin.
+     - Sign-off DRC and LVS (so-pr4).
+   * - P5
+     - North pins at 2.76 um and south pins at 1.84 um, both centred at
+       926 um, put facing pins of abutted tiles up to 72 um apart. The
+       specification also gave the north order for every port.
+     - medium
+     - The north port now uses the south port's 1.84 um pitch, and the
+       specification states the partner order on the south and west edges.
+     - Pin positions in the floorplan log of pr4-ring-1851
+       (``north_in_flit_i[0]`` at 781.54 um, ``south_out_flit_o[0]`` at
+       781.56 um before snapping).
+   * - P6
+     - The specification and the notes gave different south orders, the
+       specification called the whole south cluster clear of the side
+       macros, and it counted 42 test pins where there are 22.
+     - medium
+     - One order (test, local, clocks, S, AXI, scan outputs) in both
+       documents, the claim and the count corrected.
+     - Document change only.
+   * - P7
+     - The IR estimate used 1,909 um straps, 34.0 ohm and 47 straps a net
+       of the 1,931 um die.
+     - medium
+     - 1,830 um, 32.6 ohm and 45 straps now; the result stays near 7 mV.
+     - Sign-off IR on the layout (so-pr4).
+   * - P8
+     - The routed utilization is 35.2% on a 1,852 um die against 44% on
+       1,703.48 um.
+     - high
+     - None in the floorplan: the frozen outline does not route with the
+       eight macros (specification, Floorplan). Listed as missed.
+     - fp5-frozen-outline.
+   * - P9
+     - With top edges snapped for the met4 pins, the macros' met3 side pins
+       stand 0.07 to 0.23 um off the met3 tracks.
+     - low
+     - No change: detailed routing reaches every pin with a jog.
+     - pr4-ring-1851 routes with no violation.
+   * - P10
+     - The routing adjustments behind the track counts were not stated, and
+       the top row's channels were missing from the table.
+     - low
+     - Both added.
+     - Document change only.
+   * - P11
+     - The text gave bands of 80 and 40 um and 40 um under the keep-out
+       against 81.1, 34.0 and 43.5 um in the macro table, and described
+       macro pins on two edges where the LEF has used pins on four.
+     - low
+     - Text corrected.
+     - Document change only.
 
 The floorplan was the highest risk, and it is the one requirement missed. No
-arrangement of the eight macros routes at the 44% outline after three
-distinct attempts (fp1 to fp3). The layout uses the smallest outline whose
-trial route came near closing, 1,931 um (fp4), at 26.9% routed (pr1).
+arrangement of the eight macros routes at the 44% outline: three at 1,651 um
+(fp1 to fp3) and three more at the frozen outline of 1,703.48 um
+(fp5-frozen-outline) overflowed. The layout uses the smallest outline whose
+trial route came near closing, 1,852 um (fp5), at 35.2% routed (pr4).

@@ -2,7 +2,7 @@
 Mesh router tile integration notes
 ====================================
 
-The tile is a hard block of 1,931 x 1,931 um with eight SRAM macros inside
+The tile is a hard block of 1,852 x 1,852 um with eight SRAM macros inside
 and a 200 x 200 um keep-out at its NE corner. The SoC uses nine of them in a
 3x3 mesh, one per compute tile. The outline is the one used by the current
 layout (specification, section Floorplan). It is larger than the
@@ -16,7 +16,7 @@ Placing the block
 * Tiles of one mesh row share the same y and tiles of one column the same x,
   so the ports of neighbours face each other (see Pins for the offset within
   a link).
-* The NE keep-out (x 1,731 to 1,931, y 1,731 to 1,931 in block coordinates)
+* The NE keep-out (x 1,652 to 1,852, y 1,652 to 1,852 in block coordinates)
   is the site of the dose and process monitor. The block has no cells,
   macros or wires below met5 there, and its met5 supply straps pass over it.
   The top places the monitor there and routes it on met1 to met4 from the
@@ -28,9 +28,9 @@ Pins
 ====
 
 North and south pins are on met4, west and east pins on met3. Each mesh port
-(158 pins) is centred on its own edge at 965.5 um, at a 2.76 um pitch on the
-north and south edges (748.8 to 1,182.2 um) and 2.72 um on the west and east
-edges (752.0 to 1,179.0 um).
+(158 pins) is centred on its own edge at 926 um, at a 1.84 um pitch on the
+north and south edges (781.6 to 1,070.4 um) and 2.72 um on the west and east
+edges (712.5 to 1,139.5 um).
 
 The north and east ports keep this order along their edge: ``P_in_flit_i[0]``
 to ``[63]``, ``P_in_valid_i``, ``P_in_vc_i``, ``P_in_credit_o``,
@@ -43,7 +43,7 @@ runs west to east on the north and south edges and south to north on the west
 and east edges. Facing pins of two abutted tiles therefore meet at the same
 coordinate: ``north_out_flit_o[k]`` of a tile lies opposite
 ``south_in_flit_i[k]`` of the tile above it, and every link wire runs straight
-across the gap between the tiles (pins as placed by run pr2-ring-1931).
+across the gap between the tiles (pins as placed by run pr4-ring-1851).
 
 The south edge carries, from west to east:
 
@@ -57,27 +57,27 @@ The south edge carries, from west to east:
      - Pitch
    * - ``scan_in_i[15:0]``, ``scan_en_i[2:0]``, ``test_mode_i[2:0]``
      - 22
-     - 40.1 to 78.8
+     - 394.0 to 432.7
      - 1.84 um
-   * - AXI4-Lite, ``axi_*``
-     - 112
-     - 88.8 to 293.0
+   * - local port, ``local_*``
+     - 158
+     - 442.7 to 731.6
      - 1.84 um
    * - ``rst_cfg_ni``, ``clk_cfg_i``, ``clk_i``, ``rst_ni``
      - 4
-     - 708.8, 718.8, 728.8, 738.8
+     - 741.6, 751.6, 761.6, 771.6
      - 10 um
    * - south port, ``south_*``
      - 158
-     - 748.8 to 1,182.2
-     - 2.76 um, centred at 965.5
-   * - local port, ``local_*``
-     - 158
-     - 1,192.2 to 1,481.0
+     - 781.6 to 1,070.4
+     - 1.84 um, centred at 926
+   * - AXI4-Lite, ``axi_*``
+     - 112
+     - 1,080.4 to 1,284.7
      - 1.84 um
    * - ``scan_out_o[15:0]``
      - 16
-     - 1,491.0 to 1,518.6
+     - 1,294.7 to 1,322.3
      - 1.84 um
 
 Groups are 10 um apart. The AXI pins run in the order ``awvalid``,
@@ -109,7 +109,8 @@ Clocks
 
 The block balances its ``cfg_clk`` tree to the ``core_clk`` tree and times
 the paths between the two domains as synchronous. Insertion at the slow
-corner is 3.4 to 4.1 ns in pr1-ring-1931. Any offset between the two pins,
+corner, with the space-grade derates, is 3.18 ns for ``core_clk`` and 3.07 ns
+for ``cfg_clk`` in pr4-ring-1851 (clock report). Any offset between the two pins,
 and the skew between neighbouring tiles' clocks, are checked by the flat
 timing run over the top and the tiles. In ``shift`` both pins run at 40 ns.
 
@@ -117,14 +118,15 @@ Resets
 ======
 
 ``rst_ni`` (core) and ``rst_cfg_ni`` (configuration) are asynchronous,
-active low, and may be asserted together or alone. Each is released through
-a synchronizer inside the block. After ``rst_ni`` rises, each enabled port
-raises ``P_ready_o`` at the sixth ``clk_i`` edge. The AXI port accepts a
-request at the second ``clk_cfg_i`` edge after the later of the two
-synchronized releases. A configuration reset drops any AXI transaction in
-progress without a response, so the AXI master must be reset with
-``rst_cfg_ni``. A transient on either reset net resets its whole domain, so
-the top keeps these nets short and drives them from a hardened source. What
+active low, and may be asserted together or alone. The clocks must run while
+either is low, since the configuration registers take their reset on a
+``clk_cfg_i`` edge. After ``rst_ni`` rises, each enabled port raises
+``P_ready_o`` at the sixth ``clk_i`` edge. The AXI readys fall at the second
+``clk_cfg_i`` edge after either pin falls. A configuration reset drops any
+AXI transaction in progress without a response, so the AXI master must be
+reset with ``rst_cfg_ni``. A transient on either reset net resets its whole
+domain, so the top keeps these nets short and drives them from a hardened
+source. What
 each reset does alone is in the *Mesh router tile specification*, section
 Resets.
 

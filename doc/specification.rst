@@ -880,64 +880,79 @@ the keep-out as placed and the same core margins.
    * - die
      - 1,703.48 um square, 2,901,857 um2
 
-This outline lies between the 1,651 um of fp1 to fp3 and the 1,771 um of
-fp4, both of which overflowed in the trial global route, so the layout keeps
-the 1,931 um outline below and the 44% target stays missed.
+The synthesized netlist of the reset change (run rtl-reset) gives 1,701 um by
+the same derivation.
 
-The RTL changed once after the freeze, for review cases S2, S4 and S5 (run
-rtl-review). The outline above stays as fixed at the freeze.
+The RTL changed after the freeze for review cases S2, S4 and S5 (run
+rtl-review) and for the crossings between the reset domains (run rtl-reset).
+The outline above stays as fixed at the freeze.
 
 Why the 44% outline does not route
 ----------------------------------
 
-The macro LEF obstructs met4 from x 7.1 to 472.7 um of each macro, so no
-vertical wire crosses a macro and met5 is the only layer over one. All
-vertical traffic must pass a channel between macros or a side band. Three
-distinct arrangements were placed at 1,651 um and routed globally:
+The SRAM LEF obstructs met1 to met4 over the whole macro, so met5, which
+runs horizontally, is the only layer that crosses a macro. Every vertical
+wire must pass a channel or a side band. The west and east columns hold
+three macros each (1,192.5 um of the 1,681 um core height), so at least
+700 um of the height has macros in both, and the centre column would have to
+be clear there, which leaves no room for its two macros. Some row of three
+macros is therefore unavoidable, and a horizontal line through it leaves
+1,681 - 3 x 479.8 = 241.7 um for vertical wires, about 550 tracks on met2
+and met4 after the routing adjustments.
+
+The south edge alone has 470 pins, and the cells fill 43% of the free core,
+so logic stands on both sides of every macro row. At the frozen outline the
+placed design crosses the bottom row with 558 to 656 nets and the row below
+the north macros with 1,014. Three arrangements were placed at the frozen
+outline and routed globally (run fp5-frozen-outline):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 20 20
+   :widths: 18 46 18 18
 
    * - Run
      - Arrangement
      - Overflow (tracks)
      - Gcells over 100%
-   * - fp1-grid-1651
-     - three by three grid less the NE slot
-     - 121,514
-     - 52.2%
-   * - fp2-ring-1651
-     - open middle ("ring")
-     - 51,397
-     - 19.1%
-   * - fp3-brick-1651
-     - centred middle pair ("brick")
-     - 88,263
-     - 39.0%
+   * - a1
+     - south slot open, centre column top and middle
+     - 40,381
+     - 10.4%
+   * - a2
+     - ring, the open middle of the layout below
+     - 28,116
+     - 13.9%
+   * - t1703
+     - ring with the middle macros set in, the bottom centre macro moved
+       east and the local port west of S
+     - 32,441
+     - 10.9%
 
-None routes. The ring was then stepped up in size (fp4-ring-outline). Up to
-1,891 um its column channels still overflow over their whole height. At
-1,931 um the trial route has 511 tracks of overflow and no gcell above its
-capacity, and larger outlines do no better, because what remains is local to
-the bands where port pins face a macro. The die is therefore 1,931 um, the
-outline used by the current layout. Its utilization is 24.4% at placement
-(fp4-ring-outline) and 26.9% routed (pr1-ring-1931, round 4) against the
-specification's 44%, which is missed.
+Keeping the south path clear (a1) puts three macros into the middle row,
+which every wire between the two halves of the block must then cross. None
+of the three routes, and earlier arrangements at 1,651 um (fp1 to fp3) did
+not either, so the specification's 44% outline and die area are missed.
 
 Outline as built
 ----------------
 
-The die is 1,931 x 1,931 um, and the core is x 10.12 to 1,919.12 and
-y 10.88 to 1,920.32 um, on the site and row grid. Coordinates are in um from
-the lower-left corner of the die.
+The die is the smallest outline at which the trial route came near closing
+(run fp5-frozen-outline): 1,852 x 1,852 um, with the core at x 10.12 to
+1,840.46 and y 10.88 to 1,841.44 um on the site and row grid. Its global
+route leaves 1,399 tracks of overflow in the bottom row's channels and the
+south band, with no gcell edge short of real tracks, and detailed routing
+clears it. At 1,811 um and below the bottom row's channels overflow over
+their whole height. Utilization is 29.2% at placement and 35.2% routed
+(run pr4-ring-1851) against the specification's 44%. Coordinates are in um
+from the lower-left corner of the die.
 
 The ring leaves the middle of the die open for the crossbar, the allocator,
 the staging of all inputs and the counters. Macros stand in three columns
-(30 um side bands) and in rows with 60 um bands at the north and south edges.
-Each macro's top edge is snapped 0.8 um above a multiple of 6.9 um, where its
-pins meet the tracks, which moves the bands slightly (63.4 um at the north,
-54.7 um at the south).
+with 30 um side bands, bands of about 80 um at the north edge and 35 um at
+the south edge. Each macro's top edge is snapped 0.8 um above a multiple of
+6.9 um, where its met4 pins meet the tracks. The met3 pins on the macros'
+sides then stand 0.07 to 0.23 um off the met3 tracks, which detailed routing
+reaches with a jog.
 
 .. list-table::
    :header-rows: 1
@@ -950,100 +965,118 @@ pins meet the tracks, which moves the bands slightly (63.4 um at the north,
      - Site
    * - north high
      - 40.02
-     - 1,459.40
+     - 1,362.80
      - MX
      - west column, top row
    * - north low
-     - 724.50
-     - 1,459.40
+     - 684.94
+     - 1,362.80
      - MX
      - centre column, top row
    * - west low
-     - 40.02
-     - 762.50
+     - 99.82
+     - 707.30
      - MX
-     - west column, middle row
+     - west column, middle row, 60 um in
    * - west high
      - 40.02
-     - 65.60
+     - 44.90
      - R0
      - west column, bottom row
    * - south low
-     - 724.50
-     - 65.60
+     - 705.18
+     - 44.90
      - R0
-     - centre column, bottom row
+     - centre column, bottom row, 20 um east
    * - south high
-     - 1,408.98
-     - 65.60
+     - 1,330.32
+     - 44.90
      - R0
      - east column, bottom row
    * - east low
-     - 1,408.98
-     - 679.70
+     - 1,270.52
+     - 631.40
      - MY
-     - east column, between bottom and under
+     - east column, between bottom and under, 60 um in
    * - east high
-     - 1,408.98
-     - 1,286.90
+     - 1,330.32
+     - 1,211.00
      - R180
-     - east column, 40 um under the keep-out
+     - east column, 43.5 um under the keep-out
 
-The open middle spans x 519.80 to 1,408.98 and y 463.10 to 1,459.40. The
-channels between macros are 204.7 um wide in the top and bottom rows,
-299.4 um in the west column and 209.7 and 216.6 um in the east column. The
-keep-out takes the east slot of the top row, and east high stands 46.6 um
-below it.
+The open middle spans x 579.6 to 1,270.5 um and y 442.4 to 1,362.8 um. The
+keep-out takes the east slot of the top row.
 
 Macro orientation
 -----------------
 
 Macros are placed only at R0, MX, MY or R180, so their met4 supply bars stay
 vertical under the horizontal met5 straps. In R0 the write port faces down
-and the read data up. The north pair (MX) and the south pair (R0) read into
-the open middle. The two halves of the west pair face each other across the
-west column channel, and those of the east pair across the upper east
-channel.
+and the read data up. The north pair (MX) and the south pair (R0) take their
+writes from their own edge and read into the open middle, so the input data
+of N and S passes through the macros and not through a channel. The two
+halves of the west pair face each other across the west column channel, and
+those of the east pair across the upper east channel.
 
 Channels and bands
 ------------------
 
-The placer packs channels solid unless held back, and global routing then
-overflows there. Every channel narrower than 300 um between macros and every
-side band beside a macro takes cells only up to 60% density, and the first
-40 um at each mouth of a channel is a soft blockage. Rows stop 4 um from the
-macros (their halo), and no row piece narrower than 14 um is kept.
-
-A mesh port has 158 signal pins. Where they face a macro, the band carries
-the port's wires sideways, half to each side. The track counts across the
-bands, at the kit's pitches (met1 0.34, met2 0.46, met3 0.68, met4 0.92 um),
-are:
+Rows stop 4 um from the macros (their halo), and no row piece narrower than
+14 um is kept. Channels take no density cap. The widths follow the wires that
+must pass, at the kit's pitches (met1 0.34, met2 0.46, met3 0.68, met4
+0.92 um) less the global route's adjustments (met1 0.45, met2 0.35, met3 and
+met4 0.20, met5 0.10) and less the met4 straps. Every macro has used pins on
+all four edges (in R0: write data, mask and port 0 address at the bottom,
+read data and port 1 address at the top, port 0 controls and address on the
+west side, port 1 controls and address on the east side), so each edge faces
+a band or channel of at least 29.9 um:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 30 22 22 26
 
-   * - Band
+   * - Channel or band
+     - Width
      - Tracks across it
-     - Wires along it
-   * - north, 63.4 um
-     - met3 93, met1 186
-     - 79 each way
-   * - south, 54.7 um
-     - met3 80, met1 160
-     - 79 each way, plus the local port and AXI
-   * - west or east, 30 um
-     - met2 65, met4 32
-     - 79 each way
+     - Wires that pass
+   * - bottom row, west channel
+     - 185.4 um
+     - about 420
+     - most of the local port (158), clocks, half of S
+   * - bottom row, east channel
+     - 145.4 um
+     - about 330
+     - AXI (112), scan outputs (16), the south input unit between
+       its macros, half of S
+   * - west and east bands beside the middle macros
+     - 89.8 um
+     - about 200
+     - 79 wires of the port each way
+   * - top row, the two channels beside north low
+     - 165.1 and 165.6 um
+     - about 370 each
+     - the north port's wires and the north input unit's read data
+   * - north band
+     - 81.1 um
+     - met3 96, met1 132
+     - 79 wires of the north port each way
+   * - south band
+     - 34.0 um
+     - met3 40, met1 55
+     - the test pins (22) and 42 local pins in front of west high, and the
+       42 used pins of west high's bottom edge
 
-The south band is the tightest. The trial routes of fp4-ring-outline leave
-overflow in the west and east bands beside the middle macros and in the south
-band, and pr1-ring-1931 routes with no violation.
+Setting the middle macros in by 60 um took the west band's overflow from 946
+tracks to none (run fp5-frozen-outline, s1851 and t1851), and moving the
+local port west of S split the south edge's wires between the two bottom-row
+channels. The south band is the tightest: 106 wires against 95 tracks at the
+west end of the south cluster, and the trial route's last overflow (231
+tracks) lies there. Detailed routing clears it (pr4-ring-1851).
 
 Keep-out
 --------
 
-The 200 x 200 um NE corner (x and y 1,731 to 1,931) is a placement blockage
+The 200 x 200 um NE corner (x and y 1,652 to 1,852) is a placement blockage
 and a routing obstruction on met1 to met4. Rows are cut at it, so it has no
 cells, taps or rails. The floorplan script stops if a row or any supply shape
 other than met5 lies in it.
@@ -1054,26 +1087,29 @@ Replica stripes
 Rows are grouped in periods of 12: a stripe row for replica 0, three gap
 rows, a stripe row for replica 1, three gap rows, a stripe row for replica 2
 and three gap rows. Replica *r*'s flops (``tmr_reg`` replicas and
-synchronizer chains) may only go into the rows of stripe *r*, and no other
-cell may. The three gap rows (8.16 um) keep any two flops of one triplet at
-least the 8 um apart. The script stops if the three replicas' flop counts
-differ.
+synchronizer chains) may only go into the rows of stripe *r*, which other
+cells may share. The three gap rows (8.16 um) keep any two flops of one
+triplet at least the 8 um apart. The script stops if the three replicas' flop
+counts differ.
 
 Pins
 ----
 
 North and south pins are on met4, west and east pins on met3. Each mesh port
-is centred on its edge at 965.5 um, at a 2.76 um pitch (3 met4 tracks) on the
-north and south edges and 2.72 um (4 met3 tracks) on the west and east edges,
-so it spans about 748.8 to 1,182.2 um (752.0 to 1,179.0 um at the sides).
-Within a port the order is ``in_flit_i``, ``in_valid_i``, ``in_vc_i``,
-``in_credit_o``, ``in_credit_vc_o``, ``out_flit_o``, ``out_valid_o``,
-``out_vc_o``, ``out_credit_i``, ``out_credit_vc_i``, ``ready_o``,
-``ready_i``, each bus from bit 0, running west to east on the north and south
-edges and south to north on the west and east edges. The other south edge
-groups are at a 1.84 um pitch (2 met4 tracks) with 10 um between groups, in
-the order given in the *Mesh router tile integration notes*. The clock and
-reset pins stand at a 10 um pitch just west of the south port.
+is centred on its edge at 926 um. North pins and every south edge group stand
+at a 1.84 um pitch (2 met4 tracks), west and east pins at 2.72 um (4 met3
+tracks), with 10 um between the south groups. The south cluster runs from 394
+to 1,322 um: the test inputs and the west end of the local port (394 to
+520 um) face west high, the rest faces the bottom row's channels and south
+low. Within the north and east ports the order is ``in_flit_i``,
+``in_valid_i``, ``in_vc_i``, ``in_credit_o``, ``in_credit_vc_o``,
+``out_flit_o``, ``out_valid_o``, ``out_vc_o``, ``out_credit_i``,
+``out_credit_vc_i``, ``ready_o``, ``ready_i``, each bus from bit 0, running
+west to east on the north and south edges and south to north on the west and
+east edges. The south and west ports take each signal's partner in the same
+place, so that facing pins of abutted tiles meet. The south edge order is
+given in the *Mesh router tile integration notes*. The clock and reset pins
+stand at a 10 um pitch just west of the south port.
 
 Each macro input pin has its own driver (``buf_4``), placed by script within
 20 um of the pin, and every port has its own buffer.
@@ -1118,12 +1154,12 @@ The IR estimate assumes that every met5 strap is fed at both ends, at the
 west and east edges. The power is an estimate of about 55 mW for the logic at
 the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
 
-* A met5 strap is 1,909 um of 1.6 um wire at 0.0285 ohm/sq, 34.0 ohm. The
-  logic's 31 mA over 47 straps per net is 0.65 mA a strap, and a uniformly
+* A met5 strap is 1,830 um of 1.6 um wire at 0.0285 ohm/sq, 32.6 ohm. The
+  logic's 31 mA over 45 straps per net is 0.69 mA a strap, and a uniformly
   loaded strap fed at both ends drops I R / 8 = 2.8 mV at its middle.
 * A strap over the bottom row also carries part of three macros, 3.3 mA per
   macro over about 9.7 straps. Solved along the strap, logic and macros
-  together drop about 7.0 mV at its middle.
+  together drop about 7 mV at its middle.
 * The met1 rails between met4 straps 40 um apart, the met4 segments and the
   via stacks add about 1 mV.
 
@@ -1134,25 +1170,55 @@ specification's 2.5%. The sign-off IR run has not been made yet.
 Clock tree
 ==========
 
-``clk_i`` enters on the south edge at x 728.8 um, between ``clk_cfg_i``
-(718.8) and ``rst_ni`` (738.8), just west of the south port (pr1-ring-1931,
-round 3, moved the clocks there). One tree of ``core_clk`` serves all three
-replicas and the macros' clock pins. It is built from the pin with a
-``clkbuf_16`` root and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` buffers,
-sinks clustered 20 at a time within 60 um, a skew limit of 0.6 ns and a
-transition limit of 0.6 ns. The topology is left to the tree builder, not
-drawn by hand.
+Each clock has a tree of fixed depth that the flow builds itself
+(``flow/clock_tree.tcl``), not the layout tool's tree builder. The depth
+follows from three figures:
 
-The ``cfg_clk`` tree is far smaller and arrives early. The clock tree script
-inserts ``clkbuf_4`` buffers at its root, one at a time, until its mean
-arrival at the slow corner lies within 0.10 ns of the core tree's, so the two
-clocks stay aligned at the registers of both domains.
+* 7,592 registers and 16 macro clock pins on ``core_clk``, 178 registers on
+  ``cfg_clk``;
+* the clock pin slew of sign-off, 150 ps at the typical corner, which is
+  about 0.22 ns at the slow corner (the two corners' slews differ by a factor
+  of 1.65 on the gated nets of pr3). A ``clkbuf_8`` reaches that with 24
+  register clock pins within a half perimeter of 200 um, and a
+  ``sdlclkp_4`` with 8;
+* the stage delay at the slow corner with the 1.13 late derate. A
+  ``clkbuf_16`` takes 0.30 ns unloaded and 0.5 to 0.7 ns on a branch net of
+  0.2 to 0.35 pF, a ``clkinv_16`` 0.05 ns unloaded and 0.2 to 0.5 ns on the
+  same nets.
 
-Every clock net that drives a buffer, an inverter or a clock gate lies above
-the last buffer level and is a trunk net. Trunk nets take a rule of 0.6 um
-width and 0.6 um spacing on met3 and met4, and every clock net is routed on
-met3 and met4. The nets of the replica flops are kept from timing repair, so
-each voter input stays on its own replica's net.
+The leaf drivers are the clock gates themselves and ``clkbuf_8`` leaf
+buffers for the free sinks, so a gated register sees no more stages than a
+free one. A gate with more registers, or with registers farther apart, is
+copied, each copy taking a compact share of them with the same clock, enable
+and test inputs, the test enable voter included: the 279 gates on ``core_clk``
+become 818 leaf gates, and 217 leaf buffers serve the free sinks. The leaf drivers are split in quarters by
+place, first across the clock pin's edge and then along it. Each quarter has
+a ``clkbuf_16`` of its own at the clock pin and below it four levels of
+``clkinv_16``, each splitting its drivers four ways, so 256 inverters drive
+about four leaf drivers each. From the pin a register sees six stages: the
+pin buffer, four inverters and its leaf driver. The number of inverter levels
+is even, so the leaf drivers see the clock's true edge. The depth gives an
+insertion delay of about 0.2 ns at the port, 0.6 for the pin buffer, 0.5,
+0.4, 0.3 and 0.2 for the inverters and 0.5 for the leaf driver, 2.7 ns in
+all, against the specification's 3.5 ns.
+
+The quarters lie at different distances from the pin, and the gates are
+slower than the leaf buffers, so the tree is balanced in three places: the
+near quarters' pin buffers are taken down a size, leaf buffers that arrive
+early are taken down to ``clkbuf_4`` or ``clkbuf_2`` while their sink slew
+allows, and a leaf driver that still arrives more than 0.40 ns before the
+latest one gets a clock delay cell in front of its clock input. The balance
+runs on placement estimates after the tree, again on global routes, and once
+more on the extraction of the routed design, where only the nets it touches
+are routed again. ``cfg_clk`` has the same structure, and ``clkbuf_4`` cells
+at its root hold its mean arrival within 0.10 ns of the core tree's, so the
+two clocks stay aligned at the registers of both domains.
+
+Every clock net that drives a buffer, an inverter, a delay cell or a clock
+gate lies above the last buffer level and is a trunk net. Trunk nets take a
+rule of 0.6 um width and 0.6 um spacing on met3 and met4, and every clock net
+is routed on met3 and met4. The nets of the replica flops are kept from
+timing repair, so each voter input stays on its own replica's net.
 
 .. list-table::
    :header-rows: 1
@@ -1160,23 +1226,23 @@ each voter input stays on its own replica's net.
 
    * - Item
      - Target
-     - pr1-ring-1931
+     - pr4-ring-1851 (clock report)
    * - skew at the slow corner
      - 0.6 ns
-     - 0.68 ns (round 3), missed
+     - 0.415 ns ``core_clk``, 0.397 ns ``cfg_clk``
    * - insertion delay at the slow corner
      - 3.5 ns
-     - 3.4 to 4.1 ns, missed
+     - 3.179 ns ``core_clk``, 3.071 ns ``cfg_clk``
    * - clock transition
      - 0.6 ns
-     - electrical check passes (round 4)
+     - electrical check of sign-off passes (so-pr4e)
    * - trunk layers and rule
      - met3 and met4, 0.6 / 0.6 um
-     - applied by the script
+     - every trunk net
 
-The tree builder delays the trees by up to 1.7 ns to spare hold repair
-between them, and cluster sizes of 12 to 40 sinks and a tighter skew limit
-did not bring the core tree under 3.4 ns (pr1-ring-1931).
+The tree builder of the layout tool, with cluster sizes of 12 to 40 sinks,
+sized gates, buffer spacing and cloned gates, had not come within 0.7 ns of
+the insertion target on the 1,931 um die (pr1 to pr3).
 
 
 Scan

@@ -48,6 +48,55 @@ proc source_hook {stage} {
   }
 }
 
+# Pins of every net with their cells' masters and places, to find the nets that an edit touched.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+          [$inst getOrient]
+      }]]
+    }
+  }
+  return $pins
+}
+
+# Removes the wires of the nets whose pins changed or moved since before, for an incremental route.
+proc unroute_touched {before} {
+  set touched 0
+  dict for {name pins} [net_pins] {
+    set net [[block] findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  return $touched
+}
+
+# Mean late arrival of a clock at its registers' clock pins, in ns.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock $clock reaches no register"
+  }
+  return [expr {$total / $count}]
+}
+
 proc write_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 read_views_corners
 read_db $results_dir/2_place.odb
 read_constraints
-set clock_tree_options {}
 source_hook cts
 
 # VOTER INPUTS
@@ -41,45 +40,71 @@ puts "Clock gates resized: $resized_gates"
 
 # CLOCK TREES
 # One tree serves all three replicas of core_clk, and the macros' clock pins hang on the same tree
-# as the flops. Options that only the layout tool has, such as its skew limit, come from the hook.
+# as the flops.
+source $flow_dir/clock_tree.tcl
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-set_wire_rc -clock -layer met4
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -apply_ndr none {*}$clock_tree_options
+foreach {port prefix} {clk_i core_clk clk_cfg_i cfg_clk} {
+  lassign [build_clock_tree $port $prefix] leaf_drivers leaf_buffers gate_copies
+  puts "Clock tree $prefix: $leaf_drivers leaf drivers, $leaf_buffers leaf buffers, $gate_copies gate copies, [expr {1 + $clock_branch_levels}] levels from the pin driver to the leaf drivers"
+}
+detailed_placement
+set ::clock_tree_built 1
+read_constraints
+set clock_balance_parasitics -placement
+set clock_delay_index 0
+balance_clock_tree
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_latency -digits 3
 
 # DATA GATE VOTERS
 # Each single-copy data clock gate takes its test enable from a voter of its own, which placement
-# put near the gate's first place. The tree builder moves gates to their registers, up to 600 um
-# away, and the voter's net then broke the slew limit in shift mode. The voter follows its gate.
+# put near the gate's first place. The tree moves gates to their registers and copies them, up to
+# 600 um away, and the voter's net then broke the slew limit in shift mode. The voter moves to the
+# middle of its gates, and takes the strong size where it drives copies.
 set moved_voters 0
+set strong_voter [[ord::get_db] findMaster $clock_gate_voter_strong_cell]
+set voters [dict create]
 foreach inst [[block] getInsts] {
   if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
     continue
   }
   set enable_net [[$inst findITerm SCE] getNet]
-  if {$enable_net eq "NULL" || [llength [$enable_net getITerms]] != 2} {
+  if {$enable_net eq "NULL"} {
     continue
   }
+  set driver [$enable_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *maj3* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set only_gates 1
   foreach iterm [$enable_net getITerms] {
-    set voter [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match *maj3* [[$voter getMaster] getName]]} {
-      $voter setLocation {*}[$inst getLocation]
-      $voter setPlacementStatus PLACED
-      incr moved_voters
+    if {[$iterm isInputSignal] && ![string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set only_gates 0
     }
   }
+  if {$only_gates} {
+    dict lappend voters [[$driver getInst] getName] [list $inst {*}[$inst getLocation]]
+  }
+}
+dict for {name gates} $voters {
+  set voter [[block] findInst $name]
+  $voter setLocation {*}[centroid $gates]
+  $voter setPlacementStatus PLACED
+  if {[llength $gates] > 1} {
+    $voter swapMaster $strong_voter
+  }
+  incr moved_voters
 }
 detailed_placement
-puts "Data gate voters moved beside their gates: $moved_voters"
+puts "Data gate voters moved to their gates: $moved_voters"
 
 # CONFIGURATION CLOCK
 # The configuration tree is far smaller, so it arrives early. Buffers at its root delay it until its
 # mean arrival at the slow corner lies within one step of the core tree's.
-set ::clock_tree_built 1
 estimate_parasitics -placement
 set balance_count 0
-while {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow] > $clock_balance_step && $balance_count < 40} {
+while {[mean_register_arrival core_clk] - [mean_register_arrival cfg_clk] > $clock_balance_step && $balance_count < 40} {
   set root_net [[block] findNet [get_full_name [get_nets -of_objects [get_ports clk_cfg_i]]]]
   set loads {}
   foreach iterm [$root_net getITerms] {
@@ -95,33 +120,12 @@ while {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow] > 
   estimate_parasitics -placement
 }
 puts [format "Clock balance: %d buffers, mean arrival core_clk %.3f ns, cfg_clk %.3f ns" \
-  $balance_count [mean_clock_arrival core_clk slow] [mean_clock_arrival cfg_clk slow]]
+  $balance_count [mean_register_arrival core_clk] [mean_register_arrival cfg_clk]]
 
 # TRUNK RULE
-# A clock net that drives a buffer, an inverter or a clock gate lies above the last buffer level
-# and is a trunk net. Trunks take twice the width and spacing on met3 and met4, and the leaves keep
-# the default rule.
 create_ndr -name clock_trunk -width [list met3 $trunk_width met4 $trunk_width] \
   -spacing [list met3 $trunk_spacing met4 $trunk_spacing]
-set trunk_nets {}
-set leaf_count 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set trunk 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_} [[[$iterm getInst] getMaster] getName]]} {
-      set trunk 1
-    }
-  }
-  if {$trunk} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    lappend trunk_nets [$net getName]
-  } else {
-    incr leaf_count
-  }
-}
+lassign [trunk_rule] trunk_nets leaf_count
 puts "Clock nets: [llength $trunk_nets] trunk nets on the trunk rule, $leaf_count leaf nets"
 source_hook trunks
 

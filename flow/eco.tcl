@@ -16,19 +16,6 @@ report_timing_summary "Timing before the ECO at the slow corner"
 # EDITS
 # Fillers and decap cells come out so that new cells find room, and only the nets whose pins change or move are
 # routed again. On sign-off's parasitics hold needs only a small margin.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[block] getNets] {
-    if {![$net isSpecial]} {
-      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
-      }]]
-    }
-  }
-  return $pins
-}
-
 foreach inst [[block] getInsts] {
   if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
     odb::dbInst_destroy $inst
@@ -43,17 +30,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
-set touched 0
-dict for {name pins} [net_pins] {
-  set net [[block] findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    continue
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
+set touched [unroute_touched $pins_before]
 global_route -end_incremental
 puts "ECO nets routed again: $touched"
 

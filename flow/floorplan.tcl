@@ -48,9 +48,9 @@ set core_side [expr {ceil(sqrt($core_area) / $row_height) * $row_height}]
 
 set derived_side [expr {ceil($core_side + 2 * $core_margin)}]
 
-# The eight macros do not route at the derived outline, so the die takes the smallest outline that
-# did. A trial outline can be forced, for example to find that one.
-set die_target $routed_outline
+# The frozen outline does not route with the eight macros (see the specification, Floorplan), so the
+# die takes the smallest trial outline that came near closing. A trial outline can be forced.
+set die_target $die_outline
 if {[info exists ::env(PNR_DIE_SIDE)] && $::env(PNR_DIE_SIDE) ne ""} {
   set die_target $::env(PNR_DIE_SIDE)
 }

@@ -71,12 +71,12 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(call sums,$(FLOW_COMMON) $(
 $(PNR_DIR)/2_place_congestion.rpt: $(PNR_DIR)/2_place.odb $(call sums,$(FLOW_COMMON) flow/congestion.tcl $(PNR_HOOK_CONGESTION))
 	$(call run_stage,flow/congestion.tcl,2_place_congestion)
 
-$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(call sums,$(FLOW_COMMON) flow/cts.tcl $(PNR_HOOK_CTS) $(PNR_HOOK_TRUNKS)) \
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(call sums,$(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl $(PNR_HOOK_CTS) $(PNR_HOOK_TRUNKS)) \
 		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
 	$(call run_stage,flow/cts.tcl,3_cts)
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/3_cts.odb \
-		$(call sums,$(FLOW_COMMON) flow/route.tcl $(PNR_HOOK_ROUTE) $(PNR_HOOK_TRUNKS) $(PNR_HOOK_ROUTED)) \
+		$(call sums,$(FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl $(PNR_HOOK_ROUTE) $(PNR_HOOK_TRUNKS) $(PNR_HOOK_ROUTED)) \
 		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
 	$(call run_stage,flow/route.tcl,5_route)
 

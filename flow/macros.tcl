@@ -4,6 +4,16 @@
 # below differ in which slots are used and where the pairs stand. Each entry names the instance,
 # its column, its row and its orientation. In R0 the write port faces down and the read data up.
 set sram_arrangements {
+  south_open {
+    u_input_north.u_sram_high  west    top     MX
+    u_input_north.u_sram_low   centre  top     MX
+    u_input_west.u_sram_low    west    middle  MX
+    u_input_west.u_sram_high   west    bottom  R0
+    u_input_south.u_sram_low   centre  middle  R0
+    u_input_south.u_sram_high  east    bottom  R0
+    u_input_east.u_sram_low    east    between MY
+    u_input_east.u_sram_high   east    under   R180
+  }
   grid {
     u_input_north.u_sram_low   west    top     MX
     u_input_north.u_sram_high  centre  top     MX
@@ -17,11 +27,11 @@ set sram_arrangements {
   ring {
     u_input_north.u_sram_high  west    top     MX
     u_input_north.u_sram_low   centre  top     MX
-    u_input_west.u_sram_low    west    middle  MX
+    u_input_west.u_sram_low    west_inset    middle  MX
     u_input_west.u_sram_high   west    bottom  R0
-    u_input_south.u_sram_low   centre  bottom  R0
+    u_input_south.u_sram_low   centre_bottom bottom  R0
     u_input_south.u_sram_high  east    bottom  R0
-    u_input_east.u_sram_low    east    between MY
+    u_input_east.u_sram_low    east_inset    between MY
     u_input_east.u_sram_high   east    under   R180
   }
   brick {
@@ -57,6 +67,9 @@ set core_top [microns [$core yMax]]
 set column_x(west) [expr {$core_left + $side_band}]
 set column_x(east) [expr {$core_right - $side_band - $sram_width}]
 set column_x(centre) [expr {($column_x(west) + $column_x(east)) / 2.0}]
+set column_x(west_inset) [expr {$column_x(west) + $middle_inset}]
+set column_x(east_inset) [expr {$column_x(east) - $middle_inset}]
+set column_x(centre_bottom) [expr {$column_x(centre) + $bottom_centre_shift}]
 set column_x(inner_west) [expr {$die_side / 2.0 - $least_channel / 2.0 - $site_width - $sram_width}]
 set column_x(inner_east) [expr {$die_side / 2.0 + $least_channel / 2.0}]
 
@@ -154,13 +167,18 @@ foreach a $outlines {
     }
     if {($beside && $gap_x > 0 && $gap_x < $widest_channel) || ($above && $gap_y > 0 && $gap_y < $widest_channel)} {
       lassign [channel_parts $a $b] body first_mouth last_mouth
-      create_blockage -region $body -max_density $channel_density
+      if {$channel_density < 100} {
+        create_blockage -region $body -max_density $channel_density
+      }
       create_blockage -region $first_mouth -soft
       create_blockage -region $last_mouth -soft
     }
   }
 
   # Side bands beside the macro
+  if {$channel_density >= 100} {
+    continue
+  }
   if {$ax0 - $core_left < $widest_channel && $ax0 > $core_left} {
     create_blockage -region [list $core_left $ay0 $ax0 $ay1] -max_density $channel_density
   }

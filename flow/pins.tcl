@@ -22,16 +22,17 @@ set axi_signals {
   rvalid_o rready_i rdata_o rresp_o
 }
 
-# South edge, west to east, in the order of the integration notes. A group is packed after the one
-# before it, packed to end just before the south port, or centred on the edge (the south port). The
-# clocks stand next to the south port, which keeps their roots near the middle of the edge.
+# South edge, west to east, in the order of the integration notes. The south port is centred on the
+# edge, and the groups listed before and after it are packed outwards from it, so that the whole
+# cluster stands in front of the open bottom-centre area of the floorplan. The clocks stand next to
+# the south port, which keeps their roots near the middle of the edge.
 set south_table {
-  test       pack
-  axi        pack
-  clocks     before
-  south      centre
-  local      pack
-  scan_out_o pack
+  test
+  local
+  clocks
+  south
+  axi
+  scan_out_o
 }
 
 proc group_ports {group} {
@@ -129,32 +130,41 @@ place_centred [group_ports west] left $die_centre $pin_pitch_horizontal
 place_centred [group_ports east] right $die_centre $pin_pitch_horizontal
 
 # SOUTH EDGE
-set south_first [expr {$die_centre - ([llength [group_ports south]] - 1) * $pin_pitch_vertical / 2.0}]
-set position [expr {$core_left + $side_band}]
-set pin_span {}
-foreach {group kind} $south_table {
-  set names [group_ports $group]
+proc south_pitch {group} {
   switch -- $group {
-    south   { set pitch $pin_pitch_vertical }
-    clocks  { set pitch $pin_group_space }
-    default { set pitch $pin_pitch_south }
+    clocks  { return $::pin_group_space }
+    default { return $::pin_pitch_south }
   }
-  set width [expr {([llength $names] - 1) * $pitch}]
-  switch -- $kind {
-    pack    { set first $position }
-    before  { set first [expr {$south_first - $pin_group_space - $width}] }
-    centre  { set first $south_first }
-  }
-  if {$first < $position} {
-    error "pins of $group at $first um reach into the group before it"
-  }
-  set end [place_row_of_pins $names bottom $first $pitch]
-  lappend pin_span [list $group $first [expr {$end - $pitch}]]
-  set position [expr {$end - $pitch + $pin_group_space}]
 }
-if {$position > $keepout_x} {
-  error "south edge pins run to $position um, past the keep-out"
+
+set centre_index [lsearch -exact $south_table south]
+set pin_span {}
+set names [group_ports south]
+set first [expr {$die_centre - ([llength $names] - 1) * $pin_pitch_south / 2.0}]
+set end [place_row_of_pins $names bottom $first $pin_pitch_south]
+lappend pin_span [list south $first [expr {$end - $pin_pitch_south}]]
+set west_end [expr {$first - $pin_group_space}]
+set east_start [expr {$end - $pin_pitch_south + $pin_group_space}]
+
+foreach group [lreverse [lrange $south_table 0 [expr {$centre_index - 1}]]] {
+  set names [group_ports $group]
+  set pitch [south_pitch $group]
+  set first [expr {$west_end - ([llength $names] - 1) * $pitch}]
+  place_row_of_pins $names bottom $first $pitch
+  lappend pin_span [list $group $first $west_end]
+  set west_end [expr {$first - $pin_group_space}]
 }
+foreach group [lrange $south_table [expr {$centre_index + 1}] end] {
+  set names [group_ports $group]
+  set pitch [south_pitch $group]
+  set end [place_row_of_pins $names bottom $east_start $pitch]
+  lappend pin_span [list $group $east_start [expr {$end - $pitch}]]
+  set east_start [expr {$end - $pitch + $pin_group_space}]
+}
+if {$west_end < $core_left || $east_start > $keepout_x} {
+  error "south edge pins run from $west_end to $east_start um, past the core or the keep-out"
+}
+set pin_span [lsort -real -index 1 $pin_span]
 
 puts "South edge pins, west to east"
 foreach span $pin_span {

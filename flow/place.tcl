@@ -27,7 +27,11 @@ dict for {master names} $replica_masters {
 
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer's timing iterations buffer long nets to judge them, and would keep those buffers (about
+# 8,000 cells and 8% of the cell area at the frozen outline). They are dropped, so that repair below
+# adds only what the slew, capacitance and timing limits need.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow $place_keep_resize_overflow
 
 # SCAN CHAINS
 if {[file exists $flow_dir/scan_stitch.tcl]} {
@@ -46,7 +50,8 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
     incr scan_in_count
   }
   puts "Scan input buffers: $scan_in_count"
-  global_placement -incremental -timing_driven -density $place_density
+  global_placement -incremental -timing_driven -density $place_density \
+    -keep_resize_below_overflow $place_keep_resize_overflow
 }
 
 # REPLICA STRIPES

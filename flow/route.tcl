@@ -26,6 +26,16 @@ source_hook trunks
 global_route -allow_congestion -congestion_report_file $results_dir/4_route_congestion.rpt \
   -guide_file $results_dir/4_route.guide
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The tree's cells were sized on placement estimates. They are sized again on the global routes,
+# which are nearer the routed wires, before repair works on the data paths.
+source $flow_dir/clock_tree.tcl
+set clock_balance_parasitics -global_routing
+set clock_delay_index [llength [matching_insts *_delay_*]]
+balance_clock_tree
+lassign [trunk_rule] trunk_nets leaf_count
+source_hook trunks
+
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_timing_summary "Timing on global routes at the slow corner"
@@ -127,15 +137,116 @@ if {$antenna_buffers > 0} {
   check_antennas -report_file $results_dir/5_route_antenna.rpt
 }
 
+# CLOCK BALANCE ON EXTRACTED WIRES
+# The estimates before routing leave the registers' clock arrivals spread wider than the routed
+# wires do. The tree's cells are sized once more on the extraction of the routed design, and the
+# nets that the resized cells touch are routed again.
+set clock_balance_parasitics {}
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  # The timer reads the extraction through a SPEF file.
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results_dir/clock_balance.spef
+  read_spef $results_dir/clock_balance.spef
+  set pins_before [net_pins]
+  set masters_before [lmap inst [[block] getInsts] {[$inst getMaster] getName}]
+  global_route -start_incremental
+  balance_clock_tree
+  set changed [expr {[lmap inst [[block] getInsts] {[$inst getMaster] getName}] ne $masters_before}]
+  if {$changed} {
+    lassign [trunk_rule] trunk_nets leaf_count
+    source_hook trunks
+    detailed_placement
+    puts "Clock balance round $round: [unroute_touched $pins_before] nets routed again"
+  }
+  global_route -end_incremental
+  if {!$changed} {
+    break
+  }
+  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+    -verbose 1
+}
+
 # REPAIR ON EXTRACTED WIRES
 set routed_setup_margin 0.15          ;# sign-off read 88 ps less than the router's extraction (pr3, round 1)
-set clock_skew_aim 0.25               ;# the tree's own measure; the clock report reads more (pr3, round 5)
+set routed_slew_margin 25             ;# percent, sign-off read slews up to 16% above the router (so-pr4a)
+set limit_rounds 3
+set limit_slew_margin 15              ;# percent, sign-off read 12% above the router (so-pr4c)
+set data_slew_limit 1.0               ;# ns, the space-grade view's limit on data nets
+set limit_buffer_steps {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
 
 # The scan enable voters' nets are constant under the functional case analysis, yet sign-off holds
 # them to the slew limit, and routing lengthens them. The test inputs are freed for this repair too.
 set test_ports [get_ports {scan_en_i test_mode_i}]
 unset_case_analysis $test_ports
 source_hook routed
+
+# LIMITS ON EXTRACTED WIRES
+# The repair above undoes a round that loses slack, and its design repair judges nets by estimates,
+# so a few long nets stayed over the slew limit on the extraction (up to 1.30 ns by sign-off,
+# so-pr4c, on a port buffer's net that routing took round a macro). Each such net's driver takes the
+# next buffer size, or a buffer of the largest size where the driver is no buffer, and only the nets
+# that change are routed again.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Sign-off's extraction read 12% more slew than the router's on such a net, so the limit is judged
+# with a margin here and restored after.
+set_max_transition [expr {$data_slew_limit * (1.0 - $limit_slew_margin / 100.0)}] [current_design]
+for {set round 1} {$round <= $limit_rounds} {incr round} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results_dir/limits.spef
+  read_spef $results_dir/limits.spef
+  set violators [slew_violators]
+  puts "Slew limit on extracted wires, round $round: [llength $violators] pins over"
+  if {[llength $violators] == 0} {
+    break
+  }
+  set pins_before [net_pins]
+  global_route -start_incremental
+  set drivers {}
+  foreach pin $violators {
+    set object [get_pins -quiet $pin]
+    if {[llength $object] == 0} {
+      set object [get_ports $pin]
+    }
+    set driver [[[block] findNet [get_full_name [get_nets -of_objects $object]]] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend drivers [[$driver getInst] getName]
+    }
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [[block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set position [lsearch -exact $limit_buffer_steps $master]
+    if {$position >= 0 && $position < [llength $limit_buffer_steps] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $limit_buffer_steps [expr {$position + 1}]]]
+    } elseif {$position < 0} {
+      set output [output_iterm $inst]
+      insert_buffer -buffer_cell [lindex $limit_buffer_steps end] -net [get_nets [[$output getNet] getName]] \
+        -location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]] \
+        -buffer_name limit_buffer -net_name limit_net
+    }
+  }
+  detailed_placement
+  puts "Slew limit on extracted wires, round $round: [unroute_touched $pins_before] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+    -verbose 1
+}
+set_max_transition $data_slew_limit [current_design]
 set_case_analysis 0 $test_ports
 check_antennas -report_file $results_dir/5_route_antenna.rpt
 

@@ -54,15 +54,18 @@ set pin_layer_horizontal met3        ;# east and west edges
 
 # FLOORPLAN
 set target_utilization 0.44
-set routed_outline 1931.0            ;# um, smallest trial outline whose global route came near closing
+set frozen_outline 1703.48          ;# um, the square outline fixed at RTL freeze
+set die_outline 1851.0              ;# um, smallest trial outline whose global route came near closing
 set tree_and_repair_growth 0.20      ;# share of the synthesized cell area
 set core_margin 10.0
 set keepout_size 200.0               ;# at the die's NE corner
 set keepout_layers {met1 met2 met3 met4}
 set sram_arrangement ring
 set side_band 30.0
-set top_band 60.0
-set bottom_band 60.0
+set top_band 80.0
+set bottom_band 40.0
+set middle_inset 60.0                ;# um, middle-row macros in from the side bands, for the west and east pins
+set bottom_centre_shift 20.0         ;# um east, so the bottom row's west channel takes the local port
 set keepout_clearance 40.0           ;# between the keep-out and the macro below it
 set least_channel 60.0
 set least_row_width 14.0
@@ -70,14 +73,14 @@ set sram_grid 6.9
 set sram_grid_offset 0.8
 set macro_halo 4.0
 set mouth_depth 40.0
-set channel_density 60               ;# percent
+set channel_density 100              ;# percent, 100 sets no cap
 set widest_channel 300.0
 set tap_distance 14.0
 
 # PINS
-set pin_pitch_vertical 2.76          ;# 3 met4 tracks, mesh ports
+set pin_pitch_vertical 1.84          ;# 2 met4 tracks, north port, as the south port so abutted tiles meet
 set pin_pitch_horizontal 2.72        ;# 4 met3 tracks
-set pin_pitch_south 1.84             ;# 2 met4 tracks, other south groups
+set pin_pitch_south 1.84             ;# 2 met4 tracks, every south group
 set pin_group_space 10.0
 
 # POWER
@@ -92,12 +95,13 @@ set sram_grid_halo 2.0
 
 # PLACEMENT
 set place_density 0.60
+set place_keep_resize_overflow 0.0    ;# keep none of the placer's trial buffers
 set sram_driver_cell sky130_fd_sc_hd__buf_4
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 set sram_driver_reach 20.0
 set replica_gap 8.0
 set replica_stripe_rows 1
-set replica_region_type EXCLUSIVE
+set replica_region_type INCLUSIVE
 set replica_padding 0.5              ;# flop widths of empty sites beside a replica flop in global placement
 set replica_flop_patterns {
   {\.replica([012])\M}
@@ -106,16 +110,34 @@ set replica_flop_patterns {
 set tie_padding_sites 1
 
 # CLOCK TREE
-set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16  ;# driver at the clock pin
+set clock_branch_cell sky130_fd_sc_hd__clkinv_16
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set clock_branch_levels 3            ;# four-way levels in each quarter, above the leaf drivers
+set clock_leaf_size 24               ;# free sinks on one leaf buffer
+set clock_gate_leaf_size 8           ;# registers on one clock gate, copies take the rest
+set clock_leaf_span 200.0            ;# um, half perimeter of the sinks of one leaf driver
+set clock_pin_driver_offset 10.0     ;# um inside the core from the clock pin
+set clock_quarter_root_share 1.0     ;# of the way from the clock pin to the quarter's middle
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_voter_strong_cell sky130_fd_sc_hd__maj3_4   ;# test enable voter of a copied gate
 set clock_skew_target 0.6
+set clock_skew_aim_tree 0.15          ;# ns at the slow corner, by which a leaf may lead the latest gate
+set clock_delay_aim 0.40              ;# ns, a leaf driver earlier than this before the latest gets a delay cell
+set clock_balance_rounds 2           ;# sizing rounds on the routed wires
+set clock_level_aim 0.03             ;# ns between the pin drivers of one clock
+set clock_trunk_slew_aim 0.45        ;# ns at the slow corner on the pin drivers' nets
+set clock_pin_driver_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set clock_leaf_steps {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_delay_cells {
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set clock_balance_tolerance 0.05     ;# ns that a leaf may arrive after the latest clock gate
 set clock_insertion_target 3.5
 set clock_slew_target 0.6
 set clock_sink_slew_target 0.22      ;# ns at the slow corner, about 135 ps at the typical one
-set clock_cluster_size 20
-set clock_cluster_diameter 60.0
 set trunk_width 0.6                  ;# twice the met3 and met4 width
 set trunk_spacing 0.6                ;# twice the met3 and met4 spacing
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_4

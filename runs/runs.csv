@@ -29,3 +29,12 @@ pr3-ring-1931-r4,2026-12-20,final,1931,29.9,0.238,0.0,0.124,0,0,623045,test inpu
 rtl-review,2026-12-20,synthesis,,,,,,,,408598,RTL change after the freeze for review cases S2 S4 S5; 40207 cells
 pr3-ring-1931-r5,2026-12-20,final,1931,29.8,0.257,0.0,0.096,0,0,621396,routed clock trees evened out; core skew 0.481 ns; insertion 4.558 ns
 rtl-reset,2026-12-20,synthesis,,,0.07,,,,,405207,synchronous resets for the flops that the other domain reads; 40740 cells
+fp5-a1,2026-12-20,trial route,1702,43.9,-0.393,,,40381,,554901,frozen outline; south slot open; 10.4% of gcells over capacity
+fp5-a2,2026-12-20,trial route,1702,43.3,-0.013,,,28116,,546766,frozen outline; ring; 13.9% of gcells over capacity
+fp5-t1703,2026-12-20,trial route,1702,42.8,-0.896,,,32441,,,frozen outline; ring with middle macros in and local port west of S
+fp5-t1771,2026-12-20,trial route,1771,36.2,0.169,,,7405,,,ring with middle macros in and local port west of S
+fp5-t1811,2026-12-20,trial route,1811,33.0,-0.115,,,7507,,,as t1771
+fp5-t1851,2026-12-20,trial route,1852,30.4,0.096,,,1399,,543151,as t1771; no gcell edge short of real tracks; chosen
+pr4-ring-1851-flow1,2026-12-20,final,1852,34.1,,,,0,0,610103,tool's tree builder; routed with no violation
+pr4-ring-1851-full12,2026-12-20,final,1852,34.3,0.170,0.0,0.117,0,0,,tree by design with inverter levels and delay cells; clock report core skew 0.349 ns insertion 3.249 ns
+pr4-ring-1851,2026-12-20,final,1852,35.2,0.187,0.0,0.128,0,0,629186,tree by design; test voter per gate copy; slew rounds on the extraction; so-pr4e slack and electrical pass; clock report core 0.415/3.179 ns cfg 0.397/3.071 ns

@@ -106,56 +106,56 @@ workload = "test=workload"
 mode = "func"
 
 # The top joins each met5 strap at its west and east ends (integration notes, Power), so the grid is
-# fed there and not over the whole strap. VPWR straps lie at y = 31.28 um + k x 40.8 um, VGND straps
-# at 51.68 um + k x 40.8 um, from x 10.12 to 1,919.12 um (flow/power.tcl).
+# fed there and not over the whole strap. The points stand 0.8 um in from each end of each strap.
+# FEED POINTS (written by flow/power_sources.py from the routed DEF)
 sources.VPWR = [
-  ["met5", 10.92, 31.28], ["met5", 1918.32, 31.28], ["met5", 10.92, 72.08], ["met5", 1918.32, 72.08],
-  ["met5", 10.92, 112.88], ["met5", 1918.32, 112.88], ["met5", 10.92, 153.68], ["met5", 1918.32, 153.68],
-  ["met5", 10.92, 194.48], ["met5", 1918.32, 194.48], ["met5", 10.92, 235.28], ["met5", 1918.32, 235.28],
-  ["met5", 10.92, 276.08], ["met5", 1918.32, 276.08], ["met5", 10.92, 316.88], ["met5", 1918.32, 316.88],
-  ["met5", 10.92, 357.68], ["met5", 1918.32, 357.68], ["met5", 10.92, 398.48], ["met5", 1918.32, 398.48],
-  ["met5", 10.92, 439.28], ["met5", 1918.32, 439.28], ["met5", 10.92, 480.08], ["met5", 1918.32, 480.08],
-  ["met5", 10.92, 520.88], ["met5", 1918.32, 520.88], ["met5", 10.92, 561.68], ["met5", 1918.32, 561.68],
-  ["met5", 10.92, 602.48], ["met5", 1918.32, 602.48], ["met5", 10.92, 643.28], ["met5", 1918.32, 643.28],
-  ["met5", 10.92, 684.08], ["met5", 1918.32, 684.08], ["met5", 10.92, 724.88], ["met5", 1918.32, 724.88],
-  ["met5", 10.92, 765.68], ["met5", 1918.32, 765.68], ["met5", 10.92, 806.48], ["met5", 1918.32, 806.48],
-  ["met5", 10.92, 847.28], ["met5", 1918.32, 847.28], ["met5", 10.92, 888.08], ["met5", 1918.32, 888.08],
-  ["met5", 10.92, 928.88], ["met5", 1918.32, 928.88], ["met5", 10.92, 969.68], ["met5", 1918.32, 969.68],
-  ["met5", 10.92, 1010.48], ["met5", 1918.32, 1010.48], ["met5", 10.92, 1051.28], ["met5", 1918.32, 1051.28],
-  ["met5", 10.92, 1092.08], ["met5", 1918.32, 1092.08], ["met5", 10.92, 1132.88], ["met5", 1918.32, 1132.88],
-  ["met5", 10.92, 1173.68], ["met5", 1918.32, 1173.68], ["met5", 10.92, 1214.48], ["met5", 1918.32, 1214.48],
-  ["met5", 10.92, 1255.28], ["met5", 1918.32, 1255.28], ["met5", 10.92, 1296.08], ["met5", 1918.32, 1296.08],
-  ["met5", 10.92, 1336.88], ["met5", 1918.32, 1336.88], ["met5", 10.92, 1377.68], ["met5", 1918.32, 1377.68],
-  ["met5", 10.92, 1418.48], ["met5", 1918.32, 1418.48], ["met5", 10.92, 1459.28], ["met5", 1918.32, 1459.28],
-  ["met5", 10.92, 1500.08], ["met5", 1918.32, 1500.08], ["met5", 10.92, 1540.88], ["met5", 1918.32, 1540.88],
-  ["met5", 10.92, 1581.68], ["met5", 1918.32, 1581.68], ["met5", 10.92, 1622.48], ["met5", 1918.32, 1622.48],
-  ["met5", 10.92, 1663.28], ["met5", 1918.32, 1663.28], ["met5", 10.92, 1704.08], ["met5", 1918.32, 1704.08],
-  ["met5", 10.92, 1744.88], ["met5", 1918.32, 1744.88], ["met5", 10.92, 1785.68], ["met5", 1918.32, 1785.68],
-  ["met5", 10.92, 1826.48], ["met5", 1918.32, 1826.48], ["met5", 10.92, 1867.28], ["met5", 1918.32, 1867.28],
-  ["met5", 10.92, 1908.08], ["met5", 1918.32, 1908.08]
+  ["met5", 10.92, 31.28], ["met5", 1839.66, 31.28], ["met5", 10.92, 72.08], ["met5", 1839.66, 72.08],
+  ["met5", 10.92, 112.88], ["met5", 1839.66, 112.88], ["met5", 10.92, 153.68], ["met5", 1839.66, 153.68],
+  ["met5", 10.92, 194.48], ["met5", 1839.66, 194.48], ["met5", 10.92, 235.28], ["met5", 1839.66, 235.28],
+  ["met5", 10.92, 276.08], ["met5", 1839.66, 276.08], ["met5", 10.92, 316.88], ["met5", 1839.66, 316.88],
+  ["met5", 10.92, 357.68], ["met5", 1839.66, 357.68], ["met5", 10.92, 398.48], ["met5", 1839.66, 398.48],
+  ["met5", 10.92, 439.28], ["met5", 1839.66, 439.28], ["met5", 10.92, 480.08], ["met5", 1839.66, 480.08],
+  ["met5", 10.92, 520.88], ["met5", 1839.66, 520.88], ["met5", 10.92, 561.68], ["met5", 1839.66, 561.68],
+  ["met5", 10.92, 602.48], ["met5", 1839.66, 602.48], ["met5", 10.92, 643.28], ["met5", 1839.66, 643.28],
+  ["met5", 10.92, 684.08], ["met5", 1839.66, 684.08], ["met5", 10.92, 724.88], ["met5", 1839.66, 724.88],
+  ["met5", 10.92, 765.68], ["met5", 1839.66, 765.68], ["met5", 10.92, 806.48], ["met5", 1839.66, 806.48],
+  ["met5", 10.92, 847.28], ["met5", 1839.66, 847.28], ["met5", 10.92, 888.08], ["met5", 1839.66, 888.08],
+  ["met5", 10.92, 928.88], ["met5", 1839.66, 928.88], ["met5", 10.92, 969.68], ["met5", 1839.66, 969.68],
+  ["met5", 10.92, 1010.48], ["met5", 1839.66, 1010.48], ["met5", 10.92, 1051.28], ["met5", 1839.66, 1051.28],
+  ["met5", 10.92, 1092.08], ["met5", 1839.66, 1092.08], ["met5", 10.92, 1132.88], ["met5", 1839.66, 1132.88],
+  ["met5", 10.92, 1173.68], ["met5", 1839.66, 1173.68], ["met5", 10.92, 1214.48], ["met5", 1839.66, 1214.48],
+  ["met5", 10.92, 1255.28], ["met5", 1839.66, 1255.28], ["met5", 10.92, 1296.08], ["met5", 1839.66, 1296.08],
+  ["met5", 10.92, 1336.88], ["met5", 1839.66, 1336.88], ["met5", 10.92, 1377.68], ["met5", 1839.66, 1377.68],
+  ["met5", 10.92, 1418.48], ["met5", 1839.66, 1418.48], ["met5", 10.92, 1459.28], ["met5", 1839.66, 1459.28],
+  ["met5", 10.92, 1500.08], ["met5", 1839.66, 1500.08], ["met5", 10.92, 1540.88], ["met5", 1839.66, 1540.88],
+  ["met5", 10.92, 1581.68], ["met5", 1839.66, 1581.68], ["met5", 10.92, 1622.48], ["met5", 1839.66, 1622.48],
+  ["met5", 10.92, 1663.28], ["met5", 1839.66, 1663.28], ["met5", 10.92, 1704.08], ["met5", 1839.66, 1704.08],
+  ["met5", 10.92, 1744.88], ["met5", 1839.66, 1744.88], ["met5", 10.92, 1785.68], ["met5", 1839.66, 1785.68],
+  ["met5", 10.92, 1826.48], ["met5", 1839.66, 1826.48]
 ]
 sources.VGND = [
-  ["met5", 10.92, 51.68], ["met5", 1918.32, 51.68], ["met5", 10.92, 92.48], ["met5", 1918.32, 92.48],
-  ["met5", 10.92, 133.28], ["met5", 1918.32, 133.28], ["met5", 10.92, 174.08], ["met5", 1918.32, 174.08],
-  ["met5", 10.92, 214.88], ["met5", 1918.32, 214.88], ["met5", 10.92, 255.68], ["met5", 1918.32, 255.68],
-  ["met5", 10.92, 296.48], ["met5", 1918.32, 296.48], ["met5", 10.92, 337.28], ["met5", 1918.32, 337.28],
-  ["met5", 10.92, 378.08], ["met5", 1918.32, 378.08], ["met5", 10.92, 418.88], ["met5", 1918.32, 418.88],
-  ["met5", 10.92, 459.68], ["met5", 1918.32, 459.68], ["met5", 10.92, 500.48], ["met5", 1918.32, 500.48],
-  ["met5", 10.92, 541.28], ["met5", 1918.32, 541.28], ["met5", 10.92, 582.08], ["met5", 1918.32, 582.08],
-  ["met5", 10.92, 622.88], ["met5", 1918.32, 622.88], ["met5", 10.92, 663.68], ["met5", 1918.32, 663.68],
-  ["met5", 10.92, 704.48], ["met5", 1918.32, 704.48], ["met5", 10.92, 745.28], ["met5", 1918.32, 745.28],
-  ["met5", 10.92, 786.08], ["met5", 1918.32, 786.08], ["met5", 10.92, 826.88], ["met5", 1918.32, 826.88],
-  ["met5", 10.92, 867.68], ["met5", 1918.32, 867.68], ["met5", 10.92, 908.48], ["met5", 1918.32, 908.48],
-  ["met5", 10.92, 949.28], ["met5", 1918.32, 949.28], ["met5", 10.92, 990.08], ["met5", 1918.32, 990.08],
-  ["met5", 10.92, 1030.88], ["met5", 1918.32, 1030.88], ["met5", 10.92, 1071.68], ["met5", 1918.32, 1071.68],
-  ["met5", 10.92, 1112.48], ["met5", 1918.32, 1112.48], ["met5", 10.92, 1153.28], ["met5", 1918.32, 1153.28],
-  ["met5", 10.92, 1194.08], ["met5", 1918.32, 1194.08], ["met5", 10.92, 1234.88], ["met5", 1918.32, 1234.88],
-  ["met5", 10.92, 1275.68], ["met5", 1918.32, 1275.68], ["met5", 10.92, 1316.48], ["met5", 1918.32, 1316.48],
-  ["met5", 10.92, 1357.28], ["met5", 1918.32, 1357.28], ["met5", 10.92, 1398.08], ["met5", 1918.32, 1398.08],
-  ["met5", 10.92, 1438.88], ["met5", 1918.32, 1438.88], ["met5", 10.92, 1479.68], ["met5", 1918.32, 1479.68],
-  ["met5", 10.92, 1520.48], ["met5", 1918.32, 1520.48], ["met5", 10.92, 1561.28], ["met5", 1918.32, 1561.28],
-  ["met5", 10.92, 1602.08], ["met5", 1918.32, 1602.08], ["met5", 10.92, 1642.88], ["met5", 1918.32, 1642.88],
-  ["met5", 10.92, 1683.68], ["met5", 1918.32, 1683.68], ["met5", 10.92, 1724.48], ["met5", 1918.32, 1724.48],
-  ["met5", 10.92, 1765.28], ["met5", 1918.32, 1765.28], ["met5", 10.92, 1806.08], ["met5", 1918.32, 1806.08],
-  ["met5", 10.92, 1846.88], ["met5", 1918.32, 1846.88], ["met5", 10.92, 1887.68], ["met5", 1918.32, 1887.68]
+  ["met5", 10.92, 18.70], ["met5", 1831.72, 18.70], ["met5", 10.92, 51.68], ["met5", 1839.66, 51.68],
+  ["met5", 10.92, 92.48], ["met5", 1839.66, 92.48], ["met5", 10.92, 133.28], ["met5", 1839.66, 133.28],
+  ["met5", 10.92, 174.08], ["met5", 1839.66, 174.08], ["met5", 10.92, 214.88], ["met5", 1839.66, 214.88],
+  ["met5", 10.92, 255.68], ["met5", 1839.66, 255.68], ["met5", 10.92, 296.48], ["met5", 1839.66, 296.48],
+  ["met5", 10.92, 337.28], ["met5", 1839.66, 337.28], ["met5", 10.92, 378.08], ["met5", 1839.66, 378.08],
+  ["met5", 10.92, 418.88], ["met5", 1839.66, 418.88], ["met5", 10.92, 459.68], ["met5", 1839.66, 459.68],
+  ["met5", 10.92, 500.48], ["met5", 1839.66, 500.48], ["met5", 10.92, 541.28], ["met5", 1839.66, 541.28],
+  ["met5", 10.92, 582.08], ["met5", 1839.66, 582.08], ["met5", 10.92, 622.88], ["met5", 1839.66, 622.88],
+  ["met5", 10.92, 663.68], ["met5", 1839.66, 663.68], ["met5", 10.92, 704.48], ["met5", 1839.66, 704.48],
+  ["met5", 10.92, 745.28], ["met5", 1839.66, 745.28], ["met5", 10.92, 786.08], ["met5", 1839.66, 786.08],
+  ["met5", 10.92, 826.88], ["met5", 1839.66, 826.88], ["met5", 10.92, 867.68], ["met5", 1839.66, 867.68],
+  ["met5", 10.92, 908.48], ["met5", 1839.66, 908.48], ["met5", 10.92, 949.28], ["met5", 1839.66, 949.28],
+  ["met5", 10.92, 990.08], ["met5", 1839.66, 990.08], ["met5", 10.92, 1030.88], ["met5", 1839.66, 1030.88],
+  ["met5", 10.92, 1071.68], ["met5", 1839.66, 1071.68], ["met5", 10.92, 1112.48], ["met5", 1839.66, 1112.48],
+  ["met5", 10.92, 1153.28], ["met5", 1839.66, 1153.28], ["met5", 10.92, 1194.08], ["met5", 1839.66, 1194.08],
+  ["met5", 10.92, 1234.88], ["met5", 1839.66, 1234.88], ["met5", 10.92, 1275.68], ["met5", 1839.66, 1275.68],
+  ["met5", 10.92, 1316.48], ["met5", 1839.66, 1316.48], ["met5", 10.92, 1357.28], ["met5", 1839.66, 1357.28],
+  ["met5", 10.92, 1398.08], ["met5", 1839.66, 1398.08], ["met5", 10.92, 1438.88], ["met5", 1839.66, 1438.88],
+  ["met5", 10.92, 1479.68], ["met5", 1839.66, 1479.68], ["met5", 10.92, 1520.48], ["met5", 1839.66, 1520.48],
+  ["met5", 10.92, 1561.28], ["met5", 1839.66, 1561.28], ["met5", 10.92, 1602.08], ["met5", 1839.66, 1602.08],
+  ["met5", 10.92, 1642.88], ["met5", 1839.66, 1642.88], ["met5", 10.92, 1683.68], ["met5", 1839.66, 1683.68],
+  ["met5", 10.92, 1724.48], ["met5", 1839.66, 1724.48], ["met5", 10.92, 1765.28], ["met5", 1839.66, 1765.28],
+  ["met5", 10.92, 1806.08], ["met5", 1839.66, 1806.08]
 ]
+# END OF FEED POINTS

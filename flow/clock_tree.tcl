@@ -1,0 +1,443 @@
+# CLOCK TREE
+# Each clock gets a tree of fixed depth, built here level by level and not by the tool's own
+# builder. The leaf drivers are leaf buffers for the free sinks and the clock gates themselves, so a
+# gated register sees no more stages than a free one. Above the leaves the drivers are split in four
+# quarters by place, each fed by its own driver at the clock pin, and each quarter four ways, three
+# times. The branch levels are inverters, which take a quarter of a buffer's own delay; their number
+# is even, so the leaf drivers see the clock's true edge. The levels are derived in the specification, section Clock tree.
+
+# Sinks of a net: every input pin on it, as {iterm x y} in database units.
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
+}
+
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  set count [llength $items]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Halves a set at the median, along the longer side of its bounding box unless an axis is given.
+proc halve {items {axis {}}} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  if {$axis ne ""} {
+    set index [expr {$axis eq "x" ? 1 : 2}]
+  }
+  set sorted [lsort -integer -index $index $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# Groups of at most size items, each within a half perimeter of span database units.
+proc clusters {items size span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($extent <= $span || [llength $items] == 1)} {
+    return [list $items]
+  }
+  set groups {}
+  foreach half [halve $items] {
+    lappend groups {*}[clusters $half $size $span]
+  }
+  return $groups
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# A clock buffer or inverter on parent_net at location, driving the given sinks.
+proc clock_driver {master parent_net items name location} {
+  set inst [odb::dbInst_create [block] $master $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $parent_net
+  [output_iterm $inst] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return [list [$inst findITerm A] {*}$location]
+}
+
+# A branch driver at the middle of its leaf drivers, or at a given place, and below it the four
+# quarters, depth times.
+proc branch {items depth parent_net name {location {}}} {
+  set master [[ord::get_db] findMaster $::clock_branch_cell]
+  if {$location eq ""} {
+    set location [centroid $items]
+  }
+  if {$depth == 0} {
+    return [clock_driver $master $parent_net $items $name $location]
+  }
+  set driver [clock_driver $master $parent_net {} $name $location]
+  set net [[output_iterm [[lindex $driver 0] getInst]] getNet]
+  set index 0
+  foreach half [halve $items] {
+    foreach quarter [expr {[llength $half] > 1 ? [halve $half] : [list $half]}] {
+      if {[llength $quarter] > 0} {
+        branch $quarter [expr {$depth - 1}] $net ${name}_[incr index]
+      }
+    }
+  }
+  return $driver
+}
+
+# A data clock gate takes its test enable from a voter of its own, so that a transient in one voter
+# reaches one word only. A copy of such a gate gets a copy of the voter on the same three inputs.
+proc copy_test_voter {gate copy} {
+  set enable [[$gate findITerm SCE] getNet]
+  set source [$enable getFirstOutput]
+  if {$source eq "NULL" || ![string match *maj3* [[[$source getInst] getMaster] getName]]} {
+    return
+  }
+  set voter [$source getInst]
+  set voter_copy [odb::dbInst_create [block] [$voter getMaster] [$copy getName]_test_vote]
+  foreach pin {A B C} {
+    [$voter_copy findITerm $pin] connect [[$voter findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create [block] [$voter_copy getName]_net]
+  [$voter_copy findITerm X] connect $net
+  [$copy findITerm SCE] disconnect
+  [$copy findITerm SCE] connect $net
+  $voter_copy setLocation {*}[$copy getLocation]
+  $voter_copy setPlacementStatus PLACED
+}
+
+# GATE COPIES
+# A clock gate is a leaf driver, so its registers must stay within one leaf's reach. A gate with
+# more registers, or with registers farther apart, is copied, each copy taking a compact share of
+# them with the same clock and enable and a copy of the test enable voter.
+proc split_gates {root_net} {
+  set copies 0
+  foreach item [net_sinks $root_net] {
+    set gate [[lindex $item 0] getInst]
+    if {![string match $::clock_gate_pattern [[$gate getMaster] getName]]} {
+      continue
+    }
+    set loads [net_sinks [[$gate findITerm GCLK] getNet]]
+    set shares [clusters $loads $::clock_gate_leaf_size [dbu $::clock_leaf_span]]
+    set index 0
+    foreach share [lrange $shares 1 end] {
+      set name [$gate getName]_copy[incr index]
+      set copy [odb::dbInst_create [block] [$gate getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create [block] ${name}_net]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach load $share {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      $copy setLocation {*}[centroid $share]
+      $copy setPlacementStatus PLACED
+      copy_test_voter $gate $copy
+      incr copies
+    }
+    $gate setLocation {*}[centroid [lindex $shares 0]]
+    $gate setPlacementStatus PLACED
+  }
+  return $copies
+}
+
+# TREE
+proc build_clock_tree {port prefix} {
+  set port_net [[[block] findBTerm $port] getNet]
+  set leaf_master [[ord::get_db] findMaster $::clock_leaf_cell]
+  set root_master [[ord::get_db] findMaster $::clock_root_cell]
+  set copies [split_gates $port_net]
+
+  # Leaf level: buffers for the free sinks, and the gates as they stand.
+  set leaf_drivers {}
+  set free_sinks {}
+  foreach item [net_sinks $port_net] {
+    set inst [[lindex $item 0] getInst]
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend leaf_drivers $item
+    } else {
+      lappend free_sinks $item
+    }
+  }
+  set index 0
+  foreach group [clusters $free_sinks $::clock_leaf_size [dbu $::clock_leaf_span]] {
+    lappend leaf_drivers [clock_driver $leaf_master $port_net $group ${prefix}_leaf_[incr index] [centroid $group]]
+  }
+
+  # The sinks are split in quarters, first across the pin's edge, then along it. Each quarter has a
+  # driver of its own at the clock pin and a branch of inverter levels. The quarter's first inverter
+  # stands part of the way from the pin to the quarter's middle, since an inverter drives a long
+  # wire faster than the pin's buffer does.
+  set pin_box [[[block] findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set core [[block] getCoreArea]
+  set pin_y [expr {max([$pin_box yMax], [$core yMin]) + [dbu $::clock_pin_driver_offset]}]
+  set across [expr {[$pin_box yMin] <= [$core yMin] || [$pin_box yMax] >= [$core yMax] ? "y" : "x"}]
+  set along [expr {$across eq "y" ? "x" : "y"}]
+  set quarter_index 0
+  foreach half [halve $leaf_drivers $across] {
+    foreach quarter [halve $half $along] {
+      incr quarter_index
+      set pin_driver [clock_driver $root_master $port_net {} ${prefix}_pin$quarter_index [list $pin_x $pin_y]]
+      set pin_net [[output_iterm [[lindex $pin_driver 0] getInst]] getNet]
+      lassign [centroid $quarter] middle_x middle_y
+      set share $::clock_quarter_root_share
+      set root_location [list [expr {round($pin_x + $share * ($middle_x - $pin_x))}] \
+        [expr {round($pin_y + $share * ($middle_y - $pin_y))}]]
+      branch $quarter $::clock_branch_levels $pin_net ${prefix}_branch$quarter_index $root_location
+    }
+  }
+  return [list [llength $leaf_drivers] $index $copies]
+}
+
+# BALANCE
+# Drivers of one level are resized a step at a time towards a reference arrival: down the list while
+# their output arrives more than aim ns before it, to the next cell that keeps the slew within
+# slew_limit and does not overtake the reference, and back up while it arrives after it. The pin drivers of the near quarters are
+# matched to the far ones, the clock gates to the latest of them, and the leaf buffers to the latest
+# clock gate output of their clock, down to clock delay cells for a leaf with few sinks.
+proc latest_arrival {pins} {
+  set latest -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+# Clock gates below the tree of the given prefix.
+proc clock_gates {prefix} {
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {![string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && ![string match ${prefix}_* [$net getName]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set net NULL
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc matching_insts {pattern} {
+  set insts {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc output_pin {inst} {
+  return [get_pins [$inst getName]/[[[output_iterm $inst] getMTerm] getName]]
+}
+
+proc balance_level {drivers steps reference aim slew_limit} {
+  set resized 0
+  if {$::clock_balance_parasitics ne ""} {
+    estimate_parasitics {*}$::clock_balance_parasitics
+  }
+  for {set round 0} {$round < 2 * [llength $steps]} {incr round} {
+    set latest [latest_arrival [lmap inst $reference {output_pin $inst}]]
+    set changed 0
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      set position [lsearch -exact $steps $master]
+      if {$position < 0} {
+        continue
+      }
+      set output [output_pin $inst]
+      set early [expr {$latest - [get_property $output arrival_max_rise]}]
+      if {$early > $aim} {
+        # The next cell down the list that keeps the slew and does not overtake the reference.
+        foreach candidate [lrange $steps [expr {$position + 1}] end] {
+          $inst swapMaster [[ord::get_db] findMaster $candidate]
+          if {[get_property $output slew_max_rise] <= $slew_limit
+              && [get_property $output arrival_max_rise] <= $latest + $::clock_balance_tolerance} {
+            incr changed
+            break
+          }
+          $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+      } elseif {$early < -$::clock_balance_tolerance && $position > 0} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$position - 1}]]]
+        incr changed
+      }
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
+# A leaf driver that arrives more than aim ns before the reference after sizing gets a clock delay
+# cell in front of its clock input, from the list of delay cells, whichever brings it nearest to aim
+# ns before the reference without passing it. A driver that has one already only changes its size.
+proc clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+proc delay_early {drivers reference aim prefix} {
+  set latest [latest_arrival [lmap inst $reference {output_pin $inst}]]
+  set masters [lmap name $::clock_delay_cells {[ord::get_db] findMaster $name}]
+  set added 0
+  foreach inst $drivers {
+    set output [output_pin $inst]
+    if {$latest - [get_property $output arrival_max_rise] <= $aim} {
+      continue
+    }
+    set input [clock_input $inst]
+    set source [[$input getNet] getFirstOutput]
+    set delay NULL
+    if {$source ne "NULL" && [string match ${prefix}_delay_* [[$source getInst] getName]]} {
+      set delay [$source getInst]
+    } else {
+      set delay [odb::dbInst_create [block] [lindex $masters 0] ${prefix}_delay_[incr ::clock_delay_index]]
+      set net [odb::dbNet_create [block] [$delay getName]_net]
+      $net setSigType CLOCK
+      set parent [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$delay findITerm A] connect $parent
+      [$delay findITerm X] connect $net
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+    set goal [expr {$latest - $aim}]
+    set best {}
+    foreach master $masters {
+      $delay swapMaster $master
+      set arrival [get_property $output arrival_max_rise]
+      if {$arrival > $latest + $::clock_balance_tolerance
+          || [get_property [output_pin $delay] slew_max_rise] > $::clock_trunk_slew_aim} {
+        continue
+      }
+      if {$best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal)} {
+        set best [list $master $arrival]
+      }
+    }
+    if {$best eq ""} {
+      set best [list [lindex $masters 0]]
+    }
+    $delay swapMaster [lindex $best 0]
+  }
+  return $added
+}
+
+proc balance_clock_tree {} {
+  foreach {clock prefix} {core_clk core_clk cfg_clk cfg_clk} {
+    if {$::clock_balance_parasitics ne ""} {
+      estimate_parasitics {*}$::clock_balance_parasitics
+    }
+    set pin_drivers [matching_insts ${prefix}_pin*]
+    set pin_steps [balance_level $pin_drivers $::clock_pin_driver_steps $pin_drivers $::clock_level_aim \
+      $::clock_trunk_slew_aim]
+    set leaf_drivers [concat [clock_gates $prefix] [matching_insts ${prefix}_leaf_*]]
+    set leaf_steps [balance_level [matching_insts ${prefix}_leaf_*] $::clock_leaf_steps $leaf_drivers \
+      $::clock_skew_aim_tree $::clock_sink_slew_target]
+    set delays [delay_early $leaf_drivers $leaf_drivers $::clock_delay_aim $prefix]
+    puts "Clock balance on $clock: $pin_steps steps on pin drivers, $leaf_steps on leaf buffers, $delays delay cells added"
+  }
+}
+
+# TRUNK RULE
+# Every net of a clock's network from its port down is found through the tree's cells. A net that
+# drives a buffer, an inverter, a delay cell or a clock gate lies above the last buffer level and is
+# a trunk net. Trunks take twice the width and spacing on met3 and met4, and the leaves keep the
+# default rule. Returns the trunk nets' names and the count of leaf nets.
+proc tree_cell {inst} {
+  return [regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf|inv|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]
+}
+
+proc trunk_rule {} {
+  set rule [[block] findNonDefaultRule clock_trunk]
+  set pending {}
+  foreach port {clk_i clk_cfg_i} {
+    lappend pending [[[block] findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  set trunk_nets {}
+  set leaf_count 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    $net setSigType CLOCK
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![tree_cell $inst]} {
+        continue
+      }
+      if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set trunk 1
+      set next [[output_iterm $inst] getNet]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+    if {$trunk} {
+      $net setNonDefaultRule $rule
+      lappend trunk_nets [$net getName]
+    } else {
+      incr leaf_count
+    }
+  }
+  return [list $trunk_nets $leaf_count]
+}

@@ -9,44 +9,42 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/specification.rst](doc/specification.rst), its pins and registers in
 [doc/interface.rst](doc/interface.rst).
 
-**The block is not signed off.** The sign-off command passes 27 of its checks on the routed
-layout (run so-pr3b), among them DRC, LVS, timing in both modes at every corner, clocks and the
-gate-level runs. Its verdict is OPEN because the mutant bars are missed, which the project lists
-as a fault of the command (see Status). The 44% utilization target and the clock insertion
-delay target are missed and listed too.
+**The block is not signed off.** Its outline misses the specification's 44% utilization and
+the die area fixed at RTL freeze, because the eight SRAM macros leave too few vertical tracks at
+that size, and the mutant bars are missed, because every survivor is a fault in one replica that
+the voters mask before any pin. Both stand in [signoff/pending](signoff/pending). Timing in both
+modes at every corner, the electrical limits, the clock tree targets and the triplet spacing are
+met on the current layout.
 
-![Routed layout, 1,931 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
+![Routed layout, 1,852 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
 The picture is `build/pnr/layout.png`, made by `make picture` (flow/picture.tcl) from the
-routed DEF of run pr3-ring-1931, round 5.
+routed DEF of run pr4-ring-1851.
 
 ## Targets and results
 
-Figures are from run pr3-ring-1931, round 5 (RTL and layout flow at commit 9298a7d; later commits
-change only records) and its full sign-off run so-pr3b (runs/so-pr3.rst, figures in
-runs/signoff.csv), unless the row names another run. Timing is at ss, 1.60 V, 100 C with the
-space-grade derates and OCV, hold also at ff.
+Figures are from run pr4-ring-1851 (runs/pr4-ring-1851.rst) with its sign-off runs of slack and
+electrical limits (so-pr4e), the clock report and the triplet check on the routed layout, all on
+the RTL and flow of the commit that adds this table; the full sign-off run of this layout is
+recorded in runs/ when it has been made. Timing is at ss, 1.60 V, 100 C with the space-grade
+derates and OCV, hold also at ff.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.257 ns | so-pr3b | met |
-| hold at ss and ff | slack >= 0 | slack +0.096 ns | so-pr3b | met |
-| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-pr3b | met |
-| maximum transition | 1.0 ns data, 0.6 ns clock | met (electrical check) | so-pr3b | met |
-| clock pin slew at tt (sign-off) | 150 ps | 123.27 ps, no pin over | so-pr3b | met |
-| clock skew at ss | 0.6 ns | 0.481 ns | pr3-ring-1931 r5, clock report | met |
-| clock insertion delay at ss | 3.5 ns | 4.558 ns core, 4.240 ns cfg | pr3-ring-1931 r5, clock report | open |
-| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | 682 of 682 | pr3-ring-1931 r5, clock report | met |
-| square outline at 44% utilization | 44% | 29.8% at 1,931 um (44% outline, 1,703 um, does not route) | pr3-ring-1931 r5; fp1 to fp4 | open |
+| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.187 ns | so-pr4e | met |
+| hold at ss and ff | slack >= 0 | slack +0.128 ns | so-pr4e | met |
+| maximum transition | 1.0 ns data, 0.6 ns clock | no pin over (19 of 19 items) | so-pr4e | met |
+| clock skew at ss | 0.6 ns | 0.415 ns core, 0.397 ns cfg | pr4-ring-1851, clock report | met |
+| clock insertion delay at ss | 3.5 ns | 3.179 ns core, 3.071 ns cfg | pr4-ring-1851, clock report | met |
+| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | every trunk net | pr4-ring-1851, clock report | met |
+| square outline at 44% utilization, fixed at freeze | 44%, 1,703.48 um | 35.2% routed at 1,852 um; 1,702 um overflows in three arrangements | pr4-ring-1851; fp5-frozen-outline | open |
 | keep-out 200 x 200 um at NE, no routing below met5 | empty | empty, blocked met1 to met4 | floorplan check | met |
-| routing met1 to met5, straps on met4 and met5 | | routing check clean, 0 DRC, LVS clean | so-pr3b | met |
-| static IR drop per rail | 2.5% with 6 mW per macro | 0.31% VGND, 0.30% VPWR, fed at both ends of each met5 strap | so-pr3b | met |
-| no triplet merged, replicas 8 um apart | 8 um | 1,249 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas | pr3-ring-1931 r5, triplet check | met |
+| routing met1 to met5 | | no detailed route violation | pr4-ring-1851 | met |
+| no triplet merged, replicas 8 um apart | 8 um | 1,262 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas, no gate sharing a voter | pr4-ring-1851, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
-| cells | about 38,000 (estimate; the limits' size check allows 76,000) | 40,199 after synthesis, plus the 8 macros | so-pr3b; rtl-review for the change | met |
-| scan | 16 chains | 16 chains, all shift a pattern | scan shift check on the routed netlist | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 40% and 65% | so-pr3b | mutants open |
+| cells | about 38,000 (estimate; the limits' size check allows 76,000) | 40,732 after synthesis, plus the 8 macros | rtl-reset | met |
+| mutants | 85% and 70% | 13 of 30 (43%), 13 of 20 (65%) | so-mut1 | open |
 
 ## Status
 
@@ -56,49 +54,42 @@ Closed:
   models (`make model`: link 1,075,503 states in 124 s, pipeline 125,584 states in 15 s), whose
   four counterexamples changed the link readiness rules and are bench tests.
 - The RTL at full size, frozen at commit 7256ac8 (runs/freeze-rtl.rst), with `NUM_VCS` = 2 set
-  from the first synthesis count (runs/syn1-num-vcs.rst), and changed once after the freeze for
-  review cases S2, S4 and S5 (runs/rtl-review.rst): an uncorrectable word ends its packet with
-  the abort tail, every replica has its own header decoders, and the data clock gates, the SRAMs
-  and the data flops' scan enables take local voters of the test signal copies.
-- The design review's second reading (S1 to S5 in doc/design_review.rst), each case with a
-  directed test or check that was run before and after.
-- The testbench: eleven runs pass on the RTL, the synthesized and the routed netlist (gatesim,
-  three random starts and all ones); coverage is 100% of lines and branches. `make check-faults`
-  forces one replica's header decoder and checks that the voters mask it.
-- Layout to GDS: routed with no DRC, LVS, antenna or routing violation; setup and hold met at
-  every corner in both modes; clock pin slew, equivalence, RTL match, structure, crossings,
-  power and IR pass (run so-pr3b). `make views` writes the hand-off LEF, Liberty per corner,
-  SPEF, SDC, netlist and GDS (doc/integration.rst).
-- `make signoff` from a clean checkout (commit b147ae8) rebuilt the same netlist and layout
-  byte for byte, gave SIGNOFF OPEN with 28 checks passed and only the mutant rows open, wrote the
-  hand-off views and passed every own check but the clock report's insertion delay (listed).
+  from the first synthesis count (runs/syn1-num-vcs.rst), and changed twice after the freeze: for
+  review cases S2, S4 and S5 (runs/rtl-review.rst), and so that every path between the two reset
+  domains starts at a flop that changes only on a clock edge (runs/rtl-reset.rst).
+- The design review: R1 to R14, L1 to L4, S1 to S5, and P1 to P11 on the new floorplan, each with
+  its case, fix and covering run (doc/design_review.rst).
+- The testbench: eleven runs pass on the RTL (so-bench); the configuration reset is dropped at
+  five phases of the core clock in traffic with an AXI access in the first cycle after it; the
+  drain, dropped-word and counter-clear checks are exact; the three copies of every triplicated
+  output must agree in every cycle. Each new check was seen to fail on a broken copy.
+- The floorplan at 1,852 um (runs/fp5-frozen-outline.rst) and a clock tree built by the flow
+  itself: four quarters, each with a pin buffer and four inverter levels, clock gates and leaf
+  buffers as leaf drivers, balanced on placement, global routes and the routed extraction
+  (specification, Clock tree; runs/pr4-ring-1851.rst).
 - The own checks: scan shift through all 16 chains, four-state outputs after reset, triplets
   (with shared logic and scan enable voters), floorplan targets and the hand-off clock report,
   each seen to fail on a bad input (`make check-bad`, `make gate-bad`, `make check-faults-bad`).
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- Utilization: 29.8% against 44%. Three macro arrangements at the 44% outline overflowed because
-  the SRAM obstructs met4 over its whole width, and 1,931 um is the smallest outline that routed
-  (runs fp1 to fp4).
-- Clock insertion delay: 4.558 ns against 3.5 ns (core; cfg 4.240 ns). Cluster and skew settings
-  (pr1), sized gates (pr2) and five tree trials in pr3, cloned gates among them, came no nearer
-  than 0.7 ns (runs/pr3-ring-1931.rst). Buffering the gated nets, which the slew limit needs,
-  added a level to the gated registers. Skew is met since the routed trees are evened out.
-- Mutants: 12 of 30 and 13 of 20 caught. Every survivor is a fault in one replica of a triplet
-  (or the flit register gate), which the voters mask before any pin. The sign-off command's proof
-  that would set them aside does not finish on a design of this size, so the rows are `tool:`
-  rows; the triplet check stands in.
-- Die area: the specification's limits hold the frozen outline of 1,703.48 um (2,902,000 um2) as a
-  goal; the routed layout is 1,931 um square.
-- Weaknesses found and not fixed: the configuration reset asserts asynchronously into core logic
-  that reads the port enables (not judged by sign-off, not tested); a transient at a data clock
-  gate's own test voter can reload that one word; the drain test of review case S3 does not
-  catch a VC pointer that stops advancing on drains; the scoreboard does not count a corrected
-  word that is dropped at the output register; the counter clear check allows two cycles either
-  way; the SRAM power is the specification's 6 mW per macro, so power and IR drop are
-  estimates; `rtl` rests 1,244 compare points on
-  random cycles (equivalence proves the same netlist in full).
+- Die area and utilization: the frozen outline of 1,703.48 um (2,902,000 um2) does not route.
+  A row of three macros leaves 241.7 um, about 550 tracks, for every vertical wire, and 558 to
+  1,014 nets cross such a row. Six arrangements at or below it overflowed (fp1 to fp3 at
+  1,651 um, fp5 at 1,702 um: 40,381, 28,116 and 32,441 tracks), and 1,852 um is the smallest
+  outline that routes, at 35.2%.
+- Mutants: 13 of 30 and 13 of 20 caught. Every survivor is a fault in one replica of a triplet
+  (or the flit register gate), which the voters mask before any pin; the bench may not look inside
+  the block, and a check that the copies of every triplicated output agree caught none of them
+  (runs/so-mut1.rst).
+- Not yet run on this layout: the full sign-off run (DRC, LVS, IR, clock pin slew at tt,
+  gate-level runs, equivalence), `make views` and the scan shift check.
+- Weaknesses found and not fixed: a transient at a data clock gate's own test voter can reload
+  that one word; the SRAM power is the specification's 6 mW per macro, so power and IR drop are
+  estimates; `rtl` rests 1,244 compare points on random cycles (equivalence proves the same
+  netlist in full); the configuration domain takes its reset two `clk_cfg_i` edges after the
+  pin, so the clocks must run during reset and the AXI outputs are undefined for those edges
+  after power-on.
 
 ## Building and testing
 
@@ -124,6 +115,8 @@ Other targets:
 | `make check-faults` | the decoder fault test on the RTL |
 | `make model` | the Murphi models of the link and the input pipeline (needs rumur; outside CI) |
 | `make equiv NETLIST=...` | proves a netlist of the flow equal to the RTL |
+| `make congestion` | global route of the placement with overflow by region; `flow/congestion_map.py` draws it |
+| `make check-feed-points` | fails when the IR feed points in `signoff/mesh_router.toml` differ from the routed straps; `flow/power_sources.py` rewrites them |
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), the synthesis, layout, simulation and equivalence tools named in [tools/](tools/README.rst)
