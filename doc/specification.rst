@@ -1176,17 +1176,19 @@ follows from three figures:
 
 * 7,592 registers and 16 macro clock pins on ``core_clk``, 178 registers on
   ``cfg_clk``;
-* the clock pin slew of sign-off, 150 ps at the typical corner, which is
-  about 0.22 ns at the slow corner (the two corners' slews differ by a factor
-  of 1.65 on the gated nets of pr3). A ``clkbuf_8`` reaches that with 24
-  register clock pins within a half perimeter of 200 um, and a
-  ``sdlclkp_4`` with 8;
+* the clock pin slew of sign-off, 150 ps at the typical corner. By the
+  typical Liberty a ``sdlclkp_4`` reaches 130 ps at 39 fF and a
+  ``clkbuf_16`` at 113 fF, and the slow corner's slews are about 1.6 times
+  the typical ones. The flow holds a gate to 32 fF and a ``clkbuf_16`` leaf
+  to 75 fF, estimated as 1.8 fF a clock pin plus 0.18 fF/um of wire over 1.5
+  times the sinks' half perimeter, which is about eight registers on a gate
+  and twenty on a leaf buffer;
 * the stage delay at the slow corner with the 1.13 late derate. A
   ``clkbuf_16`` takes 0.30 ns unloaded and 0.5 to 0.7 ns on a branch net of
   0.2 to 0.35 pF, a ``clkinv_16`` 0.05 ns unloaded and 0.2 to 0.5 ns on the
   same nets.
 
-The leaf drivers are the clock gates themselves and ``clkbuf_8`` leaf
+The leaf drivers are the clock gates themselves and ``clkbuf_16`` leaf
 buffers for the free sinks, so a gated register sees no more stages than a
 free one. A gate with more registers, or with registers farther apart, is
 copied, each copy taking a compact share of them with the same clock, enable
@@ -1205,12 +1207,13 @@ all, against the specification's 3.5 ns.
 The quarters lie at different distances from the pin, and the gates are
 slower than the leaf buffers, so the tree is balanced in three places: the
 near quarters' pin buffers are taken down a size, leaf buffers that arrive
-early are taken down to ``clkbuf_4`` or ``clkbuf_2`` while their sink slew
-allows, and a leaf driver that still arrives more than 0.40 ns before the
-latest one gets a clock delay cell in front of its clock input. The balance
-runs on placement estimates after the tree, again on global routes, and once
-more on the extraction of the routed design, where only the nets it touches
-are routed again. ``cfg_clk`` has the same structure, and ``clkbuf_4`` cells
+early are taken down to ``clkbuf_8`` while their slew at the slow corner
+stays within 0.17 ns, and a leaf driver that
+still arrives more than 0.40 ns before the latest one gets a clock delay
+cell in front of its clock input. The balance runs on placement estimates
+after the tree and again on global routes, and the sizing once more on the
+extraction of the routed design, where only the nets it touches are routed
+again. ``cfg_clk`` has the same structure, and ``clkbuf_4`` cells
 at its root hold its mean arrival within 0.10 ns of the core tree's, so the
 two clocks stay aligned at the registers of both domains.
 

@@ -50,17 +50,23 @@ proc halve {items {axis {}}} {
   return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
 }
 
-# Groups of at most size items, each within a half perimeter of span database units.
-proc clusters {items size span} {
+# Load of a group of sinks, in pF: their clock pins and a wire of 1.5 times their half perimeter.
+proc sink_load {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $size && ($extent <= $span || [llength $items] == 1)} {
+  set half_perimeter [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [expr {[llength $items] * $::clock_pin_load + 1.5 * $half_perimeter * $::clock_wire_load}]
+}
+
+# Groups whose load stays within limit pF, each compact.
+proc clusters {items limit} {
+  if {[llength $items] == 1 || [sink_load $items] <= $limit} {
     return [list $items]
   }
   set groups {}
   foreach half [halve $items] {
-    lappend groups {*}[clusters $half $size $span]
+    lappend groups {*}[clusters $half $limit]
   }
   return $groups
 }
@@ -136,9 +142,9 @@ proc copy_test_voter {gate copy} {
 }
 
 # GATE COPIES
-# A clock gate is a leaf driver, so its registers must stay within one leaf's reach. A gate with
-# more registers, or with registers farther apart, is copied, each copy taking a compact share of
-# them with the same clock and enable and a copy of the test enable voter.
+# A clock gate is a leaf driver, so its registers must stay within one leaf's reach. A gate whose
+# registers load it beyond that is copied, each copy taking a compact share of them with the same
+# clock and enable and a copy of the test enable voter.
 proc split_gates {root_net} {
   set copies 0
   foreach item [net_sinks $root_net] {
@@ -147,7 +153,7 @@ proc split_gates {root_net} {
       continue
     }
     set loads [net_sinks [[$gate findITerm GCLK] getNet]]
-    set shares [clusters $loads $::clock_gate_leaf_size [dbu $::clock_leaf_span]]
+    set shares [clusters $loads $::clock_gate_load]
     set index 0
     foreach share [lrange $shares 1 end] {
       set name [$gate getName]_copy[incr index]
@@ -192,7 +198,7 @@ proc build_clock_tree {port prefix} {
     }
   }
   set index 0
-  foreach group [clusters $free_sinks $::clock_leaf_size [dbu $::clock_leaf_span]] {
+  foreach group [clusters $free_sinks $::clock_leaf_load] {
     lappend leaf_drivers [clock_driver $leaf_master $port_net $group ${prefix}_leaf_[incr index] [centroid $group]]
   }
 
@@ -386,7 +392,10 @@ proc balance_clock_tree {} {
     set leaf_drivers [concat [clock_gates $prefix] [matching_insts ${prefix}_leaf_*]]
     set leaf_steps [balance_level [matching_insts ${prefix}_leaf_*] $::clock_leaf_steps $leaf_drivers \
       $::clock_skew_aim_tree $::clock_sink_slew_target]
-    set delays [delay_early $leaf_drivers $leaf_drivers $::clock_delay_aim $prefix]
+    set delays 0
+    if {$::clock_balance_delays} {
+      set delays [delay_early $leaf_drivers $leaf_drivers $::clock_delay_aim $prefix]
+    }
     puts "Clock balance on $clock: $pin_steps steps on pin drivers, $leaf_steps on leaf buffers, $delays delay cells added"
   }
 }

@@ -51,6 +51,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set clock_balance_parasitics -placement
+set clock_balance_delays 1
 set clock_delay_index 0
 balance_clock_tree
 estimate_parasitics -placement

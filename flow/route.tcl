@@ -31,6 +31,7 @@ global_route -allow_congestion -congestion_report_file $results_dir/4_route_cong
 # which are nearer the routed wires, before repair works on the data paths.
 source $flow_dir/clock_tree.tcl
 set clock_balance_parasitics -global_routing
+set clock_balance_delays 1
 set clock_delay_index [llength [matching_insts *_delay_*]]
 balance_clock_tree
 lassign [trunk_rule] trunk_nets leaf_count
@@ -140,8 +141,10 @@ if {$antenna_buffers > 0} {
 # CLOCK BALANCE ON EXTRACTED WIRES
 # The estimates before routing leave the registers' clock arrivals spread wider than the routed
 # wires do. The tree's cells are sized once more on the extraction of the routed design, and the
-# nets that the resized cells touch are routed again.
+# nets that the resized cells touch are routed again. No delay cell is added here, since each one
+# moves its neighbours and their nets must be routed again.
 set clock_balance_parasitics {}
+set clock_balance_delays 0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   # The timer reads the extraction through a SPEF file.
   extract_parasitics -ext_model_file $rcx_rules
@@ -215,6 +218,7 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
     break
   }
   set pins_before [net_pins]
+  source_hook trunks
   global_route -start_incremental
   set drivers {}
   foreach pin $violators {
@@ -231,10 +235,21 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
     set inst [[block] findInst $name]
     set master [[$inst getMaster] getName]
     set position [lsearch -exact $limit_buffer_steps $master]
+    set output [output_iterm $inst]
     if {$position >= 0 && $position < [llength $limit_buffer_steps] - 1} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $limit_buffer_steps [expr {$position + 1}]]]
+    } elseif {[[$output getNet] isDoNotTouch]} {
+      # A replica flop's net stays as it is, so the flop itself takes the next drive strength.
+      if {[regexp {^(.*_)(\d+)$} $master -> family strength]} {
+        foreach next {2 4} {
+          set stronger [[ord::get_db] findMaster $family$next]
+          if {$next > $strength && $stronger ne "NULL"} {
+            $inst swapMaster $stronger
+            break
+          }
+        }
+      }
     } elseif {$position < 0} {
-      set output [output_iterm $inst]
       insert_buffer -buffer_cell [lindex $limit_buffer_steps end] -net [get_nets [[$output getNet] getName]] \
         -location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]] \
         -buffer_name limit_buffer -net_name limit_net

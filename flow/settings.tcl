@@ -112,11 +112,12 @@ set tie_padding_sites 1
 # CLOCK TREE
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16  ;# driver at the clock pin
 set clock_branch_cell sky130_fd_sc_hd__clkinv_16
-set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_branch_levels 3            ;# four-way levels in each quarter, above the leaf drivers
-set clock_leaf_size 24               ;# free sinks on one leaf buffer
-set clock_gate_leaf_size 8           ;# registers on one clock gate, copies take the rest
-set clock_leaf_span 200.0            ;# um, half perimeter of the sinks of one leaf driver
+set clock_pin_load 0.0018            ;# pF, a register's clock pin
+set clock_wire_load 0.00018          ;# pF per um of wire
+set clock_gate_load 0.032            ;# pF on a sdlclkp_4, 0.22 ns at ss less a fifth for the routing
+set clock_leaf_load 0.075            ;# pF on a leaf clkbuf_16; 0.100 left 162 pins at 173 ps at tt
 set clock_pin_driver_offset 10.0     ;# um inside the core from the clock pin
 set clock_quarter_root_share 1.0     ;# of the way from the clock pin to the quarter's middle
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
@@ -129,7 +130,7 @@ set clock_balance_rounds 2           ;# sizing rounds on the routed wires
 set clock_level_aim 0.03             ;# ns between the pin drivers of one clock
 set clock_trunk_slew_aim 0.45        ;# ns at the slow corner on the pin drivers' nets
 set clock_pin_driver_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-set clock_leaf_steps {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_leaf_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}   ;# clkbuf_4 left a pin at 155 ps at tt
 set clock_delay_cells {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -137,7 +138,7 @@ set clock_delay_cells {
 set clock_balance_tolerance 0.05     ;# ns that a leaf may arrive after the latest clock gate
 set clock_insertion_target 3.5
 set clock_slew_target 0.6
-set clock_sink_slew_target 0.22      ;# ns at the slow corner, about 135 ps at the typical one
+set clock_sink_slew_target 0.17      ;# ns at the slow corner; 0.20 left 19 leaf pins at up to 191 ps at tt, against 150
 set trunk_width 0.6                  ;# twice the met3 and met4 width
 set trunk_spacing 0.6                ;# twice the met3 and met4 spacing
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_4

@@ -103,6 +103,37 @@ on data gates), 227 leaf buffers, 448 branch inverters, 8 pin buffers and
 630 delay cells. Hold repair adds 1,393 buffers and the slew rounds on the
 extraction 27.
 
+Clock pin slew at the typical corner
+===================================
+
+The first full sign-off run on this floorplan (so-pr4, layout flow8) passed
+25 checks and failed the clock pin slew of 150 ps at the typical corner::
+
+  fail slew/func/tt_025C_1v80: 219.82 ps (at most 150),
+       u_input_local.g_vc[1].g_entry[5].entry_data[53]$_DFF_P_/CLK; 1133 of 7770 pins over
+
+By the typical Liberty on the router's extraction, 835 of those pins were on
+``sdlclkp_4`` gates and 291 on ``clkbuf_8`` leaves: clusters of eight
+registers over a 200 um half perimeter, and of 24 sinks, loaded the gates
+beyond the 39 fF at which a ``sdlclkp_4`` reaches 130 ps, and the leaves
+beyond the 69 fF of a ``clkbuf_8``. Clusters are now bounded by an estimate
+of their load (1.8 fF a clock pin, 0.18 fF/um over 1.5 times the half
+perimeter), 32 fF on a gate and, with ``clkbuf_16`` leaves, first 100 and
+then 75 fF on a leaf. Pins over 150 ps by that estimate of the layout:
+
+========= ========================================================== ============
+Layout    Change                                                     Pins over
+========= ========================================================== ============
+flow8     clusters by count and span                                 1,139
+flow9     clusters by load, 32 fF on a gate, 100 fF on a leaf         168
+flow10    75 fF on a leaf, leaf sizing held to 0.20 ns at ss          19
+flow11    leaf sizing held to 0.17 ns at ss                           1
+flow12    leaves sized down to ``clkbuf_8`` at most                   see below
+========= ========================================================== ============
+
+The gates now number 1,371 copies on ``core_clk``, each with its own test
+enable voter.
+
 Result
 ======
 
