@@ -91,8 +91,10 @@ signoff: gds
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run signoff/mesh_router.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/mesh_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The IR feed points in the sign-off configuration are written from the routed DEF's met5 straps
 # by flow/power_sources.py; this step fails when the layout's straps have moved since.

@@ -356,7 +356,7 @@ and the flow gate in CI, and the sign-off checks.
      - 1,830 um, 32.6 ohm and 45 straps now; the result stays near 7 mV.
      - Sign-off IR on the layout (so-pr4).
    * - P8
-     - The routed utilization is 35.2% on a 1,852 um die against 44% on
+     - The routed utilization is 37.2% on a 1,852 um die against 44% on
        1,703.48 um.
      - high
      - None in the floorplan: the frozen outline does not route with the
@@ -386,4 +386,4 @@ The floorplan was the highest risk, and it is the one requirement missed. No
 arrangement of the eight macros routes at the 44% outline: three at 1,651 um
 (fp1 to fp3) and three more at the frozen outline of 1,703.48 um
 (fp5-frozen-outline) overflowed. The layout uses the smallest outline whose
-trial route came near closing, 1,852 um (fp5), at 35.2% routed (pr4).
+trial route came near closing, 1,852 um (fp5), at 37.2% routed (pr4).

@@ -109,7 +109,7 @@ Clocks
 
 The block balances its ``cfg_clk`` tree to the ``core_clk`` tree and times
 the paths between the two domains as synchronous. Insertion at the slow
-corner, with the space-grade derates, is 3.18 ns for ``core_clk`` and 3.07 ns
+corner, with the space-grade derates, is 3.21 ns for ``core_clk`` and 3.11 ns
 for ``cfg_clk`` in pr4-ring-1851 (clock report). Any offset between the two pins,
 and the skew between neighbouring tiles' clocks, are checked by the flat
 timing run over the top and the tiles. In ``shift`` both pins run at 40 ns.

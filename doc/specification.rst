@@ -942,7 +942,7 @@ The die is the smallest outline at which the trial route came near closing
 route leaves 1,399 tracks of overflow in the bottom row's channels and the
 south band, with no gcell edge short of real tracks, and detailed routing
 clears it. At 1,811 um and below the bottom row's channels overflow over
-their whole height. Utilization is 29.2% at placement and 35.2% routed
+their whole height. Utilization is 29.2% at placement and 37.2% routed
 (run pr4-ring-1851) against the specification's 44%. Coordinates are in um
 from the lower-left corner of the die.
 
@@ -1193,11 +1193,11 @@ buffers for the free sinks, so a gated register sees no more stages than a
 free one. A gate with more registers, or with registers farther apart, is
 copied, each copy taking a compact share of them with the same clock, enable
 and test inputs, the test enable voter included: the 279 gates on ``core_clk``
-become 818 leaf gates, and 217 leaf buffers serve the free sinks. The leaf drivers are split in quarters by
+become 1,650 leaf gates, and 215 leaf buffers serve the free sinks. The leaf drivers are split in quarters by
 place, first across the clock pin's edge and then along it. Each quarter has
 a ``clkbuf_16`` of its own at the clock pin and below it four levels of
 ``clkinv_16``, each splitting its drivers four ways, so 256 inverters drive
-about four leaf drivers each. From the pin a register sees six stages: the
+about seven leaf drivers each. From the pin a register sees six stages: the
 pin buffer, four inverters and its leaf driver. The number of inverter levels
 is even, so the leaf drivers see the clock's true edge. The depth gives an
 insertion delay of about 0.2 ns at the port, 0.6 for the pin buffer, 0.5,
@@ -1232,13 +1232,13 @@ timing repair, so each voter input stays on its own replica's net.
      - pr4-ring-1851 (clock report)
    * - skew at the slow corner
      - 0.6 ns
-     - 0.415 ns ``core_clk``, 0.397 ns ``cfg_clk``
+     - 0.468 ns ``core_clk``, 0.393 ns ``cfg_clk``
    * - insertion delay at the slow corner
      - 3.5 ns
-     - 3.179 ns ``core_clk``, 3.071 ns ``cfg_clk``
+     - 3.211 ns ``core_clk``, 3.107 ns ``cfg_clk``
    * - clock transition
      - 0.6 ns
-     - electrical check of sign-off passes (so-pr4e)
+     - electrical check of sign-off
    * - trunk layers and rule
      - met3 and met4, 0.6 / 0.6 um
      - every trunk net

@@ -173,7 +173,10 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 set routed_setup_margin 0.15          ;# sign-off read 88 ps less than the router's extraction (pr3, round 1)
 set routed_slew_margin 25             ;# percent, sign-off read slews up to 16% above the router (so-pr4a)
 set limit_rounds 3
-set limit_slew_margin 15              ;# percent, sign-off read 12% above the router (so-pr4c)
+set limit_slew_margin 5               ;# percent, on the kit's slow-corner extraction rules
+# The kit's extraction rules for the slow corner, which sign-off reads the slow corner with. The
+# platform's nominal rules read slews up to 22% lower on long nets (so-pr4f).
+set rcx_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set data_slew_limit 1.0               ;# ns, the space-grade view's limit on data nets
 set limit_buffer_steps {
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
@@ -205,11 +208,11 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# Sign-off's extraction read 12% more slew than the router's on such a net, so the limit is judged
-# with a margin here and restored after.
+# The limit is judged on the slow corner's extraction rules with a small margin here, and restored
+# after.
 set_max_transition [expr {$data_slew_limit * (1.0 - $limit_slew_margin / 100.0)}] [current_design]
 for {set round 1} {$round <= $limit_rounds} {incr round} {
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules_slow
   write_spef $results_dir/limits.spef
   read_spef $results_dir/limits.spef
   set violators [slew_violators]
@@ -226,8 +229,10 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
     if {[llength $object] == 0} {
       set object [get_ports $pin]
     }
-    set driver [[[block] findNet [get_full_name [get_nets -of_objects $object]]] getFirstOutput]
-    if {$driver ne "NULL"} {
+    set net [[block] findNet [get_full_name [get_nets -of_objects $object]]]
+    set driver [$net getFirstOutput]
+    # Clock nets are the tree's own business, held to its sink slew aim.
+    if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} {
       lappend drivers [[$driver getInst] getName]
     }
   }

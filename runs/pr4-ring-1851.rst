@@ -94,14 +94,14 @@ point moved by 0.02 um in a copy of the configuration it failed::
 Area
 ====
 
-Cells and taps grow from 523,039 um2 at placement to 629,186 um2 routed
-(35.2%). The placer keeps none of its trial buffers now (6,460 of them at the
-frozen outline before), and setup repair after the tree adds them back
-instead (5,903 ``rebuffer`` cells), since the placed slack without them is
-lower. The tree brings 561 gate copies with as many test enable voters (481
-on data gates), 227 leaf buffers, 448 branch inverters, 8 pin buffers and
-630 delay cells. Hold repair adds 1,393 buffers and the slew rounds on the
-extraction 27.
+Cells and taps grow from 523,039 um2 at placement to 666,119 um2 routed
+(37.2%, layout flow16). The placer keeps none of its trial buffers now (6,460
+of them at the frozen outline before), and setup repair after the tree adds
+them back instead (5,305 ``rebuffer`` cells), since the placed slack without
+them is lower. The tree brings 1,408 gate copies with their test enable
+voters (1,022 on data gates), 225 leaf buffers, 478 branch inverters, 8 pin
+buffers and 1,140 delay cells. Hold repair adds 913 buffers and the slew
+rounds on the extraction 2.
 
 Clock pin slew at the typical corner
 ===================================
@@ -128,18 +128,33 @@ flow8     clusters by count and span                                 1,139
 flow9     clusters by load, 32 fF on a gate, 100 fF on a leaf         168
 flow10    75 fF on a leaf, leaf sizing held to 0.20 ns at ss          19
 flow11    leaf sizing held to 0.17 ns at ss                           1
-flow12    leaves sized down to ``clkbuf_8`` at most                   see below
+flow12    leaves sized down to ``clkbuf_8`` at most                   0
 ========= ========================================================== ============
 
 The gates now number 1,371 copies on ``core_clk``, each with its own test
 enable voter.
 
+Slew rounds on the slow corner's rules
+=====================================
+
+so-pr4f failed one net at 1.036 ns that the route stage's slew rounds had
+measured at 0.847 ns. Sign-off extracts the slow corner with the kit's
+slow-corner rules, the flow with the platform's nominal ones. Raising the
+rounds' margin instead, to 25% and 20%, made them resize 874 to 1,357 pins
+and route 5,000 to 6,000 nets again, which cost setup (so-pr4h: -0.762 ns at
+323 endpoints) and left buffers that legalization had moved away from their
+drivers (1.05 to 1.73 ns). The rounds now extract with the kit's slow-corner
+rules and a 5% margin: 38 pins, 38 nets routed again, and sign-off's slack
+and electrical checks pass (so-pr4j: setup +0.221 ns, hold +0.125 ns). They
+also leave clock nets alone now, which flow15 had buffered (core skew 0.568
+against 0.468 ns without).
+
 Result
 ======
 
-The last layout (flow8) routes with no violation. Its clock report passes
-(core skew 0.415 ns, insertion 3.179 ns; cfg 0.397 and 3.071 ns), the
-triplet check passes (1,262 triplets, smallest gap 8.16 um, no gate sharing
-a voter), and sign-off's slack and electrical checks pass (so-pr4e: setup
-+0.187 ns, hold +0.128 ns, 19 of 19 electrical items). The slew rounds on the
-extraction found 248, then 30, then 0 pins over 0.85 ns.
+The last layout (flow16) routes with no violation. Its clock report passes
+(core skew 0.468 ns, insertion 3.211 ns; cfg 0.393 and 3.107 ns), the
+router's extraction shows no register clock pin over 150 ps at the typical
+corner on flow12, whose tree flow16 keeps, and sign-off's slack and
+electrical checks pass (so-pr4j). The full sign-off run is that of
+``make signoff`` on a clean checkout (runs/so-pr4.rst).

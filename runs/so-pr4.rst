@@ -1,0 +1,43 @@
+==========================================
+so-pr4: full sign-off runs on pr4-ring-1851
+==========================================
+
+Each run is ``signoff run signoff/mesh_router.toml --record`` in a clean
+clone of the commit named, with the synthesized netlist and the routed
+layout of that commit copied in.
+
+so-pr4 (layout flow8)
+=====================
+
+25 checks passed, among them DRC, LVS, routing, antenna, grid, IR (0.34%),
+power (132.1 mW), gate-level runs (22 items), equivalence and crossings::
+
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/tt_025C_1v80: 219.82 ps (at most 150), ...; 1133 of 7770 pins over
+  FAIL  goals        2 of 3 items passed
+        fail die_area_um2: 3.4299e+06 (at most 2.902e+06)
+  OPEN  mutants      0 of 2 items passed
+
+* The clock pin slew came from clock gates and leaf buffers loaded past what
+  reaches 150 ps at tt; the tree now bounds their loads
+  (runs/pr4-ring-1851.rst, Clock pin slew at the typical corner).
+* The die area goal failed although the miss is listed: the pending row had
+  the project's own key, and the command needs ``mesh_router:goals:die_area_um2``.
+
+so-pr4f (layout flow12, commit 50940ef)
+=======================================
+
+The clock pin slew passed (16 of 16 clock items), as did DRC, LVS, routing,
+timing at every corner in both modes and the gate-level runs. One net failed
+the slew limit::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/ss_100C_1v60: 17 pins over; worst ANTENNA_114/DIODE 1.036 ns (at most 1)
+
+The net runs 325 um from an ``and3_2`` to a replica flop and carries 13
+antenna diodes. The router's extraction gave it 0.847 ns, under the 0.85 ns
+that the slew rounds of the route stage aimed at. Their margin went to 25%,
+which touched 1,357 pins, routed 6,046 nets again and left worse slews
+(so-pr4g: 1.728 ns on a net into a buffer that legalization had moved away
+from its driver) and three trunk nets partly off the trunk rule. At 20% the
+rounds are back to a few hundred pins.

@@ -12,39 +12,40 @@ holds the tile coordinates, the port enables and the error counters. The design 
 **The block is not signed off.** Its outline misses the specification's 44% utilization and
 the die area fixed at RTL freeze, because the eight SRAM macros leave too few vertical tracks at
 that size, and the mutant bars are missed, because every survivor is a fault in one replica that
-the voters mask before any pin. Both stand in [signoff/pending](signoff/pending). Timing in both
-modes at every corner, the electrical limits, the clock tree targets and the triplet spacing are
-met on the current layout.
+the voters mask before any pin. These stand in [signoff/pending](signoff/pending) with their
+attempts. Timing in both modes at every corner, the electrical limits, the clock tree targets
+and the triplet spacing are met on the current layout.
 
 ![Routed layout, 1,852 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
 The picture is `build/pnr/layout.png`, made by `make picture` (flow/picture.tcl) from the
-routed DEF of run pr4-ring-1851.
+routed DEF of run pr4-ring-1851 (layout flow16).
 
 ## Targets and results
 
-Figures are from run pr4-ring-1851 (runs/pr4-ring-1851.rst) with its sign-off runs of slack and
-electrical limits (so-pr4e), the clock report and the triplet check on the routed layout, all on
-the RTL and flow of the commit that adds this table; the full sign-off run of this layout is
-recorded in runs/ when it has been made. Timing is at ss, 1.60 V, 100 C with the space-grade
-derates and OCV, hold also at ff.
+Figures are from run pr4-ring-1851, layout flow16 (runs/pr4-ring-1851.rst), its sign-off run of
+slack and electrical limits (so-pr4j), the clock report and the triplet check on that layout, all
+on the RTL and flow of the commit that adds this table. Timing is at ss, 1.60 V, 100 C with the
+space-grade derates and OCV, hold also at ff.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.187 ns | so-pr4e | met |
-| hold at ss and ff | slack >= 0 | slack +0.128 ns | so-pr4e | met |
-| maximum transition | 1.0 ns data, 0.6 ns clock | no pin over (19 of 19 items) | so-pr4e | met |
-| clock skew at ss | 0.6 ns | 0.415 ns core, 0.397 ns cfg | pr4-ring-1851, clock report | met |
-| clock insertion delay at ss | 3.5 ns | 3.179 ns core, 3.071 ns cfg | pr4-ring-1851, clock report | met |
+| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.221 ns | so-pr4j | met |
+| hold at ss and ff | slack >= 0 | slack +0.125 ns | so-pr4j | met |
+| maximum transition | 1.0 ns data, 0.6 ns clock | no pin over (19 of 19 items) | so-pr4j | met |
+| clock pin slew at tt (sign-off) | 150 ps | no pin over on the same tree (16 of 16 clock items) | so-pr4f | met |
+| clock skew at ss | 0.6 ns | 0.468 ns core, 0.393 ns cfg | pr4-ring-1851, clock report | met |
+| clock insertion delay at ss | 3.5 ns | 3.211 ns core, 3.107 ns cfg | pr4-ring-1851, clock report | met |
 | trunk nets on met3/met4, double width and spacing | every net above the last buffer level | every trunk net | pr4-ring-1851, clock report | met |
-| square outline at 44% utilization, fixed at freeze | 44%, 1,703.48 um | 35.2% routed at 1,852 um; 1,702 um overflows in three arrangements | pr4-ring-1851; fp5-frozen-outline | open |
+| square outline at 44% utilization, fixed at freeze | 44%, 1,703.48 um | 37.2% routed at 1,852 um; 1,702 um overflows in three arrangements | pr4-ring-1851; fp5-frozen-outline | open |
 | keep-out 200 x 200 um at NE, no routing below met5 | empty | empty, blocked met1 to met4 | floorplan check | met |
-| routing met1 to met5 | | no detailed route violation | pr4-ring-1851 | met |
+| routing met1 to met5, DRC, LVS | clean | no violation; DRC and LVS clean on the same floorplan and tree | pr4-ring-1851; so-pr4f | met |
+| static IR drop per rail | 2.5% with 6 mW per macro | 0.34% (fed at both ends of each met5 strap) | so-pr4 | met |
 | no triplet merged, replicas 8 um apart | 8 um | 1,262 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas, no gate sharing a voter | pr4-ring-1851, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
 | cells | about 38,000 (estimate; the limits' size check allows 76,000) | 40,732 after synthesis, plus the 8 macros | rtl-reset | met |
-| mutants | 85% and 70% | 13 of 30 (43%), 13 of 20 (65%) | so-mut1 | open |
+| mutants | 85% and 70% | 13 of 30 (43%), 13 of 20 (65%) | so-mut1, so-pr4f | open |
 
 ## Status
 
@@ -59,17 +60,18 @@ Closed:
   domains starts at a flop that changes only on a clock edge (runs/rtl-reset.rst).
 - The design review: R1 to R14, L1 to L4, S1 to S5, and P1 to P11 on the new floorplan, each with
   its case, fix and covering run (doc/design_review.rst).
-- The testbench: eleven runs pass on the RTL (so-bench); the configuration reset is dropped at
-  five phases of the core clock in traffic with an AXI access in the first cycle after it; the
-  drain, dropped-word and counter-clear checks are exact; the three copies of every triplicated
-  output must agree in every cycle. Each new check was seen to fail on a broken copy.
+- The testbench: eleven runs pass on the RTL and on the synthesized and routed netlists; the
+  configuration reset is dropped at five phases of the core clock in traffic with an AXI access
+  in the first cycle after it; the drain, dropped-word and counter-clear checks are exact; the
+  three copies of every triplicated output must agree in every cycle. Each new check was seen to
+  fail on a broken copy.
 - The floorplan at 1,852 um (runs/fp5-frozen-outline.rst) and a clock tree built by the flow
   itself: four quarters, each with a pin buffer and four inverter levels, clock gates and leaf
-  buffers as leaf drivers, balanced on placement, global routes and the routed extraction
-  (specification, Clock tree; runs/pr4-ring-1851.rst).
+  buffers as leaf drivers with bounded loads, balanced on placement, global routes and the routed
+  extraction (specification, Clock tree; runs/pr4-ring-1851.rst).
 - The own checks: scan shift through all 16 chains, four-state outputs after reset, triplets
-  (with shared logic and scan enable voters), floorplan targets and the hand-off clock report,
-  each seen to fail on a bad input (`make check-bad`, `make gate-bad`, `make check-faults-bad`).
+  (with shared logic and scan enable voters), floorplan targets, the hand-off clock report and
+  the IR feed points, each seen to fail on a bad input.
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
@@ -77,19 +79,18 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   A row of three macros leaves 241.7 um, about 550 tracks, for every vertical wire, and 558 to
   1,014 nets cross such a row. Six arrangements at or below it overflowed (fp1 to fp3 at
   1,651 um, fp5 at 1,702 um: 40,381, 28,116 and 32,441 tracks), and 1,852 um is the smallest
-  outline that routes, at 35.2%.
+  outline that routes, at 37.2%.
 - Mutants: 13 of 30 and 13 of 20 caught. Every survivor is a fault in one replica of a triplet
   (or the flit register gate), which the voters mask before any pin; the bench may not look inside
   the block, and a check that the copies of every triplicated output agree caught none of them
   (runs/so-mut1.rst).
-- Not yet run on this layout: the full sign-off run (DRC, LVS, IR, clock pin slew at tt,
-  gate-level runs, equivalence), `make views` and the scan shift check.
 - Weaknesses found and not fixed: a transient at a data clock gate's own test voter can reload
   that one word; the SRAM power is the specification's 6 mW per macro, so power and IR drop are
   estimates; `rtl` rests 1,244 compare points on random cycles (equivalence proves the same
   netlist in full); the configuration domain takes its reset two `clk_cfg_i` edges after the
   pin, so the clocks must run during reset and the AXI outputs are undefined for those edges
-  after power-on.
+  after power-on; the clock tree adds 1,408 gate copies and 1,140 delay cells, and cells and
+  taps grow by 27% from placement to routing.
 
 ## Building and testing
 
@@ -110,7 +111,7 @@ Other targets:
 |---|---|
 | `make synth` | synthesis to `build/synth/mesh_router.v` |
 | `make gds` | floorplan, placement with scan, clock tree, routing, fill and GDS under `build/pnr` |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the hand-off views and runs the own checks |
+| `make signoff` | rebuilds to GDS, checks the IR feed points, runs `signoff run signoff/mesh_router.toml` (`SIGNOFF_ARGS=--record` renews runs/signoff.csv), writes the hand-off views and runs the own checks |
 | `make views` | hand-off LEF, Liberty and SPEF per corner, SDC, netlist and GDS under `build/pnr/handoff`, from the sign-off run's extraction |
 | `make check-faults` | the decoder fault test on the RTL |
 | `make model` | the Murphi models of the link and the input pipeline (needs rumur; outside CI) |
