@@ -173,13 +173,12 @@ Power
 The standard cells and the SRAMs share one supply pair, ``VPWR`` and
 ``VGND``. The block's supply pins are its horizontal met5 straps, 1.6 um wide
 at a pitch of 40.8 um per net, which span the core from x 10.12 to
-1,919.12 um, about 10 um inside the west and east edges. The top joins them
+1,840.46 um, about 10 um inside the west and east edges. The top joins them
 on met5 from those edges.
 
 The block's static drop is held within 2.5% of the supply per rail, counted
 from the strap ends, with 6 mW per SRAM macro. Sign-off measures it with the
-grid fed at both ends of each met5 strap, 0.31% on VGND and 0.30% on VPWR
-(run so-pr3-ir), worst at the two middle macros. In the chip the drops of the levels add, so the top's
+grid fed at both ends of each met5 strap, 0.35% (run so-pr4k). In the chip the drops of the levels add, so the top's
 own drop to the strap ends must stay within the chip's budget less the
 block's 2.5%.
 
@@ -198,7 +197,7 @@ Hand-off views
    * - ``mesh_router.gds``
      - GDS with the cells and the eight macros merged
    * - ``mesh_router.lef``
-     - abstract, 1,931 um square, 944 signal pins and the ``VPWR`` and
+     - abstract, 1,852 um square, 944 signal pins and the ``VPWR`` and
        ``VGND`` straps on met5. The keep-out carries no met1 to met4
        obstruction, so the top can place and route the monitor there.
    * - ``mesh_router_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
@@ -215,9 +214,9 @@ Hand-off views
      - the constraints of both modes as written, with the reason for each
        exception. They source the sign-off command's SDC helper.
 
-The slow model gives ``clk_i`` a minimum period of 12.54 ns (pr3-ring-1931,
-round 5), which is the 12.8 ns period less the block's setup slack. There is
-no model of the ``shift`` mode.
+The block's setup slack at the slow corner is 0.221 ns (so-pr4k); the
+minimum period of the slow model was not read for this layout. There is no
+model of the ``shift`` mode.
 
 Timing through the block's pins does not reach the SRAMs, but the block's
 internal figures that rest on the SRAM's typical-only model are estimates.

@@ -1164,7 +1164,8 @@ the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
   via stacks add about 1 mV.
 
 The estimate is about 8 mV per rail, under 0.5% of the supply, against the
-specification's 2.5%. The sign-off IR run has not been made yet.
+specification's 2.5%. Sign-off measures 6.3 mV, 0.35%, with the grid fed at
+the strap ends (so-pr4k).
 
 
 Clock tree

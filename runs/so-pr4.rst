@@ -41,3 +41,27 @@ which touched 1,357 pins, routed 6,046 nets again and left worse slews
 (so-pr4g: 1.728 ns on a net into a buffer that legalization had moved away
 from its driver) and three trunk nets partly off the trunk rule. At 20% the
 rounds are back to a few hundred pins.
+
+so-pr4k (make signoff on a clean checkout of 7012597)
+=====================================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone rebuilt the same
+netlist and the same routed DEF byte for byte as the working layout (flow16)
+and took 29 minutes. 25 checks passed, among them slack (setup +0.221 ns,
+hold +0.125 ns), electrical, clocks (clock pin slew 118.46 ps at tt, skew
+0.489 ns and latency 2.862 ns by the command's measure), LVS, routing,
+antenna, IR (6.3 mV, 0.35%), power (140.0 mW) and the gate-level runs::
+
+  FAIL  drc          3 of 4 items passed
+        fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (1051.21, 948.17) ...
+  OPEN  mutants      0 of 2 items passed
+  OPEN  goals        2 of 3 items passed
+  SIGNOFF FAIL mesh_router (not signed off): 25 passed; failed: drc; open: mutants, goals
+
+The two markers lie at one pin: the router dropped an L1M1 via on the
+``SET_B`` pin of a replica flop (``u_switch_alloc.g_output[4].u_grant_hold``,
+net ``net64624`` of the core reset) beside the cell's own contact, and the two
+merge into one longer contact. The row is in signoff/pending until it is
+repaired. The own steps passed: feed points, hand-off views, scan shift,
+four-state, triplets, floorplan (OPEN on the listed utilization) and the
+clock report. The figures are in runs/signoff.csv.
