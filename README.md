@@ -27,7 +27,9 @@ routed DEF of run pr4-ring-1851 (layout flow16).
 
 Figures are from run pr4-ring-1851, layout flow16 (runs/pr4-ring-1851.rst), and from
 `make signoff` on a clean checkout of commit 7012597 (run so-pr4k, runs/so-pr4.rst, figures in
-runs/signoff.csv), which rebuilt that layout byte for byte; later commits change only records.
+runs/signoff.csv), which rebuilt that layout byte for byte. Commit e88ad50 then moves one flop
+by three sites against the contact length markers; that layout is checked by a sign-off run of its
+own (runs/so-pr4.rst) and otherwise matches flow16.
 Timing is at ss, 1.60 V, 100 C with the space-grade derates and OCV, hold also at ff.
 
 | target | specification | measured | run | status |
