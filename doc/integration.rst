@@ -109,7 +109,7 @@ Clocks
 
 The block balances its ``cfg_clk`` tree to the ``core_clk`` tree and times
 the paths between the two domains as synchronous. Insertion at the slow
-corner, with the space-grade derates, is 3.21 ns for ``core_clk`` and 3.11 ns
+corner, with the space-grade derates, is 3.22 ns for ``core_clk`` and 3.12 ns
 for ``cfg_clk`` in pr4-ring-1851 (clock report). Any offset between the two pins,
 and the skew between neighbouring tiles' clocks, are checked by the flat
 timing run over the top and the tiles. In ``shift`` both pins run at 40 ns.
@@ -178,7 +178,7 @@ on met5 from those edges.
 
 The block's static drop is held within 2.5% of the supply per rail, counted
 from the strap ends, with 6 mW per SRAM macro. Sign-off measures it with the
-grid fed at both ends of each met5 strap, 0.35% (run so-pr4k). In the chip the drops of the levels add, so the top's
+grid fed at both ends of each met5 strap, 0.35% (run so-pr4m). In the chip the drops of the levels add, so the top's
 own drop to the strap ends must stay within the chip's budget less the
 block's 2.5%.
 
@@ -214,7 +214,7 @@ Hand-off views
      - the constraints of both modes as written, with the reason for each
        exception. They source the sign-off command's SDC helper.
 
-The block's setup slack at the slow corner is 0.221 ns (so-pr4k); the
+The block's setup slack at the slow corner is 0.221 ns (so-pr4m); the
 minimum period of the slow model was not read for this layout. There is no
 model of the ``shift`` mode.
 

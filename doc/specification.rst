@@ -1165,7 +1165,7 @@ the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
 
 The estimate is about 8 mV per rail, under 0.5% of the supply, against the
 specification's 2.5%. Sign-off measures 6.3 mV, 0.35%, with the grid fed at
-the strap ends (so-pr4k).
+the strap ends (so-pr4m).
 
 
 Clock tree
@@ -1233,10 +1233,10 @@ timing repair, so each voter input stays on its own replica's net.
      - pr4-ring-1851 (clock report)
    * - skew at the slow corner
      - 0.6 ns
-     - 0.468 ns ``core_clk``, 0.393 ns ``cfg_clk``
+     - 0.471 ns ``core_clk``, 0.392 ns ``cfg_clk``
    * - insertion delay at the slow corner
      - 3.5 ns
-     - 3.211 ns ``core_clk``, 3.107 ns ``cfg_clk``
+     - 3.223 ns ``core_clk``, 3.116 ns ``cfg_clk``
    * - clock transition
      - 0.6 ns
      - electrical check of sign-off

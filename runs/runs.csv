@@ -39,3 +39,4 @@ pr4-ring-1851-flow1,2026-12-20,final,1852,34.1,,,,0,0,610103,tool's tree builder
 pr4-ring-1851-full12,2026-12-20,final,1852,34.3,0.170,0.0,0.117,0,0,,tree by design with inverter levels and delay cells; clock report core skew 0.349 ns insertion 3.249 ns
 pr4-ring-1851,2026-12-20,final,1852,35.2,0.187,0.0,0.128,0,0,629186,tree by design; test voter per gate copy; slew rounds on the extraction; so-pr4e slack and electrical pass; clock report core 0.415/3.179 ns cfg 0.397/3.071 ns
 so-pr4k,2026-12-20,signoff,1852,37.2,0.221,0.0,0.125,0,2,637289,make signoff on a clean checkout of 7012597; same layout byte for byte; 25 checks pass; drc ct.1_b 2 markers; mutants and die area open
+so-pr4m,2026-12-20,signoff,1852,37.2,0.221,0.0,0.125,0,2,637289,make signoff on a clean checkout of e88ad50; SIGNOFF OPEN; 25 checks pass; all 8 steps pass; ct.1_b markers moved with the via

@@ -15,4 +15,4 @@ mesh_router,power_mw,140.046
 mesh_router,setup_slack_ns,0.221103
 mesh_router,synth_cells,40732
 mesh_router,timed_endpoints,42345
-mesh_router,wire_length_um,4.18299e+06
+mesh_router,wire_length_um,4.18302e+06

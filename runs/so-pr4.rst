@@ -65,3 +65,22 @@ merge into one longer contact. The row is in signoff/pending until it is
 repaired. The own steps passed: feed points, hand-off views, scan shift,
 four-state, triplets, floorplan (OPEN on the listed utilization) and the
 clock report. The figures are in runs/signoff.csv.
+
+so-pr4m (make signoff on a clean checkout of e88ad50)
+=====================================================
+
+e88ad50 moves the flop of the two markers by three sites (1.38 um) and routes
+its eight nets again; its via landed 0.46 um west. ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone rebuilt the same layout byte for
+byte, took 30 minutes, and gave::
+
+  OPEN  drc          3 of 4 items passed
+        fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (1050.75, 948.17) ...
+  SIGNOFF OPEN mesh_router (not signed off): 25 passed; open: mutants, drc, goals
+
+with all eight make signoff steps passing (feed points, sign-off run, views,
+scan shift, four-state, triplets, floorplan with the listed utilization,
+clock report: core 0.471 / 3.223 ns, cfg 0.392 / 3.116 ns). The markers
+moved with the via and not with the cell, so the shape that merges with the
+via's contact is not the flop's own contact, and the diagnosis above was
+wrong. The figures are in runs/signoff.csv.

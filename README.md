@@ -13,10 +13,10 @@ holds the tile coordinates, the port enables and the error counters. The design 
 the die area fixed at RTL freeze, because the eight SRAM macros leave too few vertical tracks at
 that size, and the mutant bars are missed, because every survivor is a fault in one replica that
 the voters mask before any pin. These stand in [signoff/pending](signoff/pending) with their
-attempts. `make signoff` on a clean checkout (run so-pr4k) passes 25 of the command's checks,
-among them timing in both modes at every corner, the electrical limits, clocks, LVS, IR and the
-gate-level runs, and all own checks; its DRC has two markers of the contact length rule at one
-pin, listed and not yet repaired.
+attempts. `make signoff` on a clean checkout (run so-pr4m) gives SIGNOFF OPEN: 25 of the
+command's checks pass, among them timing in both modes at every corner, the electrical limits,
+clocks, LVS, IR and the gate-level runs, all own checks pass, and what is open is listed. Its DRC
+has two markers of the contact length rule at one via, listed and not yet repaired.
 
 ![Routed layout, 1,852 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
@@ -25,33 +25,31 @@ routed DEF of run pr4-ring-1851 (layout flow16).
 
 ## Targets and results
 
-Figures are from run pr4-ring-1851, layout flow16 (runs/pr4-ring-1851.rst), and from
-`make signoff` on a clean checkout of commit 7012597 (run so-pr4k, runs/so-pr4.rst, figures in
-runs/signoff.csv), which rebuilt that layout byte for byte. Commit e88ad50 then moves one flop
-by three sites against the contact length markers; that layout is checked by a sign-off run of its
-own (runs/so-pr4.rst) and otherwise matches flow16.
-Timing is at ss, 1.60 V, 100 C with the space-grade derates and OCV, hold also at ff.
+Figures are from run pr4-ring-1851 (runs/pr4-ring-1851.rst) and from `make signoff` on a clean
+checkout of commit e88ad50 (run so-pr4m, runs/so-pr4.rst, figures in runs/signoff.csv), which
+rebuilt the working layout byte for byte; later commits change only records. Timing is at ss,
+1.60 V, 100 C with the space-grade derates and OCV, hold also at ff.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.221 ns | so-pr4k | met |
-| hold at ss and ff | slack >= 0 | slack +0.125 ns | so-pr4k | met |
-| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-pr4k | met |
-| maximum transition | 1.0 ns data, 0.6 ns clock | no pin over (19 of 19 items) | so-pr4k | met |
-| clock pin slew at tt (sign-off) | 150 ps | 118.46 ps | so-pr4k | met |
-| clock skew at ss | 0.6 ns | 0.468 ns core, 0.393 ns cfg | pr4-ring-1851, clock report | met |
-| clock insertion delay at ss | 3.5 ns | 3.211 ns core, 3.107 ns cfg | pr4-ring-1851, clock report | met |
+| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.221 ns | so-pr4m | met |
+| hold at ss and ff | slack >= 0 | slack +0.125 ns | so-pr4m | met |
+| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-pr4m | met |
+| maximum transition | 1.0 ns data, 0.6 ns clock | no pin over (19 of 19 items) | so-pr4m | met |
+| clock pin slew at tt (sign-off) | 150 ps | 118.46 ps | so-pr4m | met |
+| clock skew at ss | 0.6 ns | 0.471 ns core, 0.392 ns cfg | so-pr4m, clock report | met |
+| clock insertion delay at ss | 3.5 ns | 3.223 ns core, 3.116 ns cfg | so-pr4m, clock report | met |
 | trunk nets on met3/met4, double width and spacing | every net above the last buffer level | every trunk net | pr4-ring-1851, clock report | met |
 | square outline at 44% utilization, fixed at freeze | 44%, 1,703.48 um | 37.2% routed at 1,852 um; 1,702 um overflows in three arrangements | pr4-ring-1851; fp5-frozen-outline | open |
 | keep-out 200 x 200 um at NE, no routing below met5 | empty | empty, blocked met1 to met4 | floorplan check | met |
-| routing met1 to met5 | clean | routing check clean, LVS clean | so-pr4k | met |
-| DRC | clean | 2 markers of ct.1_b (contact length) at one pin | so-pr4k | open |
-| static IR drop per rail | 2.5% with 6 mW per macro | 0.35% (6.3 mV), fed at both ends of each met5 strap | so-pr4k | met |
+| routing met1 to met5 | clean | routing check clean, LVS clean | so-pr4m | met |
+| DRC | clean | 2 markers of ct.1_b (contact length) at one pin | so-pr4m | open |
+| static IR drop per rail | 2.5% with 6 mW per macro | 0.35% (6.3 mV), fed at both ends of each met5 strap | so-pr4m | met |
 | no triplet merged, replicas 8 um apart | 8 um | 1,262 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas, no gate sharing a voter | pr4-ring-1851, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
 | cells | about 38,000 (estimate; the limits' size check allows 76,000) | 40,732 after synthesis, plus the 8 macros | rtl-reset | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.5%; 43% and 65% | so-pr4k | mutants open |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.5%; 43% and 65% | so-pr4m | mutants open |
 
 ## Status
 
@@ -86,8 +84,9 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   1,014 nets cross such a row. Six arrangements at or below it overflowed (fp1 to fp3 at
   1,651 um, fp5 at 1,702 um: 40,381, 28,116 and 32,441 tracks), and 1,852 um is the smallest
   outline that routes, at 37.2%.
-- DRC: two markers of the contact length rule (ct.1_b) where the router's via on a replica
-  flop's `SET_B` pin merges with the cell's own contact (so-pr4k); not yet repaired.
+- DRC: two markers of the contact length rule (ct.1_b) at the router's via on a replica flop's
+  `SET_B` pin (so-pr4k). Moving the flop by three sites moved the markers with the via (so-pr4m),
+  so the merging shape is not the cell's own contact; not yet repaired.
 - Mutants: 13 of 30 and 13 of 20 caught. Every survivor is a fault in one replica of a triplet
   (or the flit register gate), which the voters mask before any pin; the bench may not look inside
   the block, and a check that the copies of every triplicated output agree caught none of them
