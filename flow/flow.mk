@@ -14,7 +14,7 @@ PNR_SRAM_LEF := $(PNR_DIR)/views/$(SRAM_NAME).lef
 PNR_SRAM_LIB := $(PNR_DIR)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 SCAN_CHAINS_FILE := $(PNR_DIR)/scan_chains.txt
 
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_DERATES PNR_SRAM_LEF PNR_SRAM_LIB SCAN_CHAINS_FILE
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_DERATES PNR_SRAM_LEF PNR_SRAM_LIB PNR_CELL_LEF SCAN_CHAINS_FILE
 export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_CONGESTION PNR_HOOK_CTS PNR_HOOK_ROUTE PNR_HOOK_ROUTED PNR_HOOK_FINISH PNR_HOOK_ECO PNR_HOOK_TRUNKS
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -23,7 +23,9 @@ PLACE_SCRIPTS := flow/place.tcl flow/drivers.tcl flow/stripes.tcl $(wildcard flo
 PNR_GDS_TOOL ?= klayout
 PNR_CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 PNR_SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM_NAME).gds
-PNR_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+PNR_PLATFORM_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+PNR_CELL_LEF := $(PNR_DIR)/views/sky130_fd_sc_hd_merged.lef
+PNR_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(abspath $(PNR_CELL_LEF)) \
   $(abspath $(PNR_SRAM_LEF))
 
 # CONTENT SUMS
@@ -46,7 +48,14 @@ $(PNR_SUMS)$(abspath $(PNR_NETLIST)).sum: $(PNR_NETLIST)
 $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) &: $(call sums,flow/sram_views.sh $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib)
 	sh flow/sram_views.sh $(PNR_DIR)/views
 
-PNR_VIEWS := $(PNR_SRAM_LEF) $(PNR_SRAM_LIB)
+# A copy of the cells' LEF whose pins list every contact of the cells' layout.
+$(PNR_CELL_LEF): $(call sums,flow/cell_views.py $(PNR_PLATFORM_CELL_LEF) $(PNR_CELL_GDS))
+	@mkdir -p $(@D)
+	$(PNR_GDS_TOOL) -zz -r flow/cell_views.py -rd lef_in=$(PNR_PLATFORM_CELL_LEF) -rd gds_in=$(PNR_CELL_GDS) \
+	  -rd lef_out=$@.tmp > $(PNR_DIR)/views/cell_views.log 2>&1 || { tail -20 $(PNR_DIR)/views/cell_views.log; exit 1; }
+	mv $@.tmp $@
+
+PNR_VIEWS := $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(PNR_CELL_LEF)
 PNR_CONSTRAINTS := $(call sums,$(PNR_SDC) $(PNR_DERATES))
 
 # STAGES

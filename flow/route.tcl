@@ -173,7 +173,6 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 set routed_setup_margin 0.15          ;# sign-off read 88 ps less than the router's extraction (pr3, round 1)
 set routed_slew_margin 25             ;# percent, sign-off read slews up to 16% above the router (so-pr4a)
 set limit_rounds 3
-set contact_moves {u_switch_alloc.g_output[4].u_grant_hold.replica2[4]$_DFF_PP1_ -3}
 set limit_slew_margin 5               ;# percent, on the kit's slow-corner extraction rules
 # The kit's extraction rules for the slow corner, which sign-off reads the slow corner with. The
 # platform's nominal rules read slews up to 22% lower on long nets (so-pr4f).
@@ -269,26 +268,6 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
 }
 set_max_transition $data_slew_limit [current_design]
 
-# CONTACT LENGTH
-# The kit's deck limits a contact to 0.17 um. The router dropped its via on the SET_B pin of one
-# replica flop beside the cell's own contact, and the two merged (so-pr4k). The flop moves by the
-# given number of sites within its row, so that the pin is reached from another side, and its nets
-# are routed again.
-set pins_before [net_pins]
-global_route -start_incremental
-foreach {name sites} $contact_moves {
-  set inst [[block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name to move"
-  }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $sites * [dbu $site_width]}] $y
-}
-detailed_placement
-puts "Contact length moves: [unroute_touched $pins_before] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-  -verbose 1
 set_case_analysis 0 $test_ports
 check_antennas -report_file $results_dir/5_route_antenna.rpt
 

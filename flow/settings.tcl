@@ -3,7 +3,9 @@ set design mesh_router
 set pdk_libs $::env(PDK_ROOT)/sky130A/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+# A run-time copy of the platform's cell LEF whose pins list every contact of the cells' layout
+# (flow/cell_views.py).
+set cell_lef $::env(PNR_CELL_LEF)
 set slow_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rcx_rules $platform_dir/rcx_patterns.rules
