@@ -14,7 +14,7 @@ PNR_SRAM_LEF := $(PNR_DIR)/views/$(SRAM_NAME).lef
 PNR_SRAM_LIB := $(PNR_DIR)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 SCAN_CHAINS_FILE := $(PNR_DIR)/scan_chains.txt
 
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_DERATES PNR_SRAM_LEF PNR_SRAM_LIB PNR_CELL_LEF SCAN_CHAINS_FILE
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_DERATES PNR_SRAM_LEF PNR_SRAM_LIB PNR_CELL_LEF PNR_TECH_LEF SCAN_CHAINS_FILE
 export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_CONGESTION PNR_HOOK_CTS PNR_HOOK_ROUTE PNR_HOOK_ROUTED PNR_HOOK_FINISH PNR_HOOK_ECO PNR_HOOK_TRUNKS
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -25,7 +25,9 @@ PNR_CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 PNR_SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM_NAME).gds
 PNR_PLATFORM_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 PNR_CELL_LEF := $(PNR_DIR)/views/sky130_fd_sc_hd_merged.lef
-PNR_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(abspath $(PNR_CELL_LEF)) \
+PNR_PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+PNR_TECH_LEF := $(PNR_DIR)/views/sky130_fd_sc_hd.tlef
+PNR_LEFS := $(abspath $(PNR_TECH_LEF)) $(abspath $(PNR_CELL_LEF)) \
   $(abspath $(PNR_SRAM_LEF))
 
 # CONTENT SUMS
@@ -55,7 +57,11 @@ $(PNR_CELL_LEF): $(call sums,flow/cell_views.py $(PNR_PLATFORM_CELL_LEF) $(PNR_C
 	  -rd lef_out=$@.tmp > $(PNR_DIR)/views/cell_views.log 2>&1 || { tail -20 $(PNR_DIR)/views/cell_views.log; exit 1; }
 	mv $@.tmp $@
 
-PNR_VIEWS := $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(PNR_CELL_LEF)
+# A copy of the technology LEF with the smallest hole of every routing layer.
+$(PNR_TECH_LEF): $(call sums,flow/tech_views.sh $(PNR_PLATFORM_TECH_LEF))
+	sh flow/tech_views.sh $(PNR_DIR)/views
+
+PNR_VIEWS := $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(PNR_CELL_LEF) $(PNR_TECH_LEF)
 PNR_CONSTRAINTS := $(call sums,$(PNR_SDC) $(PNR_DERATES))
 
 # STAGES

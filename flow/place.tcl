@@ -79,6 +79,13 @@ foreach inst [[block] getInsts] {
 detailed_placement
 
 # Repair follows the first legalization, since flops can move some way into their stripes.
+# Ahead of repair, each tied pin gets a tie cell of its own beside it: synthesis shares one tie cell
+# among loads far apart (the reset synchronizers' first stages at the south edge hung on the tie
+# of the macros' write masks in the north row, and their net kept 1.5 ns of slew at ss after every
+# repair, so-cv1), and repair would otherwise buffer such nets.
+foreach port {HI LO} {
+  repair_tie_fanout -separation $tie_separation $tie_cell/$port
+}
 estimate_parasitics -placement
 repair_design_free_test
 detailed_placement

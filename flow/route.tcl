@@ -224,6 +224,7 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
   source_hook trunks
   global_route -start_incremental
   set drivers {}
+  set unreached {}
   foreach pin $violators {
     set object [get_pins -quiet $pin]
     if {[llength $object] == 0} {
@@ -241,7 +242,10 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
     set master [[$inst getMaster] getName]
     set position [lsearch -exact $limit_buffer_steps $master]
     set output [output_iterm $inst]
-    if {$position >= 0 && $position < [llength $limit_buffer_steps] - 1} {
+    if {$position == [llength $limit_buffer_steps] - 1} {
+      # The largest buffer already drives the net; no step of this repair reaches it.
+      lappend unreached $name
+    } elseif {$position >= 0} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $limit_buffer_steps [expr {$position + 1}]]]
     } elseif {[[$output getNet] isDoNotTouch]} {
       # A replica flop's net stays as it is, so the flop itself takes the next drive strength.
@@ -259,6 +263,9 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
         -location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]] \
         -buffer_name limit_buffer -net_name limit_net
     }
+  }
+  if {[llength $unreached] > 0} {
+    puts "WARNING: slew limit on extracted wires, round $round: drivers at the largest buffer: $unreached"
   }
   detailed_placement
   puts "Slew limit on extracted wires, round $round: [unroute_touched $pins_before] nets routed again"

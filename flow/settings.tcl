@@ -2,7 +2,9 @@
 set design mesh_router
 set pdk_libs $::env(PDK_ROOT)/sky130A/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+# A run-time copy of the platform's technology LEF with the smallest hole of met3 to met5
+# (flow/tech_views.sh).
+set tech_lef $::env(PNR_TECH_LEF)
 # A run-time copy of the platform's cell LEF whose pins list every contact of the cells' layout
 # (flow/cell_views.py).
 set cell_lef $::env(PNR_CELL_LEF)
@@ -110,6 +112,7 @@ set replica_flop_patterns {
   {^u_reset_[a-z]+\.chain([012])\M}
 }
 set tie_padding_sites 1
+set tie_separation 1.0               ;# um between a tie cell and its one load
 
 # CLOCK TREE
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16  ;# driver at the clock pin
