@@ -942,8 +942,8 @@ The die is the smallest outline at which the trial route came near closing
 route leaves 1,399 tracks of overflow in the bottom row's channels and the
 south band, with no gcell edge short of real tracks, and detailed routing
 clears it. At 1,811 um and below the bottom row's channels overflow over
-their whole height. Utilization is 29.2% at placement and 37.2% routed
-(run pr4-ring-1851) against the specification's 44%. Coordinates are in um
+their whole height. Utilization is 29.2% at placement and 36.8% routed
+(run so-cv2) against the specification's 44%. Coordinates are in um
 from the lower-left corner of the die.
 
 The ring leaves the middle of the die open for the crossbar, the allocator,
@@ -1165,7 +1165,7 @@ the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
 
 The estimate is about 8 mV per rail, under 0.5% of the supply, against the
 specification's 2.5%. Sign-off measures 6.3 mV, 0.35%, with the grid fed at
-the strap ends (so-pr4m).
+the strap ends (so-cv2).
 
 
 Clock tree

@@ -40,3 +40,6 @@ pr4-ring-1851-full12,2026-12-20,final,1852,34.3,0.170,0.0,0.117,0,0,,tree by des
 pr4-ring-1851,2026-12-20,final,1852,35.2,0.187,0.0,0.128,0,0,629186,tree by design; test voter per gate copy; slew rounds on the extraction; so-pr4e slack and electrical pass; clock report core 0.415/3.179 ns cfg 0.397/3.071 ns
 so-pr4k,2026-12-20,signoff,1852,37.2,0.221,0.0,0.125,0,2,637289,make signoff on a clean checkout of 7012597; same layout byte for byte; 25 checks pass; drc ct.1_b 2 markers; mutants and die area open
 so-pr4m,2026-12-20,signoff,1852,37.2,0.221,0.0,0.125,0,2,637289,make signoff on a clean checkout of e88ad50; SIGNOFF OPEN; 25 checks pass; all 8 steps pass; ct.1_b markers moved with the via
+so-cv1,2026-12-20,signoff,1852,36.4,-0.032,-0.042,0.116,0,2,622740,make signoff on a clean checkout of ffda6d0; cell LEF copy with every pin contact; ct.1_b gone; slew 8 pins over on a tie net; setup 3 endpoints; m4.7 2 holes
+so-cv2q,2026-12-20,signoff --only slack electrical drc clocks,1852,36.8,0.410,0.0,0.131,0,0,,working layout of 6498370; tie cell per tied pin; routed repair on the slow rules; hole areas in the technology LEF copy; all four groups pass but the stale pending row
+so-cv2,2026-12-20,signoff,1852,36.8,0.410,0.0,0.131,0,0,629056,make signoff on a clean checkout of ed2e546; SIGNOFF OPEN (26 passed; mutants and die area listed); clock report step fails on 23 um of taper on one trunk net

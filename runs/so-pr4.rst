@@ -84,3 +84,7 @@ clock report: core 0.471 / 3.223 ns, cfg 0.392 / 3.116 ns). The markers
 moved with the via and not with the cell, so the shape that merges with the
 via's contact is not the flop's own contact, and the diagnosis above was
 wrong. The figures are in runs/signoff.csv.
+
+That reading was wrong as well: the flop's own contact, which the platform's
+cell LEF leaves out of the pin, is the partner, and it moved with the flop
+(runs/so-cv.rst).
