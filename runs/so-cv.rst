@@ -109,6 +109,13 @@ The trunk from the north-east quarter's pin buffer to its first inverter ran
 21.6 um at default width (taper) on met3 and met4 at x 1,107 to 1,124 um,
 y 38 to 44 um, in the south band, far from both pins; the check allows
 10 um per pin (20 um). The router writes a trunk net's wire as taper where
-it cannot keep the double width and spacing. Fix: the detailed router takes
-the trunk nets first (the trunks hook gives it their names), so that they
-are routed before the band fills.
+it cannot keep the double width and spacing. The trunk's main run lies at
+y 44.0 um, 0.9 um below the bottom-centre macro (y 44.9 um), and jogs down
+to y 38.5 um where the macro's address pins (``addr1[5]`` to ``addr1[7]``)
+are reached from their drivers in front of them.
+
+Attempt 1 (cv3, not committed): the detailed router took the trunk nets
+first, through an argument that the trunks hook gave it. The layout's
+``core_clk_pin4_net`` came out identical byte for byte, and the clock report
+failed as before; the change was taken back. The row stands in
+signoff/pending as ``clock_trunk_width``.
