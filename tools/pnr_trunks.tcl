@@ -2,3 +2,10 @@
 # The tool's clock layer range covers only nets that reach no register, so the trunk nets that
 # also feed a clock gate next to registers are held to met3 and met4 by name.
 set_net_routing -layers met3-met4 $::trunk_nets
+
+# TRUNK REPAIR
+# A trunk net that the router left at default width is routed again first, and without timing, so
+# that it keeps to its guides' layers and away from its neighbours.
+proc ::trunk_route_args {nets} {
+  return [list -first_nets $nets -no_timing]
+}
