@@ -14,7 +14,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 
-# Trunk nets are those on the trunk rule from the clock tree stage.
+# Trunk nets are those on the trunk rule from the clock tree stage. The trunks hook may give the
+# detailed router arguments of its own for routing given trunk nets again (trunk_route_args).
+proc trunk_route_args {nets} {
+  return {}
+}
 set trunk_nets {}
 foreach net [[block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -274,6 +278,81 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
     -verbose 1
 }
 set_max_transition $data_slew_limit [current_design]
+
+# TRUNK WIDTH
+# Where the router cannot keep a trunk net's double width and spacing it writes the wire at default
+# width (taper): 21.6 um of one trunk in the band under a macro (so-cv2), beyond the 10 um per pin
+# that the clock report allows for reaching pins. Such a net is routed again on its own, with the
+# router's arguments for trunk repair from the trunks hook, and the other nets give way.
+proc trunk_off_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return -1
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set layer ""
+  set tapered 0
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set tapered 1
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set tapered 0
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] == 2 && ($tapered || [lsearch -exact [split $::trunk_layers -] $layer] < 0)} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {[[$via getTopLayer] getName] eq $layer ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
+    }
+  }
+  return [microns $total]
+}
+
+proc trunks_off_rule {} {
+  set off {}
+  foreach name $::trunk_nets {
+    set net [[block] findNet $name]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set length [trunk_off_length $net]
+    if {$length < 0 || $length > $::trunk_access * $pins} {
+      lappend off $name
+      puts [format "Trunk %s: %.1f um off the trunk rule, %.0f allowed" $name $length [expr {$::trunk_access * $pins}]]
+    }
+  }
+  return $off
+}
+
+lassign [trunk_rule] trunk_nets leaf_count
+for {set round 1} {$round <= $trunk_rounds} {incr round} {
+  set off_rule [trunks_off_rule]
+  puts "Trunk width, round $round: [llength $off_rule] nets off the trunk rule"
+  if {[llength $off_rule] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $off_rule {
+    odb::dbWire_destroy [[[block] findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+    {*}[trunk_route_args $off_rule] -verbose 1
+}
+set off_rule [trunks_off_rule]
+if {[llength $off_rule] > 0} {
+  puts "WARNING: trunk nets off the trunk rule after $trunk_rounds rounds: $off_rule"
+}
 
 set_case_analysis 0 $test_ports
 check_antennas -report_file $results_dir/5_route_antenna.rpt

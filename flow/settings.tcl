@@ -157,3 +157,5 @@ set hold_margin 0.08
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.20 met5 0.10}
+set trunk_access 10.0                 ;# um of a trunk net off the trunk rule allowed per pin, as the clock report
+set trunk_rounds 2
