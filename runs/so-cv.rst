@@ -119,3 +119,24 @@ first, through an argument that the trunks hook gave it. The layout's
 ``core_clk_pin4_net`` came out identical byte for byte, and the clock report
 failed as before; the change was taken back. The row stands in
 signoff/pending as ``clock_trunk_width``.
+
+Attempt 2 (cv4, not committed): the global router got 60% less met3
+capacity in a strip of one routing cell (6.9 um) in front of the top and
+bottom edge of every macro, where the macros' pins are reached. Global
+overflow against the adjusted capacity rose from 7,510 to 8,425 tracks (all
+with free tracks), ``core_clk_pin4_net`` passed, and two other trunks
+failed: ``core_clk_pin1_net`` with 22 um (tapers in the channel between the
+bottom-left and bottom-centre macros) and ``core_clk_pin2_net`` with 34 um
+(up the channel west of the bottom-centre macro and along its top edge). The
+tapers follow crowding wherever the trunk meets it, so the strips were taken
+back.
+
+Attempt 3 (cv5, commits fa6d872 and 1025831): the route stage measures each
+trunk net's wire off met3 and met4 or at default width, as the clock report
+does, after the last repair, and routes each net over 10 um per pin again on
+its own, first and without timing, while the other nets give way (up to two
+rounds). On the rebuilt layout round 1 found ``core_clk_pin4_net`` at
+23.4 um (the clock report's 23 um), and after its route no trunk net was
+over. The clock report passes: ``core_clk_pin4_net`` has 2 um off the rule
+and runs 144 um longer on met4; core skew 0.496 ns and insertion 3.305 ns,
+cfg 0.391 / 3.108 ns.
