@@ -178,7 +178,7 @@ on met5 from those edges.
 
 The block's static drop is held within 2.5% of the supply per rail, counted
 from the strap ends, with 6 mW per SRAM macro. Sign-off measures it with the
-grid fed at both ends of each met5 strap, 0.35% (run so-cv2). In the chip the drops of the levels add, so the top's
+grid fed at both ends of each met5 strap, 0.35% (run so-cv6). In the chip the drops of the levels add, so the top's
 own drop to the strap ends must stay within the chip's budget less the
 block's 2.5%.
 
@@ -214,9 +214,9 @@ Hand-off views
      - the constraints of both modes as written, with the reason for each
        exception. They source the sign-off command's SDC helper.
 
-The block's setup slack at the slow corner is 0.410 ns (so-cv2). Its slow
+The block's setup slack at the slow corner is 0.288 ns (so-cv6). Its slow
 model, written from that run's extraction, gives a minimum period of
-12.413 ns on ``clk_i`` and 11.378 ns on ``clk_cfg_i``. There is no model of
+12.535 ns on ``clk_i`` and 11.380 ns on ``clk_cfg_i``. There is no model of
 the ``shift`` mode.
 
 Timing through the block's pins does not reach the SRAMs, but the block's

@@ -943,7 +943,7 @@ route leaves 1,399 tracks of overflow in the bottom row's channels and the
 south band, with no gcell edge short of real tracks, and detailed routing
 clears it. At 1,811 um and below the bottom row's channels overflow over
 their whole height. Utilization is 29.2% at placement and 36.8% routed
-(run so-cv2) against the specification's 44%. Coordinates are in um
+(run so-cv6) against the specification's 44%. Coordinates are in um
 from the lower-left corner of the die.
 
 The ring leaves the middle of the die open for the crossbar, the allocator,
@@ -1165,7 +1165,7 @@ the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
 
 The estimate is about 8 mV per rail, under 0.5% of the supply, against the
 specification's 2.5%. Sign-off measures 6.3 mV, 0.35%, with the grid fed at
-the strap ends (so-cv2).
+the strap ends (so-cv6).
 
 
 Clock tree
@@ -1230,19 +1230,24 @@ timing repair, so each voter input stays on its own replica's net.
 
    * - Item
      - Target
-     - pr4-ring-1851 (clock report)
+     - so-cv6 (clock report)
    * - skew at the slow corner
      - 0.6 ns
-     - 0.471 ns ``core_clk``, 0.392 ns ``cfg_clk``
+     - 0.496 ns ``core_clk``, 0.391 ns ``cfg_clk``
    * - insertion delay at the slow corner
      - 3.5 ns
-     - 3.223 ns ``core_clk``, 3.116 ns ``cfg_clk``
+     - 3.305 ns ``core_clk``, 3.108 ns ``cfg_clk``
    * - clock transition
      - 0.6 ns
      - electrical check of sign-off
    * - trunk layers and rule
      - met3 and met4, 0.6 / 0.6 um
      - every trunk net
+
+The router writes a trunk net's wire at default width where crowding leaves no
+room for the rule. Up to 10 um per pin of a trunk net may run off the rule to
+reach its pins; after the last repair the route stage routes each trunk net
+beyond that again on its own, ahead of the other nets (one net in so-cv2).
 
 The tree builder of the layout tool, with cluster sizes of 12 to 40 sinks,
 sized gates, buffer spacing and cloned gates, had not come within 0.7 ns of

@@ -43,3 +43,5 @@ so-pr4m,2026-12-20,signoff,1852,37.2,0.221,0.0,0.125,0,2,637289,make signoff on 
 so-cv1,2026-12-20,signoff,1852,36.4,-0.032,-0.042,0.116,0,2,622740,make signoff on a clean checkout of ffda6d0; cell LEF copy with every pin contact; ct.1_b gone; slew 8 pins over on a tie net; setup 3 endpoints; m4.7 2 holes
 so-cv2q,2026-12-20,signoff --only slack electrical drc clocks,1852,36.8,0.410,0.0,0.131,0,0,,working layout of 6498370; tie cell per tied pin; routed repair on the slow rules; hole areas in the technology LEF copy; all four groups pass but the stale pending row
 so-cv2,2026-12-20,signoff,1852,36.8,0.410,0.0,0.131,0,0,629056,make signoff on a clean checkout of ed2e546; SIGNOFF OPEN (26 passed; mutants and die area listed); clock report step fails on 23 um of taper on one trunk net
+so-cv5q,2026-12-20,signoff --only slack electrical drc clocks,1852,36.8,0.288,0.0,0.131,0,0,,working layout of 1025831; trunk repair routed core_clk_pin4_net again; own clock report passes (core skew 0.496 insertion 3.305 ns)
+so-cv6,2026-12-20,signoff,1852,36.8,0.288,0.0,0.131,0,0,629056,make signoff on a clean checkout of ad9db2f; SIGNOFF OPEN (26 passed; mutants and die area listed); all 8 make signoff steps pass

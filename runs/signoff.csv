@@ -8,11 +8,11 @@ mesh_router,core_area_um2,3.35055e+06
 mesh_router,die_area_um2,3.4299e+06
 mesh_router,excepted_endpoints,5630
 mesh_router,exceptions,12
-mesh_router,hold_slack_ns,0.131008
+mesh_router,hold_slack_ns,0.130983
 mesh_router,max_delays_ns,78.4
 mesh_router,period_ns,12.8
-mesh_router,power_mw,138.936
-mesh_router,setup_slack_ns,0.409815
+mesh_router,power_mw,138.948
+mesh_router,setup_slack_ns,0.287547
 mesh_router,synth_cells,40732
 mesh_router,timed_endpoints,42407
-mesh_router,wire_length_um,4.11414e+06
+mesh_router,wire_length_um,4.11433e+06

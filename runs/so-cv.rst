@@ -140,3 +140,33 @@ rounds). On the rebuilt layout round 1 found ``core_clk_pin4_net`` at
 over. The clock report passes: ``core_clk_pin4_net`` has 2 um off the rule
 and runs 144 um longer on met4; core skew 0.496 ns and insertion 3.305 ns,
 cfg 0.391 / 3.108 ns.
+
+so-cv5q (sign-off groups slack, electrical, clocks and drc on 1025831)
+======================================================================
+
+On the working layout of the trunk repair: slack, electrical, clocks and DRC
+pass. Setup slack +0.288 ns (so-cv2: +0.410 ns; the north-east trunk is
+144 um longer), hold +0.131 ns, clock pin slew 119.4 ps at tt, no DRC
+marker.
+
+so-cv6 (make signoff on a clean checkout of ad9db2f)
+====================================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, 32 minutes, rebuilt
+the working layout byte for byte::
+
+  PASS  drc          3 of 3 items passed
+  OPEN  goals        2 of 3 items passed
+  SIGNOFF OPEN mesh_router (not signed off): 26 passed; open: mutants, goals
+  ...
+  8 passed, 0 failed
+
+All eight make signoff steps pass: feed points, the sign-off run (OPEN on
+the listed mutant bars and die area only), hand-off views, scan shift,
+four-state, triplets, floorplan (OPEN on the listed utilization) and the
+clock report (core skew 0.496 ns, insertion 3.305 ns; cfg 0.391 /
+3.108 ns). Setup slack +0.288 ns and hold +0.131 ns at every corner in both
+modes, IR drop 0.35% (6.3 mV), power 138.9 mW, 13 of 30 and 13 of 20
+mutants. The slow model of the hand-off views gives a minimum period of
+12.535 ns on ``clk_i`` and 11.380 ns on ``clk_cfg_i``. The figures are in
+runs/signoff.csv.

@@ -13,20 +13,19 @@ holds the tile coordinates, the port enables and the error counters. The design 
 the die area fixed at RTL freeze, because the eight SRAM macros leave too few vertical tracks at
 that size, and the mutant bars are missed, because every survivor is a fault in one replica that
 the voters mask before any pin. These stand in [signoff/pending](signoff/pending) with their
-attempts. `make signoff` on a clean checkout (run so-cv2) gives SIGNOFF OPEN: 26 of the
+attempts. `make signoff` on a clean checkout (run so-cv6) gives SIGNOFF OPEN: 26 of the
 command's checks pass, among them DRC, LVS, timing in both modes at every corner, the electrical
-limits, clocks, IR and the gate-level runs, and what is open is listed. Of the own checks that
-make signoff runs after it, the clock report fails: one clock trunk net runs 23 um at default
-width where the check allows 20 (see Status).
+limits, clocks, IR and the gate-level runs, all eight steps of make signoff pass, and what is
+open is listed.
 
 ![Routed layout, 1,852 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
 The picture is `build/pnr/layout.png`, made by `make picture` (flow/picture.tcl) from the
-routed DEF of run so-cv2 (commit ed2e546).
+routed DEF of run so-cv6 (commit ad9db2f).
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit ed2e546 (run so-cv2,
+Figures are from `make signoff` on a clean checkout of commit ad9db2f (run so-cv6,
 runs/so-cv.rst, figures in runs/signoff.csv), which rebuilt the working layout byte for byte, and
 from run pr4-ring-1851 (runs/pr4-ring-1851.rst) for the floorplan; later commits change only
 records. Timing is at ss,
@@ -34,24 +33,24 @@ records. Timing is at ss,
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.410 ns | so-cv2 | met |
-| hold at ss and ff | slack >= 0 | slack +0.131 ns | so-cv2 | met |
-| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-cv2 | met |
-| maximum transition | 1.0 ns data, 0.6 ns clock | no pin over (19 of 19 items) | so-cv2 | met |
-| clock pin slew at tt (sign-off) | 150 ps | 119.40 ps | so-cv2 | met |
-| clock skew at ss | 0.6 ns | 0.466 ns core, 0.390 ns cfg | so-cv2, clock report | met |
-| clock insertion delay at ss | 3.5 ns | 3.279 ns core, 3.108 ns cfg | so-cv2, clock report | met |
-| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | all but one; core_clk_pin4_net has 23 um at default width (allowed 20) | so-cv2, clock report | open |
-| square outline at 44% utilization, fixed at freeze | 44%, 1,703.48 um | 36.8% routed at 1,852 um; 1,702 um overflows in three arrangements | so-cv2; fp5-frozen-outline | open |
+| core clock, setup at ss with OCV and aging | 12.8 ns, slack >= 0 | slack +0.288 ns | so-cv6 | met |
+| hold at ss and ff | slack >= 0 | slack +0.131 ns | so-cv6 | met |
+| uncertainty, port budgets, derates | 0.38 / 0.05 ns; 6.0, 4.5, 10 ns; 1.13 late at ss | as specified (sdc check) | so-cv6 | met |
+| maximum transition | 1.0 ns data, 0.6 ns clock | no pin over (19 of 19 items) | so-cv6 | met |
+| clock pin slew at tt (sign-off) | 150 ps | 119.40 ps | so-cv6 | met |
+| clock skew at ss | 0.6 ns | 0.496 ns core, 0.391 ns cfg | so-cv6, clock report | met |
+| clock insertion delay at ss | 3.5 ns | 3.305 ns core, 3.108 ns cfg | so-cv6, clock report | met |
+| trunk nets on met3/met4, double width and spacing | every net above the last buffer level | every trunk net, within 10 um per pin to reach pins | so-cv6, clock report | met |
+| square outline at 44% utilization, fixed at freeze | 44%, 1,703.48 um | 36.8% routed at 1,852 um; 1,702 um overflows in three arrangements | so-cv6; fp5-frozen-outline | open |
 | keep-out 200 x 200 um at NE, no routing below met5 | empty | empty, blocked met1 to met4 | floorplan check | met |
-| routing met1 to met5 | clean | routing check clean, LVS clean | so-cv2 | met |
-| DRC | clean | no marker | so-cv2 | met |
-| static IR drop per rail | 2.5% with 6 mW per macro | 0.35% (6.3 mV), fed at both ends of each met5 strap | so-cv2 | met |
+| routing met1 to met5 | clean | routing check clean, LVS clean | so-cv6 | met |
+| DRC | clean | no marker | so-cv6 | met |
+| static IR drop per rail | 2.5% with 6 mW per macro | 0.35% (6.3 mV), fed at both ends of each met5 strap | so-cv6 | met |
 | no triplet merged, replicas 8 um apart | 8 um | 1,262 triplets, smallest gap 8.16 um, no shared logic ahead of two replicas, no gate sharing a voter | pr4-ring-1851, triplet check | met |
 | output throughput | 4.375 Gb/s per output | 4.375 Gb/s | bench `test=workload` | met |
 | head latency, no contention | at most 6 cycles | 3 cycles | bench `test=latency` | met |
 | cells | about 38,000 (estimate; the limits' size check allows 76,000) | 40,732 after synthesis, plus the 8 macros | rtl-reset | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.5%; 43% and 65% | so-cv2 | mutants open |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.5%; 43% and 65% | so-cv6 | mutants open |
 
 ## Status
 
@@ -75,10 +74,12 @@ Closed:
   itself: four quarters, each with a pin buffer and four inverter levels, clock gates and leaf
   buffers as leaf drivers with bounded loads, balanced on placement, global routes and the routed
   extraction (specification, Clock tree; runs/pr4-ring-1851.rst).
-- DRC clean (so-cv2): the router's via had merged with a pin contact that the platform's cell
+- DRC clean (so-cv6): the router's via had merged with a pin contact that the platform's cell
   LEF leaves out, and two met4 holes came from a technology LEF without hole rules for met3 to
   met5; the layout now reads run-time copies with both (runs/so-cv.rst). The same runs gave
-  each tied pin its own tie cell and moved the routed repair onto the slow-corner extraction.
+  each tied pin its own tie cell and moved the routed repair onto the slow-corner extraction,
+  and the route stage routes again any clock trunk net that the router left at default width
+  beyond the clock report's allowance (one net in so-cv2).
 - The own checks: scan shift through all 16 chains, four-state outputs after reset, triplets
   (with shared logic and scan enable voters), floorplan targets, the hand-off clock report and
   the IR feed points, each seen to fail on a bad input.
@@ -89,12 +90,7 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   A row of three macros leaves 241.7 um, about 550 tracks, for every vertical wire, and 558 to
   1,014 nets cross such a row. Six arrangements at or below it overflowed (fp1 to fp3 at
   1,651 um, fp5 at 1,702 um: 40,381, 28,116 and 32,441 tracks), and 1,852 um is the smallest
-  outline that routes, at 36.8% (so-cv2).
-- Clock trunk width: the own clock report fails in make signoff (so-cv2). The trunk from the
-  north-east quarter's pin buffer runs under the bottom-centre macro in the south band, hugging
-  the macro's edge where its address pins are reached, and the router wrote 21.6 um of it at
-  default width (23 um off the trunk rule in all, against 10 um for each of its two pins).
-  Routing the trunk nets first did not change that net (runs/so-cv.rst); one attempt so far.
+  outline that routes, at 36.8% (so-cv6).
 - Mutants: 13 of 30 and 13 of 20 caught. Every survivor is a fault in one replica of a triplet
   (or the flit register gate), which the voters mask before any pin; the bench may not look inside
   the block, and a check that the copies of every triplicated output agree caught none of them
@@ -105,10 +101,12 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   netlist in full); the configuration domain takes its reset two `clk_cfg_i` edges after the
   pin, so the clocks must run during reset and the AXI outputs are undefined for those edges
   after power-on; the clock tree adds 1,439 gate copies and 1,135 delay cells, and cells and
-  taps grow by 26% from placement to routing (522,733 to 657,886 um2, so-cv2); the platform's
+  taps grow by 26% from placement to routing (522,733 to 657,886 um2, so-cv6); the platform's
   cell and technology LEFs leave out 18 pin contacts and the hole rules of met3 to met5, which
   the layout reads from run-time copies, so a kit update that changes those cells must renew
-  the copies' generators.
+  the copies' generators; the trunk repair routes clock nets again after the last timing repair
+  and nothing re-times the design in the route stage after it (sign-off read setup slack
+  +0.288 ns after it, against +0.410 ns on the layout before it, so-cv6 and so-cv2).
 
 ## Building and testing
 
