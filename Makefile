@@ -6,6 +6,7 @@ include tools/checks.mk
 -include model/model.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include checks/views.mk
 -include tests/fault.mk
 
 # EARLY SIGN-OFF
@@ -76,8 +77,8 @@ test:
 # tree report.
 SIGNOFF_JOBS ?= 8
 
-SIGNOFF_STEPS ?= check-feed-points signoff-run views check-scan-shift check-four-state check-triplets check-floorplan \
-  check-clock-report
+SIGNOFF_STEPS ?= check-feed-points signoff-run views check-views check-pin-order check-scan-shift check-four-state \
+  check-triplets check-floorplan check-clock-report check-views-bad check-pin-order-bad
 
 signoff: gds
 	@passed=0; failed=0; \
@@ -101,4 +102,16 @@ signoff-run:
 check-feed-points:
 	python3 flow/power_sources.py $(PNR_DIR)/final.def signoff/mesh_router.toml --check
 
-.PHONY: signoff signoff-run check-feed-points
+# The pin table in doc/ is a copy of the one that the views write from the routed database, and this
+# step fails when the layout's pins have moved since it was copied.
+check-pin-order: $(HANDOFF_DIR)/mesh_router_pins.csv
+	diff doc/pin_order.csv $<
+
+check-pin-order-bad: $(HANDOFF_DIR)/mesh_router_pins.csv
+	@mkdir -p $(CHECK_BAD)
+	sed 's/^south,183,clk_i,input,met4,761.300/south,183,clk_i,input,met4,761.760/' $< > $(CHECK_BAD)/pins_moved.csv
+	! diff doc/pin_order.csv $(CHECK_BAD)/pins_moved.csv > $(CHECK_BAD)/pin_order.log
+	cat $(CHECK_BAD)/pin_order.log
+	grep -q '^> south,183,clk_i,input,met4,761.760' $(CHECK_BAD)/pin_order.log
+
+.PHONY: signoff signoff-run check-feed-points check-pin-order check-pin-order-bad

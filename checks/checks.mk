@@ -82,9 +82,13 @@ $(CHECK_DIR)/clock_timing.txt: $(CHECK_ROUTED_DEF) checks/clock_timing.tcl $(CHE
 	  $(CHECK_LAYOUT_SHELL) checks/clock_timing.tcl > $(CHECK_DIR)/clock_timing.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/clock_timing.log; exit 1; }
 
+# The report is handed over with the views.
+CHECK_HANDOFF_REPORT ?= $(CHECK_PNR_DIR)/handoff/mesh_router_report.rst
+
 check-clock-report: $(CHECK_DIR)/clock_timing.txt
+	@mkdir -p $(dir $(CHECK_HANDOFF_REPORT))
 	$(CHECK_PYTHON) checks/clock_report.py $(CHECK_LEF_OPTIONS) --def $(CHECK_ROUTED_DEF) \
-	  --timing $< --out $(CHECK_DIR)/clock_report.rst
+	  --timing $< --out $(CHECK_HANDOFF_REPORT)
 
 # BAD INPUTS
 # Each check is run on a small broken input from tests/cases and must fail for the reason shown.
@@ -170,6 +174,8 @@ check-clock-report-bad:
 	grep -q "trunk clk_i: .*off met3/met4.*no non-default rule" $(CHECK_BAD)/clock_report.log
 	grep -q "clock core_clk: skew over 0.6" $(CHECK_BAD)/clock_report.log
 	grep -q "replica pairs closer than 8 um" $(CHECK_BAD)/clock_report.log
+	grep -q "1 triplets merged or incomplete" $(CHECK_BAD)/clock_report.log
+	grep -q "u_state bit 1 .* 0 2" $(CHECK_BAD)/clock_report.log
 
 check-bad: check-scan-shift-bad check-four-state-bad check-triplets-bad check-floorplan-bad check-clock-report-bad
 

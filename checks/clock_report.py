@@ -110,7 +110,8 @@ def main():
     trunk_layers = arguments.trunk_layers.split(",")
 
     failures = []
-    report = []
+    report = ["Hand-off report", "===============", "",
+              f"Clock trunk layers and widths, clock skew and insertion delay, and triplet spacing, read from {arguments.layout}.", ""]
     try:
         library = physical.read_library(arguments.lef)
         design = physical.read_design(arguments.layout)
@@ -153,7 +154,7 @@ def main():
         if not trunk_count:
             failures.append("no clock trunk net found")
         defaults = ", ".join(f"{layer} {library.layers[layer].width:.2f}/{library.layers[layer].spacing:.2f} um" for layer in trunk_layers)
-        report += ["Clock trunks", "============", "",
+        report += ["Clock trunks", "------------", "",
                    f"Every clock net above the last buffer level ({trunk_count} nets) must run on {' and '.join(trunk_layers)} "
                    f"at {arguments.factor:g} times the default width and spacing ({defaults}). Up to {arguments.access:g} um "
                    "per pin may run on other layers or at default width to reach the pins.", ""]
@@ -164,7 +165,7 @@ def main():
         report.append("")
 
         # SKEW AND INSERTION
-        report += ["Skew and insertion delay", "========================", ""]
+        report += ["Skew and insertion delay", "------------------------", ""]
         if arguments.timing:
             figures = read_timing(arguments.timing)
             rows = []
@@ -185,8 +186,22 @@ def main():
 
         # TRIPLET SPACING
         found, smallest, close = triplets.spacing(design, library, arguments.min_gap)
-        report += ["Triplet spacing", "===============", "",
-                   f"The {len(found)} triplets must keep {arguments.min_gap:g} um between the outlines of any two replica flops.", ""]
+        report += ["Triplet spacing", "---------------", "",
+                   f"The {len(found)} triplets must keep three replica flops each, and {arguments.min_gap:g} um between the outlines of any two of them.", ""]
+
+        # A triplet that synthesis or a repair merged keeps fewer than three replica flops, or two
+        # flops under one replica name.
+        merged = []
+        for (owner, bit, _), replicas in sorted(found.items()):
+            present = sorted(replica for replica in replicas if replica in (0, 1, 2))
+            if present != [0, 1, 2] or "twins" in replicas:
+                merged.append([f"{owner} bit {bit}", " ".join(str(replica) for replica in present) or "-"])
+        if merged:
+            report += table(["merged triplet bit", "replicas found"], merged[:50]) + [""]
+            failures.append(f"{len(merged)} triplets merged or incomplete")
+        else:
+            report += ["No triplet is merged.", ""]
+
         rows = [[line.split(":")[0], line.split(": ", 1)[1]] for _, line in close[:50]]
         report += table(["triplet bit", "replicas"], rows) if rows else ["No pair is closer."]
         if smallest:
@@ -198,7 +213,7 @@ def main():
     except (OSError, ValueError, KeyError, physical.LayoutError) as error:
         failures.append(f"{type(error).__name__}: {error}")
 
-    report += ["", "Result", "======", ""]
+    report += ["", "Result", "------", ""]
     report += [f"* {failure}" for failure in failures[:100]] or ["No violation."]
     if len(failures) > 100:
         report.append(f"* and {len(failures) - 100} more")

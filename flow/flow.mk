@@ -139,7 +139,7 @@ $(HANDOFF_SDC): $(call sums,$(PNR_SDC) $(dir $(PNR_SDC))space_grade.tcl)
 	sed '/^ *set_driving_cell /d' $(PNR_SDC) > $@
 	! grep -n 'set_driving_cell' $@
 
-$(HANDOFF_DIR)/mesh_router_%.lib $(HANDOFF_DIR)/mesh_router_%.spef &: $(PNR_DIR)/final.odb \
+$(HANDOFF_DIR)/mesh_router_%.lib $(HANDOFF_DIR)/mesh_router_%.spef $(HANDOFF_DIR)/mesh_router_%_latency.txt &: $(PNR_DIR)/final.odb \
 		$(PNR_VIEW_PARASITICS)/%.spef $(call sums,$(FLOW_COMMON) flow/views.tcl $(PNR_DERATES)) $(HANDOFF_SDC) $(PNR_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)
 	PNR_VIEW_CORNER=$* PNR_SDC=$(HANDOFF_SDC) $(PNR_TOOL) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
@@ -148,6 +148,12 @@ $(HANDOFF_DIR)/mesh_router_%.lib $(HANDOFF_DIR)/mesh_router_%.spef &: $(PNR_DIR)
 $(HANDOFF_DIR)/mesh_router.lef: $(PNR_DIR)/final.odb $(call sums,$(FLOW_COMMON) flow/abstract.tcl) $(PNR_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run_stage,flow/abstract.tcl,abstract)
+
+# The pin table lists every signal pin by edge, in order along it, with its layer and place.
+$(HANDOFF_DIR)/mesh_router_pins.csv: $(PNR_DIR)/final.odb $(call sums,flow/pin_order.tcl)
+	@mkdir -p $(HANDOFF_DIR)
+	PNR_PIN_TABLE=$@ $(PNR_TOOL) flow/pin_order.tcl > $(PNR_DIR)/pin_order.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/pin_order.log; exit 1; }
 
 $(HANDOFF_DIR)/mesh_router.v: $(PNR_DIR)/final.v
 	@mkdir -p $(HANDOFF_DIR)
@@ -162,7 +168,8 @@ $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_MODES))): $(HANDOFF_DIR)/%: const
 	cp $< $@
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/mesh_router.lef $(HANDOFF_DIR)/mesh_router.v $(HANDOFF_DIR)/mesh_router.gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mesh_router_$(corner).lib $(HANDOFF_DIR)/mesh_router_$(corner).spef) \
+  $(HANDOFF_DIR)/mesh_router_pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/mesh_router_$(corner),.lib .spef _latency.txt)) \
   $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_MODES)))
 
 .PHONY: floorplan place congestion cts route finish gds picture eco views

@@ -33,5 +33,33 @@ read_spef $handoff_dir/$view_name.spef
 report_timing_summary "Extracted timing at $corner"
 report_worst_slack -min -digits 3
 
+# CLOCK LATENCY
+# The top balances its tree to the block's insertion delay, which is the clock's arrival at the
+# registers counted from the pin. Early arrivals carry the early derates and late ones the late.
+set latency [open $handoff_dir/${view_name}_latency.txt w]
+puts $latency "clock pin corner sinks earliest_ns mean_ns latest_ns"
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
+    set early_arrival [get_property $pin arrival_min_rise]
+    set late_arrival [get_property $pin arrival_max_rise]
+    if {$early_arrival in {"" INF -INF} || $late_arrival in {"" INF -INF}} {
+      error "clock $name has no arrival at [get_full_name $pin]"
+    }
+    lappend early $early_arrival
+    lappend late $late_arrival
+  }
+  if {[llength $late] == 0} {
+    error "clock $name reaches no register"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  puts $latency [format "%s %s %s %d %.3f %.3f %.3f" $name $source $corner [llength $late] \
+    [tcl::mathfunc::min {*}$early] $mean [tcl::mathfunc::max {*}$late]]
+}
+close $latency
+
 # TIMING MODEL
 write_timing_model -library_name $view_name $handoff_dir/$view_name.lib
