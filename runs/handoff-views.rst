@@ -1,6 +1,6 @@
-=================================================
+==================================================
 hv1: the hand-off views read back as the top would
-=================================================
+==================================================
 
 ``make views`` and ``make check-views`` on the working build, whose routed
 database, netlist and GDS equal those of so-cv6 byte for byte (the GDS apart

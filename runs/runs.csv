@@ -46,3 +46,4 @@ so-cv2,2026-12-20,signoff,1852,36.8,0.410,0.0,0.131,0,0,629056,make signoff on a
 so-cv5q,2026-12-20,signoff --only slack electrical drc clocks,1852,36.8,0.288,0.0,0.131,0,0,,working layout of 1025831; trunk repair routed core_clk_pin4_net again; own clock report passes (core skew 0.496 insertion 3.305 ns)
 so-cv6,2026-12-20,signoff,1852,36.8,0.288,0.0,0.131,0,0,629056,make signoff on a clean checkout of ad9db2f; SIGNOFF OPEN (26 passed; mutants and die area listed); all 8 make signoff steps pass
 hv1,2026-12-20,views read back,1852,36.8,0.288,0.0,0.131,0,0,629056,views of the so-cv6 layout written and read back at a37071e; check-views PASS; shift has 6 endpoints bounded only by set_max_delay
+release-1.0,2026-12-20,signoff --release,1852,36.8,0.288,0.0,0.131,0,0,629056,make signoff and signoff run --release on a clean checkout of 5801cdf; SIGNOFF OPEN (26 passed) and release SIGNOFF FAIL (27 passed; mutants and die area); all 12 make signoff steps pass

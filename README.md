@@ -10,6 +10,10 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/interface.rst](doc/interface.rst), and its use in the SoC in
 [doc/integration.rst](doc/integration.rst).
 
+Release 1.0 is commit 5801cdf, tagged `v1.0`. Its release run, `make signoff` and
+`signoff run --release` on a clean checkout, is recorded in runs/release-1.0.rst and gave the
+figures below.
+
 **Release 1.0 is not signed off.** The outline misses the specification's 44% utilization and
 the die area fixed at RTL freeze, because the eight SRAM macros leave too few vertical tracks at
 that size, and two mutant bars are missed, because every surviving mutant is a fault in one
@@ -25,7 +29,8 @@ The picture is made by `make picture` (flow/picture.tcl) from the routed layout 
 
 Timing is at ss, 1.60 V, 100 C with the space-grade derates and 5% OCV, hold also at ff. Every
 figure comes from run so-cv6, `make signoff` on a clean checkout of commit ad9db2f
-(runs/so-cv.rst, runs/signoff.csv). Later commits leave the layout unchanged byte for byte. The
+(runs/so-cv.rst, runs/signoff.csv). Later commits leave the layout unchanged byte for byte, and
+the release run release-1.0 on commit 5801cdf gave every figure again. The
 hand-off views of that layout, written and read back at commit a37071e (run hv1,
 runs/handoff-views.rst), give the clock latency per corner in
 [doc/integration.rst](doc/integration.rst).
