@@ -23,7 +23,8 @@ among them, and so does every step of `make signoff`.
 
 ![Routed layout, 1,852 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
-The picture is made by `make picture` (flow/picture.tcl) from the routed layout of run so-cv6.
+The picture is made by `make picture` (flow/picture.tcl) from the routed layout of run so-cv6,
+and release-1.0 made it again byte for byte.
 
 ## Targets and results
 
