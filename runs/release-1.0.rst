@@ -2,8 +2,8 @@
 release-1.0: the release run of 5801cdf
 =======================================
 
-Release 1.0 is commit 5801cdf, tagged ``v1.0``. It is not signed off: the
-release bars fail on the die area and the two mutant bars, which stand in
+Release 1.0 is commit 5801cdf. Releases are named by their commit and carry
+no tag. It is not signed off: the release bars fail on the die area and the two mutant bars, which stand in
 signoff/pending with their attempts. Every other check of the sign-off
 command passes, and so does every step of ``make signoff``.
 

@@ -10,9 +10,9 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/interface.rst](doc/interface.rst), and its use in the SoC in
 [doc/integration.rst](doc/integration.rst).
 
-Release 1.0 is commit 5801cdf, tagged `v1.0`. Its release run, `make signoff` and
-`signoff run --release` on a clean checkout, is recorded in runs/release-1.0.rst and gave the
-figures below.
+Release 1.0 is commit 5801cdf. Releases are named by their commit and carry no tag. Its release
+run, `make signoff` and `signoff run --release` on a clean checkout, is recorded in
+runs/release-1.0.rst and gave the figures below.
 
 **Release 1.0 is not signed off.** The outline misses the specification's 44% utilization and
 the die area fixed at RTL freeze, because the eight SRAM macros leave too few vertical tracks at
