@@ -7,3 +7,4 @@ PNR_TOOL = $(or $(LAYOUT),laypnr) -exit -no_splash -threads 6
 # Steps that only the layout tool has, sourced by the flow's stages.
 PNR_HOOK_ROUTED ?= tools/pnr_routed.tcl
 PNR_HOOK_TRUNKS ?= tools/pnr_trunks.tcl
+PNR_HOOK_EXTRACTION ?= tools/pnr_extraction.tcl
