@@ -1,45 +1,159 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_views_corners
-read_db $results_dir/final.odb
+read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
-read_constraints
 source_hook eco
+source_hook extraction
 
-# SIGN-OFF PARASITICS
-# The ECO repairs against sign-off's own extraction of the routed design, one file per corner.
-set eco_parasitics $::env(PNR_ECO_PARASITICS)
-read_spef -corner slow $eco_parasitics/ss_100C_1v60.spef
-read_spef -corner fast $eco_parasitics/ff_n40C_1v95.spef
-report_timing_summary "Timing before the ECO at the slow corner"
+# PARASITICS
+# Each corner is extracted with the kit's rules for it, the slow corner with the max rules and the
+# fast corner with the min rules, as sign-off does. The platform's technology LEF gives the vias no
+# resistance, so they get the kit's before extraction. Sign-off's own parasitics of an earlier run can
+# be read in their place (PNR_ECO_PARASITICS), but only while they describe this routing, which holds
+# as long as that run's ECO found nothing to repair.
+foreach {layer ohms} $::env(PNR_VIA_RESISTANCE) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
-# EDITS
-# Fillers and decap cells come out so that new cells find room, and only the nets whose pins change or move are
-# routed again. On sign-off's parasitics hold needs only a small margin.
-foreach inst [[block] getInsts] {
-  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
-    odb::dbInst_destroy $inst
+proc extract_corners {} {
+  foreach {corner rules} [list slow $::env(PNR_RCX_MAX) fast $::env(PNR_RCX_MIN)] {
+    if {![file readable $rules]} {
+      error "ECO: no extraction rules for the $corner corner at $rules"
+    }
+    extract_parasitics -ext_model_file $rules
+    write_spef $::results_dir/5_eco_$corner.spef
+    read_spef -corner $corner $::results_dir/5_eco_$corner.spef
   }
 }
-set_routing_layers -signal $signal_layers -clock $trunk_layers
-set pins_before [net_pins]
-global_route -start_incremental
-set eco_hold_margin 0.02
-repair_design_free_test
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
 
-set touched [unroute_touched $pins_before]
-global_route -end_incremental
-puts "ECO nets routed again: $touched"
+# JUDGEMENT
+# Each corner is judged with its own derates. Setup below the margin counts as failing, since the
+# flow's extraction and sign-off's differ by a few tens of ps. A corner without a timed path stops
+# the stage.
+set eco_setup_margin 0.03
 
-# ROUTE AND FILL
-detailed_route -output_drc $results_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
-check_antennas -report_file $results_dir/eco_antenna.rpt
-filler_placement $fill_cells
-global_connect
+# The copy takes the time of its writing, as make expects of a stage's output.
+proc pass_input_on {} {
+  file copy -force $::results_dir/5_route.odb $::results_dir/5_eco.odb
+  file mtime $::results_dir/5_eco.odb [clock seconds]
+}
 
-write_db $results_dir/eco.odb
-write_def $results_dir/eco.def
-write_verilog $results_dir/eco.v
+proc corner_slack {corner side} {
+  set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
+  if {abs($slack) > 1.0} {
+    error "ECO: no $side path is timed at the $corner corner"
+  }
+  return [expr {$slack * 1e9}]
+}
+
+proc timing_faults {title} {
+  set faults {}
+  foreach corner {fast slow} {
+    set ::env(SIGNOFF_ROLE) $corner
+    source $::derate_script
+    set setup [corner_slack $corner max]
+    set hold [corner_slack $corner min]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e9}]
+    set hold_tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min] * 1e9}]
+    puts [format "ECO %s, %s corner: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" \
+      $title $corner $setup $setup_tns $hold $hold_tns]
+    if {$setup < $::eco_setup_margin} {
+      lappend faults "setup at the $corner corner"
+    }
+    if {$hold < 0.0} {
+      lappend faults "hold at the $corner corner"
+    }
+  }
+
+  # The test inputs are freed as for repair, since sign-off holds their nets to the limits in shift mode.
+  set test_ports [get_ports {scan_en_i test_mode_i}]
+  unset_case_analysis $test_ports
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "ECO $title: $slews pins over the slew limit, $loads over the capacitance limit"
+  if {$slews + $loads > 0} {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+  }
+  set_case_analysis 0 $test_ports
+  if {$slews > 0} {
+    lappend faults "slew limit"
+  }
+  if {$loads > 0} {
+    lappend faults "capacitance limit"
+  }
+  return $faults
+}
+
+if {$::env(PNR_ECO_PARASITICS) ne ""} {
+  read_spef -corner slow $::env(PNR_ECO_PARASITICS)/ss_100C_1v60.spef
+  read_spef -corner fast $::env(PNR_ECO_PARASITICS)/ff_n40C_1v95.spef
+} else {
+  extract_corners
+}
+set ::env(SIGNOFF_ROLE) slow
+read_constraints
+report_timing_summary "Timing before the ECO at the slow corner"
+set faults [timing_faults "before repair"]
+
+if {[llength $faults] == 0} {
+  puts "ECO: nothing to repair"
+  pass_input_on
+} else {
+  puts "ECO: repairing [join $faults {, }]"
+
+  # EDITS
+  # Repair sees both corners under the slow corner's derates, as the route stage does, which leaves
+  # hold at the fast corner a little pessimistic. Fill, if any, comes out so that new cells find room,
+  # and only the nets whose pins change or move are routed again.
+  set ::env(SIGNOFF_ROLE) slow
+  source $derate_script
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+  set pins_before [net_pins]
+  global_route -start_incremental
+  repair_design_free_test
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin 0.0
+  detailed_placement
+  check_placement
+
+  set touched [unroute_touched $pins_before]
+  global_route -end_incremental
+  puts "ECO nets routed again: $touched"
+
+  # The repair leaves clock nets to the tree, so it can find nothing to change. The input then goes
+  # on byte for byte, since a detailed route with nothing to route still rewrote the database.
+  if {$touched == 0} {
+    puts "WARNING: ECO: the repair changed nothing, still failing: [join $faults {, }]"
+    pass_input_on
+  } else {
+
+    # ROUTE
+    # The trunk nets keep their layers through the trunks hook, as in the route stage.
+    set trunk_nets {}
+    foreach net [[block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend trunk_nets [$net getName]
+      }
+    }
+    source_hook trunks
+    detailed_route -output_drc $results_dir/5_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+      -verbose 1
+    check_antennas -report_file $results_dir/5_eco_antenna.rpt
+    global_connect
+
+    # TIMING AFTER
+    extract_corners
+    set faults [timing_faults "after repair"]
+    if {[llength $faults] > 0} {
+      puts "WARNING: ECO: still failing after repair: [join $faults {, }]"
+    }
+    write_db $results_dir/5_eco.odb
+  }
+}

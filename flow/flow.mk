@@ -95,9 +95,36 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/3_cts.odb \
 		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
 	$(call run_stage,flow/route.tcl,5_route)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/5_route.odb \
-		$(call sums,$(FLOW_COMMON) flow/finish.tcl $(PNR_HOOK_FINISH)) $(PNR_CONSTRAINTS) $(PNR_VIEWS)
+# ECO AND FINISH
+# Both stages time the routed design on the kit's extraction rules for each corner, the ones that
+# sign-off uses, with the kit's via resistances (its nominal technology LEF's), which the platform's
+# LEF leaves out. The ECO repairs only what fails and otherwise passes its input on unchanged. It
+# can read sign-off's parasitics of an earlier run instead (PNR_ECO_PARASITICS, a folder), as long as
+# they describe this routing.
+PNR_RCX_MAX ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+PNR_RCX_MIN ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+PNR_VIA_RESISTANCE ?= mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+PNR_ECO_PARASITICS ?=
+export PNR_RCX_MAX PNR_RCX_MIN PNR_VIA_RESISTANCE PNR_ECO_PARASITICS PNR_HOOK_EXTRACTION
+PNR_ECO_SPEFS := $(if $(PNR_ECO_PARASITICS),$(addprefix $(PNR_ECO_PARASITICS)/,ss_100C_1v60.spef ff_n40C_1v95.spef))
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb \
+		$(call sums,$(FLOW_COMMON) flow/eco.tcl $(PNR_HOOK_ECO) $(PNR_HOOK_EXTRACTION) $(PNR_HOOK_TRUNKS) \
+		  $(PNR_RCX_MAX) $(PNR_RCX_MIN) $(PNR_ECO_SPEFS)) $(PNR_CONSTRAINTS) $(PNR_VIEWS)
+	$(call run_stage,flow/eco.tcl,5_eco)
+	@grep -E '^(WARNING: )?ECO' $(PNR_DIR)/5_eco.log
+
+# The fast corner is timed in a second session. The report joins both corners' parts, and the stage
+# fails where either is missing.
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_timing.rpt &: $(PNR_DIR)/5_eco.odb \
+		$(call sums,$(FLOW_COMMON) flow/finish.tcl $(PNR_HOOK_FINISH) $(PNR_HOOK_EXTRACTION) $(PNR_RCX_MAX) $(PNR_RCX_MIN)) \
+		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
+	@rm -f $(PNR_DIR)/final_timing*.rpt
 	$(call run_stage,flow/finish.tcl,6_finish)
+	PNR_FINISH_CORNER=fast $(PNR_TOOL) flow/finish.tcl > $(PNR_DIR)/6_finish_fast.log 2>&1 \
+	  || { tail -40 $(PNR_DIR)/6_finish_fast.log; exit 1; }
+	cat $(PNR_DIR)/final_timing_slow.rpt $(PNR_DIR)/final_timing_fast.rpt > $(PNR_DIR)/final_timing.rpt
+	@cat $(PNR_DIR)/final_timing.rpt
 
 # GDS
 # The cells' and the macro's layouts are merged into the routed DEF by KLayout.
@@ -111,15 +138,6 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(call sums,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$(PNR_DIR)/final.def PNR_PICTURE=$@ \
 	  $(PNR_PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
-
-# ECO
-# Fixes on the routed database are scripted in flow/eco.tcl and write their own database. The
-# repair reads sign-off's parasitics of the routed design, from the run named here.
-PNR_ECO_PARASITICS ?= build/signoff/mesh_router/parasitics
-export PNR_ECO_PARASITICS
-
-$(PNR_DIR)/eco.odb: $(PNR_DIR)/final.odb $(call sums,$(FLOW_COMMON) flow/eco.tcl $(PNR_HOOK_ECO))
-	$(call run_stage,flow/eco.tcl,7_eco)
 
 # HAND-OFF VIEWS
 # Each corner's timing model comes from a session of its own, on sign-off's extraction of that
@@ -179,7 +197,7 @@ congestion: $(PNR_DIR)/2_place_congestion.rpt
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/final.odb
-gds: $(PNR_DIR)/final.gds $(PNR_DIR)/layout.png
+gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final_timing.rpt $(PNR_DIR)/layout.png
 picture: $(PNR_DIR)/layout.png
-eco: $(PNR_DIR)/eco.odb
+eco: $(PNR_DIR)/5_eco.odb
 views: $(HANDOFF_VIEWS)
