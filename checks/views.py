@@ -172,8 +172,9 @@ def bus_ranges(names):
     return " ".join(text)
 
 
-def write_wrapper(path, cell, ports):
-    """A top with the block's ports, each joined to the pin of the same name on one instance of the cell."""
+def write_wrapper(path, cell, ports, reference_register):
+    """A top with the block's ports, each joined to the pin of the same name on one instance of the
+    cell, and a stand-in for the block's budget reference register on each clock."""
     buses = {}
     for name, direction in ports.items():
         match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
@@ -185,7 +186,10 @@ def write_wrapper(path, cell, ports):
             width = f"[{max(bits)}:{min(bits)}] " if None not in bits else ""
             handle.write(f"  {direction} {width}{base};\n")
         connections = ",\n    ".join(f".{base}({base})" for base in buses)
-        handle.write(f"  {cell} u_block (\n    {connections});\nendmodule\n")
+        handle.write(f"  {cell} u_block (\n    {connections});\n")
+        for clock in sorted(CLOCK_PORTS):
+            handle.write(f"  {reference_register} u_reference_{clock} (.CLK({clock}), .D(1'b0), .Q());\n")
+        handle.write("endmodule\n")
 
 
 # LAYOUT TERMINALS AGAINST THE NETLIST
@@ -453,31 +457,45 @@ def paths_of(session):
             paths[(port, check)] = None
             continue
         detail = decoder.raw_decode(text, match.end())[0]["checks"][0]
-        slack, arrival, required, port_arrival = (float(value) * 1e9 for value in figures)
-        wire = 0.0
-        for key in ("source_clock_path", "source_path"):
-            points = detail.get(key) or []
-            for first, second in zip(points, points[1:]):
-                if first["instance"] != second["instance"] or not first["instance"]:
-                    wire += (second["arrival"] - first["arrival"]) * 1e9
+        slack, arrival, required, port_arrival, crpr = (float(value) * 1e9 for value in figures)
         paths[(port, check)] = {"slack": slack, "arrival": arrival, "required": required,
-                                "port_arrival": port_arrival, "type": detail["type"], "wire": wire}
+                                "port_arrival": port_arrival, "crpr": crpr, "type": detail["type"]}
     return paths
 
 
+def read_latency(path, corner, faults):
+    """[clock pin, early, late] of the budget reference of each clock in a latency view, flat."""
+    with open(path) as handle:
+        rows = [line.split() for line in handle if line.strip()]
+    header = rows[0] if rows else []
+    if header[-2:] != ["reference_early_ns", "reference_late_ns"]:
+        faults.append(f"{corner} latency: no budget reference in {path}")
+        return []
+    references = {}
+    for words in rows[1:]:
+        if len(words) != len(header) or words[2] != corner:
+            faults.append(f"{corner} latency: line '{' '.join(words)}' does not fit the header or the corner")
+            continue
+        references[words[1]] = [words[1], words[-2], words[-1]]
+    for pin in sorted(CLOCK_PORTS - set(references)):
+        faults.append(f"{corner} latency: no line for clock pin {pin}")
+    return [value for pin in sorted(references) for value in references[pin]]
+
+
 # PORT TIMING OF THE MODEL AGAINST THE BLOCK
-def compare_timing(corner, block, model, directions, wire_excess, tolerance, rows, faults):
-    """The block's port budgets count from the register nearest the mean clock arrival, and the
-    model's from the clock pin, since the wrapper has no register. That reference is taken off
-    before the slacks are judged: for an input, the port's own arrival; for an output, the
-    required time. The model's clock-to-output delays take the cell derate on the block's wires
-    too, which wire_excess gives as a share of the wire delay for each check."""
+def compare_timing(corner, block, model, tolerance, rows, faults):
+    """Both sides count the port budgets from the block's reference arrival and carry the
+    space-grade derates, the block in its session and the model in its arcs. A reset's bound has
+    no clock latency on either side. The block's port paths share part of the clock tree with its
+    reference register, and the block's slack takes back the derates' pessimism on that shared
+    part. No path at the top shares a clock path with the block's reference register, so the
+    model has no such credit, and the residual is the difference less that credit."""
     block_paths = paths_of(block)
     model_paths = paths_of(model)
     for (port, check), block_path in block_paths.items():
         model_path = model_paths.get((port, check))
         row = {"port": port, "corner": corner, "check": CHECK_NAMES[check], "block": None, "model": None,
-               "difference": None, "reference": None, "wire": None, "derate": None, "residual": None, "note": ""}
+               "crpr": None, "residual": None, "note": ""}
         rows.append(row)
         if block_path is None and model_path is None:
             row["note"] = "no path in either"
@@ -489,44 +507,38 @@ def compare_timing(corner, block, model, directions, wire_excess, tolerance, row
             continue
         row["block"] = block_path["slack"]
         row["model"] = model_path["slack"]
-        row["difference"] = block_path["slack"] - model_path["slack"]
+        # The tool gives the credit as it moves the required time, which is the slack's own sign for
+        # setup and the opposite for hold.
+        row["crpr"] = block_path["crpr"] if check == "max" else -block_path["crpr"]
+        row["residual"] = block_path["slack"] - row["crpr"] - model_path["slack"]
         if block_path["type"] == "path_delay":
-            row["note"] = "set_max_delay, not judged"
-            continue
-        if directions[port] == "input":
-            offset = block_path["port_arrival"] - model_path["port_arrival"]
-            row["reference"] = -offset if check == "max" else offset
-        else:
-            offset = block_path["required"] - model_path["required"]
-            row["reference"] = offset if check == "max" else -offset
-            row["wire"] = block_path["wire"]
-        row["derate"] = (row["wire"] or 0.0) * wire_excess.get(CHECK_NAMES[check], 0.0)
-        row["residual"] = row["difference"] - row["reference"] - row["derate"]
+            row["note"] = "set_max_delay"
         if abs(row["residual"]) > tolerance:
-            row["note"] = "OVER"
+            row["note"] = "OVER, model looser" if row["residual"] < 0 else "OVER"
             faults.append(f"timing: {port} {CHECK_NAMES[check]} at {corner}: model and block differ by "
-                          f"{row['residual']:+.3f} ns beyond the reference and the derate, tolerance {tolerance:.3f}")
+                          f"{row['residual']:+.3f} ns, tolerance {tolerance:.3f}")
 
 
 def timing_table(rows, tolerance):
     def figure(value, sign=False):
-        return "-" if value is None else (f"{value:+.3f}" if sign else f"{value:.3f}")
-    header = (f"{'port':22} {'corner':13} {'check':5} {'block':>7} {'model':>7} {'diff':>7} {'ref':>7} "
-              f"{'wire':>6} {'derate':>7} {'residual':>8}  note")
+        if value is None:
+            return "-"
+        value = round(value, 3) + 0.0
+        return f"{value:+.3f}" if sign else f"{value:.3f}"
+    header = f"{'port':22} {'corner':13} {'check':5} {'block':>7} {'crpr':>6} {'model':>7} {'residual':>8}  note"
     lines = [header, "-" * len(header)]
     for row in rows:
         lines.append(f"{row['port']:22} {row['corner']:13} {row['check']:5} {figure(row['block']):>7} "
-                     f"{figure(row['model']):>7} {figure(row['difference'], True):>7} "
-                     f"{figure(row['reference'], True):>7} {figure(row['wire']):>6} {figure(row['derate'], True):>7} "
-                     f"{figure(row['residual'], True):>8}  {row['note']}")
+                     f"{figure(row['crpr']):>6} {figure(row['model']):>7} {figure(row['residual'], True):>8}  {row['note']}")
     return lines + [
         "",
         "Slacks in ns, with the functional constraints less the port drivers. The block is the routed",
-        "netlist with the hand-off SPEF, the model a wrapper around the Liberty cell. ref is the part of",
-        "the difference that comes from the reference of the port budgets, the register nearest the mean",
-        "clock arrival in the block and the clock pin in the model. wire is the wire delay of the block's",
-        "output path, launch clock included, and derate the model's extra derate on it. residual is the",
-        f"rest, judged against {tolerance:.3f} ns.",
+        "netlist with the hand-off SPEF and the space-grade derates. crpr is the block's credit for the",
+        "clock path that a port path shares with the reference register, which no path at the top has.",
+        "The model is a wrapper around the Liberty cell with no derate on it, its clock pins at the",
+        "clock's edge and the port budgets counted from the reference arrival of the latency view.",
+        "residual is block less crpr less model, so a negative one is a model looser than the block.",
+        f"It is judged against {tolerance:.3f} ns.",
     ]
 
 
@@ -542,9 +554,9 @@ def parse_arguments():
     parser.add_argument("--corner", action="append", required=True, help="corner such as ss_100C_1v60, repeated")
     parser.add_argument("--parasitics", help="sign-off's extraction, one SPEF per corner, which the hand-off SPEF must equal")
     parser.add_argument("--port", action="append", required=True, help="port whose paths are compared, repeated")
-    parser.add_argument("--tolerance", type=float, required=True, help="ns between model and block beyond the reference")
-    parser.add_argument("--wire-excess", action="append", default=[],
-                        help="CORNER:CHECK:SHARE, the model's derate on wire delay beyond the block's, repeated")
+    parser.add_argument("--tolerance", type=float, required=True, help="ns between the slacks of model and block")
+    parser.add_argument("--reference-register", required=True,
+                        help="flop that stands in for the block's budget reference register beside the model")
     parser.add_argument("--async-input", action="append", default=[], help="input bounded by set_max_delay alone, repeated")
     parser.add_argument("--edge-layer", action="append", required=True, help="EDGE:LAYER such as N:met4, repeated")
     parser.add_argument("--keep-out", type=float, required=True, help="side of the square keep-out at the NE corner, um")
@@ -557,14 +569,10 @@ def parse_arguments():
     arguments = parser.parse_args()
     arguments.edge_layers = dict(item.split(":") for item in arguments.edge_layer)
     arguments.keep_out_layers = arguments.keep_out_layers.split(",")
-    arguments.wire_excesses = {}
-    for item in arguments.wire_excess:
-        corner, check, share = item.split(":")
-        arguments.wire_excesses.setdefault(corner, {})[check] = float(share)
     return arguments
 
 
-def sessions_for(arguments, view, wrapper):
+def sessions_for(arguments, view, wrapper, references):
     # One corner or mode in each, since the timer mixes the delays of corners loaded together.
     lef = " ".join(arguments.lef)
     slow_cells = arguments.cell_liberty.format(corner=next(corner for corner in arguments.corner if corner.startswith("ss")))
@@ -581,14 +589,16 @@ def sessions_for(arguments, view, wrapper):
         role = ROLES[corner[:2]]
         liberty = f"{arguments.cell_liberty.format(corner=corner)} {arguments.sram_liberty}"
         timing = {"VIEWS_STEP": "timing", "SIGNOFF_ROLE": role, "VIEWS_SDC": arguments.model_sdc,
-                  "VIEWS_PORTS": " ".join(arguments.port), "VIEWS_CHECKS": " ".join(CHECKS[role]), "VIEWS_LIBERTY": liberty}
+                  "VIEWS_PORTS": " ".join(arguments.port), "VIEWS_CHECKS": " ".join(CHECKS[role]), "VIEWS_LIBERTY": liberty,
+                  "VIEWS_ASYNC_INPUTS": " ".join(arguments.async_input)}
         sessions += [
             Session(f"liberty_{corner}", {"VIEWS_STEP": "liberty", "VIEWS_MODEL": view[f"{corner} Liberty"],
                                           "VIEWS_CELL": arguments.cell}),
             Session(f"block_{corner}", dict(timing, VIEWS_LEF=lef, VIEWS_NETLIST=view["netlist"], VIEWS_TOP=arguments.cell,
                                             VIEWS_SPEF=view[f"{corner} SPEF"])),
             Session(f"model_{corner}", dict(timing, VIEWS_LEF=f"{lef} {view['abstract']}", VIEWS_MODEL=view[f"{corner} Liberty"],
-                                            VIEWS_NETLIST=wrapper, VIEWS_TOP="views_top", VIEWS_SPEF="")),
+                                            VIEWS_NETLIST=wrapper, VIEWS_TOP="views_top", VIEWS_SPEF="", VIEWS_CELL=arguments.cell,
+                                            VIEWS_REFERENCE=" ".join(references[corner]))),
         ]
     return sessions
 
@@ -609,6 +619,7 @@ def main():
     for corner in arguments.corner:
         view[f"{corner} Liberty"] = os.path.join(arguments.views, f"{arguments.cell}_{corner}.lib")
         view[f"{corner} SPEF"] = os.path.join(arguments.views, f"{arguments.cell}_{corner}.spef")
+        view[f"{corner} latency"] = os.path.join(arguments.views, f"{arguments.cell}_{corner}_latency.txt")
     inputs = dict(view, layout=arguments.layout, sram_liberty=arguments.sram_liberty, model_sdc=arguments.model_sdc)
     inputs.update({f"LEF {lef}": lef for lef in arguments.lef})
     inputs.update({f"{corner} cells": arguments.cell_liberty.format(corner=corner) for corner in arguments.corner})
@@ -626,10 +637,11 @@ def main():
         return 1
     os.makedirs(arguments.work, exist_ok=True)
     wrapper = os.path.join(arguments.work, "model_top.v")
-    write_wrapper(wrapper, arguments.cell, ports)
+    write_wrapper(wrapper, arguments.cell, ports, arguments.reference_register)
 
     # SESSIONS
-    sessions = sessions_for(arguments, view, wrapper)
+    references = {corner: read_latency(view[f"{corner} latency"], corner, faults) for corner in arguments.corner}
+    sessions = sessions_for(arguments, view, wrapper, references)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views.tcl")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         list(pool.map(lambda session: run(session, arguments.shell, script, arguments.work, arguments.timeout), sessions))
@@ -721,8 +733,7 @@ def main():
     rows = []
     for corner in arguments.corner:
         if done(f"block_{corner}") and done(f"model_{corner}"):
-            compare_timing(corner, by_name[f"block_{corner}"], by_name[f"model_{corner}"], ports,
-                           arguments.wire_excesses.get(corner, {}), arguments.tolerance, rows, faults)
+            compare_timing(corner, by_name[f"block_{corner}"], by_name[f"model_{corner}"], arguments.tolerance, rows, faults)
     report["PORT TIMING"] = timing_table(rows, arguments.tolerance)
 
     # Views in the folder that no part of the check read

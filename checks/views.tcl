@@ -161,33 +161,88 @@ switch $step {
     timing {
         # PORT PATHS AT ONE CORNER
         # The block is the routed netlist with the hand-off SPEF, the model a wrapper around the
-        # Liberty cell. Both read the same constraints as after the tree, so that port budgets count
-        # from the mean clock arrival wherever the netlist has registers. The SDC sources the derate
-        # script, which takes its corner from SIGNOFF_ROLE.
+        # Liberty cell. Both read the same constraints, which source the derate script, and the
+        # block's budgets count from the register that the SDC takes as the mean clock arrival.
         read_design
         set ::clock_tree_built 1
+        set model [info exists ::env(VIEWS_MODEL)]
+
+        # MODEL AS THE TOP TIMES IT
+        # The top balances its tree to the block's, so the model's clock pins see the clock at
+        # the pin while the budgets count from the block's reference register. A stand-in
+        # register beside the model takes that register's arrival from the latency view, and the
+        # SDC then picks it as its reference. The model carries the block's derates, so the top
+        # applies none to it.
+        if {$model} {
+            foreach {pin early late} $::env(VIEWS_REFERENCE) {
+                set_clock_latency -min $early [get_pins u_reference_$pin/CLK]
+                set_clock_latency -max $late [get_pins u_reference_$pin/CLK]
+            }
+        }
         read_sdc $::env(VIEWS_SDC)
+        if {$model} {
+            set cell [get_lib_cells */$::env(VIEWS_CELL)]
+            foreach side {-early -late} {
+                set_timing_derate $side -cell_delay 1.0 $cell
+                set_timing_derate $side -cell_check 1.0 $cell
+            }
+
+            # The layout tool counts output delays from the stand-in's latency but input delays
+            # from the bare clock, so each compared input's delay is set again with the
+            # reference arrival added.
+            set references [dict create]
+            foreach {pin early late} $::env(VIEWS_REFERENCE) {
+                dict set references $pin [dict create min $early max $late]
+            }
+            foreach name $::env(VIEWS_PORTS) {
+                set port [get_ports $name]
+                if {[get_property $port direction] ne "input" || $name in $::env(VIEWS_ASYNC_INPUTS)} {
+                    continue
+                }
+                set delays {}
+                foreach check {max min} {
+                    set ends [find_timing_paths -from $port -path_delay $check]
+                    if {[llength $ends] == 0} {
+                        continue
+                    }
+                    set end [lindex $ends 0]
+                    set clock [$end source_clk]
+                    set pin [get_full_name [lindex [get_property $clock sources] 0]]
+                    set budget [expr {[[lindex [$end points] 0] arrival] * 1e9}]
+                    lappend delays $check $clock [expr {$budget + [dict get $references $pin $check]}]
+                }
+                foreach {check clock delay} $delays {
+                    set_input_delay -clock $clock -$check $delay $port
+                }
+            }
+        }
         if {$::env(VIEWS_SPEF) ne ""} {
             read_spef $::env(VIEWS_SPEF)
         }
         report_worst_slack -max -digits 3
         report_worst_slack -min -digits 3
 
+        # A reset's bound ends at the synchronizers' clears. Its other ends are the closed test
+        # bypass, where the functional case analysis stops the path.
         foreach name $::env(VIEWS_PORTS) {
             set port [get_ports $name]
             set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+            set ends_at {}
+            if {!$model && $name in $::env(VIEWS_ASYNC_INPUTS)} {
+                set ends_at [list -to [all_registers -async_pins]]
+            }
             foreach check $::env(VIEWS_CHECKS) {
-                set ends [find_timing_paths $side $port -path_delay $check]
+                set ends [find_timing_paths $side $port {*}$ends_at -path_delay $check]
                 if {[llength $ends] == 0} {
                     puts $out "path $name $check none"
                     continue
                 }
                 set end [lindex $ends 0]
                 set first [lindex [$end points] 0]
-                puts $out "path $name $check [$end slack] [$end data_arrival_time] [$end required] [$first arrival]"
-                sta::with_output_to_variable detail {report_checks $side $port -path_delay $check -format json}
+                puts $out "path $name $check [$end slack] [$end data_arrival_time] [$end required] [$first arrival] [$end check_crpr]"
+                sta::with_output_to_variable detail {report_checks $side $port {*}$ends_at -path_delay $check -format json}
                 puts $out $detail
-                report_checks $side $port -path_delay $check -format full_clock -digits 3
+                report_checks $side $port {*}$ends_at -path_delay $check -format full_clock -digits 3
             }
         }
     }

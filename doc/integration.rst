@@ -426,12 +426,15 @@ are built, never committed.
    * - ``mesh_router_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
        ``_ff_n40C_1v95.lib``
      - timing models of the ``func`` mode, each written in a session of
-       its own on sign-off's extraction of that corner, with the
-       space-grade derates and without the port drivers
+       its own on sign-off's extraction of that corner, without the port
+       drivers, with the space-grade derates of that corner in every arc
+       and each reset bounded as in the block
    * - ``mesh_router_<corner>.spef``
      - sign-off's extraction at each of the three corners
    * - ``mesh_router_<corner>_latency.txt``
-     - clock insertion delay per clock at that corner (see Clocks)
+     - clock insertion delay per clock at that corner (see Clocks), and the
+       early and late arrival at the register from which the port budgets
+       count
    * - ``mesh_router.v``
      - the routed netlist with the scan chains stitched
    * - ``mesh_router_func.sdc``, ``mesh_router_shift.sdc``,
@@ -448,18 +451,44 @@ are built, never committed.
 
 There is no timing model of the ``shift`` mode.
 
-The views were read back once as the top reads them (runs/handoff-views.rst),
-and ``make signoff`` repeats that with ``make check-views``. Three points
-follow for the top's timing with the models:
+The views were read back as the top reads them in runs hv1 and hv2
+(runs/handoff-views.rst, runs/hv2-safe-models.rst), and ``make signoff``
+repeats that with ``make check-views``.
 
-* A model's arcs count from ``clk_i`` or ``clk_cfg_i`` at the block's pin,
-  while the block's own SDC counts its port budgets from the mean clock
-  arrival at its registers. The top times a model with its own clock arrival
-  at the pin and must not apply the block's SDC to it. Port paths of a model
-  and of the routed block then agree within 9 ps at every corner.
-* The models carry no derate. The top applies the space-grade derates to
-  them like to any cell, which makes the output arcs at ss pessimistic by 7
-  to 33 ps, since the block's own wires take the 1.05 net derate.
-* Each reset's ``set_max_delay`` becomes a setup arc against the clock pin in
-  the model, with the tree's latency in it. The top's reset tree therefore
-  gets about 2.2 ns more than the block's own bound at ss.
+Timing models
+-------------
+
+Each model carries the routed block's timing at its corner with the
+space-grade derates inside. Its setup, hold, pulse width and period arcs are
+written with the derates in force. The writer leaves the clock to output and clock tree arcs without
+them, so ``flow/timing_model.py`` adds them from the block's own arrivals at
+each output, with and without the derates. Every output has an early arc
+(the group with an ``sdf_cond``) for hold and a late one for setup, and each
+equals the block's derated arrival under the SDC's load with an ideal clock.
+Away from that point the tables keep the writer's shape, with their spread
+scaled by the cell derate.
+
+For the top this means:
+
+* The top applies no derate to the models. A design-wide
+  ``set_timing_derate`` would fall on the model's arcs a second time, so the
+  top sets 1.0, early and late, on the ``mesh_router`` library cell or its
+  instances.
+* A model's arcs count from ``clk_i`` or ``clk_cfg_i`` at the block's pin.
+  The top times a model with its own clock arrival at the pin and must not
+  apply the block's SDC to it. The block's port budgets count from the
+  reference register's arrival, which closes each line of the latency view,
+  so a top that balances its tree to the block's sees its own registers at
+  that arrival.
+* The block's own slack on an output path takes credit for the clock path
+  that it shares with the reference register (up to 0.312 ns at ss). No path
+  at the top shares that clock path, so the model has no such credit and is
+  tighter than the block's own report by that much.
+* Each reset's check against its clock pin equals the block's own bound, the
+  arrival at the synchronizers' clears plus their recovery time, with no
+  clock latency. Timed with ``set_max_delay -ignore_clock_latency`` the top
+  gets the block's bound exactly. Timed against its clock arrival at the pin
+  the top is tighter by the block's tree latency to the synchronizers.
+
+Port paths of the models and of the routed block agree within 1 ps over all
+942 ports at every corner (run hv2).

@@ -143,7 +143,9 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(call sums,flow/picture.tcl)
 # Each corner's timing model comes from a session of its own, on sign-off's extraction of that
 # corner, which is handed over as the SPEF. The models are timed with a run-time copy of the
 # functional constraints without the port drivers, which would otherwise be counted into every
-# arc. The mode constraints are handed over as written, with the derate script that they source.
+# arc. The session writes the model and the block's own arrivals under views/, and
+# flow/timing_model.py makes the handed-over model from the two, with the space-grade derates in
+# every arc. The mode constraints are handed over as written, with the derate script that they source.
 PNR_VIEW_PARASITICS ?= build/signoff/mesh_router/parasitics
 export PNR_VIEW_PARASITICS
 HANDOFF_DIR := $(PNR_DIR)/handoff
@@ -158,10 +160,15 @@ $(HANDOFF_SDC): $(call sums,$(PNR_SDC) $(dir $(PNR_SDC))space_grade.tcl)
 	! grep -n 'set_driving_cell' $@
 
 $(HANDOFF_DIR)/mesh_router_%.lib $(HANDOFF_DIR)/mesh_router_%.spef $(HANDOFF_DIR)/mesh_router_%_latency.txt &: $(PNR_DIR)/final.odb \
-		$(PNR_VIEW_PARASITICS)/%.spef $(call sums,$(FLOW_COMMON) flow/views.tcl $(PNR_DERATES)) $(HANDOFF_SDC) $(PNR_VIEWS)
+		$(PNR_VIEW_PARASITICS)/%.spef $(call sums,$(FLOW_COMMON) flow/views.tcl flow/timing_model.py $(PNR_DERATES)) \
+		$(HANDOFF_SDC) $(PNR_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/mesh_router_$*.lib
 	PNR_VIEW_CORNER=$* PNR_SDC=$(HANDOFF_SDC) $(PNR_TOOL) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
 	  || { tail -40 $(PNR_DIR)/views_$*.log; exit 1; }
+	python3 -B flow/timing_model.py --written $(PNR_DIR)/views/mesh_router_$*_written.lib \
+	  --block $(PNR_DIR)/views/mesh_router_$*_block.txt --output $(HANDOFF_DIR)/mesh_router_$*.lib \
+	  >> $(PNR_DIR)/views_$*.log 2>&1 || { tail -20 $(PNR_DIR)/views_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/mesh_router.lef: $(PNR_DIR)/final.odb $(call sums,$(FLOW_COMMON) flow/abstract.tcl) $(PNR_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)

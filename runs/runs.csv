@@ -48,3 +48,4 @@ so-cv6,2026-12-20,signoff,1852,36.8,0.288,0.0,0.131,0,0,629056,make signoff on a
 hv1,2026-12-20,views read back,1852,36.8,0.288,0.0,0.131,0,0,629056,views of the so-cv6 layout written and read back at a37071e; check-views PASS; shift has 6 endpoints bounded only by set_max_delay
 release-1.0,2026-12-20,signoff --release,1852,36.8,0.288,0.0,0.131,0,0,629056,make signoff and signoff run --release on a clean checkout of 5801cdf; SIGNOFF OPEN (26 passed) and release SIGNOFF FAIL (27 passed; mutants and die area); all 12 make signoff steps pass
 eco1-stage,2026-12-20,finish,1852,36.8,0.264,0.0,0.129,,,629056,ECO stage and per-corner finish report on a copy of the so-cv6 layout; flow extraction 24 ps below sign-off's setup and 2 ps below its hold; ECO found 2 clock pins of core_clk_pin4_net over 0.6 ns that repair cannot reach and passed the database on unchanged
+hv2,2026-12-20,views read back,1852,36.8,0.288,0.0,0.131,0,0,629056,views of the so-cv6 layout with the space-grade derates and the reset bounds in the timing models; check-views PASS with every port path of model and block within 1 ps and the budget reference kept in; check-views-bad rejects a reset arc 2 ns looser
