@@ -28,7 +28,10 @@ for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+
     x = int(x) / units
     y = int(y) / units
     if master == args.macro:
-        macros.append((name, x, y, x + args.macro_size[0], y + args.macro_size[1]))
+        width, height = args.macro_size
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        macros.append((name, x, y, x + width, y + height))
         continue
     if "tapvpwrvgnd" in master or "fill" in master or "decap" in master:
         continue

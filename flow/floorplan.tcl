@@ -151,5 +151,34 @@ check_power_grid -net $supply_net
 check_power_grid -net $ground_net
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# MACRO PIN ACCESS
+# A turned macro's met4 pins stand on a vertical edge, where only a via from a met3 track reaches
+# them, so every connected signal pin of every macro must have an access point.
+pin_access
+set pins_without_access 0
+foreach macro [sram_instances] {
+  set pins 0
+  set points 0
+  set without 0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr pins
+    set count [llength [$iterm getPrefAccessPoints]]
+    incr points $count
+    if {$count == 0} {
+      incr without
+      puts "  no access point: [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  puts [format "Macro pin access: %-32s %-5s %3d pins, %3d access points, %d without" [$macro getName] [$macro getOrient] $pins $points $without]
+  incr pins_without_access $without
+}
+if {$pins_without_access > 0} {
+  error "$pins_without_access macro pins have no access point"
+}
+
 report_utilization
 write_stage 1_floorplan

@@ -3,6 +3,8 @@
 # again when the content of one of its inputs changes, not merely its time stamp.
 
 PNR_DIR ?= build/pnr
+# The floorplan: ring-1852 (release 1.0) or frozen (the outline fixed at RTL freeze).
+PNR_FLOORPLAN ?= ring-1852
 PNR_NETLIST ?= build/synth/mesh_router.v
 PNR_SDC ?= constraints/mesh_router_func.sdc
 PNR_DERATES ?= constraints/space_grade.tcl
@@ -13,13 +15,14 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PNR_SRAM_LEF := $(PNR_DIR)/views/$(SRAM_NAME).lef
 PNR_SRAM_LIB := $(PNR_DIR)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 SCAN_CHAINS_FILE := $(PNR_DIR)/scan_chains.txt
+PNR_UNITS := $(PNR_DIR)/units.tsv
 
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_DERATES PNR_SRAM_LEF PNR_SRAM_LIB PNR_CELL_LEF PNR_TECH_LEF SCAN_CHAINS_FILE
+export PNR_FLOORPLAN PNR_UNITS PNR_DIR PNR_NETLIST PNR_SDC PNR_DERATES PNR_SRAM_LEF PNR_SRAM_LIB PNR_CELL_LEF PNR_TECH_LEF SCAN_CHAINS_FILE
 export PNR_HOOK_FLOORPLAN PNR_HOOK_PLACE PNR_HOOK_CONGESTION PNR_HOOK_CTS PNR_HOOK_ROUTE PNR_HOOK_ROUTED PNR_HOOK_FINISH PNR_HOOK_ECO PNR_HOOK_TRUNKS
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOOR_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_SCRIPTS := flow/place.tcl flow/drivers.tcl flow/stripes.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_SCRIPTS := flow/place.tcl flow/drivers.tcl flow/stripes.tcl flow/regions.tcl $(wildcard flow/scan_stitch.tcl)
 PNR_GDS_TOOL ?= klayout
 PNR_CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 PNR_SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM_NAME).gds
@@ -41,6 +44,14 @@ $(PNR_SUMS)%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
+
+# The floorplan's name is kept in a file of its own, rewritten only when it changes.
+PNR_FLOORPLAN_NAME := $(PNR_DIR)/floorplan.name
+
+$(PNR_FLOORPLAN_NAME): FORCE
+	@mkdir -p $(@D)
+	@echo $(PNR_FLOORPLAN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The netlist's sum needs the netlist, which synthesis makes on a clean checkout.
 $(PNR_SUMS)$(abspath $(PNR_NETLIST)).sum: $(PNR_NETLIST)
@@ -72,14 +83,21 @@ endef
 
 # The netlist is also an order-only prerequisite, so that synthesis runs first when it is missing.
 $(PNR_DIR)/1_floorplan.odb: $(call sums,$(FLOW_COMMON) $(FLOOR_SCRIPTS) $(PNR_NETLIST) $(PNR_HOOK_FLOORPLAN)) \
-		$(PNR_CONSTRAINTS) $(PNR_VIEWS) | $(PNR_NETLIST)
+		$(PNR_CONSTRAINTS) $(PNR_VIEWS) $(PNR_FLOORPLAN_NAME) | $(PNR_NETLIST)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+# The unit of every cell of the netlist, for the placement regions. Port edges come from the pin
+# table, which is copied from the routed layout, but only its edges are read.
+$(PNR_UNITS): $(call sums,$(PNR_NETLIST) flow/units.py)
+	@mkdir -p $(@D)
+	python3 flow/units.py $(PNR_NETLIST) --units $@.tmp > $(PNR_DIR)/units.txt || { tail -20 $(PNR_DIR)/units.txt; exit 1; }
+	mv $@.tmp $@
 
 # The placed design fails on an endpoint without a constraint or a constraint that names nothing.
 PNR_CONSTRAINT_FAULTS := unconstrained endpoint|not found|matches nothing
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(call sums,$(FLOW_COMMON) $(PLACE_SCRIPTS) $(PNR_HOOK_PLACE)) \
-		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
+		$(PNR_CONSTRAINTS) $(PNR_VIEWS) $(PNR_UNITS)
 	$(call run_stage,flow/place.tcl,2_place)
 	@if grep -i -E '$(PNR_CONSTRAINT_FAULTS)' $(PNR_DIR)/2_place.log; then rm -f $@; exit 1; fi
 

@@ -1,8 +1,10 @@
 # MACRO SITES
 # At the outline of the specification the eight macros fill about 60% of the core, and a three by
 # three grid less its NE slot is the only way they fit with channels between them. The arrangements
-# below differ in which slots are used and where the pairs stand. Each entry names the instance,
-# its column, its row and its orientation. In R0 the write port faces down and the read data up.
+# below differ in which slots are used, where the pairs stand and which rows are turned. Each entry
+# names the instance, its column, its row and its orientation. In R0 the write port faces down and
+# the read data up. A turned macro (R90, R270, MXR90, MYR90) is 397.5 um wide and 479.78 um tall;
+# in R90 its write port faces east and its read port west, and in R270 the other way round.
 set sram_arrangements {
   south_open {
     u_input_north.u_sram_high  west    top     MX
@@ -44,6 +46,46 @@ set sram_arrangements {
     u_input_east.u_sram_low    east    bottom  R0
     u_input_east.u_sram_high   east    under   MX
   }
+  turned_rows {
+    u_input_north.u_sram_high  west    top     R90
+    u_input_north.u_sram_low   centre  top     R270
+    u_input_west.u_sram_low    west_inset    middle  MX
+    u_input_west.u_sram_high   west    bottom  R90
+    u_input_south.u_sram_low   centre_bottom bottom  R90
+    u_input_south.u_sram_high  east    bottom  R270
+    u_input_east.u_sram_low    east_inset    between MY
+    u_input_east.u_sram_high   east    under   R180
+  }
+  turned_streets {
+    u_input_north.u_sram_high  west    top     R90
+    u_input_north.u_sram_low   centre  top     R270
+    u_input_west.u_sram_low    west_inset    middle  R90
+    u_input_west.u_sram_high   west    bottom  R90
+    u_input_south.u_sram_low   centre_bottom bottom  R90
+    u_input_south.u_sram_high  east    bottom  R270
+    u_input_east.u_sram_low    east_inset    between MY
+    u_input_east.u_sram_high   east    under   R180
+  }
+  turned_inset {
+    u_input_north.u_sram_high  west_inset    top     R90
+    u_input_north.u_sram_low   centre  top     R270
+    u_input_west.u_sram_low    west_inset    middle  R90
+    u_input_west.u_sram_high   west_inset    bottom  R90
+    u_input_south.u_sram_low   centre  bottom  R90
+    u_input_south.u_sram_high  east_inset    floor   R270
+    u_input_east.u_sram_low    east_inset    between MY
+    u_input_east.u_sram_high   east_inset    under   R270
+  }
+  turned_south_open {
+    u_input_north.u_sram_high  west    top     R90
+    u_input_north.u_sram_low   centre  top     R270
+    u_input_west.u_sram_low    west_inset    middle  R90
+    u_input_west.u_sram_high   west    bottom  R90
+    u_input_south.u_sram_low   centre  middle  R90
+    u_input_south.u_sram_high  east    bottom  R270
+    u_input_east.u_sram_low    east    between MY
+    u_input_east.u_sram_high   east    under   R180
+  }
 }
 if {[info exists ::env(PNR_ARRANGEMENT)] && $::env(PNR_ARRANGEMENT) ne ""} {
   set sram_arrangement $::env(PNR_ARRANGEMENT)
@@ -61,68 +103,162 @@ set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 
 # COLUMNS
-# The macro LEF obstructs met4 over nearly its whole width, so only met5 crosses a macro and the
-# pins of a port facing one must run along the band beside it. The inner columns are a pair centred
-# on the die, which leaves the middle of the west and east edges free for the port pins there.
-set column_x(west) [expr {$core_left + $side_band}]
-set column_x(east) [expr {$core_right - $side_band - $sram_width}]
-set column_x(centre) [expr {($column_x(west) + $column_x(east)) / 2.0}]
-set column_x(west_inset) [expr {$column_x(west) + $middle_inset}]
-set column_x(east_inset) [expr {$column_x(east) - $middle_inset}]
-set column_x(centre_bottom) [expr {$column_x(centre) + $bottom_centre_shift}]
-set column_x(inner_west) [expr {$die_side / 2.0 - $least_channel / 2.0 - $site_width - $sram_width}]
-set column_x(inner_east) [expr {$die_side / 2.0 + $least_channel / 2.0}]
+# The macro LEF obstructs met1 to met4 over nearly its whole outline, so only met5 crosses a macro
+# and the pins of a port facing one must run along the band beside it. Each column is placed for
+# the width of the macro that stands in it, which depends on its orientation.
+proc column_x {column width} {
+  set west [expr {$::core_left + $::side_band}]
+  set east [expr {$::core_right - $::side_band - $width}]
+  set centre [expr {($west + $east) / 2.0}]
+  switch -- $column {
+    west { return $west }
+    east { return $east }
+    centre { return $centre }
+    west_inset { return [expr {$west + $::middle_inset}] }
+    east_inset { return [expr {$east - $::middle_inset}] }
+    centre_bottom { return [expr {$centre + $::bottom_centre_shift}] }
+    inner_west { return [expr {$::die_side / 2.0 - $::least_channel / 2.0 - $::site_width - $width}] }
+    inner_east { return [expr {$::die_side / 2.0 + $::least_channel / 2.0}] }
+  }
+  error "unknown macro column $column"
+}
 
 # ROWS
-# The under row ends the keep-out clearance below the keep-out. The middle row is centred between
-# the bottom and top rows and the between row under the under row. The inner row stands a channel below the under row, since the inner
+# The under row ends the keep-out clearance below the keep-out, and the middle row is centred
+# between the bands. A between macro is centred in the gap left in its column by the sites of the
+# macros below and above it, so it is placed last. The inner row stands a channel below the under row, since the inner
 # east macro lies beneath it.
-set row_y(bottom) [expr {$core_bottom + $bottom_band}]
-set row_y(top) [expr {$core_top - $top_band - $sram_height}]
-set row_y(under) [expr {$keepout_y - $keepout_clearance - $sram_height}]
-set row_y(middle) [expr {($row_y(bottom) + $row_y(top)) / 2.0}]
-set row_y(between) [expr {($row_y(bottom) + $row_y(under)) / 2.0}]
-set row_y(inner) [expr {min($row_y(middle), $row_y(under) - $least_channel - $sram_grid - $sram_height)}]
+proc row_y {row height} {
+  switch -- $row {
+    bottom { return [expr {$::core_bottom + $::bottom_band}] }
+    floor { return $::core_bottom }
+    top { return [expr {$::core_top - $::top_band - $height}] }
+    under { return [expr {$::keepout_y - $::keepout_clearance - $height}] }
+    middle { return [expr {($::core_bottom + $::bottom_band + $::core_top - $::top_band - $height) / 2.0}] }
+    inner {
+      set middle [expr {($::core_bottom + $::bottom_band + $::core_top - $::top_band - $height) / 2.0}]
+      return [expr {min($middle, $::keepout_y - $::keepout_clearance - $::sram_height - $::least_channel - $::sram_grid - $height)}]
+    }
+  }
+  error "unknown macro row $row"
+}
 
-proc snap_to_sram_grid {y height} {
+proc snap_to_sram_grid {y height {rounding floor}} {
   # Macro top edges go 0.8 um above a multiple of 6.9 um, where their pins meet the tracks.
-  set top [expr {floor(($y + $height - $::sram_grid_offset) / $::sram_grid) * $::sram_grid + $::sram_grid_offset}]
+  set lines [expr {($y + $height - $::sram_grid_offset) / $::sram_grid}]
+  set lines [expr {$rounding eq "round" ? round($lines) : floor($lines)}]
+  set top [expr {$lines * $::sram_grid + $::sram_grid_offset}]
   return [expr {$top - $height}]
+}
+
+proc snap_to_met3_grid {y} {
+  # A turned macro's met4 pins stand on its east or west edge, 0.19 um past a multiple of 0.68 um
+  # from its bottom, so a bottom edge at 0.15 um past a multiple of 0.68 um puts each on a met3 track.
+  # Its bar straps (2.23 and 5.63 um inside its bottom and top edges) must also clear the core's met5
+  # straps, which stand every half pitch from the core's bottom, by a strap width and a spacing. That
+  # holds where the bottom edge lies 1.0 to 8.8 um past such a strap. The nearest such site below
+  # is taken, or above where that would leave the core.
+  set base [expr {floor(($y - $::sram_turned_track_offset) / 0.68) * 0.68 + $::sram_turned_track_offset}]
+  set half_pitch [expr {$::met5_strap_pitch / 2.0}]
+  foreach step {0 -1 -2 -3 -4 -5 -6 -7 -8 -9 -10 -11 -12 -13 -14 -15 -16 -17 -18 -19 -20 -21 -22 -23 -24 -25 -26 -27 -28 -29 -30
+                1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} {
+    set y [expr {$base + $step * 0.68}]
+    set past [expr {fmod($y - $::core_bottom, $half_pitch)}]
+    if {$y >= $::core_bottom && $past >= 1.0 && $past <= 8.8} {
+      return $y
+    }
+  }
+  error "no turned macro site near y $base"
 }
 
 proc snap_to_sites {x} {
   return [expr {floor($x / $::site_width) * $::site_width}]
 }
 
+# Sizes and places, with between macros last.
+set sites_in_order [concat \
+  [lmap {path column row orient} $sram_sites {expr {$row eq "between" ? [continue] : [list $path $column $row $orient]}}] \
+  [lmap {path column row orient} $sram_sites {expr {$row ne "between" ? [continue] : [list $path $column $row $orient]}}]]
+
 set placed {}
-foreach {path column row orient} $sram_sites {
-  set x $column_x($column)
-  set y $row_y($row)
+set sites_taken {}
+foreach site $sites_in_order {
+  lassign $site path column row orient
+  set turned [expr {[lsearch -exact $turned_orients $orient] >= 0}]
+  set width [expr {$turned ? $sram_height : $sram_width}]
+  set height [expr {$turned ? $sram_width : $sram_height}]
+  set x [column_x $column $width]
+  if {$row eq "between"} {
+    # Between the nearest placed macros below and above it that overlap its column
+    set below $core_bottom
+    set above $keepout_y
+    foreach entry $sites_taken {
+      lassign $entry other_x other_y other_width other_height
+      if {$other_x >= $x + $width || $other_x + $other_width <= $x} {
+        continue
+      }
+      if {$other_y + $other_height <= $core_bottom + ($core_top - $core_bottom) / 2.0} {
+        set below [expr {max($below, $other_y + $other_height)}]
+      } else {
+        set above [expr {min($above, $other_y)}]
+      }
+    }
+    set y [expr {($below + $above - $height) / 2.0}]
+  } else {
+    set y [row_y $row $height]
+  }
+
+  lappend sites_taken [list $x $y $width $height]
 
   # Rows narrower than the tap rule allows are avoided by pushing the macro onto the core edge.
   if {$x - $core_left < $least_row_width} { set x $core_left }
-  if {$core_right - $x - $sram_width < $least_row_width} { set x [expr {$core_right - $sram_width}] }
+  if {$core_right - $x - $width < $least_row_width} { set x [expr {$core_right - $width}] }
   if {$y - $core_bottom < $least_row_width} { set y $core_bottom }
-  if {$core_top - $y - $sram_height < $least_row_width} { set y [expr {$core_top - $sram_height}] }
+  if {$core_top - $y - $height < $least_row_width} { set y [expr {$core_top - $height}] }
 
   set x [snap_to_sites $x]
-  set y [snap_to_sram_grid $y $sram_height]
+  # A between macro keeps its two gaps nearly equal, so it takes the nearest grid line.
+  set rounding [expr {$row eq "between" ? "round" : "floor"}]
+  set y [expr {$turned ? [snap_to_met3_grid $y] : [snap_to_sram_grid $y $height $rounding]}]
   set macro [[block] findInst $path.u_macro]
   if {$macro eq "NULL"} {
     error "macro $path.u_macro is not in the netlist"
   }
   place_macro -macro_name $path.u_macro -location [list $x $y] -orientation $orient -exact
   $macro setPlacementStatus FIRM
-  lappend placed [list $path $x $y $orient]
+  lappend placed [list $path $x $y $orient $width $height]
 }
 
 puts "Macro placement"
 foreach entry $placed {
-  lassign $entry path x y orient
-  puts [format "  %-28s %9.2f %9.2f  to %9.2f %9.2f  %s" $path $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}] $orient]
+  lassign $entry path x y orient width height
+  puts [format "  %-28s %9.2f %9.2f  to %9.2f %9.2f  %s" $path $x $y [expr {$x + $width}] [expr {$y + $height}] $orient]
 }
 if {[llength [sram_instances]] != [llength $placed]} {
   error "[llength [sram_instances]] macros in the netlist, [llength $placed] placed"
+}
+
+# FREE WIDTH BY HEIGHT
+# Only met5 crosses a macro, so every vertical wire must pass beside the macros that a horizontal
+# line meets. Each band of heights is listed with the core width left beside its macros.
+set edges [lsort -real -unique [concat $core_bottom $core_top $keepout_y \
+  [lmap entry $placed {lindex $entry 2}] [lmap entry $placed {expr {[lindex $entry 2] + [lindex $entry 5]}}]]]
+puts "Free width by height"
+for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+  set low [lindex $edges $index]
+  set high [lindex $edges [expr {$index + 1}]]
+  set middle [expr {($low + $high) / 2.0}]
+  set blocked 0.0
+  foreach entry $placed {
+    lassign $entry path x y orient width height
+    if {$middle > $y && $middle < $y + $height} {
+      set blocked [expr {$blocked + $width}]
+    }
+  }
+  if {$middle > $keepout_y} {
+    set blocked [expr {$blocked + $core_right - $keepout_x}]
+  }
+  puts [format "  y %8.2f to %8.2f  free %7.1f um" $low $high [expr {$core_right - $core_left - $blocked}]]
 }
 
 # CHANNELS

@@ -25,6 +25,16 @@ dict for {master names} $replica_masters {
   set_placement_padding -instances [get_cells $names] -left $padding -right $padding
 }
 
+# UNIT REGIONS
+# Most of the wire length lies inside units, so global placement holds the largest units to
+# regions: an input unit around its two macros, the allocator, crossbar and counters in the open
+# middle. The regions are gone before legalization, so replica stripes, repair and the clock tree
+# meet no fence.
+set unit_groups {}
+if {[llength $unit_regions] > 0} {
+  source $flow_dir/regions.tcl
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 # The placer's timing iterations buffer long nets to judge them, and would keep those buffers (about
@@ -32,6 +42,11 @@ set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_pa
 # adds only what the slew, capacitance and timing limits need.
 global_placement -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow $place_keep_resize_overflow
+
+foreach {unit_group odb_region} $unit_groups {
+  odb::dbGroup_destroy $unit_group
+  odb::dbRegion_destroy $odb_region
+}
 
 # SCAN CHAINS
 if {[file exists $flow_dir/scan_stitch.tcl]} {

@@ -57,29 +57,72 @@ set pin_layer_vertical met4          ;# north and south edges, over the macros
 set pin_layer_horizontal met3        ;# east and west edges
 
 # FLOORPLAN
+# Two floorplans can be built. ring-1852 is release 1.0's: the macros in a ring at the smallest
+# trial outline that routed with them unrotated. frozen holds the die to the outline fixed at RTL
+# freeze and turns the macro rows that the wires must cross (see the specification, Floorplan).
+set floorplan ring-1852
+if {[info exists ::env(PNR_FLOORPLAN)] && $::env(PNR_FLOORPLAN) ne ""} {
+  set floorplan $::env(PNR_FLOORPLAN)
+}
 set target_utilization 0.44
 set frozen_outline 1703.48          ;# um, the square outline fixed at RTL freeze
-set die_outline 1851.0              ;# um, smallest trial outline whose global route came near closing
 set tree_and_repair_growth 0.20      ;# share of the synthesized cell area
 set core_margin 10.0
 set keepout_size 200.0               ;# at the die's NE corner
 set keepout_layers {met1 met2 met3 met4}
-set sram_arrangement ring
-set side_band 30.0
-set top_band 80.0
-set bottom_band 40.0
-set middle_inset 60.0                ;# um, middle-row macros in from the side bands, for the west and east pins
-set bottom_centre_shift 20.0         ;# um east, so the bottom row's west channel takes the local port
-set keepout_clearance 40.0           ;# between the keep-out and the macro below it
 set least_channel 60.0
 set least_row_width 14.0
 set sram_grid 6.9
 set sram_grid_offset 0.8
+set turned_orients {R90 R270 MXR90 MYR90}
+set sram_turned_track_offset 0.15    ;# um, a turned macro's y on the met3 grid puts every met4 pin on a track
 set macro_halo 4.0
 set mouth_depth 40.0
 set channel_density 100              ;# percent, 100 sets no cap
 set widest_channel 300.0
 set tap_distance 14.0
+set unit_regions {}                  ;# region, its units and its anchor (flow/regions.tcl)
+set unit_region_rules {}
+set region_tile 20.0                 ;# um
+set region_density 0.5               ;# of a unit region, during global placement only
+
+switch -- $floorplan {
+  ring-1852 {
+    set die_outline 1851.0              ;# um, smallest trial outline whose global route came near closing
+    set sram_arrangement ring
+    set side_band 30.0
+    set top_band 80.0
+    set bottom_band 40.0
+    set middle_inset 60.0                ;# um, middle-row macros in from the side bands, for the west and east pins
+    set bottom_centre_shift 20.0         ;# um east, so the bottom row's west channel takes the local port
+    set keepout_clearance 40.0           ;# between the keep-out and the macro below it
+  }
+  frozen {
+    set die_outline $frozen_outline
+    set sram_arrangement turned_streets
+    set side_band 30.0
+    set top_band 50.0
+    set bottom_band 40.0
+    set middle_inset 60.0
+    set bottom_centre_shift 0.0
+    set keepout_clearance 30.0
+    # Held to regions, the units placed worse (run fp6), so the regions stay a trial option.
+    set unit_region_rules {
+      north   input_north   macros
+      east    input_east    macros
+      south   input_south   macros
+      west    input_west    macros
+      middle  {alloc crossbar counters}  middle
+    }
+  }
+  default {
+    error "unknown floorplan $floorplan"
+  }
+}
+# A trial placement can hold the units to their regions.
+if {[info exists ::env(PNR_UNIT_REGIONS)] && $::env(PNR_UNIT_REGIONS) eq "on"} {
+  set unit_regions $unit_region_rules
+}
 
 # PINS
 set pin_pitch_vertical 1.84          ;# 2 met4 tracks, north port, as the south port so abutted tiles meet
@@ -96,6 +139,7 @@ set met4_strap_pitch 40.48           ;# 44 met4 tracks, about 38 stay free
 set met5_strap_width 1.6
 set met5_strap_pitch 40.8
 set sram_grid_halo 2.0
+set turned_strap_reach 44.0          ;# um past a turned macro's side, so each strap meets met4 straps of both nets
 
 # PLACEMENT
 set place_density 0.60
@@ -157,5 +201,10 @@ set hold_margin 0.08
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.20 met5 0.10}
+# At the frozen outline the cells stand denser between the same macros, and the global routes
+# need 60% of the tracks that the adjustments above leave. These leave more, on every layer.
+if {$floorplan eq "frozen"} {
+  set layer_adjustments {met1 0.30 met2 0.25 met3 0.15 met4 0.15 met5 0.10}
+}
 set trunk_access 10.0                 ;# um of a trunk net off the trunk rule allowed per pin, as the clock report
 set trunk_rounds 2
