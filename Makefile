@@ -31,7 +31,7 @@ gate-bad: $(PNR_DIR)/$(GATE_STAGE).odb
 	! PNR_GATE_STAGE=$(GATE_STAGE) PNR_GATE_DAMAGE=tests/cases/gate_damage.tcl \
 	  $(CHECK_LAYOUT_SHELL) flow/gate.tcl > $(PNR_DIR)/gate_bad.log 2>&1
 	grep -q 'GATE FAIL: constraint matches nothing' $(PNR_DIR)/gate_bad.log
-	grep -q 'GATE FAIL: macro .* has orientation R90' $(PNR_DIR)/gate_bad.log
+	grep -q 'GATE FAIL: macro .* is turned (R90) without a met5 strap' $(PNR_DIR)/gate_bad.log
 	grep -q 'GATE FAIL: .* supply pins are not on a supply net' $(PNR_DIR)/gate_bad.log
 	@echo "gate-bad: the damaged copy was rejected"
 

@@ -161,7 +161,7 @@ check-floorplan-bad:
 	  --keep-out 100 > $(CHECK_BAD)/floorplan.log
 	cat $(CHECK_BAD)/floorplan.log
 	grep -q "cells in the keep-out" $(CHECK_BAD)/floorplan.log
-	grep -q "macro u_macro has orientation W" $(CHECK_BAD)/floorplan.log
+	grep -q "macro u_macro is turned (W) without a met5 strap" $(CHECK_BAD)/floorplan.log
 	grep -q "north_in_valid_i\[0\] on S, wanted N" $(CHECK_BAD)/floorplan.log
 	grep -q "wanted 0 to 15" $(CHECK_BAD)/floorplan.log
 	grep -q "routing layers met1 to met4, wanted met1 to met5" $(CHECK_BAD)/floorplan.log

@@ -16,8 +16,15 @@ SIDES = [
     (re.compile(r"^(clk|rst|scan|test)_"), "S", False),
 ]
 
-# DEF names of R0, MX, MY and R180
+# DEF names of R0, MX, MY and R180, whose met4 supply bars run north to south under the met5
+# straps, and of the turned orientations, whose bars run east to west and are legal only with a
+# met5 strap of their own laid along each bar (ground 2.23 um and supply 5.63 um inside the
+# macro's bottom and top edges, from 1.36 um inside its sides)
 MACRO_ORIENTATIONS = {"N", "FS", "FN", "S"}
+TURNED_ORIENTATIONS = {"E", "W", "FE", "FW"}
+BAR_STRAPS = (("VGND", 2.23, 1.36), ("VPWR", 5.63, 4.76))
+BAR_HALF_WIDTH = 0.87
+VIA_HALF_WIDTH = 0.8
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxt[np]_\d+$")
 FIRST_STAGE = re.compile(r"^(u_reset_[a-z]+\.chain[012])\[0\]")
@@ -242,7 +249,30 @@ def check(design, library, arguments, failures, notes):
 
     # MACROS
     for component, box in macros:
-        if component.orient not in MACRO_ORIENTATIONS:
+        if component.orient in TURNED_ORIENTATIONS:
+            bars = []
+            for net, inset, end_inset in BAR_STRAPS:
+                for bar_y in (box[1] + inset * units, box[3] - inset * units):
+                    bars.append((net, bar_y, box[0] + end_inset * units, box[2] - end_inset * units))
+                    strapped = any(
+                        shape_net == net and layer == "met5" and width != "via" and start[1] == end[1]
+                        and abs(start[1] - bar_y) <= 0.01 * units
+                        and min(start[0], end[0]) <= box[0] + end_inset * units and max(start[0], end[0]) >= box[2] - end_inset * units
+                        for shape_net, layer, start, end, width in design.special_shapes)
+                    if not strapped:
+                        failures.append(f"macro {component.name} is turned ({component.orient}) without a met5 strap "
+                                        f"along its {net} bar at y {bar_y / units:.2f}")
+            # Every supply via inside a turned macro must stand on one of its bars.
+            for shape_net, via, point, _, width in design.special_shapes:
+                if width != "via" or not (box[0] < point[0] < box[2] and box[1] < point[1] < box[3]):
+                    continue
+                on_bar = any(shape_net == net and abs(point[1] - bar_y) <= (BAR_HALF_WIDTH - VIA_HALF_WIDTH) * units
+                             and start + VIA_HALF_WIDTH * units <= point[0] <= end - VIA_HALF_WIDTH * units
+                             for net, bar_y, start, end in bars)
+                if not on_bar:
+                    failures.append(f"macro {component.name}: {shape_net} via {via} at {point[0] / units:.2f} "
+                                    f"{point[1] / units:.2f} stands off its bars")
+        elif component.orient not in MACRO_ORIENTATIONS:
             failures.append(f"macro {component.name} has orientation {component.orient}")
         if component.status != "FIXED":
             failures.append(f"macro {component.name} is {component.status}, not FIXED")

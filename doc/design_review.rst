@@ -17,6 +17,13 @@ and two held. P1 to P11 come from a reading of the new floorplan at
 integration notes by a reviewer who had no part in it, with the macro's LEF
 and the kit's track pitches.
 
+F1 to F4 come from a reading of the frozen floorplan (specification, section
+Turned macros at the frozen outline) by a reviewer who had no part in it,
+with the macro's LEF, the kit's track pitches and the layout data of two
+frozen runs: fr1, a full flow whose routing did not close, and fr3, which
+had reached placement. Nets and cells were counted on the placed design of
+fr1.
+
 Tests are testbench runs (``+test=`` name), the protocol models
 (``make model``), the floorplan runs (fp1 to fp4, pr1), the floorplan check
 and the flow gate in CI, and the sign-off checks.
@@ -381,6 +388,84 @@ and the flow gate in CI, and the sign-off checks.
      - low
      - Text corrected.
      - Document change only.
+   * - F1
+     - The first and last via along each supply bar of a turned macro stand
+       1.36 um in from the macro's sides, where only the ground bar
+       reaches. The supply bar starts 4.76 um in, so on west high the bottom
+       supply bar (y 45.22 um) spans x 44.78 to 432.76 um, and its vias at
+       x 42.18 and 435.36 um land on the macro's met4 obstruction. Of the
+       11 vias along a supply bar 9 land on it. The detailed route of fr1
+       keeps these 24 met4 shorts of ``VPWR`` on the six turned macros
+       through every call and does not close. The grid check passes, since
+       the other vias connect every bar, and the flow gate and the
+       floorplan check look only for the strap.
+     - high
+     - Fixed: the vias of each bar start and end half a via inside that
+       bar's own ends (1.36 um from the macro's sides for ground, 4.76 um
+       for supply). The flow gate and the floorplan check fail on a supply
+       via inside a turned macro that does not stand on one of its bars.
+     - Detailed route report of fr1 (24 shorts on met4 between ``VPWR`` and
+       a turned macro, the first at x 41.38 to 42.98 um, y 44.63 to
+       45.81 um). The floorplan check fails on fr1's placed design with 24
+       vias off their bars and passes on fr4's. fr4 and fr5 route with no
+       short at a macro.
+   * - F2
+     - Drivers of turned macros' side pins stand farther than the 20 um of
+       the specification. In fr1 the drivers of north high ``addr1[4]``,
+       ``addr1[5]`` and ``addr1[7]`` stand 20.7, 21.9 and 28.6 um from
+       their pins, and ``addr1[6]`` is driven by a repair buffer 32.9 um
+       away. These four pins lie 0.68 um apart on the macro's east edge. In
+       fr3 west high ``din0[5]``, ``din0[9]``, ``din0[10]`` and
+       ``din0[17]`` have their drivers 21.2 to 26.4 um away. The place stage
+       only prints the count, and it measures each driver to its own load,
+       so a pin behind a repair buffer is not counted. The ring's placement
+       had none.
+     - medium
+     - Fixed: drivers of pins that share a row on a macro's side stand one
+       behind the other, each a cell width further out. The place stage
+       fails on a macro input pin whose driving cell, driver or repair
+       buffer, stands beyond 20 um.
+     - Place logs of fr1 (3 drivers beyond 20 um) and fr3 (5). fr4 failed
+       the new check with two drivers at 20.7 and 24.4 um before the
+       stepping was limited to the sides, and passed with none after. The
+       ring's placement is unchanged by the rule, byte for byte.
+   * - F3
+     - The bottom row takes the nearest turned site below the 40 um band
+       that the settings ask for, so its macros stand at y 39.59 um, 28.7 um
+       above the core. In front of south low (x 651.4 to 1,048.9 um) the
+       placer puts 447 cells, and 263 nets leave this band sideways, 115 at
+       its west end and 150 at its east end, within 39.6 um of the die
+       edge. They include every S pin, the clock and reset pins, and five of
+       the eight clock root trunks for 280 to 390 um each. The global route
+       of fr1 peaks at 144% near (648.6, 27.6) um, and 20 of the 21 signal
+       violations of its last detailed route lie at x 634 to 675 um and y 3
+       to 44 um (``south_out_flit_o[57]`` shorted to
+       ``south_out_flit_o[58]`` at (651.5, 39.5) um). The specification
+       counts the crossings of the macro rows but not of this band.
+     - high
+     - Fixed: the bottom row takes the nearest turned site above (y
+       53.19 um, a 42.3 um band). Cells were not kept out of the band: a
+       partial placement blockage of 20% or 50% in front of the bottom and
+       top macros raised the trial route's overflow (run fp6, t4 and t5).
+     - Route log and congestion report of fr1. The same count on the
+       ring's placement gives 290 nets out of a 44.9 um band, and that
+       layout routed with no violation. fr4 and fr5 leave no violation in
+       the band.
+   * - F4
+     - The sections Keep-out, Pins and Power grid give the ring's figures
+       only. In the frozen floorplan the keep-out starts at 1,502 um, not
+       1,652 um, the ports are centred at 851 um, not 926 um, the south
+       cluster runs from 318.8 to 1,247.1 um, not 394 to 1,322 um, and the
+       met5 straps are 1,680.8 um long with 41 a net, not 1,830 um and 45.
+       No core met5 strap lands on a turned macro, whose supply comes only
+       through its bar straps, and the IR estimate does not cover these.
+     - low
+     - Fixed: the specification, section Turned macros at the frozen
+       outline, gives the frozen floorplan's keep-out, pins and straps, and
+       the drop along a bar strap fed from one side (about 3.5 mV at its far
+       end, 8 mV with the current drawn there).
+     - Floorplan log of fr1 (macro placement, south edge groups, bar
+       straps). Document change only.
 
 The floorplan was the highest risk, and it is the one requirement missed. No
 arrangement of the eight macros routes at the 44% outline: three at 1,651 um

@@ -933,6 +933,182 @@ which every wire between the two halves of the block must then cross. None
 of the three routes, and earlier arrangements at 1,651 um (fp1 to fp3) did
 not either, so the specification's 44% outline and die area are missed.
 
+Turned macros at the frozen outline
+-----------------------------------
+
+The macro LEF declares ``SYMMETRY X Y R90``. Turned by 90 degrees (R90,
+R270, MXR90 or MYR90) a macro is 397.5 um wide and 479.78 um tall, so a row
+of three leaves 1,680.8 - 3 x 397.5 = 488.3 um of the core for vertical
+wires instead of 241.7 um. The ``frozen`` floorplan (``make gds
+PNR_FLOORPLAN=frozen``) holds the die to the frozen outline, 1,702 um on the
+row grid (2,896,804 um2), with the core at x 10.12 to 1,690.96 um and y
+10.88 to 1,691.84 um, and turns every macro that the height allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 12 36
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+     - Site
+   * - north high
+     - 40.02
+     - 1,161.59
+     - R90
+     - west column, top row
+   * - north low
+     - 651.36
+     - 1,161.59
+     - R270
+     - centre column, top row
+   * - west low
+     - 99.82
+     - 606.03
+     - R90
+     - west column, middle row, 60 um in
+   * - west high
+     - 40.02
+     - 53.19
+     - R90
+     - west column, bottom row
+   * - south low
+     - 651.36
+     - 53.19
+     - R90
+     - centre column, bottom row
+   * - south high
+     - 1,263.16
+     - 53.19
+     - R270
+     - east column, bottom row
+   * - east low
+     - 1,121.02
+     - 603.80
+     - MY
+     - east column, middle row, 60 um in
+   * - east high
+     - 1,180.82
+     - 1,073.00
+     - R180
+     - east column, 31.5 um under the keep-out
+
+The east column has 1,461 um of height below the keep-out, and two turned
+macros and one upright need 1,357 + 2 x 60 = 1,477 um, so east low and east
+high stay upright. In R90 the write port faces east and the read port west,
+in R270 the other way round. Both south macros and both north macros write
+into the channel between them.
+
+Supply. A turned macro's met4 ring bars run east to west, ground 1.36 to
+3.1 um and supply 4.76 to 6.5 um inside its bottom and top edges, so no met5
+core strap crosses them. Each of the four bars gets a met5 strap of 1.6 um
+laid along it (``flow/power.tcl``), with a via to the bar every met4 strap
+pitch (13 vias a bar), and the strap runs on over the channels beside the
+macro to the nearest core met4 strap of its net within 44 um on each side.
+The grid generator cannot draw these, since it drops straps that meet no
+other part of their grid before it joins them. A turned macro's bottom edge
+must lie 1.0 to 8.8 um past a core met5 strap, so that its bar straps clear
+the core straps by a strap width and the met5 spacing. The power grid check
+of the floorplan stage finds every supply shape of both nets connected, and
+the flow's gate and the floorplan check fail on a turned macro without a
+strap along each bar.
+
+Fed from one side only, a bar strap along 397.5 um (7.1 ohm of met5 beside
+10.5 ohm of met4 bar) carrying half of a macro's 3.3 mA drops about 3.5 mV at
+its far end, and about 8 mV with that current drawn at the end, against the
+block's share of the specification's 2.5%. Sign-off's drop analysis covers
+the straps with the rest of the grid.
+
+Pin access. A turned macro's met4 pins stand on its east or west edge,
+0.19 um past a multiple of 0.68 um from its bottom, where only a via from a
+met3 track reaches them. A bottom edge 0.15 um past a multiple of 0.68 um
+puts every pin on a met3 track. The floorplan stage counts the access points
+of every connected macro pin and stops if one has none: all eight macros
+have 121 connected pins with 121 access points.
+
+Elsewhere the frozen floorplan follows the ring's rules at its own size.
+The keep-out covers x and y 1,502 to 1,702 um. Each mesh port is centred on
+its edge at 851 um, and the south cluster runs from 318.8 to 1,247.1 um in
+the same order. The core's met5 straps are 1,680.8 um long, 41 for each net.
+The bottom row takes the nearest turned site above its 40 um band, so that
+the south band keeps its width for the wires of the pins that face the
+bottom centre macro (review case F3), and the drivers of pins that share a
+row on a turned macro's side stand one behind the other (F2).
+
+Width left beside the macros, and tracks across it at the frozen
+floorplan's global route adjustments (met1 0.30, met2 0.25, met3 and met4
+0.15, met5 0.10), which give 2.55 vertical tracks per um of width on met2
+and met4. Crossing nets are counted on the placement of run fr1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 16 18
+
+   * - Heights
+     - Free width
+     - Vertical tracks
+     - Nets crossing
+     - Share
+   * - bottom row, y 39.6 to 519.4 um
+     - 488.3 um
+     - 1,247
+     - 900
+     - 72%
+   * - middle row, y 606.0 to 1,001.3 um
+     - 803.6 um
+     - 2,053
+     - 1,521
+     - 74%
+   * - top row with east high, y 1,161.6 to 1,470.5 um
+     - 406.1 um
+     - 1,037
+     - 962
+     - 93%
+
+The same lines on release 1.0's placement at 1,852 um cross 621, 1,189 and
+369 nets. The crossings do not fall with the outline, because the units
+stand around their own macros at much the same distances, and most of the
+wire length lies inside units (about 10% in each input unit, 9% in the
+allocator, 7% in the counters, 5% in all the nets between units).
+
+Nets by unit pair, counted on the synthesized netlist by ``flow/units.py``
+(every cell takes the unit of its name, or else of most of its neighbours):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24
+
+   * - Units
+     - Nets between them
+   * - configuration registers and counters
+     - 140
+   * - allocator and each input unit
+     - 97 to 123
+   * - allocator and each output port
+     - 66 to 117
+   * - each input unit and its link receiver
+     - 82 to 83
+   * - each output port and its edge's pins
+     - 76 to 77
+   * - each link receiver and its edge's pins
+     - 70 to 71
+   * - crossbar and each input unit, and each output port
+     - 64 to 66
+   * - configuration registers and the local input
+     - 95
+
+The south edge's pin-side units (local input and output, the link receiver
+and output of S, configuration registers and resets) have 1,011 nets to the
+rest of the block, against 470 pins, and the allocator, crossbar and
+counters 1,707. The pin-side units are therefore best on the middle's side of the
+bottom row, where only the pins' wires cross it. Held to regions around
+their macros and the middle (``flow/regions.tcl``, ``PNR_UNIT_REGIONS=on``)
+the units placed with 14% more wire and routed worse (run fp6), so the
+frozen floorplan places without them. Unforced, the placer puts the output
+ports, the allocator and the crossbar above the bottom row and about half of
+the local input into the bottom row's channels.
+
 Outline as built
 ----------------
 
@@ -1010,8 +1186,11 @@ keep-out takes the east slot of the top row.
 Macro orientation
 -----------------
 
-Macros are placed only at R0, MX, MY or R180, so their met4 supply bars stay
-vertical under the horizontal met5 straps. In R0 the write port faces down
+In the ring at 1,852 um, macros are placed only at R0, MX, MY or R180, so
+their met4 supply bars stay vertical under the horizontal met5 straps. A
+turned macro (frozen floorplan) is legal only with a met5 strap laid along
+each of its bars, as described above, and the flow's gate and the floorplan
+check fail on one without. In R0 the write port faces down
 and the read data up. The north pair (MX) and the south pair (R0) take their
 writes from their own edge and read into the open middle, so the input data
 of N and S passes through the macros and not through a channel. The two

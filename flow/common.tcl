@@ -166,3 +166,23 @@ proc report_timing_summary {title} {
   report_checks -path_delay max -group_path_count 5 -format end -digits 3
   report_checks -path_delay max -fields {slew cap fanout} -digits 3
 }
+
+# Detailed routing, called again while violations are left, since a call that ends with some
+# continues from them in the next (seen after the repair rounds at the frozen outline, run fr1).
+proc route_details {report} {
+  for {set call 1} {$call <= $::detail_route_calls} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    set violations 0
+    if {[file exists $report]} {
+      set channel [open $report]
+      set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+      close $channel
+    }
+    puts "Detailed route, call $call: $violations violations"
+    if {$violations == 0} {
+      return 0
+    }
+  }
+  return $violations
+}
+

@@ -8,6 +8,7 @@ set halo_dbu [dbu [expr {$macro_halo + 1.0}]]
 set driver_master [[ord::get_db] findMaster $sram_driver_cell]
 set driver_width [$driver_master getWidth]
 set driver_height [$driver_master getHeight]
+set driver_slots [dict create]
 
 foreach macro [sram_instances] {
   set outline [$macro getBBox]
@@ -42,9 +43,18 @@ foreach macro [sram_instances] {
       [expr {$y - [$outline yMin]}] bottom \
       [expr {[$outline yMax] - $y}] top]
     set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+
+    # A turned macro's sides have pins 0.68 um apart, closer than a row, so the drivers of pins that
+    # share a row stand one behind the other (review case F2).
+    set step 0
+    if {$side in {left right}} {
+      set slot "[$macro getName] $side [expr {$y / $driver_height}]"
+      set step [expr {[dict exists $driver_slots $slot] ? [dict get $driver_slots $slot] : 0}]
+      dict set driver_slots $slot [expr {$step + 1}]
+    }
     switch -- $side {
-      left   { set x [expr {[$outline xMin] - $halo_dbu - $driver_width}] }
-      right  { set x [expr {[$outline xMax] + $halo_dbu}] }
+      left   { set x [expr {[$outline xMin] - $halo_dbu - ($step + 1) * $driver_width}] }
+      right  { set x [expr {[$outline xMax] + $halo_dbu + $step * $driver_width}] }
       bottom { set y [expr {[$outline yMin] - $halo_dbu - $driver_height}] }
       top    { set y [expr {[$outline yMax] + $halo_dbu}] }
     }

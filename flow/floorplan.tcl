@@ -98,7 +98,8 @@ if {[file exists $flow_dir/scan_swap.tcl]} {
 }
 
 # ROWS AND TAPS
-# Rows are cut at the keep-out first, so that taps, rails and placement all leave it free.
+# Rows are cut at the keep-out first, so that taps, rails and placement all leave it free. They end
+# a gap short of it, since a cell's met1 at its edge is too close to the keep-out's obstruction.
 set keepout_left [dbu $keepout_x]
 set keepout_bottom [dbu $keepout_y]
 foreach row [[block] getRows] {
@@ -107,7 +108,7 @@ foreach row [[block] getRows] {
     continue
   }
   set row_site [$row getSite]
-  set sites [expr {($keepout_left - [$box xMin]) / [$row_site getWidth]}]
+  set sites [expr {([dbu [expr {$keepout_x - $keepout_row_gap}]] - [$box xMin]) / [$row_site getWidth]}]
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]

@@ -157,6 +157,14 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(call sums,flow/picture.tcl)
 	  $(PNR_PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
+# AREA BY ORIGIN
+# Cells and taps of each stage by where they come from: synthesis, scan, repair, the clock tree, hold
+# and antenna repair, with the utilization by the specification's definition.
+$(PNR_DIR)/area_origin.txt: $(PNR_DIR)/final.def $(call sums,flow/area_origin.py)
+	python3 flow/area_origin.py $(addprefix $(PNR_DIR)/,2_place.def 3_cts.def 5_route.def final.def) \
+	  --netlist $(PNR_NETLIST) > $@.tmp || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # HAND-OFF VIEWS
 # Each corner's timing model comes from a session of its own, on sign-off's extraction of that
 # corner, which is handed over as the SPEF. The models are timed with a run-time copy of the
@@ -215,7 +223,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/mesh_router.lef $(HANDOFF_DIR)/mesh_router.v $(H
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/mesh_router_$(corner),.lib .spef _latency.txt)) \
   $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_MODES)))
 
-.PHONY: floorplan place congestion cts route finish gds picture eco views
+.PHONY: floorplan place congestion cts route finish gds picture eco views area
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 congestion: $(PNR_DIR)/2_place_congestion.rpt
@@ -226,3 +234,4 @@ gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final_timing.rpt $(PNR_DIR)/layout.png
 picture: $(PNR_DIR)/layout.png
 eco: $(PNR_DIR)/5_eco.odb
 views: $(HANDOFF_VIEWS)
+area: $(PNR_DIR)/area_origin.txt

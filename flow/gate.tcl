@@ -49,7 +49,50 @@ foreach inst [[block] getInsts] {
   if {![$inst isPlaced]} {
     lappend failures "macro $name is not placed"
   }
-  if {[lsearch -exact $legal_orients [$inst getOrient]] < 0} {
+  if {[lsearch -exact $turned_orients [$inst getOrient]] >= 0} {
+    # A turned macro's met4 bars run east to west, so it is legal only with a met5 strap laid
+    # along each of them (flow/power.tcl).
+    # Every supply via inside it must stand on one of them. Ground bars end 1.36 um and supply bars
+    # 4.76 um inside the macro's sides, and each is 1.74 um wide.
+    set box [$inst getBBox]
+    foreach {net_name inset end_inset} [list $ground_net 2.23 1.36 $supply_net 5.63 4.76] {
+      set bar_left [expr {[$box xMin] + [dbu $end_inset]}]
+      set bar_right [expr {[$box xMax] - [dbu $end_inset]}]
+      set bar_ys [list [expr {[$box yMin] + [dbu $inset]}] [expr {[$box yMax] - [dbu $inset]}]]
+      foreach bar_y $bar_ys {
+        set strapped 0
+        foreach swire [[[block] findNet $net_name] getSWires] {
+          foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"
+                && [$shape yMin] <= $bar_y && [$shape yMax] >= $bar_y
+                && [$shape xMin] <= $bar_left && [$shape xMax] >= $bar_right} {
+              set strapped 1
+            }
+          }
+        }
+        if {!$strapped} {
+          lappend failures "macro $name is turned ([$inst getOrient]) without a met5 strap along its $net_name bar at y [microns $bar_y]"
+        }
+      }
+      foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+          if {![$shape isVia] || [$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]
+              || [$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} {
+            continue
+          }
+          set centre_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          set on_bar [expr {[$shape xMin] >= $bar_left && [$shape xMax] <= $bar_right}]
+          set near_bar 0
+          foreach bar_y $bar_ys {
+            if {abs($centre_y - $bar_y) <= [dbu 0.07]} { set near_bar 1 }
+          }
+          if {!($on_bar && $near_bar)} {
+            lappend failures "macro $name: $net_name via at [microns [$shape xMin]] [microns [$shape yMin]] stands off its bars"
+          }
+        }
+      }
+    }
+  } elseif {[lsearch -exact $legal_orients [$inst getOrient]] < 0} {
     lappend failures "macro $name has orientation [$inst getOrient]"
   }
   set box [$inst getBBox]

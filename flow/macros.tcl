@@ -151,17 +151,20 @@ proc snap_to_sram_grid {y height {rounding floor}} {
   return [expr {$top - $height}]
 }
 
-proc snap_to_met3_grid {y} {
+proc snap_to_met3_grid {y {direction down}} {
   # A turned macro's met4 pins stand on its east or west edge, 0.19 um past a multiple of 0.68 um
   # from its bottom, so a bottom edge at 0.15 um past a multiple of 0.68 um puts each on a met3 track.
   # Its bar straps (2.23 and 5.63 um inside its bottom and top edges) must also clear the core's met5
   # straps, which stand every half pitch from the core's bottom, by a strap width and a spacing. That
   # holds where the bottom edge lies 1.0 to 8.8 um past such a strap. The nearest such site below
-  # is taken, or above where that would leave the core.
+  # is taken, or above where that would leave the core. The bottom row takes the nearest above, so
+  # that the south band keeps its width for the pins' wires (review case F3).
   set base [expr {floor(($y - $::sram_turned_track_offset) / 0.68) * 0.68 + $::sram_turned_track_offset}]
   set half_pitch [expr {$::met5_strap_pitch / 2.0}]
-  foreach step {0 -1 -2 -3 -4 -5 -6 -7 -8 -9 -10 -11 -12 -13 -14 -15 -16 -17 -18 -19 -20 -21 -22 -23 -24 -25 -26 -27 -28 -29 -30
-                1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} {
+  set steps {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30}
+  set downward [lmap step $steps {expr {-$step}}]
+  set order [expr {$direction eq "up" ? [concat $steps $downward] : [concat $downward $steps]}]
+  foreach step $order {
     set y [expr {$base + $step * 0.68}]
     set past [expr {fmod($y - $::core_bottom, $half_pitch)}]
     if {$y >= $::core_bottom && $past >= 1.0 && $past <= 8.8} {
@@ -219,7 +222,8 @@ foreach site $sites_in_order {
   set x [snap_to_sites $x]
   # A between macro keeps its two gaps nearly equal, so it takes the nearest grid line.
   set rounding [expr {$row eq "between" ? "round" : "floor"}]
-  set y [expr {$turned ? [snap_to_met3_grid $y] : [snap_to_sram_grid $y $height $rounding]}]
+  set direction [expr {$row in {bottom floor} ? "up" : "down"}]
+  set y [expr {$turned ? [snap_to_met3_grid $y $direction] : [snap_to_sram_grid $y $height $rounding]}]
   set macro [[block] findInst $path.u_macro]
   if {$macro eq "NULL"} {
     error "macro $path.u_macro is not in the netlist"
@@ -320,5 +324,21 @@ foreach a $outlines {
   }
   if {$core_right - $ax1 < $widest_channel && $ax1 < $core_right} {
     create_blockage -region [list $ax1 $ay0 $core_right $ay1] -max_density $channel_density
+  }
+}
+
+# PIN BANDS
+# Pins that face a macro reach the nearest channel along the band between the macro and the edge,
+# and the cells that the placer puts there take its tracks. The north and south bands in front of
+# a macro take cells only up to a partial density during global placement.
+if {$pin_band_density < 100} {
+  foreach a $outlines {
+    lassign $a ax0 ay0 ax1 ay1
+    if {$ay0 > $core_bottom && $ay0 - $core_bottom < $widest_channel} {
+      create_blockage -region [list $ax0 $core_bottom $ax1 $ay0] -max_density $pin_band_density
+    }
+    if {$ay1 < $core_top && $core_top - $ay1 < $widest_channel} {
+      create_blockage -region [list $ax0 $ay1 $ax1 $core_top] -max_density $pin_band_density
+    }
   }
 }

@@ -109,31 +109,42 @@ global_connect
 check_placement -verbose
 
 # SRAM DRIVER REACH
+# Every signal input of a macro must be driven by a cell within reach of its pin, its own driver or
+# whatever repair put in its place.
 set reach_dbu [dbu $sram_driver_reach]
 set far_drivers 0
-foreach name $driver_names {
-  set driver [[block] findInst $name]
-  set box [$driver getBBox]
-  foreach iterm [$driver getITerms] {
-    if {![$iterm isOutputSignal]} {
+foreach macro [sram_instances] {
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"
+        || [lsearch -exact $sram_clock_pins [$mterm getName]] >= 0} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} {
         continue
       }
-      lassign [$load getAvgXY] found pin_x pin_y
+      set driver [$source getInst]
+      if {[[$driver getMaster] getName] eq $tie_cell} {
+        continue
+      }
+      set box [$driver getBBox]
       set dx [expr {max(0, max([$box xMin] - $pin_x, $pin_x - [$box xMax]))}]
       set dy [expr {max(0, max([$box yMin] - $pin_y, $pin_y - [$box yMax]))}]
       set distance [expr {hypot($dx, $dy)}]
       if {$distance > $reach_dbu} {
         incr far_drivers
-        puts "  $name stands [format %.1f [microns $distance]] um from its pin"
+        puts "  [$driver getName] stands [format %.1f [microns $distance]] um from [$macro getName]/[$mterm getName]"
       }
     }
   }
 }
-puts "SRAM drivers farther than $sram_driver_reach um from their pin: $far_drivers"
+puts "Macro pins driven from farther than $sram_driver_reach um: $far_drivers"
+if {$far_drivers > 0} {
+  error "$far_drivers macro pins are driven from farther than $sram_driver_reach um"
+}
 
 # TIMING
 # Clocks are still ideal here; the derates and uncertainty are those of the slow corner.

@@ -62,7 +62,8 @@ proc met4_straps {net} {
 set met5_layer [[[ord::get_db] getTech] findLayer met5]
 set bar_ground [dbu [expr {(1.36 + 3.1) / 2.0}]]
 set bar_supply [dbu [expr {(4.76 + 6.5) / 2.0}]]
-set bar_end [dbu 1.36]
+# The ground bars end 1.36 um and the supply bars 4.76 um inside the macro's sides.
+set bar_ends [dict create $ground_net [dbu 1.36] $supply_net [dbu 4.76]]
 set bar_via_pitch [dbu $met4_strap_pitch]
 set half_strap [expr {[dbu $met5_strap_width] / 2}]
 foreach inst [sram_instances] {
@@ -77,6 +78,7 @@ foreach inst [sram_instances] {
     $supply_net [expr {[$box yMax] - $bar_supply}] $ground_net [expr {[$box yMax] - $bar_ground}]]
   foreach {net_name y} $bars {
     set net [[block] findNet $net_name]
+    set bar_end [dict get $bar_ends $net_name]
     set via [supply_via $net]
     set west {}
     set east {}

@@ -86,8 +86,7 @@ report_utilization
 write_stage 4_groute
 
 # DETAILED ROUTE
-detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-  -verbose 1
+route_details $results_dir/5_route_drc.rpt
 check_antennas -report_file $results_dir/5_route_antenna.rpt
 
 # ANTENNAS LEFT AFTER ROUTING
@@ -124,8 +123,12 @@ foreach pin_name [antenna_pins $results_dir/5_route_antenna.rpt] {
   }
   set x [expr {($x + ([$driver_box xMin] + [$driver_box xMax]) / 2) / 2}]
   set y [expr {($y + ([$driver_box yMin] + [$driver_box yMax]) / 2) / 2}]
+  # A replica flop's net is kept from repair, but its antenna buffer must go in.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   insert_buffer -buffer_cell $antenna_buffer_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
     -buffer_name antenna_buffer_$antenna_buffers -net_name antenna_net_$antenna_buffers
+  $net setDoNotTouch $kept
   incr antenna_buffers
 }
 detailed_placement
@@ -137,8 +140,7 @@ foreach net $touched_nets {
 global_route -end_incremental
 puts "Antenna buffers: $antenna_buffers"
 if {$antenna_buffers > 0} {
-  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    -verbose 1
+  route_details $results_dir/5_route_drc.rpt
   check_antennas -report_file $results_dir/5_route_antenna.rpt
 }
 
@@ -169,8 +171,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   if {!$changed} {
     break
   }
-  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    -verbose 1
+  route_details $results_dir/5_route_drc.rpt
 }
 
 # REPAIR ON EXTRACTED WIRES
@@ -274,8 +275,7 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
   detailed_placement
   puts "Slew limit on extracted wires, round $round: [unroute_touched $pins_before] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    -verbose 1
+  route_details $results_dir/5_route_drc.rpt
 }
 set_max_transition $data_slew_limit [current_design]
 

@@ -70,6 +70,7 @@ set tree_and_repair_growth 0.20      ;# share of the synthesized cell area
 set core_margin 10.0
 set keepout_size 200.0               ;# at the die's NE corner
 set keepout_layers {met1 met2 met3 met4}
+set keepout_row_gap 0.0              ;# um between the rows' ends and the keep-out
 set least_channel 60.0
 set least_row_width 14.0
 set sram_grid 6.9
@@ -79,6 +80,7 @@ set sram_turned_track_offset 0.15    ;# um, a turned macro's y on the met3 grid 
 set macro_halo 4.0
 set mouth_depth 40.0
 set channel_density 100              ;# percent, 100 sets no cap
+set pin_band_density 100             ;# percent, in the north and south bands in front of a macro
 set widest_channel 300.0
 set tap_distance 14.0
 set unit_regions {}                  ;# region, its units and its anchor (flow/regions.tcl)
@@ -105,6 +107,7 @@ switch -- $floorplan {
     set bottom_band 40.0
     set middle_inset 60.0
     set bottom_centre_shift 0.0
+    set keepout_row_gap 1.38           ;# 3 sites: a met1 spacing fault at the keep-out's edge in run fr4
     set keepout_clearance 30.0
     # Held to regions, the units placed worse (run fp6), so the regions stay a trial option.
     set unit_region_rules {
@@ -143,6 +146,9 @@ set turned_strap_reach 44.0          ;# um past a turned macro's side, so each s
 
 # PLACEMENT
 set place_density 0.60
+if {$floorplan eq "frozen"} {
+  set place_density 0.55             ;# no gcell edge short of its tracks in the trial route (run fp6, t6)
+}
 set place_keep_resize_overflow 0.0    ;# keep none of the placer's trial buffers
 set sram_driver_cell sky130_fd_sc_hd__buf_4
 set port_buffer_cell sky130_fd_sc_hd__buf_2
@@ -208,3 +214,15 @@ if {$floorplan eq "frozen"} {
 }
 set trunk_access 10.0                 ;# um of a trunk net off the trunk rule allowed per pin, as the clock report
 set trunk_rounds 2
+set detail_route_calls 4             ;# while violations are left
+
+# TRIALS
+# A trial run can set any of the values above, as name and value pairs in PNR_TRIAL.
+if {[info exists ::env(PNR_TRIAL)] && $::env(PNR_TRIAL) ne ""} {
+  foreach {name value} $::env(PNR_TRIAL) {
+    if {![info exists $name]} {
+      error "PNR_TRIAL names no setting $name"
+    }
+    set $name $value
+  }
+}

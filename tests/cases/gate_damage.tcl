@@ -1,4 +1,5 @@
-# Turns one macro on its side, cuts one supply pin and names a port that does not exist.
+# Turns one macro on its side without straps on its bars, cuts one supply pin and names a port that
+# does not exist.
 set macro [lindex [sram_instances] 0]
 $macro setPlacementStatus PLACED
 $macro setOrient R90
