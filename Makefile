@@ -8,6 +8,7 @@ include tools/checks.mk
 -include checks/checks.mk
 -include checks/views.mk
 -include tests/fault.mk
+-include tests/mutants.mk
 
 # EARLY SIGN-OFF
 EARLY_INPUT ?= $(SYNTH_DIR)/mesh_router.v
@@ -78,7 +79,7 @@ test:
 SIGNOFF_JOBS ?= 8
 
 SIGNOFF_STEPS ?= check-feed-points signoff-run views check-views check-pin-order check-scan-shift check-four-state \
-  check-triplets check-floorplan check-clock-report check-views-bad check-pin-order-bad
+  check-triplets check-floorplan check-clock-report check-mutants check-views-bad check-pin-order-bad check-mutants-bad
 
 signoff: gds
 	@passed=0; failed=0; \

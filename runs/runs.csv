@@ -49,3 +49,4 @@ hv1,2026-12-20,views read back,1852,36.8,0.288,0.0,0.131,0,0,629056,views of the
 release-1.0,2026-12-20,signoff --release,1852,36.8,0.288,0.0,0.131,0,0,629056,make signoff and signoff run --release on a clean checkout of 5801cdf; SIGNOFF OPEN (26 passed) and release SIGNOFF FAIL (27 passed; mutants and die area); all 12 make signoff steps pass
 eco1-stage,2026-12-20,finish,1852,36.8,0.264,0.0,0.129,,,629056,ECO stage and per-corner finish report on a copy of the so-cv6 layout; flow extraction 24 ps below sign-off's setup and 2 ps below its hold; ECO found 2 clock pins of core_clk_pin4_net over 0.6 ns that repair cannot reach and passed the database on unchanged
 hv2,2026-12-20,views read back,1852,36.8,0.288,0.0,0.131,0,0,629056,views of the so-cv6 layout with the space-grade derates and the reset bounds in the timing models; check-views PASS with every port path of model and block within 1 ps and the budget reference kept in; check-views-bad rejects a reset arc 2 ns looser
+mut2-standin,2026-12-20,mutants and own stand-in,,,,,,,,,signoff --only mutants four times (same draw and verdicts) and make check-mutants on the RTL; 13 of 30 and 13 of 20 caught; of 24 survivors 18 reached and outvoted and 3 power only with no output changed; the stand-in fails on 8 28 and 92 which no bench run reaches; 36 min 19 s with two simulations at a time
