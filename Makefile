@@ -86,7 +86,8 @@ signoff: gds
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step CHECK_SHIFT_DEF=$(PNR_DIR)/final.def \
-	      CHECK_TRIPLETS_DEF=$(PNR_DIR)/final.def CHECK_ROUTED_DEF=$(PNR_DIR)/final.def; then \
+	      CHECK_TRIPLETS_DEF=$(PNR_DIR)/final.def CHECK_ROUTED_DEF=$(PNR_DIR)/final.def \
+	      CHECK_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef; then \
 	    passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
@@ -94,6 +95,9 @@ signoff: gds
 	test $$failed -eq 0
 
 SIGNOFF_ARGS ?=
+# The clock report times skew and insertion delay on sign-off's own extraction of the slow corner.
+# The platform's nominal rules read 0.2 ns less insertion delay on release 1.0's layout.
+SIGNOFF_PARASITICS ?= build/signoff/mesh_router/parasitics
 
 signoff-run:
 	signoff run signoff/mesh_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

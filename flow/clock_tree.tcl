@@ -219,7 +219,14 @@ proc build_clock_tree {port prefix} {
       set pin_driver [clock_driver $root_master $port_net {} ${prefix}_pin$quarter_index [list $pin_x $pin_y]]
       set pin_net [[output_iterm [[lindex $pin_driver 0] getInst]] getNet]
       lassign [centroid $quarter] middle_x middle_y
+      # The pin's buffer reaches the clock slew limit at the slow corner on about 1.2 mm of trunk, so a
+      # far quarter's first inverter comes nearer the pin (1,633 um gave 0.685 ns at the pin driver and
+      # 0.732 ns at the inverter, run eco1).
       set share $::clock_quarter_root_share
+      set trunk_length [expr {abs($middle_x - $pin_x) + abs($middle_y - $pin_y)}]
+      if {$share * $trunk_length > [dbu $::clock_trunk_reach]} {
+        set share [expr {double([dbu $::clock_trunk_reach]) / $trunk_length}]
+      }
       set root_location [list [expr {round($pin_x + $share * ($middle_x - $pin_x))}] \
         [expr {round($pin_y + $share * ($middle_y - $pin_y))}]]
       branch $quarter $::clock_branch_levels $pin_net ${prefix}_branch$quarter_index $root_location

@@ -74,4 +74,13 @@ foreach name $driver_names {
   $inst setPlacementStatus FIRM
 }
 set_dont_touch [get_cells $driver_names]
+if {$sram_driver_nets_kept} {
+  foreach name $driver_names {
+    foreach iterm [[[block] findInst $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 puts "SRAM pin drivers: $driver_count"

@@ -57,10 +57,10 @@ set sram_arrangements {
     u_input_east.u_sram_high   east    under   R180
   }
   turned_streets {
-    u_input_north.u_sram_high  west    top     R90
+    u_input_north.u_sram_high  west    top     R270
     u_input_north.u_sram_low   centre  top     R270
     u_input_west.u_sram_low    west_inset    middle  R90
-    u_input_west.u_sram_high   west    bottom  R90
+    u_input_west.u_sram_high   west    bottom  R270
     u_input_south.u_sram_low   centre_bottom bottom  R90
     u_input_south.u_sram_high  east    bottom  R270
     u_input_east.u_sram_low    east_inset    between MY

@@ -26,14 +26,7 @@ set axi_signals {
 # edge, and the groups listed before and after it are packed outwards from it, so that the whole
 # cluster stands in front of the open bottom-centre area of the floorplan. The clocks stand next to
 # the south port, which keeps their roots near the middle of the edge.
-set south_table {
-  test
-  local
-  clocks
-  south
-  axi
-  scan_out_o
-}
+set south_table $south_pin_groups
 
 proc group_ports {group} {
   switch -- $group {

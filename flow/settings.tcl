@@ -132,6 +132,13 @@ set pin_pitch_vertical 1.84          ;# 2 met4 tracks, north port, as the south 
 set pin_pitch_horizontal 2.72        ;# 4 met3 tracks
 set pin_pitch_south 1.84             ;# 2 met4 tracks, every south group
 set pin_group_space 10.0
+# South edge groups, west to east. At the frozen outline the south low macro faces the south port,
+# so the clocks go east of the AXI port, in front of the bottom row's east channel, where the
+# tree's root drivers reach the channel without running along the south band (run fr5).
+set south_pin_groups {test local clocks south axi scan_out_o}
+if {$floorplan eq "frozen"} {
+  set south_pin_groups {test local south axi clocks scan_out_o}
+}
 
 # POWER
 set supply_net VPWR
@@ -153,6 +160,10 @@ set place_keep_resize_overflow 0.0    ;# keep none of the placer's trial buffers
 set sram_driver_cell sky130_fd_sc_hd__buf_4
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 set sram_driver_reach 20.0
+set sram_driver_nets_kept 0          ;# 1 keeps repair off the drivers' nets to the macro pins
+if {$floorplan eq "frozen"} {
+  set sram_driver_nets_kept 1        ;# a slew buffer 21.8 um from its pin in run fr6
+}
 set replica_gap 8.0
 set replica_stripe_rows 1
 set replica_region_type INCLUSIVE
@@ -175,6 +186,7 @@ set clock_gate_load 0.032            ;# pF on a sdlclkp_4, 0.22 ns at ss less a 
 set clock_leaf_load 0.075            ;# pF on a leaf clkbuf_16; 0.100 left 162 pins at 173 ps at tt
 set clock_pin_driver_offset 10.0     ;# um inside the core from the clock pin
 set clock_quarter_root_share 1.0     ;# of the way from the clock pin to the quarter's middle
+set clock_trunk_reach 1100.0         ;# um at most from the clock pin to a quarter's first inverter
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_voter_strong_cell sky130_fd_sc_hd__maj3_4   ;# test enable voter of a copied gate
