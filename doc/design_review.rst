@@ -467,8 +467,10 @@ and the flow gate in CI, and the sign-off checks.
      - Floorplan log of fr1 (macro placement, south edge groups, bar
        straps). Document change only.
 
-The floorplan was the highest risk, and it is the one requirement missed. No
-arrangement of the eight macros routes at the 44% outline: three at 1,651 um
-(fp1 to fp3) and three more at the frozen outline of 1,703.48 um
-(fp5-frozen-outline) overflowed. The layout uses the smallest outline whose
-trial route came near closing, 1,852 um (fp5), at 37.2% routed (pr4).
+The floorplan was the highest risk, and it is the one requirement missed.
+No arrangement of the eight upright macros routes at the 44% outline: three
+at 1,651 um (fp1 to fp3) and three more at the frozen outline of
+1,703.48 um (fp5-frozen-outline) overflowed. With turned macros the frozen
+outline routes with no violation (fp6, after F1 to F3 were fixed), but it
+has not closed timing, so the layout stays at 1,852 um (fp5), at 36.3%
+routed (rs1).

@@ -1109,6 +1109,13 @@ frozen floorplan places without them. Unforced, the placer puts the output
 ports, the allocator and the crossbar above the bottom row and about half of
 the local input into the bottom row's channels.
 
+The frozen floorplan routes with no violation in the full flow, but it has
+not closed timing: the routed setup slack moved between -0.3 and -1.7 ns from
+one run to the next, and the clock tree stood over its skew and insertion
+targets in one of them (run fp6). Its global route overflows by 7,000 to
+13,000 tracks, because the wire length is the same as at 1,852 um in 29%
+less free core. The layout therefore stays at 1,852 um, below.
+
 Outline as built
 ----------------
 
@@ -1383,6 +1390,11 @@ is even, so the leaf drivers see the clock's true edge. The depth gives an
 insertion delay of about 0.2 ns at the port, 0.6 for the pin buffer, 0.5,
 0.4, 0.3 and 0.2 for the inverters and 0.5 for the leaf driver, 2.7 ns in
 all, against the specification's 3.5 ns.
+
+A quarter's first inverter stands on the way from the pin to the quarter's
+middle, at most 1,100 um from the pin: a ``clkbuf_16`` at the pin reaches the
+0.6 ns clock slew limit at the slow corner on about 1.2 mm of trunk (run
+ct1), and the far quarter's trunk was 1,633 um long before that rule.
 
 The quarters lie at different distances from the pin, and the gates are
 slower than the leaf buffers, so the tree is balanced in three places: the

@@ -247,7 +247,10 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
     set master [[$inst getMaster] getName]
     set position [lsearch -exact $limit_buffer_steps $master]
     set output [output_iterm $inst]
-    if {$position == [llength $limit_buffer_steps] - 1} {
+    if {[$inst isDoNotTouch]} {
+      # A macro pin's driver keeps its size and place (run fr7 stopped on one).
+      lappend unreached $name
+    } elseif {$position == [llength $limit_buffer_steps] - 1} {
       # The largest buffer already drives the net; no step of this repair reaches it.
       lappend unreached $name
     } elseif {$position >= 0} {

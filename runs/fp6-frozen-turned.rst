@@ -117,7 +117,29 @@ fr4       review fixes F1 (bar vias), F2 (driver steps) and F3      detailed rou
                                                                     the antenna repair could not buffer a
                                                                     replica flop's net, which stopped the
                                                                     stage
+fr5       rows 1.38 um short of the keep-out; antenna buffers may   routed with no violation; finish report:
+          go on a replica flop's net                                setup -0.416 ns, hold +0.163 ns, core
+                                                                    skew 0.907 ns and insertion 4.305 ns,
+                                                                    12 pins over the slew limit (9 on clock
+                                                                    trunks), 2 macro read pins over their
+                                                                    capacitance limit
+fr6       fr5 at placement density 0.60                             stopped at placement: a slew buffer
+                                                                    21.8 um from a macro pin
+fr7       clocks east of the AXI port, in front of the bottom row's stopped in the slew rounds, which tried to
+          east channel, read ports of the west turned macros into   resize a macro pin's driver; before that
+          the channels, macro driver nets kept from repair          the routed repair reached setup +0.16 ns
+                                                                    and hold +0.08 ns with 66 pins at or
+                                                                    over a limit
+fr8       fr7 with the slew rounds passing over a macro pin's       routed with no violation; setup
+          driver, and the tree's first inverters within 1,100 um    -1.728 ns on the routed design before
+          of the clock pin (run ct1)                                its repair (fr7: -0.305 ns); stopped
+                                                                    for the release
 ========= ========================================================= =========================================
+
+In fr5 the clock pins stood in front of the bottom centre macro, so five of
+the eight root trunks ran 280 to 390 um along the south band (review F3) and
+the far quarter's trunk was long: the tree was 0.8 ns later than at
+1,852 um. fr7 moved the clock pins to the east channel.
 
 In fr1 the timing on global routes read -2.31 ns after repair and the
 routed design -0.345 ns before its repair, so the global routes' detours
@@ -126,3 +148,25 @@ overstate the wires at this density. The tree and repair took the cells from
 routes (fr1), and from 40.9% to 53.6% in fr4 (517,234 to 677,198 um2,
 ``flow/area_origin.py``). Release 1.0 grew by 135,153 um2 from placement to
 the routed design, so the smaller outline removes no repair: it adds some.
+
+Outcome
+=======
+
+The frozen outline routes with turned macros: every full flow from fr4 on
+reached a detailed route with no violation. It does not close timing. The
+routed setup slack before repair moved between -0.3 and -1.7 ns from one
+run to the next with small changes, the repair after routing reached
++0.16 ns in fr7 but stopped there with 66 pins at a limit, and fr5's tree was
+0.3 ns over the skew target and 0.8 ns over the insertion target. The
+global route of every run overflowed by 7,000 to 13,000 tracks, which
+detailed routing absorbed, so the condition for a full sign-off, a global
+route without overflow and timing nearly met, was never reached. The limit
+is the one measured above: the same wire length in 29% less free core.
+
+Release 1.1 therefore keeps the ring at 1,852 um (``PNR_FLOORPLAN=ring-1852``,
+the default), and the frozen floorplan stays buildable with
+``PNR_FLOORPLAN=frozen``. die_area_um2 and the utilization stay on the
+pending list with these attempts. Not tried: a placement of each unit's
+logic between its macros' pin edges by hand, and a floorplan that turns the
+macros of the east column as well, which does not fit under the keep-out
+with 60 um between macros.
