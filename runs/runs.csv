@@ -50,3 +50,15 @@ release-1.0,2026-12-20,signoff --release,1852,36.8,0.288,0.0,0.131,0,0,629056,ma
 eco1-stage,2026-12-20,finish,1852,36.8,0.264,0.0,0.129,,,629056,ECO stage and per-corner finish report on a copy of the so-cv6 layout; flow extraction 24 ps below sign-off's setup and 2 ps below its hold; ECO found 2 clock pins of core_clk_pin4_net over 0.6 ns that repair cannot reach and passed the database on unchanged
 hv2,2026-12-20,views read back,1852,36.8,0.288,0.0,0.131,0,0,629056,views of the so-cv6 layout with the space-grade derates and the reset bounds in the timing models; check-views PASS with every port path of model and block within 1 ps and the budget reference kept in; check-views-bad rejects a reset arc 2 ns looser
 mut2-standin,2026-12-20,mutants and own stand-in,,,,,,,,,signoff --only mutants four times (same draw and verdicts) and make check-mutants on the RTL; 13 of 30 and 13 of 20 caught; of 24 survivors 18 reached and outvoted and 3 power only with no output changed; the stand-in fails on 8 28 and 92 which no bench run reaches; 36 min 19 s with two simulations at a time
+fp6-a1,2026-12-20,trial route,1702,40.8,-3.263,,,25096,,515881,frozen outline; ring with the top and bottom rows turned; 1771 gcell edges short of tracks
+fp6-a2,2026-12-20,trial route,1702,41.0,-3.190,,,49438,,518562,turned streets with unit regions held in global placement
+fp6-a2n,2026-12-20,trial route,1702,40.7,-2.783,,,13356,,513954,turned streets without unit regions; 2365 at the lower route adjustments with 8 short edges
+fp6-a3,2026-12-20,trial route,1702,41.4,-3.913,,,76257,,,south slot open with unit regions; 28272 without
+fp6-a4,2026-12-20,trial route,1702,40.8,-2.184,,,37979,,,turned streets with every column 60 um in and east high turned
+fp6-fr1,2026-12-20,route,1702,54.3,,,,,45,,full flow of a2n at lower adjustments; first detailed route clean; slew rounds left 45 shorts and extraction stopped
+fp6-fr4,2026-12-20,route,1702,53.6,-1.414,,,,1,677198,review fixes F1 to F3; one met1 spacing fault at the keep-out and an antenna buffer refused on a replica net stopped the stage
+fp6-fr5,2026-12-20,final,1702,,-0.416,-41.652,0.163,,0,,routed with no violation; core skew 0.907 ns insertion 4.305 ns; 12 slew and 2 capacitance pins over
+fp6-fr7,2026-12-20,route,1702,,0.160,0.0,0.081,,0,,clocks at the east channel; routed repair reached +0.16 ns with 66 pins at a limit; stopped on a driver resize in the slew rounds
+fp6-fr8,2026-12-20,route,1702,,-1.728,-435.5,0.058,,0,,fr7 with the slew rounds fixed and the trunk reach; routed setup before repair -1.728 ns; stopped
+ct1-rs1,2026-12-20,final,1852,36.3,0.257,0.0,0.312,0,0,649024,clock trunk reach 1100 um; core skew 0.418 insertion 3.397 ns and no slew pin over on the kit's slow rules; so-rs1 passes slack clocks electrical drc routing antenna grid ir
+ct1-rs0,2026-12-20,final,1852,,0.240,0.0,0.403,0,,,rs1 without delay cells; core skew 0.610 ns over the 0.6 ns target
