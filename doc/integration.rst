@@ -5,9 +5,9 @@ Mesh router tile integration notes
 The tile is a hard block of 1,852 x 1,852 um with eight SRAM macros inside
 and a 200 x 200 um keep-out at its NE corner. The SoC uses nine of them in a
 3x3 mesh, one per compute tile. These notes describe the routed layout of
-release 1.0. Its figures come from the sign-off run so-cv6 on that layout and
-from the views that ``make views`` wrote from it in run hv1
-(runs/handoff-views.rst).
+release 1.1. Its figures come from the release run rel-1.1, ``make signoff``
+on a clean checkout, which signs the layout off as far as the block goes and
+writes the views (runs/release-1.1.rst).
 
 The block is not signed off. Its outline is larger than the specification's
 44% outline, which does not route with the eight macros (specification,
@@ -151,7 +151,7 @@ clock's rising arrival at the block's registers, counted from the pin with no
 driver, on sign-off's extraction at each corner and with the space-grade
 derates (early arrivals with the early derate, late ones with the late).
 The figures are in ``mesh_router_<corner>_latency.txt`` of the views (run
-hv1).
+rel-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -166,44 +166,44 @@ hv1).
    * - ``core_clk``
      - ss, 1.60 V, 100 C
      - 7,592
-     - 2.163
-     - 2.805
-     - 3.108
+     - 2.216
+     - 2.787
+     - 3.047
    * - ``cfg_clk``
      - ss, 1.60 V, 100 C
      - 178
-     - 2.267
-     - 2.896
-     - 3.121
+     - 2.229
+     - 2.810
+     - 3.038
    * - ``core_clk``
      - tt, 1.80 V, 25 C
      - 7,592
-     - 1.222
-     - 1.471
-     - 1.639
+     - 1.232
+     - 1.458
+     - 1.596
    * - ``cfg_clk``
      - tt, 1.80 V, 25 C
      - 178
-     - 1.279
-     - 1.504
-     - 1.597
+     - 1.252
+     - 1.463
+     - 1.557
    * - ``core_clk``
      - ff, 1.95 V, -40 C
      - 7,592
-     - 0.824
-     - 0.995
-     - 1.104
+     - 0.831
+     - 0.988
+     - 1.076
    * - ``cfg_clk``
      - ff, 1.95 V, -40 C
      - 178
-     - 0.864
-     - 1.014
-     - 1.073
+     - 0.844
+     - 0.986
+     - 1.045
 
-The hand-off report gives 3.305 ns (``core_clk``) and 3.108 ns (``cfg_clk``)
+The hand-off report gives 3.389 ns (``core_clk``) and 3.100 ns (``cfg_clk``)
 at the slow corner. It times the pin through the constraints' ``buf_4``
-driver and on the layout tool's own extraction, so it is the larger figure
-and the one held to the specification's 3.5 ns.
+driver and on sign-off's own extraction of the slow corner, so it is the
+larger figure and the one held to the specification's 3.5 ns.
 
 
 Port budgets
@@ -244,9 +244,10 @@ Inputs are driven by ``buf_4`` in the block's timing.
      - 4.0
      - 10
 
-The block's setup slack at the slow corner is +0.288 ns and its hold slack
-+0.131 ns over both modes and all corners (so-cv6). Its slow model gives a
-minimum period of 12.535 ns on ``clk_i`` and 11.380 ns on ``clk_cfg_i``.
+The block's setup slack at the slow corner is +0.270 ns and its hold slack
++0.090 ns over both modes and all corners (rel-1.1). Its slow model, with the
+space-grade derates inside, gives a minimum period of 12.558 ns on ``clk_i``
+and 11.939 ns on ``clk_cfg_i``.
 
 
 Constraints
@@ -392,10 +393,10 @@ We take the specification's 2.5% per rail as the chip's budget from its
 supply pins to a cell. Because the drops of the levels add, the block claims
 0.5% of it, and the top's grid must hold its own drop to the block's strap
 ends within the remaining 2.0% (36 mV at 1.8 V). The block's drop is 0.35%
-(6.3 mV) at the typical corner on the sign-off workload (so-cv6), against the
+(6.3 mV) at the typical corner on the sign-off workload (rel-1.1), against the
 estimate of about 8 mV in the specification, section Power grid.
 
-That power is 138.9 mW, of which 72.0 mW is the SRAMs: each macro counts the
+That power is 138.8 mW, of which 72.0 mW is the SRAMs: each macro counts the
 3.0 mW of its typical-only Liberty view on the workload plus the
 specification's estimate of 6 mW. The block's power and its IR drop therefore
 rest on that estimate and are estimates. Timing through the block's pins does

@@ -1125,8 +1125,8 @@ The die is the smallest outline at which the trial route came near closing
 route leaves 1,399 tracks of overflow in the bottom row's channels and the
 south band, with no gcell edge short of real tracks, and detailed routing
 clears it. At 1,811 um and below the bottom row's channels overflow over
-their whole height. Utilization is 29.2% at placement and 36.8% routed
-(run so-cv6) against the specification's 44%. Coordinates are in um
+their whole height. Utilization is 29.2% at placement and 36.3% routed
+(run rel-1.1) against the specification's 44%. Coordinates are in um
 from the lower-left corner of the die.
 
 The ring leaves the middle of the die open for the crossbar, the allocator,
@@ -1351,7 +1351,7 @@ the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
 
 The estimate is about 8 mV per rail, under 0.5% of the supply, against the
 specification's 2.5%. Sign-off measures 6.3 mV, 0.35%, with the grid fed at
-the strap ends (so-cv6).
+the strap ends (rel-1.1).
 
 
 Clock tree
@@ -1421,16 +1421,17 @@ timing repair, so each voter input stays on its own replica's net.
 
    * - Item
      - Target
-     - so-cv6 (clock report)
+     - rel-1.1 (clock report, sign-off's extraction)
    * - skew at the slow corner
      - 0.6 ns
-     - 0.496 ns ``core_clk``, 0.391 ns ``cfg_clk``
+     - 0.424 ns ``core_clk``, 0.393 ns ``cfg_clk``
    * - insertion delay at the slow corner
      - 3.5 ns
-     - 3.305 ns ``core_clk``, 3.108 ns ``cfg_clk``
+     - 3.389 ns ``core_clk``, 3.100 ns ``cfg_clk``
    * - clock transition
      - 0.6 ns
-     - electrical check of sign-off
+     - no pin over, by the finish report on the kit's slow rules and by
+       sign-off's electrical check
    * - trunk layers and rule
      - met3 and met4, 0.6 / 0.6 um
      - every trunk net

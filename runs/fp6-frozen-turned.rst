@@ -102,7 +102,12 @@ Full flow
 and 0.15, placement density 0.55 from fr3 on):
 
 ========= ========================================================= =========================================
-Run       Change                                                    Outcome
+Run       Change                                                    .. image:: fp6-fr5-layout.png
+   :alt: Routed layout of fr5 at 1,702 um: six turned and two upright macros, keep-out at the NE corner
+
+The picture is made by ``make picture`` from fr5's routed layout.
+
+Outcome
 ========= ========================================================= =========================================
 fr1       a2n's floorplan                                           detailed route reached no violation, and
                                                                     the routed repair +0.039 ns of setup; the
@@ -148,6 +153,11 @@ overstate the wires at this density. The tree and repair took the cells from
 routes (fr1), and from 40.9% to 53.6% in fr4 (517,234 to 677,198 um2,
 ``flow/area_origin.py``). Release 1.0 grew by 135,153 um2 from placement to
 the routed design, so the smaller outline removes no repair: it adds some.
+
+.. image:: fp6-fr5-layout.png
+   :alt: Routed layout of fr5 at 1,702 um: six turned and two upright macros, keep-out at the NE corner
+
+The picture is made by ``make picture`` from fr5's routed layout.
 
 Outcome
 =======

@@ -10,43 +10,41 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/interface.rst](doc/interface.rst), and its use in the SoC in
 [doc/integration.rst](doc/integration.rst).
 
-Release 1.0 is commit 5801cdf. Releases are named by their commit and carry no tag. Its release
-run, `make signoff` and `signoff run --release` on a clean checkout, is recorded in
-runs/release-1.0.rst and gave the figures below.
+Release 1.1 is commit 94262dd, and release 1.0 was commit 5801cdf. Releases are named by their
+commit and carry no tag. The release run of 1.1, `make signoff` and `signoff run --release` on a
+clean checkout (run rel-1.1), is recorded in runs/release-1.1.rst and gave the figures below.
 
-**Release 1.0 is not signed off.** The outline misses the specification's 44% utilization and
-the die area fixed at RTL freeze, because the eight SRAM macros leave too few vertical tracks at
-that size, and two mutant bars are missed, because every surviving mutant is a fault in one
-replica that the voters mask before any pin. These stand in [signoff/pending](signoff/pending)
-with three attempts each. Everything else that the `signoff` command checks passes, DRC and LVS
-among them, and so does every step of `make signoff`.
+**Release 1.1 is not signed off.** The outline misses the die area fixed at RTL freeze and the
+specification's 44% utilization: at the frozen outline the design routes with turned macros, but
+has not closed timing, so the layout stays at 1,852 um. Two mutant bars are missed, because every
+surviving mutant is a fault in one replica that the voters mask before any pin, and the command's
+proof that would set such mutants aside does not finish on this design. These stand in
+[signoff/pending](signoff/pending) with their attempts. Everything else that the `signoff` command
+checks passes, DRC and LVS among them, and so does every step of `make signoff` but the mutant
+stand-in, which finds three survivors that no bench run reaches.
 
 ![Routed layout, 1,852 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
 
-The picture is made by `make picture` (flow/picture.tcl) from the routed layout of run so-cv6,
-and release-1.0 made it again byte for byte.
+The picture is made by `make picture` (flow/picture.tcl) from the routed layout of run rel-1.1.
 
 ## Targets and results
 
 Timing is at ss, 1.60 V, 100 C with the space-grade derates and 5% OCV, hold also at ff. Every
-figure comes from run so-cv6, `make signoff` on a clean checkout of commit ad9db2f
-(runs/so-cv.rst, runs/signoff.csv). Later commits leave the layout unchanged byte for byte, and
-the release run release-1.0 on commit 5801cdf gave every figure again. The
-hand-off views of that layout, written and read back at commit a37071e (run hv1,
-runs/handoff-views.rst), give the clock latency per corner in
-[doc/integration.rst](doc/integration.rst).
+figure comes from run rel-1.1, `make signoff` on a clean checkout of commit 94262dd
+(runs/release-1.1.rst, runs/signoff.csv), and the hand-off views that it wrote give the clock
+latency per corner in [doc/integration.rst](doc/integration.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at ss with OCV and aging, both modes | slack >= 0 at 12.8 ns | +0.288 ns | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.131 ns | met |
+| setup at ss with OCV and aging, both modes | slack >= 0 at 12.8 ns | +0.270 ns | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.090 ns | met |
 | port budgets and uncertainty | 6.0, 4.5, 10 ns; 0.38 / 0.05 ns | in the SDC, timed as above | met |
 | maximum transition | 1.0 ns data, 0.6 ns clock | no pin over | met |
-| clock skew at ss | 0.6 ns | 0.496 ns core, 0.391 ns cfg | met |
-| clock insertion delay at ss | 3.5 ns | 3.305 ns core, 3.108 ns cfg | met |
-| clock trunks on met3/met4, double width and spacing | every net above the last buffer level | all 1,618 trunk nets | met |
+| clock skew at ss | 0.6 ns | 0.424 ns core, 0.393 ns cfg | met |
+| clock insertion delay at ss | 3.5 ns | 3.389 ns core, 3.100 ns cfg | met |
+| clock trunks on met3/met4, double width and spacing | every net above the last buffer level | all 1,837 trunk nets | met |
 | triplets | none merged, replicas 8 um apart | 1,262 triplets, none merged, smallest gap 8.16 um | met |
-| square outline at 44% utilization, fixed at freeze | 1,703.48 um, 44% | 1,852 um, 36.8% | open |
+| square outline at 44% utilization, fixed at freeze | 1,703.48 um, 44% | 1,852 um, 36.3% | open |
 | keep-out 200 x 200 um at NE | no cells, macros or routing below met5 | empty | met |
 | routing on met1 to met5, DRC, LVS | clean | no marker, LVS clean | met |
 | static IR drop per rail, 6 mW per macro | 2.5% | 0.35% (6.3 mV) | met |
@@ -54,12 +52,17 @@ runs/handoff-views.rst), give the clock latency per corner in
 | head latency without contention | 6 cycles | 3 cycles | met |
 | cells | about 38,000 (estimate) | 40,732 after synthesis, plus 8 macros | met |
 | coverage | 90% lines and branches | 100% and 99.5% | met |
-| mutants caught, all and control | 85% and 70% | 43% and 65% | open |
+| mutants caught, all and control | 85% and 70% | 43% and 65%; own stand-in: 18 of 24 survivors reached and outvoted, 3 power only, 3 never reached | open |
 
-The hand-off report (`build/pnr/handoff/mesh_router_report.rst`, written by `make signoff`)
-lists every trunk net with its layers and widths and the triplet spacing, and shows no
-violation.
-Power on the sign-off workload is 138.9 mW at the typical corner, of which the SRAMs are
+Skew and insertion delay come from the clock report of `make signoff`, which times the routed
+design on sign-off's own extraction of the slow corner; on the platform's nominal rules, which it
+used before, release 1.0's insertion delay read 3.305 ns where sign-off's extraction gives
+3.507 ns, 7 ps over the target (run ct1). The clock transition is held by the finish stage's
+report on the kit's slow rules, since sign-off's electrical check did not list the two trunk pins
+of release 1.0 that stood at 0.685 and 0.732 ns. The hand-off report
+(`build/pnr/handoff/mesh_router_report.rst`, written by `make signoff`) lists every trunk net
+with its layers and widths and the triplet spacing, and shows no violation.
+Power on the sign-off workload is 138.8 mW at the typical corner, of which the SRAMs are
 72.0 mW. Power, IR drop and the SRAM paths rest on the macro's typical-only view and the
 specification's 6 mW per macro, so they are estimates.
 
@@ -68,30 +71,41 @@ specification's 6 mW per macro, so they are estimates.
 Closed: the specification, interface, design review and integration notes; the Murphi models
 of the link and the input pipeline; the RTL at full size and its testbench (eleven runs on the
 RTL and on the synthesized and routed netlists); the floorplan, power grid, the flow's own clock
-tree, routing and the hand-off views; the project's own checks (scan shift through all 16
-chains, four-state outputs after reset, triplets, floorplan, the hand-off report, the IR feed
-points, the pin table and the views read back), each seen to fail on a bad input. The runs that
-decided each step are in [runs/](runs/), with their table in runs/runs.csv.
+tree, routing, the ECO stage and the hand-off views, whose timing models carry the space-grade
+derates and the resets' own bounds; the project's own checks (scan shift through all 16 chains,
+four-state outputs after reset, triplets, floorplan, the hand-off report, the IR feed points, the
+pin table, the views read back and the mutant stand-in), each seen to fail on a bad input. The
+runs that decided each step are in [runs/](runs/), with their table in runs/runs.csv.
 
 Open, each in [signoff/pending](signoff/pending) with its best figure and attempts:
 
-- Die area and utilization. A row of three macros at the frozen outline leaves about 550
-  tracks for 558 to 1,014 crossing nets; six arrangements at or below it overflowed
-  (runs/fp5-frozen-outline.rst). 1,852 um is the smallest outline that routes.
-- Mutants, 13 of 30 and 13 of 20. Every survivor is a single-replica fault that the voters mask
-  before any pin, and the bench may not look inside the block (runs/so-mut1.rst).
+- Die area and utilization. Ten arrangements at or below the frozen outline overflowed at the
+  trial route (runs/fp5-frozen-outline.rst, runs/fp6-frozen-turned.rst). With turned macros
+  (`make gds PNR_FLOORPLAN=frozen`) the frozen outline routes with no violation, but its routed
+  setup slack moves between -0.3 and -1.7 ns from run to run and its clock tree missed the
+  skew and insertion targets, because the wire length stays that of the 1,852 um layout in 29%
+  less free core. The tree and repair take the cells from 29.2% to 36.3% of the free core at
+  1,852 um and would take them to about 54% at the frozen outline (runs/area1-origin.rst).
+- Mutants, 13 of 30 and 13 of 20 (`tool:` rows). The command's proof that would set aside a
+  mutant that changes no output is undecided here, and the bench may not look inside the block.
+  `make check-mutants`, a step of `make signoff`, runs every bench run on each survivor beside
+  the unmutated RTL: 18 survivors are reached and outvoted, 3 are power only, and no output
+  changes. It fails on survivors 8, 28 and 92, which no bench run reaches (runs/mut2-standin.rst).
 
 Known weaknesses, not fixed:
 
 - A transient at a data clock gate's own test voter can reload that one word.
 - The configuration domain takes its reset on `clk_cfg_i` edges, so the clocks must run during
   reset, and the AXI outputs are undefined for two edges after power-on.
-- The route stage's last step routes some clock trunk nets again, and nothing re-times the
-  design after it (setup +0.288 ns after it against +0.410 ns before, so-cv6 and so-cv2).
+- The route stage's own repair times on the layout tool's current extraction, which reads about
+  0.12 ns of setup below sign-off; the ECO and finish stages time on the engine that agrees with
+  sign-off within 25 ps (run eco1).
 - The layout reads run-time copies of the cell and technology LEFs that add 18 pin contacts and
   the hole rules of met3 to met5 (runs/so-cv.rst), so a kit update must renew their generators.
 - The `rtl` check rests 1,244 compare points on random cycles; equivalence proves the same
   netlist in full.
+- The IR feed points in the sign-off configuration follow the default floorplan, so a sign-off
+  of the frozen floorplan needs them written again (`flow/power_sources.py`).
 
 ## Building and testing
 
@@ -108,8 +122,10 @@ floorplan and triplet checks, and each own check on its bad input. It ends with 
 
 | target | what it does |
 |---|---|
-| `make gds` | synthesis, floorplan, placement with scan, clock tree, routing, fill and GDS under `build/pnr` |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout |
+| `make gds` | synthesis, floorplan, placement with scan, clock tree, routing, ECO, fill and GDS under `build/pnr` |
+| `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros (not released) |
+| `make area` | cells and taps of each stage by origin, with the utilization |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout and the mutant stand-in |
 | `make views` | hand-off views under `build/pnr/handoff` (doc/integration.rst, section Hand-off views) |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make equiv NETLIST=...` | proves a netlist of the flow equal to the RTL |
@@ -131,6 +147,7 @@ from `$FLOW_HOME`.
 | `constraints/` | SDC by mode and the space-grade view |
 | `flow/` | floorplan, scan, placement, clock tree, routing, finish, ECO and view stages |
 | `checks/` | own checks: scan shift, four-state, triplets, floorplan, hand-off report, views |
+| `tests/` | decoder fault test, mutant stand-in, and the project's own bad inputs (`tests/cases/`) |
 | `signoff/` | sign-off configuration, the specification's limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, pin table |
 | `runs/` | table of runs and a record of each run that decided something |
