@@ -34,7 +34,9 @@ empty folder, on 15 cores:
 
 * ``make signoff SIGNOFF_ARGS=--record``: synthesis, the layout to GDS, the
   sign-off command, the hand-off views and the fourteen steps. 57 min 0 s.
-  The recorded figures replace release 1.0's in runs/signoff.csv.
+  The recorded figures replace release 1.0's in runs/signoff.csv, which is
+  committed after the release commit (850ccf0), with the figures of this
+  record.
 * ``signoff run signoff/mesh_router.toml --release --out build/release -j 8``
   on the results of the first, started once its sign-off step had ended and
   run beside the rest of its steps. 33 min 11 s.
