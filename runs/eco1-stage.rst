@@ -32,8 +32,8 @@ Extraction
 
 The layout tool's extraction of the kit's slow rules read the routed
 router 0.12 ns of setup below sign-off. Its nets carry a median of 17%
-more capacitance than sign-off's SPEF (5% in total). Its engine of commit
-e6c046fa comes within 1% in total. The platform's technology LEF gives the
+more capacitance than sign-off's SPEF (5% in total). An older engine of the
+tool, which the extraction hook in tools/ picks, comes within 1% in total. The platform's technology LEF gives the
 vias no resistance, while sign-off sets the kit's (mcon 9.3, via 4.5, via2
 and via3 3.41, via4 0.38 ohm), so the flow now sets them too. The table
 gives worst slack on the released ``5_route.odb``, each in a session of its
@@ -44,7 +44,7 @@ extraction                                  setup at ss  hold at ff
 =========================================== ============ ===========
 current engine, no via resistance           +0.162 ns
 current engine, kit's via resistance        +0.122 ns
-engine e6c046fa, kit's via resistance       +0.264 ns    +0.129 ns
+older engine, kit's via resistance          +0.264 ns    +0.129 ns
 sign-off's SPEF read by the layout tool     +0.285 ns    +0.131 ns
 sign-off (so-cv6)                           +0.288 ns    +0.131 ns
 =========================================== ============ ===========
