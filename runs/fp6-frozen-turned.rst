@@ -102,12 +102,7 @@ Full flow
 and 0.15, placement density 0.55 from fr3 on):
 
 ========= ========================================================= =========================================
-Run       Change                                                    .. image:: fp6-fr5-layout.png
-   :alt: Routed layout of fr5 at 1,702 um: six turned and two upright macros, keep-out at the NE corner
-
-The picture is made by ``make picture`` from fr5's routed layout.
-
-Outcome
+Run       Change                                                    Outcome
 ========= ========================================================= =========================================
 fr1       a2n's floorplan                                           detailed route reached no violation, and
                                                                     the routed repair +0.039 ns of setup; the
@@ -139,6 +134,13 @@ fr8       fr7 with the slew rounds passing over a macro pin's       routed with 
           driver, and the tree's first inverters within 1,100 um    -1.728 ns on the routed design before
           of the clock pin (run ct1)                                its repair (fr7: -0.305 ns); stopped
                                                                     for the release
+fr9       fr8's flow with fr7's tree (no trunk reach), after the    repeated fr7 up to the routed repair
+          release run                                               (+0.166 ns, 117 pins at a limit);
+                                                                    three slew rounds rerouted 834 to 1,406
+                                                                    nets each and left 83 pins over; the
+                                                                    trunk repair left 3 nets off the rule
+                                                                    and 12 shorts, on which the ECO's
+                                                                    extraction stopped
 ========= ========================================================= =========================================
 
 In fr5 the clock pins stood in front of the bottom centre macro, so five of
@@ -163,7 +165,8 @@ Outcome
 =======
 
 The frozen outline routes with turned macros: every full flow from fr4 on
-reached a detailed route with no violation. It does not close timing. The
+reached a detailed route with no violation, until the repairs after it
+rerouted hundreds of nets (fr9). It does not close timing. The
 routed setup slack before repair moved between -0.3 and -1.7 ns from one
 run to the next with small changes, the repair after routing reached
 +0.16 ns in fr7 but stopped there with 66 pins at a limit, and fr5's tree was
