@@ -8,7 +8,6 @@ PNR_FLOORPLAN ?= ring-1852
 PNR_NETLIST ?= build/synth/mesh_router.v
 PNR_SDC ?= constraints/mesh_router_func.sdc
 PNR_DERATES ?= constraints/space_grade.tcl
-PNR_PICTURE_TOOL ?= openroad
 
 SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -152,10 +151,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(call sums,flow/gds_merge.py)
 	  -rd design=$(abspath $(PNR_DIR)/final.def) -rd top=mesh_router -rd output=$(abspath $@) \
 	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
 
-$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(call sums,flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$(PNR_DIR)/final.def PNR_PICTURE=$@ \
-	  $(PNR_PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+# PICTURE
+# Placed cells coloured by unit, with the macros and the clock trunks, drawn by KLayout's Python
+# module. Cell sizes come from the kit's LEFs, which no stage writes.
+PNR_PICTURE_LEFS := $(PNR_PLATFORM_CELL_LEF) $(SRAM_KIT)/lef/$(SRAM_NAME).lef
+
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(PNR_UNITS) $(call sums,flow/picture.py flow/units.py)
+	python3 -B flow/picture.py $(PNR_DIR)/final.def --units $(PNR_UNITS) $(addprefix --lef ,$(PNR_PICTURE_LEFS)) \
+	  --output $@ > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
 # AREA BY ORIGIN
 # Cells and taps of each stage by where they come from: synthesis, scan, repair, the clock tree, hold

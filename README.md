@@ -23,9 +23,12 @@ proof that would set such mutants aside does not finish on this design. These st
 checks passes, DRC and LVS among them, and so does every step of `make signoff` but the mutant
 stand-in, which finds three survivors that no bench run reaches.
 
-![Routed layout, 1,852 um square: eight SRAM macros around an open middle, keep-out at the NE corner](doc/layout.png)
+![Routed layout, 1,852 um square: placed cells coloured by unit around eight SRAM macros, clock trunks in black, keep-out at the NE corner](doc/layout.png)
 
-The picture is made by `make picture` (flow/picture.tcl) from the routed layout of run rel-1.1.
+The picture is made by `make picture` (flow/picture.py) from the routed layout of run rel-1.1. The
+standard cells are coloured by unit (flow/units.py), one hue for each port, and the clock trunks
+are drawn in black, so the data flow of the floorplan can be seen: each input unit stands beside its
+macros, and the allocator, crossbar and local input fill the middle.
 
 ## Targets and results
 
