@@ -9,6 +9,7 @@ include tools/checks.mk
 -include checks/views.mk
 -include tests/fault.mk
 -include tests/mutants.mk
+-include tests/upset.mk
 
 # EARLY SIGN-OFF
 EARLY_INPUT ?= $(SYNTH_DIR)/mesh_router.v
@@ -56,8 +57,8 @@ ci-early: $(PNR_DIR)/$(GATE_STAGE).def
 
 # TEST COMMAND
 # Each step runs even when an earlier one fails, and the summary line counts them.
-TEST_STEPS ?= ci-function check-faults check-faults-bad synth check-triplets-synth place gate gate-bad ci-equiv ci-early \
-  check-floorplan check-triplets check-bad
+TEST_STEPS ?= ci-function check-faults check-faults-bad check-upsets check-upsets-bad synth check-triplets-synth place gate \
+  gate-bad ci-equiv ci-early check-floorplan check-triplets check-bad
 
 test:
 	@passed=0; failed=0; \
@@ -79,7 +80,8 @@ test:
 SIGNOFF_JOBS ?= 8
 
 SIGNOFF_STEPS ?= check-feed-points signoff-run views check-views check-pin-order check-scan-shift check-four-state \
-  check-triplets check-floorplan check-clock-report check-mutants check-views-bad check-pin-order-bad check-mutants-bad
+  check-triplets check-floorplan check-clock-report check-mutants check-upsets-campaign check-views-bad check-pin-order-bad \
+  check-mutants-bad
 
 signoff: gds
 	@passed=0; failed=0; \

@@ -64,3 +64,4 @@ ct1-rs1,2026-12-20,final,1852,36.3,0.257,0.0,0.312,0,0,649024,clock trunk reach 
 ct1-rs0,2026-12-20,final,1852,,0.240,0.0,0.403,0,,,rs1 without delay cells; core skew 0.610 ns over the 0.6 ns target
 rel-1.1,2026-12-21,signoff --release,1852,36.3,0.270,0.0,0.090,0,0,620194,make signoff and signoff run --release on a clean checkout of 94262dd; SIGNOFF OPEN (26 passed) and release SIGNOFF FAIL (27 passed; mutants and die area); 13 of 14 make signoff steps pass and check-mutants fails on survivors 8 28 92
 fp6-fr9,2026-12-21,route,1702,,0.166,0.0,0.081,,12,,fr8's flow with fr7's tree; routed repair +0.166 ns with 66 pins at a limit; slew rounds rerouted 834 to 1406 nets and left 83 pins over; trunk repair left 3 nets off the rule and 12 shorts; ECO extraction stopped
+up1-upset,2026-12-21,upset test on the RTL,,,,,,,,,make check-upsets (249 upsets in 3 bench runs; 26 s) and check-upsets-campaign (every replica of all 1258 triplet bits then samples on 3 seeds; 8199 upsets in 27 runs; 4 min 9 s) on bf3cc78; every replica back with the other two at its next edge and no output changed; check-upsets-bad fails on the cut voter feedback and on the gate not forced open
