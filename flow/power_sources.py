@@ -39,19 +39,31 @@ for net in args.nets:
         segments.append((int(y0) / units, min(int(x0), int(x1)) / units, max(int(x0), int(x1)) / units))
     if not segments:
         sys.exit(f"{args.def_file}: {net} has no horizontal {args.layer} strap")
-    ends = {}
-    for y, x0, x1 in segments:
-        low, high = ends.get(y, (x0, x1))
-        ends[y] = (min(low, x0), max(high, x1))
-    straps[net] = sorted(ends.items())
+    # Segments that touch on one line form one strap.
+    runs = []
+    for y, x0, x1 in sorted(segments):
+        if runs and runs[-1][0] == y and x0 <= runs[-1][2]:
+            runs[-1][2] = max(runs[-1][2], x1)
+        else:
+            runs.append([y, x0, x1])
+    # A strap is fed only at an end on the core's edge, where the top joins it. The straps along a
+    # turned macro's supply bars end in the channels beside it.
+    left = min(x0 for y, x0, x1 in runs)
+    right = max(x1 for y, x0, x1 in runs)
+    ends = []
+    for y, x0, x1 in runs:
+        if x0 - left < 1.0:
+            ends.append((x0 + args.inset, y))
+        if right - x1 < 1.0:
+            ends.append((x1 - args.inset, y))
+    fed = len({(y, x0) for y, x0, x1 in runs if x0 - left < 1.0 or right - x1 < 1.0})
+    print(f"{net}: {len(runs)} straps, {fed} with an end on the core's edge, {len(ends)} feed points")
+    straps[net] = ends
 
 # CONFIGURATION
 lines = [BEGIN]
 for net in args.nets:
-    points = []
-    for y, (x0, x1) in straps[net]:
-        points.append(f'["{args.layer}", {x0 + args.inset:.2f}, {y:.2f}]')
-        points.append(f'["{args.layer}", {x1 - args.inset:.2f}, {y:.2f}]')
+    points = [f'["{args.layer}", {x:.2f}, {y:.2f}]' for x, y in straps[net]]
     lines.append(f"sources.{net} = [")
     for start in range(0, len(points), 4):
         lines.append("  " + ", ".join(points[start:start + 4]) + ",")
@@ -72,4 +84,4 @@ if args.check:
     print(f"{args.config}: feed points match {args.def_file}")
     sys.exit(0)
 open(args.config, "w").write(updated)
-print(f"{args.config}: {sum(len(v) for v in straps.values())} straps, {2 * sum(len(v) for v in straps.values())} feed points")
+print(f"{args.config}: {sum(len(v) for v in straps.values())} feed points")

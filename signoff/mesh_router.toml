@@ -106,7 +106,9 @@ workload = "test=workload"
 mode = "func"
 
 # The top joins each met5 strap at its west and east ends (integration notes, Power), so the grid is
-# fed there and not over the whole strap. The points stand 0.8 um in from each end of each strap.
+# fed there and not over the whole strap. The points stand 0.8 um in from each strap end that lies
+# on the core's edge; a strap that ends inside the core, such as one along a turned macro's supply
+# bar, is fed only through the grid.
 # FEED POINTS (written by flow/power_sources.py from the routed DEF)
 sources.VPWR = [
   ["met5", 10.92, 31.28], ["met5", 1839.66, 31.28], ["met5", 10.92, 72.08], ["met5", 1839.66, 72.08],
@@ -134,28 +136,28 @@ sources.VPWR = [
   ["met5", 10.92, 1826.48], ["met5", 1839.66, 1826.48]
 ]
 sources.VGND = [
-  ["met5", 10.92, 18.70], ["met5", 1831.72, 18.70], ["met5", 10.92, 51.68], ["met5", 1839.66, 51.68],
-  ["met5", 10.92, 92.48], ["met5", 1839.66, 92.48], ["met5", 10.92, 133.28], ["met5", 1839.66, 133.28],
-  ["met5", 10.92, 174.08], ["met5", 1839.66, 174.08], ["met5", 10.92, 214.88], ["met5", 1839.66, 214.88],
-  ["met5", 10.92, 255.68], ["met5", 1839.66, 255.68], ["met5", 10.92, 296.48], ["met5", 1839.66, 296.48],
-  ["met5", 10.92, 337.28], ["met5", 1839.66, 337.28], ["met5", 10.92, 378.08], ["met5", 1839.66, 378.08],
-  ["met5", 10.92, 418.88], ["met5", 1839.66, 418.88], ["met5", 10.92, 459.68], ["met5", 1839.66, 459.68],
-  ["met5", 10.92, 500.48], ["met5", 1839.66, 500.48], ["met5", 10.92, 541.28], ["met5", 1839.66, 541.28],
-  ["met5", 10.92, 582.08], ["met5", 1839.66, 582.08], ["met5", 10.92, 622.88], ["met5", 1839.66, 622.88],
-  ["met5", 10.92, 663.68], ["met5", 1839.66, 663.68], ["met5", 10.92, 704.48], ["met5", 1839.66, 704.48],
-  ["met5", 10.92, 745.28], ["met5", 1839.66, 745.28], ["met5", 10.92, 786.08], ["met5", 1839.66, 786.08],
-  ["met5", 10.92, 826.88], ["met5", 1839.66, 826.88], ["met5", 10.92, 867.68], ["met5", 1839.66, 867.68],
-  ["met5", 10.92, 908.48], ["met5", 1839.66, 908.48], ["met5", 10.92, 949.28], ["met5", 1839.66, 949.28],
-  ["met5", 10.92, 990.08], ["met5", 1839.66, 990.08], ["met5", 10.92, 1030.88], ["met5", 1839.66, 1030.88],
-  ["met5", 10.92, 1071.68], ["met5", 1839.66, 1071.68], ["met5", 10.92, 1112.48], ["met5", 1839.66, 1112.48],
-  ["met5", 10.92, 1153.28], ["met5", 1839.66, 1153.28], ["met5", 10.92, 1194.08], ["met5", 1839.66, 1194.08],
-  ["met5", 10.92, 1234.88], ["met5", 1839.66, 1234.88], ["met5", 10.92, 1275.68], ["met5", 1839.66, 1275.68],
-  ["met5", 10.92, 1316.48], ["met5", 1839.66, 1316.48], ["met5", 10.92, 1357.28], ["met5", 1839.66, 1357.28],
-  ["met5", 10.92, 1398.08], ["met5", 1839.66, 1398.08], ["met5", 10.92, 1438.88], ["met5", 1839.66, 1438.88],
-  ["met5", 10.92, 1479.68], ["met5", 1839.66, 1479.68], ["met5", 10.92, 1520.48], ["met5", 1839.66, 1520.48],
-  ["met5", 10.92, 1561.28], ["met5", 1839.66, 1561.28], ["met5", 10.92, 1602.08], ["met5", 1839.66, 1602.08],
-  ["met5", 10.92, 1642.88], ["met5", 1839.66, 1642.88], ["met5", 10.92, 1683.68], ["met5", 1839.66, 1683.68],
-  ["met5", 10.92, 1724.48], ["met5", 1839.66, 1724.48], ["met5", 10.92, 1765.28], ["met5", 1839.66, 1765.28],
-  ["met5", 10.92, 1806.08], ["met5", 1839.66, 1806.08]
+  ["met5", 10.92, 18.70], ["met5", 10.92, 51.68], ["met5", 1839.66, 51.68], ["met5", 10.92, 92.48],
+  ["met5", 1839.66, 92.48], ["met5", 10.92, 133.28], ["met5", 1839.66, 133.28], ["met5", 10.92, 174.08],
+  ["met5", 1839.66, 174.08], ["met5", 10.92, 214.88], ["met5", 1839.66, 214.88], ["met5", 10.92, 255.68],
+  ["met5", 1839.66, 255.68], ["met5", 10.92, 296.48], ["met5", 1839.66, 296.48], ["met5", 10.92, 337.28],
+  ["met5", 1839.66, 337.28], ["met5", 10.92, 378.08], ["met5", 1839.66, 378.08], ["met5", 10.92, 418.88],
+  ["met5", 1839.66, 418.88], ["met5", 10.92, 459.68], ["met5", 1839.66, 459.68], ["met5", 10.92, 500.48],
+  ["met5", 1839.66, 500.48], ["met5", 10.92, 541.28], ["met5", 1839.66, 541.28], ["met5", 10.92, 582.08],
+  ["met5", 1839.66, 582.08], ["met5", 10.92, 622.88], ["met5", 1839.66, 622.88], ["met5", 10.92, 663.68],
+  ["met5", 1839.66, 663.68], ["met5", 10.92, 704.48], ["met5", 1839.66, 704.48], ["met5", 10.92, 745.28],
+  ["met5", 1839.66, 745.28], ["met5", 10.92, 786.08], ["met5", 1839.66, 786.08], ["met5", 10.92, 826.88],
+  ["met5", 1839.66, 826.88], ["met5", 10.92, 867.68], ["met5", 1839.66, 867.68], ["met5", 10.92, 908.48],
+  ["met5", 1839.66, 908.48], ["met5", 10.92, 949.28], ["met5", 1839.66, 949.28], ["met5", 10.92, 990.08],
+  ["met5", 1839.66, 990.08], ["met5", 10.92, 1030.88], ["met5", 1839.66, 1030.88], ["met5", 10.92, 1071.68],
+  ["met5", 1839.66, 1071.68], ["met5", 10.92, 1112.48], ["met5", 1839.66, 1112.48], ["met5", 10.92, 1153.28],
+  ["met5", 1839.66, 1153.28], ["met5", 10.92, 1194.08], ["met5", 1839.66, 1194.08], ["met5", 10.92, 1234.88],
+  ["met5", 1839.66, 1234.88], ["met5", 10.92, 1275.68], ["met5", 1839.66, 1275.68], ["met5", 10.92, 1316.48],
+  ["met5", 1839.66, 1316.48], ["met5", 10.92, 1357.28], ["met5", 1839.66, 1357.28], ["met5", 10.92, 1398.08],
+  ["met5", 1839.66, 1398.08], ["met5", 10.92, 1438.88], ["met5", 1839.66, 1438.88], ["met5", 10.92, 1479.68],
+  ["met5", 1839.66, 1479.68], ["met5", 10.92, 1520.48], ["met5", 1839.66, 1520.48], ["met5", 10.92, 1561.28],
+  ["met5", 1839.66, 1561.28], ["met5", 10.92, 1602.08], ["met5", 1839.66, 1602.08], ["met5", 10.92, 1642.88],
+  ["met5", 1839.66, 1642.88], ["met5", 10.92, 1683.68], ["met5", 1839.66, 1683.68], ["met5", 10.92, 1724.48],
+  ["met5", 1839.66, 1724.48], ["met5", 10.92, 1765.28], ["met5", 1839.66, 1765.28], ["met5", 10.92, 1806.08],
+  ["met5", 1839.66, 1806.08]
 ]
 # END OF FEED POINTS
