@@ -583,6 +583,13 @@ Modular Redundancy for Wide-Link, Low-Latency NoC Routers*, slides
   transient at a clock gate's own voter can still reload that one word, and
   one at a macro's voter can lose half of one SRAM word, which the code then
   flags as uncorrectable.
+* The controls of the single-copy data path (the crossbar select, the output
+  flit register's load, the SRAM addresses and enables and the traversal
+  select) are taken from voter 0 of their triplets, which also feeds replica
+  0. A flop upset is masked there, but a one-cycle transient on such a
+  voter's output can lose or interleave a flit (seen with a forced voter
+  output in the ``workload`` run). A local voter for each such control is not
+  built.
 * No cell with two or more inputs lies ahead of two replicas of one
   triplet. Single-input cells on a single-copy net are allowed, since a
   transient there looks like an upset of that net's source.
@@ -1621,6 +1628,20 @@ valid and credit, as a neighbour does. Outside sign-off, ``make
 check-faults`` runs the ``latency`` run with one replica's header decoder
 at the west input forced for one cycle, once turning a tail into a body and
 once changing a head's destination, and the voters must mask both.
+
+``make check-upsets`` flips one replica of one triplicated flop at a time
+during the ``workload``, ``core_reset`` and ``cfg_reset`` runs, with an
+unflipped copy of the router beside the one under the testbench, fed from
+the same pins. Each run upsets every class of triplet in both clock domains,
+gated triplets while their gate is closed, a seeded sample of the rest, and a
+flop in the first cycle after each synchronizer's release. The flipped
+replica must agree with the other two after the next edge of its clock,
+which for a gated replica is the forced opening, the triplet must equal the
+unflipped copy's, and no output may differ. ``make check-upsets-campaign``, a
+step of ``make signoff``, flips every replica of every bit once and then
+samples eight more runs on three seeds (run up1-upset). Transients on a
+voter's output are not tested (see Triple modular redundancy for voter 0 of
+the single-copy controls).
 
 Sign-off adds equivalence, clock-domain crossings, timing in both modes at
 the slow and fast corners, electrical rules, placement, routing, the power

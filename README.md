@@ -77,7 +77,9 @@ RTL and on the synthesized and routed netlists); the floorplan, power grid, the 
 tree, routing, the ECO stage and the hand-off views, whose timing models carry the space-grade
 derates and the resets' own bounds; the project's own checks (scan shift through all 16 chains,
 four-state outputs after reset, triplets, floorplan, the hand-off report, the IR feed points, the
-pin table, the views read back and the mutant stand-in), each seen to fail on a bad input. The
+pin table, the views read back and the mutant stand-in), each seen to fail on a bad input; the upset
+test, in which each of the 3,774 replica flops, flipped during traffic, agrees with the other two
+again at its next edge with no output changed (`make check-upsets`, runs/up1-upset.rst). The
 runs that decided each step are in [runs/](runs/), with their table in runs/runs.csv.
 
 Open, each in [signoff/pending](signoff/pending) with its best figure and attempts:
@@ -98,6 +100,9 @@ Open, each in [signoff/pending](signoff/pending) with its best figure and attemp
 Known weaknesses, not fixed:
 
 - A transient at a data clock gate's own test voter can reload that one word.
+- The controls of the single-copy data path (crossbar select, flit register load, SRAM addresses
+  and traversal select) come from voter 0 of their triplets, so a one-cycle transient on that
+  voter's output can lose or interleave a flit; a flop upset there is masked (runs/up1-upset.rst).
 - The configuration domain takes its reset on `clk_cfg_i` edges, so the clocks must run during
   reset, and the AXI outputs are undefined for two edges after power-on.
 - The route stage's own repair times on the layout tool's current extraction, which reads about
