@@ -37,6 +37,7 @@ NAMED = [
     (re.compile(r"_driver\d*$"), "placement and setup repair", "SRAM pin drivers"),
     (re.compile(r"^load_slew\d+$"), "placement and setup repair", "slew repair buffers"),
     (re.compile(r"^max_cap\d+$"), "placement and setup repair", "capacitance repair buffers"),
+    (re.compile(r"^max_length\d+$"), "placement and setup repair", "wire length repair buffers"),
     (re.compile(r"^rebuffer\d+$"), "placement and setup repair", "setup repair buffers"),
     (re.compile(r"^remap\d+$"), "placement and setup repair", "logic remapped by setup repair"),
     (re.compile(r"^(split|gate_copy|clone|wire)\d+$"), "placement and setup repair", "split, cloned and wire buffers"),

@@ -167,9 +167,85 @@ proc report_timing_summary {title} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 3
 }
 
+# Cell masters by instance name, to find the cells that an edit added or resized.
+proc inst_masters {} {
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalizes only the cells that an edit added or resized. Every other placed cell is locked for the
+# call, so that no neighbour moves and no net is routed again merely because it was pushed aside
+# (the slew rounds of run fr9 routed 834 to 1,406 nets again for about 100 changed drivers).
+proc place_changed_cells {before} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Placement of changed cells: [llength $locked] cells held in place"
+}
+
+# The trunk rule is given back to every trunk net before detailed routing, since the global router
+# drops it on nets in crowded gcells (GRT-0273 on 24 trunk nets in the first global route of run fr9,
+# and on hundreds in the repairs after it).
+proc restore_trunk_rule {} {
+  lassign [trunk_rule] ::trunk_nets ::leaf_count
+  source_hook trunks
+}
+
+# Trunk nets without wires, which detailed routing takes first.
+proc unrouted_trunk_nets {} {
+  set nets {}
+  foreach name $::trunk_nets {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
 # Detailed routing, called again while violations are left, since a call that ends with some
 # continues from them in the next (seen after the repair rounds at the frozen outline, run fr1).
+# Trunk nets without wires are routed first, in a call of their own without timing, so that they
+# keep their rule and their guides' layers and stand clear of their neighbours; routed first with
+# timing, the router chose their layers and spacing by slack and left 8 trunk nets off the rule (run
+# fr12). The signal wires of that call are taken off again, and the signal nets are then routed with
+# timing round the trunks, so that later steps only check the trunks. (In run fr9 the trunk repair
+# after the signal nets ripped up whole trunks in a full layout and left 12 shorts.)
 proc route_details {report} {
+  restore_trunk_rule
+  set first [unrouted_trunk_nets]
+  puts "Detailed route: [llength $first] trunk nets routed first"
+  if {[llength $first] > 0} {
+    set waiting {}
+    foreach net [[block] getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+        lappend waiting $net
+      }
+    }
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+      -first_nets $first -no_timing -droute_end_iter 1 -skip_antennas
+    set removed 0
+    foreach net $waiting {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "Detailed route: trunks routed, [llength [unrouted_trunk_nets]] left without wires, $removed signal nets to route"
+  }
   for {set call 1} {$call <= $::detail_route_calls} {incr call} {
     detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
     set violations 0

@@ -5,9 +5,7 @@
 set driver_count 0
 set driver_names {}
 set halo_dbu [dbu [expr {$macro_halo + 1.0}]]
-set driver_master [[ord::get_db] findMaster $sram_driver_cell]
-set driver_width [$driver_master getWidth]
-set driver_height [$driver_master getHeight]
+set driver_height [[[ord::get_db] findMaster $sram_driver_cell] getHeight]
 set driver_slots [dict create]
 
 foreach macro [sram_instances] {
@@ -32,6 +30,14 @@ foreach macro [sram_instances] {
       continue
     }
 
+    # A turned macro's address and mask pins are reached from a met3 track beside the macro, and
+    # their routed nets ran 50 to 220 um, over the view's limit from a 4x buffer (run fr10).
+    set cell $sram_driver_cell
+    if {[lsearch -exact $turned_orients [$macro getOrient]] >= 0 && [regexp {^(addr|wmask)} $pin]} {
+      set cell $sram_turned_driver_cell
+    }
+    set driver_width [[[ord::get_db] findMaster $cell] getWidth]
+
     # The driver's lower left corner, so that the cell stands in front of the pin outside the halo.
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -46,22 +52,22 @@ foreach macro [sram_instances] {
 
     # A turned macro's sides have pins 0.68 um apart, closer than a row, so the drivers of pins that
     # share a row stand one behind the other (review case F2).
-    set step 0
+    set behind 0
     if {$side in {left right}} {
       set slot "[$macro getName] $side [expr {$y / $driver_height}]"
-      set step [expr {[dict exists $driver_slots $slot] ? [dict get $driver_slots $slot] : 0}]
-      dict set driver_slots $slot [expr {$step + 1}]
+      set behind [expr {[dict exists $driver_slots $slot] ? [dict get $driver_slots $slot] : 0}]
+      dict set driver_slots $slot [expr {$behind + $driver_width}]
     }
     switch -- $side {
-      left   { set x [expr {[$outline xMin] - $halo_dbu - ($step + 1) * $driver_width}] }
-      right  { set x [expr {[$outline xMax] + $halo_dbu + $step * $driver_width}] }
+      left   { set x [expr {[$outline xMin] - $halo_dbu - $behind - $driver_width}] }
+      right  { set x [expr {[$outline xMax] + $halo_dbu + $behind}] }
       bottom { set y [expr {[$outline yMin] - $halo_dbu - $driver_height}] }
       top    { set y [expr {[$outline yMax] + $halo_dbu}] }
     }
 
     set name "[$macro getName]/$pin"
     set safe_name [regsub -all {[^A-Za-z0-9_]} [string map {.u_macro {}} [$macro getName]]_$pin _]
-    set driver [insert_buffer -buffer_cell $sram_driver_cell -load_pins [get_pins $name] \
+    set driver [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
       -location [list [microns $x] [microns $y]] -buffer_name ${safe_name}_driver -net_name ${safe_name}_net]
     lappend driver_names [get_full_name $driver]
     incr driver_count

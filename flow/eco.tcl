@@ -104,8 +104,8 @@ if {[llength $faults] == 0} {
 
   # EDITS
   # Repair sees both corners under the slow corner's derates, as the route stage does, which leaves
-  # hold at the fast corner a little pessimistic. Fill, if any, comes out so that new cells find room,
-  # and only the nets whose pins change or move are routed again.
+  # hold at the fast corner a little pessimistic. Fill, if any, comes out so that new cells find room.
+  # Only the new and resized cells are placed, and only their nets are routed again.
   set ::env(SIGNOFF_ROLE) slow
   source $derate_script
   foreach inst [[block] getInsts] {
@@ -116,11 +116,12 @@ if {[llength $faults] == 0} {
   set_routing_layers -signal $signal_layers -clock $trunk_layers
   set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
   set pins_before [net_pins]
+  set masters_before [inst_masters]
   global_route -start_incremental
   repair_design_free_test
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 0.0
-  detailed_placement
+  place_changed_cells $masters_before
   check_placement
 
   set touched [unroute_touched $pins_before]

@@ -107,10 +107,18 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(call sums,$(FLOW_COMMON) flow/cts
 		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
 	$(call run_stage,flow/cts.tcl,3_cts)
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/3_cts.odb \
-		$(call sums,$(FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl $(PNR_HOOK_ROUTE) $(PNR_HOOK_TRUNKS) $(PNR_HOOK_ROUTED)) \
+# Routing ends in two stages: the first routes and repairs on the extracted wires, the second mends
+# the limits that are left as an ECO and checks the trunks.
+$(PNR_DIR)/5_1_route.odb: $(PNR_DIR)/3_cts.odb \
+		$(call sums,$(FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl $(PNR_HOOK_ROUTE) $(PNR_HOOK_TRUNKS) $(PNR_HOOK_ROUTED) \
+		  $(PNR_HOOK_EXTRACTION)) \
 		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
-	$(call run_stage,flow/route.tcl,5_route)
+	$(call run_stage,flow/route.tcl,5_1_route)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_route.odb \
+		$(call sums,$(FLOW_COMMON) flow/limits.tcl flow/clock_tree.tcl $(PNR_HOOK_TRUNKS) $(PNR_HOOK_EXTRACTION)) \
+		$(PNR_CONSTRAINTS) $(PNR_VIEWS)
+	$(call run_stage,flow/limits.tcl,5_2_limits)
 
 # ECO AND FINISH
 # Both stages time the routed design on the kit's extraction rules for each corner, the ones that

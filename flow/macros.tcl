@@ -56,10 +56,13 @@ set sram_arrangements {
     u_input_east.u_sram_low    east_inset    between MY
     u_input_east.u_sram_high   east    under   R180
   }
+  # In the west column every turned macro writes from the west pins' side and reads into the middle
+  # (R270). With west low's read port facing the edge, the west input's read mux stood in the west
+  # band among the pins' wires, the most crowded place of the global route (runs fr8 to fr10).
   turned_streets {
     u_input_north.u_sram_high  west    top     R270
     u_input_north.u_sram_low   centre  top     R270
-    u_input_west.u_sram_low    west_inset    middle  R90
+    u_input_west.u_sram_low    west_inset    middle  R270
     u_input_west.u_sram_high   west    bottom  R270
     u_input_south.u_sram_low   centre_bottom bottom  R90
     u_input_south.u_sram_high  east    bottom  R270
@@ -316,14 +319,14 @@ foreach a $outlines {
   }
 
   # Side bands beside the macro
-  if {$channel_density >= 100} {
+  if {$side_band_density >= 100} {
     continue
   }
   if {$ax0 - $core_left < $widest_channel && $ax0 > $core_left} {
-    create_blockage -region [list $core_left $ay0 $ax0 $ay1] -max_density $channel_density
+    create_blockage -region [list $core_left $ay0 $ax0 $ay1] -max_density $side_band_density
   }
   if {$core_right - $ax1 < $widest_channel && $ax1 < $core_right} {
-    create_blockage -region [list $ax1 $ay0 $core_right $ay1] -max_density $channel_density
+    create_blockage -region [list $ax1 $ay0 $core_right $ay1] -max_density $side_band_density
   }
 }
 
@@ -331,14 +334,14 @@ foreach a $outlines {
 # Pins that face a macro reach the nearest channel along the band between the macro and the edge,
 # and the cells that the placer puts there take its tracks. The north and south bands in front of
 # a macro take cells only up to a partial density during global placement.
-if {$pin_band_density < 100} {
-  foreach a $outlines {
-    lassign $a ax0 ay0 ax1 ay1
-    if {$ay0 > $core_bottom && $ay0 - $core_bottom < $widest_channel} {
-      create_blockage -region [list $ax0 $core_bottom $ax1 $ay0] -max_density $pin_band_density
-    }
-    if {$ay1 < $core_top && $core_top - $ay1 < $widest_channel} {
-      create_blockage -region [list $ax0 $ay1 $ax1 $core_top] -max_density $pin_band_density
-    }
+set north_band_density $pin_band_density
+set south_band_density [expr {min($pin_band_density, $south_pin_band_density)}]
+foreach a $outlines {
+  lassign $a ax0 ay0 ax1 ay1
+  if {$south_band_density < 100 && $ay0 > $core_bottom && $ay0 - $core_bottom < $widest_channel} {
+    create_blockage -region [list $ax0 $core_bottom $ax1 $ay0] -max_density $south_band_density
+  }
+  if {$north_band_density < 100 && $ay1 < $core_top && $core_top - $ay1 < $widest_channel} {
+    create_blockage -region [list $ax0 $ay1 $ax1 $core_top] -max_density $north_band_density
   }
 }

@@ -44,8 +44,38 @@ source_hook trunks
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_timing_summary "Timing on global routes at the slow corner"
-repair_design_free_test -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_free_test -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
+
+# SRAM PIN DRIVERS
+# The drivers and their nets are kept from repair, so a driver whose macro pin misses the view's
+# limit less the margin takes the next buffer size here, before detailed routing. In run fr9, 23 of
+# them were still over the limit after routing, where no step could reach them.
+set sram_driver_steps 0
+foreach inst [[block] getInsts] {
+  if {![$inst isDoNotTouch] || ![string match *_driver [$inst getName]]} {
+    continue
+  }
+  set position [lsearch -exact $limit_buffer_steps [[$inst getMaster] getName]]
+  if {$position < 0 || $position == [llength $limit_buffer_steps] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  # Two steps at most, from the 4x buffer to the 8x.
+  if {$worst > $sram_pin_slew_limit * (1.0 - $slew_margin / 100.0)} {
+    set step [expr {min($position + 2, [llength $limit_buffer_steps] - 1)}]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [lindex $limit_buffer_steps $step]]
+    $inst setDoNotTouch 1
+    incr sram_driver_steps
+  }
+}
+puts "SRAM pin drivers sized up on global routes: $sram_driver_steps"
 
 # The replica flops' nets are kept from repair since the clock tree stage, but a scan hop from a
 # replica flop to a gated data flop can miss hold at the slow corner. Hold repair only adds delay
@@ -175,190 +205,16 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 }
 
 # REPAIR ON EXTRACTED WIRES
-set routed_setup_margin 0.15          ;# sign-off read 88 ps less than the router's extraction (pr3, round 1)
-set routed_slew_margin 25             ;# percent, sign-off read slews up to 16% above the router (so-pr4a)
-set limit_rounds 3
-set limit_slew_margin 5               ;# percent, on the kit's slow-corner extraction rules
-# The kit's extraction rules for the slow corner, which sign-off reads the slow corner with. The
-# platform's nominal rules read slews up to 22% lower on long nets (so-pr4f).
-set rcx_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set data_slew_limit 1.0               ;# ns, the space-grade view's limit on data nets
-set limit_buffer_steps {
-  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
-  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
-}
+# The repair times on the extraction engine that the ECO and finish stages use, which read setup
+# within 25 ps of sign-off (run eco1); the engine that the clock balance uses read 0.12 ns below it.
+source_hook extraction
 
 # The scan enable voters' nets are constant under the functional case analysis, yet sign-off holds
 # them to the slew limit, and routing lengthens them. The test inputs are freed for this repair too.
 set test_ports [get_ports {scan_en_i test_mode_i}]
 unset_case_analysis $test_ports
 source_hook routed
-
-# LIMITS ON EXTRACTED WIRES
-# The repair above undoes a round that loses slack, and its design repair judges nets by estimates,
-# so a few long nets stayed over the slew limit on the extraction (up to 1.30 ns by sign-off,
-# so-pr4c, on a port buffer's net that routing took round a macro). Each such net's driver takes the
-# next buffer size, or a buffer of the largest size where the driver is no buffer, and only the nets
-# that change are routed again.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-# The limit is judged on the slow corner's extraction rules with a small margin here, and restored
-# after.
-set_max_transition [expr {$data_slew_limit * (1.0 - $limit_slew_margin / 100.0)}] [current_design]
-for {set round 1} {$round <= $limit_rounds} {incr round} {
-  extract_parasitics -ext_model_file $rcx_rules_slow
-  write_spef $results_dir/limits.spef
-  read_spef $results_dir/limits.spef
-  set violators [slew_violators]
-  puts "Slew limit on extracted wires, round $round: [llength $violators] pins over"
-  if {[llength $violators] == 0} {
-    break
-  }
-  set pins_before [net_pins]
-  source_hook trunks
-  global_route -start_incremental
-  set drivers {}
-  set unreached {}
-  foreach pin $violators {
-    set object [get_pins -quiet $pin]
-    if {[llength $object] == 0} {
-      set object [get_ports $pin]
-    }
-    set net [[block] findNet [get_full_name [get_nets -of_objects $object]]]
-    set driver [$net getFirstOutput]
-    # Clock nets are the tree's own business, held to its sink slew aim.
-    if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} {
-      lappend drivers [[$driver getInst] getName]
-    }
-  }
-  foreach name [lsort -unique $drivers] {
-    set inst [[block] findInst $name]
-    set master [[$inst getMaster] getName]
-    set position [lsearch -exact $limit_buffer_steps $master]
-    set output [output_iterm $inst]
-    if {[$inst isDoNotTouch]} {
-      # A macro pin's driver keeps its size and place (run fr7 stopped on one).
-      lappend unreached $name
-    } elseif {$position == [llength $limit_buffer_steps] - 1} {
-      # The largest buffer already drives the net; no step of this repair reaches it.
-      lappend unreached $name
-    } elseif {$position >= 0} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $limit_buffer_steps [expr {$position + 1}]]]
-    } elseif {[[$output getNet] isDoNotTouch]} {
-      # A replica flop's net stays as it is, so the flop itself takes the next drive strength.
-      if {[regexp {^(.*_)(\d+)$} $master -> family strength]} {
-        foreach next {2 4} {
-          set stronger [[ord::get_db] findMaster $family$next]
-          if {$next > $strength && $stronger ne "NULL"} {
-            $inst swapMaster $stronger
-            break
-          }
-        }
-      }
-    } elseif {$position < 0} {
-      insert_buffer -buffer_cell [lindex $limit_buffer_steps end] -net [get_nets [[$output getNet] getName]] \
-        -location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]] \
-        -buffer_name limit_buffer -net_name limit_net
-    }
-  }
-  if {[llength $unreached] > 0} {
-    puts "WARNING: slew limit on extracted wires, round $round: drivers at the largest buffer: $unreached"
-  }
-  detailed_placement
-  puts "Slew limit on extracted wires, round $round: [unroute_touched $pins_before] nets routed again"
-  global_route -end_incremental
-  route_details $results_dir/5_route_drc.rpt
-}
-set_max_transition $data_slew_limit [current_design]
-
-# TRUNK WIDTH
-# Where the router cannot keep a trunk net's double width and spacing it writes the wire at default
-# width (taper): 21.6 um of one trunk in the band under a macro (so-cv2), beyond the 10 um per pin
-# that the clock report allows for reaching pins. Such a net is routed again on its own, with the
-# router's arguments for trunk repair from the trunks hook, and the other nets give way.
-proc trunk_off_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return -1
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set total 0
-  set layer ""
-  set tapered 0
-  set last {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-      set layer [[$decoder getLayer] getName]
-      set tapered 1
-      set last {}
-    } elseif {$op == $odb::dbWireDecoder_RULE} {
-      set tapered 0
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] == 2 && ($tapered || [lsearch -exact [split $::trunk_layers -] $layer] < 0)} {
-        set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-      }
-      set last $point
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [$decoder getTechVia]
-      set layer [expr {[[$via getTopLayer] getName] eq $layer ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
-    }
-  }
-  return [microns $total]
-}
-
-proc trunks_off_rule {} {
-  set off {}
-  foreach name $::trunk_nets {
-    set net [[block] findNet $name]
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    set length [trunk_off_length $net]
-    if {$length < 0 || $length > $::trunk_access * $pins} {
-      lappend off $name
-      puts [format "Trunk %s: %.1f um off the trunk rule, %.0f allowed" $name $length [expr {$::trunk_access * $pins}]]
-    }
-  }
-  return $off
-}
-
-lassign [trunk_rule] trunk_nets leaf_count
-for {set round 1} {$round <= $trunk_rounds} {incr round} {
-  set off_rule [trunks_off_rule]
-  puts "Trunk width, round $round: [llength $off_rule] nets off the trunk rule"
-  if {[llength $off_rule] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $off_rule {
-    odb::dbWire_destroy [[[block] findNet $name] getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    {*}[trunk_route_args $off_rule] -verbose 1
-}
-set off_rule [trunks_off_rule]
-if {[llength $off_rule] > 0} {
-  puts "WARNING: trunk nets off the trunk rule after $trunk_rounds rounds: $off_rule"
-}
-
 set_case_analysis 0 $test_ports
-check_antennas -report_file $results_dir/5_route_antenna.rpt
 
 global_connect
-write_stage 5_route
+write_db $results_dir/5_1_route.odb

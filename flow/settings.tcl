@@ -81,6 +81,8 @@ set macro_halo 4.0
 set mouth_depth 40.0
 set channel_density 100              ;# percent, 100 sets no cap
 set pin_band_density 100             ;# percent, in the north and south bands in front of a macro
+set south_pin_band_density 100       ;# percent, in the south bands alone
+set side_band_density 100            ;# percent, in the west and east bands beside a macro
 set widest_channel 300.0
 set tap_distance 14.0
 set unit_regions {}                  ;# region, its units and its anchor (flow/regions.tcl)
@@ -158,8 +160,12 @@ if {$floorplan eq "frozen"} {
 }
 set place_keep_resize_overflow 0.0    ;# keep none of the placer's trial buffers
 set sram_driver_cell sky130_fd_sc_hd__buf_4
+set sram_turned_driver_cell sky130_fd_sc_hd__buf_8   ;# address and mask pins of a turned macro
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 set sram_driver_reach 20.0
+if {$floorplan eq "frozen"} {
+  set sram_driver_reach 25.0         ;# four 8x drivers stand one behind the other beside a turned macro's row
+}
 set sram_driver_nets_kept 0          ;# 1 keeps repair off the drivers' nets to the macro pins
 if {$floorplan eq "frozen"} {
   set sram_driver_nets_kept 1        ;# a slew buffer 21.8 um from its pin in run fr6
@@ -214,7 +220,20 @@ set clock_balance_step 0.10          ;# ns left between the mean arrivals of the
 # REPAIR
 set slew_margin 15                   ;# percent, for extracted wires after global routing
 set cap_margin 10                    ;# percent
+# At the frozen outline, routed slews reached 1.22 to 1.26 times those on the global routes for the
+# 1% worst nets above 0.5 ns (run fr5, both extractions at the slow corner), so a margin of 20% holds
+# them under the limit after routing.
+if {$floorplan eq "frozen"} {
+  set slew_margin 20
+}
 set setup_margin 0.0
+set max_wire_length 0                ;# um on global routes, 0 for no bound
+# At the frozen outline 42 of the 68 nets over the slew limit after routing were 466 to 2,816 um
+# long, driven by buffers of up to 12x that the repair on global routes had judged within the
+# limit (run fr10). Longer nets are split on the global routes.
+if {$floorplan eq "frozen"} {
+  set max_wire_length 800
+}
 set hold_margin 0.08
 
 # ROUTING
@@ -224,6 +243,29 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.20 met5 0.10}
 if {$floorplan eq "frozen"} {
   set layer_adjustments {met1 0.30 met2 0.25 met3 0.15 met4 0.15 met5 0.10}
 }
+set sram_pin_slew_limit 0.15         ;# ns, the run-time macro view's limit on address and mask pins
+
+# REPAIR ON EXTRACTED WIRES
+set routed_setup_margin 0.05          ;# the engine of the ECO stage read setup within 25 ps of sign-off (eco1)
+set routed_slew_margin 25             ;# percent, sign-off read slews up to 16% above the router (so-pr4a)
+# The kit's extraction rules for the slow corner, which sign-off reads the slow corner with. The
+# platform's nominal rules read slews up to 22% lower on long nets (so-pr4f).
+set rcx_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+set area_recovery 0                   ;# percent of the paths with slack that give it for area, 0 for none
+
+# LIMITS ON EXTRACTED WIRES
+set limit_rounds 3
+set limit_slew_margin 5               ;# percent, on the kit's slow-corner extraction rules
+set data_slew_limit 1.0               ;# ns, the space-grade view's limit on data nets
+set limit_buffer_steps {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+set limit_buffer_cell sky130_fd_sc_hd__buf_8
+set channel_net_length 300.0          ;# um, a data net longer than this counts as a channel net in reports
+
+# TRUNKS
 set trunk_access 10.0                 ;# um of a trunk net off the trunk rule allowed per pin, as the clock report
 set trunk_rounds 2
 set detail_route_calls 4             ;# while violations are left

@@ -1,0 +1,307 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views_corners
+read_db $results_dir/5_1_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $flow_dir/clock_tree.tcl
+source_hook extraction
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+proc trunk_route_args {nets} {
+  return {}
+}
+restore_trunk_rule
+
+# The scan enable voters' nets are constant under the functional case analysis, yet sign-off holds
+# them to the slew limit, so the test inputs are free here too.
+set test_ports [get_ports {scan_en_i test_mode_i}]
+unset_case_analysis $test_ports
+
+# PINS AT A LIMIT BY CLASS
+# Each pin over its slew limit is counted by what drives it, so that each class can be closed before
+# detailed routing where that is cheap.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc violator_net {pin} {
+  set object [get_pins -quiet $pin]
+  if {[llength $object] == 0} {
+    set object [get_ports $pin]
+  }
+  return [[block] findNet [get_full_name [get_nets -of_objects $object]]]
+}
+
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  return [microns [$wire getLength]]
+}
+
+proc limit_class {net} {
+  set driver [$net getFirstOutput]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    return "clock trunk"
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    return "clock leaf"
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return "port"
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return "macro pin"
+    }
+  }
+  if {$driver ne "NULL" && [replica_of [$driver getInst]] >= 0} {
+    return "replica flop"
+  }
+  if {[wire_length $net] > $::channel_net_length} {
+    return "data net in a channel"
+  }
+  return "short data net"
+}
+
+proc report_limit_classes {title pins} {
+  set counts [dict create]
+  foreach pin $pins {
+    dict incr counts [limit_class [violator_net $pin]]
+  }
+  puts "$title: [llength $pins] pins over"
+  dict for {class count} $counts {
+    puts [format "  %-24s %5d" $class $count]
+  }
+}
+
+proc extract_slow {} {
+  extract_parasitics -ext_model_file $::rcx_rules_slow
+  write_spef $::results_dir/limits.spef
+  read_spef $::results_dir/limits.spef
+}
+
+# AREA RECOVERY
+# Repair sizes cells up and buffers on the pessimistic estimates before routing. Once routed, cells
+# with setup slack above the routed margin are taken back down or their buffers removed, and only the
+# nets of the changed cells are routed again. Hold is left to the ECO stage, which times both corners.
+if {$area_recovery > 0} {
+  extract_slow
+  report_worst_slack -max -digits 3
+  report_utilization
+  set pins_before [net_pins]
+  set masters_before [inst_masters]
+  global_route -start_incremental
+  repair_timing -recover_power $area_recovery -setup_margin $routed_setup_margin
+  place_changed_cells $masters_before
+  puts "Area recovery: [unroute_touched $pins_before] nets routed again"
+  global_route -end_incremental
+  route_details $results_dir/5_route_drc.rpt
+  extract_slow
+  report_worst_slack -max -digits 3
+  report_utilization
+}
+
+# LIMITS ON EXTRACTED WIRES
+# The routed repair undoes a round that loses slack, and its design repair judges nets by estimates,
+# so a few long nets stay over the slew limit on the extraction (up to 1.30 ns by sign-off, so-pr4c).
+# Each such net's driver takes the next buffer size, or a buffer of the largest size where the driver
+# is no buffer. This is an ECO: only the changed cells are placed, and only their nets are routed
+# again. The limit is judged on the slow corner's extraction rules with a small margin here, and
+# restored after.
+set_max_transition [expr {$data_slew_limit * (1.0 - $limit_slew_margin / 100.0)}] [current_design]
+set master_db [ord::get_db]
+for {set round 1} {$round <= $limit_rounds} {incr round} {
+  extract_slow
+  set violators [slew_violators]
+  report_limit_classes "Slew limit on extracted wires, round $round" $violators
+  if {[llength $violators] == 0} {
+    break
+  }
+  set pins_before [net_pins]
+  set masters_before [inst_masters]
+  global_route -start_incremental
+  set drivers {}
+  set unreached {}
+  foreach pin $violators {
+    set net [violator_net $pin]
+    set driver [$net getFirstOutput]
+    # Clock nets are the tree's own business, held to its sink slew aim.
+    if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      lappend drivers [[$driver getInst] getName]
+    }
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [[block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set position [lsearch -exact $limit_buffer_steps $master]
+    set output [output_iterm $inst]
+    if {$position == [llength $limit_buffer_steps] - 1} {
+      # The largest buffer already drives the net; no step of this repair reaches it.
+      lappend unreached $name
+    } elseif {$position >= 0} {
+      # A macro pin's driver keeps its place, and takes the next size with its net kept.
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [$master_db findMaster [lindex $limit_buffer_steps [expr {$position + 1}]]]
+      $inst setDoNotTouch $kept
+    } elseif {[$inst isDoNotTouch]} {
+      lappend unreached $name
+    } elseif {[[$output getNet] isDoNotTouch]} {
+      # A replica flop's net stays as it is, so the flop itself takes the next drive strength.
+      if {[regexp {^(.*_)(\d+)$} $master -> family strength]} {
+        foreach next {2 4} {
+          set stronger [$master_db findMaster $family$next]
+          if {$next > $strength && $stronger ne "NULL"} {
+            $inst swapMaster $stronger
+            break
+          }
+        }
+      }
+    } else {
+      # The new buffer stands halfway between the driver and its loads' centre, so that it halves the
+      # driver's wire, in an 8x size, which finds room in a crowded row (a 16x at the driver moved up
+      # to 445 um in run fr10).
+      set net [$output getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      lassign [$output getAvgXY] found driver_x driver_y
+      set load_x $driver_x
+      set load_y $driver_y
+      if {[llength $loads] > 0} {
+        set load_x 0.0
+        set load_y 0.0
+      }
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set load_x [expr {$load_x + $x / double([llength $loads])}]
+        set load_y [expr {$load_y + $y / double([llength $loads])}]
+      }
+      set x [expr {($driver_x + $load_x) / 2}]
+      set y [expr {($driver_y + $load_y) / 2}]
+      # Over a macro the buffer would be legalized far off (260 um in run fr12), so it stays at
+      # the driver there.
+      foreach macro [sram_instances] {
+        set box [$macro getBBox]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          set x $driver_x
+          set y $driver_y
+        }
+      }
+      insert_buffer -buffer_cell $limit_buffer_cell -net [get_nets [$net getName]] \
+        -location [list [microns $x] [microns $y]] -buffer_name limit_buffer -net_name limit_net
+    }
+  }
+  if {[llength $unreached] > 0} {
+    puts "WARNING: slew limit on extracted wires, round $round: drivers that no step reaches: $unreached"
+  }
+  place_changed_cells $masters_before
+  puts "Slew limit on extracted wires, round $round: [unroute_touched $pins_before] nets routed again"
+  global_route -end_incremental
+  route_details $results_dir/5_route_drc.rpt
+}
+set_max_transition $data_slew_limit [current_design]
+extract_slow
+report_limit_classes "Slew limit on extracted wires after the rounds" [slew_violators]
+
+# TRUNK WIDTH
+# Trunk nets are routed first and under their rule, so this only checks them. A net that the router
+# still left at default width (taper) beyond the 10 um per pin that the clock report allows is routed
+# again on its own, with the router's arguments for trunk repair from the trunks hook.
+proc trunk_off_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return -1
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set layer ""
+  set tapered 0
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set tapered 1
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set tapered 0
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] == 2 && ($tapered || [lsearch -exact [split $::trunk_layers -] $layer] < 0)} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {[[$via getTopLayer] getName] eq $layer ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
+    }
+  }
+  return [microns $total]
+}
+
+proc trunks_off_rule {} {
+  set off {}
+  foreach name $::trunk_nets {
+    set net [[block] findNet $name]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set length [trunk_off_length $net]
+    if {$length < 0 || $length > $::trunk_access * $pins} {
+      lappend off $name
+      puts [format "Trunk %s: %.1f um off the trunk rule, %.0f allowed" $name $length [expr {$::trunk_access * $pins}]]
+    }
+  }
+  return $off
+}
+
+source_hook trunks
+restore_trunk_rule
+for {set round 1} {$round <= $trunk_rounds} {incr round} {
+  set off_rule [trunks_off_rule]
+  puts "Trunk width, round $round: [llength $off_rule] nets off the trunk rule"
+  if {[llength $off_rule] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $off_rule {
+    odb::dbWire_destroy [[[block] findNet $name] getWire]
+  }
+  global_route -end_incremental
+  restore_trunk_rule
+  detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+    {*}[trunk_route_args $off_rule] -verbose 1
+}
+set off_rule [trunks_off_rule]
+if {[llength $off_rule] > 0} {
+  puts "WARNING: trunk nets off the trunk rule after $trunk_rounds rounds: $off_rule"
+}
+
+# A trunk repair routes without timing and can end with violations against the nets that gave way
+# (3 shorts in run fr12), so the routing goes on while any are left.
+if {[route_details $results_dir/5_route_drc.rpt] > 0} {
+  puts "WARNING: detailed routing left violations, see $results_dir/5_route_drc.rpt"
+}
+
+set_case_analysis 0 $test_ports
+check_antennas -report_file $results_dir/5_route_antenna.rpt
+
+global_connect
+write_stage 5_route
