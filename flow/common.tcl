@@ -224,6 +224,12 @@ proc unrouted_trunk_nets {} {
 # fr12). The signal wires of that call are taken off again, and the signal nets are then routed with
 # timing round the trunks, so that later steps only check the trunks. (In run fr9 the trunk repair
 # after the signal nets ripped up whole trunks in a full layout and left 12 shorts.)
+# The trunks hook may give the detailed router arguments of its own for routing given trunk nets
+# first (trunk_first_args).
+proc trunk_first_args {nets} {
+  return {}
+}
+
 proc route_details {report} {
   restore_trunk_rule
   set first [unrouted_trunk_nets]
@@ -236,7 +242,7 @@ proc route_details {report} {
       }
     }
     detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-      -first_nets $first -no_timing -droute_end_iter 1 -skip_antennas
+      -droute_end_iter 1 {*}[trunk_first_args $first]
     set removed 0
     foreach net $waiting {
       if {[$net getWire] ne "NULL"} {
