@@ -9,3 +9,10 @@ set_net_routing -layers met3-met4 $::trunk_nets
 proc ::trunk_route_args {nets} {
   return [list -first_nets $nets -no_timing]
 }
+
+# TRUNKS FIRST
+# Trunk nets without wires are routed in a call of their own, first and without timing, and the
+# other nets' wires of that call are taken off again; antennas are left to the calls that keep them.
+proc ::trunk_first_args {nets} {
+  return [list -first_nets $nets -no_timing -skip_antennas]
+}
