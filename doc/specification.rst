@@ -1643,6 +1643,20 @@ samples eight more runs on three seeds (run up1-upset). Transients on a
 voter's output are not tested (see Triple modular redundancy for voter 0 of
 the single-copy controls).
 
+``make check-mutants`` runs every testbench run and four directed cases on
+each survivor of the sign-off command's mutant draw, beside the unmutated
+RTL, and compares every voter's inputs and every output pin in each cycle. A
+test top in ``tests/`` reads the directed cases from ``tests/cases`` and
+checks them against this document. Every corrected, uncorrectable and
+dropped counter of every input is driven to 0xffff and held there over 300
+more events, and its AXI4-Lite reads never fall. Local flits carry a clean
+syndrome, one error at every bit, double errors in heads, bodies and tails,
+and three to five errors for syndrome weights 5, 7 and 8. One replica flop
+of the output port held for west VC 1 is flipped in mid-packet, and every
+flit must still leave in order. A survivor passes when one of its voters
+sees a replica disagree where the unmutated design's voter does not, or when
+it only opens clock gates, and no output changes (run mut3-standin).
+
 Sign-off adds equivalence, clock-domain crossings, timing in both modes at
 the slow and fast corners, electrical rules, placement, routing, the power
 grid and static IR drop, DRC and LVS. The project's own scripts cover the

@@ -65,3 +65,4 @@ ct1-rs0,2026-12-20,final,1852,,0.240,0.0,0.403,0,,,rs1 without delay cells; core
 rel-1.1,2026-12-21,signoff --release,1852,36.3,0.270,0.0,0.090,0,0,620194,make signoff and signoff run --release on a clean checkout of 94262dd; SIGNOFF OPEN (26 passed) and release SIGNOFF FAIL (27 passed; mutants and die area); 13 of 14 make signoff steps pass and check-mutants fails on survivors 8 28 92
 fp6-fr9,2026-12-21,route,1702,,0.166,0.0,0.081,,12,,fr8's flow with fr7's tree; routed repair +0.166 ns with 66 pins at a limit; slew rounds rerouted 834 to 1406 nets and left 83 pins over; trunk repair left 3 nets off the rule and 12 shorts; ECO extraction stopped
 up1-upset,2026-12-21,upset test on the RTL,,,,,,,,,make check-upsets (249 upsets in 3 bench runs; 26 s) and check-upsets-campaign (every replica of all 1258 triplet bits then samples on 3 seeds; 8199 upsets in 27 runs; 4 min 9 s) on bf3cc78; every replica back with the other two at its next edge and no output changed; check-upsets-bad fails on the cut voter feedback and on the gate not forced open
+mut3-standin,2026-12-21,mutants and own stand-in,,,,,,,,,signoff --only mutants under 1.6d: same draw and verdicts as mut2; 13 of 30 and 13 of 20 caught; the proof of every survivor ends not equivalent in its first frame; make check-mutants with four directed cases beside the bench runs passes: 21 of 24 survivors reached and outvoted (8 28 92 by the directed cases) and 3 power only with no output changed; 38 min 44 s with six simulations at a time

@@ -18,7 +18,7 @@ clean checkout (run rel-1.1), is recorded in runs/release-1.1.rst and gave the f
 specification's 44% utilization: at the frozen outline the design routes with turned macros, but
 has not closed timing, so the layout stays at 1,852 um. Two mutant bars are missed, because every
 surviving mutant is a fault in one replica that the voters mask before any pin, and the command's
-proof that would set such mutants aside does not finish on this design. These stand in
+proof cannot set such mutants aside, since it cuts out cell instances and every voter is one. These stand in
 [signoff/pending](signoff/pending) with their attempts. Everything else that the `signoff` command
 checks passes, DRC and LVS among them, and so does every step of `make signoff` but the mutant
 stand-in, which finds three survivors that no bench run reaches.
@@ -55,7 +55,7 @@ latency per corner in [doc/integration.rst](doc/integration.rst).
 | head latency without contention | 6 cycles | 3 cycles | met |
 | cells | about 38,000 (estimate) | 40,732 after synthesis, plus 8 macros | met |
 | coverage | 90% lines and branches | 100% and 99.5% | met |
-| mutants caught, all and control | 85% and 70% | 43% and 65%; own stand-in: 18 of 24 survivors reached and outvoted, 3 power only, 3 never reached | open |
+| mutants caught, all and control | 85% and 70% | 43% and 65%; own stand-in with four directed cases: 21 of 24 survivors reached and outvoted, 3 power only, no output changed (run mut3) | open |
 
 Skew and insertion delay come from the clock report of `make signoff`, which times the routed
 design on sign-off's own extraction of the slow corner; on the platform's nominal rules, which it
@@ -91,11 +91,11 @@ Open, each in [signoff/pending](signoff/pending) with its best figure and attemp
   skew and insertion targets, because the wire length stays that of the 1,852 um layout in 29%
   less free core. The tree and repair take the cells from 29.2% to 36.3% of the free core at
   1,852 um and would take them to about 54% at the frozen outline (runs/area1-origin.rst).
-- Mutants, 13 of 30 and 13 of 20 (`tool:` rows). The command's proof that would set aside a
-  mutant that changes no output is undecided here, and the bench may not look inside the block.
-  `make check-mutants`, a step of `make signoff`, runs every bench run on each survivor beside
-  the unmutated RTL: 18 survivors are reached and outvoted, 3 are power only, and no output
-  changes. It fails on survivors 8, 28 and 92, which no bench run reaches (runs/mut2-standin.rst).
+- Mutants, 13 of 30 and 13 of 20 (`tool:` rows). The command's proof decides, but a fault that a
+  voter masks still differs at the voter cell's inputs, which the proof compares, and the bench
+  may not look inside the block. `make check-mutants`, a step of `make signoff`, runs every bench
+  run and four directed cases on each survivor beside the unmutated RTL: 21 survivors are reached
+  and outvoted, 3 are power only, and no output changes (runs/mut3-standin.rst).
 
 Known weaknesses, not fixed:
 
