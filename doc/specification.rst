@@ -963,7 +963,7 @@ row grid (2,896,804 um2), with the core at x 10.12 to 1,690.96 um and y
    * - north high
      - 40.02
      - 1,161.59
-     - R90
+     - R270
      - west column, top row
    * - north low
      - 651.36
@@ -973,12 +973,12 @@ row grid (2,896,804 um2), with the core at x 10.12 to 1,690.96 um and y
    * - west low
      - 99.82
      - 606.03
-     - R90
+     - R270
      - west column, middle row, 60 um in
    * - west high
      - 40.02
      - 53.19
-     - R90
+     - R270
      - west column, bottom row
    * - south low
      - 651.36
@@ -1004,8 +1004,11 @@ row grid (2,896,804 um2), with the core at x 10.12 to 1,690.96 um and y
 The east column has 1,461 um of height below the keep-out, and two turned
 macros and one upright need 1,357 + 2 x 60 = 1,477 um, so east low and east
 high stay upright. In R90 the write port faces east and the read port west,
-in R270 the other way round. Both south macros and both north macros write
-into the channel between them.
+in R270 the other way round. The three macros of the west column stand in
+R270, so they write from the west pins' side and read into the middle; with
+west low in R90 its read mux stood in the west band among the pins' wires,
+the most crowded place of the global route (runs fr8 to fr12). The south
+macros write into the channel between them.
 
 Supply. A turned macro's met4 ring bars run east to west, ground 1.36 to
 3.1 um and supply 4.76 to 6.5 um inside its bottom and top edges, so no met5
@@ -1116,12 +1119,103 @@ frozen floorplan places without them. Unforced, the placer puts the output
 ports, the allocator and the crossbar above the bottom row and about half of
 the local input into the bottom row's channels.
 
-The frozen floorplan routes with no violation in the full flow, but it has
-not closed timing: the routed setup slack moved between -0.3 and -1.7 ns from
-one run to the next, and the clock tree stood over its skew and insertion
-targets in one of them (run fp6). Its global route overflows by 7,000 to
-13,000 tracks, because the wire length is the same as at 1,852 um in 29%
-less free core. The layout therefore stays at 1,852 um, below.
+Routed cell budget at the frozen outline
+----------------------------------------
+
+The specification's 44% of the frozen free core (1,263,852 um2) is
+556,095 um2 of cells and taps. The netlist alone, with its scan flops, taps
+and ties, takes 488,417 um2 (38.6%) at placement, so 67,678 um2 are left
+for everything that the layout adds. The layout adds three times that. Cells
+by origin in run fr13 (``make area``, ``flow/area_origin.py``), in um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Origin
+     - Placed
+     - Tree
+     - Global route
+     - Routed
+     - Cut by
+   * - netlist, scan, taps and ties
+     - 488,417
+     - 499,280
+     - 502,408
+     - 502,537
+     - none: every voter and decoder stays
+   * - slew, capacitance and wire length repair, port buffers, SRAM drivers
+     - 26,811
+     - 29,300
+     - 29,654
+     - 30,738
+     - the 800 um bound replaces rounds after routing
+   * - setup repair (buffers and remapped logic)
+     - 0
+     - 34,787
+     - 55,998
+     - 56,283
+     - routed repair margin 0.05 ns in place of 0.15 ns
+   * - clock gate copies and their test voters
+     - 0
+     - 46,149
+     - 46,149
+     - 46,149
+     - none, see below
+   * - clock delay cells
+     - 0
+     - 8,875
+     - 20,244
+     - 20,244
+     - the balance's reference without delayed leaves (run fr14)
+   * - other clock tree cells
+     - 0
+     - 18,161
+     - 18,151
+     - 18,128
+     - none
+   * - hold and antenna repair
+     - 0
+     - 663
+     - 11,099
+     - 12,475
+     - none
+   * - total
+     - 515,228
+     - 637,216
+     - 683,702
+     - 686,566
+     -
+   * - share of the free core
+     - 40.8%
+     - 50.4%
+     - 54.1%
+     - 54.3%
+     - 44% is the budget
+
+The gate copies are weighed against one gate per enable with a buffer below
+it for each cluster. A copy and its test voter take 32.5 um2
+(``sdlclkp_4`` and ``maj3_1``), a ``clkbuf_8`` 13.8 um2, so the buffers
+would save about 24,900 um2 of the 46,149 um2, two points of the free core.
+They would add a stage of 0.3 to 0.5 ns at the slow corner to every gated
+register, which the free leaves must then match with more delay cells, and
+insertion delay is the tighter of the two clock targets at this outline. The
+copies therefore stay. No class that can be cut reaches the 130,471 um2
+between the routed cells and the budget, so the utilization target stays
+open at the frozen outline as at 1,852 um.
+
+The margins of the routed flow at this outline come from its runs:
+
+* a slew margin of 20% on the global routes, since the routed slews at the
+  slow corner reached 1.22 to 1.26 times those on the global routes for the
+  worst 1% of the nets above 0.5 ns (run fr5);
+* a wire length bound of 800 um on the global routes, since every net over
+  the slew limit after routing above 880 um failed whatever drove it, and
+  none under 466 um (run fr10);
+* 8x drivers on the address and mask pins of a turned macro, whose routed
+  nets ran 50 to 220 um from a 4x driver (run fr10);
+* a routed setup margin of 0.05 ns on the extraction engine that read setup
+  within 25 ps of sign-off (run eco1).
 
 Outline as built
 ----------------

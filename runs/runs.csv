@@ -66,3 +66,7 @@ rel-1.1,2026-12-21,signoff --release,1852,36.3,0.270,0.0,0.090,0,0,620194,make s
 fp6-fr9,2026-12-21,route,1702,,0.166,0.0,0.081,,12,,fr8's flow with fr7's tree; routed repair +0.166 ns with 66 pins at a limit; slew rounds rerouted 834 to 1406 nets and left 83 pins over; trunk repair left 3 nets off the rule and 12 shorts; ECO extraction stopped
 up1-upset,2026-12-21,upset test on the RTL,,,,,,,,,make check-upsets (249 upsets in 3 bench runs; 26 s) and check-upsets-campaign (every replica of all 1258 triplet bits then samples on 3 seeds; 8199 upsets in 27 runs; 4 min 9 s) on bf3cc78; every replica back with the other two at its next edge and no output changed; check-upsets-bad fails on the cut voter feedback and on the gate not forced open
 mut3-standin,2026-12-21,mutants and own stand-in,,,,,,,,,signoff --only mutants under 1.6d: same draw and verdicts as mut2; 13 of 30 and 13 of 20 caught; the proof of every survivor ends not equivalent in its first frame; make check-mutants with four directed cases beside the bench runs passes: 21 of 24 survivors reached and outvoted (8 28 92 by the directed cases) and 3 power only with no output changed; 38 min 44 s with six simulations at a time
+fp7-fr10,2026-12-21,route,1702,,-0.940,-152.5,0.082,,0,,trunks routed first and limits as an ECO; routed -1.900 before repair; repair stopped at -0.94 ns in the west input; limits ECO 204 then 122 pins over with 95 and 47 nets routed again and 4 violations left; stopped
+fp7-fr11,2026-12-21,route,1702,,-1.033,-181.9,,,,,cells held to 50% in the side and south bands; global route before repair -1.99 ns (fr10 -9.86) but 5934 tracks over 115% and the first detailed route at 875 to 1811 violations after 27 min; stopped
+fp7-fr12,2026-12-21,route,1702,54.3,0.063,0.0,0.079,,3,,west low R270; 800 um wire bound; 8x turned drivers; routed -0.287 before repair and +0.063 after; trunk repair of 8 nets left 3 shorts and the ECO extraction stopped
+fp7-fr13,2026-12-21,finish,1702,54.3,-0.010,-0.010,0.100,,0,686566,trunks first without timing; routes clean; finish: core skew 0.745 ns and insertion 4.240 ns over target behind a 1.06 ns delay cell; 5 trunk pins at 0.606 to 0.610 ns
