@@ -24,6 +24,14 @@ frozen runs: fr1, a full flow whose routing did not close, and fr3, which
 had reached placement. Nets and cells were counted on the placed design of
 fr1.
 
+C1 to C8 come from a reading of the change to the clock tree's balance
+(specification, sections Clock tree and Routed cell budget at the frozen
+outline, and ``flow/clock_tree.tcl``) by a reviewer who had no part in it,
+with the kit's Liberty and the logs and area counts of runs fr13 and fr14.
+The first version of the change (run fr14) sized every delay cell again on
+the routed design; C1 to C3 led to the version that only shortens or
+removes the delay cells of late leaves (run fr15).
+
 Tests are testbench runs (``+test=`` name), the protocol models
 (``make model``), the floorplan runs (fp1 to fp4, pr1), the floorplan check
 and the flow gate in CI, and the sign-off checks.
@@ -466,6 +474,77 @@ and the flow gate in CI, and the sign-off checks.
        end, 8 mV with the current drawn there).
      - Floorplan log of fr1 (macro placement, south edge groups, bar
        straps). Document change only.
+   * - C1
+     - Sizing every delay cell towards 0.40 ns before the latest leaf pulls
+       leaves that were inside the band out of it. A gate leaf behind a
+       ``clkdlybuf4s50`` at 0.10 ns before the latest takes a
+       ``clkdlybuf4s25`` (0.595 against 1.051 ns at ss, derated) and lands
+       0.556 ns before it; with other leaves 0.05 ns after the latest the
+       balance alone spreads 0.68 ns against the 0.6 ns target.
+     - high
+     - Fixed: only a delayed leaf that arrives after the latest undelayed
+       leaf changes, towards 0.20 ns before it, and leaves in the band stay.
+     - fr15's clock report
+   * - C2
+     - On the routed design a delay cell of another size has another width
+       (1.84, 3.68 or 4.14 um), so each resize routes its trunk net again:
+       the first routed balance of fr14 routed 2,575 nets again, 2,115 of
+       them trunk nets, against 3 in fr13, and its second round changed 51
+       leaf buffers and stopped without converging.
+     - medium
+     - Fixed: on the routed design only late delayed leaves change (C1).
+     - fr15's route log (nets routed again by the clock balance)
+   * - C3
+     - A delayed leaf within 0.207 ns of the latest cannot get back under it
+       with the smallest delay cell, and the choice fell back to that cell
+       unreported, leaving the leaf up to 0.257 ns late and outside the
+       reference.
+     - medium
+     - Fixed: such a leaf loses its delay cell, and the balance prints the
+       cells added, shortened and removed.
+     - fr15's route log
+   * - C4
+     - The stated cause was wrong: fr14's tree and global route databases
+       equal fr13's, so no delayed leaf set the reference before routing.
+       The delay cells are sized on estimates in which their own new nets
+       have no route yet, and the overshoot shows only on the routed wires.
+     - medium
+     - Fixed: the specification and the code comment give this cause, and
+       the routed balance (C1) is what acts on it.
+     - fr13 and fr14 route logs; document change
+   * - C5
+     - With a tolerance of 0.05 ns a delayed leaf may stand after the
+       latest, at 3.54 ns where fr13's latest undelayed leaf is at about
+       3.49 ns, over the 3.5 ns insertion target.
+     - medium
+     - Fixed: a late delayed leaf is held to the latest undelayed leaf with
+       no tolerance. The tolerance stays for the cells added before routing.
+     - fr15's clock report
+   * - C6
+     - The ring floorplan uses the same procedures, and release 1.1's figures
+       were made without the change.
+     - medium
+     - The ring is rebuilt with the change before it is released again.
+     - Not run: release 1.2 is built on the frozen floorplan (if it closes)
+   * - C7
+     - The routed budget column did not add up (686,554 against 686,566),
+       the slew row matched neither stage, the netlist row held 25,268 um2 of
+       repair growth, the cuts named margins that were already in the
+       figures, and the gate copy saving is an upper bound.
+     - low
+     - Fixed: the table takes the final column of fr13 with the repair growth
+       on a row of its own, the cuts say none where none is made, and the
+       saving is given as 20,900 to 24,900 um2.
+     - Document change
+   * - C8
+     - Wording: the turned macro text cited runs fr8 to fr12 where fr12 made
+       the change, the heights table's bottom row did not match the macro
+       table, and the text said the routed sizing ran once where it runs
+       twice.
+     - low
+     - Fixed in the specification.
+     - Document change
+
 
 The floorplan was the highest risk, and it is the one requirement missed.
 No arrangement of the eight upright macros routes at the 44% outline: three

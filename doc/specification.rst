@@ -1007,7 +1007,8 @@ high stay upright. In R90 the write port faces east and the read port west,
 in R270 the other way round. The three macros of the west column stand in
 R270, so they write from the west pins' side and read into the middle; with
 west low in R90 its read mux stood in the west band among the pins' wires,
-the most crowded place of the global route (runs fr8 to fr12). The south
+the most crowded place of the global route (runs fr8 to fr10), and run fr12
+turned it. The south
 macros write into the channel between them.
 
 Supply. A turned macro's met4 ring bars run east to west, ground 1.36 to
@@ -1049,7 +1050,8 @@ row on a turned macro's side stand one behind the other (F2).
 Width left beside the macros, and tracks across it at the frozen
 floorplan's global route adjustments (met1 0.30, met2 0.25, met3 and met4
 0.15, met5 0.10), which give 2.55 vertical tracks per um of width on met2
-and met4. Crossing nets are counted on the placement of run fr1.
+and met4. Crossing nets are counted on the placement of run fr1, whose bottom
+row stood 13.6 um lower than the one in the table above (review case F3).
 
 .. list-table::
    :header-rows: 1
@@ -1126,7 +1128,8 @@ The specification's 44% of the frozen free core (1,263,852 um2) is
 556,095 um2 of cells and taps. The netlist alone, with its scan flops, taps
 and ties, takes 488,417 um2 (38.6%) at placement, so 67,678 um2 are left
 for everything that the layout adds. The layout adds three times that. Cells
-by origin in run fr13 (``make area``, ``flow/area_origin.py``), in um2:
+by origin in run fr13 (``make area``, ``flow/area_origin.py``), in um2, with
+the routed column after the ECO and finish:
 
 .. list-table::
    :header-rows: 1
@@ -1137,25 +1140,31 @@ by origin in run fr13 (``make area``, ``flow/area_origin.py``), in um2:
      - Tree
      - Global route
      - Routed
-     - Cut by
-   * - netlist, scan, taps and ties
-     - 488,417
-     - 499,280
-     - 502,408
-     - 502,537
+     - Cut
+   * - netlist, scan, taps and ties as synthesized
+     - 487,067
+     - 480,294
+     - 477,269
+     - 477,269
      - none: every voter and decoder stays
+   * - growth of cells resized by repair
+     - 1,350
+     - 18,986
+     - 25,139
+     - 25,268
+     - none
    * - slew, capacitance and wire length repair, port buffers, SRAM drivers
      - 26,811
-     - 29,300
-     - 29,654
-     - 30,738
-     - the 800 um bound replaces rounds after routing
+     - 29,301
+     - 29,653
+     - 30,749
+     - none
    * - setup repair (buffers and remapped logic)
      - 0
      - 34,787
      - 55,998
      - 56,283
-     - routed repair margin 0.05 ns in place of 0.15 ns
+     - none
    * - clock gate copies and their test voters
      - 0
      - 46,149
@@ -1167,7 +1176,7 @@ by origin in run fr13 (``make area``, ``flow/area_origin.py``), in um2:
      - 8,875
      - 20,244
      - 20,244
-     - the balance's reference without delayed leaves (run fr14)
+     - see Clock tree
    * - other clock tree cells
      - 0
      - 18,161
@@ -1193,10 +1202,14 @@ by origin in run fr13 (``make area``, ``flow/area_origin.py``), in um2:
      - 54.3%
      - 44% is the budget
 
+The margins below are already in these figures, and each one stops a class
+from growing after routing rather than cutting it.
+
 The gate copies are weighed against one gate per enable with a buffer below
 it for each cluster. A copy and its test voter take 32.5 um2
 (``sdlclkp_4`` and ``maj3_1``), a ``clkbuf_8`` 13.8 um2, so the buffers
-would save about 24,900 um2 of the 46,149 um2, two points of the free core.
+would save 20,900 to 24,900 um2 of the 46,149 um2 (1.7 to 2.0 points of the
+free core, depending on how many buffers each original gate needs).
 They would add a stage of 0.3 to 0.5 ns at the slow corner to every gated
 register, which the free leaves must then match with more delay cells, and
 insertion delay is the tighter of the two clock targets at this outline. The
@@ -1503,10 +1516,20 @@ near quarters' pin buffers are taken down a size, leaf buffers that arrive
 early are taken down to ``clkbuf_8`` while their slew at the slow corner
 stays within 0.17 ns, and a leaf driver that
 still arrives more than 0.40 ns before the latest one gets a clock delay
-cell in front of its clock input. The balance runs on placement estimates
-after the tree and again on global routes, and the sizing once more on the
-extraction of the routed design, where only the nets it touches are routed
-again. ``cfg_clk`` has the same structure, and ``clkbuf_4`` cells
+cell in front of its clock input. The latest is taken over the leaf drivers
+that have no delay cell. The balance runs on placement estimates after the
+tree and again on global routes, and its sizing of pin drivers and leaf
+buffers twice more on the extraction of the routed design, where only the
+nets it touches are routed again. Delay cells are sized before routing, on
+estimates in which their own new nets have no route yet, so on the routed
+wires a delay cell can make its leaf the latest: at the frozen outline the
+latest register sat behind a 1.06 ns delay cell, and insertion was 4.24 ns
+(run fr13). On the routed design a
+delayed leaf that arrives after the latest undelayed one therefore takes
+the delay cell that brings it nearest to 0.20 ns before it without passing
+it, or loses the cell where even the smallest passes it. No other delay cell
+changes there, since every change routes the trunk net above it again.
+``cfg_clk`` has the same structure, and ``clkbuf_4`` cells
 at its root hold its mean arrival within 0.10 ns of the core tree's, so the
 two clocks stay aligned at the registers of both domains.
 

@@ -331,7 +331,15 @@ proc balance_level {drivers steps reference aim slew_limit} {
 
 # A leaf driver that arrives more than aim ns before the reference after sizing gets a clock delay
 # cell in front of its clock input, from the list of delay cells, whichever brings it nearest to aim
-# ns before the reference without passing it. A driver that has one already only changes its size.
+# ns before the reference without passing it by more than the balance tolerance. The reference is
+# the latest arrival of the drivers
+# without a delay cell. A delay cell is sized before routing on estimates in which the new delay
+# nets have no route yet, so on the routed wires one can make its leaf the latest: at the frozen
+# outline the latest register sat behind a 1.06 ns delay cell and insertion was 4.24 ns (run fr13).
+# A delayed leaf that arrives after the reference therefore takes the delay cell that brings it
+# nearest to aim/2 before the reference without passing it, or loses the cell where even the
+# smallest passes it. Only such leaves change on the routed design (add off), since every change
+# there routes the trunk nets round it again.
 proc clock_input {inst} {
   set iterm [$inst findITerm A]
   if {$iterm eq "NULL"} {
@@ -340,21 +348,70 @@ proc clock_input {inst} {
   return $iterm
 }
 
-proc delay_early {drivers reference aim prefix} {
-  set latest [latest_arrival [lmap inst $reference {output_pin $inst}]]
-  set masters [lmap name $::clock_delay_cells {[ord::get_db] findMaster $name}]
-  set added 0
-  foreach inst $drivers {
-    set output [output_pin $inst]
-    if {$latest - [get_property $output arrival_max_rise] <= $aim} {
+proc delay_cell_of {inst prefix} {
+  set source [[[clock_input $inst] getNet] getFirstOutput]
+  if {$source ne "NULL" && [string match ${prefix}_delay_* [[$source getInst] getName]]} {
+    return [$source getInst]
+  }
+  return NULL
+}
+
+# The master of the list that brings the driver's output nearest to goal without passing latest, or
+# an empty string where none does.
+proc delay_master {delay output masters goal latest} {
+  set best {}
+  foreach master $masters {
+    $delay swapMaster $master
+    set arrival [get_property $output arrival_max_rise]
+    if {$arrival > $latest || [get_property [output_pin $delay] slew_max_rise] > $::clock_trunk_slew_aim} {
       continue
     }
-    set input [clock_input $inst]
-    set source [[$input getNet] getFirstOutput]
-    set delay NULL
-    if {$source ne "NULL" && [string match ${prefix}_delay_* [[$source getInst] getName]]} {
-      set delay [$source getInst]
-    } else {
+    if {$best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal)} {
+      set best [list $master $arrival]
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc delay_early {drivers aim prefix add} {
+  set undelayed {}
+  foreach inst $drivers {
+    if {[delay_cell_of $inst $prefix] eq "NULL"} {
+      lappend undelayed $inst
+    }
+  }
+  set latest [latest_arrival [lmap inst $undelayed {output_pin $inst}]]
+  set masters [lmap name $::clock_delay_cells {[ord::get_db] findMaster $name}]
+  set added 0
+  set shortened 0
+  set removed 0
+  foreach inst $drivers {
+    set output [output_pin $inst]
+    set arrival [get_property $output arrival_max_rise]
+    set delay [delay_cell_of $inst $prefix]
+    if {$delay ne "NULL" && $arrival > $latest} {
+      # A late delayed leaf
+      set master [delay_master $delay $output $masters [expr {$latest - $aim / 2}] $latest]
+      if {$master ne ""} {
+        $delay swapMaster $master
+        incr shortened
+      } else {
+        set input [clock_input $inst]
+        set parent [[$delay findITerm A] getNet]
+        set net [$input getNet]
+        $input disconnect
+        $input connect $parent
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      continue
+    }
+    if {!$add || $latest - $arrival <= $aim} {
+      continue
+    }
+    if {$delay eq "NULL"} {
+      set input [clock_input $inst]
       set delay [odb::dbInst_create [block] [lindex $masters 0] ${prefix}_delay_[incr ::clock_delay_index]]
       set net [odb::dbNet_create [block] [$delay getName]_net]
       $net setSigType CLOCK
@@ -367,24 +424,13 @@ proc delay_early {drivers reference aim prefix} {
       $delay setPlacementStatus PLACED
       incr added
     }
-    set goal [expr {$latest - $aim}]
-    set best {}
-    foreach master $masters {
-      $delay swapMaster $master
-      set arrival [get_property $output arrival_max_rise]
-      if {$arrival > $latest + $::clock_balance_tolerance
-          || [get_property [output_pin $delay] slew_max_rise] > $::clock_trunk_slew_aim} {
-        continue
-      }
-      if {$best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal)} {
-        set best [list $master $arrival]
-      }
+    set master [delay_master $delay $output $masters [expr {$latest - $aim}] [expr {$latest + $::clock_balance_tolerance}]]
+    if {$master eq ""} {
+      set master [lindex $masters 0]
     }
-    if {$best eq ""} {
-      set best [list [lindex $masters 0]]
-    }
-    $delay swapMaster [lindex $best 0]
+    $delay swapMaster $master
   }
+  puts "Delay cells on $prefix: $added added, $shortened made shorter, $removed removed"
   return $added
 }
 
@@ -397,12 +443,10 @@ proc balance_clock_tree {} {
     set pin_steps [balance_level $pin_drivers $::clock_pin_driver_steps $pin_drivers $::clock_level_aim \
       $::clock_trunk_slew_aim]
     set leaf_drivers [concat [clock_gates $prefix] [matching_insts ${prefix}_leaf_*]]
-    set leaf_steps [balance_level [matching_insts ${prefix}_leaf_*] $::clock_leaf_steps $leaf_drivers \
+    set undelayed [lmap inst $leaf_drivers {expr {[delay_cell_of $inst $prefix] eq "NULL" ? $inst : [continue]}}]
+    set leaf_steps [balance_level [matching_insts ${prefix}_leaf_*] $::clock_leaf_steps $undelayed \
       $::clock_skew_aim_tree $::clock_sink_slew_target]
-    set delays 0
-    if {$::clock_balance_delays} {
-      set delays [delay_early $leaf_drivers $leaf_drivers $::clock_delay_aim $prefix]
-    }
+    set delays [delay_early $leaf_drivers $::clock_delay_aim $prefix $::clock_balance_delays]
     puts "Clock balance on $clock: $pin_steps steps on pin drivers, $leaf_steps on leaf buffers, $delays delay cells added"
   }
 }

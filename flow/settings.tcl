@@ -208,7 +208,7 @@ set clock_delay_cells {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-set clock_balance_tolerance 0.05     ;# ns that a leaf may arrive after the latest clock gate
+set clock_balance_tolerance 0.05     ;# ns that a leaf may arrive after the latest leaf driver
 set clock_insertion_target 3.5
 set clock_slew_target 0.6
 set clock_sink_slew_target 0.17      ;# ns at the slow corner; 0.20 left 19 leaf pins at up to 191 ps at tt, against 150
@@ -267,7 +267,7 @@ set channel_net_length 300.0          ;# um, a data net longer than this counts 
 
 # TRUNKS
 set trunk_access 10.0                 ;# um of a trunk net off the trunk rule allowed per pin, as the clock report
-set trunk_rounds 2
+set trunk_rounds 3                   ;# a second round left one net 1 um over its allowance (run fr13)
 set detail_route_calls 4             ;# while violations are left
 
 # TRIALS

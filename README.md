@@ -105,9 +105,10 @@ Known weaknesses, not fixed:
   voter's output can lose or interleave a flit; a flop upset there is masked (runs/up1-upset.rst).
 - The configuration domain takes its reset on `clk_cfg_i` edges, so the clocks must run during
   reset, and the AXI outputs are undefined for two edges after power-on.
-- The route stage's own repair times on the layout tool's current extraction, which reads about
-  0.12 ns of setup below sign-off; the ECO and finish stages time on the engine that agrees with
-  sign-off within 25 ps (run eco1).
+- The clock balance on the routed design times on the platform's nominal extraction rules, which
+  read release 1.0's insertion delay 0.2 ns low; the routed repair, the limits stage, the ECO and
+  the finish time on the kit's rules with the engine that agrees with sign-off within 25 ps (run
+  eco1), and the clock report on sign-off's own extraction.
 - The layout reads run-time copies of the cell and technology LEFs that add 18 pin contacts and
   the hole rules of met3 to met5 (runs/so-cv.rst), so a kit update must renew their generators.
 - The `rtl` check rests 1,244 compare points on random cycles; equivalence proves the same
