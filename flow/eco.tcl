@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_views_corners
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
+source $flow_dir/clock_tree.tcl
 source_hook eco
 source_hook extraction
 
@@ -136,16 +137,11 @@ if {[llength $faults] == 0} {
   } else {
 
     # ROUTE
-    # The trunk nets keep their layers through the trunks hook, as in the route stage.
-    set trunk_nets {}
-    foreach net [[block] getNets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend trunk_nets [$net getName]
-      }
+    # Routing goes on while violations are left, as in the route stage: one call left 5 shorts at
+    # the corner of a macro and extraction stopped on them (run fr15).
+    if {[route_details $results_dir/5_eco_drc.rpt] > 0} {
+      puts "WARNING: ECO: detailed routing left violations, see $results_dir/5_eco_drc.rpt"
     }
-    source_hook trunks
-    detailed_route -output_drc $results_dir/5_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-      -verbose 1
     check_antennas -report_file $results_dir/5_eco_antenna.rpt
     global_connect
 

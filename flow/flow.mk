@@ -134,7 +134,7 @@ export PNR_RCX_MAX PNR_RCX_MIN PNR_VIA_RESISTANCE PNR_ECO_PARASITICS PNR_HOOK_EX
 PNR_ECO_SPEFS := $(if $(PNR_ECO_PARASITICS),$(addprefix $(PNR_ECO_PARASITICS)/,ss_100C_1v60.spef ff_n40C_1v95.spef))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb \
-		$(call sums,$(FLOW_COMMON) flow/eco.tcl $(PNR_HOOK_ECO) $(PNR_HOOK_EXTRACTION) $(PNR_HOOK_TRUNKS) \
+		$(call sums,$(FLOW_COMMON) flow/eco.tcl flow/clock_tree.tcl $(PNR_HOOK_ECO) $(PNR_HOOK_EXTRACTION) $(PNR_HOOK_TRUNKS) \
 		  $(PNR_RCX_MAX) $(PNR_RCX_MIN) $(PNR_ECO_SPEFS)) $(PNR_CONSTRAINTS) $(PNR_VIEWS)
 	$(call run_stage,flow/eco.tcl,5_eco)
 	@grep -E '^(WARNING: )?ECO' $(PNR_DIR)/5_eco.log

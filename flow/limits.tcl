@@ -218,6 +218,44 @@ set_max_transition $data_slew_limit [current_design]
 extract_slow
 report_limit_classes "Slew limit on extracted wires after the rounds" [slew_violators]
 
+# CLOCK LEAF NETS
+# Leaf nets are routed on met3 and met4 like the trunks, and in a crowded place one took 201 um of
+# wire between pins 60 um apart, which put its two registers' clock pins at 0.279 ns at the slow
+# corner and 156 ps at the typical one, against sign-off's 150 ps there (run fr13). A leaf net
+# whose register clock pins stand over the aim at the slow corner is routed again, once.
+proc slow_leaf_nets {} {
+  set nets {}
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::clock_leaf_slew_aim} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    set net [[block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net getNonDefaultRule] eq "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  puts [format "Clock leaf nets over %.3f ns at the slow corner: %d, worst %.3f ns" $::clock_leaf_slew_aim \
+    [llength $nets] $worst]
+  return $nets
+}
+
+set leaf_nets [slow_leaf_nets]
+if {[llength $leaf_nets] > 0} {
+  global_route -start_incremental
+  foreach net $leaf_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_details $results_dir/5_route_drc.rpt
+  extract_slow
+  slow_leaf_nets
+}
+
 # TRUNK WIDTH
 # Trunk nets are routed first and under their rule, so this only checks them. A net that the router
 # still left at default width (taper) beyond the 10 um per pin that the clock report allows is routed

@@ -263,6 +263,7 @@ set limit_buffer_steps {
   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
 set limit_buffer_cell sky130_fd_sc_hd__buf_8
+set clock_leaf_slew_aim 0.25         ;# ns at the slow corner; 0.279 ns read 156 ps at the typical corner (run fr13)
 set channel_net_length 300.0          ;# um, a data net longer than this counts as a channel net in reports
 
 # TRUNKS
