@@ -1230,6 +1230,19 @@ The margins of the routed flow at this outline come from its runs:
 * a routed setup margin of 0.05 ns on the extraction engine that read setup
   within 25 ps of sign-off (run eco1).
 
+With these margins, the trunks routed first and the limits mended as an ECO,
+the frozen floorplan routes with no violation, and its repairs converge
+(runs fp7, fr12 to fr15): fr15 ends with hold met at both corners, no pin
+over a transition limit, every trunk net on its rule and a core clock skew
+of 0.506 ns. Its finish report still reads setup 11 ps short at the slow
+corner and a core insertion delay of 3.799 ns against 3.5 ns. The latest
+register sits behind the NE quarter's full branch, whose first three levels
+each drive 0.37 to 0.49 pF of trunk, because the clock pins stand at the
+east end of the south cluster in front of the bottom row's east channel, 1.2
+to 1.8 mm of trunk from the north quarters. Closing it needs a tree whose
+root stands nearer the middle of the die, or more levels with shorter
+trunks, so the layout stays at 1,852 um below.
+
 Outline as built
 ----------------
 

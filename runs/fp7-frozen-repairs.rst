@@ -203,3 +203,68 @@ overshot made its own leaf the latest, which then drew more delay cells
 (1,598 after the tree, 1,956 after the global route balance). The 5 pins
 over the slew limit are the inputs of the SE quarter's second inverter
 level, 0.606 to 0.610 ns against 0.6 ns.
+
+fr14 and fr15: the balance's reference without delayed leaves
+==============================================================
+
+fr14 took the latest arrival of the leaf drivers without a delay cell as
+the balance's reference and sized every delay cell again, down as well as
+up, on the routed design too. Its tree and global route databases came out
+byte for byte as fr13's, so before routing no delayed leaf had set the
+reference. On the routed design it sized so many delay cells that the first
+routed balance routed 2,575 nets again, 2,115 of them trunk nets. A reviewer
+who had no part in the change found eight faults in it (doc/design_review.rst,
+C1 to C8); the worst, C1, was that leaves inside the 0.40 ns band were
+pulled out of it. fr15 changes only a delayed leaf that arrives after the
+latest undelayed leaf, to the delay cell that brings it nearest to 0.20 ns
+before that leaf, or to none. The routed balance of fr15 found 1,345 such
+leaves: the delay cells sized on the global routes, where their own nets had
+no route yet, were too long for the routed wires. fr15 also routed its one
+clock leaf net over 0.25 ns at the slow corner again (0.277 ns, then none
+over), and the ECO stage routed until its 5 shorts at the corner of south low
+were gone (two calls).
+
+====================================== ============= ============= =============
+Finish report, slow corner             fr13          fr14          fr15
+====================================== ============= ============= =============
+setup WNS (ns)                         -0.010        +0.005        -0.011
+hold WNS at the fast corner (ns)       +0.100        +0.108        +0.109
+core_clk skew (ns)                     0.745         0.609         0.506
+core_clk insertion delay (ns)          4.240         3.798         3.799
+cfg_clk skew / insertion (ns)          0.350 / 3.487 0.344 / 3.482 0.341 / 3.481
+pins over the slew limit               5             5             0
+trunk nets off the rule                1             1             0
+delay cells (um2)                      20,244        12,235        16,986
+cells and taps, share of the free core 54.3%         53.7%         54.1%
+====================================== ============= ============= =============
+
+The latest register of fr15 is a refill register of the east input, behind
+the NE quarter's full branch, with no delay cell:
+
+::
+
+  0.201    0.201 ^ clk_i (in)
+  0.724    0.925 ^ core_clk_pin4/X (sky130_fd_sc_hd__clkbuf_16)       0.367 pF
+  0.788    1.712 v core_clk_branch4/Y (sky130_fd_sc_hd__clkinv_16)     0.489 pF
+  0.704    2.416 ^ core_clk_branch4_4/Y (sky130_fd_sc_hd__clkinv_16)   0.453 pF
+  0.540    2.957 v core_clk_branch4_4_1/Y (sky130_fd_sc_hd__clkinv_16) 0.245 pF
+  0.369    3.326 ^ core_clk_branch4_4_1_4/Y (sky130_fd_sc_hd__clkinv_16)
+  0.472    3.798 ^ u_input_east.u_refill_gate.u_cell_copy14/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+Each of the first three levels drives 0.37 to 0.49 pF of trunk at 0.7 to
+0.8 ns. The clock pins stand at x 1,220 to 1,250 um on the south edge, in
+front of the bottom row's east channel (review F3), so the NE and NW
+quarters are 1.2 to 1.8 mm of trunk away, and the tree's four inverter
+levels each span a large part of a quarter. This is the tree's natural
+depth at the frozen outline, 0.30 ns over the 3.5 ns target. Shortening it
+needs a change to the tree's structure (a root nearer the middle of the
+die, or more levels with shorter trunks), which was not made in this
+session.
+
+Sign-off of fr15
+================
+
+fr15's layout went to sign-off on its own output folder, with feed points
+written from its DEF (166 points; the straps along the turned macros' bars
+are not fed):
+

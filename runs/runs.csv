@@ -70,3 +70,5 @@ fp7-fr10,2026-12-21,route,1702,,-0.940,-152.5,0.082,,0,,trunks routed first and 
 fp7-fr11,2026-12-21,route,1702,,-1.033,-181.9,,,,,cells held to 50% in the side and south bands; global route before repair -1.99 ns (fr10 -9.86) but 5934 tracks over 115% and the first detailed route at 875 to 1811 violations after 27 min; stopped
 fp7-fr12,2026-12-21,route,1702,54.3,0.063,0.0,0.079,,3,,west low R270; 800 um wire bound; 8x turned drivers; routed -0.287 before repair and +0.063 after; trunk repair of 8 nets left 3 shorts and the ECO extraction stopped
 fp7-fr13,2026-12-21,finish,1702,54.3,-0.010,-0.010,0.100,,0,686566,trunks first without timing; routes clean; finish: core skew 0.745 ns and insertion 4.240 ns over target behind a 1.06 ns delay cell; 5 trunk pins at 0.606 to 0.610 ns
+fp7-fr14,2026-12-21,finish,1702,53.7,0.005,0.0,0.108,,0,,balance reference without delayed leaves and every delay cell sized again on the routed design; 2575 nets routed again by the routed balance; finish: core skew 0.609 ns and insertion 3.798 ns; 5 trunk pins over
+fp7-fr15,2026-12-21,finish,1702,54.1,-0.011,-0.014,0.109,,0,683780,only late delayed leaves changed on the routed design (1345 shortened); leaf net and ECO reroutes; finish: core skew 0.506 ns and insertion 3.799 ns over 3.5; no pin over a limit; every trunk on its rule
