@@ -1233,9 +1233,11 @@ The margins of the routed flow at this outline come from its runs:
 With these margins, the trunks routed first and the limits mended as an ECO,
 the frozen floorplan routes with no violation, and its repairs converge
 (runs fp7, fr12 to fr15): fr15 ends with hold met at both corners, no pin
-over a transition limit, every trunk net on its rule and a core clock skew
-of 0.506 ns. Its finish report still reads setup 11 ps short at the slow
-corner and a core insertion delay of 3.799 ns against 3.5 ns. The latest
+over a transition limit and every trunk net on its rule, and sign-off passes
+everything on it but setup (36 ps short on 2 endpoints) and the mutant bars.
+On sign-off's extraction its core clock has 0.669 ns of skew and 3.882 ns
+of insertion delay against 0.6 and 3.5 ns (3.799 ns in its finish report).
+The latest
 register sits behind the NE quarter's full branch, whose first three levels
 each drive 0.37 to 0.49 pF of trunk, because the clock pins stand at the
 east end of the south cluster in front of the bottom row's east channel, 1.2

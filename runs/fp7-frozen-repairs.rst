@@ -92,6 +92,27 @@ path, and a 28 um net there was routed round the crowded band (0.264 pF, an
 to 153% near x 27.6 um, y 400 to 500 um), and before repair it took a 44 um
 net (``_01059_``) 876 um round, which gave the -9.86 ns on global routes.
 
+The worst 20 endpoints of each run, on the routed parasitics that each run's
+last clock balance wrote (replayed on its global route database, within
+0.15 ns of the logs' figures):
+
+=============================== ========================== ==========================
+Figure                          fr7                        fr8
+=============================== ========================== ==========================
+slack (ns)                      -0.16 to +0.02             -1.48 to -1.37
+start register                  local input control, at    west input control, at
+                                (622, 370) um              (519, 1077) um
+launch / capture latency (ns)   3.57 / 2.83 to 2.93        3.62 / 2.85 to 2.87
+data cell delay (ns)            10.64 to 10.93             11.77 to 11.89
+data wire delay (ns)            0.06 to 0.19               0.30 to 0.31
+path length (um)                1,267 to 1,720             2,565 to 2,702
+=============================== ========================== ==========================
+
+Both end on the output flit registers after the crossbar, and both cross
+clock quarters, so no clock path is shared and the derates cost about
+0.6 ns on each. The latencies differ by less than 0.08 ns, so the tree is
+not the cause.
+
 fr11 held the placement to 50% of the sites in the west and east side bands
 and the south band (``side_band_density``, ``south_pin_band_density``) and
 used the committed tree with the 1,100 um trunk reach.
@@ -268,3 +289,78 @@ fr15's layout went to sign-off on its own output folder, with feed points
 written from its DEF (166 points; the straps along the turned macros' bars
 are not fed):
 
+::
+
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        44 of 45 items passed
+          fail setup/func/ss_100C_1v60: -0.035516 ns (at least 0),
+          u_output_west.u_credit.replica1[10]$_DFF_PP0_/Q to u_input_local.u_control.replica1[23]$_DFF_PP0_/D;
+          2 of 18097 endpoints miss, by 0.05549 ns in all
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  clocks       16 of 16 items passed
+  OPEN  mutants      0 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  goals        3 of 4 items passed
+          fail pending/die_area_um2: nothing fails under the pending row mesh_router:goals:die_area_um2: remove the row
+  SIGNOFF FAIL mesh_router (not signed off): 25 passed; failed: slack, goals, record; open: mutants
+
+The goals check finds the die area met at this outline, and the record
+check fails only because the recorded figures are release 1.1's. The
+project's clock report on sign-off's extraction of the slow corner finds
+every trunk net on its rule and no triplet closer than 8 um, but it reads
+the core clock's tree wider and later than the finish report did:
+
+::
+
+  clock core_clk skew_ns 0.6692 insertion_ns 3.8820 sinks 7592 corner slow
+  clock cfg_clk skew_ns 0.3146 insertion_ns 3.3878 sinks 178 corner slow
+
+Skew and insertion delay both miss their targets there, so the frozen
+floorplan does not replace the ring in release 1.2, and the die area row
+stays on the pending list.
+
+The run of fr13's layout (so-fr13) had passed setup (+0.113 ns) and failed
+the clock check on two register clock pins at 155 ps at the typical corner,
+behind a leaf net that the router had taken 201 um round; fr15's leaf net
+repair cleared that. Sign-off's extraction read fr15's setup 25 ps below the
+finish report, where it had read fr13's 0.12 ns above it.
+
+Power sources at the frozen outline
+===================================
+
+The feed points of the sign-off configuration are written from the routed
+DEF's met5 straps by ``flow/power_sources.py``, and now only at strap ends
+that lie on the core's edge, where the top joins them. The straps along a
+turned macro's supply bars end in the channels beside it and are fed through
+the grid alone. For fr15 that gives 84 points on VPWR and 82 on VGND, where
+the ring has 90 and 89. Sign-off's static drop of fr15 (workload activity,
+6 mW per macro):
+
+====== ============= ============ ===================================
+Rail   Worst (mV)    Average (mV) Worst place
+====== ============= ============ ===================================
+VPWR   10.9 (0.61%)  4.6          south low's supply pin, (850, 293) um
+VGND   11.3 (0.63%)  4.7          south low's ground pin, (850, 293) um
+====== ============= ============ ===================================
+
+The worst points are the middles of the turned macros, which the core straps
+do not cross, against 6.3 mV (0.35%) on the ring, and well within the 2.5%.
+
+Global route overflow
+=====================
+
+The study of fr7 to fr9 (``build/h-ana``) placed the overflow: per gcell the
+south band, the side bands and the macro edges carried two and a half to
+three times the overflow of the channels, and over the macros the overflow
+sat on met4 and met5 between the straps, where the capacity is short, not
+the demand. The demand itself was real and fitted: 4.86 m of global route
+against 4.90 m drawn by detailed routing, 68% of the adjusted capacity.
+Without adjustments the router packed the hot spots harder (5,231 tracks
+over 115% against 2,959 with them). The pessimism of the timing on global
+routes lay in a few hundred detoured nets: 453 nets were over 200 um longer
+on the global route than drawn, and one 2-pin net of 44 um took 876 um and
+set the -9.86 ns before repair. With west low turned to R270 (fr12) the
+global route had 1,279 tracks over 115% against 4,260, and timing before
+repair read -0.944 ns.
