@@ -5,9 +5,9 @@ Mesh router tile integration notes
 The tile is a hard block of 1,852 x 1,852 um with eight SRAM macros inside
 and a 200 x 200 um keep-out at its NE corner. The SoC uses nine of them in a
 3x3 mesh, one per compute tile. These notes describe the routed layout of
-release 1.1. Its figures come from the release run rel-1.1, ``make signoff``
+release 1.2. Its figures come from the release run rel-1.2, ``make signoff``
 on a clean checkout, which signs the layout off as far as the block goes and
-writes the views (runs/release-1.1.rst).
+writes the views (runs/release-1.2.rst).
 
 The block is not signed off. Its outline is larger than the specification's
 44% outline, which does not route with the eight macros (specification,
@@ -151,7 +151,7 @@ clock's rising arrival at the block's registers, counted from the pin with no
 driver, on sign-off's extraction at each corner and with the space-grade
 derates (early arrivals with the early derate, late ones with the late).
 The figures are in ``mesh_router_<corner>_latency.txt`` of the views (run
-rel-1.1).
+rel-1.2).
 
 .. list-table::
    :header-rows: 1
@@ -166,41 +166,41 @@ rel-1.1).
    * - ``core_clk``
      - ss, 1.60 V, 100 C
      - 7,592
-     - 2.216
-     - 2.787
-     - 3.047
+     - 2.207
+     - 2.764
+     - 3.001
    * - ``cfg_clk``
      - ss, 1.60 V, 100 C
      - 178
-     - 2.229
-     - 2.810
-     - 3.038
+     - 2.246
+     - 2.817
+     - 3.008
    * - ``core_clk``
      - tt, 1.80 V, 25 C
      - 7,592
-     - 1.232
-     - 1.458
-     - 1.596
+     - 1.221
+     - 1.446
+     - 1.569
    * - ``cfg_clk``
      - tt, 1.80 V, 25 C
      - 178
-     - 1.252
-     - 1.463
-     - 1.557
+     - 1.258
+     - 1.468
+     - 1.544
    * - ``core_clk``
      - ff, 1.95 V, -40 C
      - 7,592
-     - 0.831
-     - 0.988
-     - 1.076
+     - 0.824
+     - 0.981
+     - 1.058
    * - ``cfg_clk``
      - ff, 1.95 V, -40 C
      - 178
-     - 0.844
-     - 0.986
-     - 1.045
+     - 0.846
+     - 0.990
+     - 1.038
 
-The hand-off report gives 3.389 ns (``core_clk``) and 3.100 ns (``cfg_clk``)
+The hand-off report gives 3.336 ns (``core_clk``) and 3.069 ns (``cfg_clk``)
 at the slow corner. It times the pin through the constraints' ``buf_4``
 driver and on sign-off's own extraction of the slow corner, so it is the
 larger figure and the one held to the specification's 3.5 ns.
@@ -244,10 +244,9 @@ Inputs are driven by ``buf_4`` in the block's timing.
      - 4.0
      - 10
 
-The block's setup slack at the slow corner is +0.270 ns and its hold slack
-+0.090 ns over both modes and all corners (rel-1.1). Its slow model, with the
-space-grade derates inside, gives a minimum period of 12.558 ns on ``clk_i``
-and 11.939 ns on ``clk_cfg_i``.
+The block's setup slack at the slow corner is +0.055 ns and its hold slack
++0.108 ns over both modes and all corners (rel-1.2). The minimum period of
+its slow model was not measured for release 1.2.
 
 
 Constraints
@@ -384,19 +383,21 @@ The standard cells and the SRAMs share one supply pair, ``VPWR`` and
 ``VGND``. The block's supply pins are its horizontal met5 straps, 1.6 um wide
 at a pitch of 40.8 um per net (45 straps per net), which span the core from
 x 10.12 to 1,840.46 um, about 10 um inside the west and east edges. The top
-joins every strap on met5 at both ends. Sign-off feeds the grid at exactly
-those points, 0.8 um in from each end (x 10.92 and 1,839.66 um), listed in
-``signoff/mesh_router.toml``, and ``make signoff`` fails when they no longer
-match the routed straps.
+joins every strap on met5 at both ends. Sign-off feeds the grid at those
+points, 0.8 um in from each strap end that lies on the core's edge (x 10.92
+and 1,839.66 um), 179 in all, listed in ``signoff/mesh_router.toml``. The
+bottom ``VGND`` strap (y 18.7 um) is split at x 537 to 697 um, and its east
+piece ends 8 um short of the edge, so only its west end is fed. ``make
+signoff`` fails when the points no longer match the routed straps.
 
 We take the specification's 2.5% per rail as the chip's budget from its
 supply pins to a cell. Because the drops of the levels add, the block claims
 0.5% of it, and the top's grid must hold its own drop to the block's strap
 ends within the remaining 2.0% (36 mV at 1.8 V). The block's drop is 0.35%
-(6.3 mV) at the typical corner on the sign-off workload (rel-1.1), against the
+(6.3 mV) at the typical corner on the sign-off workload (rel-1.2), against the
 estimate of about 8 mV in the specification, section Power grid.
 
-That power is 138.8 mW, of which 72.0 mW is the SRAMs: each macro counts the
+That power is 138.6 mW, of which 72.0 mW is the SRAMs: each macro counts the
 3.0 mW of its typical-only Liberty view on the workload plus the
 specification's estimate of 6 mW. The block's power and its IR drop therefore
 rest on that estimate and are estimates. Timing through the block's pins does

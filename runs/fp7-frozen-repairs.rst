@@ -176,6 +176,16 @@ layers and spacing of the first nets by slack. The trunk repair then ripped
 them up in the full layout and left 3 shorts, on which the ECO stage's
 extraction stopped, as in fr9.
 
+Area recovery on fr12
+=====================
+
+The limits stage can give area back after the routed repair
+(``area_recovery``, a percentage of the paths with slack). On fr12's routed
+database (setup +0.063 ns against the 0.05 ns margin) the repair's recovery
+of power and area took back every step it tried, so no cell changed in area,
+and it still took the wires off 360 nets, which had to be routed again. The
+trial was stopped, and the setting stays at 0.
+
 fr13: trunks routed first without timing
 ========================================
 
@@ -281,6 +291,11 @@ depth at the frozen outline, 0.30 ns over the 3.5 ns target. Shortening it
 needs a change to the tree's structure (a root nearer the middle of the
 die, or more levels with shorter trunks), which was not made in this
 session.
+
+.. image:: fp7-fr15-layout.png
+   :alt: Routed layout of fr15 at 1,702 um: cells coloured by unit around six turned and two upright macros, clock trunks in black
+
+The picture is made by ``make picture`` from fr15's routed layout.
 
 Sign-off of fr15
 ================

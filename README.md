@@ -10,22 +10,24 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/interface.rst](doc/interface.rst), and its use in the SoC in
 [doc/integration.rst](doc/integration.rst).
 
-Release 1.1 is commit 94262dd, and release 1.0 was commit 5801cdf. Releases are named by their
-commit and carry no tag. The release run of 1.1, `make signoff` and `signoff run --release` on a
-clean checkout (run rel-1.1), is recorded in runs/release-1.1.rst and gave the figures below.
+Release 1.2 is commit 132ea7f. Release 1.1 was commit 94262dd and release 1.0 commit 5801cdf.
+Releases are named by their commit and carry no tag. The release run of 1.2, `make signoff` and
+`signoff run --release` on a clean checkout (run rel-1.2), is recorded in runs/release-1.2.rst
+and gave the figures below.
 
-**Release 1.1 is not signed off.** The outline misses the die area fixed at RTL freeze and the
-specification's 44% utilization: at the frozen outline the design routes with turned macros, but
-has not closed timing, so the layout stays at 1,852 um. Two mutant bars are missed, because every
-surviving mutant is a fault in one replica that the voters mask before any pin, and the command's
-proof cannot set such mutants aside, since it cuts out cell instances and every voter is one. These stand in
-[signoff/pending](signoff/pending) with their attempts. Everything else that the `signoff` command
-checks passes, DRC and LVS among them, and so does every step of `make signoff` but the mutant
-stand-in, which finds three survivors that no bench run reaches.
+**Release 1.2 is not signed off.** The outline misses the die area fixed at RTL freeze and the
+specification's 44% utilization. At the frozen outline (`make gds PNR_FLOORPLAN=frozen`) the
+design now routes with no violation and its repairs converge, and its own sign-off passes
+everything but setup, 36 ps short on 2 endpoints, and the mutant bars; but its clock tree has
+0.669 ns of skew and 3.882 ns of insertion delay against 0.6 and 3.5 ns, so the released layout
+stays at 1,852 um (runs/fp7-frozen-repairs.rst). Two mutant bars are missed, because every
+surviving mutant is a fault in one replica that the voters mask before any pin, and the
+command's proof cannot set such mutants aside, since it cuts out cell instances and every voter
+is one. These stand in [signoff/pending](signoff/pending) with their attempts.
 
 ![Routed layout, 1,852 um square: placed cells coloured by unit around eight SRAM macros, clock trunks in black, keep-out at the NE corner](doc/layout.png)
 
-The picture is made by `make picture` (flow/picture.py) from the routed layout of run rel-1.1. The
+The picture is made by `make picture` (flow/picture.py) from the routed layout of run rel-1.2. The
 standard cells are coloured by unit (flow/units.py), one hue for each port, and the clock trunks
 are drawn in black, so the data flow of the floorplan can be seen: each input unit stands beside its
 macros, and the allocator, crossbar and local input fill the middle.
@@ -33,21 +35,21 @@ macros, and the allocator, crossbar and local input fill the middle.
 ## Targets and results
 
 Timing is at ss, 1.60 V, 100 C with the space-grade derates and 5% OCV, hold also at ff. Every
-figure comes from run rel-1.1, `make signoff` on a clean checkout of commit 94262dd
-(runs/release-1.1.rst, runs/signoff.csv), and the hand-off views that it wrote give the clock
+figure comes from run rel-1.2, `make signoff` on a clean checkout of commit 132ea7f
+(runs/release-1.2.rst, runs/signoff.csv), and the hand-off views that it wrote give the clock
 latency per corner in [doc/integration.rst](doc/integration.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at ss with OCV and aging, both modes | slack >= 0 at 12.8 ns | +0.270 ns | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.090 ns | met |
+| setup at ss with OCV and aging, both modes | slack >= 0 at 12.8 ns | +0.055 ns | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.108 ns | met |
 | port budgets and uncertainty | 6.0, 4.5, 10 ns; 0.38 / 0.05 ns | in the SDC, timed as above | met |
 | maximum transition | 1.0 ns data, 0.6 ns clock | no pin over | met |
-| clock skew at ss | 0.6 ns | 0.424 ns core, 0.393 ns cfg | met |
-| clock insertion delay at ss | 3.5 ns | 3.389 ns core, 3.100 ns cfg | met |
-| clock trunks on met3/met4, double width and spacing | every net above the last buffer level | all 1,837 trunk nets | met |
+| clock skew at ss | 0.6 ns | 0.381 ns core, 0.343 ns cfg | met |
+| clock insertion delay at ss | 3.5 ns | 3.336 ns core, 3.069 ns cfg | met |
+| clock trunks on met3/met4, double width and spacing | every net above the last buffer level | all 1,835 trunk nets | met |
 | triplets | none merged, replicas 8 um apart | 1,262 triplets, none merged, smallest gap 8.16 um | met |
-| square outline at 44% utilization, fixed at freeze | 1,703.48 um, 44% | 1,852 um, 36.3% | open |
+| square outline at 44% utilization, fixed at freeze | 1,703.48 um, 44% | 1,852 um, 36.2% | open |
 | keep-out 200 x 200 um at NE | no cells, macros or routing below met5 | empty | met |
 | routing on met1 to met5, DRC, LVS | clean | no marker, LVS clean | met |
 | static IR drop per rail, 6 mW per macro | 2.5% | 0.35% (6.3 mV) | met |
@@ -65,7 +67,7 @@ report on the kit's slow rules, since sign-off's electrical check did not list t
 of release 1.0 that stood at 0.685 and 0.732 ns. The hand-off report
 (`build/pnr/handoff/mesh_router_report.rst`, written by `make signoff`) lists every trunk net
 with its layers and widths and the triplet spacing, and shows no violation.
-Power on the sign-off workload is 138.8 mW at the typical corner, of which the SRAMs are
+Power on the sign-off workload is 138.6 mW at the typical corner, of which the SRAMs are
 72.0 mW. Power, IR drop and the SRAM paths rest on the macro's typical-only view and the
 specification's 6 mW per macro, so they are estimates.
 
@@ -85,12 +87,13 @@ runs that decided each step are in [runs/](runs/), with their table in runs/runs
 Open, each in [signoff/pending](signoff/pending) with its best figure and attempts:
 
 - Die area and utilization. Ten arrangements at or below the frozen outline overflowed at the
-  trial route (runs/fp5-frozen-outline.rst, runs/fp6-frozen-turned.rst). With turned macros
-  (`make gds PNR_FLOORPLAN=frozen`) the frozen outline routes with no violation, but its routed
-  setup slack moves between -0.3 and -1.7 ns from run to run and its clock tree missed the
-  skew and insertion targets, because the wire length stays that of the 1,852 um layout in 29%
-  less free core. The tree and repair take the cells from 29.2% to 36.3% of the free core at
-  1,852 um and would take them to about 54% at the frozen outline (runs/area1-origin.rst).
+  trial route (runs/fp5-frozen-outline.rst, runs/fp6-frozen-turned.rst). With turned macros, the
+  west column's read ports facing the middle, trunks routed before the signal nets and the limits
+  mended as an ECO, the frozen outline routes clean and converges (runs/fp7-frozen-repairs.rst,
+  fr12 to fr15). Its tree misses skew and insertion delay there, because the clock enters at the
+  east end of the south cluster and the north quarters are 1.2 to 1.8 mm of trunk away. The
+  netlist with scan, taps and ties alone fills 38.6% of the frozen free core, and the tree and
+  repairs take it to 54% (specification, section Routed cell budget at the frozen outline).
 - Mutants, 13 of 30 and 13 of 20 (`tool:` rows). The command's proof decides, but a fault that a
   voter masks still differs at the voter cell's inputs, which the proof compares, and the bench
   may not look inside the block. `make check-mutants`, a step of `make signoff`, runs every bench
@@ -113,8 +116,9 @@ Known weaknesses, not fixed:
   the hole rules of met3 to met5 (runs/so-cv.rst), so a kit update must renew their generators.
 - The `rtl` check rests 1,244 compare points on random cycles; equivalence proves the same
   netlist in full.
-- The IR feed points in the sign-off configuration follow the default floorplan, so a sign-off
-  of the frozen floorplan needs them written again (`flow/power_sources.py`).
+- The IR feed points in the sign-off configuration are written from the default floorplan's DEF,
+  so a sign-off of the frozen floorplan needs them written again (`flow/power_sources.py`), as
+  run so-fr15 did.
 
 ## Building and testing
 
@@ -132,7 +136,7 @@ floorplan and triplet checks, and each own check on its bad input. It ends with 
 | target | what it does |
 |---|---|
 | `make gds` | synthesis, floorplan, placement with scan, clock tree, routing, ECO, fill and GDS under `build/pnr` |
-| `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros (not released) |
+| `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros (not released, runs/fp7-frozen-repairs.rst) |
 | `make area` | cells and taps of each stage by origin, with the utilization |
 | `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout and the mutant stand-in |
 | `make views` | hand-off views under `build/pnr/handoff` (doc/integration.rst, section Hand-off views) |
@@ -156,7 +160,7 @@ from `$FLOW_HOME`.
 | `constraints/` | SDC by mode and the space-grade view |
 | `flow/` | floorplan, scan, placement, clock tree, routing, finish, ECO and view stages |
 | `checks/` | own checks: scan shift, four-state, triplets, floorplan, hand-off report, views |
-| `tests/` | decoder fault test, mutant stand-in, and the project's own bad inputs (`tests/cases/`) |
+| `tests/` | decoder fault test, upset test, mutant stand-in with its directed cases, and the project's own bad inputs (`tests/cases/`) |
 | `signoff/` | sign-off configuration, the specification's limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, pin table |
 | `runs/` | table of runs and a record of each run that decided something |
