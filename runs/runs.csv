@@ -72,3 +72,4 @@ fp7-fr12,2026-12-21,route,1702,54.3,0.063,0.0,0.079,,3,,west low R270; 800 um wi
 fp7-fr13,2026-12-21,finish,1702,54.3,-0.010,-0.010,0.100,,0,686566,trunks first without timing; routes clean; finish: core skew 0.745 ns and insertion 4.240 ns over target behind a 1.06 ns delay cell; 5 trunk pins at 0.606 to 0.610 ns
 fp7-fr14,2026-12-21,finish,1702,53.7,0.005,0.0,0.108,,0,,balance reference without delayed leaves and every delay cell sized again on the routed design; 2575 nets routed again by the routed balance; finish: core skew 0.609 ns and insertion 3.798 ns; 5 trunk pins over
 fp7-fr15,2026-12-21,finish,1702,54.1,-0.011,-0.014,0.109,,0,683780,only late delayed leaves changed on the routed design (1345 shortened); leaf net and ECO reroutes; finish: core skew 0.506 ns and insertion 3.799 ns over 3.5; no pin over a limit; every trunk on its rule
+rel-1.2,2026-12-21,sign-off,1852,36.2,0.055,0.0,0.108,,0,618960,release run of 132ea7f: make signoff SIGNOFF OPEN 26 passed (mutants and die area open) and its steps; signoff run --release SIGNOFF FAIL 27 passed (mutants and die area); record pass

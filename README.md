@@ -23,7 +23,9 @@ everything but setup, 36 ps short on 2 endpoints, and the mutant bars; but its c
 stays at 1,852 um (runs/fp7-frozen-repairs.rst). Two mutant bars are missed, because every
 surviving mutant is a fault in one replica that the voters mask before any pin, and the
 command's proof cannot set such mutants aside, since it cuts out cell instances and every voter
-is one. These stand in [signoff/pending](signoff/pending) with their attempts.
+is one. These stand in [signoff/pending](signoff/pending) with their attempts. Everything else
+that the `signoff` command checks passes, DRC and LVS among them, and so does every step of
+`make signoff` (15 passed, 0 failed), the mutant stand-in and the upset campaign among them.
 
 ![Routed layout, 1,852 um square: placed cells coloured by unit around eight SRAM macros, clock trunks in black, keep-out at the NE corner](doc/layout.png)
 
@@ -76,8 +78,9 @@ specification's 6 mW per macro, so they are estimates.
 Closed: the specification, interface, design review and integration notes; the Murphi models
 of the link and the input pipeline; the RTL at full size and its testbench (eleven runs on the
 RTL and on the synthesized and routed netlists); the floorplan, power grid, the flow's own clock
-tree, routing, the ECO stage and the hand-off views, whose timing models carry the space-grade
-derates and the resets' own bounds; the project's own checks (scan shift through all 16 chains,
+tree, routing with the trunks routed before the signal nets and the limits mended as an ECO
+(runs/fp7-frozen-repairs.rst), the ECO stage and the hand-off views, whose timing models carry
+the space-grade derates and the resets' own bounds; the project's own checks (scan shift through all 16 chains,
 four-state outputs after reset, triplets, floorplan, the hand-off report, the IR feed points, the
 pin table, the views read back and the mutant stand-in), each seen to fail on a bad input; the upset
 test, in which each of the 3,774 replica flops, flipped during traffic, agrees with the other two
