@@ -484,7 +484,8 @@ and the flow gate in CI, and the sign-off checks.
      - high
      - Fixed: only a delayed leaf that arrives after the latest undelayed
        leaf changes, towards 0.20 ns before it, and leaves in the band stay.
-     - fr15's clock report
+     - fr15's finish report: core skew 0.506 ns (0.669 ns on sign-off's
+       extraction, over the target for the reason of C5 and Clock tree)
    * - C2
      - On the routed design a delay cell of another size has another width
        (1.84, 3.68 or 4.14 um), so each resize routes its trunk net again:
@@ -493,7 +494,8 @@ and the flow gate in CI, and the sign-off checks.
        leaf buffers and stopped without converging.
      - medium
      - Fixed: on the routed design only late delayed leaves change (C1).
-     - fr15's route log (nets routed again by the clock balance)
+     - fr15's route log: 1,345 late leaves shortened, 2,442 nets routed
+       again in the first routed round, 100 in the second
    * - C3
      - A delayed leaf within 0.207 ns of the latest cannot get back under it
        with the smallest delay cell, and the choice fell back to that cell
@@ -502,7 +504,7 @@ and the flow gate in CI, and the sign-off checks.
      - medium
      - Fixed: such a leaf loses its delay cell, and the balance prints the
        cells added, shortened and removed.
-     - fr15's route log
+     - fr15's route log (one removed on cfg_clk), rel-1.2 (3 on core_clk)
    * - C4
      - The stated cause was wrong: fr14's tree and global route databases
        equal fr13's, so no delayed leaf set the reference before routing.
@@ -519,13 +521,17 @@ and the flow gate in CI, and the sign-off checks.
      - medium
      - Fixed: a late delayed leaf is held to the latest undelayed leaf with
        no tolerance. The tolerance stays for the cells added before routing.
-     - fr15's clock report
+       The frozen tree's latest undelayed leaf is itself at 3.80 ns, so the
+       insertion target is still missed there.
+     - fr15's finish report (3.799 ns)
    * - C6
      - The ring floorplan uses the same procedures, and release 1.1's figures
        were made without the change.
      - medium
-     - The ring is rebuilt with the change before it is released again.
-     - Not run: release 1.2 is built on the frozen floorplan (if it closes)
+     - The ring was rebuilt with the change for release 1.2, where it removed
+       3 late delay cells.
+     - rel-1.2: core skew 0.381 ns and insertion 3.336 ns on sign-off's
+       extraction
    * - C7
      - The routed budget column did not add up (686,554 against 686,566),
        the slew row matched neither stage, the netlist row held 25,268 um2 of
@@ -550,6 +556,7 @@ The floorplan was the highest risk, and it is the one requirement missed.
 No arrangement of the eight upright macros routes at the 44% outline: three
 at 1,651 um (fp1 to fp3) and three more at the frozen outline of
 1,703.48 um (fp5-frozen-outline) overflowed. With turned macros the frozen
-outline routes with no violation (fp6, after F1 to F3 were fixed), but it
-has not closed timing, so the layout stays at 1,852 um (fp5), at 36.3%
-routed (rs1).
+outline routes with no violation (fp6, after F1 to F3 were fixed), and with
+the trunks routed first and the limits mended as an ECO its repairs converge
+(fp7), but its clock tree misses skew and insertion delay there, so the
+layout stays at 1,852 um (fp5), at 36.2% routed (rel-1.2).

@@ -1254,8 +1254,8 @@ The die is the smallest outline at which the trial route came near closing
 route leaves 1,399 tracks of overflow in the bottom row's channels and the
 south band, with no gcell edge short of real tracks, and detailed routing
 clears it. At 1,811 um and below the bottom row's channels overflow over
-their whole height. Utilization is 29.2% at placement and 36.3% routed
-(run rel-1.1) against the specification's 44%. Coordinates are in um
+their whole height. Utilization is 29.2% at placement and 36.2% routed
+(run rel-1.2) against the specification's 44%. Coordinates are in um
 from the lower-left corner of the die.
 
 The ring leaves the middle of the die open for the crossbar, the allocator,
@@ -1480,7 +1480,7 @@ the typical corner plus 6 mW per macro, about 100 mW or 57 mA at 1.8 V.
 
 The estimate is about 8 mV per rail, under 0.5% of the supply, against the
 specification's 2.5%. Sign-off measures 6.3 mV, 0.35%, with the grid fed at
-the strap ends (rel-1.1).
+the strap ends (rel-1.2).
 
 
 Clock tree
@@ -1560,13 +1560,13 @@ timing repair, so each voter input stays on its own replica's net.
 
    * - Item
      - Target
-     - rel-1.1 (clock report, sign-off's extraction)
+     - rel-1.2 (clock report, sign-off's extraction)
    * - skew at the slow corner
      - 0.6 ns
-     - 0.424 ns ``core_clk``, 0.393 ns ``cfg_clk``
+     - 0.381 ns ``core_clk``, 0.343 ns ``cfg_clk``
    * - insertion delay at the slow corner
      - 3.5 ns
-     - 3.389 ns ``core_clk``, 3.100 ns ``cfg_clk``
+     - 3.336 ns ``core_clk``, 3.069 ns ``cfg_clk``
    * - clock transition
      - 0.6 ns
      - no pin over, by the finish report on the kit's slow rules and by
