@@ -130,7 +130,7 @@ The test command, which `.ci/run` calls, is
     make test
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the decoder
-fault test, synthesis with the triplet check, the layout flow through placement with its gate
+fault test, the upset test with its bad designs, synthesis with the triplet check, the layout flow through placement with its gate
 (no unmatched constraint, unconstrained endpoint, illegal macro or open supply pin),
 equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the
 floorplan and triplet checks, and each own check on its bad input. It ends with a line
@@ -141,7 +141,7 @@ floorplan and triplet checks, and each own check on its bad input. It ends with 
 | `make gds` | synthesis, floorplan, placement with scan, clock tree, routing, ECO, fill and GDS under `build/pnr` |
 | `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros (not released, runs/fp7-frozen-repairs.rst) |
 | `make area` | cells and taps of each stage by origin, with the utilization |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout and the mutant stand-in |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout, the mutant stand-in and the upset campaign (about 80 minutes) |
 | `make views` | hand-off views under `build/pnr/handoff` (doc/integration.rst, section Hand-off views) |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make equiv NETLIST=...` | proves a netlist of the flow equal to the RTL |
