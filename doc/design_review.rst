@@ -32,6 +32,14 @@ The first version of the change (run fr14) sized every delay cell again on
 the routed design; C1 to C3 led to the version that only shortens or
 removes the delay cells of late leaves (run fr15).
 
+T1 to T15 come from a reading of the change that roots the frozen
+floorplan's clock trees at the sinks (specification, sections Tree rooted at
+the sinks and Margins to sign-off, and ``flow/clock_tree.tcl``,
+``flow/cts.tcl``, ``flow/place.tcl``, ``flow/route.tcl``) by a reviewer who had
+no part in it, with the requirements, the kit's Liberty and the logs and
+databases of runs fr15 to fr18 and t17. The change as read is the one of
+runs fr17, t17 and fr18; run fr19 has the fixes.
+
 Tests are testbench runs (``+test=`` name), the protocol models
 (``make model``), the floorplan runs (fp1 to fp4, pr1), the floorplan check
 and the flow gate in CI, and the sign-off checks.
@@ -551,6 +559,133 @@ and the flow gate in CI, and the sign-off checks.
      - Fixed in the specification.
      - Document change
 
+   * - T1
+     - A split branch node that gets a single driver below it makes an
+       empty half and a full one, and its main inverter drives nothing:
+       ``cfg_clk``, with 16 groups of 3 or 4 leaf drivers, had 52 to 54
+       unloaded ``clkinv_16`` in fr17, t17 and fr18, each on the trunk rule
+       of nothing, and the hand-off clock report would list them as trunk
+       nets without the rule.
+     - high
+     - Fixed: a node splits only into halves that both hold drivers.
+     - fr19's tree stage (no unloaded inverter)
+   * - T2
+     - A root trunk had no length bound. Root to group middle was up to
+       1,374 um (fr17) and 1,284 um (t17), and on the global routes the root
+       buffers reached 0.648 and 0.657 ns of slew, over the 0.6 ns clock
+       limit, with nothing in the flow to mend it.
+     - high
+     - Fixed: a group's first node stands at most 1,000 um from the root
+       (``clock_root_reach``), and the branch inverter drives the rest.
+     - fr19: 0.537 ns at the root buffers on the global routes
+   * - T3
+     - The insertion budget was not met on the global routes: every level of
+       t17 was over its load bound and delay budget (entry 0.486 pF, root
+       0.434 pF, first branch 0.544 pF), 3.812 ns in all. The placement
+       estimates price the double-width trunks at about two thirds of what
+       the global routes and the extraction give.
+     - high
+     - The budget is rebuilt on the global routes, and the specification
+       states where the tree misses it. Not closed: see the run record.
+     - t17, fr19 global routes; runs/fp8-frozen-root.rst
+   * - T4
+     - The measured column came from fr17, whose pins stand where the same
+       section rejects them, mixed a report before repair with one after it,
+       and gave a port row that was never measured.
+     - medium
+     - Fixed: the column is fr19's, from one report, and the port's driving
+       cell is counted apart.
+     - Document change
+   * - T5
+     - The root balance probed every branch inverter's rising output. At the
+       second level that rise comes from the clock's falling edge, 6.4 ns
+       later, so it always won, and the last level was never seen: the root
+       buffers were matched on the wrong transition.
+     - high
+     - Fixed: the probes are the clock inputs of the leaf drivers and delay
+       cells below each root buffer, which see the rising edge, and a root
+       buffer without probes is left alone.
+     - fr19: 567 delay cells at the tree stage against 1,887 in t17 on the
+       same placement, skew 0.424 ns against 0.476 ns
+   * - T6
+     - The root was taken after the leaf buffers had taken the free
+       registers, so each leaf buffer counted as one sink and the root stood
+       65 to 75 um south of the registers' centroid.
+     - medium
+     - Fixed: the root is taken before the leaf buffers, over every final
+       sink.
+     - fr19: root at (807, 817) um
+   * - T7
+     - The reason given for padding the registers in global placement did
+       not hold: the registers that legalization moved were in the south-west
+       quarter of the runs with the pins moved (fr16, fr17). With the pins
+       where they are, t17 moved none by more than 100 um without padding,
+       and fr18 with padding moved 10, for 8.3% more wire length.
+     - medium
+     - Fixed: the padding is a trial setting and is off.
+     - fr19 (placement of fr15)
+   * - T8
+     - Sizing a root buffer on the routed design changes a pin on the entry
+       and on a trunk of up to 1.4 mm, and both routed wires are taken up
+       again (as in C2).
+     - medium
+     - Fixed: root buffers keep their size on the routed design.
+     - fr19's route log
+   * - T9
+     - The polarity was right, but its check assumed which cells invert, and
+       the pin-rooted tree had none. The reports count only rising-edge
+       registers, so a register on the wrong edge would drop out unseen.
+     - low
+     - Fixed: the tree stage fails where a register's or macro's rising
+       clock arrival comes half a period late. An inverter put in front of a
+       leaf buffer on t17's database made it fail.
+     - fr19's tree stage; the failing case in runs/fp8-frozen-root.rst
+   * - T10
+     - The layout picture coloured the entry inverters and root buffers by
+       their neighbours' unit.
+     - low
+     - Fixed in ``flow/picture.py``.
+     - fr19's picture
+   * - T11
+     - The ring's pin drivers took their reference arrival through a new
+       expression that failed on an empty or infinite arrival where the old
+       one skipped it.
+     - low
+     - Fixed: without probes the reference is taken as before.
+     - The release run on the ring
+   * - T12
+     - The probe walk followed cell names, so a repair buffer on a root net
+       would cut it short, and a root buffer without probes was stepped down
+       every round.
+     - low
+     - Fixed with T5: the walk follows the inverters by cell, and a driver
+       without probes is skipped.
+     - Code change
+   * - T13
+     - The tree report on the global routes came before the delay cells'
+       nets had routes (712 nets without one in fr17), and left out
+       ``cfg_clk``.
+     - low
+     - Fixed: the report follows the last incremental global route and
+       covers both clocks.
+     - fr19's route log
+   * - T14
+     - Wording: the trunk rule paragraph and the results table fell under
+       the new margins heading, "below" for "above", "three levels, each
+       splitting four ways" for split nodes, fr17's congestion given for
+       fr16 too, runs cited without records, a stale routed budget, and
+       settings comments that disagreed with the specification.
+     - low
+     - Fixed in the specification and the settings.
+     - Document change
+   * - T15
+     - The worst path report stopped on a path from an input port
+       (STA-2200) and sat under the area heading of the make include.
+     - low
+     - Fixed: a port start has no launch latency and no place, and the
+       rule has a heading of its own.
+     - fr15's report with 3,000 paths ran to its end; none of them starts
+       at a port, so the port case itself was not run
 
 The floorplan was the highest risk, and it is the one requirement missed.
 No arrangement of the eight upright macros routes at the 44% outline: three

@@ -1520,6 +1520,10 @@ insertion delay of about 0.2 ns at the port, 0.6 for the pin buffer, 0.5,
 0.4, 0.3 and 0.2 for the inverters and 0.5 for the leaf driver, 2.7 ns in
 all, against the specification's 3.5 ns.
 
+At the ring floorplan the tree is rooted at the clock pin as described
+here. The frozen floorplan roots it at the sinks (section Tree rooted at the
+sinks below).
+
 A quarter's first inverter stands on the way from the pin to the quarter's
 middle, at most 1,100 um from the pin: a ``clkbuf_16`` at the pin reaches the
 0.6 ns clock slew limit at the slow corner on about 1.2 mm of trunk (run
@@ -1584,6 +1588,153 @@ The tree builder of the layout tool, with cluster sizes of 12 to 40 sinks,
 sized gates, buffer spacing and cloned gates, had not come within 0.7 ns of
 the insertion target on the 1,931 um die (pr1 to pr3).
 
+
+Tree rooted at the sinks
+------------------------
+
+At the frozen outline the clock pins stand at x 1,220 to 1,250 um on the
+south edge, in front of the bottom row's east channel, and the pin-rooted
+tree put the NE and NW quarters 1.2 to 1.8 mm of trunk away (fr15: 3.799 ns
+of insertion delay in the finish report, 3.882 ns on sign-off's extraction).
+The frozen floorplan therefore roots both trees at the centroid of the core
+clock's final sinks: every register behind its gate or leaf buffer, and the
+macro clock pins, by place. On fr15's placement it lies at (807, 817) um, in
+the open middle between west low, east low and north low.
+
+* Entry. A ``clkinv_16`` at the clock pin drives one trunk to the root, up
+  the bottom row's east channel (x 1,049 to 1,263 um) and along the street
+  between the bottom and middle rows (y 533 to 604 um), about 1.2 mm. The
+  west channel holds the local port's pins, and no other edge is nearer.
+  The pins stay east of the AXI port. Next to the south port (x 1,005 to
+  1,035 um) they would save about 215 um of entry, but the two runs that
+  tried it (fr16, fr17) crowded the west strip beside west high, where
+  global routing reached 148 to 155% with 38 to 52 gcell edges short after
+  repair, against 5 to 9 with the pins where they are.
+* Root. At the root a ``clkbuf_16`` for each sixteenth of the leaf drivers
+  drives a trunk towards that group's middle. The groups are halved across
+  and along the pin's edge twice. A buffer loads the entry with 7.5 fF, a
+  ``clkinv_16`` with 38 fF. A group's first node stands at most 1,000 um
+  from the root, since the root buffers reached 0.657 ns of slew on 1.3 mm
+  of trunk on global routes (t17).
+* Branches. Below each root buffer come three levels of inverter nodes and
+  then the leaf drivers. Each node splits its drivers four ways and has a
+  ``clkinv_16`` for each half of them, both at the node, so each inverter
+  drives half of the node's wire. The last level drives about eight leaf
+  drivers. With the entry inverter these are four inverting stages. The
+  tree stage fails where a register's or a macro's rising clock arrives half
+  a period late.
+* Balance. A root buffer is sized by the latest clock input of the leaf
+  drivers and delay cells below it, so that the groups' branches arrive
+  together, and keeps its size on the routed design. Leaf buffers and delay
+  cells follow the rules above. ``cfg_clk`` has the same root and comes in
+  the same way from its own pin beside ``clk_i``, and shift uses both trees
+  as they are.
+
+The double-width trunks carry about 0.3 fF/um once routed, where placement
+estimates price them at about two thirds of that, so the budget is set on
+global routes. It is for the slow corner with the derates, and its sum
+leaves the margin of the section Margins to sign-off below the 3.5 ns
+target. Loads are the largest of a level. The port's driving cell is the
+SDC's and is counted in the insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 13 13 16 16
+
+   * - Level
+     - Driver
+     - Load bound (pF)
+     - Budget (ns)
+     - Placement, fr19 (pF / ns)
+     - Global routes, fr19 (pF / ns)
+   * - port
+     - ``buf_4`` driving cell of the SDC
+     - 0.04
+     - 0.20
+     - 0.04 / 0.20
+     - 0.04 / 0.20
+   * - entry
+     - ``clkinv_16`` at the pin
+     - 0.45
+     - 0.50
+     - 0.302 / 0.403
+     - 0.464 / 0.489
+   * - root
+     - 16 ``clkbuf_16``, some sized down to ``clkbuf_8``
+     - 0.35
+     - 0.80
+     - 0.251 / 0.683
+     - 0.350 / 0.844
+   * - branch 1
+     - 32 ``clkinv_16``
+     - 0.40
+     - 0.55
+     - 0.296 / 0.481
+     - 0.385 / 0.576
+   * - branch 2
+     - 128 ``clkinv_16``
+     - 0.30
+     - 0.40
+     - 0.228 / 0.312
+     - 0.315 / 0.378
+   * - branch 3
+     - 256 ``clkinv_16``
+     - 0.30
+     - 0.40
+     - 0.191 / 0.305
+     - 0.317 / 0.405
+   * - leaf
+     - ``sdlclkp_4`` gate, ``clkbuf_16`` or ``clkbuf_8`` leaf buffer
+     - 0.12
+     - 0.50
+     - 0.096 / 0.457
+     - 0.112 / 0.503
+   * - total
+     -
+     -
+     - 3.35
+     - 2.645 (insertion)
+     - 3.432 (insertion)
+
+The placement column is fr19's tree stage after repair, the global route
+column its last global route before detailed routing. Each level's largest
+delay lies on a different path, so the levels do not add up to the
+insertion delay. The routed figures of each run are in its record
+(runs/fp8-frozen-root.rst).
+
+Margins to sign-off
+-------------------
+
+Sign-off reads the routed design on its own extraction, and its figures
+differ from the finish report's. Over the runs that have both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sign-off less finish report
+     - fr13
+     - fr15
+     - ring (rel-1.2, finish report of rg2)
+   * - setup WNS (ns)
+     - +0.12
+     - -0.025
+     - -0.004
+   * - core skew (ns)
+     - not read
+     - +0.163
+     - +0.020
+   * - core insertion delay (ns)
+     - not read
+     - +0.083
+     - -0.011
+
+So the finish report of a frozen run must show setup of at least
++0.03 ns, core skew of at most 0.43 ns and core insertion delay of at most
+3.40 ns before it goes to sign-off, and the ECO stage repairs setup to a
+margin of 0.03 ns. The skew and insertion margins are the largest spreads
+seen, those of fr15. The ring's finish figures come from rg2, a rebuild of
+release 1.2's layout whose finish setup (+0.059 ns) and utilization equal rel-1.2's.
 
 Scan
 ====

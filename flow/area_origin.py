@@ -24,6 +24,8 @@ PHYSICAL = [
 ]
 NAMED = [
     (re.compile(r"^[a-z]+_clk_pin\d"), "clock tree", "pin drivers"),
+    (re.compile(r"^[a-z]+_clk_entry$"), "clock tree", "entry inverters"),
+    (re.compile(r"^[a-z]+_clk_root\d"), "clock tree", "root buffers"),
     (re.compile(r"^[a-z]+_clk_branch\d"), "clock tree", "branch inverters"),
     (re.compile(r"^[a-z]+_clk_leaf_\d"), "clock tree", "leaf drivers"),
     (re.compile(r"^[a-z]+_clk_delay_\d"), "clock tree", "delay cells"),

@@ -3,8 +3,10 @@
 # builder. The leaf drivers are leaf buffers for the free sinks and the clock gates themselves, so a
 # gated register sees no more stages than a free one. Above the leaves the drivers are split in four
 # quarters by place, each fed by its own driver at the clock pin, and each quarter four ways, three
-# times. The branch levels are inverters, which take a quarter of a buffer's own delay; their number
-# is even, so the leaf drivers see the clock's true edge. The levels are derived in the specification, section Clock tree.
+# times, or else in sixteen groups below a root at the sinks' centroid (clock_root_style). The branch
+# levels are inverters, which take a quarter of a buffer's own delay; the inverting stages are even
+# in number, so the leaf drivers see the clock's true edge. The levels are derived in the
+# specification, section Clock tree.
 
 # Sinks of a net: every input pin on it, as {iterm x y} in database units.
 proc net_sinks {net} {
@@ -107,10 +109,23 @@ proc branch {items depth parent_net name {location {}}} {
   if {$depth == 0} {
     return [clock_driver $master $parent_net $items $name $location]
   }
+  # A split node has an inverter for each half of its drivers below, both at the node, so each
+  # drives half the wire and the parent sees one more input.
   set driver [clock_driver $master $parent_net {} $name $location]
   set net [[output_iterm [[lindex $driver 0] getInst]] getNet]
   set index 0
+  set half_index 0
+  set halves {}
   foreach half [halve $items] {
+    if {[llength $half] > 0} {
+      lappend halves $half
+    }
+  }
+  foreach half $halves {
+    if {$::clock_branch_split && [incr half_index] > 1} {
+      set half_driver [clock_driver $master $parent_net {} ${name}_half $location]
+      set net [[output_iterm [[lindex $half_driver 0] getInst]] getNet]
+    }
     foreach quarter [expr {[llength $half] > 1 ? [halve $half] : [list $half]}] {
       if {[llength $quarter] > 0} {
         branch $quarter [expr {$depth - 1}] $net ${name}_[incr index]
@@ -185,6 +200,9 @@ proc build_clock_tree {port prefix} {
   set leaf_master [[ord::get_db] findMaster $::clock_leaf_cell]
   set root_master [[ord::get_db] findMaster $::clock_root_cell]
   set copies [split_gates $port_net]
+  if {$::clock_root_style eq "centroid" && ![info exists ::clock_root_location]} {
+    set ::clock_root_location [centroid [final_sinks $port_net]]
+  }
 
   # Leaf level: buffers for the free sinks, and the gates as they stand.
   set leaf_drivers {}
@@ -200,6 +218,10 @@ proc build_clock_tree {port prefix} {
   set index 0
   foreach group [clusters $free_sinks $::clock_leaf_load] {
     lappend leaf_drivers [clock_driver $leaf_master $port_net $group ${prefix}_leaf_[incr index] [centroid $group]]
+  }
+
+  if {$::clock_root_style eq "centroid"} {
+    return [concat [root_tree $port $prefix $leaf_drivers] $index $copies]
   }
 
   # The sinks are split in quarters, first across the pin's edge, then along it. Each quarter has a
@@ -233,6 +255,203 @@ proc build_clock_tree {port prefix} {
     }
   }
   return [list [llength $leaf_drivers] $index $copies]
+}
+
+# ROOT AT THE SINKS
+# The root stands at the centroid of the clock's final sinks (registers behind the gates, free
+# registers and macro clock pins), or at the core clock's root for the other clock. An inverter at
+# the pin drives the one entry trunk to it, which every register pair of the clock then shares. At
+# the root a buffer for each sixteenth of the leaf drivers drives a trunk to that group's middle,
+# where its branch of inverter levels starts. Buffers load the entry with a fifth of an inverter's
+# input capacitance each.
+proc final_sinks {net} {
+  set sinks {}
+  foreach item [net_sinks $net] {
+    set inst [[lindex $item 0] getInst]
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend sinks {*}[net_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $item
+    }
+  }
+  return $sinks
+}
+
+proc split_groups {items levels across along} {
+  set groups [list $items]
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach group $groups {
+      foreach half [halve $group $across] {
+        foreach part [expr {[llength $half] > 1 ? [halve $half $along] : [list $half]}] {
+          if {[llength $part] > 0} {
+            lappend next $part
+          }
+        }
+      }
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+proc root_tree {port prefix leaf_drivers} {
+  set port_net [[[block] findBTerm $port] getNet]
+  set inverting [expr {1 + $::clock_root_branch_levels + 1}]
+  if {$inverting % 2} {
+    error "clock tree $prefix: $inverting inverting stages, the leaf drivers would see the falling edge"
+  }
+
+  set pin_box [[[block] findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set core [[block] getCoreArea]
+  set pin_y [expr {max([$pin_box yMax], [$core yMin]) + [dbu $::clock_pin_driver_offset]}]
+  set entry_master [[ord::get_db] findMaster $::clock_branch_cell]
+  set entry [clock_driver $entry_master $port_net {} ${prefix}_entry [list $pin_x $pin_y]]
+  set entry_net [[output_iterm [[lindex $entry 0] getInst]] getNet]
+
+  set root_master [[ord::get_db] findMaster $::clock_root_cell]
+  set across [expr {[$pin_box yMin] <= [$core yMin] || [$pin_box yMax] >= [$core yMax] ? "y" : "x"}]
+  set along [expr {$across eq "y" ? "x" : "y"}]
+  set group_index 0
+  foreach group [split_groups $leaf_drivers $::clock_root_split_levels $across $along] {
+    incr group_index
+    set root_driver [clock_driver $root_master $entry_net {} ${prefix}_root$group_index $::clock_root_location]
+    set root_net [[output_iterm [[lindex $root_driver 0] getInst]] getNet]
+    # A far group's first node comes nearer the root, as a pin driver's does (clock_trunk_reach).
+    lassign $::clock_root_location root_x root_y
+    lassign [centroid $group] middle_x middle_y
+    set share 1.0
+    set trunk_length [expr {abs($middle_x - $root_x) + abs($middle_y - $root_y)}]
+    if {$trunk_length > [dbu $::clock_root_reach]} {
+      set share [expr {double([dbu $::clock_root_reach]) / $trunk_length}]
+    }
+    set node [list [expr {round($root_x + $share * ($middle_x - $root_x))}] \
+      [expr {round($root_y + $share * ($middle_y - $root_y))}]]
+    branch $group $::clock_root_branch_levels $root_net ${prefix}_branch$group_index $node
+  }
+  puts [format "Clock root of %s at (%.1f, %.1f) um, entry from (%.1f, %.1f) um, %d groups" $prefix \
+    {*}[lmap value $::clock_root_location {microns $value}] [microns $pin_x] [microns $pin_y] $group_index]
+  return [list [llength $leaf_drivers]]
+}
+
+# A root buffer is judged by the latest clock input of the leaf drivers and delay cells below it,
+# which see the rising edge, so that the groups' branches arrive together. Pin drivers have no
+# probes, and a root buffer without any is left alone.
+proc subtree_probes {drivers} {
+  set probes [dict create]
+  foreach inst $drivers {
+    if {![string match *_root* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    set pending [list [[output_iterm $inst] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match *clkinv* [[$load getMaster] getName]]} {
+          lappend pending [[output_iterm $load] getNet]
+        } else {
+          lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    if {[llength $pins] > 0} {
+      dict set probes [$inst getName] $pins
+    }
+  }
+  return $probes
+}
+
+# Drivers of the first trunks below the pin: the pin drivers of a tree rooted at the pin, or the
+# root buffers of a tree rooted at the sinks.
+proc trunk_drivers {prefix} {
+  return [concat [matching_insts ${prefix}_pin*] [matching_insts ${prefix}_root*]]
+}
+
+# LEVEL REPORT
+# Each level of the tree from the port down: its drivers, the largest load and the largest stage
+# delay and output slew at the session's corner, with its derates.
+proc report_tree_levels {port} {
+  set net [[[block] findBTerm $port] getNet]
+  set level 0
+  set nets [list $net]
+  puts "Clock tree levels of $port: level drivers masters largest_load_pF largest_delay_ns largest_slew_ns"
+  while {[llength $nets] > 0} {
+    set next {}
+    set masters {}
+    set drivers 0
+    set load 0.0
+    set delay 0.0
+    set slew 0.0
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![tree_cell $inst]} {
+          continue
+        }
+        if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set out [output_iterm $inst]
+        if {[$out getNet] eq "NULL"} {
+          continue
+        }
+        incr drivers
+        dict incr masters [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+        set output [output_pin $inst]
+        set input [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set load [expr {max($load, [get_property [get_nets -of_objects $output] capacitance])}]
+        set edges {rise rise fall fall}
+        if {[string match *inv* [[$inst getMaster] getName]]} {
+          set edges {rise fall fall rise}
+        }
+        foreach {out_edge in_edge} $edges {
+          set delay [expr {max($delay, [get_property $output arrival_max_$out_edge] \
+            - [get_property $input arrival_max_$in_edge])}]
+        }
+        set slew [expr {max($slew, [get_property $output slew_max_rise])}]
+        if {[tree_cell $inst] && ![string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    if {$drivers == 0} {
+      break
+    }
+    puts [format "  %d %d {%s} %.3f %.3f %.3f" $level $drivers $masters $load $delay $slew]
+    set nets $next
+    incr level
+  }
+}
+
+# Skew is the spread of a clock's rising arrival over its registers, insertion delay the latest.
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock $clock reaches no register"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [lindex $arrivals end] [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+
+proc report_register_arrivals {title} {
+  foreach clock {core_clk cfg_clk} {
+    puts [format "$title: clock %s skew %.3f ns, insertion %.3f ns over %d registers, mean %.3f ns" $clock \
+      {*}[register_arrivals $clock]]
+  }
 }
 
 # BALANCE
@@ -289,28 +508,42 @@ proc output_pin {inst} {
   return [get_pins [$inst getName]/[[[output_iterm $inst] getMTerm] getName]]
 }
 
-proc balance_level {drivers steps reference aim slew_limit} {
+# A driver's arrival is that of its output, or with probes (a dictionary of pins by driver name) the
+# latest of its probe pins.
+proc driver_arrival {inst probes} {
+  if {[dict exists $probes [$inst getName]]} {
+    return [latest_arrival [dict get $probes [$inst getName]]]
+  }
+  return [get_property [output_pin $inst] arrival_max_rise]
+}
+
+proc balance_level {drivers steps reference aim slew_limit {probes {}}} {
   set resized 0
   if {$::clock_balance_parasitics ne ""} {
     estimate_parasitics {*}$::clock_balance_parasitics
   }
   for {set round 0} {$round < 2 * [llength $steps]} {incr round} {
-    set latest [latest_arrival [lmap inst $reference {output_pin $inst}]]
+    if {[dict size $probes] > 0} {
+      set latest [tcl::mathfunc::max {*}[lmap inst $reference \
+        {expr {[dict exists $probes [$inst getName]] ? [driver_arrival $inst $probes] : [continue]}}]]
+    } else {
+      set latest [latest_arrival [lmap inst $reference {output_pin $inst}]]
+    }
     set changed 0
     foreach inst $drivers {
       set master [[$inst getMaster] getName]
       set position [lsearch -exact $steps $master]
-      if {$position < 0} {
+      if {$position < 0 || ([dict size $probes] > 0 && ![dict exists $probes [$inst getName]])} {
         continue
       }
       set output [output_pin $inst]
-      set early [expr {$latest - [get_property $output arrival_max_rise]}]
+      set early [expr {$latest - [driver_arrival $inst $probes]}]
       if {$early > $aim} {
         # The next cell down the list that keeps the slew and does not overtake the reference.
         foreach candidate [lrange $steps [expr {$position + 1}] end] {
           $inst swapMaster [[ord::get_db] findMaster $candidate]
           if {[get_property $output slew_max_rise] <= $slew_limit
-              && [get_property $output arrival_max_rise] <= $latest + $::clock_balance_tolerance} {
+              && [driver_arrival $inst $probes] <= $latest + $::clock_balance_tolerance} {
             incr changed
             break
           }
@@ -439,9 +672,14 @@ proc balance_clock_tree {} {
     if {$::clock_balance_parasitics ne ""} {
       estimate_parasitics {*}$::clock_balance_parasitics
     }
-    set pin_drivers [matching_insts ${prefix}_pin*]
+    # Root buffers keep their size on the routed design, where a change would route the entry and
+    # a trunk of up to 1.4 mm again.
+    set pin_drivers [trunk_drivers $prefix]
+    if {!$::clock_balance_delays && [llength [matching_insts ${prefix}_root*]] > 0} {
+      set pin_drivers {}
+    }
     set pin_steps [balance_level $pin_drivers $::clock_pin_driver_steps $pin_drivers $::clock_level_aim \
-      $::clock_trunk_slew_aim]
+      $::clock_trunk_slew_aim [subtree_probes $pin_drivers]]
     set leaf_drivers [concat [clock_gates $prefix] [matching_insts ${prefix}_leaf_*]]
     set undelayed [lmap inst $leaf_drivers {expr {[delay_cell_of $inst $prefix] eq "NULL" ? $inst : [continue]}}]
     set leaf_steps [balance_level [matching_insts ${prefix}_leaf_*] $::clock_leaf_steps $undelayed \

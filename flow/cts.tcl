@@ -45,7 +45,7 @@ source $flow_dir/clock_tree.tcl
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 foreach {port prefix} {clk_i core_clk clk_cfg_i cfg_clk} {
   lassign [build_clock_tree $port $prefix] leaf_drivers leaf_buffers gate_copies
-  puts "Clock tree $prefix: $leaf_drivers leaf drivers, $leaf_buffers leaf buffers, $gate_copies gate copies, [expr {1 + $clock_branch_levels}] levels from the pin driver to the leaf drivers"
+  puts "Clock tree $prefix: $leaf_drivers leaf drivers, $leaf_buffers leaf buffers, $gate_copies gate copies"
 }
 detailed_placement
 set ::clock_tree_built 1
@@ -57,6 +57,21 @@ balance_clock_tree
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3
+report_tree_levels clk_i
+report_tree_levels clk_cfg_i
+report_register_arrivals "Tree on placement estimates"
+
+# Every register and macro clock pin must see the clock's rising edge, which arrives within half a
+# period. An odd count of inverting stages would put its rising arrival half a period later.
+foreach clock [all_clocks] {
+  set half_period [expr {[get_property $clock period] / 2.0}]
+  foreach pin [all_registers -clock [get_property $clock name] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival >= $half_period} {
+      error "[get_full_name $pin] sees no rising edge of [get_property $clock name] (rising arrival $arrival ns)"
+    }
+  }
+}
 
 # DATA GATE VOTERS
 # Each single-copy data clock gate takes its test enable from a voter of its own, which placement
@@ -152,6 +167,9 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -digits 3
+report_tree_levels clk_i
+report_tree_levels clk_cfg_i
+report_register_arrivals "After repair on placement estimates"
 report_utilization
 
 write_stage 3_cts

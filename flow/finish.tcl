@@ -58,6 +58,10 @@ report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$corner eq "slow"} {
   report_utilization
+  source $flow_dir/clock_tree.tcl
+  report_tree_levels clk_i
+  report_tree_levels clk_cfg_i
+  report_register_arrivals "Finish"
 }
 
 # TIMING REPORT

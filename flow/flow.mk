@@ -168,6 +168,15 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(PNR_UNITS) $(call sums,flow/pictur
 	python3 -B flow/picture.py $(PNR_DIR)/final.def --units $(PNR_UNITS) $(addprefix --lef ,$(PNR_PICTURE_LEFS)) \
 	  --output $@ > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
+# WORST PATHS
+# The worst setup paths with their clock latencies and common path credit, on sign-off's
+# parasitics where PNR_PATH_PARASITICS names their folder.
+PNR_PATH_PARASITICS ?=
+export PNR_PATH_PARASITICS
+$(PNR_DIR)/paths_slow.rpt: $(PNR_DIR)/final.odb $(call sums,$(FLOW_COMMON) flow/paths.tcl $(PNR_DERATES) $(PNR_SDC)) FORCE
+	$(PNR_TOOL) flow/paths.tcl > $(PNR_DIR)/paths.log 2>&1 || { tail -20 $(PNR_DIR)/paths.log; exit 1; }
+	cat $@
+
 # AREA BY ORIGIN
 # Cells and taps of each stage by where they come from: synthesis, scan, repair, the clock tree, hold
 # and antenna repair, with the utilization by the specification's definition.
@@ -234,7 +243,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/mesh_router.lef $(HANDOFF_DIR)/mesh_router.v $(H
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/mesh_router_$(corner),.lib .spef _latency.txt)) \
   $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_MODES)))
 
-.PHONY: floorplan place congestion cts route finish gds picture eco views area
+.PHONY: floorplan place congestion cts route finish gds picture eco views area paths
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 congestion: $(PNR_DIR)/2_place_congestion.rpt
@@ -246,3 +255,4 @@ picture: $(PNR_DIR)/layout.png
 eco: $(PNR_DIR)/5_eco.odb
 views: $(HANDOFF_VIEWS)
 area: $(PNR_DIR)/area_origin.txt
+paths: $(PNR_DIR)/paths_slow.rpt

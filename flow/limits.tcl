@@ -319,8 +319,12 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
     break
   }
   global_route -start_incremental
+  # A net that the last route left without a wire has nothing to take up.
   foreach name $off_rule {
-    odb::dbWire_destroy [[[block] findNet $name] getWire]
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
   global_route -end_incremental
   restore_trunk_rule

@@ -41,7 +41,7 @@ PIN_COLOURS["axi"] = UNIT_COLOURS["cfg"]
 
 # CELLS NOT DRAWN
 SKIPPED_MASTERS = re.compile(r"__(fill|decap|tapvpwrvgnd|diode)_")
-CLOCK_CELLS = re.compile(r"^[a-z]+_clk_(pin|branch|leaf|delay|balance)")
+CLOCK_CELLS = re.compile(r"^[a-z]+_clk_(pin|entry|root|branch|leaf|delay|balance)")
 MACRO_NAME = re.compile(r"^u_input_(\w+?)\.u_sram_(\w+?)\.")
 
 # PICTURE SIZE

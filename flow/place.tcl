@@ -21,9 +21,24 @@ foreach inst [[block] getInsts] {
   }
 }
 dict for {master names} $replica_masters {
-  set padding [expr {int(round([$master getWidth] / [dbu $site_width] * $replica_padding / 2.0))}]
+  set padding [expr {int(round([$master getWidth] / [dbu $site_width] * $replica_padding / 2.0)) + $clock_sink_padding}]
   set_placement_padding -instances [get_cells $names] -left $padding -right $padding
 }
+
+# ROOM FOR THE CLOCK TREE
+# The tree adds gate copies, their test voters, leaf buffers and delay cells among the registers,
+# about 10 um2 a register. A trial option pads every other register too while the placer works,
+# and the padding is gone before legalization (runs fr17 and fr18, where it cost 8% of wire length).
+set sink_names {}
+if {$clock_sink_padding > 0} {
+  foreach inst [[block] getInsts] {
+    if {[replica_of $inst] < 0 && [regexp {__(sdf|df|edf|sedf)} [[$inst getMaster] getName]]} {
+      lappend sink_names [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $sink_names] -left $clock_sink_padding -right $clock_sink_padding
+}
+puts "Registers padded for the clock tree: [llength $sink_names] besides the replica flops, $clock_sink_padding sites a side"
 
 # UNIT REGIONS
 # Most of the wire length lies inside units, so global placement holds the largest units to
@@ -75,6 +90,9 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
 source $flow_dir/stripes.tcl
 dict for {master names} $replica_masters {
   set_placement_padding -instances [get_cells $names] -left 0 -right 0
+}
+if {[llength $sink_names] > 0} {
+  set_placement_padding -instances [get_cells $sink_names] -left 0 -right 0
 }
 
 # REPAIR AND LEGALIZATION

@@ -109,6 +109,9 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
+report_tree_levels clk_i
+report_tree_levels clk_cfg_i
+report_register_arrivals "Tree on global routes"
 report_timing_summary "Timing after repair on global routes at the slow corner"
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -179,10 +179,11 @@ set replica_flop_patterns {
   {^u_reset_[a-z]+\.chain([012])\M}
 }
 set tie_padding_sites 1
+set clock_sink_padding 0             ;# sites on each side of a register in global placement, for the tree's cells
 set tie_separation 1.0               ;# um between a tie cell and its one load
 
 # CLOCK TREE
-set clock_root_cell sky130_fd_sc_hd__clkbuf_16  ;# driver at the clock pin
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16  ;# pin drivers, or root buffers at the sinks
 set clock_branch_cell sky130_fd_sc_hd__clkinv_16
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_branch_levels 3            ;# four-way levels in each quarter, above the leaf drivers
@@ -193,6 +194,18 @@ set clock_leaf_load 0.075            ;# pF on a leaf clkbuf_16; 0.100 left 162 p
 set clock_pin_driver_offset 10.0     ;# um inside the core from the clock pin
 set clock_quarter_root_share 1.0     ;# of the way from the clock pin to the quarter's middle
 set clock_trunk_reach 1100.0         ;# um at most from the clock pin to a quarter's first inverter
+# The frozen floorplan's clock pins stand about 1.2 mm of trunk from the sinks' centroid. Its trees
+# start at a root there (specification, section Clock tree): 16 root buffers, each over three
+# inverter levels.
+set clock_root_style pin             ;# pin: quarters start at the clock pin; centroid: at the root
+set clock_root_split_levels 2        ;# four-way splits of the leaf drivers into the root's groups
+set clock_root_branch_levels 2       ;# four-way splits below a root buffer: three inverter levels
+set clock_root_reach 1000.0          ;# um at most from the root to a group's first node (0.657 ns slew at 1.3 mm, t17)
+set clock_branch_split 0             ;# 1 gives each branch node that drives inverters one inverter per half
+if {$floorplan eq "frozen"} {
+  set clock_root_style centroid
+  set clock_branch_split 1
+}
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_voter_strong_cell sky130_fd_sc_hd__maj3_4   ;# test enable voter of a copied gate
