@@ -8,20 +8,21 @@
 MUTANT_DIR ?= build/mutants
 MUTANT_RUN ?= $(MUTANT_DIR)/draw
 MUTANT_JOBS ?= 6
+MUTANT_DRAW_JOBS ?= 4
 MUTANT_DIRECTED = tests/directed_tb.sv
 MUTANT_CASES = tests/cases/directed_saturate_errors.txt tests/cases/directed_saturate_dropped.txt \
   tests/cases/directed_local_syndromes.txt tests/cases/directed_upset_held.txt
 MUTANT_SOURCES = design.json signoff/mesh_router.toml $(RTL_FILES) tb/router_model.sv tb/router_scoreboard.sv tb/mesh_router_tb.sv
 MUTANT_OPTIONS = --design design.json \
   $(foreach model,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL),--model $(model)) --define FUNCTIONAL --define 'UNIT_DELAY=' \
-  --simulator "$(CHECK_SIMULATE_RTL)" --jobs $(MUTANT_JOBS) --directed $(MUTANT_DIRECTED)
+  --simulator "$(CHECK_SIMULATE_RTL_REUSE)" --jobs $(MUTANT_JOBS) --directed $(MUTANT_DIRECTED)
 MUTANT_CASE_OPTIONS = $(foreach case,$(MUTANT_CASES),--case $(case))
 
 # The command exits 1 when a bar fails without a pending row, which is when this check matters most,
 # so only its table and netlist are required here.
 $(MUTANT_RUN)/mutants/mutants.csv: $(MUTANT_SOURCES)
 	@mkdir -p $(dir $(MUTANT_RUN))
-	-signoff run signoff/mesh_router.toml --only mutants --out $(MUTANT_RUN) -j 4 > $(MUTANT_RUN).log 2>&1
+	-signoff run signoff/mesh_router.toml --only mutants --out $(MUTANT_RUN) -j $(MUTANT_DRAW_JOBS) > $(MUTANT_RUN).log 2>&1
 	@tail -1 $(MUTANT_RUN).log
 	test -f $@
 	test -f $(MUTANT_RUN)/mutants/mutated.v

@@ -8,6 +8,7 @@ import shlex
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 
@@ -22,7 +23,8 @@ DIRECTED_ERROR = re.compile(r"^DIRECTED ERROR (.*)$")
 UPSET = re.compile(r"^\s*upset\s+(\S+)\s+([0-2])\s+(\d+)\b")
 SELECT = re.compile(r"^module signoff_select\(output \[(\d+):0\] on\);", re.M)
 VERDICTS = {"caught", "survived"}
-RUN_TIMEOUT_S = 900
+RUN_TIMEOUT_S = 1800                 # the longest directed run took 790 s on a loaded host
+SECONDS_LOCK = threading.Lock()
 
 
 def fail(message):
@@ -203,6 +205,8 @@ def simulate(job):
             status = "timeout"
     job["seconds"] = time.time() - started
     job["status"] = status
+    with SECONDS_LOCK, open(job["seconds_file"], "a") as handle:
+        handle.write(f"{job['seconds']:8.1f} {status!s:>7} {job['mutant']} {job['run']}\n")
     return job
 
 
@@ -297,7 +301,8 @@ def main():
     parser.add_argument("--skip-bench", action="store_true", help="run the directed cases alone")
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--define", action="append", default=[])
-    parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
+    parser.add_argument("--simulator", required=True,
+                        help="command with {files} and {top}, and {builds} where it may keep builds for later runs")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--only", help="comma-separated mutant numbers or patch names")
@@ -386,17 +391,24 @@ def main():
     simulator = shlex.split(args.simulator)
     if not simulator or shutil.which(simulator[0]) is None:
         fail(f"simulator '{args.simulator}' not found")
+    # Builds are kept for one call only, so that a run never takes a build of another check.
+    builds = os.path.join(work, "builds")
+    shutil.rmtree(builds, ignore_errors=True)
+    os.makedirs(builds)
     jobs = []
     for mutant in mutants:
         for stimulus in stimuli:
             files = mutant["lists"]["directed" if stimulus["directed"] else "bench"]
             harness_top = DIRECTED_HARNESS_TOP if stimulus["directed"] else HARNESS_TOP
-            command = shlex.split(args.simulator.replace("{files}", files).replace("{top}", harness_top))
+            command = shlex.split(args.simulator.replace("{files}", files).replace("{top}", harness_top)
+                                  .replace("{builds}", builds))
             command += stimulus["plusargs"] + [f"+period_ns={period:g}"] + mutant["plusargs"]
             log = os.path.join(work, "logs", f"{mutant['name']}.{stimulus['name']}.log")
             jobs.append({"mutant": mutant["name"], "run": stimulus["name"], "command": command, "log": log,
-                         "directed": stimulus["directed"], "pass": stimulus["pass"]})
+                         "directed": stimulus["directed"], "pass": stimulus["pass"],
+                         "seconds_file": os.path.join(work, "seconds.txt")})
     os.makedirs(os.path.join(work, "logs"), exist_ok=True)
+    open(os.path.join(work, "seconds.txt"), "w").close()
     with open(os.path.join(work, "commands.txt"), "w") as handle:
         for job in jobs:
             handle.write(shlex.join(job["command"]) + "\n")
@@ -408,6 +420,7 @@ def main():
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         done = list(pool.map(simulate, order))
     elapsed = time.time() - started
+    shutil.rmtree(builds, ignore_errors=True)
 
     # The unmutated design, as the netlist of the sign-off run (none) or as the RTL (rtl), must pass
     # every run and differ from the reference nowhere.

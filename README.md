@@ -93,10 +93,12 @@ Open, each in [signoff/pending](signoff/pending) with its best figure and attemp
   trial route (runs/fp5-frozen-outline.rst, runs/fp6-frozen-turned.rst). With turned macros, the
   west column's read ports facing the middle, trunks routed before the signal nets and the limits
   mended as an ECO, the frozen outline routes clean and converges (runs/fp7-frozen-repairs.rst,
-  fr12 to fr15). Its tree misses skew and insertion delay there, because the clock enters at the
-  east end of the south cluster and the north quarters are 1.2 to 1.8 mm of trunk away. The
+  fr12 to fr15), but its pin-rooted tree missed skew and insertion delay. Its trees are now
+  rooted at the sinks' centroid (runs/fp8-frozen-root.rst, fr16 to fr19), which brought the
+  tree to 0.510 ns of skew and 3.432 ns of insertion on the global routes of fr19, still above
+  the finish report's bounds of 0.43 and 3.40 ns, and its 32 root trunks crowd the root. The
   netlist with scan, taps and ties alone fills 38.6% of the frozen free core, and the tree and
-  repairs take it to 54% (specification, section Routed cell budget at the frozen outline).
+  repairs take it to about 54% (specification, section Routed cell budget at the frozen outline).
 - Mutants, 13 of 30 and 13 of 20 (`tool:` rows). The command's proof decides, but a fault that a
   voter masks still differs at the voter cell's inputs, which the proof compares, and the bench
   may not look inside the block. `make check-mutants`, a step of `make signoff`, runs every bench
@@ -139,9 +141,10 @@ floorplan and triplet checks, and each own check on its bad input. It ends with 
 | target | what it does |
 |---|---|
 | `make gds` | synthesis, floorplan, placement with scan, clock tree, routing, ECO, fill and GDS under `build/pnr` |
-| `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros (not released, runs/fp7-frozen-repairs.rst) |
+| `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros and the tree rooted at the sinks (not released, runs/fp8-frozen-root.rst) |
 | `make area` | cells and taps of each stage by origin, with the utilization |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout, the mutant stand-in and the upset campaign (about 80 minutes) |
+| `make paths` | the worst setup paths with both clock latencies and the common path credit, on sign-off's parasitics with `PNR_PATH_PARASITICS` |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout, the mutant stand-in and the upset campaign (time and cores in the release record) |
 | `make views` | hand-off views under `build/pnr/handoff` (doc/integration.rst, section Hand-off views) |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make equiv NETLIST=...` | proves a netlist of the flow equal to the RTL |
