@@ -1,0 +1,141 @@
+=========================================================
+fp8: the frozen outline with the tree rooted at the sinks
+=========================================================
+
+fr15 (runs/fp7-frozen-repairs.rst) routed the frozen outline with no
+violation, but its clock tree missed skew and insertion delay, and sign-off
+missed setup by 36 ps on 2 endpoints. These runs root both clock trees at
+the sinks' centroid (specification, section Tree rooted at the sinks), each
+from the reports of the one before. Every run is
+``make gds PNR_FLOORPLAN=frozen PNR_DIR=build/frN`` on the synthesized netlist
+of release 1.2. t17 and fr19 took fr15's floorplan and placement unchanged
+(the same files), which their settings reproduce.
+
+fr15 again
+==========
+
+The machine's build folder was empty, so fr15 was built again from commit
+f586316. Its finish report equals the recorded one (setup -0.011 ns, hold
++0.109 ns, core skew 0.506 ns, insertion 3.799 ns), and sign-off's slack
+check on it (so-fr15-slack, ``--only slack``) gives the same -0.0355 ns on 2
+endpoints.
+
+``make paths`` (``flow/paths.tcl``) lists the worst 20 setup paths on
+sign-off's parasitics with both clock latencies and the common path credit.
+On fr15 the mean credit is 0.063 ns, and 13 of the 20 have none. The worst
+path:
+
+::
+
+  slack  crpr   launch  capture  data    start                                  end
+  -0.037 0.000  3.691   2.838    10.885  u_output_west.u_credit.replica1[10]    u_input_local.u_control.replica1[23]
+                                         (467, 1164) um                          (709, 707) um
+
+  launch: clk_i 0.197, core_clk_pin3 0.625 (0.273 pF), branch3 0.613 (0.437 pF),
+          branch3_1 0.681 (0.397 pF), branch3_1_2 0.459, branch3_1_2_4 0.212,
+          core_clk_delay_1500 clkdlybuf4s25_2 0.554, core_clk_leaf_78 clkbuf_8 0.348
+  capture (early): clk_i 0.179, core_clk_pin2 clkbuf_8 0.506, branch2 0.556 (0.537 pF),
+          branch2_2 0.535, branch2_2_2 0.349, branch2_2_2_2 0.203,
+          core_clk_delay_1469 clkbuf_2 0.228, core_clk_leaf_29 clkbuf_16 0.278
+
+The two registers hang on different quarters, so no clock path is shared,
+and the launch leaf sits behind a 0.554 ns delay cell that the balance gave
+it before routing, so it arrives 0.85 ns after the capture register. The
+data path is 10.9 ns of cells through the allocator's credit logic, and its
+wires are short (the largest load on it is 0.298 pF). The cause lies in the
+tree, not in the placement of the two registers.
+
+fr16: root at the sinks, pins beside the south port
+===================================================
+
+The tree of ``flow/clock_tree.tcl`` with ``clock_root_style centroid``: an
+entry ``clkinv_16`` at the pin, 16 root buffers at the centroid of the core
+clock's sinks, three four-way inverter levels below each, and the clock pins
+moved from east of the AXI port to beside the south port (x 1,005 to
+1,035 um), which shortens the entry by about 215 um.
+
+Outcome. Right after the balance the tree read 0.495 ns of skew and 2.848 ns
+of insertion on placement estimates, but at the end of the tree stage 1.810
+and 4.154 ns: legalizing the tree's cells moved 121 registers by more than
+100 um, all but one in the south-west quarter, and one gate copy stood
+550 um from one of its two registers, behind a ``clkbuf_2`` delay cell at
+0.93 ns of slew. The first global route had 2,992 tracks over 115% and 63
+gcell edges short, most of them in the west strip beside west high, and the
+tree read 1.062 and 4.228 ns there. The run was stopped in detailed routing.
+
+fr17: room, split nodes and a balance on the branches
+=====================================================
+
+From fr16's reports:
+
+* Every register was padded by four sites on each side during global
+  placement, for the tree's cells.
+* Each branch node got an inverter for each half of its drivers.
+* The root buffers were sized by the arrival below them, not at their own
+  outputs.
+
+Outcome. After the tree stage 0.416 ns of skew and 2.559 ns of insertion,
+with 559 delay cells against 1,598 in fr15; 41 registers still moved by more
+than 100 um, again in the south-west. The global routes read 0.534 and
+3.412 ns, with loads 1.3 to 1.5 times those of placement at the entry, root
+and first branch level. The west strip stayed crowded (1,901 tracks over
+115% and 38 gcell edges short after repair, up to 155%), nets round it were
+detoured (an ``or2_4`` with one load drove 0.493 pF), and setup after the
+repair on global routes read -2.458 ns, against -0.471 ns in fr15. Stopped.
+
+t17 and fr18: the pins back east of the AXI port
+================================================
+
+Two runs tested whether the pin move had crowded the west strip. t17 took
+fr15's floorplan and placement with fr17's tree and no padding; fr18 had
+fr15's pins with the padding.
+
+==================================== ========= ========= =========
+Figure                               fr15      t17       fr18
+==================================== ========= ========= =========
+tree stage: skew / insertion (ns)    0.507 /   0.476 /   0.441 /
+                                     3.142     2.766     2.705
+delay cells after the tree stage     1,598     1,887     not read
+global routes: tracks over 115%,     1,279, 9  1,165, 6  814, 2
+edges short                                              (first)
+global routes: skew / insertion (ns) not read  0.629 /   0.575 /
+                                               3.812     3.559
+setup after repair on global routes  -0.471    -0.645    -0.851
+==================================== ========= ========= =========
+
+With the pins east of the AXI port the west strip was no longer crowded, so
+the pin move was the cause there, and the pins stay where they were. The
+padding cost 8.3% of wire length at placement (legalized 3,542,116 um in
+fr18 against 3,271,017 um in fr15) and gained 0.06 ns of insertion, so it
+is off. Both runs were stopped once fr19 was under way; t17 was in its
+routed repair.
+
+The tree of t17 was read by a reviewer who had no part in it (design
+review, T1 to T15). The faults that shaped fr19:
+
+* The root balance probed the branch inverters' rising outputs, which at the
+  second level come from the falling edge, so it matched the wrong
+  transition (T5).
+* Split nodes with one driver left 52 to 54 unloaded inverters on
+  ``cfg_clk`` (T1).
+* The root buffers reached 0.657 ns of slew on 1.3 mm of trunk (T2).
+* The root stood 65 to 75 um south of the registers' centroid (T6).
+
+fr19: the review's fixes
+========================
+
+fr15's floorplan and placement, with the fixes of T1, T2, T5, T6, T8 and
+T12. The root stands at (807, 817) um.
+
+Outcome. After the tree stage 0.424 ns of skew and 2.645 ns of insertion,
+with 567 delay cells. On the last global routes before detailed routing
+0.510 and 3.432 ns (all delay cell nets routed), with 1,142 tracks over
+115% and 5 edges short, and setup after repair -0.335 ns. The routed repair
+reached +0.063 ns of setup with hold at +0.072 ns.
+
+The trunk repair of the limits stage found 17 trunk nets off their rule in
+its first round and 15 in its third, 12 of them ``cfg_clk`` root trunks,
+40 to 153 um off: the 32 root buffers of both clocks stand at one place,
+and their 32 double-width trunks crowd its neighbourhood. The stage first
+stopped on a trunk net that its last route had left without a wire
+(``dbWire_destroy`` on no wire), which ``flow/limits.tcl`` now skips.
