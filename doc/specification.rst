@@ -1627,8 +1627,13 @@ the open middle between west low, east low and north low.
   drivers and delay cells below it, so that the groups' branches arrive
   together, and keeps its size on the routed design. Leaf buffers and delay
   cells follow the rules above. ``cfg_clk`` has the same root and comes in
-  the same way from its own pin beside ``clk_i``, and shift uses both trees
-  as they are.
+  the same way from its own pin beside ``clk_i``, with 4 root buffers for
+  its 52 leaf drivers: with 16, the 32 root trunks of both clocks crowded
+  the root, and 12 of ``cfg_clk``'s ran 40 to 153 um off their rule (fr19).
+  Its mean arrival is aligned to the core clock's at the tree stage and
+  again on the global routes, since the routed wires had slowed the core
+  tree 0.26 ns more than the configuration tree (fr19). Shift uses both
+  trees as they are.
 
 The double-width trunks carry about 0.3 fF/um once routed, where placement
 estimates price them at about two thirds of that, so the budget is set on
@@ -1699,8 +1704,10 @@ SDC's and is counted in the insertion delay.
 The placement column is fr19's tree stage after repair, the global route
 column its last global route before detailed routing. Each level's largest
 delay lies on a different path, so the levels do not add up to the
-insertion delay. The routed figures of each run are in its record
-(runs/fp8-frozen-root.rst).
+insertion delay. On fr19's routed database, before the limits stage, the
+finish stage's extraction reads 0.373 ns of skew and 3.201 ns of insertion
+delay, with the entry at 0.449 pF and the root buffers at up to 0.346 pF
+and 0.851 ns (runs/fp8-frozen-root.rst).
 
 Margins to sign-off
 -------------------

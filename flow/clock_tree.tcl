@@ -314,7 +314,11 @@ proc root_tree {port prefix leaf_drivers} {
   set across [expr {[$pin_box yMin] <= [$core yMin] || [$pin_box yMax] >= [$core yMax] ? "y" : "x"}]
   set along [expr {$across eq "y" ? "x" : "y"}]
   set group_index 0
-  foreach group [split_groups $leaf_drivers $::clock_root_split_levels $across $along] {
+  set split_levels $::clock_root_split_levels
+  if {$prefix eq "cfg_clk"} {
+    set split_levels $::clock_cfg_root_split_levels
+  }
+  foreach group [split_groups $leaf_drivers $split_levels $across $along] {
     incr group_index
     set root_driver [clock_driver $root_master $entry_net {} ${prefix}_root$group_index $::clock_root_location]
     set root_net [[output_iterm [[lindex $root_driver 0] getInst]] getNet]
@@ -687,6 +691,33 @@ proc balance_clock_tree {} {
     set delays [delay_early $leaf_drivers $::clock_delay_aim $prefix $::clock_balance_delays]
     puts "Clock balance on $clock: $pin_steps steps on pin drivers, $leaf_steps on leaf buffers, $delays delay cells added"
   }
+}
+
+# CONFIGURATION CLOCK
+# Buffers in front of the configuration clock's root delay it until its mean arrival at the
+# registers lies within one step of the core clock's, on the given parasitics.
+proc align_configuration_clock {parasitics} {
+  estimate_parasitics $parasitics
+  set added 0
+  while {[mean_register_arrival core_clk] - [mean_register_arrival cfg_clk] > $::clock_balance_step && $added < 40} {
+    set root_net [[block] findNet [get_full_name [get_nets -of_objects [get_ports clk_cfg_i]]]]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set port_box [[lindex [$root_net getBTerms] 0] getBBox]
+    set location [list [microns [$port_box xMin]] [expr {[microns [$port_box yMax]] + 15.0}]]
+    insert_buffer -buffer_cell $::clock_balance_cell -load_pins [get_pins $loads] -location $location \
+      -buffer_name cfg_clk_balance_$::clock_balance_index -net_name cfg_clk_balance_net_$::clock_balance_index
+    incr ::clock_balance_index
+    incr added
+    estimate_parasitics $parasitics
+  }
+  puts [format "Clock balance: %d buffers, mean arrival core_clk %.3f ns, cfg_clk %.3f ns" \
+    $added [mean_register_arrival core_clk] [mean_register_arrival cfg_clk]]
+  return $added
 }
 
 # TRUNK RULE

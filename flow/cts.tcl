@@ -118,25 +118,8 @@ puts "Data gate voters moved to their gates: $moved_voters"
 # CONFIGURATION CLOCK
 # The configuration tree is far smaller, so it arrives early. Buffers at its root delay it until its
 # mean arrival at the slow corner lies within one step of the core tree's.
-estimate_parasitics -placement
-set balance_count 0
-while {[mean_register_arrival core_clk] - [mean_register_arrival cfg_clk] > $clock_balance_step && $balance_count < 40} {
-  set root_net [[block] findNet [get_full_name [get_nets -of_objects [get_ports clk_cfg_i]]]]
-  set loads {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  set port_box [[lindex [$root_net getBTerms] 0] getBBox]
-  set location [list [microns [$port_box xMin]] [expr {[microns [$port_box yMax]] + 15.0}]]
-  insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins $loads] -location $location \
-    -buffer_name cfg_clk_balance_$balance_count -net_name cfg_clk_balance_net_$balance_count
-  incr balance_count
-  estimate_parasitics -placement
-}
-puts [format "Clock balance: %d buffers, mean arrival core_clk %.3f ns, cfg_clk %.3f ns" \
-  $balance_count [mean_register_arrival core_clk] [mean_register_arrival cfg_clk]]
+set clock_balance_index 0
+align_configuration_clock -placement
 
 # TRUNK RULE
 create_ndr -name clock_trunk -width [list met3 $trunk_width met4 $trunk_width] \

@@ -38,6 +38,10 @@ set clock_balance_parasitics -global_routing
 set clock_balance_delays 1
 set clock_delay_index [llength [matching_insts *_delay_*]]
 balance_clock_tree
+if {$clock_cfg_align_on_routes} {
+  set clock_balance_index [llength [matching_insts cfg_clk_balance_*]]
+  align_configuration_clock -global_routing
+}
 lassign [trunk_rule] trunk_nets leaf_count
 source_hook trunks
 

@@ -199,12 +199,15 @@ set clock_trunk_reach 1100.0         ;# um at most from the clock pin to a quart
 # inverter levels.
 set clock_root_style pin             ;# pin: quarters start at the clock pin; centroid: at the root
 set clock_root_split_levels 2        ;# four-way splits of the leaf drivers into the root's groups
+set clock_cfg_root_split_levels 1    ;# the same for cfg_clk's 52 leaf drivers; 16 groups crowded the root (fr19)
+set clock_cfg_align_on_routes 0      ;# 1 aligns cfg_clk's mean arrival again on the global routes
 set clock_root_branch_levels 2       ;# four-way splits below a root buffer: three inverter levels
 set clock_root_reach 1000.0          ;# um at most from the root to a group's first node (0.657 ns slew at 1.3 mm, t17)
 set clock_branch_split 0             ;# 1 gives each branch node that drives inverters one inverter per half
 if {$floorplan eq "frozen"} {
   set clock_root_style centroid
   set clock_branch_split 1
+  set clock_cfg_align_on_routes 1    ;# cfg_clk's mean arrival fell 0.18 ns behind core_clk's once routed (fr19)
 }
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4

@@ -139,3 +139,52 @@ its first round and 15 in its third, 12 of them ``cfg_clk`` root trunks,
 and their 32 double-width trunks crowd its neighbourhood. The stage first
 stopped on a trunk net that its last route had left without a wire
 (``dbWire_destroy`` on no wire), which ``flow/limits.tcl`` now skips.
+
+The limits stage's third trunk round was still routing after 40 minutes
+with hundreds of violations in each pass, and the run was stopped there.
+Its routed database before the limits stage (``5_1_route.odb``), timed as
+the finish stage times (the kit's slow extraction rules with the via
+resistances):
+
+::
+
+  worst slack max 0.036
+  Routed: clock core_clk skew 0.373 ns, insertion 3.201 ns over 7592 registers, mean 2.992 ns
+  Routed: clock cfg_clk skew 0.292 ns, insertion 2.943 ns over 178 registers, mean 2.815 ns
+
+  level drivers masters                                    load_pF delay_ns slew_ns
+  0     1       clkinv_16 (entry)                           0.449   0.468    0.439
+  1     16      clkbuf_16 12, clkbuf_8 4 (root)             0.346   0.851    0.552
+  2     32      clkinv_16                                   0.336   0.564    0.345
+  3     128     clkinv_16                                   0.258   0.338    0.260
+  4     256     clkinv_16                                   0.287   0.370    0.284
+
+The core tree is within the finish bounds of the specification (section
+Margins to sign-off: 0.43 ns of skew and 3.40 ns of insertion), and setup
+within 6 ps of its 0.03 ns margin, but ``cfg_clk``'s mean arrival stands
+0.177 ns before the core clock's, against 0.10 ns, although it was 0.087 ns
+after it at the tree stage. The routed wires slow the core tree more than
+the configuration tree.
+
+The worst 20 setup paths of this database on the same extraction (not
+sign-off's, which needs a finished layout) all share the entry: the common
+path credit is 0.094 ns on each, against a mean of 0.063 ns on fr15 with
+sign-off's parasitics, where 13 of the 20 had none. Launch latencies are
+2.93 to 3.08 ns against 3.69 to 3.73 ns. The path that failed fr15's
+sign-off, ``u_output_west.u_credit.replica1[10]`` to
+``u_input_local.u_control.replica1[23]``, has +0.423 ns of slack: its launch
+leaf has a 0.217 ns delay cell in place of 0.554 ns, both ends share the
+entry (0.094 ns of credit), and the launch arrives 0.56 ns after the
+capture's early arrival in place of 0.85 ns. The data path is unchanged.
+
+fr20: a smaller configuration tree at the root
+==============================================
+
+From fr19's reports:
+
+* ``cfg_clk`` takes 4 root buffers in place of 16
+  (``clock_cfg_root_split_levels``), so 20 root trunks leave the root in
+  place of 32. Its 52 leaf drivers had filled 16 groups with 3 or 4 each.
+* ``cfg_clk``'s mean arrival is aligned to the core clock's again on the
+  global routes (``clock_cfg_align_on_routes``), with the same balance
+  buffers at its pin.

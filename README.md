@@ -94,9 +94,11 @@ Open, each in [signoff/pending](signoff/pending) with its best figure and attemp
   west column's read ports facing the middle, trunks routed before the signal nets and the limits
   mended as an ECO, the frozen outline routes clean and converges (runs/fp7-frozen-repairs.rst,
   fr12 to fr15), but its pin-rooted tree missed skew and insertion delay. Its trees are now
-  rooted at the sinks' centroid (runs/fp8-frozen-root.rst, fr16 to fr19), which brought the
-  tree to 0.510 ns of skew and 3.432 ns of insertion on the global routes of fr19, still above
-  the finish report's bounds of 0.43 and 3.40 ns, and its 32 root trunks crowd the root. The
+  rooted at the sinks' centroid (runs/fp8-frozen-root.rst, fr16 to fr20). fr19's routed database
+  reads 0.373 ns of skew and 3.201 ns of insertion on the finish stage's extraction, within the
+  finish bounds of 0.43 and 3.40 ns, but its trunk repair did not converge, because the 32 root
+  trunks of both clocks crowd the root, and fr20, with 4 root buffers for `cfg_clk`, is the next
+  run. The
   netlist with scan, taps and ties alone fills 38.6% of the frozen free core, and the tree and
   repairs take it to about 54% (specification, section Routed cell budget at the frozen outline).
 - Mutants, 13 of 30 and 13 of 20 (`tool:` rows). The command's proof decides, but a fault that a
