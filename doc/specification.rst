@@ -1549,8 +1549,12 @@ the delay cell that brings it nearest to 0.20 ns before it without passing
 it, or loses the cell where even the smallest passes it. No other delay cell
 changes there, since every change routes the trunk net above it again.
 ``cfg_clk`` has the same structure, and ``clkbuf_4`` cells
-at its root hold its mean arrival within 0.10 ns of the core tree's, so the
-two clocks stay aligned at the registers of both domains.
+at its root hold its mean arrival within 0.10 ns of the core tree's at the
+tree stage. On the ring the routed wires then slow the core tree more: in
+the finish report of release 1.2's layout (rg2) the mean arrivals are
+3.141 ns on ``core_clk`` and 2.901 ns on ``cfg_clk``, 0.240 ns apart. The
+paths between the two clocks are timed as they stand and pass, but the
+alignment is not held on the ring's routed design.
 
 Every clock net that drives a buffer, an inverter, a delay cell or a clock
 gate lies above the last buffer level and is a trunk net. Trunk nets take a

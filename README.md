@@ -113,6 +113,10 @@ Known weaknesses, not fixed:
 - The controls of the single-copy data path (crossbar select, flit register load, SRAM addresses
   and traversal select) come from voter 0 of their triplets, so a one-cycle transient on that
   voter's output can lose or interleave a flit; a flop upset there is masked (runs/up1-upset.rst).
+- On the released ring the two clocks' mean arrivals at their registers are 0.240 ns apart once
+  routed (finish report of rg2, the same layout), against the 0.10 ns that the tree stage holds
+  on placement estimates; the paths between the clocks pass as timed. The frozen floorplan aligns
+  them again on the global routes.
 - The configuration domain takes its reset on `clk_cfg_i` edges, so the clocks must run during
   reset, and the AXI outputs are undefined for two edges after power-on.
 - The clock balance on the routed design times on the platform's nominal extraction rules, which
