@@ -188,3 +188,51 @@ From fr19's reports:
 * ``cfg_clk``'s mean arrival is aligned to the core clock's again on the
   global routes (``clock_cfg_align_on_routes``), with the same balance
   buffers at its pin.
+
+Outcome. The configuration tree stood aligned after the tree stage
+(mean arrivals 2.375 and 2.276 ns, one balance buffer) and again on the
+global routes after two more (3.122 and 3.103 ns before repair, 3.180 and
+3.134 ns after it). But the repair on the global routes left the design far
+more crowded than fr19's: 3,510 tracks over 115% and 7 gcell edges short, up
+to 188% near (649, 166) um at the mouth of the bottom row's west channel,
+against 1,142 and 5, and setup -1.149 ns after repair against -0.335 ns, on
+the same placement. The core tree read 0.532 ns of skew and 3.527 ns of
+insertion there, and a root buffer drove 0.530 pF at 0.799 ns of slew, over
+the 0.6 ns limit, on a trunk routed round the crowding. The run was stopped at the global routes, since the
+release run needed the machine and the run was not converging better than
+fr19.
+
+Summary
+=======
+
+=================================== ========= ========= ========= =========
+Figure                              fr15      fr17      fr19      fr20
+=================================== ========= ========= ========= =========
+clock pins                          east of   beside    east of   east of
+                                    AXI       south     AXI       AXI
+tree                                pin       root      root      root
+tree stage: skew / insertion (ns)   0.507 /   0.416 /   0.424 /   0.415 /
+                                    3.142     2.559     2.645     2.663
+global routes: skew / insertion     not read  0.534 /   0.510 /   0.532 /
+(ns)                                          3.412     3.432     3.527
+setup after repair on global        -0.471    -2.458    -0.335    -1.149
+routes (ns)
+routed: skew / insertion (ns),      0.506 /   not       0.373 /   not
+finish stage's extraction           3.799     routed    3.201     routed
+routed setup (ns)                   -0.011    not       +0.036    not
+                                              routed              routed
+cells and taps on global routes     not read  not read  53.2%     not read
+=================================== ========= ========= ========= =========
+
+fr15's routed figures are its finish report; fr19's are its routed
+database before the limits stage. Three full flows with the tree rooted at
+the sinks (fr16, fr17, fr19), each changing the causes found in the one
+before, did not close, so the ring stays the default floorplan. The best
+tree is fr19's, which meets the finish bounds once routed but whose trunk
+repair did not converge at the crowded root. The next run would be fr20's
+change on a placement whose repair on the global routes does not crowd the
+west channel's mouth.
+
+Not done here: sign-off of any run of this campaign, since none finished;
+the common path credit on sign-off's parasitics after the change (the one
+above is on the finish stage's extraction).

@@ -97,8 +97,8 @@ Open, each in [signoff/pending](signoff/pending) with its best figure and attemp
   rooted at the sinks' centroid (runs/fp8-frozen-root.rst, fr16 to fr20). fr19's routed database
   reads 0.373 ns of skew and 3.201 ns of insertion on the finish stage's extraction, within the
   finish bounds of 0.43 and 3.40 ns, but its trunk repair did not converge, because the 32 root
-  trunks of both clocks crowd the root, and fr20, with 4 root buffers for `cfg_clk`, is the next
-  run. The
+  trunks of both clocks crowd the root. fr20, with 4 root buffers for `cfg_clk`, crowded the
+  west channel's mouth in its repair on the global routes and was stopped there. The
   netlist with scan, taps and ties alone fills 38.6% of the frozen free core, and the tree and
   repairs take it to about 54% (specification, section Routed cell budget at the frozen outline).
 - Mutants, 13 of 30 and 13 of 20 (`tool:` rows). The command's proof decides, but a fault that a
