@@ -5,9 +5,11 @@ Mesh router tile integration notes
 The tile is a hard block of 1,852 x 1,852 um with eight SRAM macros inside
 and a 200 x 200 um keep-out at its NE corner. The SoC uses nine of them in a
 3x3 mesh, one per compute tile. These notes describe the routed layout of
-release 1.2. Its figures come from the release run rel-1.2, ``make signoff``
-on a clean checkout, which signs the layout off as far as the block goes and
-writes the views (runs/release-1.2.rst).
+release 1.3, which builds release 1.2's layout again: the flow's changes since
+then touch only the frozen floorplan.
+Its figures come from the release run rel-1.3, ``make signoff`` on a clean
+checkout, which signs the layout off as far as the block goes and writes the
+views (runs/release-1.3.rst). They equal release 1.2's.
 
 The block is not signed off. Its outline is larger than the specification's
 44% outline, which does not route with the eight macros (specification,
@@ -151,7 +153,7 @@ clock's rising arrival at the block's registers, counted from the pin with no
 driver, on sign-off's extraction at each corner and with the space-grade
 derates (early arrivals with the early derate, late ones with the late).
 The figures are in ``mesh_router_<corner>_latency.txt`` of the views (run
-rel-1.2).
+rel-1.3).
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +247,9 @@ Inputs are driven by ``buf_4`` in the block's timing.
      - 10
 
 The block's setup slack at the slow corner is +0.055 ns and its hold slack
-+0.108 ns over both modes and all corners (rel-1.2). The minimum period of
-its slow model was not measured for release 1.2.
++0.108 ns over both modes and all corners (rel-1.3). The slow model's
+minimum period arcs give 12.746 ns on ``clk_i`` and 11.829 ns on
+``clk_cfg_i`` (``mesh_router_ss_100C_1v60.lib`` of run rel-1.3).
 
 
 Constraints
@@ -394,7 +397,7 @@ We take the specification's 2.5% per rail as the chip's budget from its
 supply pins to a cell. Because the drops of the levels add, the block claims
 0.5% of it, and the top's grid must hold its own drop to the block's strap
 ends within the remaining 2.0% (36 mV at 1.8 V). The block's drop is 0.35%
-(6.3 mV) at the typical corner on the sign-off workload (rel-1.2), against the
+(6.3 mV) at the typical corner on the sign-off workload (rel-1.3), against the
 estimate of about 8 mV in the specification, section Power grid.
 
 That power is 138.6 mW, of which 72.0 mW is the SRAMs: each macro counts the

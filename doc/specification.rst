@@ -1552,9 +1552,11 @@ changes there, since every change routes the trunk net above it again.
 at its root hold its mean arrival within 0.10 ns of the core tree's at the
 tree stage. On the ring the routed wires then slow the core tree more: in
 the finish report of release 1.2's layout (rg2) the mean arrivals are
-3.141 ns on ``core_clk`` and 2.901 ns on ``cfg_clk``, 0.240 ns apart. The
-paths between the two clocks are timed as they stand and pass, but the
-alignment is not held on the ring's routed design.
+3.141 ns on ``core_clk`` and 2.901 ns on ``cfg_clk``, 0.240 ns apart, while
+the hand-off latency files of the same layout, on sign-off's extraction and
+without the ports' driving cells, give 2.764 and 2.817 ns (rel-1.3). The
+cause of the difference was not found. The paths between the two clocks are
+timed as they stand and pass.
 
 Every clock net that drives a buffer, an inverter, a delay cell or a clock
 gate lies above the last buffer level and is a trunk net. Trunk nets take a

@@ -10,17 +10,19 @@ holds the tile coordinates, the port enables and the error counters. The design 
 [doc/interface.rst](doc/interface.rst), and its use in the SoC in
 [doc/integration.rst](doc/integration.rst).
 
-Release 1.2 is commit 132ea7f. Release 1.1 was commit 94262dd and release 1.0 commit 5801cdf.
-Releases are named by their commit and carry no tag. The release run of 1.2, `make signoff` and
-`signoff run --release` on a clean checkout (run rel-1.2), is recorded in runs/release-1.2.rst
-and gave the figures below.
+Release 1.3 is commit e90fc75. Release 1.2 was commit 132ea7f, release 1.1 commit 94262dd and
+release 1.0 commit 5801cdf. Releases are named by their commit and carry no tag. Release 1.3
+builds release 1.2's layout again (the ring floorplan), since the tree rooted at the sinks has
+not closed the frozen outline (runs/fp8-frozen-root.rst). Its release run, `make signoff` and
+`signoff run --release` on a clean checkout (run rel-1.3), is recorded in runs/release-1.3.rst
+and gave the figures below, which equal release 1.2's.
 
-**Release 1.2 is not signed off.** The outline misses the die area fixed at RTL freeze and the
+**Release 1.3 is not signed off.** The outline misses the die area fixed at RTL freeze and the
 specification's 44% utilization. At the frozen outline (`make gds PNR_FLOORPLAN=frozen`) the
-design now routes with no violation and its repairs converge, and its own sign-off passes
-everything but setup, 36 ps short on 2 endpoints, and the mutant bars; but its clock tree has
-0.669 ns of skew and 3.882 ns of insertion delay against 0.6 and 3.5 ns, so the released layout
-stays at 1,852 um (runs/fp7-frozen-repairs.rst). Two mutant bars are missed, because every
+pin-rooted tree of fr15 missed skew and insertion delay (0.669 and 3.882 ns on sign-off's
+extraction). Rooted at the sinks, fr19's routed tree reads 0.373 and 3.201 ns on the finish
+stage's extraction, but its trunk repair did not converge at the crowded root, so the released
+layout stays at 1,852 um (runs/fp7-frozen-repairs.rst, runs/fp8-frozen-root.rst). Two mutant bars are missed, because every
 surviving mutant is a fault in one replica that the voters mask before any pin, and the
 command's proof cannot set such mutants aside, since it cuts out cell instances and every voter
 is one. These stand in [signoff/pending](signoff/pending) with their attempts. Everything else
@@ -29,7 +31,8 @@ that the `signoff` command checks passes, DRC and LVS among them, and so does ev
 
 ![Routed layout, 1,852 um square: placed cells coloured by unit around eight SRAM macros, clock trunks in black, keep-out at the NE corner](doc/layout.png)
 
-The picture is made by `make picture` (flow/picture.py) from the routed layout of run rel-1.2. The
+The picture is made by `make picture` (flow/picture.py) from the routed layout of run rel-1.2,
+which equals rel-1.3's. The
 standard cells are coloured by unit (flow/units.py), one hue for each port, and the clock trunks
 are drawn in black, so the data flow of the floorplan can be seen: each input unit stands beside its
 macros, and the allocator, crossbar and local input fill the middle.
@@ -37,9 +40,9 @@ macros, and the allocator, crossbar and local input fill the middle.
 ## Targets and results
 
 Timing is at ss, 1.60 V, 100 C with the space-grade derates and 5% OCV, hold also at ff. Every
-figure comes from run rel-1.2, `make signoff` on a clean checkout of commit 132ea7f
-(runs/release-1.2.rst, runs/signoff.csv), and the hand-off views that it wrote give the clock
-latency per corner in [doc/integration.rst](doc/integration.rst).
+figure comes from run rel-1.3, `make signoff` on a clean checkout of commit e90fc75
+(runs/release-1.3.rst, runs/signoff.csv), and the hand-off views that it wrote give the clock
+latency per corner in [doc/integration.rst](doc/integration.rst). They equal run rel-1.2's.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -113,10 +116,12 @@ Known weaknesses, not fixed:
 - The controls of the single-copy data path (crossbar select, flit register load, SRAM addresses
   and traversal select) come from voter 0 of their triplets, so a one-cycle transient on that
   voter's output can lose or interleave a flit; a flop upset there is masked (runs/up1-upset.rst).
-- On the released ring the two clocks' mean arrivals at their registers are 0.240 ns apart once
-  routed (finish report of rg2, the same layout), against the 0.10 ns that the tree stage holds
-  on placement estimates; the paths between the clocks pass as timed. The frozen floorplan aligns
-  them again on the global routes.
+- On the released ring the finish report puts the two clocks' mean arrivals at their registers
+  0.240 ns apart (3.141 ns on `core_clk`, 2.901 ns on `cfg_clk`, run rg2, the same layout),
+  against the 0.10 ns that the tree stage holds on placement estimates, while the hand-off
+  latency files on sign-off's extraction, timed without the ports' driving cells, give 2.764 and
+  2.817 ns (rel-1.3). Why the two disagree by 0.29 ns was not found. The paths between the
+  clocks pass as timed.
 - The configuration domain takes its reset on `clk_cfg_i` edges, so the clocks must run during
   reset, and the AXI outputs are undefined for two edges after power-on.
 - The clock balance on the routed design times on the platform's nominal extraction rules, which
