@@ -8,8 +8,8 @@ missed setup by 36 ps on 2 endpoints. These runs root both clock trees at
 the sinks' centroid (specification, section Tree rooted at the sinks), each
 from the reports of the one before. Every run is
 ``make gds PNR_FLOORPLAN=frozen PNR_DIR=build/frN`` on the synthesized netlist
-of release 1.2. t17 and fr19 took fr15's floorplan and placement unchanged
-(the same files), which their settings reproduce.
+of release 1.2. t17, fr19 and fr20 took fr15's floorplan and placement
+unchanged (the same files), which their settings reproduce.
 
 fr15 again
 ==========
@@ -41,8 +41,8 @@ path:
 The two registers hang on different quarters, so no clock path is shared,
 and the launch leaf sits behind a 0.554 ns delay cell that the balance gave
 it before routing, so it arrives 0.85 ns after the capture register. The
-data path is 10.9 ns of cells through the allocator's credit logic, and its
-wires are short (the largest load on it is 0.298 pF). The cause lies in the
+data path is 10.9 ns through 33 cells from the west output's credit
+counter to the local input's control, and its wires are short (the largest load on it is 0.298 pF). The cause lies in the
 tree, not in the placement of the two registers.
 
 fr16: root at the sinks, pins beside the south port
