@@ -1,0 +1,116 @@
+=======================================
+release-1.3: the release run of e90fc75
+=======================================
+
+Release 1.3 is commit e90fc75. Releases are named by their commit and carry
+no tag. It builds release 1.2's layout again on the ring floorplan, since
+the frozen outline's tree rooted at the sinks has not closed
+(runs/fp8-frozen-root.rst). It is not signed off: the release bars fail on
+the die area and the two mutant bars, which stand in signoff/pending with
+their attempts. Every other check of the sign-off command passes.
+
+What changed since release 1.2
+===============================
+
+* The frozen floorplan's clock trees are rooted at the centroid of the core
+  clock's sinks: an entry inverter at the pin, 16 root buffers balanced on
+  their leaf drivers' arrivals, split branch nodes and a reach bound on the
+  root trunks (specification, section Tree rooted at the sinks; design
+  review, T1 to T15). The ring keeps its pin-rooted tree.
+* The tree stage fails where a register's or a macro's rising clock
+  arrives half a period late. Tree reports by level come at the tree stage,
+  on the last global routes and in the finish stage.
+* ``make paths`` lists the worst setup paths with both clock latencies and
+  the common path credit, on sign-off's parasitics where given.
+* The specification derives the finish report's bounds from the spread
+  between the finish report and sign-off (section Margins to sign-off).
+* Every simulator run of the checks takes one simulation thread and one
+  build thread, and the mutant stand-in builds each file list once per call
+  (4 builds in place of 390). Its per-run time-out is 1,800 s, since the
+  longest directed run took 790 s on a loaded host.
+* The trunk repair of the limits stage no longer stops on a trunk net that
+  its last route left without a wire.
+
+The ring's flow is unchanged: rg2, the same commit's flow run in the working
+checkout, gave release 1.2's finish setup (+0.059 ns) and cell and tap area
+(647,794 um2).
+
+What was run
+============
+
+The commit was cloned into a new folder whose ``build`` was a link to an
+empty folder, on 15 cores:
+
+* ``make signoff SIGNOFF_ARGS=--record``: synthesis, the layout to GDS, the
+  sign-off command, the hand-off views and the fifteen steps, started at
+  15:15. For its first hour it ran beside layout runs of the frozen
+  floorplan in the working checkout (fr19 to 15:30, fr20 from 15:35 to
+  16:16), later beside the second run below and a CI run.
+* ``signoff run signoff/mesh_router.toml --release --out build/release -j 8``
+  on the results of the first, started once its sign-off step had ended and
+  run beside the rest of its steps.
+
+The routed layout equals release 1.2's: the sign-off figures, the clock
+report and the hand-off latency files are the same to the last digit. The
+clean folder has no lock folder beside it, so both runs give the lock check
+N/A. ``.ci/run`` on a fresh clone of d6b5191 (this release with records)
+with an empty ``HOME`` gave ``15 passed, 0 failed`` in 9 min 38 s.
+
+Verdicts
+========
+
+``make signoff``, its sign-off step (48 min)::
+
+  PASS  slack        45 of 45 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  mutants      0 of 2 items passed
+        fail all: 43.333 % (at least 85), 13 of 30 caught (0 others proved equivalent)
+        fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+  OPEN  goals        2 of 3 items passed
+        fail die_area_um2: 3.4299e+06 (at most 2.902e+06)
+  SIGNOFF OPEN mesh_router (not signed off): 26 passed; open: mutants, goals;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The mutant rows are ``tool:`` rows; the command (signoff 1.6d) was run on
+them again here and gives the same draw and verdicts as in release 1.2.
+
+Figures (runs/signoff.csv, unchanged)::
+
+  setup_slack_ns=0.054717 hold_slack_ns=0.10787 cell_area_um2=6.1896e+05
+  wire_length_um=4.0849e+06 power_mw=138.59 die_area_um2=3.4299e+06
+  bench_output_gbps=4.375 bench_head_latency_cycles=3 synth_cells=40732
+
+The clock report on sign-off's extraction of the slow corner::
+
+  clock core_clk skew_ns 0.3814 insertion_ns 3.3364 sinks 7592 corner slow
+  clock cfg_clk skew_ns 0.3425 insertion_ns 3.0687 sinks 178 corner slow
+
+The slow model (``mesh_router_ss_100C_1v60.lib``) has minimum period arcs
+of 12.746 ns on ``clk_i`` and 11.829 ns on ``clk_cfg_i``.
+
+Steps of make signoff
+=====================
+
+======================  ========  ===================================================================
+step                    result    figures
+======================  ========  ===================================================================
+check-feed-points       pass      179 feed points match the routed met5 straps' ends on the core's edge
+signoff-run             pass      SIGNOFF OPEN as above
+views                   pass      every view written
+check-views             pass      views read back
+check-pin-order         pass      doc/pin_order.csv equals the routed database's pins
+check-scan-shift        pass      all 16 chains (7,770 flops, longest 507) flushed on the routed netlist
+check-four-state        pass      1,600 samples of 25 control outputs, none unknown
+check-triplets          pass      smallest gap 8.16 um
+check-floorplan         pass      OPEN on the listed utilization (29.2% placed)
+check-clock-report      pass      hand-off report on sign-off's slow extraction, no violation
+check-mutants           RUNNING   see below
+======================  ========  ===================================================================
+
+The remaining steps (check-mutants, check-upsets-campaign, check-views-bad,
+check-pin-order-bad, check-mutants-bad) and ``signoff run --release`` were
+still running when this part of the record was written; their results
+follow below once they end.
