@@ -110,7 +110,21 @@ check-clock-report      pass      hand-off report on sign-off's slow extraction,
 check-mutants           RUNNING   see below
 ======================  ========  ===================================================================
 
-The remaining steps (check-mutants, check-upsets-campaign, check-views-bad,
-check-pin-order-bad, check-mutants-bad) and ``signoff run --release`` were
-still running when this part of the record was written; their results
-follow below once they end.
+``signoff run --release`` (42 min 37 s, from 16:24)::
+
+  FAIL  mutants      0 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  goals        2 of 3 items passed
+        fail die_area_um2: 3.4299e+06 (at most 2.902e+06) ...
+  PASS  record       19 of 19 items passed
+  SIGNOFF FAIL mesh_router (not signed off): 27 passed; failed: mutants, goals;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars take no pending row, so the rows that make signoff lists
+as open fail here. ``signoff run signoff/mesh_router.toml --only lock`` in
+the working checkout passed (3 of 3 items).
+
+The remaining steps of ``make signoff`` (check-mutants,
+check-upsets-campaign, check-views-bad, check-pin-order-bad,
+check-mutants-bad) were still running when this part of the record was
+written; their results follow below once they end.
