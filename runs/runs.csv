@@ -73,3 +73,10 @@ fp7-fr13,2026-12-21,finish,1702,54.3,-0.010,-0.010,0.100,,0,686566,trunks first 
 fp7-fr14,2026-12-21,finish,1702,53.7,0.005,0.0,0.108,,0,,balance reference without delayed leaves and every delay cell sized again on the routed design; 2575 nets routed again by the routed balance; finish: core skew 0.609 ns and insertion 3.798 ns; 5 trunk pins over
 fp7-fr15,2026-12-21,finish,1702,54.1,-0.011,-0.014,0.109,,0,683780,only late delayed leaves changed on the routed design (1345 shortened); leaf net and ECO reroutes; finish: core skew 0.506 ns and insertion 3.799 ns over 3.5; no pin over a limit; every trunk on its rule
 rel-1.2,2026-12-21,sign-off,1852,36.2,0.055,0.0,0.108,,0,618960,release run of 132ea7f: make signoff SIGNOFF OPEN 26 passed (mutants and die area open) and its steps; signoff run --release SIGNOFF FAIL 27 passed (mutants and die area); record pass
+fp8-fr16,2026-12-21,detailed route (stopped),1702,,,,,,,,tree rooted at the sinks with the pins beside the south port; 121 registers moved over 100 um by the tree's legalization; tree stage skew 1.810 ns and insertion 4.154 ns; global routes 2992 tracks over 115% and 63 edges short in the west strip
+fp8-fr17,2026-12-21,global route (stopped),1702,,-2.458,,,,,,padding; split nodes; root balance on the branches; tree stage 0.416 / 2.559 ns; global routes 0.534 / 3.412 ns; west strip crowded (1901 tracks over 115%; 38 edges short); detoured nets
+fp8-t17,2026-12-21,routed repair (stopped),1702,,-0.645,,,,,,fr15's placement with fr17's tree; tree stage 0.476 / 2.766 ns; global routes 0.629 / 3.812 ns; the west strip clear
+fp8-fr18,2026-12-21,global route (stopped),1702,,-0.851,,,,,,fr15's pins with padding; tree stage 0.441 / 2.705 ns; global routes 0.575 / 3.559 ns; padding cost 8.3% of wire length
+fp8-fr19,2026-12-21,limits (stopped),1702,53.2,0.036,,0.072,,,672045,review fixes T1 T2 T5 T6 T8 T12; routed before limits: skew 0.373 ns and insertion 3.201 ns on the finish stage's extraction; common path credit 0.094 ns on each of the worst 20 paths; trunk repair did not converge (cfg_clk root trunks off the rule at the crowded root); utilization and area on global routes
+fp8-fr20,2026-12-21,global route (stopped),1702,,-1.149,,,,,,cfg_clk with 4 root buffers and aligned again on global routes (3.180 / 3.134 ns mean); repair on global routes crowded the west channel's mouth (3510 tracks over 115%)
+rel-1.3,2026-12-21,sign-off,1852,36.2,0.055,0.0,0.108,,0,618964,release run of e90fc75 (release 1.2's layout again): make signoff sign-off step SIGNOFF OPEN 26 passed (mutants and die area open); signoff run --release SIGNOFF FAIL 27 passed (mutants and die area); record pass
