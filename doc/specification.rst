@@ -1241,9 +1241,13 @@ The latest
 register sits behind the NE quarter's full branch, whose first three levels
 each drive 0.37 to 0.49 pF of trunk, because the clock pins stand at the
 east end of the south cluster in front of the bottom row's east channel, 1.2
-to 1.8 mm of trunk from the north quarters. Closing it needs a tree whose
-root stands nearer the middle of the die, or more levels with shorter
-trunks, so the layout stays at 1,852 um below.
+to 1.8 mm of trunk from the north quarters. The tree rooted at the sinks
+(section Tree rooted at the sinks) brought the routed tree of fr19 within
+the finish bounds (0.373 ns of skew, 3.201 ns of insertion), but its trunk
+repair did not converge at the crowded root, and no run of it finished, so
+the layout stays at 1,852 um below. Its tree's cells took 80,644 um2 on
+fr19's global routes, about the pin-rooted tree's 81,533 um2 on fr15's
+routed design.
 
 Outline as built
 ----------------
