@@ -107,7 +107,11 @@ check-four-state        pass      1,600 samples of 25 control outputs, none unkn
 check-triplets          pass      smallest gap 8.16 um
 check-floorplan         pass      OPEN on the listed utilization (29.2% placed)
 check-clock-report      pass      hand-off report on sign-off's slow extraction, no violation
-check-mutants           RUNNING   see below
+check-mutants           pass      390 simulations in 95 min at six at a time (32,866 s of runs); every survivor reached and outvoted or power only
+check-upsets-campaign   pass      8,199 upsets in 27 runs (423 s), each replica back at its next edge, no output changed
+check-views-bad         pass      the damaged views were rejected
+check-pin-order-bad     pass      the moved pin was caught
+check-mutants-bad       pass      the four test mutants and the double upset rejected for their own reason (about 20 min)
 ======================  ========  ===================================================================
 
 ``signoff run --release`` (42 min 37 s, from 16:24)::
@@ -124,7 +128,41 @@ The release bars take no pending row, so the rows that make signoff lists
 as open fail here. ``signoff run signoff/mesh_router.toml --only lock`` in
 the working checkout passed (3 of 3 items).
 
-The remaining steps of ``make signoff`` (check-mutants,
-check-upsets-campaign, check-views-bad, check-pin-order-bad,
-check-mutants-bad) were still running when this part of the record was
-written; their results follow below once they end.
+``make signoff`` ended with ``15 passed, 0 failed`` after 3 h 12 min 26 s
+(15:15 to 18:28) on 15 cores, ``SIGNOFF_JOBS`` 8 and ``MUTANT_JOBS`` 6,
+and never alone on the machine (see What was run). The mutant stand-in took
+95 min of it, against 35 min in rel-1.2: every simulator run now has one
+simulation thread and one build thread and the stand-in builds 4 times in
+place of 390, but this run shared the machine with the ``--release`` run
+and layout runs, and the host's speed varied by up to three times over the
+day (steal time of 2 to 25% measured while the change was tried). The
+check's runs added up to 32,866 s.
+
+Figures
+=======
+
+=========================================  ========================  ======================
+figure                                     release-1.3               release-1.2
+=========================================  ========================  ======================
+setup slack, worst over modes and corners  +0.055 ns                 +0.055 ns
+hold slack, worst over modes and corners   +0.108 ns                 +0.108 ns
+core skew and insertion (hand-off report)  0.381 / 3.336 ns          0.381 / 3.336 ns
+cfg skew and insertion (hand-off report)   0.343 / 3.069 ns          0.343 / 3.069 ns
+slow model minimum period, clk_i / cfg     12.746 / 11.829 ns        not measured
+triplets, merged, smallest gap             1,262, 0, 8.16 um         1,262, 0, 8.16 um
+die, utilization after routing             1,852 um, 36.2%           1,852 um, 36.2%
+cell area (sign-off)                       618,964 um2               618,960 um2
+DRC markers                                0                         0
+IR drop                                    0.35%, 6.3 mV             0.35%, 6.3 mV
+power, of which SRAMs                      138.6, 72.0 mW            138.6, 72.0 mW
+throughput, head latency                   4.375 Gb/s, 3 cycles      4.375 Gb/s, 3 cycles
+cells after synthesis                      40,732                    40,732
+mutants, all and control                   43%, 65%                  43%, 65%
+make signoff on a clean checkout           3 h 12 min, 15 cores      78 min, 15 cores
+=========================================  ========================  ======================
+
+The cell area reads 618,964 um2 in runs/signoff.csv with the same value as
+before (the record of release 1.2 rounded it to 618,960).
+
+Not run for this release: a make signoff of the frozen floorplan, since no
+run of the tree rooted at the sinks finished (runs/fp8-frozen-root.rst).

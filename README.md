@@ -27,7 +27,8 @@ surviving mutant is a fault in one replica that the voters mask before any pin, 
 command's proof cannot set such mutants aside, since it cuts out cell instances and every voter
 is one. These stand in [signoff/pending](signoff/pending) with their attempts. Everything else
 that the `signoff` command checks passes, DRC and LVS among them, and so does every step of
-`make signoff` (15 passed, 0 failed), the mutant stand-in and the upset campaign among them.
+`make signoff` (15 passed, 0 failed in run rel-1.3), the mutant stand-in and the upset campaign
+among them.
 
 ![Routed layout, 1,852 um square: placed cells coloured by unit around eight SRAM macros, clock trunks in black, keep-out at the NE corner](doc/layout.png)
 
@@ -155,7 +156,7 @@ floorplan and triplet checks, and each own check on its bad input. It ends with 
 | `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros and the tree rooted at the sinks (not released, runs/fp8-frozen-root.rst) |
 | `make area` | cells and taps of each stage by origin, with the utilization |
 | `make paths` | the worst setup paths with both clock latencies and the common path credit, on sign-off's parasitics with `PNR_PATH_PARASITICS` |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout, the mutant stand-in and the upset campaign (time and cores in the release record) |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout, the mutant stand-in and the upset campaign (3 h 12 min on 15 cores in run rel-1.3, shared with other runs; the mutant stand-in took 95 min of it at six jobs) |
 | `make views` | hand-off views under `build/pnr/handoff` (doc/integration.rst, section Hand-off views) |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make equiv NETLIST=...` | proves a netlist of the flow equal to the RTL |
