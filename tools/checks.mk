@@ -7,6 +7,9 @@
 CHECK_SIMULATE_NETLIST = $(SIMULATOR) sim -f {files} --top {top} -nospecify --threads 1 --build-threads 1
 CHECK_SIMULATE_RTL = $(SIMULATOR) sim -f {files} --top {top} --threads 1 --build-threads 1
 
+# A parameter of the top, added to a run's command line.
+CHECK_SIMULATE_PARAMETER = -G {name}={value}
+
 # A run may take the build of an earlier run of the same files from the folder {builds}. The
 # simulator rebuilds when a source has changed.
 CHECK_SIMULATE_RTL_REUSE = $(CHECK_SIMULATE_RTL) --cache {builds}
