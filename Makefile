@@ -10,6 +10,7 @@ include tools/checks.mk
 -include tests/fault.mk
 -include tests/mutants.mk
 -include tests/upset.mk
+-include tests/vc_count.mk
 
 # EARLY SIGN-OFF
 EARLY_INPUT ?= $(SYNTH_DIR)/mesh_router.v
@@ -80,8 +81,8 @@ test:
 SIGNOFF_JOBS ?= 8
 
 SIGNOFF_STEPS ?= check-feed-points signoff-run views check-views check-pin-order check-scan-shift check-four-state \
-  check-triplets check-floorplan check-clock-report check-mutants check-upsets-campaign check-views-bad check-pin-order-bad \
-  check-mutants-bad
+  check-vc-count check-triplets check-floorplan check-clock-report check-mutants check-upsets-campaign check-views-bad \
+  check-pin-order-bad check-mutants-bad
 
 signoff: gds
 	@passed=0; failed=0; \

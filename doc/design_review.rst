@@ -7,7 +7,7 @@ requirements before any design work, in three readings: ordinary operation,
 limits and mode changes, and budgets. Every finding R1 to R14 came with a
 worked failing case, and every one was fixed in the plan. No requirement was
 eased. Work that later changed the architecture is reviewed the same way and
-added here. L1 to L4 are such later findings, counterexamples of the link
+added here. L1 to L5 are such later findings, counterexamples of the link
 model (specification, section Protocol models), which changed the link rules.
 S1 to S5 come from a second reading of the plan against the requirements,
 after the first full layout. Each case got a directed test or check that
@@ -193,8 +193,9 @@ and the flow gate in CI, and the sign-off checks.
        the sender loads full credits, and the old head's credit then takes
        the counter to 3 with a depth of 2.
      - high
-     - ``P_ready_o`` also falls on a falling edge of the voted ``P_ready_i``
-       and rises only with the input buffers empty and no packet open.
+     - ``P_ready_o`` also falls on a falling edge of the voted ``P_ready_i``.
+       It first rose only with the input buffers empty and no packet open,
+       and since L5 input P is flushed as it falls.
      - Link model. ``backpressure`` and ``registers`` lower a neighbour's
        ready and check that ``P_ready_o`` falls and comes back, and
        ``core_reset`` resets the sender side.
@@ -229,6 +230,27 @@ and the flow gate in CI, and the sign-off checks.
      - Link model (fails with a minimum of 2). ``core_reset`` and ``local``
        pulse ``rst_ni`` for a few cycles right after traffic and check that
        no headless body is delivered or counted.
+   * - L5
+     - A neighbour drops its ready for five cycles while the tile's input
+       from it holds flits for a local port that returns no credits.
+       ``P_ready_o`` follows the fall and waits for that input to empty,
+       which it never does, so output P stays down with it. In 2,000 cycles
+       999 heads from the west for the healthy east neighbour were drained
+       and 2 flits reached it.
+     - high
+     - Input P drops what it holds in the first cycle with ``P_ready_o``
+       low and returns no credit while it is low. Each VC whose packet
+       holds an output VC owes it an abort tail, which stands ahead of the
+       VC's buffer and takes no place. ``P_ready_o`` rises after exactly 4
+       cycles when port P is enabled, so output P is up within 5 cycles of
+       the neighbour's ready coming back. The local input follows the same
+       rules.
+     - Link model with a receiver whose downstream takes nothing for any
+       number of cycles (fails with the old rule). ``enables`` drops the
+       east neighbour's ready for five cycles behind a local output without
+       credits, ``local`` does the same at the local port, and both check
+       the ready, the output and that no head for the port is drained once
+       it is up again. Both fail on the RTL before the change.
    * - T1
      - A one-cycle pulse on ``scan_en_i[0]`` during traffic opens the clock
        gates of the flit and staging data registers, and a pulse on
@@ -251,7 +273,8 @@ and the flow gate in CI, and the sign-off checks.
      - Already in the plan from L1 to L4. B's ``P_ready_o`` follows the fall
        of A's ready, stays low for at least 4 cycles and rises only once its
        input buffers are empty and no packet is open, and A's counters sit
-       at the full depth while its output is down. No change.
+       at the full depth while its output is down. No change. Since L5, B
+       drops the 60 flits as its ready falls instead of waiting for them.
      - ``core_reset`` resets the west neighbour's core for ten cycles while
        the west input holds 65 of its flits, and the own core while the
        east neighbour holds 60, checking ready, order and that the sender

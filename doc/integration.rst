@@ -325,13 +325,15 @@ specification*, section Resets.
   and port enables are kept. The AXI readys are low from the second
   ``clk_cfg_i`` edge after the fall, and the error counters and port status
   are cleared, but transfers accepted before that complete.
-* ``rst_cfg_ni`` alone drops the AXI readys and response valids at the second
-  ``clk_cfg_i`` edge, and at the third returns the tile coordinates to
-  (0, 0) and every port enable to 0. A held AW or W, a pending response and a
-  counter clear are dropped without a B response, so the AXI master must be
-  reset with ``rst_cfg_ni``. The core is not reset. It sees the enables fall,
-  so every ``P_ready_o`` falls at the next core edge and the tile drains what
-  it holds.
+* ``rst_cfg_ni`` alone drops the AXI readys at the first ``clk_cfg_i`` edge
+  after its fall and the response valids at the second, and at the third
+  returns the tile coordinates to (0, 0) and every port enable to 0. A held
+  AW or W, a pending response and a counter clear are dropped without a B
+  response. The AXI master must be in reset whenever ``rst_cfg_ni`` is low.
+  It may present a request from the first ``clk_cfg_i`` cycle after the pin
+  rises. The core is not reset. It sees the enables fall, so every
+  ``P_ready_o`` falls at the next core edge and the tile flushes its inputs
+  and drains what is under way.
 * A transient on either reset net resets its whole domain, so the top keeps
   these nets short and drives them from a hardened source.
 

@@ -257,7 +257,7 @@ Transfers
   whose credit is on its input's ``P_in_credit_o`` in cycle *n+1*. Any other
   flit that returns a credit is on the output pins in the cycle after that
   credit, unless it is drained. A receiver whose ready is low ignores the
-  late flit, and the packet it belongs to is closed by an abort tail.
+  late flit (see Readiness and closing).
 * One credit returns in each cycle in which the majority of ``P_in_credit_o``
   is 1, for the VC on ``P_in_credit_vc_o``. At most one credit per cycle
   returns on a link.
@@ -286,9 +286,11 @@ Credit depths
      - ``LOCAL_OUT_DEPTH`` (8)
 
 A sender starts with these credits. While output P is down, every counter
-of P is held at its full depth and credits arriving on P are ignored. A
-sender sees ``P_ready_o`` of the tile rise only when all the tile's input
-buffers of P are empty, so the full depth never overstates the space.
+of P is held at its full depth and credits arriving on P are ignored. The
+tile empties input P when ``P_ready_o`` falls and returns no credit while it
+is low, so the full depth never overstates the space once it rises. A credit
+on ``P_out_credit_i`` in cycle *t* counts from cycle *t+2*, so the first flit
+that spends it is on ``P_out_*`` in cycle *t+4*.
 
 A head through the tile
 -----------------------
@@ -341,23 +343,31 @@ Readiness and closing
 
 * ``P_ready_o`` falls at the second rising edge of ``clk_i`` after the
   majority of ``P_ready_i`` falls, at the first edge after port P is
-  disabled, and with a core reset. It stays low for at least 4 cycles and
-  rises only when port P is enabled, every input buffer of P is empty and no
-  packet of P is open. It follows a falling edge of ``P_ready_i``, not its
-  level, so it may rise again while ``P_ready_i`` is still low.
+  disabled, and with a core reset. A falling edge of ``P_ready_i`` while
+  ``P_ready_o`` is low has no effect. It follows a falling edge of
+  ``P_ready_i``, not its level, so it may rise again while ``P_ready_i`` is
+  still low.
+* ``P_ready_o`` stays low for exactly 4 cycles and then rises if port P is
+  enabled, or otherwise at the first edge after port P is enabled again. It
+  does not wait for the tile's buffers or other outputs.
+* In the first cycle with ``P_ready_o`` low, input P drops every flit that it
+  holds, the last flit it accepted included, and from the next cycle on it
+  returns no credit until it takes flits accepted after the rise. A flit
+  that the tile takes from the buffer in that first cycle still leaves.
+* Every VC of input P whose packet has started through the tile (head gone
+  on, tail not yet) is closed with an abort tail, 0x2FBF_FFFF_FFFF_FFFF,
+  which leaves on that packet's output VC ahead of any later flit of the VC.
+  It takes no place in input P, and no credit returns and no counter changes
+  for it. A packet whose head had not left is dropped with the flush and is
+  not counted.
 * Output P is up while port P is enabled, the majority of ``P_ready_i`` is 1
   and ``P_ready_o`` is 1. While it is down the tile sends nothing on P,
   drains every packet that holds one of P's output VCs from then on to its
-  tail, and drains every new head routed to P.
-* Input P is open while ``P_ready_o`` is 1 and the majority of ``P_ready_i``
-  is 1. While it is closed, every VC of input P that holds part of a packet
-  (head accepted, tail not yet) is closed with an abort tail,
-  0x2FBF_FFFF_FFFF_FFFF, after every flit of the packet that the tile had
-  accepted. Abort tails of several VCs are written one per cycle, lowest VC
-  first. No credit is returned for an abort tail and no counter changes.
-* A flit accepted in the cycle in which input P closes, or while only
-  ``P_ready_i`` is low, belongs to the packet and comes before its abort
-  tail.
+  tail, and drains every new head routed to P. Once the majority of
+  ``P_ready_i`` is 1 again and port P stays enabled, output P is up within
+  5 cycles. If the majority of ``P_ready_i`` is 0 in cycles *n* to *n+4*
+  only, ``P_ready_o`` is 0 in cycles *n+2* to *n+5* and output P is up from
+  cycle *n+6*.
 * Each head drained counts once in DROPPED of its input. A packet whose drain
   starts after its head left is not counted.
 * The neighbour is expected to do the same, so a packet that the tile
@@ -505,26 +515,31 @@ Core reset
 Configuration reset
 -------------------
 
-* When ``rst_cfg_ni`` falls, the AXI port and the registers go on as before
-  until c2. After c2, ``axi_awready_o``, ``axi_wready_o``, ``axi_arready_o``,
-  ``axi_bvalid_o`` and ``axi_rvalid_o`` are 0.
+* When ``rst_cfg_ni`` falls, ``axi_awready_o``, ``axi_wready_o`` and
+  ``axi_arready_o`` are 0 from c1. The registers and a pending B or R
+  response go on as before until c2, and after c2 ``axi_bvalid_o`` and
+  ``axi_rvalid_o`` are 0 too.
 * At c3, TILE and every enable go to 0, and held AW and W, a pending B or R
   response and a counter clear request are dropped, without a B response.
-  The AXI master must be reset with this domain.
+  A write performed at c2 takes effect, and its counter clear lands at
+  c2 + 12.8 ns, but it gets no B response. The AXI master must be in reset
+  whenever ``rst_cfg_ni`` is low. It may present a request from the first
+  ``clk_cfg_i`` cycle after the pin rises.
 * The core sees the enables fall at c3. Every ``P_ready_o`` is 0 from the
-  ``clk_i`` edge c3 + 12.8 ns, and every output is down, so the tile drains
-  what it holds and closes cut packets as in Link protocol. The counters and
-  the rest of the core state are kept, and count the drained packets.
+  ``clk_i`` edge c3 + 12.8 ns, every input is flushed and every output is
+  down, as in Readiness and closing. The counters and the rest of the core
+  state are kept, and count the drained packets.
 * After ``rst_cfg_ni`` rises, the readys are 0 until e4, and an AXI request
-  made in the first cycle after the release is accepted at e5. Every port
-  stays disabled until PORT_ENABLE is written, so a flit presented in the
-  first cycle after the reset is ignored.
+  made in the first cycle after the release is accepted at e5. This holds
+  for a pulse that falls and rises between two ``clk_cfg_i`` edges too. Every
+  port stays disabled until PORT_ENABLE is written, so a flit presented in
+  the first cycle after the reset is ignored.
 
 AXI requests across a reset
 ---------------------------
 
-The readys are 0 while either synchronous reset is asserted. A request that
-waits through both resets is accepted at the later of the two edges above (e4
+The readys are 0 while either synchronous reset is asserted, and from c1 of
+a configuration reset. A request that waits through both resets is accepted at the later of the two edges above (e4
 after ``rst_ni``, e5 after ``rst_cfg_ni``), and then completes normally.
 
 

@@ -148,13 +148,14 @@ come from the link model (see Protocol models).
 
 * ``P_ready_o`` falls when port P is disabled, during a core reset, and on a
   falling edge of the voted ``P_ready_i``. It follows the edge and not the
-  level, so the two ends of a link cannot hold each other low.
-* Once low, ``P_ready_o`` stays low for at least 4 core cycles. The model
-  needs 3, the round trip of the ``P_ready_i`` register, the allocation
-  register and the output register into the link register, and 4 leaves one
-  cycle of margin.
-* It rises only when port P is enabled, every input buffer of P is empty and
-  no packet of P is open.
+  level, so the two ends of a link cannot hold each other low. A falling edge
+  of ``P_ready_i`` while ``P_ready_o`` is low has no effect.
+* Once low, ``P_ready_o`` stays low for exactly 4 core cycles if port P stays
+  enabled, and otherwise until the first edge after port P is enabled again.
+  The model needs 3, the round trip of the ``P_ready_i`` register, the
+  allocation register and the output register into the link register, and 4
+  leaves one cycle of margin. It does not wait for input P to empty, because
+  input P is flushed as it falls (see Flush and abort tails).
 * ``P_ready_o`` falls at the second rising edge after the neighbour's
   ``P_ready_i`` pin falls. After a core reset it rises at the fourth edge
   after the internal reset ends, the sixth edge after ``rst_ni`` rises.
@@ -168,13 +169,11 @@ a reset of either tile can therefore never be counted on top of a full
 counter. A flit already granted to P is dropped at the output register only
 if the voted ``P_ready_i`` has fallen since the grant.
 
-A receiver ignores valid while its own ``P_ready_o`` is low. A flit that
-arrives while ``P_ready_o`` is high but the voted ``P_ready_i`` is already
-low is written like any other, and the packet is closed behind it. The link
-model drops such a flit in the write stage instead, so this case is not
-model-checked. Its credit balance was checked by hand (the flit's credit
-returns when it leaves staging, and the sender's counters sit at the full
-depth until its output is up again).
+A receiver ignores valid while its own ``P_ready_o`` is low. So once the
+voted ``P_ready_i`` is high again and port P stays enabled, output P is up
+again within 5 cycles, whatever the tile's other outputs hold. A neighbour
+whose ready drops for cycles *n* to *n+4* sees ``P_ready_o`` low from *n+2*
+to *n+5*, and output P is up from cycle *n+6*.
 
 Credits
 -------
@@ -183,29 +182,40 @@ A sender keeps one credit counter per output VC, starting at the receiver's
 depth for that VC (``floor(256/NUM_VCS)`` = 128 for a mesh neighbour,
 ``LOCAL_OUT_DEPTH`` = 8 for the local interface). A receiver returns one
 credit when a flit leaves its staging or local buffer (granted or drained),
-so at most one credit per cycle returns on a link. No credit is returned for
-an abort tail, which consumed none. A flit whose VC number is ``NUM_VCS`` or
-above is ignored and returns no credit (possible only at ``NUM_VCS`` = 6).
+so at most one credit per cycle returns on a link. No credit returns while
+``P_ready_o`` is low, since the sender then counts every place as free, and
+none for an abort tail, which consumed none. A flit whose VC number is
+``NUM_VCS`` or above is ignored and returns no credit (possible only at
+``NUM_VCS`` = 6).
 
-Abort tails
------------
+Flush and abort tails
+---------------------
 
-Input P is open while its own ``P_ready_o`` and the voted ``P_ready_i`` are
-both high. In every cycle in which it is closed, each VC of input P that has
-an open packet (a head written to staging, its tail not yet) is given an abort
-tail. At a mesh input the abort tail is written into staging only, never into
-the SRAM, and only in a cycle in which all of these hold:
+When ``P_ready_o`` falls the neighbour's output goes down, and it comes up
+again with every counter at the full depth. Input P therefore empties as it
+closes, instead of waiting for its flits to leave, which could take as long
+as the tile's other outputs are blocked.
 
-* the VC's SRAM part is empty and no read for it is in flight,
-* its staging has a free entry,
-* the refill register is idle,
-* no flit arrives from the link register.
+* In the first cycle with ``P_ready_o`` low, input P drops every flit that it
+  holds: the SRAM queues, reads in flight and the refill register, staging
+  or the local buffer, and the flit in the link register. A flit that
+  allocation takes from staging in that cycle still leaves. The reset state
+  counts as such a cycle.
+* In the next cycle each VC whose packet is between head and tail in
+  allocation (it holds an output VC or is being drained) owes that packet an
+  abort tail. The abort tail stands ahead of the VC's staging or buffer and
+  takes no entry. It is granted like any tail to the output VC that the
+  packet holds, taking a credit there, or dropped with the packet's drain.
+  It returns no credit and counts nowhere.
+* A packet whose head had not left is gone with the flush. Flits accepted
+  after ``P_ready_o`` rises queue behind the abort tail of their VC.
 
-Several VCs are served lowest VC first, one per cycle. At the local input an
-abort tail waits for a free buffer entry and a cycle without an arrival.
-Whether a packet is open is tracked at the staging or buffer write, from the
-corrected type of the flit written. Downstream therefore always sees whole
-packets, and the abort tail always follows everything its VC held.
+Downstream therefore sees each packet whole or closed by an abort tail, and
+never a body without its head. What a drop of the link costs is bounded by
+what input P held when it fell, the flits then in flight on the link and the
+heads that reach output P while it is down. Whether a packet is open is still
+tracked at the staging or buffer write, from the corrected type of the flit
+written, for the uncorrectable words below.
 
 
 Routing and virtual channels
@@ -252,8 +262,8 @@ three cycles after edge 1, against the specification's limit of 6.
    * - Input
      - header-only decode of the link register and the refill register, route
        compute in three replicas, bypass or SRAM choice
-     - edge 2, staging entry with triplicated tags (type, route, bad header,
-       abort tail), or SRAM port 0 at address ``VC*depth + write pointer``
+     - edge 2, staging entry with triplicated tags (type, route, bad header),
+       or SRAM port 0 at address ``VC*depth + write pointer``
    * - Allocation
      - per input a round-robin choice among VCs whose staging head can go,
        per output a round-robin choice among requesting inputs, credit check,
@@ -349,8 +359,7 @@ Buffers and credits
      - counter start value
 
 A mesh VC holds at most 128 credited flits in 132 places, so its SRAM region
-never overflows, and its abort tail takes a staging entry only once the SRAM
-part is empty. The two macros of a mesh input share address and control and
+never overflows. An abort tail takes no place. The two macros of a mesh input share address and control and
 hold flit bits 31:0 and 63:32.
 
 The local credit loop is five cycles:
@@ -388,8 +397,8 @@ its tail, so enables and readiness take effect per VC at packet boundaries.
   body or tail is discarded and counts as dropped. An active VC treats every
   readable flit as a body until one with the tail bit, so a head type inside
   a packet is carried as a body.
-* When input P closes, its open packets are closed with abort tails as in
-  Links.
+* When ``P_ready_o`` falls, input P is flushed, and its packets that hold an
+  output VC or are being drained are closed with abort tails as in Links.
 
 Uncorrectable words
 -------------------
@@ -506,7 +515,8 @@ first stage of a synchronizer for it.
    * - ``u_reset_cfg``
      - ``cfg_clk``
      - ``rst_cfg_ni``
-     - only ``u_reset_registers``
+     - only ``u_reset_registers`` and the triplet that holds the AXI
+       readys low from c1
    * - ``u_reset_registers``
      - ``cfg_clk``
      - ``u_reset_cfg``
@@ -515,14 +525,18 @@ first stage of a synchronizer for it.
 In the rest of this section c1, c2 and c3 are the first three ``cfg_clk``
 edges after a reset pin falls. The second synchronizer asserts at c2. The
 readys of the AXI port fall with it, and the flops on it take their reset at
-the next edge of their clock.
+the next edge of their clock. The readys also follow a triplet that samples
+``u_reset_cfg`` on ``cfg_clk``, so they fall at c1 of a configuration reset.
+A pulse that falls and rises between two edges releases ``u_reset_cfg`` at
+c2, the edge at which ``u_reset_registers`` asserts, and without that
+triplet the readys would be high from c1 to c2 and accept a request that c3
+then drops.
 
 Core reset (``rst_ni``)
   Every buffer is emptied and all core control state is cleared at once.
   Every ``P_ready_o`` is low from the assertion of ``rst_ni``, so the
   neighbours see their output towards this tile go down, drain the packets
-  that held VCs towards it and close the packets that this tile was sending
-  them. Flits presented during the reset are ignored. Each enabled port raises
+  that held VCs towards it and flush their inputs from this tile. Flits presented during the reset are ignored. Each enabled port raises
   ``P_ready_o`` at the sixth core edge after ``rst_ni`` rises.
 
   In the configuration domain the tile coordinates and enables are kept. The
@@ -534,16 +548,17 @@ Core reset (``rst_ni``)
   is held off until then), and a pending response is still delivered.
 
 Configuration reset (``rst_cfg_ni``)
-  The AXI readys and response valids fall at c2. At c3 the tile coordinates
-  return to (0, 0), every enable to 0, and held AW and W, a pending response
-  and a counter clear request are dropped without a B response, so the AXI
-  master must be reset with this domain.
+  The AXI readys fall at c1 and the response valids at c2. At c3 the tile
+  coordinates return to (0, 0), every enable to 0, and held AW and W, a
+  pending response and a counter clear request are dropped without a B
+  response, so the AXI master must be in reset whenever ``rst_cfg_ni`` is
+  low.
 
   The core is not reset and the counters are kept. It sees the enables fall
   at c3 as an ordinary change: every ``P_ready_o`` falls at the next core
-  edge and every output is down, so the tile drains what it holds (each head
-  drained counts as dropped) and closes its cut packets, while the neighbours
-  close theirs.
+  edge and every input is flushed, and every output is down, so packets
+  already under way are drained (each head drained counts as dropped), while
+  the neighbours flush their inputs from this tile.
 
 The pin-level timing after each reset is in the interface document, section
 Resets.
@@ -625,12 +640,11 @@ Units and size
      - link registers, triplicated valid, VC, credit and ready, voters
    * - ``mesh_input`` (x4)
      - SRAM FIFO per VC, refill register, staging, two header-only decoders
-       per replica, route compute at the staging write port, readiness and
-       abort tails
+       per replica, route compute at the staging write port, readiness, flush
+       and abort tails
    * - ``local_input``
      - 16-flit register buffer, header-only decoder per replica, route
-       compute,
-       readiness and abort tails
+       compute, readiness, flush and abort tails
    * - ``secded_decode``
      - syndrome, correction, flags (5 full, 27 header-only)
    * - ``switch_alloc``
@@ -1805,20 +1819,21 @@ notes *Protocol models* kept with the models.
      - Time (``make model``)
    * - link
      - one direction of one link, sender output port and receiver input
-       port, 2 VCs, 2 credits and 3 slots per VC, packets of 2 or 3 flits,
-       one reset or disable per run
-     - 1,075,503
-     - 124 s
+       port, 2 VCs, 2 credits and 2 slots per VC, packets of 2 or 3 flits,
+       one reset or disable per run, a receiver whose downstream may take
+       nothing for any number of cycles, recovery within 5 cycles
+     - 693,635
+     - 50 s
    * - pipeline
      - one mesh input cycle by cycle with every table of the Pipeline
        section, 2 VCs, 2 outputs, 3 SRAM entries and 2 staging entries per
-       VC, packets of head and tail
-     - 125,584
-     - 15 s
+       VC, packets of head and tail, a close at any cycle with the flush
+     - 253,036
+     - 17 s
 
-The pipeline passes as specified. The link rules of the plan needed four
+The pipeline passes as specified. The link rules of the plan needed five
 changes, each found as a counterexample with one fault, and each is now in
-Links, Readiness:
+Links, Readiness and Flush and abort tails:
 
 * L1. ``P_ready_o`` fell only with its own reset or enable. A one-cycle reset
   of the sender while its head sat in the receiver's link register let the
@@ -1835,22 +1850,27 @@ Links, Readiness:
 * L4. ``P_ready_o`` could rise in the cycle after it fell, so a head was
   ignored and its body accepted. It now stays low for at least 3 cycles
   (2 fails), and the RTL uses 4.
+* L5. ``P_ready_o`` rose only once input P was empty, and a closed input
+  wrote abort tails behind what it held. A receiver whose downstream takes
+  nothing then holds the link down for as long as that lasts, and every head
+  routed to the neighbour is drained meanwhile. The first model's liveness
+  check only asked that recovery be reachable, so it passed. With a bound of
+  5 cycles on recovery the old rule fails, and the flush passes.
 
 Decisions taken while writing the models:
 
-* Closing is level sensitive, and abort tails are written one per cycle,
-  lowest VC first, after any flit in the link register.
-* An abort tail takes a buffer place without a credit.
+* The flush takes the first low cycle and the abort tails are marked in the
+  second. A reset state counts as a first low cycle.
+* An abort tail is a flag ahead of its VC's buffer and takes no place.
 * The voted ``P_ready_i`` register resets to 0.
 * A refill counts only entries written at earlier edges, so no separate
   read-write interlock is needed.
 * The bypass uses the staging occupancy before the same edge's pop.
 
-The RTL departs from the models in two places, neither model-checked. The
+The RTL departs from the models in one place, not model-checked. The
 receiver writes a flit that arrives while only the voted ``P_ready_i`` is low
-(the model drops it), and the abort tail goes into staging only, under the
-conditions in Links (the model writes it through the normal path, staging or
-SRAM). The models leave out data coding and drains of bad heads and U-turns,
+and drops it with the flush a cycle later, where the model drops it at once.
+The models leave out data coding and drains of bad heads and U-turns,
 triplication (each triplet is one voted bit), round-robin fairness, more than
 one fault per link run, more than one input contending for an output, body
 flits, head-tail packets and packets of four or more flits in the pipeline
@@ -1879,32 +1899,44 @@ with ``+test=``, are:
      - one uncontended head from every input to every output, reporting
        ``FIGURE head_latency_cycles`` (goal at most 6, expected 3)
    * - ``backpressure``
-     - an output held at zero credit in mid-packet, a VC closed while full,
-       packets to several outputs queued behind a blocked one, four inputs
-       against one output, random stalls
+     - an output held at zero credit in mid-packet, a VC flushed while full
+       and closed by its abort tail, packets to several outputs queued behind
+       a blocked one, four inputs against one output, random stalls
    * - ``local``
      - self-addressed packets, one local VC alone, two VCs, one stream into
-       the local output, core resets under sustained traffic
+       the local output, core resets under sustained traffic, and
+       ``local_ready_i`` low for five cycles while the local input waits
+       behind a stalled output and the west input streams to the local port
    * - ``core_reset``
      - ``rst_ni`` pulsed during traffic, an AXI read that waits through it, a
        flit and an AXI request in the first cycle after the release with the
        edge at which the requests are accepted, counters after the reset, the
        west neighbour's core reset for ten cycles while the west input holds
-       about 60 of its flits behind a blocked output, and the router's own
-       core reset for ten cycles while the east neighbour holds about 60 of
-       its flits and returns their credits slowly
+       about 60 of its flits behind a blocked output, the router's own core
+       reset for ten cycles while the east neighbour holds about 60 of its
+       flits and returns their credits slowly, and a pulse of ``rst_ni``
+       that falls and rises between two ``cfg_clk`` edges with an AXI read
+       or write in the first cycle after it, accepted at c2
    * - ``cfg_reset``
      - ``rst_cfg_ni`` falling during traffic at 10, 30, 50, 70 and 90% of the
        core period after a core edge, once where that edge is a ``cfg_clk``
        edge and once where it is not, with ``P_ready_o`` and the AXI readys
        checked at every core edge until they fall, the counters before and
-       after, and a flit and an AXI request in the first cycle after the
-       release with the edge at which the request is accepted
+       after, a flit and an AXI request in the first cycle after the release
+       with the edge at which the request is accepted, and a pulse of
+       ``rst_cfg_ni`` that falls and rises between two ``cfg_clk`` edges with
+       an AXI read or write held from the next edge, with and without
+       traffic, whose readys must stay 0 until e4 and which is accepted at
+       e5 and answered
    * - ``enables``
      - enables toggled by AXI at random flit positions, a port held
-       disabled, a neighbour that keeps its ready up, and one VC of the
-       west input draining packets for a neighbour whose ready is low while
-       the other VC streams to a working output
+       disabled, a neighbour that keeps its ready up, one VC of the west
+       input draining packets for a neighbour whose ready is low while the
+       other VC streams to a working output, and the east neighbour's ready
+       low for five cycles while the east input waits behind a local output
+       without credits and the west input streams to east, after which
+       ``east_ready_o`` is low exactly from *n+2* to *n+5*, output east
+       sends again and no head for east is drained
    * - ``errors``
      - uncorrectable tails that read as a body or as a head, a head-tail
        that reads as a head at an idle VC, a body in mid-packet and the
@@ -1928,6 +1960,12 @@ valid and credit, as a neighbour does. Outside sign-off, ``make
 check-faults`` runs the ``latency`` run with one replica's header decoder
 at the west input forced for one cycle, once turning a tail into a body and
 once changing a head's destination, and the voters must mask both.
+
+The AXI ready monitor follows the reset pins themselves, so it judges pulses
+that fall and rise between two clock edges too. ``make check-vc-count`` runs
+every testbench run at ``NUM_VCS`` = 6 (``VC_COUNT``) on a copy of the top
+with that default, since the testbench may not override the design's
+parameters.
 
 ``make check-upsets`` flips one replica of one triplicated flop at a time
 during the ``workload``, ``core_reset`` and ``cfg_reset`` runs, with an

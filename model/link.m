@@ -2,15 +2,17 @@
 const
   NUM_VCS : 2;
   DEPTH : 2;                 -- credits per VC
-  SLOTS : 3;                 -- DEPTH plus one slot for an abort tail
+  SLOTS : 3;                 -- DEPTH plus one slot for an abort tail (old close rule)
   MAX_LENGTH : 3;            -- flits per packet, head to tail
   READY_MIN_LOW : 4;         -- cycles P_ready_o stays low once it falls
   FAULT_LIMIT : 1;           -- resets and disables per run, releases are free
+  RECOVERY_BOUND : 5;        -- cycles the link may stay down once the voted ready is back
 
   -- readiness rules, each false gives back a counterexample
   CLOSE_LOWERS_READY : true;       -- P_ready_o falls when the voted P_ready_i falls
   SEND_NEEDS_OWN_READY : true;     -- output P is up only while own P_ready_o is high
   HOLD_CREDITS_WHILE_DOWN : true;  -- else held only while the voted P_ready_i is low
+  FLUSH_ON_CLOSE : true;           -- else P_ready_o waits for empty buffers
 
 type
   vc_t : 0..NUM_VCS-1;
@@ -24,6 +26,7 @@ type
   count_t : 0..SLOTS;
   low_t : 0..READY_MIN_LOW;
   fault_count_t : 0..FAULT_LIMIT;
+  recovery_t : 0..RECOVERY_BOUND+1;
   event_t : enum { NO_EVENT, SENDER_RESET, RECEIVER_RESET, SENDER_ENABLE, RECEIVER_ENABLE,
                    SENDER_RISE, DRAIN_0, DRAIN_1 };
 
@@ -87,7 +90,9 @@ type
     link : wire_t;
     queue : array [vc_t] of queue_t;
     write_active : array [vc_t] of boolean;  -- head written, tail not yet
-    abort_pending : array [vc_t] of boolean;
+    read_active : array [vc_t] of boolean;   -- head taken, tail not yet
+    abort_pending : array [vc_t] of boolean; -- abort tail waiting for the write port
+    abort_due : array [vc_t] of boolean;     -- abort tail ahead of the VC's buffer
     credit_out : credit_wire_t;
     check : array [vc_t] of packet_check_t;
   end;
@@ -96,6 +101,7 @@ var
   sender : sender_t;
   receiver : receiver_t;
   faults : fault_count_t;    -- resets and disables left
+  recovery : recovery_t;     -- cycles down with the voted ready back
 
 -- FUNCTIONS
 procedure clear_wire(var w : wire_t);
@@ -144,7 +150,7 @@ end;
 function receiver_empty() : boolean;
 begin
   for v : vc_t do
-    if receiver.queue[v].count > 0 | receiver.abort_pending[v] then
+    if receiver.queue[v].count > 0 | receiver.abort_pending[v] | receiver.abort_due[v] then
       return false;
     endif;
   endfor;
@@ -162,6 +168,16 @@ begin
   return receiver.ready_out & receiver.ready_in;
 end;
 
+function link_up() : boolean;
+begin
+  return sender_up() & receiver_open();
+end;
+
+function recovery_due() : boolean;
+begin
+  return !sender.reset & !receiver.reset & sender.enable & receiver.enable & receiver.ready_in;
+end;
+
 function next_low(ready : boolean; low : low_t) : low_t;
 begin
   if ready then
@@ -175,7 +191,7 @@ end;
 
 procedure push(var q : queue_t; f : flit_t);
 begin
-  assert q.count < SLOTS "receiver VC buffer overflow";
+  assert q.count < SLOTS & (!FLUSH_ON_CLOSE | q.count < DEPTH) "receiver VC buffer overflow";
   q.slot[q.count] := f;
   q.count := q.count + 1;
 end;
@@ -221,7 +237,9 @@ begin
     receiver.queue[v].count := 0;
     undefine receiver.queue[v].slot;
     receiver.write_active[v] := false;
+    receiver.read_active[v] := false;
     receiver.abort_pending[v] := false;
+    receiver.abort_due[v] := false;
     clear_check(receiver.check[v]);
   endfor;
   clear_credit(receiver.credit_out);
@@ -335,7 +353,7 @@ begin
   endif;
   s.low := next_low(s.ready_out, sender.low);
 
-  -- receiver write port: link register first, then one abort tail
+  -- receiver write port
   written := false;
   if receiver.link.valid & receiver_open() then
     alias v : receiver.link.vc do
@@ -356,35 +374,64 @@ begin
       written := true;
     endalias;
   endif;
-  for v : vc_t do
-    if !written & r.abort_pending[v] then
+
+  -- without the flush: abort tails written behind the held flits
+  if !FLUSH_ON_CLOSE then
+    for v : vc_t do
+      if !written & r.abort_pending[v] then
+        f.kind := ABORT;
+        undefine f.seq;
+        undefine f.index;
+        push(r.queue[v], f);
+        r.abort_pending[v] := false;
+        written := true;
+      endif;
+    endfor;
+    if !receiver_open() then
+      for v : vc_t do
+        if r.write_active[v] then
+          r.write_active[v] := false;
+          r.abort_pending[v] := true;
+        endif;
+      endfor;
+    endif;
+  endif;
+
+  -- receiver pop, abort tail first
+  -- No credit returns while P_ready_o is low, because the sender restarts at the full depth.
+  clear_credit(r.credit_out);
+  if take != NUM_VCS then
+    if r.abort_due[take] then
       f.kind := ABORT;
       undefine f.seq;
       undefine f.index;
-      push(r.queue[v], f);
-      r.abort_pending[v] := false;
-      written := true;
+      r.abort_due[take] := false;
+    else
+      pop(r.queue[take], f);
     endif;
-  endfor;
-
-  -- receiver closes cut packets
-  if !receiver_open() then
-    for v : vc_t do
-      if r.write_active[v] then
-        r.write_active[v] := false;
-        r.abort_pending[v] := true;
-      endif;
-    endfor;
-  endif;
-
-  -- receiver pop with credit return
-  clear_credit(r.credit_out);
-  if take != NUM_VCS then
-    pop(r.queue[take], f);
     deliver(r.check[take], f);
-    if f.kind != ABORT then
+    r.read_active[take] := f.kind = HEAD | f.kind = BODY;
+    if f.kind != ABORT & (receiver.ready_out | !FLUSH_ON_CLOSE) then
       r.credit_out.valid := true;
       r.credit_out.vc := take;
+    endif;
+  endif;
+
+  -- flush in the first low cycle, abort tails marked in the second
+  -- The flit in the link register is lost as well, since the closed write port drops it.
+  if FLUSH_ON_CLOSE & !receiver.ready_out then
+    if receiver.low = 1 then
+      for v : vc_t do
+        r.queue[v].count := 0;
+        undefine r.queue[v].slot;
+        r.write_active[v] := false;
+      endfor;
+    elsif receiver.low = 2 then
+      for v : vc_t do
+        if r.read_active[v] then
+          r.abort_due[v] := true;
+        endif;
+      endfor;
     endif;
   endif;
 
@@ -398,7 +445,8 @@ begin
   if receiver.ready_out then
     r.ready_out := receiver.enable & !(CLOSE_LOWERS_READY & ready_in_fell);
   else
-    r.ready_out := receiver.enable & receiver.low >= READY_MIN_LOW & receiver_empty();
+    r.ready_out := receiver.enable & receiver.low >= READY_MIN_LOW
+                   & (FLUSH_ON_CLOSE | receiver_empty());
   endif;
   r.low := next_low(r.ready_out, receiver.low);
 
@@ -442,6 +490,7 @@ begin
   sender.enable := true;
   receiver.enable := true;
   faults := FAULT_LIMIT;
+  recovery := 0;
 end;
 
 -- CLOCK
@@ -452,7 +501,8 @@ ruleset choice : send_choice_t; take : vc_choice_t; event : event_t do
      | (sender_up() & sender.credit[choice / 2] > 0
         & !sender.source[choice / 2].draining
         & (choice % 2 = 0 | !sender.source[choice / 2].busy)))
-    & (take = NUM_VCS | (!receiver.reset & receiver.queue[take].count > 0))
+    & (take = NUM_VCS
+       | (!receiver.reset & (receiver.queue[take].count > 0 | receiver.abort_due[take])))
     & (event != DRAIN_0 | sender.source[0].draining)
     & (event != DRAIN_1 | sender.source[1].draining)
     & (event != SENDER_RISE
@@ -472,6 +522,14 @@ ruleset choice : send_choice_t; take : vc_choice_t; event : event_t do
     else
       cycle(choice / 2, MAX_LENGTH - choice % 2, take, event);
     endif;
+
+    if recovery_due() & !link_up() then
+      if recovery <= RECOVERY_BOUND then
+        recovery := recovery + 1;
+      endif;
+    else
+      recovery := 0;
+    endif;
   end;
 endruleset;
 
@@ -479,16 +537,24 @@ endruleset;
 invariant "credited flits within depth"
   forall v : vc_t do credited(receiver.queue[v]) <= DEPTH endforall;
 
+invariant "no abort tail in the buffer"
+  FLUSH_ON_CLOSE -> forall v : vc_t do receiver.queue[v].count <= DEPTH endforall;
+
+-- After a flush the cut packet's abort tail is owed in the second low cycle and due from the third.
 invariant "cut packet closed"
   forall v : vc_t do
     receiver.check[v].active
     -> (receiver.queue[v].count > 0 | receiver.write_active[v] | receiver.abort_pending[v]
-        | receiver_open())
+        | receiver.abort_due[v] | receiver_open()
+        | (FLUSH_ON_CLOSE & !receiver.ready_out & receiver.low = 2))
   endforall;
+
+invariant "link up within the bound"
+  recovery <= RECOVERY_BOUND;
 
 liveness "link recovers once faults end"
   faults > 0
-  | (sender_up() & receiver_open() & receiver_empty()
+  | (link_up() & receiver_empty()
      & forall v : vc_t do
          sender.credit[v] = DEPTH & !sender.source[v].busy & !receiver.check[v].active
        endforall);

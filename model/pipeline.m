@@ -5,6 +5,7 @@ const
   REGION : 3;                -- SRAM entries per VC, also the credits advertised
   STAGING : 2;               -- staging entries per VC (four in the design)
   OUT_DEPTH : 1;             -- credits per output VC downstream
+  READY_MIN_LOW : 4;         -- cycles P_ready_o stays low once it falls
 
 type
   vc_t : 0..NUM_VCS-1;
@@ -15,6 +16,7 @@ type
   region_count_t : 0..REGION;
   staging_count_t : 0..STAGING;
   out_credit_t : 0..OUT_DEPTH;
+  low_t : 0..READY_MIN_LOW;
 
   flit_t : record
     kind : kind_t;
@@ -83,9 +85,8 @@ var
   input_vc : array [vc_t] of input_vc_t;
   out_credit : array [output_t] of array [vc_t] of out_credit_t;
   source : array [vc_t] of source_t;
-  write_active : array [vc_t] of boolean;
-  abort_pending : array [vc_t] of boolean;
-  closed : boolean;
+  low : low_t;               -- cycles P_ready_o has been low, 0 while high
+  abort_due : array [vc_t] of boolean;  -- abort tail ahead of staging
   check : array [vc_t] of check_t;
 
 -- FUNCTIONS
@@ -113,30 +114,12 @@ function held(v : vc_t) : 0..REGION+2;
 var n : 0..REGION+2;
 begin
   -- flits of v that hold an upstream credit
-  n := sram[v].count + in_flight(v);
-  for i := 0 to STAGING-1 do
-    if i < staging[v].count then
-      if staging[v].entry[i].flit.kind != ABORT then n := n + 1; endif;
-    endif;
-  endfor;
+  n := sram[v].count + in_flight(v) + staging[v].count;
   if link.valid then
     if link.vc = v then n := n + 1; endif;
   endif;
   if credit_out.valid then
     if credit_out.vc = v then n := n + 1; endif;
-  endif;
-  for a : address_t do
-    if a < sram[v].count then
-      if sram[v].data[a].kind = ABORT then n := n - 1; endif;
-    endif;
-  endfor;
-  if refill.valid then
-    if refill.vc = v & refill.flit.kind = ABORT then n := n - 1; endif;
-  endif;
-  if read_port.valid then
-    if read_port.vc = v then
-      if read_port.flit.kind = ABORT then n := n - 1; endif;
-    endif;
   endif;
   return n;
 end;
@@ -144,7 +127,10 @@ end;
 function head_ready(v : vc_t) : boolean;
 var e : entry_t;
 begin
-  -- staging head of v can be granted
+  -- next flit of v can be granted, a due abort tail before staging
+  if abort_due[v] then
+    return out_credit[input_vc[v].output][v] > 0;
+  endif;
   if staging[v].count = 0 then
     return false;
   endif;
@@ -228,13 +214,13 @@ var
   old_sram_count : array [vc_t] of region_count_t;
   old_credit_out : wire_t;
   old_in_flight : array [vc_t] of 0..2;
+  flush : boolean;           -- first cycle with P_ready_o low
+  mark : boolean;            -- second cycle, abort tails owed
   requesting : array [vc_t] of boolean;
   chosen : 0..NUM_VCS;
   e : entry_t;
-  f : flit_t;
   o : output_t;
   staging_busy : boolean;
-  arrival : boolean;
   bypass : boolean;
   v : vc_t;
 begin
@@ -247,6 +233,8 @@ begin
     old_sram_count[w] := sram[w].count;
     old_in_flight[w] := in_flight(w);
   endfor;
+  flush := low = 1;
+  mark := low = 2;
 
   -- allocation and pop with credit return
   for w : vc_t do
@@ -262,7 +250,15 @@ begin
   if chosen != NUM_VCS then
     v := chosen;
     grant_turn := (v + 1) % NUM_VCS;
-    pop_staging(v, e);
+    if abort_due[v] then
+      e.flit.kind := ABORT;
+      undefine e.flit.dest;
+      undefine e.flit.seq;
+      undefine e.route;
+      abort_due[v] := false;
+    else
+      pop_staging(v, e);
+    endif;
     if input_vc[v].active then
       o := input_vc[v].output;
     else
@@ -276,47 +272,34 @@ begin
       undefine input_vc[v].output;
     endif;
     leave(v, e, o);
-    if e.flit.kind != ABORT then
+
+    -- A flit granted in the flush cycle still leaves, but its credit is not returned.
+    if e.flit.kind != ABORT & low = 0 then
       credit_out.valid := true;
       credit_out.vc := v;
     endif;
   endif;
 
-  -- staging write port: refill first, then the link register or an abort tail
+  -- staging write port: refill first, then the link register
   staging_busy := false;
-  if old_refill.valid then
+  if old_refill.valid & !flush then
     write_staging(old_refill.vc, old_refill.flit);
     staging_busy := true;
   endif;
-  arrival := old_link.valid;
-  if arrival then
-    f := old_link.flit;
+  if old_link.valid & !flush then
     v := old_link.vc;
-  else
-    for w : vc_t do
-      if !arrival & abort_pending[w] then
-        f.kind := ABORT;
-        undefine f.dest;
-        undefine f.seq;
-        v := w;
-        abort_pending[w] := false;
-        arrival := true;
-      endif;
-    endfor;
-  endif;
-  if arrival then
     bypass := old_sram_count[v] = 0 & old_in_flight[v] = 0
               & old_staging[v].count < STAGING & !staging_busy;
     if bypass then
       assert !staging_busy "two staging writes in one cycle";
-      write_staging(v, f);
+      write_staging(v, old_link.flit);
     else
-      write_sram(v, f);
+      write_sram(v, old_link.flit);
     endif;
   endif;
 
   -- refill register captures the read port
-  if old_read.valid then
+  if old_read.valid & !flush then
     refill.valid := true;
     refill.vc := old_read.vc;
     refill.flit := old_read.flit;
@@ -331,7 +314,7 @@ begin
   undefine read_port.flit;
   for k := 0 to NUM_VCS-1 do
     v := (read_turn + k) % NUM_VCS;
-    if !read_port.valid & old_sram_count[v] > 0
+    if !read_port.valid & !flush & old_sram_count[v] > 0
        & old_staging[v].count + old_in_flight[v] < STAGING then
       read_port.valid := true;
       read_port.vc := v;
@@ -346,6 +329,23 @@ begin
       read_turn := (v + 1) % NUM_VCS;
     endif;
   endfor;
+
+  -- flush and abort tails
+  if flush then
+    for w : vc_t do
+      sram[w].count := 0;
+      undefine sram[w].data;
+      staging[w].count := 0;
+      undefine staging[w].entry;
+    endfor;
+  endif;
+  if mark then
+    for w : vc_t do
+      if input_vc[w].active then
+        abort_due[w] := true;
+      endif;
+    endfor;
+  endif;
 
   -- upstream credits and the next flit into the link register
   if old_credit_out.valid then
@@ -364,7 +364,6 @@ begin
         link.flit.kind := HEAD;
         link.flit.dest := dest;
         link.flit.seq := s.seq;
-        write_active[send_vc] := true;
       case SEND_TAIL:
         link.flit.kind := TAIL;
         undefine link.flit.dest;
@@ -372,9 +371,13 @@ begin
         s.in_packet := false;
         undefine s.dest;
         s.seq := (s.seq + 1) % 2;
-        write_active[send_vc] := false;
       endswitch;
     endalias;
+  endif;
+
+  -- readiness
+  if low > 0 & low < READY_MIN_LOW then
+    low := low + 1;
   endif;
 
   -- other inputs and downstream
@@ -382,22 +385,19 @@ begin
   case RETURN_CREDIT:
     out_credit[other_output][other_vc] := out_credit[other_output][other_vc] + 1;
   case CLOSE:
-    -- the input closes: cut packets get an abort tail after what they hold
-    closed := true;
-    for w : vc_t do
-      if write_active[w] then
-        abort_pending[w] := true;
-        write_active[w] := false;
-      endif;
-    endfor;
+    low := 1;
   case OPEN:
-    -- reopens empty, so the upstream sender starts again at full credit
-    closed := false;
+    -- The sender restarts at full credit with the packet after the last one that left.
+    low := 0;
     for w : vc_t do
       source[w].credit := REGION;
       source[w].in_packet := false;
       undefine source[w].dest;
-      source[w].seq := check[w].seq;
+      if check[w].in_packet then
+        source[w].seq := (check[w].seq + 1) % 2;
+      else
+        source[w].seq := check[w].seq;
+      endif;
     endfor;
   endswitch;
 end;
@@ -406,7 +406,7 @@ function empty() : boolean;
 begin
   return !link.valid & !read_port.valid & !refill.valid & !credit_out.valid
          & forall v : vc_t do
-             staging[v].count = 0 & sram[v].count = 0 & !check[v].in_packet & !abort_pending[v]
+             staging[v].count = 0 & sram[v].count = 0 & !check[v].in_packet & !abort_due[v]
            endforall;
 end;
 
@@ -421,7 +421,7 @@ begin
   undefine read_port.flit;
   read_turn := 0;
   grant_turn := 0;
-  closed := false;
+  low := 0;
   for v : vc_t do
     sram[v].count := 0;
     undefine sram[v].data;
@@ -433,8 +433,7 @@ begin
     source[v].in_packet := false;
     source[v].seq := 0;
     undefine source[v].dest;
-    write_active[v] := false;
-    abort_pending[v] := false;
+    abort_due[v] := false;
     check[v].in_packet := false;
     check[v].seq := 0;
     undefine check[v].output;
@@ -449,15 +448,15 @@ ruleset send_vc : vc_t; send : send_t; dest : output_t;
         other : other_t; other_output : output_t; other_vc : vc_t do
   rule "cycle"
     (send = NO_SEND
-     | (!closed & source[send_vc].credit > 0 & (send = SEND_TAIL) = source[send_vc].in_packet))
+     | (low = 0 & source[send_vc].credit > 0 & (send = SEND_TAIL) = source[send_vc].in_packet))
     & (send != NO_SEND | send_vc = 0)
     & (send = SEND_HEAD | dest = 0)
     & (send_vc = 0 | dest = NUM_OUTPUTS-1)
     & (other != RETURN_CREDIT | other_vc = 0 | other_output = NUM_OUTPUTS-1)
     & (other = RETURN_CREDIT | (other_output = 0 & other_vc = 0))
     & (other != RETURN_CREDIT | out_credit[other_output][other_vc] < OUT_DEPTH)
-    & (other != CLOSE | !closed)
-    & (other != OPEN | (closed & empty()))
+    & (other != CLOSE | low = 0)
+    & (other != OPEN | low = READY_MIN_LOW)
   ==>
   begin
     cycle(send_vc, send, dest, other, other_output, other_vc);
@@ -468,8 +467,14 @@ endruleset;
 invariant "staging and refills in flight within depth"
   forall v : vc_t do staging[v].count + in_flight(v) <= STAGING endforall;
 
+-- Flits held at the flush lose their credits, and the sender starts again at the depth.
 invariant "every credit returned exactly once"
-  forall v : vc_t do source[v].credit + held(v) = REGION endforall;
+  forall v : vc_t do
+    (low <= 1 -> source[v].credit + held(v) = REGION) & (low > 1 -> held(v) = 0)
+  endforall;
+
+invariant "abort tail only for a packet holding an output VC"
+  forall v : vc_t do abort_due[v] -> input_vc[v].active endforall;
 
 invariant "staging heads carry a route"
   forall v : vc_t do

@@ -7,6 +7,7 @@ module cfg_regs
   input  logic [2:0]                  rst_ni,             // synchronous to clk_i
   input  logic [2:0]                  test_en_i,
   input  logic [2:0]                  core_rst_ni,        // core readout reset, synchronous to clk_i
+  input  logic [2:0]                  early_rst_ni,       // clearing synchronizer of this domain
 
   // AXI4-LITE WRITE
   input  logic                        axi_awvalid_i,
@@ -99,6 +100,7 @@ module cfg_regs
   endfunction
 
   // REPLICA VIEWS
+  logic [2:0]              early_open;
   logic [2:0]              open_port;
   write_state_t [2:0]      write_state;
   write_state_t [2:0]      write_next;
@@ -128,8 +130,21 @@ module cfg_regs
   // HANDSHAKES
   // Both resets come from flops on this clock, so the readys fall at the edge before the one at which
   // the registers or the counters take their reset, and no transfer is accepted into logic in reset.
+  // A configuration reset pulse that ends between two edges releases the clearing synchronizer
+  // before the sampled reset asserts, so the readys also follow that synchronizer through a flop.
+  tmr_reg #(.WIDTH(1), .SYNC_RESET(1'b1)) u_early_open (
+    .clk_i(clk_i),
+    .rst_ni(early_rst_ni),
+    .test_en_i(test_en_i),
+    .en_i(3'b111),
+    .d_i({3{1'b1}}),
+    .q_o(early_open),
+    .raw_o(),
+    .mismatch_o()
+  );
+
   for (genvar r = 0; r < 3; r++) begin : g_handshake
-    assign open_port[r] = rst_ni[r] & core_rst_ni[r];
+    assign open_port[r] = rst_ni[r] & core_rst_ni[r] & early_open[r];
     assign aw_ready[r] = open_port[r] & ~write_state[r].address_held & ~write_state[r].response;
     assign w_ready[r] = open_port[r] & ~write_state[r].data_held & ~write_state[r].response;
     assign ar_ready[r] = open_port[r] & ~read_state[r].response;

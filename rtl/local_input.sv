@@ -32,6 +32,7 @@ module local_input
   output logic [2:0][NUM_VCS-1:0]                 head_bad_o,
   input  logic [2:0][NUM_VCS-1:0]                 pop_i,
   input  logic [2:0]                              forward_i,
+  input  logic [2:0][NUM_VCS-1:0]                 holding_i,      // packet between head and tail in allocation
 
   // TRAVERSAL
   output logic [FLIT_WIDTH-1:0]                   flit_o,
@@ -45,13 +46,10 @@ module local_input
 
   // TYPES
   typedef struct packed {
-    logic                  abort_tail;
     logic                  bad;
     logic [PORT_WIDTH-1:0] route;
     logic [1:0]            flit_type;
   } tag_t;
-
-  localparam tag_t ABORT_TAG = '{abort_tail: 1'b1, bad: 1'b0, route: '0, flit_type: FLIT_TAIL};
 
   // Pointers are one-hot with a phase bit, so the head tags of the allocation loop need no
   // decoder. Equal pointers with unequal phases mean full.
@@ -61,10 +59,11 @@ module local_input
     logic [NUM_VCS-1:0]                   write_phase;
     logic [NUM_VCS-1:0]                   read_phase;
     logic [NUM_VCS-1:0]                   packet_open;     // head written, tail not yet
+    logic [NUM_VCS-1:0]                   close;           // abort tail owed ahead of the buffer
     logic                                 traverse_valid;
     logic [VCW-1:0]                       traverse_vc;
     logic [BUFFER_DEPTH-1:0]              traverse_entry;
-    logic                                 traverse_bad;    // popped entry leaves as the abort tail
+    logic                                 traverse_bad;    // the abort tail leaves in its place
   } control_t;
 
   function automatic control_t control_reset();
@@ -93,10 +92,6 @@ module local_input
   localparam readiness_t READINESS_RESET = '{ready_in_last: 1'b0, low_count: LOW_WIDTH'(1)};
 
   // FUNCTIONS
-  function automatic logic [NUM_VCS-1:0] lowest(input logic [NUM_VCS-1:0] request);
-    return request & (~request + 1'b1);
-  endfunction
-
   function automatic logic [VCW-1:0] index_of(input logic [NUM_VCS-1:0] onehot);
     logic [VCW-1:0] index;
     index = '0;
@@ -146,11 +141,9 @@ module local_input
   readiness_t [2:0]               readiness_q;
 
   logic [2:0][NUM_VCS-1:0]        buffer_push;
-  logic [2:0]                     abort_push;
   tag_t [2:0]                     write_tag;
   tag_t [2:0]                     tag_q [NUM_VCS][BUFFER_DEPTH];
 
-  logic [FLIT_WIDTH-1:0]          buffer_flit;
   logic [FLIT_WIDTH-1:0]          buffer_data [NUM_VCS][BUFFER_DEPTH];
   logic [FLIT_WIDTH-1:0]          traverse_flit;
   logic [FLIT_WIDTH-1:0]          traverse_code;
@@ -188,12 +181,9 @@ module local_input
     logic [NUM_VCS-1:0]     link_hit;
     logic [NUM_VCS-1:0]     buffer_empty;
     logic [NUM_VCS-1:0]     buffer_full;
-    logic [NUM_VCS-1:0]     abort_want;
-    logic [NUM_VCS-1:0]     abort_grant;
-    logic [NUM_VCS-1:0]     head_abort;
-    logic                   arrival;
-    logic                   closed;
-    logic                   all_empty;
+    logic [NUM_VCS-1:0]     buffer_pop;
+    logic                   flush;
+    logic                   mark;
     logic                   ready_in_fell;
     logic                   low_done;
     readiness_t             readiness_next;
@@ -220,20 +210,18 @@ module local_input
             head_tag[v] = head_tag[v] | tag_q[v][e][r];
           end
         end
-        head_abort[v] = head_tag[v].abort_tail;
       end
     end
 
-    // Abort tails
-    // A closed input ends every open packet with an abort tail. It waits for a cycle without an
-    // arrival and for a free entry, which the credits do not reserve for it.
-    assign arrival = link_hit != '0;
-    assign closed = ~(ready_q[r] & ready_in_o[r]);
-    assign abort_want = {NUM_VCS{closed & ~arrival}} & now.packet_open & ~buffer_full;
-    assign abort_grant = lowest(abort_want);
-    assign abort_push[r] = abort_want != '0;
-
-    assign buffer_push[r] = link_hit | abort_grant;
+    // Flush
+    // In the first cycle with ready_o low the input drops all it holds, the flit in the link register
+    // included, because the neighbour restarts its counters at the full depth. In the next cycle
+    // each VC whose packet is still between head and tail in allocation owes that packet an abort
+    // tail, which goes ahead of the buffer and takes no entry. The reset state counts as such a cycle.
+    assign flush = ~ready_q[r] & (readiness_q[r].low_count == LOW_WIDTH'(1));
+    assign mark = ~ready_q[r] & (readiness_q[r].low_count == LOW_WIDTH'(2));
+    assign buffer_push[r] = link_hit & {NUM_VCS{~flush}};
+    assign buffer_pop = pop_i[r] & ~now.close;
 
     // Header decode
     // Each replica has its own decoder, so a transient in one reaches one tag replica.
@@ -253,17 +241,12 @@ module local_input
     assign header_open = (link_hit & now.packet_open) != '0;
 
     always_comb begin
-      if (abort_push[r]) begin
-        write_tag[r] = ABORT_TAG;
-      end else begin
-        write_tag[r].abort_tail = 1'b0;
-        write_tag[r].bad = header_bad;
-        write_tag[r].route = xy_route(header_code[DEST_X_LSB +: COORD_WIDTH],
-                                      header_code[DEST_Y_LSB +: COORD_WIDTH], tile_x_i[r], tile_y_i[r]);
-        write_tag[r].flit_type = header_code[TYPE_LSB +: 2];
-        if (header_bad && header_open) begin
-          write_tag[r].flit_type = FLIT_TAIL;
-        end
+      write_tag[r].bad = header_bad;
+      write_tag[r].route = xy_route(header_code[DEST_X_LSB +: COORD_WIDTH],
+                                    header_code[DEST_Y_LSB +: COORD_WIDTH], tile_x_i[r], tile_y_i[r]);
+      write_tag[r].flit_type = header_code[TYPE_LSB +: 2];
+      if (header_bad && header_open) begin
+        write_tag[r].flit_type = FLIT_TAIL;
       end
     end
 
@@ -276,7 +259,7 @@ module local_input
           next.buffer_write[v] = rotate(now.buffer_write[v]);
           next.write_phase[v] = now.write_phase[v] ^ now.buffer_write[v][BUFFER_DEPTH-1];
         end
-        if (pop_i[r][v]) begin
+        if (buffer_pop[v]) begin
           next.buffer_read[v] = rotate(now.buffer_read[v]);
           next.read_phase[v] = now.read_phase[v] ^ now.buffer_read[v][BUFFER_DEPTH-1];
         end
@@ -286,9 +269,20 @@ module local_input
         if (buffer_push[r][v] && !now.packet_open[v]) begin
           next.packet_open[v] = (write_tag[r].flit_type == FLIT_HEAD) & ~write_tag[r].bad;
         end
+        if (mark) begin
+          next.close[v] = holding_i[r][v];
+        end
+        if (pop_i[r][v]) begin
+          next.close[v] = 1'b0;
+        end
+        if (flush) begin
+          next.buffer_read[v] = now.buffer_write[v];
+          next.read_phase[v] = now.write_phase[v];
+          next.packet_open[v] = 1'b0;
+        end
       end
 
-      next.traverse_valid = (pop_i[r] != '0) & forward_i[r];
+      next.traverse_valid = (buffer_pop != '0) & forward_i[r];
       if (pop_i[r] != '0) begin
         next.traverse_vc = index_of(pop_i[r]);
         next.traverse_entry = '0;
@@ -296,7 +290,7 @@ module local_input
         for (int v = 0; v < NUM_VCS; v++) begin
           if (pop_i[r][v]) begin
             next.traverse_entry = next.traverse_entry | now.buffer_read[v];
-            next.traverse_bad = next.traverse_bad | head_tag[v].bad;
+            next.traverse_bad = next.traverse_bad | head_tag[v].bad | now.close[v];
           end
         end
       end
@@ -305,18 +299,17 @@ module local_input
     assign control_d[r] = next;
 
     // Credit return
-    // An abort tail took no credit, so none goes back for it.
-    assign credit_d[r].valid = (pop_i[r] & ~head_abort) != '0;
+    // Flits popped while ready_o is low were counted free by the neighbour already.
+    assign credit_d[r].valid = (buffer_pop != '0) & ready_q[r];
     assign credit_d[r].vc = index_of(pop_i[r]);
 
     // Link readiness
     // Ready falls on a falling edge of the voted ready_i, not on its level, so two tiles cannot hold
     // each other low. Once low it stays low for READY_MIN_LOW cycles, which covers the flits that
-    // the neighbour granted before it saw the fall, and it rises only with every buffer empty.
-    assign all_empty = ~link_valid[r] & (&buffer_empty) & ~(|now.packet_open);
+    // the neighbour granted before it saw the fall.
     assign ready_in_fell = readiness_q[r].ready_in_last & ~ready_in_o[r];
     assign low_done = readiness_q[r].low_count == LOW_WIDTH'(READY_MIN_LOW);
-    assign ready_d[r] = enable_i[r] & (ready_q[r] ? ~ready_in_fell : low_done & all_empty);
+    assign ready_d[r] = enable_i[r] & (ready_q[r] ? ~ready_in_fell : low_done);
 
     always_comb begin
       readiness_next.ready_in_last = ready_in_o[r];
@@ -333,16 +326,16 @@ module local_input
     // Buffer heads
     always_comb begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        head_valid_o[r][v] = ~buffer_empty[v];
-        head_type_o[r][v] = head_tag[v].flit_type;
+        head_valid_o[r][v] = now.close[v] | ~buffer_empty[v];
+        head_type_o[r][v] = now.close[v] ? FLIT_TAIL : head_tag[v].flit_type;
         head_route_o[r][v] = head_tag[v].route;
-        head_bad_o[r][v] = head_tag[v].bad;
+        head_bad_o[r][v] = head_tag[v].bad & ~now.close[v];
       end
     end
 
     // CHECKS
     assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (buffer_push[r] & buffer_full) == '0);
-    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & buffer_empty) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (buffer_pop & buffer_empty) == '0);
     assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & (pop_i[r] - 1'b1)) == '0);
   end
 
@@ -399,10 +392,6 @@ module local_input
     assign in_credit_vc_o[r*VCW +: VCW] = credit_raw[r].vc;
   end
 
-  // BUFFER WRITE PORT
-  // The entry keeps the raw word for the full decoder.
-  assign buffer_flit = abort_push[0] ? ABORT_FLIT : link_flit;
-
   // BUFFER
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
     for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
@@ -443,8 +432,9 @@ module local_input
         .gclk_o(entry_clk)
       );
 
+      // The entry keeps the raw word for the full decoder.
       always_ff @(posedge entry_clk) begin
-        entry_data <= buffer_flit;
+        entry_data <= link_flit;
       end
 
       assign buffer_data[v][e] = entry_data;

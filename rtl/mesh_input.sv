@@ -33,6 +33,7 @@ module mesh_input
   output logic [2:0][NUM_VCS-1:0]                 head_bad_o,
   input  logic [2:0][NUM_VCS-1:0]                 pop_i,
   input  logic [2:0]                              forward_i,
+  input  logic [2:0][NUM_VCS-1:0]                 holding_i,      // packet between head and tail in allocation
 
   // TRAVERSAL
   output logic [FLIT_WIDTH-1:0]                   flit_o,
@@ -48,13 +49,10 @@ module mesh_input
 
   // TYPES
   typedef struct packed {
-    logic                  abort_tail;
     logic                  bad;
     logic [PORT_WIDTH-1:0] route;
     logic [1:0]            flit_type;
   } tag_t;
-
-  localparam tag_t ABORT_TAG = '{abort_tail: 1'b1, bad: 1'b0, route: '0, flit_type: FLIT_TAIL};
 
   // SRAM pointers carry a phase bit above the index, so equal pointers with unequal phases mean
   // full. Staging pointers are one-hot, so the head tags of the allocation loop need no decoder.
@@ -67,6 +65,7 @@ module mesh_input
     logic [NUM_VCS-1:0]                  read_phase;
     logic [NUM_VCS-1:0][2:0]             occupancy;       // staging entries plus reads in flight
     logic [NUM_VCS-1:0]                  packet_open;     // head written to staging, tail not yet
+    logic [NUM_VCS-1:0]                  close;           // abort tail owed ahead of staging
     logic                                read_valid;      // SRAM read issued at the last edge
     logic [VCW-1:0]                      read_vc;
     logic                                refill_valid;    // refill register holds a flit
@@ -75,7 +74,7 @@ module mesh_input
     logic                                traverse_valid;
     logic [VCW-1:0]                      traverse_vc;
     logic [STAGE_DEPTH-1:0]              traverse_entry;
-    logic                                traverse_bad;    // popped entry leaves as the abort tail
+    logic                                traverse_bad;    // the abort tail leaves in its place
   } control_t;
 
   function automatic control_t control_reset();
@@ -183,7 +182,6 @@ module mesh_input
   logic [2:0][NUM_VCS-1:0]        stage_push;
   logic [2:0][NUM_VCS-1:0]        sram_push;
   logic [2:0][NUM_VCS-1:0]        read_grant;
-  logic [2:0]                     abort_push;
   tag_t [2:0]                     write_tag;
   tag_t [2:0]                     tag_q [NUM_VCS][STAGE_DEPTH];
 
@@ -240,13 +238,11 @@ module mesh_input
     logic [NUM_VCS-1:0]     bypass_open;
     logic [NUM_VCS-1:0]     bypass_push;
     logic [NUM_VCS-1:0]     read_ready;
-    logic [NUM_VCS-1:0]     abort_want;
-    logic [NUM_VCS-1:0]     abort_grant;
+    logic [NUM_VCS-1:0]     link_take;
     logic [NUM_VCS-1:0]     occupancy_up;
-    logic [NUM_VCS-1:0]     head_abort;
-    logic                   arrival;
-    logic                   closed;
-    logic                   all_empty;
+    logic [NUM_VCS-1:0]     stage_pop;
+    logic                   flush;
+    logic                   mark;
     logic                   ready_in_fell;
     logic                   low_done;
     readiness_t             readiness_next;
@@ -290,19 +286,19 @@ module mesh_input
       end
     end
 
-    assign arrival = |link_hit[r];
-    assign bypass_push = link_hit[r] & bypass_open;
-    assign sram_push[r] = link_hit[r] & ~bypass_open;
+    // Flush
+    // In the first cycle with ready_o low the input drops all it holds, the flit in the link register
+    // included, because the neighbour restarts its counters at the full depth. In the next cycle
+    // each VC whose packet is still between head and tail in allocation owes that packet an abort
+    // tail, which goes ahead of staging and takes no entry. The reset state counts as such a cycle.
+    assign flush = ~ready_q[r] & (readiness_q[r].low_count == LOW_WIDTH'(1));
+    assign mark = ~ready_q[r] & (readiness_q[r].low_count == LOW_WIDTH'(2));
+    assign link_take = link_hit[r] & {NUM_VCS{~flush}};
+    assign stage_pop = pop_i[r] & ~now.close;
 
-    // Abort tails
-    // A closed input ends every open packet with an abort tail once the VC holds nothing in the
-    // SRAM or in flight, so the tail follows what is held. It only takes an idle bypass slot.
-    assign closed = ~(ready_q[r] & ready_in_o[r]);
-    assign abort_want = {NUM_VCS{closed & ~arrival}} & now.packet_open & bypass_open;
-    assign abort_grant = lowest(abort_want);
-    assign abort_push[r] = |abort_want;
-
-    assign stage_push[r] = refill_hit | bypass_push | abort_grant;
+    assign bypass_push = link_take & bypass_open;
+    assign sram_push[r] = link_take & ~bypass_open;
+    assign stage_push[r] = (refill_hit & {NUM_VCS{~flush}}) | bypass_push;
 
     // Header decode
     // Each replica decodes both sources itself, so a transient in one decoder reaches one tag
@@ -337,17 +333,12 @@ module mesh_input
                                             (link_hit[r] & now.packet_open) != '0;
 
     always_comb begin
-      if (abort_push[r]) begin
-        write_tag[r] = ABORT_TAG;
-      end else begin
-        write_tag[r].abort_tail = 1'b0;
-        write_tag[r].bad = header_bad;
-        write_tag[r].route = xy_route(header[DEST_X_LSB-HEADER_LSB +: COORD_WIDTH],
-                                      header[DEST_Y_LSB-HEADER_LSB +: COORD_WIDTH], tile_x_i[r], tile_y_i[r]);
-        write_tag[r].flit_type = header[TYPE_LSB-HEADER_LSB +: 2];
-        if (header_bad && header_open) begin
-          write_tag[r].flit_type = FLIT_TAIL;
-        end
+      write_tag[r].bad = header_bad;
+      write_tag[r].route = xy_route(header[DEST_X_LSB-HEADER_LSB +: COORD_WIDTH],
+                                    header[DEST_Y_LSB-HEADER_LSB +: COORD_WIDTH], tile_x_i[r], tile_y_i[r]);
+      write_tag[r].flit_type = header[TYPE_LSB-HEADER_LSB +: 2];
+      if (header_bad && header_open) begin
+        write_tag[r].flit_type = FLIT_TAIL;
       end
     end
 
@@ -356,12 +347,12 @@ module mesh_input
     // the same cycle is not counted, so the rule does not depend on the allocation loop.
     always_comb begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        read_ready[v] = ~sram_empty[v] & ~now.occupancy[v][2];
+        read_ready[v] = ~sram_empty[v] & ~now.occupancy[v][2] & ~flush;
       end
     end
 
     assign read_grant[r] = round_robin(read_ready, now.refill_last);
-    assign occupancy_up = read_grant[r] | bypass_push | abort_grant;
+    assign occupancy_up = read_grant[r] | bypass_push;
 
     // Next state
     always_comb begin
@@ -378,14 +369,14 @@ module mesh_input
           next.stage_write[v] = rotate(now.stage_write[v]);
           next.write_phase[v] = now.write_phase[v] ^ now.stage_write[v][STAGE_DEPTH-1];
         end
-        if (pop_i[r][v]) begin
+        if (stage_pop[v]) begin
           next.stage_read[v] = rotate(now.stage_read[v]);
           next.read_phase[v] = now.read_phase[v] ^ now.stage_read[v][STAGE_DEPTH-1];
         end
-        if (occupancy_up[v] && !pop_i[r][v]) begin
+        if (occupancy_up[v] && !stage_pop[v]) begin
           next.occupancy[v] = now.occupancy[v] + 1'b1;
         end
-        if (!occupancy_up[v] && pop_i[r][v]) begin
+        if (!occupancy_up[v] && stage_pop[v]) begin
           next.occupancy[v] = now.occupancy[v] - 1'b1;
         end
         if (stage_push[r][v] && now.packet_open[v]) begin
@@ -394,17 +385,30 @@ module mesh_input
         if (stage_push[r][v] && !now.packet_open[v]) begin
           next.packet_open[v] = (write_tag[r].flit_type == FLIT_HEAD) & ~write_tag[r].bad;
         end
+        if (mark) begin
+          next.close[v] = holding_i[r][v];
+        end
+        if (pop_i[r][v]) begin
+          next.close[v] = 1'b0;
+        end
+        if (flush) begin
+          next.sram_read[v] = now.sram_write[v];
+          next.stage_read[v] = now.stage_write[v];
+          next.read_phase[v] = now.write_phase[v];
+          next.occupancy[v] = '0;
+          next.packet_open[v] = 1'b0;
+        end
       end
 
       next.read_valid = |read_ready;
       next.read_vc = index_of(read_grant[r]);
-      next.refill_valid = now.read_valid;
+      next.refill_valid = now.read_valid & ~flush;
       next.refill_vc = now.read_vc;
       if (read_ready != '0) begin
         next.refill_last = index_of(read_grant[r]);
       end
 
-      next.traverse_valid = (pop_i[r] != '0) & forward_i[r];
+      next.traverse_valid = (stage_pop != '0) & forward_i[r];
       if (pop_i[r] != '0) begin
         next.traverse_vc = index_of(pop_i[r]);
         next.traverse_entry = '0;
@@ -412,7 +416,7 @@ module mesh_input
         for (int v = 0; v < NUM_VCS; v++) begin
           if (pop_i[r][v]) begin
             next.traverse_entry = next.traverse_entry | now.stage_read[v];
-            next.traverse_bad = next.traverse_bad | head_tag[v].bad;
+            next.traverse_bad = next.traverse_bad | head_tag[v].bad | now.close[v];
           end
         end
       end
@@ -429,24 +433,21 @@ module mesh_input
             head_tag[v] = head_tag[v] | tag_q[v][e][r];
           end
         end
-        head_abort[v] = head_tag[v].abort_tail;
       end
     end
 
     // Credit return
-    // An abort tail took no credit, so none goes back for it.
-    assign credit_d[r].valid = (pop_i[r] & ~head_abort) != '0;
+    // Flits popped while ready_o is low were counted free by the neighbour already.
+    assign credit_d[r].valid = (stage_pop != '0) & ready_q[r];
     assign credit_d[r].vc = index_of(pop_i[r]);
 
     // Link readiness
     // Ready falls on a falling edge of the voted ready_i, not on its level, so two tiles cannot hold
     // each other low. Once low it stays low for READY_MIN_LOW cycles, which covers the flits that
-    // the neighbour granted before it saw the fall, and it rises only with every buffer empty.
-    assign all_empty = ~link_valid[r] & ~now.read_valid & ~now.refill_valid & (&sram_empty) &
-                       (&stage_empty) & ~(|now.packet_open);
+    // the neighbour granted before it saw the fall.
     assign ready_in_fell = readiness_q[r].ready_in_last & ~ready_in_o[r];
     assign low_done = readiness_q[r].low_count == LOW_WIDTH'(READY_MIN_LOW);
-    assign ready_d[r] = enable_i[r] & (ready_q[r] ? ~ready_in_fell : low_done & all_empty);
+    assign ready_d[r] = enable_i[r] & (ready_q[r] ? ~ready_in_fell : low_done);
 
     always_comb begin
       readiness_next.ready_in_last = ready_in_o[r];
@@ -463,10 +464,10 @@ module mesh_input
     // Head outputs
     always_comb begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        head_valid_o[r][v] = ~stage_empty[v];
-        head_type_o[r][v] = head_tag[v].flit_type;
+        head_valid_o[r][v] = now.close[v] | ~stage_empty[v];
+        head_type_o[r][v] = now.close[v] ? FLIT_TAIL : head_tag[v].flit_type;
         head_route_o[r][v] = head_tag[v].route;
-        head_bad_o[r][v] = head_tag[v].bad;
+        head_bad_o[r][v] = head_tag[v].bad & ~now.close[v];
       end
     end
 
@@ -474,7 +475,7 @@ module mesh_input
     assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (stage_push[r] & stage_full) == '0);
     assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (bypass_push & read_grant[r]) == '0);
     assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (sram_push[r] & sram_full) == '0);
-    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & stage_empty) == '0);
+    assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (stage_pop & stage_empty) == '0);
     assert property (@(posedge clk_i) disable iff (!rst_ni[r]) (pop_i[r] & (pop_i[r] - 1'b1)) == '0);
   end
 
@@ -596,9 +597,6 @@ module mesh_input
     stage_flit = link_flit;
     if (control_q[0].refill_valid) begin
       stage_flit = refill_flit;
-    end
-    if (abort_push[0]) begin
-      stage_flit = ABORT_FLIT;
     end
   end
 

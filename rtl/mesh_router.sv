@@ -172,6 +172,7 @@ module mesh_router #(
     .rst_ni(registers_rst_n),
     .test_en_i(scan_en_i),
     .core_rst_ni(readout_rst_n),
+    .early_rst_ni(cfg_rst_n),
     .axi_awvalid_i(axi_awvalid_i),
     .axi_awready_o(axi_awready_o),
     .axi_awaddr_i(axi_awaddr_i),
@@ -210,6 +211,7 @@ module mesh_router #(
   logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0]                 head_bad;
   logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0]                 pop;
   logic [NUM_PORTS-1:0][2:0]                              forward;
+  logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0]                 holding;
   logic [NUM_PORTS-1:0][FLIT_WIDTH-1:0]                   input_flit;
   logic [NUM_PORTS-1:0]                                   corrected;
   logic [NUM_PORTS-1:0]                                   uncorrectable;
@@ -245,6 +247,7 @@ module mesh_router #(
     .head_bad_o(head_bad[PORT_NORTH]),
     .pop_i(pop[PORT_NORTH]),
     .forward_i(forward[PORT_NORTH]),
+    .holding_i(holding[PORT_NORTH]),
     .flit_o(input_flit[PORT_NORTH]),
     .corrected_o(corrected[PORT_NORTH]),
     .uncorrectable_o(uncorrectable[PORT_NORTH])
@@ -275,6 +278,7 @@ module mesh_router #(
     .head_bad_o(head_bad[PORT_EAST]),
     .pop_i(pop[PORT_EAST]),
     .forward_i(forward[PORT_EAST]),
+    .holding_i(holding[PORT_EAST]),
     .flit_o(input_flit[PORT_EAST]),
     .corrected_o(corrected[PORT_EAST]),
     .uncorrectable_o(uncorrectable[PORT_EAST])
@@ -305,6 +309,7 @@ module mesh_router #(
     .head_bad_o(head_bad[PORT_SOUTH]),
     .pop_i(pop[PORT_SOUTH]),
     .forward_i(forward[PORT_SOUTH]),
+    .holding_i(holding[PORT_SOUTH]),
     .flit_o(input_flit[PORT_SOUTH]),
     .corrected_o(corrected[PORT_SOUTH]),
     .uncorrectable_o(uncorrectable[PORT_SOUTH])
@@ -335,6 +340,7 @@ module mesh_router #(
     .head_bad_o(head_bad[PORT_WEST]),
     .pop_i(pop[PORT_WEST]),
     .forward_i(forward[PORT_WEST]),
+    .holding_i(holding[PORT_WEST]),
     .flit_o(input_flit[PORT_WEST]),
     .corrected_o(corrected[PORT_WEST]),
     .uncorrectable_o(uncorrectable[PORT_WEST])
@@ -364,6 +370,7 @@ module mesh_router #(
     .head_bad_o(head_bad[PORT_LOCAL]),
     .pop_i(pop[PORT_LOCAL]),
     .forward_i(forward[PORT_LOCAL]),
+    .holding_i(holding[PORT_LOCAL]),
     .flit_o(input_flit[PORT_LOCAL]),
     .corrected_o(corrected[PORT_LOCAL]),
     .uncorrectable_o(uncorrectable[PORT_LOCAL])
@@ -428,6 +435,7 @@ module mesh_router #(
     .pop_o(pop),
     .forward_o(forward),
     .dropped_o(dropped),
+    .holding_o(holding),
     .output_up_i(output_up),
     .credit_ok_i(credit_ok),
     .vc_busy_i(vc_busy),

@@ -17,6 +17,7 @@ module switch_alloc
   output logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0]                pop_o,
   output logic [NUM_PORTS-1:0][2:0]                             forward_o,
   output logic [NUM_PORTS-1:0][2:0]                             dropped_o,
+  output logic [NUM_PORTS-1:0][2:0][NUM_VCS-1:0]                holding_o,     // between head and tail
 
   // OUTPUT PORTS
   input  logic [NUM_PORTS-1:0][2:0]                             output_up_i,
@@ -130,6 +131,7 @@ module switch_alloc
       assign flags_d[r] = {drain_d[p][r], active_d[p][r]};
       assign drain_q[p][r] = flags_q[r][2*NUM_VCS-1:NUM_VCS];
       assign active_q[p][r] = flags_q[r][NUM_VCS-1:0];
+      assign holding_o[p][r] = drain_q[p][r] | active_q[p][r];
     end
 
     tmr_reg #(

@@ -1,10 +1,17 @@
 `timescale 1ns/1ps
 
-module mesh_router_tb;
+module mesh_router_tb #(
+  parameter int NUM_VCS = 2                   // the design's own, which the bench may not override
+);
   import router_model::*;
   import router_scoreboard::*;
 
+  localparam int VCW = $clog2(NUM_VCS);
+  localparam int MESH_DEPTH = 256 / NUM_VCS;
+  localparam int LOCAL_IN_DEPTH = 16 / NUM_VCS;
   localparam int AXI_TIMEOUT = 64;            // configuration cycles
+
+  typedef scoreboard #(NUM_VCS) board_t;
 
   // CLOCKS AND RESETS
   real  period_ns = 12.8;
@@ -168,7 +175,7 @@ module mesh_router_tb;
   );
 
   // VERDICT
-  scoreboard board = new();
+  board_t    board = new();
   string     test_name = "workload";
   int        seed = 1;
   longint    watchdog_cycles = 20000;
@@ -238,17 +245,48 @@ module mesh_router_tb;
   int ar_count = 0;
   int r_count = 0;
 
-  // Reset pins at the last four configuration edges, the latest in bit 0. A pin seen low two or
-  // three edges back, or four for the configuration reset, holds every ready at 0.
-  logic [3:0] core_low_edges = '0;
-  logic [3:0] cfg_low_edges = '0;
+  // The readys must be 0 in every configuration cycle from c2 of a core reset to e3, and from c1 of a
+  // configuration reset to e4, however short the pulse. The pin edges are counted against the
+  // configuration edges as they happen, so a pulse between two edges is seen too.
+  longint cfg_edges = 0;
+  bit     core_pin_low = 1'b0;
+  bit     cfg_pin_low = 1'b0;
+  longint core_quiet_from = -1;               // first cycle, by the edge that starts it
+  longint core_quiet_until = -1;              // last cycle once the pin is high
+  longint cfg_quiet_from = -1;
+  longint cfg_quiet_until = -1;
+
+  always @(negedge rst_ni) begin
+    if (!core_pin_low && core_quiet_until < cfg_edges) core_quiet_from = cfg_edges + 2;
+    core_pin_low = 1'b1;
+  end
+
+  always @(posedge rst_ni) begin
+    core_pin_low = 1'b0;
+    core_quiet_until = cfg_edges + 2;
+  end
+
+  always @(negedge rst_cfg_ni) begin
+    if (!cfg_pin_low && cfg_quiet_until < cfg_edges) cfg_quiet_from = cfg_edges + 1;
+    cfg_pin_low = 1'b1;
+  end
+
+  always @(posedge rst_cfg_ni) begin
+    cfg_pin_low = 1'b0;
+    cfg_quiet_until = cfg_edges + 3;
+  end
 
   always @(posedge clk_cfg_i) begin
+    bit quiet_core;
+    bit quiet_cfg;
+    quiet_core = core_quiet_from >= 0 && cfg_edges >= core_quiet_from
+                 && (core_pin_low || cfg_edges <= core_quiet_until);
+    quiet_cfg = cfg_quiet_from >= 0 && cfg_edges >= cfg_quiet_from && (cfg_pin_low || cfg_edges <= cfg_quiet_until);
     if (board.judging) begin
-      if ((core_low_edges[2:1] != '0 || cfg_low_edges[3:1] != '0) &&
-          (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
-        board.fail($sformatf("AXI ready during reset (core pin low %b, configuration pin low %b at the last edges): aw %b w %b ar %b",
-                             core_low_edges, cfg_low_edges, axi_awready, axi_wready, axi_arready));
+      if ((quiet_core || quiet_cfg) && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        board.fail($sformatf("AXI ready in the configuration cycle after edge %0d, in %s reset: aw %b w %b ar %b",
+                             cfg_edges, quiet_cfg ? "a configuration" : "a core", axi_awready, axi_wready,
+                             axi_arready));
       end
       if (axi_bvalid === 1'b1 && (aw_count == b_count || w_count == b_count)) begin
         board.fail("AXI write response without a write");
@@ -260,8 +298,7 @@ module mesh_router_tb;
       if (axi_arvalid && axi_arready === 1'b1) ar_count++;
       if (axi_rready && axi_rvalid === 1'b1) r_count++;
     end
-    core_low_edges = {core_low_edges[2:0], !rst_ni};
-    cfg_low_edges = {cfg_low_edges[2:0], !rst_cfg_ni};
+    cfg_edges++;
   end
 
   // Core edge that raised axi_bvalid_o last, sampled between edges.
@@ -426,8 +463,10 @@ module mesh_router_tb;
     bit [4:0] changed;
     changed = enable ^ board.model.enable;
     for (int p = 0; p < NUM_PORTS; p++) if (changed[p]) board.disturb_port(p, 24);
+    board.enables_changing(changed);
     write_expect(ADDR_PORT_ENABLE, {27'h0, enable}, 4'hf, RESP_OKAY);
     board.model.enable = enable;
+    board.enables_changing(changed);
     for (int p = 0; p < NUM_PORTS; p++) board.disabled_since[p] = enable[p] ? -1 : board.cycle;
     for (int p = 0; p < NUM_PORTS; p++) if (changed[p]) board.disturb_port(p, 24);
   endtask
@@ -557,7 +596,7 @@ module mesh_router_tb;
     for (int p = 0; p < NUM_PORTS; p++) board.rx_stall[p] = 1'b1;
     for (int p = 0; p < NUM_PORTS; p++) begin
       out = board.permutation(p);
-      for (int v = 0; v < NUM_VCS; v++) void'(board.send_packet(p, v, out, output_depth(out) + 4));
+      for (int v = 0; v < NUM_VCS; v++) void'(board.send_packet(p, v, out, board.output_depth(out) + 4));
     end
     wait_cycles(NUM_VCS * MESH_DEPTH + 100);
     board.check_stalled_outputs();
@@ -735,18 +774,16 @@ module mesh_router_tb;
     end
   endtask
 
-  // Protocol model case L1 with L2: the west neighbour's core is reset for one
-  // cycle while a head of VC 0 sits in the link register and a credit of an
-  // earlier packet is on its way back. The head waits behind a blocked
-  // output, so its own credit comes back long after the neighbour's reset.
+  // Protocol model case L1 with L2: the west neighbour's core is reset for one cycle while a head of
+  // VC 0 sits in the link register and a credit of an earlier packet is on its way back. The head
+  // waits behind a blocked output, so the flush as west_ready_o falls drops it, and west_ready_o
+  // is back four cycles later. The neighbour then counts from the full depth, so the stale credit
+  // and the dropped head's missing one must both leave its counters within the depth.
   task automatic neighbour_reset_case();
-    packet blocker;
+    packet blockers [$];
     packet earlier;
     packet cut;
-    int waited;
-    board.rx_stall[EAST] = 1'b1;
-    blocker = board.send_packet(SOUTH, 0, EAST, MESH_DEPTH + 8);
-    for (waited = 0; waited < 400 && board.occupancy[EAST][0] < MESH_DEPTH; waited++) @(negedge clk_i);
+    block_output(EAST, 0, '{SOUTH, NORTH, LOCAL}, blockers);
     wait_cycles(10);
 
     earlier = board.send_packet(WEST, 1, NORTH, 3);
@@ -758,27 +795,28 @@ module mesh_router_tb;
                            board.pop_packet[WEST][1].size()));
     end
     board.neighbour_reset[WEST] = 1;
-
-    // ready_o falls at the second edge after the neighbour's ready
-    wait_cycles(3);
-    if (!board.dut_ready[WEST]) board.fail("west_ready_o fell earlier than the second edge after the neighbour reset");
     @(negedge clk_i);
-    if (board.dut_ready[WEST]) board.fail("west_ready_o still high after the neighbour reset");
+    expect_ready_drop(WEST);
 
-    // and stays low while the cut packet is held
+    // the dropped head never leaves, and nothing closes it
     wait_cycles(60);
-    if (board.dut_ready[WEST] || cut.observed != 0) begin
-      board.fail($sformatf("west_ready_o is %b with the cut head held behind east, %0d flits out", board.dut_ready[WEST],
-                           cut.observed));
-    end
     board.rx_stall[EAST] = 1'b0;
-    for (waited = 0; waited < 600 && !board.dut_ready[WEST]; waited++) @(negedge clk_i);
-    if (!cut.aborted || cut.observed != 1 || blocker.observed != blocker.length) begin
-      board.fail($sformatf("west_ready_o rose with the cut packet %0d at %0d flits%s", cut.id, cut.observed,
-                           cut.aborted ? " and its abort tail" : " and no abort tail"));
-    end
-    if (earlier.observed != earlier.length) board.fail($sformatf("packet %0d lost around the neighbour reset", earlier.id));
     settle();
+    expect_lost(cut, "neighbour reset case, head in the link register");
+    expect_whole(earlier, "neighbour reset case, packet whose credit was on its way");
+    foreach (blockers[i]) expect_whole(blockers[i], "neighbour reset case, blocker");
+  endtask
+
+  // Called in cycle n, the first in which the neighbour on port drives its ready low.
+  // port_ready_o is low in cycles n+2 to n+5.
+  task automatic expect_ready_drop(int port);
+    for (int k = 1; k <= 7; k++) begin
+      @(negedge clk_i);
+      if (board.dut_ready[port] != (k < 3 || k > 6)) begin
+        board.fail($sformatf("%s_ready_o is %b in cycle n+%0d after the neighbour's ready fell in cycle n, expected %b",
+                             port_name(port), board.dut_ready[port], k - 1, k < 3 || k > 6));
+      end
+    end
   endtask
 
   // Protocol model case L4: rst_ni pulsed between two edges right after the
@@ -808,7 +846,7 @@ module mesh_router_tb;
     end
   endtask
 
-  // Packets that a test expects whole, or ended by the abort tail.
+  // Packets that a test expects whole, ended by the abort tail, or dropped whole by a flush.
   function automatic void expect_whole(packet pkt, string what);
     if (pkt.aborted) begin
       board.fail($sformatf("%s: packet %0d gave %0d of %0d flits and an abort tail", what, pkt.id, pkt.observed,
@@ -822,81 +860,95 @@ module mesh_router_tb;
     if (!pkt.aborted) begin
       board.fail($sformatf("%s: packet %0d gave %0d of its %0d accepted flits and no abort tail", what, pkt.id,
                            pkt.observed, pkt.accepted));
-    end else if (pkt.observed != pkt.accepted) begin
-      board.fail($sformatf("%s: packet %0d gave %0d of its %0d accepted flits before its abort tail", what, pkt.id,
-                           pkt.observed, pkt.accepted));
+    end else if (pkt.flush_cycle < 0 || pkt.observed != pkt.flush_keep) begin
+      board.fail($sformatf("%s: packet %0d gave %0d flits before its abort tail, %0d taken before the flush", what,
+                           pkt.id, pkt.observed, pkt.flush_keep));
     end
   endfunction
 
-  // The west neighbour's core alone is reset for ten cycles while the west input holds about 60
-  // flits of VC 0 behind the blocked east output. west_ready_o falls at the second edge and stays
-  // low until the west buffers are empty, although the neighbour's ready is back long before.
-  // The neighbour's counters restart at the full depth and it has a long packet waiting, so a
-  // rise with flits still held would let it overfill the VC, which the scoreboard checks at every
-  // accepted flit.
+  function automatic void expect_lost(packet pkt, string what);
+    if (!pkt.lost() || pkt.observed != 0 || pkt.aborted) begin
+      board.fail($sformatf("%s: packet %0d gave %0d flits%s, expected to be dropped whole by a flush", what, pkt.id,
+                           pkt.observed, pkt.aborted ? " and an abort tail" : ""));
+    end
+  endfunction
+
+  // One long packet for each VC of a class at a mesh output, from the given inputs in turn on their
+  // VC first_vc, each holding its output VC with no credit left while the neighbour returns none.
+  // At 2 VCs that is one packet.
+  task automatic block_output(int out, int first_vc, int sources [3], output packet blockers [$]);
+    int waited;
+    board.rx_stall[out] = 1'b1;
+    for (int k = 0; k < NUM_VCS / 2; k++) begin
+      blockers.push_back(board.send_packet(sources[k], first_vc, out, MESH_DEPTH + 8));
+      for (waited = 0; waited < 600 && board.occupancy[out][first_vc + k] < MESH_DEPTH; waited++) @(negedge clk_i);
+    end
+  endtask
+
+  // Waits until the neighbour on port has returned the credits of every flit it holds.
+  task automatic wait_neighbour_empty(int port, int limit = 400);
+    int held;
+    for (int waited = 0; waited < limit; waited++) begin
+      held = 0;
+      for (int v = 0; v < NUM_VCS; v++) held += board.occupancy[port][v];
+      if (held == 0) return;
+      @(negedge clk_i);
+    end
+    board.fail($sformatf("the %s neighbour still holds flits after %0d cycles", port_name(port), limit));
+  endtask
+
+  // The west neighbour's core alone is reset for ten cycles while the west input holds about half
+  // its depth of VC 0 behind the blocked east output. west_ready_o falls at the second edge and
+  // rises four cycles later with the east output still blocked, and the held flits are dropped.
+  // The neighbour's counters restart at the full depth and it has a long packet waiting, so the
+  // scoreboard checks at every accepted flit that the emptied input cannot overfill.
   task automatic neighbour_held_reset_case();
-    packet blocker;
+    packet blockers [$];
     packet held [$];
     packet cut;
     packet waiting;
     longint accepted_before;
     longint returned_before;
-    longint accepted_at_reset;
-    longint low_since;
+    longint flushed_before;
     int waited;
 
-    // about 60 flits held behind the blocked east output
-    board.rx_stall[EAST] = 1'b1;
-    blocker = board.send_packet(SOUTH, 0, EAST, MESH_DEPTH + 8);
-    for (waited = 0; waited < 400 && board.occupancy[EAST][0] < MESH_DEPTH; waited++) @(negedge clk_i);
+    // about half the depth held behind the blocked east output
+    block_output(EAST, 0, '{SOUTH, NORTH, LOCAL}, blockers);
     accepted_before = board.flits_accepted_vc[WEST][0];
     returned_before = board.credits_returned[WEST][0];
-    for (int k = 0; k < 4; k++) held.push_back(board.send_packet(WEST, 0, EAST, 15));
-    cut = board.send_packet(WEST, 0, EAST, 40);
-    waiting = board.send_packet(WEST, 0, EAST, 100);
+    flushed_before = board.flits_flushed[WEST][0];
+    for (int k = 0; k < 4; k++) held.push_back(board.send_packet(WEST, 0, EAST, MESH_DEPTH / 8));
+    cut = board.send_packet(WEST, 0, EAST, MESH_DEPTH / 4);
+    waiting = board.send_packet(WEST, 0, EAST, MESH_DEPTH - 28);
     for (waited = 0; waited < 200 && cut.accepted < 5; waited++) @(negedge clk_i);
-    if (board.pop_packet[WEST][0].size() < 60) begin
-      board.fail($sformatf("held reset case: west VC 0 holds %0d flits, 60 wanted", board.pop_packet[WEST][0].size()));
+    if (board.pop_packet[WEST][0].size() < MESH_DEPTH / 2) begin
+      board.fail($sformatf("held reset case: west VC 0 holds %0d flits, %0d wanted", board.pop_packet[WEST][0].size(),
+                           MESH_DEPTH / 2));
     end
     board.neighbour_reset[WEST] = 10;
-
-    // ready_o falls at the second edge after the neighbour's ready
-    wait_cycles(3);
-    if (!board.dut_ready[WEST]) board.fail("west_ready_o fell earlier than the second edge after the neighbour reset");
     @(negedge clk_i);
-    if (board.dut_ready[WEST]) board.fail("west_ready_o still high three edges after the neighbour reset");
-    low_since = board.cycle;
-    accepted_at_reset = board.flits_accepted_vc[WEST][0];
+    expect_ready_drop(WEST);
+    if (board.flits_flushed[WEST][0] - flushed_before < MESH_DEPTH / 2) begin
+      board.fail($sformatf("held reset case: %0d west flits dropped as west_ready_o fell",
+                           board.flits_flushed[WEST][0] - flushed_before));
+    end
 
-    // The neighbour is up again after its reset, but the router holds its flits.
+    // the neighbour refills the emptied VC while east is still blocked
     wait_cycles(80);
     if (!board.own_ready[WEST]) board.fail("held reset case: the west neighbour's ready did not return");
-    if (board.dut_ready[WEST] || board.flits_accepted_vc[WEST][0] != accepted_at_reset) begin
-      board.fail($sformatf("west_ready_o is %b with %0d west flits held, %0d accepted since the reset",
-                           board.dut_ready[WEST], board.pop_packet[WEST][0].size(),
-                           board.flits_accepted_vc[WEST][0] - accepted_at_reset));
-    end
-
-    // ready_o rises only once the held flits have left
+    if (waiting.accepted == 0) board.fail("held reset case: nothing accepted from the west neighbour after its reset");
     board.rx_stall[EAST] = 1'b0;
-    for (waited = 0; waited < 800 && !board.dut_ready[WEST]; waited++) begin
-      @(negedge clk_i);
-      if (board.dut_ready[WEST] && board.pop_packet[WEST][0].size() + board.pop_packet[WEST][1].size() > 0) begin
-        board.fail($sformatf("west_ready_o rose with %0d flits of VC 0 held", board.pop_packet[WEST][0].size()));
-      end
-    end
-    if (!board.dut_ready[WEST]) board.fail("west_ready_o stayed low after the west buffers emptied");
-    board.note($sformatf("west_ready_o low for %0d cycles around a 10-cycle neighbour reset", board.cycle - low_since));
-
     settle();
-    expect_whole(blocker, "held reset case, blocker");
-    foreach (held[i]) expect_whole(held[i], "held reset case, packet ahead of the reset");
-    expect_aborted(cut, "held reset case, packet cut by the reset");
+    foreach (blockers[i]) expect_whole(blockers[i], "held reset case, blocker");
+    foreach (held[i]) expect_lost(held[i], "held reset case, packet held at the reset");
+    expect_lost(cut, "held reset case, packet cut by the reset");
     expect_whole(waiting, "held reset case, packet sent after the reset");
-    if (board.flits_accepted_vc[WEST][0] - accepted_before != board.credits_returned[WEST][0] - returned_before) begin
-      board.fail($sformatf("held reset case: west VC 0 took %0d flits and returned %0d credits",
+    if (board.flits_accepted_vc[WEST][0] - accepted_before
+        != board.credits_returned[WEST][0] - returned_before + board.flits_flushed[WEST][0] - flushed_before) begin
+      board.fail($sformatf("held reset case: west VC 0 took %0d flits, returned %0d credits and dropped %0d",
                            board.flits_accepted_vc[WEST][0] - accepted_before,
-                           board.credits_returned[WEST][0] - returned_before));
+                           board.credits_returned[WEST][0] - returned_before,
+                           board.flits_flushed[WEST][0] - flushed_before));
     end
   endtask
 
@@ -911,11 +963,11 @@ module mesh_router_tb;
     longint sent_before;
     int waited;
 
-    // about 60 flits held by the stalled east neighbour
+    // about half the depth held by the stalled east neighbour, 60 flits at 2 VCs
     for (waited = 0; waited < 300 && board.occupancy[EAST][0] + board.occupancy[EAST][1] > 0; waited++) @(negedge clk_i);
     board.rx_stall[EAST] = 1'b1;
-    for (int k = 0; k < 4; k++) ahead.push_back(board.send_packet(WEST, 0, EAST, 15));
-    for (waited = 0; waited < 300 && board.occupancy[EAST][0] < 60; waited++) @(negedge clk_i);
+    for (int k = 0; k < 4; k++) ahead.push_back(board.send_packet(WEST, 0, EAST, MESH_DEPTH * 15 / 128));
+    for (waited = 0; waited < 300 && board.occupancy[EAST][0] < 4 * (MESH_DEPTH * 15 / 128); waited++) @(negedge clk_i);
     foreach (ahead[i]) expect_whole(ahead[i], "own reset case, packet held by the east neighbour");
     @(negedge clk_i);
     rst_ni = 1'b0;
@@ -988,7 +1040,167 @@ module mesh_router_tb;
     neighbour_reset_case();
     short_reset_case(0);
     short_reset_case(1);
+    core_pulse_case(1'b0);
+    core_pulse_case(1'b1);
     final_checks();
+  endtask
+
+  // AXI REQUESTS ACROSS A SHORT RESET
+  // The case drives the AXI pins itself from the configuration edge E1 on. A read of TILE, or a
+  // write of TILE with AW and W together, is held until it is accepted. The readys are sampled
+  // just before each edge Ek up to E8, and the edge that accepted the request is returned.
+  task automatic hold_request(bit write, logic [31:0] data, input bit [2:0] expected [2:8], output int accepted,
+                              output logic [31:0] read_data, output logic [1:0] response);
+    logic [2:0] readys;
+    bit answered;
+    accepted = 0;
+    answered = 1'b0;
+    axi_awaddr <= ADDR_TILE;
+    axi_wdata <= data;
+    axi_wstrb <= 4'h1;
+    axi_araddr <= ADDR_TILE;
+    axi_awvalid <= write;
+    axi_wvalid <= write;
+    axi_bready <= write;
+    axi_arvalid <= !write;
+    axi_rready <= !write;
+    for (int k = 2; k <= 8 || (!answered && k <= 16); k++) begin
+      @(posedge clk_cfg_i);
+      readys = {axi_awready, axi_wready, axi_arready};
+      if (k <= 8 && readys !== expected[k]) begin
+        board.fail($sformatf("AXI readys aw w ar %b in the configuration cycle before E%0d, expected %b", readys, k,
+                             expected[k]));
+      end
+      if (accepted == 0 && (write ? axi_awready && axi_wready : axi_arready) === 1'b1) begin
+        accepted = k;
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_arvalid <= 1'b0;
+      end else if (accepted != 0 && !answered && (write ? axi_bvalid : axi_rvalid) === 1'b1) begin
+        answered = 1'b1;
+        read_data = axi_rdata;
+        response = write ? axi_bresp : axi_rresp;
+        axi_bready <= 1'b0;
+        axi_rready <= 1'b0;
+      end
+    end
+    if (!answered) begin
+      board.fail($sformatf("AXI %s of TILE across a short reset: accepted at E%0d, no response", write ? "write" : "read",
+                           accepted));
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_arvalid <= 1'b0;
+      axi_bready <= 1'b0;
+      axi_rready <= 1'b0;
+      response = 2'bxx;
+    end
+  endtask
+
+  // rst_cfg_ni falls 4 ns after the configuration edge E0 and rises 1 ns later, so the clearing
+  // synchronizer releases at E2, the edge at which the sampled reset asserts. The AXI master is in
+  // reset with the pin and holds its request from E1 on. The readys must be 0 before E2, E3 and E4,
+  // the request is accepted at E5 and answered with TILE = 0 or OKAY. Every port goes down at the
+  // core edge after E3, as for a long configuration reset.
+  task automatic cfg_pulse_case(bit write);
+    bit [2:0] expected [2:8];
+    bit [4:0] up;
+    logic [31:0] data;
+    logic [1:0] response;
+    int accepted;
+    if (write) expected = '{3'b000, 3'b000, 3'b000, 3'b111, 3'b001, 3'b001, 3'b111};
+    else expected = '{3'b000, 3'b000, 3'b000, 3'b111, 3'b110, 3'b111, 3'b111};
+
+    @(posedge clk_cfg_i);
+    for (int p = 0; p < NUM_PORTS; p++) up[p] = ready_out[p] === 3'b111;
+    #4.0;
+    rst_cfg_ni = 1'b0;
+    board.disturb_all(40);
+    #1.0;
+    rst_cfg_ni = 1'b1;
+    fork
+      begin
+        @(posedge clk_cfg_i);
+        hold_request(write, 32'h11, expected, accepted, data, response);
+      end
+      begin
+        // E3 is the sixth core edge after E0
+        repeat (6) @(posedge clk_i);
+        @(negedge clk_i);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (up[p] && ready_out[p] !== 3'b111) begin
+            board.fail($sformatf("%s_ready_o fell before E3 of a short configuration reset", port_name(p)));
+          end
+        end
+        board.configuration_reset();
+        for (int p = 0; p < NUM_PORTS; p++) board.disabled_since[p] = board.cycle;
+        @(negedge clk_i);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (ready_out[p] !== 3'b000) begin
+            board.fail($sformatf("%s_ready_o is %b after E3 of a short configuration reset", port_name(p), ready_out[p]));
+          end
+        end
+      end
+    join
+    if (accepted != 5) begin
+      board.fail($sformatf("AXI request after a short configuration reset accepted at E%0d, expected E5", accepted));
+    end
+    if (response !== RESP_OKAY || (!write && data !== 32'h0)) begin
+      board.fail($sformatf("AXI %s of TILE after a short configuration reset answered %b with %h", write ? "write" : "read",
+                           response, data));
+    end
+    if (write) board.tile_written(1, 1);
+    read_expect(ADDR_TILE, write ? 32'h11 : 32'h0, RESP_OKAY);
+    read_expect(ADDR_PORT_ENABLE, 32'h0, RESP_OKAY);
+    set_tile(1, 1);
+    set_enable(5'b11111);
+    wait_ready(5'b11111);
+  endtask
+
+  // rst_ni falls 4 ns after the configuration edge E0 and rises 1 ns later, so c1 is E1 and c2 is E2.
+  // A request held from E1 is accepted at c2 and completes: a read returns TILE, and a write to TILE
+  // takes effect. The readys are 0 only before E3, and those of the idle channels are 1 again from
+  // E3. Every enabled port raises its ready_o at the sixth core edge after the pin rises.
+  task automatic core_pulse_case(bit write);
+    packet none [NUM_PORTS];
+    bit [2:0] expected [2:8];
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] tile;
+    int accepted;
+    tile = {24'h0, board.model.tile_y[3:0], board.model.tile_x[3:0]};
+    if (write) expected = '{3'b111, 3'b000, 3'b001, 3'b111, 3'b111, 3'b111, 3'b111};
+    else expected = '{3'b111, 3'b000, 3'b111, 3'b111, 3'b111, 3'b111, 3'b111};
+
+    @(posedge clk_cfg_i);
+    #4.0;
+    rst_ni = 1'b0;
+    board.core_reset_begin(1);
+    #1.0;
+    rst_ni = 1'b1;
+    board.disturb_all(40);
+    fork
+      begin
+        @(posedge clk_cfg_i);
+        hold_request(write, 32'h12, expected, accepted, data, response);
+      end
+      begin
+        @(negedge clk_i);
+        expect_reset_ready(board.model.enable, none, none);
+      end
+    join
+    if (accepted != 2) begin
+      board.fail($sformatf("AXI request after a short core reset accepted at E%0d, expected E2 (c2)", accepted));
+    end
+    if (response !== RESP_OKAY || (!write && data !== tile)) begin
+      board.fail($sformatf("AXI %s of TILE after a short core reset answered %b with %h", write ? "write" : "read",
+                           response, data));
+    end
+    if (write) begin
+      board.tile_written(2, 1);
+      read_expect(ADDR_TILE, 32'h12, RESP_OKAY);
+      set_tile(1, 1);
+    end
+    settle();
   endtask
 
   // Edge count of the first AW, W or AR handshake after the call, counted in configuration edges.
@@ -1007,7 +1219,7 @@ module mesh_router_tb;
   // Configuration reset alone in mid-traffic, falling at the given share of the core period after a
   // core edge that is a configuration edge too, or after one between configuration edges. Every
   // port stays up through the third configuration edge after the fall and its ready_o falls at the
-  // next core edge. The AXI readys are 0 after the second, the counters are kept, and an access
+  // next core edge. The AXI readys are 0 from the first, the counters are kept, and an access
   // made in the first cycle after the release is accepted at the fifth configuration edge.
   task automatic cfg_reset_case(int percent, bit between, int round);
     packet early [NUM_PORTS];
@@ -1037,9 +1249,9 @@ module mesh_router_tb;
     board.disturb_all(40);
 
     // Pins after core edge k from the fall, seen at mid-cycle so that a netlist with cell delays has
-    // settled. The third configuration edge is k = 5 between, else 6.
+    // settled. The first configuration edge is k = 1 between, else 2, and the third k = 5 or 6.
     fall_edge = between ? 6 : 7;
-    axi_edge = fall_edge - 3;
+    axi_edge = fall_edge - 5;
     for (int k = 1; k <= fall_edge; k++) begin
       @(posedge clk_i);
       @(negedge clk_i);
@@ -1118,9 +1330,14 @@ module mesh_router_tb;
       while (!done) feed(20, 5'b11111, 5'b11111, 8, 3);
       begin
         for (int round = 0; round < 10; round++) cfg_reset_case(10 + 20 * (round % 5), round >= 5, round);
+        cfg_pulse_case(1'b0);
+        cfg_pulse_case(1'b1);
         done = 1'b1;
       end
     join
+    settle();
+    cfg_pulse_case(1'b0);
+    cfg_pulse_case(1'b1);
     final_checks();
   endtask
 
@@ -1391,14 +1608,14 @@ module mesh_router_tb;
     final_checks();
   endtask
 
-  // Protocol model case L3: north is disabled and enabled again while the
-  // north input holds flits behind the blocked south output. The north
-  // neighbour's ready is up again, but output north must stay down until the
-  // router's own north_ready_o rises.
+  // Protocol model case L3: north is disabled and enabled again while the north input holds flits
+  // behind the blocked south output. The flush as north_ready_o falls drops them, so north_ready_o
+  // rises at the first edge after the enable is seen, and output north is up again with it. The
+  // packet that held south is closed there by an abort tail once south takes flits again.
   task automatic reenable_case();
     packet held;
     packet towards [$];
-    longint sent_before;
+    longint enabled_at;
     int waited;
     board.rx_stall[SOUTH] = 1'b1;
     held = board.send_packet(NORTH, 0, SOUTH, MESH_DEPTH + 40);
@@ -1406,40 +1623,36 @@ module mesh_router_tb;
     set_enable(5'b11110);
     wait_cycles(30);
     set_enable(5'b11111);
+    enabled_at = board.cycle;
+    while (!board.dut_ready[NORTH] && board.cycle < enabled_at + 4) @(negedge clk_i);
+    if (!board.own_ready[NORTH] || !board.dut_ready[NORTH]) begin
+      board.fail($sformatf("re-enable case: neighbour ready %b, north_ready_o %b %0d cycles after the enable, expected 1 and 1",
+                           board.own_ready[NORTH], board.dut_ready[NORTH], board.cycle - enabled_at));
+    end
     for (int k = 0; k < 4; k++) begin
       towards.push_back(board.send_packet(WEST, k % NUM_VCS, NORTH, 3));
       towards.push_back(board.send_packet(LOCAL, k % NUM_VCS, NORTH, 2));
     end
     wait_cycles(40);
-    sent_before = board.flits_out[NORTH];
-    wait_cycles(60);
-    if (!board.own_ready[NORTH] || board.dut_ready[NORTH]) begin
-      board.fail($sformatf("re-enable case: neighbour ready %b, north_ready_o %b, expected 1 and 0",
-                           board.own_ready[NORTH], board.dut_ready[NORTH]));
-    end
-    if (board.flits_out[NORTH] != sent_before) begin
-      board.fail($sformatf("north output sent %0d flits while north_ready_o was low",
-                           board.flits_out[NORTH] - sent_before));
-    end
     board.rx_stall[SOUTH] = 1'b0;
     settle();
-    foreach (towards[i]) begin
-      if (!towards[i].drained && towards[i].observed != towards[i].length) begin
-        board.fail($sformatf("packet %0d to north neither drained nor delivered whole", towards[i].id));
-      end
-    end
+    foreach (towards[i]) expect_whole(towards[i], "re-enable case, packet to north");
+    expect_aborted(held, "re-enable case, packet held behind south");
   endtask
 
-  // West VC 0 holds a backlog of packets for north behind a blocker at zero credit when the north
-  // neighbour drops its ready, and west VC 1 one for east behind another blocker. The north blocker
-  // is then drained to its tail and every west VC 0 head for north is drained, while west VC 1
-  // streams to east. The input pops one flit per cycle for drains and grants alike, taking turns
-  // between its VCs, so once both VCs move their credits must alternate while both hold a backlog.
-  // Every drained head counts once, and each VC must get back exactly the credits of its flits.
+  // West VC 0 holds a backlog of packets for north behind blockers at zero credit when the north
+  // neighbour drops its ready, and the top west VC one for east behind other blockers. The north
+  // blockers are then drained to their tails and every west VC 0 head for north is drained, while
+  // the top VC streams to east. The input pops one flit per cycle for drains and grants alike,
+  // taking turns between its VCs, so once both VCs move their credits must alternate while both
+  // hold a backlog. With more than one VC per class the east neighbour's one credit per cycle is
+  // shared among the blocked east VCs, so the stream may wait for credit, and the turns are only
+  // checked at one VC per class. Every drained head counts once, and each VC must get back exactly
+  // the credits of its flits. The flush of north cuts the east blocker sent from north.
   task automatic drain_beside_stream_case();
     localparam int BACKLOG = 8;               // more than the flits on their way to staging
-    packet blocker;
-    packet east_blocker;
+    packet blockers [$];
+    packet east_blockers [$];
     packet drained [$];
     packet streamed [$];
     longint accepted_before [NUM_VCS];
@@ -1448,34 +1661,34 @@ module mesh_router_tb;
     longint returned [NUM_VCS];
     longint seen [NUM_VCS];
     bit moving [NUM_VCS];
+    int top;
+    int held;
     int last_vc;
     int popped_vc;
     int waited;
+    top = NUM_VCS - 1;
+    held = MESH_DEPTH * 3 / 4;
     clear_counter(WEST, COUNT_DROPPED);
     for (int v = 0; v < NUM_VCS; v++) begin
       accepted_before[v] = board.flits_accepted_vc[WEST][v];
       returned_before[v] = board.credits_returned[WEST][v];
     end
 
-    // backlogs on west VC 0 behind the north blocker and on west VC 1 behind the east one
-    board.rx_stall[NORTH] = 1'b1;
-    board.rx_stall[EAST] = 1'b1;
-    blocker = board.send_packet(SOUTH, 0, NORTH, MESH_DEPTH + 8);
-    east_blocker = board.send_packet(NORTH, 1, EAST, MESH_DEPTH + 8);
-    for (waited = 0; waited < 400 && (board.occupancy[NORTH][0] < MESH_DEPTH || board.occupancy[EAST][1] < MESH_DEPTH);
-         waited++) begin
-      @(negedge clk_i);
-    end
+    // backlogs on west VC 0 behind the north blockers and on the top west VC behind the east ones
+    fork
+      block_output(NORTH, 0, '{SOUTH, EAST, LOCAL}, blockers);
+      block_output(EAST, NUM_VCS / 2, '{NORTH, SOUTH, LOCAL}, east_blockers);
+    join
     for (int k = 0; k < 12; k++) begin
       drained.push_back(board.send_packet(WEST, 0, NORTH, 8));
-      streamed.push_back(board.send_packet(WEST, 1, EAST, 8));
+      streamed.push_back(board.send_packet(WEST, top, EAST, 8));
     end
-    for (waited = 0; waited < 400 && (board.pop_packet[WEST][0].size() < 96 || board.pop_packet[WEST][1].size() < 96);
+    for (waited = 0; waited < 400 && (board.pop_packet[WEST][0].size() < held || board.pop_packet[WEST][top].size() < held);
          waited++) begin
       @(negedge clk_i);
     end
 
-    // north goes down, VC 0 drains and VC 1 streams
+    // north goes down, VC 0 drains and the top VC streams
     board.own_ready_request[NORTH] = 1'b0;
     board.rx_stall[NORTH] = 1'b0;
     board.rx_stall[EAST] = 1'b0;
@@ -1491,7 +1704,7 @@ module mesh_router_tb;
         seen[v] = board.credits_returned[WEST][v];
       end
       for (int v = 0; v < NUM_VCS; v++) begin
-        if (popped_vc >= 0 && popped_vc == last_vc && v != popped_vc && moving[v]
+        if (NUM_VCS == 2 && popped_vc >= 0 && popped_vc == last_vc && v != popped_vc && moving[v]
             && board.pop_packet[WEST][v].size() >= BACKLOG) begin
           board.fail($sformatf("drain beside a stream: west VC %0d popped twice running while VC %0d held %0d flits",
                                popped_vc, v, board.pop_packet[WEST][v].size()));
@@ -1502,10 +1715,10 @@ module mesh_router_tb;
         moving[popped_vc] = 1'b1;
       end
       if (board.queued_flits_vc(WEST, 0) < 16) drained.push_back(board.send_packet(WEST, 0, NORTH, $urandom_range(8, 1)));
-      if (board.queued_flits_vc(WEST, 1) < 16) streamed.push_back(board.send_packet(WEST, 1, EAST, $urandom_range(8, 1)));
+      if (board.queued_flits_vc(WEST, top) < 16) streamed.push_back(board.send_packet(WEST, top, EAST, $urandom_range(8, 1)));
       if (t == 200) begin
-        for (int v = 0; v < NUM_VCS; v++) begin
-          if (board.credits_returned[WEST][v] - returned[v] < 60) begin
+        foreach (returned[v]) begin
+          if ((v == 0 || v == top) && board.credits_returned[WEST][v] - returned[v] < 60) begin
             board.fail($sformatf("drain beside a stream: west VC %0d moved %0d flits in 200 cycles",
                                  v, board.credits_returned[WEST][v] - returned[v]));
           end
@@ -1530,10 +1743,138 @@ module mesh_router_tb;
       end
     end
     foreach (streamed[i]) expect_whole(streamed[i], "drain beside a stream, packet to east");
-    expect_whole(east_blocker, "drain beside a stream, blocker at east");
+    foreach (east_blockers[i]) begin
+      if (east_blockers[i].source == NORTH) expect_aborted(east_blockers[i], "drain beside a stream, east blocker from north");
+      else expect_whole(east_blockers[i], "drain beside a stream, east blocker");
+    end
     read_expect(counter_address(WEST, COUNT_DROPPED), drained.size(), RESP_OKAY);
     board.own_ready_request[NORTH] = 1'b1;
     wait_ready(5'b11111);
+  endtask
+
+  // The neighbour on port drives its ready low in cycles n to n+4, as when it disables and enables
+  // its port, while input port is congested: its VC 0 packets wait for the blocked output, whose
+  // neighbour returns no credits. Meanwhile streamer sends 2-flit packets through port on the top
+  // VC without pause. port_ready_o must be low exactly in cycles n+2 to n+5, and output port up
+  // from cycle n+6, so its first flit after the drop is on the pins in cycle n+8, or n+9 behind the
+  // tail of a packet drained while it was down. The neighbour drops its own buffer as its ready
+  // falls and restarts its counters at the full depth.
+  task automatic link_drop_case(int port, int blocked, int streamer);
+    localparam int FILL_CYCLES = 600;
+    localparam int WATCH_CYCLES = 150;
+    packet congested [$];
+    packet streamed [$];
+    logic [31:0] dropped [2];
+    logic [1:0] response;
+    bit streaming;
+    bit wrong;
+    longint n;
+    longint first_out;
+    longint first_wrong;
+    longint low_until;
+    longint flushed_before;
+    int late_drains;
+    int top;
+    int lost;
+    int cut;
+    top = NUM_VCS - 1;
+    board.rx_stall[blocked] = 1'b1;
+    board.rx_flush[port] = 1'b1;
+    flushed_before = board.flits_flushed[port][0];
+
+    // input port backs up behind the blocked output
+    for (int t = 0; t < FILL_CYCLES; t++) begin
+      @(negedge clk_i);
+      if (board.queued_flits_vc(port, 0) < 16) begin
+        congested.push_back(board.send_packet(port, 0, blocked, $urandom_range(8, 4)));
+      end
+    end
+
+    streaming = 1'b1;
+    fork
+      while (streaming) begin
+        @(negedge clk_i);
+        if (board.queued_flits_vc(streamer, top) < 4) streamed.push_back(board.send_packet(streamer, top, port, 2));
+      end
+      begin
+        wait_cycles(20);
+        if (board.pop_packet[port][0].size() != board.input_depth(port)) begin
+          board.fail($sformatf("link drop case: %s VC 0 holds %0d flits before the drop, %0d wanted", port_name(port),
+                               board.pop_packet[port][0].size(), board.input_depth(port)));
+        end
+
+        // the drop, with the pins of each cycle seen at its falling edge
+        board.own_ready_request[port] = 1'b0;
+        @(negedge clk_i);
+        n = board.cycle;
+        first_out = -1;
+        first_wrong = -1;
+        low_until = -1;
+        for (longint k = n; k <= n + WATCH_CYCLES; k++) begin
+          if (k == n + 4) board.own_ready_request[port] = 1'b1;
+          if ((ready_in[port] === 3'b000) != (k <= n + 4)) begin
+            board.fail($sformatf("bench: %s_ready_i is %b in cycle n+%0d", port_name(port), ready_in[port], k - n));
+          end
+          wrong = (ready_out[port] === 3'b000) != (k >= n + 2 && k <= n + 5) || $isunknown(ready_out[port]);
+          if (wrong && first_wrong < 0) first_wrong = k;
+          if (ready_out[port] !== 3'b111) low_until = k;
+          if (vote(out_valid[port]) === 1'b1 && k >= n + 2 && first_out < 0) first_out = k;
+          if (k == n + 40) axi_read(counter_address(streamer, COUNT_DROPPED), dropped[0], response);
+          else @(negedge clk_i);
+        end
+        axi_read(counter_address(streamer, COUNT_DROPPED), dropped[1], response);
+        streaming = 1'b0;
+      end
+    join
+
+    // link state around the drop
+    board.note($sformatf("%s neighbour's ready low in cycles n to n+4 (n = %0d): %s_ready_o low until cycle n+%0d, %s",
+                         port_name(port), n, port_name(port), low_until - n,
+                         first_out < 0 ? "no flit out" : $sformatf("first flit out in cycle n+%0d", first_out - n)));
+    if (first_wrong >= 0) begin
+      board.fail($sformatf("%s_ready_o is wrong from cycle n+%0d, low until cycle n+%0d, expected low in n+2 to n+5 only",
+                           port_name(port), first_wrong - n, low_until - n));
+    end
+    if (first_out >= 0 && first_out < n + 8) begin
+      board.fail($sformatf("%s output sent a flit in cycle n+%0d, while down", port_name(port), first_out - n));
+    end else if (first_out < 0 || first_out > n + 9) begin
+      board.fail($sformatf("%s output not up again by cycle n+9", port_name(port)));
+    end
+
+    // no head drained once output port was up again
+    board.note($sformatf("%s DROPPED %0d at cycle n+40, %0d at n+%0d", port_name(streamer), dropped[0], dropped[1],
+                         WATCH_CYCLES));
+    if (dropped[1] != dropped[0]) begin
+      board.fail($sformatf("%s input drained %0d heads for %s after output %s was up again", port_name(streamer),
+                           dropped[1] - dropped[0], port_name(port), port_name(port)));
+    end
+
+    // what the drop cost
+    board.rx_stall[blocked] = 1'b0;
+    settle();
+    board.rx_flush[port] = 1'b0;
+    late_drains = 0;
+    foreach (streamed[i]) begin
+      if (streamed[i].drained && streamed[i].head_credit_cycle > n + 6) late_drains++;
+      else if (streamed[i].head_out_cycle >= n + 9) expect_whole(streamed[i], "packet sent after the link came up");
+      else if (!(streamed[i].drained || streamed[i].closed || streamed[i].head_dropped)) begin
+        expect_whole(streamed[i], "packet around the drop");
+      end
+    end
+    if (late_drains > 0) begin
+      board.fail($sformatf("%0d packets from %s to %s drained after cycle n+5, output up from cycle n+6", late_drains,
+                           port_name(streamer), port_name(port)));
+    end
+    lost = 0;
+    cut = 0;
+    foreach (congested[i]) begin
+      if (congested[i].flush_cycle < 0) expect_whole(congested[i], "packet from the congested input after the drop");
+      else if (congested[i].lost()) lost++;
+      else if (congested[i].flush_keep < congested[i].length) cut++;
+    end
+    board.note($sformatf("%s input VC 0: flits dropped %0d, packets lost whole %0d, packets closed by an abort tail %0d",
+                         port_name(port), board.flits_flushed[port][0] - flushed_before, lost, cut));
+    if (cut > 1) board.fail($sformatf("%0d packets of %s VC 0 cut by one flush", cut, port_name(port)));
   endtask
 
   // Port enables toggled by AXI in mid-packet.
@@ -1579,6 +1920,7 @@ module mesh_router_tb;
     settle();
     reenable_case();
     drain_beside_stream_case();
+    link_drop_case(EAST, LOCAL, WEST);
 
     // Credits that the east neighbour returns while east is disabled are
     // ignored, and every east counter starts again from the full depth.
@@ -1622,7 +1964,8 @@ module mesh_router_tb;
     board.rx_stall[EAST] = 1'b0;
     settle();
 
-    // the west input closes with its VC full: the abort tail must still follow
+    // The west input is flushed with its VC full. The flits that it held are dropped, and an abort
+    // tail closes the packet at the east output.
     board.rx_stall[EAST] = 1'b1;
     long_packet = board.send_packet(WEST, NUM_VCS - 1, EAST, 3 * MESH_DEPTH);
     total = 0;
@@ -1637,14 +1980,16 @@ module mesh_router_tb;
     board.own_ready_request[WEST] = 1'b1;
     board.rx_stall[EAST] = 1'b0;
     settle();
-    if (!long_packet.aborted || long_packet.observed != 2 * MESH_DEPTH) begin
-      board.fail($sformatf("packet %0d cut behind a full VC: %0d flits then %s", long_packet.id, long_packet.observed,
-                           long_packet.aborted ? "an abort tail" : "no abort tail"));
+    expect_aborted(long_packet, "packet cut with its VC full");
+    if (long_packet.observed != MESH_DEPTH) begin
+      board.fail($sformatf("packet %0d cut with its VC full: %0d flits before the abort tail, %0d sent before the flush",
+                           long_packet.id, long_packet.observed, MESH_DEPTH));
     end
 
-    // Protocol model case: east at zero credit in mid-packet with a second
-    // packet queued behind it on the same west VC, then the west neighbour's
-    // ready falls. The abort tail must follow everything the VC holds.
+    // Protocol model case: east at zero credit in mid-packet with a second packet queued behind it on
+    // the same west VC, then the west neighbour's ready falls. The flush drops what the VC holds:
+    // the first packet, whose head left, is closed by an abort tail, and the second is lost whole.
+    wait_neighbour_empty(EAST);
     board.rx_stall[EAST] = 1'b1;
     first_packet = board.send_packet(WEST, 0, EAST, MESH_DEPTH + 12);
     second_packet = board.send_packet(WEST, 0, NORTH, MESH_DEPTH);
@@ -1661,15 +2006,12 @@ module mesh_router_tb;
     wait_cycles(20);
     board.rx_stall[EAST] = 1'b0;
     settle();
-    if (first_packet.observed != first_packet.length || first_packet.aborted) begin
-      board.fail($sformatf("packet %0d ahead of the cut: %0d of %0d flits%s", first_packet.id, first_packet.observed,
-                           first_packet.length, first_packet.aborted ? " and an abort tail" : ""));
+    expect_aborted(first_packet, "packet at zero credit when its input was flushed");
+    if (first_packet.observed != MESH_DEPTH) begin
+      board.fail($sformatf("packet %0d: %0d flits before the abort tail, %0d sent before the flush", first_packet.id,
+                           first_packet.observed, MESH_DEPTH));
     end
-    if (!second_packet.aborted || second_packet.observed != second_packet.accepted) begin
-      board.fail($sformatf("packet %0d cut behind a queued packet: %0d of %0d accepted flits then %s", second_packet.id,
-                           second_packet.observed, second_packet.accepted,
-                           second_packet.aborted ? "an abort tail" : "no abort tail"));
-    end
+    expect_lost(second_packet, "packet queued behind it");
 
     board.rx_stall[EAST] = 1'b1;
     void'(board.send_packet(WEST, 1, EAST, MESH_DEPTH + 10));
@@ -1866,6 +2208,9 @@ module mesh_router_tb;
     packet pkt;
     longint count;
     real rate;
+    int lanes;
+    int lane_outputs [3];
+    lane_outputs = '{WEST, NORTH, EAST};
     watchdog_cycles = 9000;
     start_up(1, 1);
 
@@ -1891,17 +2236,20 @@ module mesh_router_tb;
     end
     settle();
 
-    // two VCs reach one flit per cycle
+    // two VCs reach one flit per cycle, or three at 6 VCs, whose local VCs hold fewer flits than the loop
+    lanes = (LOCAL_LOOP + LOCAL_IN_DEPTH - 1) / LOCAL_IN_DEPTH;
+    if (lanes < 2) lanes = 2;
     for (int k = 0; k < 8; k++) begin
-      void'(board.send_packet(LOCAL, 0, WEST, 30));
-      void'(board.send_packet(LOCAL, NUM_VCS - 1, NORTH, 30));
+      for (int lane = 0; lane < lanes; lane++) begin
+        void'(board.send_packet(LOCAL, lane * (NUM_VCS - 1) / (lanes - 1), lane_outputs[lane], 30));
+      end
     end
     wait_cycles(60);
     count = board.flits_accepted[LOCAL];
     wait_cycles(200);
     rate = real'(board.flits_accepted[LOCAL] - count) / 200.0;
-    board.note($sformatf("local input, two VCs: %0.3f flits per cycle", rate));
-    if (rate < 0.99) board.fail($sformatf("two local VCs carried %0.3f flits per cycle, 1 stated", rate));
+    board.note($sformatf("local input, %0d VCs: %0.3f flits per cycle", lanes, rate));
+    if (rate < 0.99) board.fail($sformatf("%0d local VCs carried %0.3f flits per cycle, 1 stated", lanes, rate));
     settle();
 
     // one packet stream into the local output
@@ -1926,6 +2274,8 @@ module mesh_router_tb;
         wait_ready(5'b11111);
       end
     join
+    settle();
+    link_drop_case(LOCAL, NORTH, WEST);
     final_checks();
   endtask
 

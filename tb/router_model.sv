@@ -154,6 +154,9 @@ package router_model;
     bit          ended;         // last flit through its output VC left or went missing
     int          held_port;     // output whose VC its head took, -1 before
     longint      drain_pop;     // first pop that drains it at its input, -1 while forwarded
+    longint      flush_cycle;   // first cycle with its input's ready_o low while it was open there, or -1
+    int          flush_keep;    // flits taken from its input before that flush
+    longint      head_credit_cycle;
     longint      head_accept_cycle;
     longint      tail_accept_cycle;
     longint      last_accept_cycle;
@@ -168,6 +171,9 @@ package router_model;
       out_port = -1;
       held_port = -1;
       drain_pop = -1;
+      flush_cycle = -1;
+      flush_keep = 0;
+      head_credit_cycle = -1;
       tile_index = 0;
       head_accept_cycle = -1;
       tail_accept_cycle = -1;
@@ -176,8 +182,13 @@ package router_model;
       head_out_cycle = -1;
     endfunction
 
+    // Its head was discarded by a flush of its input, so nothing of it leaves.
+    function bit lost();
+      return flush_cycle >= 0 && flush_keep == 0;
+    endfunction
+
     function bit finished();
-      return (observed == length) || aborted || closed || vanished || drained || cut_seen;
+      return (observed == length) || aborted || closed || vanished || drained || cut_seen || lost();
     endfunction
 
     // An uncorrectable flit ends its packet. The abort tail leaves in its place, and the flits

@@ -4,58 +4,60 @@ package router_scoreboard;
   import router_model::*;
 
   // SIZES
-  localparam int NUM_VCS = 2;                  // as built into mesh_router
-  localparam int VCW = $clog2(NUM_VCS);
   localparam int LOCAL_OUT_DEPTH = 8;
-  localparam int CLASS_VCS = NUM_VCS / 2;
-  localparam int MESH_DEPTH = 256 / NUM_VCS;
-  localparam int LOCAL_IN_DEPTH = 16 / NUM_VCS;
   localparam int LOCAL_LOOP = 5;               // cycles of the local input's credit loop
   localparam int READY_SLACK = 3;              // cycles the router may still send after its ready input falls
   localparam int RESOLVE_DELAY = 4;            // cycles from a head's credit to its decision being known
   localparam int READY_MIN_LOW = 4;            // cycles a ready output stays low once it falls
   localparam int RESET_READY_EDGES = 5;        // edges from the first edge after a core reset release to ready
+  localparam int LEAVER_DELAY = 3;             // edges from the flush cycle to the pins of the flit taken in it
   localparam int MAX_ERRORS = 40;
-
-  function automatic int input_depth(int port);
-    return (port == LOCAL) ? LOCAL_IN_DEPTH : MESH_DEPTH;
-  endfunction
-
-  function automatic int output_depth(int port);
-    return (port == LOCAL) ? LOCAL_OUT_DEPTH : MESH_DEPTH;
-  endfunction
 
   // VOTING
   function automatic logic vote(logic [2:0] copies);
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
 
-  function automatic int vote_vc(logic [3*VCW-1:0] copies);
-    logic [VCW-1:0] a;
-    logic [VCW-1:0] b;
-    logic [VCW-1:0] c;
-    a = copies[0 +: VCW];
-    b = copies[VCW +: VCW];
-    c = copies[2*VCW +: VCW];
-    return int'((a & b) | (a & c) | (b & c));
-  endfunction
-
   function automatic bit copies_agree(logic [2:0] copies);
     return (copies === 3'b000) || (copies === 3'b111);
   endfunction
 
-  function automatic bit vc_copies_agree(logic [3*VCW-1:0] copies);
-    return (copies[0 +: VCW] === copies[VCW +: VCW]) && (copies[0 +: VCW] === copies[2*VCW +: VCW])
-           && !$isunknown(copies);
-  endfunction
-
-  function automatic logic [3*VCW-1:0] vc_copies(int vc);
-    return {3{vc[VCW-1:0]}};
-  endfunction
-
   // Neighbour models on the five links and the scoreboard that judges what
   // the router delivers against the reference model.
-  class scoreboard;
+  class scoreboard #(int NUM_VCS = 2);
+
+    // SIZES
+    localparam int VCW = $clog2(NUM_VCS);
+    localparam int CLASS_VCS = NUM_VCS / 2;
+    localparam int MESH_DEPTH = 256 / NUM_VCS;
+    localparam int LOCAL_IN_DEPTH = 16 / NUM_VCS;
+
+    function int input_depth(int port);
+      return (port == LOCAL) ? LOCAL_IN_DEPTH : MESH_DEPTH;
+    endfunction
+
+    function int output_depth(int port);
+      return (port == LOCAL) ? LOCAL_OUT_DEPTH : MESH_DEPTH;
+    endfunction
+
+    function int vote_vc(logic [3*VCW-1:0] copies);
+      logic [VCW-1:0] a;
+      logic [VCW-1:0] b;
+      logic [VCW-1:0] c;
+      a = copies[0 +: VCW];
+      b = copies[VCW +: VCW];
+      c = copies[2*VCW +: VCW];
+      return int'((a & b) | (a & c) | (b & c));
+    endfunction
+
+    function bit vc_copies_agree(logic [3*VCW-1:0] copies);
+      return (copies[0 +: VCW] === copies[VCW +: VCW]) && (copies[0 +: VCW] === copies[2*VCW +: VCW])
+             && !$isunknown(copies);
+    endfunction
+
+    function logic [3*VCW-1:0] vc_copies(int vc);
+      return {3{vc[VCW-1:0]}};
+    endfunction
 
     // PINS AS SAMPLED
     logic [63:0]      out_flit [NUM_PORTS];
@@ -94,7 +96,6 @@ package router_scoreboard;
     longint   clear_edge [NUM_PORTS][3];         // core edge that raised bvalid of the last AXI clear
     longint   pending_events [NUM_PORTS][3][$];
     longint   open_until [NUM_PORTS];
-    longint   close_events [NUM_PORTS][$];
     bit       vc_rule_known [NUM_PORTS];
     int       tile_x_history [$];                // every TILE value written, oldest first
     int       tile_y_history [$];
@@ -131,6 +132,7 @@ package router_scoreboard;
     longint resolve_due [$];
     longint resolve_when [$];
     longint flits_accepted [NUM_PORTS];
+    longint flits_flushed [NUM_PORTS][NUM_VCS];
     longint flits_accepted_vc [NUM_PORTS][NUM_VCS];
     longint credits_returned [NUM_PORTS][NUM_VCS];
 
@@ -143,6 +145,17 @@ package router_scoreboard;
     bit     departed [NUM_PORTS];
     packet  holders [NUM_PORTS][$];              // forwarded packets holding an output VC, by output
     bit     own_ready_after [NUM_PORTS][4];      // own ready as driven at the end of each cycle, modulo 4
+
+    // FLUSHES
+    // The flit that allocation takes in the flush cycle F is the front of one VC's flits held at F.
+    // It returns no credit and may be on the output pins in cycle F+2.
+    longint flush_at [NUM_PORTS];                // cycle F of the last flush of each input
+    packet  leaver_packet [NUM_PORTS][NUM_VCS];
+    int     leaver_index [NUM_PORTS][NUM_VCS];
+    bit     leaver_taken [NUM_PORTS];
+    bit     steady_low [NUM_PORTS];              // ready_o fell with its port enabled and no reset near
+    longint enable_changed_at [NUM_PORTS];
+    longint core_reset_cycle = -100;
 
     // RECEIVERS
     int     occupancy [NUM_PORTS][NUM_VCS];
@@ -159,6 +172,7 @@ package router_scoreboard;
     bit     rx_was_open [NUM_PORTS];
     bit     own_ready [NUM_PORTS];
     bit     own_ready_request [NUM_PORTS];
+    bit     rx_flush [NUM_PORTS];                // neighbour drops its buffer when its ready falls
     longint own_ready_fall [NUM_PORTS];
     longint reopen_at [NUM_PORTS];
     int     dut_low_cycles [NUM_PORTS];          // cycles the router's ready has been low
@@ -209,6 +223,11 @@ package router_scoreboard;
         rx_was_open[p] = 1'b0;
         own_ready[p] = 1'b1;
         own_ready_request[p] = 1'b1;
+        rx_flush[p] = 1'b0;
+        flush_at[p] = -100;
+        leaver_taken[p] = 1'b1;
+        steady_low[p] = 1'b0;
+        enable_changed_at[p] = 0;
         own_ready_fall[p] = -100;
         reopen_at[p] = 0;
         dut_low_cycles[p] = 0;
@@ -227,6 +246,9 @@ package router_scoreboard;
           credit_arrived[p][v] = 0;
           rogue_debt[p][v] = 0;
           flits_accepted_vc[p][v] = 0;
+          flits_flushed[p][v] = 0;
+          leaver_packet[p][v] = null;
+          leaver_index[p][v] = 0;
           credits_returned[p][v] = 0;
           occupancy[p][v] = 0;
           rx_packet[p][v] = null;
@@ -242,8 +264,13 @@ package router_scoreboard;
 
     // Counts an event whose count lands at edge when + 1. An AXI clear takes every count that lands
     // up to the core edge after its response edge F, so only events with when > F survive it. Events
-    // inside a core reset's window may or may not survive the reset.
-    function void count_event(int port, int kind, longint when);
+    // inside a core reset's window may or may not survive the reset, and an event that the bench
+    // cannot see (maybe set) may or may not be counted.
+    function void count_event(int port, int kind, longint when, bit maybe = 1'b0);
+      if (maybe) begin
+        if (clear_pending[port][kind] || when > clear_edge[port][kind]) model.add_spread(port, kind);
+        return;
+      end
       if (clear_pending[port][kind]) begin
         pending_events[port][kind] = {pending_events[port][kind], when};
         return;
@@ -275,23 +302,29 @@ package router_scoreboard;
       clear_end[port][kind] = to;
     endfunction
 
-    // Packets in the router when a port changes state may end in any legal way.
+    // Packets routed to a port that changes state may be delivered, cut or drained. Packets from it
+    // are judged by the flush of its input instead (see flush_input).
     function void disturb_port(int port, int settle);
       packet pkt;
       if (open_until[port] < cycle + settle) open_until[port] = cycle + settle;
       vc_rule_known[port] = 1'b0;
       foreach (live[i]) begin
         pkt = live[i];
-        if (pkt.source == port || pkt.out_port == port) pkt.fate = FATE_OPEN;
+        if (pkt.out_port == port) pkt.fate = FATE_OPEN;
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
         for (int v = 0; v < NUM_VCS; v++) begin
           for (int i = 0; i < tx_queue[p][v].size(); i++) begin
             pkt = tx_queue[p][v][i];
-            if (pkt.sent > 0 && (p == port || pkt.out_port == port)) pkt.fate = FATE_OPEN;
+            if (pkt.sent > 0 && pkt.out_port == port) pkt.fate = FATE_OPEN;
           end
         end
       end
+    endfunction
+
+    // Enables about to change, so ready_o may follow them rather than the 4-cycle rule.
+    function void enables_changing(bit [4:0] changed);
+      for (int p = 0; p < NUM_PORTS; p++) if (changed[p]) enable_changed_at[p] = cycle;
     endfunction
 
     function void disturb_all(int settle);
@@ -368,6 +401,7 @@ package router_scoreboard;
     endfunction
 
     function void configuration_reset();
+      enables_changing(model.enable);
       model.reset_config();
       tile_written(0, 0);
     endfunction
@@ -486,7 +520,7 @@ package router_scoreboard;
       if (pkt.fate == FATE_OPEN) return;
       if (out < 0) pkt.fate = FATE_DRAIN;
       else pkt.fate = FATE_DELIVER;
-      if (cycle < open_until[pkt.source] || cycle < open_until[pkt.out_port]) pkt.fate = FATE_OPEN;
+      if (cycle < open_until[pkt.out_port]) pkt.fate = FATE_OPEN;
     endfunction
 
     // CREDITS FROM THE ROUTER
@@ -511,6 +545,7 @@ package router_scoreboard;
       if (pop_index[port][vc].size() <= 1) pop_index[port][vc] = {};
       else pop_index[port][vc] = pop_index[port][vc][1:$];
       pkt.popped++;
+      if (index == 0) pkt.head_credit_cycle = cycle - 1;
       credits_returned[port][vc]++;
       departing[port] = pkt;
       departing_index[port] = index;
@@ -554,7 +589,7 @@ package router_scoreboard;
             fail($sformatf("packet %0d from %s VC %0d: no abort tail at %s in place of its uncorrectable flit %0d",
                            pkt.id, port_name(pkt.source), pkt.vc, port_name(pkt.out_port), index));
           end
-        end else if (pkt.observed == 0 && !pkt.vanished) begin
+        end else if (pkt.observed == 0 && !pkt.vanished && pkt.held_port < 0) begin
           pkt.drained = 1'b1;
           if (pkt.fate == FATE_DELIVER) begin
             fail($sformatf("packet %0d from %s VC %0d drained, expected at %s", pkt.id, port_name(pkt.source),
@@ -575,11 +610,23 @@ package router_scoreboard;
       ready_history[port][0] = seen;
 
       // the router's own ready
+      // With its port enabled and no reset near, ready_o is low for exactly READY_MIN_LOW cycles.
+      if (!seen && dut_ready[port]) begin
+        steady_low[port] = reset_n && model.enable[port] && cycle - enable_changed_at[port] > 8
+                           && cycle - core_reset_cycle > 12;
+        if (reset_n) flush_input(port);
+      end
+      if (!reset_n) steady_low[port] = 1'b0;
+      if (!seen && steady_low[port] && dut_low_cycles[port] == READY_MIN_LOW) begin
+        fail($sformatf("%s_ready_o still low after %0d cycles with its port enabled", port_name(port), READY_MIN_LOW));
+        steady_low[port] = 1'b0;
+      end
       if (seen && !dut_ready[port]) begin
         if (dut_low_cycles[port] < READY_MIN_LOW) begin
           fail($sformatf("%s_ready_o rose after %0d cycles low, %0d at least", port_name(port), dut_low_cycles[port],
                          READY_MIN_LOW));
         end
+        steady_low[port] = 1'b0;
         for (int v = 0; v < NUM_VCS; v++) begin
           if (pop_packet[port][v].size() > ((v == accepted_vc[port]) ? 1 : 0)) begin
             fail($sformatf("%s_ready_o rose with %0d flits of VC %0d still in the router", port_name(port),
@@ -618,6 +665,67 @@ package router_scoreboard;
       tx_up[port] = up;
     endfunction
 
+    // The router's ready_o was low in cycle F = cycle - 1 for the first time, so its input drops
+    // every flit that it holds: those accepted and not yet credited, the link register's included.
+    // Each packet open at the input keeps the flits taken before F, and F's own taken flit if that
+    // one leaves (see take_leaver). A packet whose head was taken is then closed by an abort tail
+    // or drained, and one whose head was dropped is lost whole. The flit taken in F returns no
+    // credit, so whether it was a drained head that DROPPED counts stays open.
+    function void flush_input(int port);
+      packet pkt;
+      int index;
+      longint flush;
+      flush = cycle - 1;
+      flush_at[port] = flush;
+      leaver_taken[port] = 1'b0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        leaver_packet[port][v] = null;
+        for (int i = 0; i < pop_packet[port][v].size(); i++) begin
+          pkt = pop_packet[port][v][i];
+          index = pop_index[port][v][i];
+          if (i == 0) begin
+            leaver_packet[port][v] = pkt;
+            leaver_index[port][v] = index;
+            if (index == 0 || pkt.stray || (pkt.cut_index() >= 0 && index >= pkt.cut_index())) begin
+              count_event(port, COUNT_DROPPED, flush, 1'b1);
+            end
+          end
+          if (pop_rogue[port][v][i] && rogue_debt[port][v] > 0) rogue_debt[port][v]--;
+          flits_flushed[port][v]++;
+          if (!pkt.stray) mark_flushed(pkt, index, flush);
+        end
+        pop_packet[port][v] = {};
+        pop_index[port][v] = {};
+        pop_rogue[port][v] = {};
+      end
+      foreach (live[i]) begin
+        pkt = live[i];
+        if (pkt.source == port && pkt.accepted <= pkt.last_index()) mark_flushed(pkt, pkt.accepted, flush);
+      end
+    endfunction
+
+    function void mark_flushed(packet pkt, int keep, longint flush);
+      if (pkt.flush_cycle >= 0 || pkt.vanished) return;
+      pkt.flush_cycle = flush;
+      pkt.flush_keep = keep;
+      if (pkt.cut_index() >= 0) pkt.fate = FATE_OPEN;
+    endfunction
+
+    // The flit taken in the flush cycle, on the output pins two cycles later without a credit.
+    function bit take_leaver(packet pkt, int index);
+      int port;
+      port = pkt.source;
+      if (leaver_taken[port] || cycle != flush_at[port] + LEAVER_DELAY) return 1'b0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (leaver_packet[port][v] == pkt && leaver_index[port][v] == index) begin
+          leaver_taken[port] = 1'b1;
+          if (pkt.flush_cycle == flush_at[port] && pkt.flush_keep == index) pkt.flush_keep++;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // The neighbour's core in reset: no flit, credit or ready, its buffers
     // emptied, and its ready back at the sixth edge after the release.
     function void step_neighbour_reset(int port);
@@ -646,13 +754,13 @@ package router_scoreboard;
           tx_index[port][v] = 0;
         end
       end
-      close_events[port] = {close_events[port], cycle};
     endfunction
 
     // The router's buffers empty and its counters clear when its core is reset.
     function void core_reset_begin(int length);
       packet pkt;
       disturb_all(40);
+      core_reset_cycle = cycle;
       for (int p = 0; p < NUM_PORTS; p++) begin
         for (int v = 0; v < NUM_VCS; v++) begin
           for (int i = 0; i < pop_packet[p][v].size(); i++) begin
@@ -666,6 +774,8 @@ package router_scoreboard;
         end
         departing[p] = null;
         holders[p] = {};
+        flush_at[p] = -100;
+        leaver_taken[p] = 1'b1;
       end
       vanish_live();
       for (int p = 0; p < NUM_PORTS; p++) for (int k = 0; k < 3; k++) clear_counter(p, k, cycle, cycle + length + 4);
@@ -694,7 +804,6 @@ package router_scoreboard;
           rx_packet[port][v] = null;
         end
       end
-      close_events[port] = {close_events[port], cycle};
       if (own_ready[port]) begin
         own_ready[port] = 1'b0;
         own_ready_fall[port] = cycle;
@@ -707,6 +816,7 @@ package router_scoreboard;
     function void observe_output(int port);
       int vc;
       logic [63:0] word;
+      packet pkt;
       if (vote(out_valid[port]) !== 1'b1) return;
       vc = vote_vc(out_vc[port]);
       word = out_flit[port];
@@ -728,7 +838,9 @@ package router_scoreboard;
           if (take_cut(rx_packet[port][vc], port)) rx_packet[port][vc] = null;
           else void'(take_cut(closing_packet[port][vc], port));
         end else begin
-          void'(count_word(word, 1'b0, port));
+          // The neighbour ignores it, so its packet is cut there even if this was its head.
+          pkt = count_word(word, 1'b0, port);
+          if (pkt != null && !pkt.stray) pkt.closed = 1'b1;
         end
         return;
       end
@@ -771,15 +883,25 @@ package router_scoreboard;
     endfunction
 
     // DEPARTURES
-    // A flit seen at an output must be the one whose credit its input returned at the edge before.
+    // A flit seen at an output must be the one whose credit its input returned at the edge before,
+    // or the one taken in the cycle that flushed its input.
     function void depart(packet pkt, int index, int port);
-      if (departing[pkt.source] != pkt || departing_index[pkt.source] != index || departed[pkt.source]) begin
+      bit leaver;
+      leaver = 1'b0;
+      if (departing[pkt.source] == pkt && departing_index[pkt.source] == index && !departed[pkt.source]) begin
+        departed[pkt.source] = 1'b1;
+      end else if (take_leaver(pkt, index)) begin
+        leaver = 1'b1;
+      end else if (pkt.flush_cycle >= 0 && index >= pkt.flush_keep) begin
+        fail($sformatf("packet %0d flit %0d left at %s, but the flush of %s in cycle %0d dropped it", pkt.id, index,
+                       port_name(port), port_name(pkt.source), pkt.flush_cycle));
+        return;
+      end else begin
         fail($sformatf("packet %0d flit %0d left at %s without its credit at the edge before", pkt.id, index,
                        port_name(port)));
         return;
       end
-      departed[pkt.source] = 1'b1;
-      if (pkt.drain_pop >= 0 && departing_cycle[pkt.source] - 1 >= pkt.drain_pop) begin
+      if (!leaver && pkt.drain_pop >= 0 && departing_cycle[pkt.source] - 1 >= pkt.drain_pop) begin
         fail($sformatf("packet %0d flit %0d left at %s after its packet began to drain", pkt.id, index,
                        port_name(port)));
       end
@@ -856,17 +978,6 @@ package router_scoreboard;
       holders[o] = kept;
     endfunction
 
-    function bit abort_allowed(packet pkt);
-      if (pkt.fate != FATE_OPEN) return 1'b0;
-      for (int i = 0; i < close_events[pkt.source].size(); i++) begin
-        if (close_events[pkt.source][i] + 3 >= pkt.head_accept_cycle
-            && (pkt.tail_accept_cycle < 0 || pkt.tail_accept_cycle + 3 >= close_events[pkt.source][i])) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
-    endfunction
-
     function void score(int port, int vc, logic [63:0] word);
       packet pkt;
       packet current;
@@ -885,14 +996,19 @@ package router_scoreboard;
           rx_packet[port][vc] = null;
           return;
         end
-        if (!abort_allowed(current)) begin
-          fail($sformatf("packet %0d from %s closed by an abort tail at %s without its input closing",
+        // A flush presents the abort tail from cycle F+2, after the flits taken before it.
+        if (current.flush_cycle < 0) begin
+          fail($sformatf("packet %0d from %s closed by an abort tail at %s without a flush of its input",
                          current.id, port_name(current.source), port_name(port)));
-        end else if (current.observed != current.accepted) begin
-          fail($sformatf("packet %0d closed by an abort tail after %0d of the %0d flits accepted", current.id,
-                         current.observed, current.accepted));
+        end else if (current.observed != current.flush_keep) begin
+          fail($sformatf("packet %0d closed by an abort tail after %0d flits, %0d taken before the flush of %s",
+                         current.id, current.observed, current.flush_keep, port_name(current.source)));
+        end else if (cycle - 1 < current.flush_cycle + 4) begin
+          fail($sformatf("packet %0d: abort tail on the %s pins in cycle %0d, flush in cycle %0d", current.id,
+                         port_name(port), cycle - 1, current.flush_cycle));
         end
         current.aborted = 1'b1;
+        current.ended = 1'b1;
         rx_packet[port][vc] = null;
         return;
       end
@@ -984,7 +1100,7 @@ package router_scoreboard;
         if (older.observed > 0 && !older.finished()) begin
           fail($sformatf("packet %0d head left %s VC %0d before packet %0d's tail", pkt.id, port_name(pkt.source),
                          pkt.vc, older.id));
-        end else if (older.observed == 0 && older.fate == FATE_DELIVER && !older.drained) begin
+        end else if (older.observed == 0 && older.fate == FATE_DELIVER && !older.drained && !older.lost()) begin
           fail($sformatf("packet %0d overtook packet %0d on %s VC %0d", pkt.id, older.id, port_name(pkt.source),
                          pkt.vc));
         end
@@ -1084,8 +1200,9 @@ package router_scoreboard;
     endfunction
 
     // CYCLE
-    // The neighbour's ready stays low for the minimum time and until its
-    // buffers are empty, like the router's own.
+    // The neighbour's ready stays low for the minimum time and until its buffers are empty, as for a
+    // neighbour that keeps its port disabled until then. With rx_flush it drops its buffer as its
+    // ready falls, as the router does.
     function void apply_own_ready(int port);
       bit wanted;
       wanted = own_ready_request[port];
@@ -1096,6 +1213,7 @@ package router_scoreboard;
         if (!wanted) begin
           own_ready_fall[port] = cycle;
           reopen_at[port] = cycle + READY_MIN_LOW;
+          if (rx_flush[port]) for (int v = 0; v < NUM_VCS; v++) occupancy[port][v] = 0;
         end else begin
           for (int v = 0; v < NUM_VCS; v++) begin
             rx_total[port][v] = 0;
@@ -1199,7 +1317,15 @@ package router_scoreboard;
     endfunction
 
     // SETTLING
+    // A packet cut by a flush after its head left owes an abort tail until its output takes it.
+    function bit owes_abort(packet pkt);
+      return pkt.flush_cycle >= 0 && !pkt.vanished && pkt.cut_index() < 0 && pkt.flush_keep > 0
+             && pkt.flush_keep < pkt.length && pkt.observed == pkt.flush_keep
+             && !(pkt.aborted || pkt.closed || pkt.drained || pkt.drain_pop >= 0 || pkt.head_dropped);
+    endfunction
+
     function bit quiet();
+      foreach (live[i]) if (owes_abort(live[i])) return 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (sent_packet[p] != null || rogue[p] != null) return 1'b0;
         for (int v = 0; v < NUM_VCS; v++) begin
@@ -1230,6 +1356,10 @@ package router_scoreboard;
 
       foreach (live[i]) begin
         pkt = live[i];
+        if (pkt.flush_cycle >= 0 && !pkt.vanished && pkt.cut_index() < 0) begin
+          judge_flush(pkt);
+          continue;
+        end
         if (pkt.fate != FATE_DELIVER) continue;
         if (pkt.cut_index() > 0) begin
           if (!pkt.cut_seen) begin
@@ -1266,6 +1396,27 @@ package router_scoreboard;
           fail($sformatf("%s_ready_o low with the port enabled", port_name(p)));
         end
         vc_rule_known[p] = 1'b1;
+      end
+    endfunction
+
+    // A packet open at its input when that input was flushed gives exactly the flits taken before the
+    // flush. If that was part of it, an abort tail follows them, unless its output went down and it
+    // was drained or cut there.
+    function void judge_flush(packet pkt);
+      string what;
+      what = $sformatf("packet %0d from %s VC %0d to %s, flushed in cycle %0d after %0d of %0d flits", pkt.id,
+                       port_name(pkt.source), pkt.vc, port_name(pkt.out_port), pkt.flush_cycle, pkt.flush_keep,
+                       pkt.length);
+      if (pkt.observed > pkt.flush_keep) begin
+        fail($sformatf("%s: %0d flits arrived", what, pkt.observed));
+      end else if (pkt.flush_keep == 0) begin
+        if (pkt.aborted) fail($sformatf("%s: an abort tail arrived", what));
+      end else if (pkt.flush_keep >= pkt.length) begin
+        if (pkt.fate == FATE_DELIVER && (pkt.observed != pkt.length || pkt.closed)) begin
+          fail($sformatf("%s: %0d flits arrived", what, pkt.observed));
+        end
+      end else if (!(pkt.aborted || pkt.closed || pkt.drained || pkt.drain_pop >= 0 || pkt.head_dropped)) begin
+        fail($sformatf("%s: %0d flits arrived and no abort tail", what, pkt.observed));
       end
     endfunction
 
