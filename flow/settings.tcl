@@ -162,14 +162,8 @@ set place_keep_resize_overflow 0.0    ;# keep none of the placer's trial buffers
 set sram_driver_cell sky130_fd_sc_hd__buf_4
 set sram_turned_driver_cell sky130_fd_sc_hd__buf_8   ;# address and mask pins of a turned macro
 set port_buffer_cell sky130_fd_sc_hd__buf_2
-set sram_driver_reach 20.0
-if {$floorplan eq "frozen"} {
-  set sram_driver_reach 25.0         ;# four 8x drivers stand one behind the other beside a turned macro's row
-}
-set sram_driver_nets_kept 0          ;# 1 keeps repair off the drivers' nets to the macro pins
-if {$floorplan eq "frozen"} {
-  set sram_driver_nets_kept 1        ;# a slew buffer 21.8 um from its pin in run fr6
-}
+set sram_driver_reach 25.0           ;# drivers stand behind each other at a turned macro, or give way to replica stripes (22.0 um, run rf2)
+set sram_driver_nets_kept 1          ;# repair put slew buffers 21.8 and 26.6 um from their pins (runs fr6, rf1)
 set replica_gap 8.0
 set replica_stripe_rows 1
 set replica_region_type INCLUSIVE
