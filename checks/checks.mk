@@ -166,6 +166,8 @@ check-floorplan-bad:
 	grep -q "wanted 0 to 15" $(CHECK_BAD)/floorplan.log
 	grep -q "routing layers met1 to met4, wanted met1 to met5" $(CHECK_BAD)/floorplan.log
 
+# The second case's trunk leaves the rule for 45 um in all, under the 50 um that 10 um per pin once
+# allowed, but 35 um of it lies away from its pins.
 check-clock-report-bad:
 	@mkdir -p $(CHECK_BAD)
 	! $(CHECK_PYTHON) checks/clock_report.py $(CHECK_CELL_LEF_OPTIONS) --def tests/cases/clock_trunk_thin.def \
@@ -176,6 +178,15 @@ check-clock-report-bad:
 	grep -q "replica pairs closer than 8 um" $(CHECK_BAD)/clock_report.log
 	grep -q "1 triplets merged or incomplete" $(CHECK_BAD)/clock_report.log
 	grep -q "u_state bit 1 .* 0 2" $(CHECK_BAD)/clock_report.log
+	! $(CHECK_PYTHON) checks/clock_report.py $(CHECK_CELL_LEF_OPTIONS) --def tests/cases/clock_trunk_away.def \
+	  --clock-port clk_i --timing tests/cases/clock_trunk_away_timing.txt --out $(CHECK_BAD)/clock_report_away.rst \
+	  > $(CHECK_BAD)/clock_report_away.log
+	cat $(CHECK_BAD)/clock_report_away.log
+	grep -q "^clk_i .* 8.1  *- .* ok$$" $(CHECK_BAD)/clock_report_away.log
+	grep -q "^clock_trunk .* 10.3  *20.000 " $(CHECK_BAD)/clock_report_away.log
+	grep -q "trunk clock_trunk: 35.000 um off .* in 3 pieces, largest 20.000 um on met2 at (100.880, 52.125)" \
+	  $(CHECK_BAD)/clock_report_away.log
+	test `grep -c "^\* " $(CHECK_BAD)/clock_report_away.log` -eq 1
 
 check-bad: check-scan-shift-bad check-four-state-bad check-triplets-bad check-floorplan-bad check-clock-report-bad
 

@@ -1603,10 +1603,18 @@ timing repair, so each voter input stays on its own replica's net.
      - met3 and met4, 0.6 / 0.6 um
      - every trunk net
 
-The router writes a trunk net's wire at default width where crowding leaves no
-room for the rule. Up to 10 um per pin of a trunk net may run off the rule to
-reach its pins; after the last repair the route stage routes each trunk net
-beyond that again on its own, ahead of the other nets (one net in so-cv2).
+The router writes a trunk net's wire at default width (taper) where crowding
+leaves no room for the rule. Such wire, wire on other layers and vias to other
+layers may lie only within 10 um of a pin of the same net, which is inside the
+outline of the pin's shapes grown by 10 um on every side. Instance pins are
+taken from the cell LEF and the placement, and block pins from the DEF. Wire is
+measured along its centre line and a via at its centre, so a via stack or a
+wire end at a pin counts as pin access when it lies in the zone. A wire that
+runs out of a zone is split at its edge, and every piece outside the zones is a
+violation, however short. Lengths are exact on the 1 nm database grid, so no
+rounding tolerance applies. After the last repair the limits stage routes
+each trunk net with such a piece again on its own, ahead of the other nets,
+for up to eight rounds.
 
 The tree builder of the layout tool, with cluster sizes of 12 to 40 sinks,
 sized gates, buffer spacing and cloned gates, had not come within 0.7 ns of

@@ -256,18 +256,108 @@ if {[llength $leaf_nets] > 0} {
   slow_leaf_nets
 }
 
-# TRUNK WIDTH
-# Trunk nets are routed first and under their rule, so this only checks them. A net that the router
-# still left at default width (taper) beyond the 10 um per pin that the clock report allows is routed
-# again on its own, with the router's arguments for trunk repair from the trunks hook.
-proc trunk_off_length {net} {
+# TRUNK RULE
+# Trunk nets are routed first and under their rule, so this only checks them. A trunk net may leave
+# the rule (another layer, default width written as taper, or a via to another layer) only within
+# trunk_access um of one of its own pins, which is inside the outline of the pin's shapes grown by
+# that much on every side, the same zone as the clock report's. Wire is measured along its centre
+# line and a via at its centre. A net with any off-rule piece outside its zones is routed again with
+# the router's arguments for trunk repair from the trunks hook.
+proc pin_zones {net} {
+  set reach [dbu $::trunk_access]
+  set zones {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend zones [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  return $zones
+}
+
+proc in_zones {x y zones} {
+  foreach zone $zones {
+    lassign $zone x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Splits a straight wire at the zone edges and returns its length inside the zones and the pieces
+# outside them as {length x1 y1 x2 y2}.
+proc clip_wire {start end zones} {
+  lassign $start x1 y1
+  lassign $end x2 y2
+  if {$x1 != $x2 && $y1 != $y2} {
+    error "diagonal wire from $start to $end"
+  }
+  if {$y1 == $y2} {
+    set axis 0
+    set level $y1
+    set low [expr {min($x1, $x2)}]
+    set high [expr {max($x1, $x2)}]
+  } else {
+    set axis 1
+    set level $x1
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+  }
+  set covered {}
+  foreach zone $zones {
+    lassign $zone zone_x1 zone_y1 zone_x2 zone_y2
+    if {$axis == 0} {
+      lassign [list $zone_x1 $zone_x2 $zone_y1 $zone_y2] along_low along_high across_low across_high
+    } else {
+      lassign [list $zone_y1 $zone_y2 $zone_x1 $zone_x2] along_low along_high across_low across_high
+    }
+    set first [expr {max($low, $along_low)}]
+    set last [expr {min($high, $along_high)}]
+    if {$level >= $across_low && $level <= $across_high && $first <= $last} {
+      lappend covered [list $first $last]
+    }
+  }
+  set inside 0
+  set gaps {}
+  set position $low
+  foreach interval [lsort -integer -index 0 $covered] {
+    lassign $interval first last
+    if {$first > $position} {
+      lappend gaps [list $position $first]
+    }
+    if {$last > $position} {
+      set inside [expr {$inside + $last - max($first, $position)}]
+      set position $last
+    }
+  }
+  if {$position < $high} {
+    lappend gaps [list $position $high]
+  }
+  set pieces {}
+  foreach gap $gaps {
+    lassign $gap first last
+    if {$axis == 0} {
+      lappend pieces [list [expr {$last - $first}] $first $level $last $level]
+    } else {
+      lappend pieces [list [expr {$last - $first}] $level $first $level $last]
+    }
+  }
+  return [list $inside $pieces]
+}
+
+# Off-rule wire of a trunk net: the length inside its pin zones and the pieces outside them as
+# {length layer x1 y1 x2 y2}, in database units. Returns an empty list for a net without wires.
+proc trunk_off_rule {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return -1
+    return {}
   }
+  set trunk_layers [split $::trunk_layers -]
+  set zones [pin_zones $net]
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set total 0
+  set near 0
+  set pieces {}
   set layer ""
   set tapered 0
   set last {}
@@ -284,43 +374,89 @@ proc trunk_off_length {net} {
       set tapered 0
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] == 2 && ($tapered || [lsearch -exact [split $::trunk_layers -] $layer] < 0)} {
-        set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      if {[llength $last] == 2 && ($tapered || [lsearch -exact $trunk_layers $layer] < 0)} {
+        lassign [clip_wire $last $point $zones] inside outside
+        set near [expr {$near + $inside}]
+        foreach piece $outside {
+          lappend pieces [linsert $piece 1 $layer]
+        }
       }
       set last $point
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [$decoder getTechVia]
-      set layer [expr {[[$via getTopLayer] getName] eq $layer ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if {[llength $last] == 2 && ([lsearch -exact $trunk_layers $bottom] < 0 || [lsearch -exact $trunk_layers $top] < 0)
+          && ![in_zones {*}$last $zones]} {
+        lappend pieces [list 0 [$via getName] {*}$last {*}$last]
+      }
+      set layer [expr {$top eq $layer ? $bottom : $top}]
     }
   }
-  return [microns $total]
+  return [list $near $pieces]
 }
 
+proc describe_piece {piece} {
+  lassign $piece length layer x1 y1 x2 y2
+  set where [format "(%.3f, %.3f)" [microns $x1] [microns $y1]]
+  if {$x1 != $x2 || $y1 != $y2} {
+    append where [format " to (%.3f, %.3f)" [microns $x2] [microns $y2]]
+  }
+  return [format "%.3f um on %s at %s" [microns $length] $layer $where]
+}
+
+# Trunk nets off the rule, as a dict of their pieces away from their pins (none for a net without
+# wires).
 proc trunks_off_rule {} {
-  set off {}
+  set off [dict create]
   foreach name $::trunk_nets {
-    set net [[block] findNet $name]
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    set length [trunk_off_length $net]
-    if {$length < 0 || $length > $::trunk_access * $pins} {
-      lappend off $name
-      puts [format "Trunk %s: %.1f um off the trunk rule, %.0f allowed" $name $length [expr {$::trunk_access * $pins}]]
+    set found [trunk_off_rule [[block] findNet $name]]
+    if {[llength $found] == 0} {
+      dict set off $name {}
+      puts "Trunk $name: not routed"
+      continue
+    }
+    lassign $found near pieces
+    if {[llength $pieces] > 0} {
+      dict set off $name $pieces
+      set largest [lindex [lsort -integer -decreasing -index 0 $pieces] 0]
+      puts [format "Trunk %s: %d off-rule pieces away from its pins, largest %s, %.1f um near its pins" $name \
+        [llength $pieces] [describe_piece $largest] [microns $near]]
     }
   }
   return $off
 }
 
+proc report_trunk_round {title off} {
+  set worst {}
+  set owner ""
+  dict for {name pieces} $off {
+    foreach piece $pieces {
+      if {[llength $worst] == 0 || [lindex $piece 0] > [lindex $worst 0]} {
+        set worst $piece
+        set owner $name
+      }
+    }
+  }
+  if {[llength $worst] == 0} {
+    puts "$title: [dict size $off] nets off the trunk rule"
+  } else {
+    puts "$title: [dict size $off] nets off the trunk rule, worst piece [describe_piece $worst] ($owner)"
+  }
+}
+
 source_hook trunks
 restore_trunk_rule
+# Each round routes the nets still off the rule again on their own. Taking up the other nets near
+# their pieces as well crowded the tree's root channel further (run rf4).
 for {set round 1} {$round <= $trunk_rounds} {incr round} {
   set off_rule [trunks_off_rule]
-  puts "Trunk width, round $round: [llength $off_rule] nets off the trunk rule"
-  if {[llength $off_rule] == 0} {
+  report_trunk_round "Trunk rule, round $round" $off_rule
+  if {[dict size $off_rule] == 0} {
     break
   }
   global_route -start_incremental
-  # A net that the last route left without a wire has nothing to take up.
-  foreach name $off_rule {
+  foreach name [dict keys $off_rule] {
     set wire [[[block] findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -329,11 +465,12 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
   global_route -end_incremental
   restore_trunk_rule
   detailed_route -output_drc $results_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    {*}[trunk_route_args $off_rule] -verbose 1
+    {*}[trunk_route_args [dict keys $off_rule]] -verbose 1
 }
 set off_rule [trunks_off_rule]
-if {[llength $off_rule] > 0} {
-  puts "WARNING: trunk nets off the trunk rule after $trunk_rounds rounds: $off_rule"
+report_trunk_round "Trunk rule after the rounds" $off_rule
+if {[dict size $off_rule] > 0} {
+  puts "WARNING: trunk nets off the trunk rule after $trunk_rounds rounds: [dict keys $off_rule]"
 }
 
 # A trunk repair routes without timing and can end with violations against the nets that gave way

@@ -277,8 +277,8 @@ set clock_leaf_slew_aim 0.25         ;# ns at the slow corner; 0.279 ns read 156
 set channel_net_length 300.0          ;# um, a data net longer than this counts as a channel net in reports
 
 # TRUNKS
-set trunk_access 10.0                 ;# um of a trunk net off the trunk rule allowed per pin, as the clock report
-set trunk_rounds 3                   ;# a second round left one net 1 um over its allowance (run fr13)
+set trunk_access 10.0                 ;# um around a pin's outline within which its trunk net may leave the rule, as the clock report
+set trunk_rounds 8                   ;# 31, 10, 5, 5, 5, 5, 5 and 4 nets off in run rf6
 set detail_route_calls 4             ;# while violations are left
 
 # TRIALS
