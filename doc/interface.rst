@@ -511,6 +511,9 @@ Core reset
   release, or one that waited through the reset, is accepted at e4. A write
   whose AW is held completes after the reset, with its W held off until then.
   A pending B or R response is still delivered during the reset.
+* If ``rst_ni`` falls and rises between the same two ``clk_cfg_i`` edges, c2
+  is e2, and a request made in the first cycle after the release is accepted
+  at c2 and completes normally.
 
 Configuration reset
 -------------------
@@ -639,4 +642,5 @@ Where requests meet
    * - AXI request in the first cycle after either reset
      - Held off by its ready and accepted at the fourth ``clk_cfg_i`` edge
        after ``rst_ni`` rises or the fifth after ``rst_cfg_ni`` rises,
-       whichever is later.
+       whichever is later. After a core reset pulse between two
+       ``clk_cfg_i`` edges alone, it is accepted at c2 (see Core reset).

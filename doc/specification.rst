@@ -246,8 +246,9 @@ Pipeline
 ========
 
 Edges are numbered from the rising edge that samples a head at the input pins
-(edge 1). Without contention the head is on the output pins after edge 4,
-three cycles after edge 1, against the specification's limit of 6.
+(edge 1). The limit of 6 cycles applies without contention, where the head
+bypasses the SRAM: on the input pins in cycle 0 and on the output pins in
+cycle 4.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +323,9 @@ decoded and routed like a bypassed flit, and is written into staging at edge
 *k+2*. A read counts as in flight from edge *k* to edge *k+2*. With two reads
 in flight and one entry at the head, four staging entries let one VC stream
 from the SRAM at one flit per cycle without waiting for the same cycle's
-grant. A head that goes through the SRAM leaves three cycles later than a
-bypassed one, on the output pins after edge 7, which just meets the limit of
-6 cycles.
+grant. A head goes through the SRAM only behind flits of its own VC or when a
+refill takes the staging write port, and then reaches the output pins in
+cycle 7.
 
 Local input
 -----------

@@ -60,7 +60,7 @@ latency per corner in [doc/integration.rst](doc/integration.rst). They equal run
 | routing on met1 to met5, DRC, LVS | clean | no marker, LVS clean | met |
 | static IR drop per rail, 6 mW per macro | 2.5% | 0.35% (6.3 mV) | met |
 | output throughput | 4.375 Gb/s | 4.375 Gb/s | met |
-| head latency without contention | 6 cycles | 3 cycles | met |
+| head latency without contention | 6 cycles | 4 cycles, input pins in cycle 0 to output pins in cycle 4 (the bench's figure of 3 counts from the edge that samples the pins) | met |
 | cells | about 38,000 (estimate) | 40,732 after synthesis, plus 8 macros | met |
 | coverage | 90% lines and branches | 100% and 99.5% | met |
 | mutants caught, all and control | 85% and 70% | 43% and 65%; own stand-in with four directed cases: 21 of 24 survivors reached and outvoted, 3 power only, no output changed (run mut3) | open |
