@@ -268,3 +268,15 @@ proc route_details {report} {
   return $violations
 }
 
+# Gate pins that break the antenna rule in a report of check_antennas.
+proc antenna_pins {report} {
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}

@@ -97,6 +97,16 @@ read_constraints
 report_timing_summary "Timing before the ECO at the slow corner"
 set faults [timing_faults "before repair"]
 
+# A gate that still breaks the antenna rule after routing gets a buffer beside it, so that its own net
+# is short and the long wire ends at the buffer's input gate, five times a flop's. The route stage
+# puts such a buffer halfway, which can fall over a macro: there the legalizer moved one 209 um and
+# the met5 wire across the macro still broke the rule (run rf6).
+set antenna_gates [antenna_pins $results_dir/5_route_antenna.rpt]
+puts "ECO before repair: [llength $antenna_gates] gates over the antenna rule"
+if {[llength $antenna_gates] > 0} {
+  lappend faults "antenna rule"
+}
+
 if {[llength $faults] == 0} {
   puts "ECO: nothing to repair"
   pass_input_on
@@ -119,6 +129,23 @@ if {[llength $faults] == 0} {
   set pins_before [net_pins]
   set masters_before [inst_masters]
   global_route -start_incremental
+  set antenna_buffers 0
+  foreach pin_name $antenna_gates {
+    set plain_name [string map {\\ {}} $pin_name]
+    set divider [string last / $plain_name]
+    set inst [[block] findInst [string range $plain_name 0 [expr {$divider - 1}]]]
+    set iterm [$inst findITerm [string range $plain_name [expr {$divider + 1}] end]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $eco_antenna_buffer_cell -load_pins [get_pins $pin_name] \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_antenna_buffer_$antenna_buffers \
+      -net_name eco_antenna_net_$antenna_buffers
+    $net setDoNotTouch $kept
+    incr antenna_buffers
+  }
+  puts "ECO antenna buffers: $antenna_buffers"
   repair_design_free_test
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 0.0
@@ -143,6 +170,10 @@ if {[llength $faults] == 0} {
       puts "WARNING: ECO: detailed routing left violations, see $results_dir/5_eco_drc.rpt"
     }
     check_antennas -report_file $results_dir/5_eco_antenna.rpt
+    set antenna_left [llength [antenna_pins $results_dir/5_eco_antenna.rpt]]
+    if {$antenna_left > 0} {
+      puts "WARNING: ECO: $antenna_left gates still over the antenna rule, see $results_dir/5_eco_antenna.rpt"
+    }
     global_connect
 
     # TIMING AFTER

@@ -129,18 +129,6 @@ check_antennas -report_file $results_dir/5_route_antenna.rpt
 # ANTENNAS LEFT AFTER ROUTING
 # Diodes do not cure every long net. Such a net gets a buffer halfway between its driver and each
 # gate that breaks the rule, which halves the wire that charges that gate, and is routed again.
-proc antenna_pins {report} {
-  set pins {}
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $channel
-  return [lsort -unique $pins]
-}
-
 set antenna_buffers 0
 set touched_nets {}
 global_route -start_incremental

@@ -20,6 +20,7 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_buffer_cell sky130_fd_sc_hd__buf_2
+set eco_antenna_buffer_cell sky130_fd_sc_hd__buf_8   ;# input gate 0.74 um2 against a flop's 0.14 um2
 set fill_cells {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
   sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
