@@ -5,16 +5,16 @@ Mesh router tile integration notes
 The tile is a hard block of 1,852 x 1,852 um with eight SRAM macros inside
 and a 200 x 200 um keep-out at its NE corner. The SoC uses nine of them in a
 3x3 mesh, one per compute tile. These notes describe the routed layout of
-release 1.3, which builds release 1.2's layout again: the flow's changes since
-then touch only the frozen floorplan.
-Its figures come from the release run rel-1.3, ``make signoff`` on a clean
-checkout, which signs the layout off as far as the block goes and writes the
-views (runs/release-1.3.rst). They equal release 1.2's.
+release 1.4. Its figures come from the release run rel-1.4, ``make signoff``
+on a clean checkout, which signs the layout off as far as the block goes and
+writes the views (runs/release-1.4.rst). The outline, pins and power grid are
+those of release 1.3.
 
 The block is not signed off. Its outline is larger than the specification's
 44% outline, which does not route with the eight macros (specification,
-section Floorplan), and two mutant bars are missed. Everything else that the
-sign-off command checks passes.
+section Floorplan), two mutant bars are missed, and 5 clock trunk nets have
+wire off their rule away from their pins. Everything else that the sign-off
+command checks passes.
 
 
 Placing the block
@@ -153,7 +153,7 @@ clock's rising arrival at the block's registers, counted from the pin with no
 driver, on sign-off's extraction at each corner and with the space-grade
 derates (early arrivals with the early derate, late ones with the late).
 The figures are in ``mesh_router_<corner>_latency.txt`` of the views (run
-rel-1.3).
+rel-1.4).
 
 .. list-table::
    :header-rows: 1
@@ -167,42 +167,42 @@ rel-1.3).
      - Latest (ns)
    * - ``core_clk``
      - ss, 1.60 V, 100 C
-     - 7,592
-     - 2.207
-     - 2.764
-     - 3.001
+     - 7,478
+     - 2.210
+     - 2.883
+     - 3.090
    * - ``cfg_clk``
      - ss, 1.60 V, 100 C
-     - 178
-     - 2.246
-     - 2.817
-     - 3.008
+     - 181
+     - 2.174
+     - 2.761
+     - 3.088
    * - ``core_clk``
      - tt, 1.80 V, 25 C
-     - 7,592
-     - 1.221
-     - 1.446
-     - 1.569
+     - 7,478
+     - 1.271
+     - 1.511
+     - 1.626
    * - ``cfg_clk``
      - tt, 1.80 V, 25 C
-     - 178
-     - 1.258
-     - 1.468
-     - 1.544
+     - 181
+     - 1.232
+     - 1.439
+     - 1.592
    * - ``core_clk``
      - ff, 1.95 V, -40 C
-     - 7,592
-     - 0.824
-     - 0.981
-     - 1.058
+     - 7,478
+     - 0.859
+     - 1.023
+     - 1.103
    * - ``cfg_clk``
      - ff, 1.95 V, -40 C
-     - 178
-     - 0.846
-     - 0.990
-     - 1.038
+     - 181
+     - 0.834
+     - 0.970
+     - 1.067
 
-The hand-off report gives 3.336 ns (``core_clk``) and 3.069 ns (``cfg_clk``)
+The hand-off report gives 3.430 ns (``core_clk``) and 3.144 ns (``cfg_clk``)
 at the slow corner. It times the pin through the constraints' ``buf_4``
 driver and on sign-off's own extraction of the slow corner, so it is the
 larger figure and the one held to the specification's 3.5 ns.
@@ -246,10 +246,10 @@ Inputs are driven by ``buf_4`` in the block's timing.
      - 4.0
      - 10
 
-The block's setup slack at the slow corner is +0.055 ns and its hold slack
-+0.108 ns over both modes and all corners (rel-1.3). The slow model's
-minimum period arcs give 12.746 ns on ``clk_i`` and 11.829 ns on
-``clk_cfg_i`` (``mesh_router_ss_100C_1v60.lib`` of run rel-1.3).
+The block's setup slack at the slow corner is +0.179 ns and its hold slack
++0.118 ns over both modes and all corners (rel-1.4). The slow model's
+minimum period arcs give 12.695 ns on ``clk_i`` and 11.944 ns on
+``clk_cfg_i`` (``mesh_router_ss_100C_1v60.lib`` of run rel-1.4).
 
 
 Constraints
@@ -398,11 +398,11 @@ signoff`` fails when the points no longer match the routed straps.
 We take the specification's 2.5% per rail as the chip's budget from its
 supply pins to a cell. Because the drops of the levels add, the block claims
 0.5% of it, and the top's grid must hold its own drop to the block's strap
-ends within the remaining 2.0% (36 mV at 1.8 V). The block's drop is 0.35%
-(6.3 mV) at the typical corner on the sign-off workload (rel-1.3), against the
+ends within the remaining 2.0% (36 mV at 1.8 V). The block's drop is 0.36%
+(6.4 mV) at the typical corner on the sign-off workload (rel-1.4), against the
 estimate of about 8 mV in the specification, section Power grid.
 
-That power is 138.6 mW, of which 72.0 mW is the SRAMs: each macro counts the
+That power is 140.2 mW, of which 72.0 mW is the SRAMs: each macro counts the
 3.0 mW of its typical-only Liberty view on the workload plus the
 specification's estimate of 6 mW. The block's power and its IR drop therefore
 rest on that estimate and are estimates. Timing through the block's pins does

@@ -686,7 +686,10 @@ including the 8 macros, 7,716 registers and 291 clock gates, with
 decoders per replica, local test signal voters, the abort tail for
 uncorrectable words) bring it to 40,207 cells, 7,731 registers and
 408,598 um2 (run rtl-review). The synchronous resets of Resets give 40,740
-cells, 7,770 registers and 405,207 um2 (run rtl-reset).
+cells, 7,770 registers and 405,207 um2 (run rtl-reset). The flush, which
+drops the abort tag bit of every staging and buffer entry for a close flag
+per VC, and the configuration ready triplet give 40,934 cells, 7,659
+registers and 402,261 um2 (run rf6).
 
 
 Clocks and modes
@@ -1570,11 +1573,11 @@ changes there, since every change routes the trunk net above it again.
 ``cfg_clk`` has the same structure, and ``clkbuf_4`` cells
 at its root hold its mean arrival within 0.10 ns of the core tree's at the
 tree stage. On the ring the routed wires then slow the core tree more: in
-the finish report of release 1.2's layout (rg2) the mean arrivals are
-3.141 ns on ``core_clk`` and 2.901 ns on ``cfg_clk``, 0.240 ns apart, while
-the hand-off latency files of the same layout, on sign-off's extraction and
-without the ports' driving cells, give 2.764 and 2.817 ns (rel-1.3). The
-cause of the difference was not found. The paths between the two clocks are
+the finish report of release 1.4's layout the mean arrivals are 3.250 ns on
+``core_clk`` and 2.855 ns on ``cfg_clk``, 0.395 ns apart, while the hand-off
+latency files of the same layout, on sign-off's extraction and without the
+ports' driving cells, give 2.883 and 2.761 ns (rel-1.4). The cause of the
+difference was not found. The paths between the two clocks are
 timed as they stand and pass.
 
 Every clock net that drives a buffer, an inverter, a delay cell or a clock
@@ -1589,20 +1592,21 @@ timing repair, so each voter input stays on its own replica's net.
 
    * - Item
      - Target
-     - rel-1.2 (clock report, sign-off's extraction)
+     - rel-1.4 (clock report, sign-off's extraction)
    * - skew at the slow corner
      - 0.6 ns
-     - 0.381 ns ``core_clk``, 0.343 ns ``cfg_clk``
+     - 0.471 ns ``core_clk``, 0.508 ns ``cfg_clk``
    * - insertion delay at the slow corner
      - 3.5 ns
-     - 3.336 ns ``core_clk``, 3.069 ns ``cfg_clk``
+     - 3.430 ns ``core_clk``, 3.144 ns ``cfg_clk``
    * - clock transition
      - 0.6 ns
      - no pin over, by the finish report on the kit's slow rules and by
        sign-off's electrical check
    * - trunk layers and rule
-     - met3 and met4, 0.6 / 0.6 um
-     - every trunk net
+     - met3 and met4, 0.6 / 0.6 um, off the rule only within 10 um of a pin
+     - 1,966 of 1,971 trunk nets; 5 with 2.5 to 12.9 um away from their
+       pins (open)
 
 The router writes a trunk net's wire at default width (taper) where crowding
 leaves no room for the rule. Such wire, wire on other layers and vias to other

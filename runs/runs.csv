@@ -80,3 +80,12 @@ fp8-fr18,2026-12-21,global route (stopped),1702,,-0.851,,,,,,fr15's pins with pa
 fp8-fr19,2026-12-21,limits (stopped),1702,53.2,0.036,,0.072,,,672045,review fixes T1 T2 T5 T6 T8 T12; routed before limits: skew 0.373 ns and insertion 3.201 ns on the finish stage's extraction; common path credit 0.094 ns on each of the worst 20 paths; trunk repair did not converge (cfg_clk root trunks off the rule at the crowded root); utilization and area on global routes
 fp8-fr20,2026-12-21,global route (stopped),1702,,-1.149,,,,,,cfg_clk with 4 root buffers and aligned again on global routes (3.180 / 3.134 ns mean); repair on global routes crowded the west channel's mouth (3510 tracks over 115%)
 rel-1.3,2026-12-21,sign-off,1852,36.2,0.055,0.0,0.108,,0,618964,release run of e90fc75 (release 1.2's layout again): make signoff sign-off step SIGNOFF OPEN 26 passed (mutants and die area open); signoff run --release SIGNOFF FAIL 27 passed (mutants and die area); record pass
+rf1,2026-12-22,placement (stopped),1852,,,,,,,,link flush and configuration ready triplet; repair put a slew buffer 26.6 um from an SRAM pin past the 20 um reach
+rf2,2026-12-22,placement (stopped),1852,,,,,,,,driver nets kept from repair; three read port drivers of west high 20.4 to 22.0 um from their pins behind the replica stripes
+rf3,2026-12-22,limits (stopped),1852,,,,,,,,reach 25 um; old trunk repair with the per-pin allowance: 20 nets over it after round 1
+rf4,2026-12-22,finish,1852,36.0,0.050,0.0,0.097,,0,,trunk rule by place; neighbours rerouted with trunks still off: 31 10 20 then 20 nets and an 89 um piece; finish skew 0.576 ns insertion 3.512 ns
+rf5,2026-12-22,finish,1852,36.0,,,,,0,,each trunk alone for 3 rounds: 31 10 5 then 5 nets; finish skew 0.567 ns insertion 3.497 ns; so-rf5 slack +0.186 ns hold +0.119 ns
+rf6,2026-12-22,finish,1852,36.0,0.062,0.0,0.092,,0,,each trunk alone for 8 rounds: 31 10 5 5 5 5 5 4 then 4 nets; run rel14 of it failed sign-off's antenna check on one met5 net (8,100 against 2,778)
+rf7,2026-12-22,finish,1852,36.0,-0.127,-0.525,0.119,,0,,neighbours once the count stopped falling: 31 10 5 5 15 17 26 26 then 29 nets
+rf8,2026-12-22,finish,1852,36.0,-0.001,-0.001,0.072,,0,,route stage's antenna buffers beside the gates as buf_8: antennas clean, trunk rule 1 net, finish skew 0.639 ns insertion 3.547 ns
+rf9,2026-12-22,finish,1852,36.0,0.049,0.0,0.092,,0,,ECO on rf6's routed design with a buf_8 beside the gate over the antenna rule: no gate over the rule, clock as rf6
