@@ -89,3 +89,4 @@ rf6,2026-12-22,finish,1852,36.0,0.062,0.0,0.092,,0,,each trunk alone for 8 round
 rf7,2026-12-22,finish,1852,36.0,-0.127,-0.525,0.119,,0,,neighbours once the count stopped falling: 31 10 5 5 15 17 26 26 then 29 nets
 rf8,2026-12-22,finish,1852,36.0,-0.001,-0.001,0.072,,0,,route stage's antenna buffers beside the gates as buf_8: antennas clean, trunk rule 1 net, finish skew 0.639 ns insertion 3.547 ns
 rf9,2026-12-22,finish,1852,36.0,0.049,0.0,0.092,,0,,ECO on rf6's routed design with a buf_8 beside the gate over the antenna rule: no gate over the rule, clock as rf6
+rel-1.4,2026-12-22,sign-off,1852,36.0,0.179,0.0,0.118,,0,614960,release run of ebd30ae: make signoff 15 passed 1 failed (hand-off report: 5 trunk nets off the rule away from their pins); sign-off step SIGNOFF OPEN 26 passed (mutants and die area open); signoff run --release SIGNOFF FAIL 27 passed (mutants and die area); record pass

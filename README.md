@@ -42,7 +42,8 @@ wire away from their pins, in the crowded root channel and where the pin trunks 
 south macros, so the hand-off report fails and `make signoff` ends with that step failed. These
 stand in [signoff/pending](signoff/pending) with their attempts. Everything else that the
 `signoff` command checks passes, DRC, LVS and the antenna rules among them, and so does every
-other step of `make signoff`, the mutant stand-in and the upset campaign among them.
+other step of `make signoff` (15 passed, 1 failed in run rel-1.4), the mutant stand-in and the
+upset campaign among them.
 
 ![Routed layout, 1,852 um square: placed cells coloured by unit around eight SRAM macros, clock trunks in black, keep-out at the NE corner](doc/layout.png)
 
@@ -76,7 +77,7 @@ latency per corner in [doc/integration.rst](doc/integration.rst).
 | head latency without contention | 6 cycles | 4 cycles, input pins in cycle 0 to output pins in cycle 4 (the bench's figure of 3 counts from the edge that samples the pins) | met |
 | cells | about 38,000 (estimate) | 40,926 after synthesis, plus 8 macros | met |
 | coverage | 90% lines and branches | 100% and 99.5% | met |
-| mutants caught, all and control | 85% and 70% | 43% and 65%; own stand-in with four directed cases: 21 of 24 survivors reached and outvoted, 3 power only, no output changed (run mut3) | open |
+| mutants caught, all and control | 85% and 70% | 43% and 65%; own stand-in with four directed cases: 21 of 24 survivors reached and outvoted, 3 power only, no output changed (run rel-1.4) | open |
 
 Skew and insertion delay come from the clock report of `make signoff`, which times the routed
 design on sign-off's own extraction of the slow corner; on the platform's nominal rules, which it
@@ -104,8 +105,9 @@ tree, routing with the trunks routed before the signal nets and the limits mende
 the space-grade derates and the resets' own bounds; the project's own checks (scan shift through all 16 chains,
 four-state outputs after reset, triplets, floorplan, the hand-off report, the IR feed points, the
 pin table, the views read back and the mutant stand-in), each seen to fail on a bad input; the upset
-test, in which each of the 3,774 replica flops, flipped during traffic, agrees with the other two
-again at its next edge with no output changed (`make check-upsets`, runs/up1-upset.rst). The
+test, in which each of the 3,663 replica flops, flipped during traffic, agrees with the other two
+again at its next edge with no output changed (`make check-upsets`, runs/up1-upset.rst; 8,103
+upsets in run rel-1.4). The
 runs that decided each step are in [runs/](runs/), with their table in runs/runs.csv.
 
 Open, each in [signoff/pending](signoff/pending) with its best figure and attempts:
@@ -131,7 +133,7 @@ Open, each in [signoff/pending](signoff/pending) with its best figure and attemp
   voter masks still differs at the voter cell's inputs, which the proof compares, and the bench
   may not look inside the block. `make check-mutants`, a step of `make signoff`, runs every bench
   run and four directed cases on each survivor beside the unmutated RTL: 21 survivors are reached
-  and outvoted, 3 are power only, and no output changes (runs/mut3-standin.rst).
+  and outvoted, 3 are power only, and no output changes (run rel-1.4; runs/mut3-standin.rst).
 
 Known weaknesses, not fixed:
 
@@ -191,7 +193,7 @@ floorplan and triplet checks, and each own check on its bad input. It ends with 
 | `make gds PNR_FLOORPLAN=frozen` | the same at the outline fixed at RTL freeze, with turned macros and the tree rooted at the sinks (not released, runs/fp8-frozen-root.rst) |
 | `make area` | cells and taps of each stage by origin, with the utilization |
 | `make paths` | the worst setup paths with both clock latencies and the common path credit, on sign-off's parasitics with `PNR_PATH_PARASITICS` |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout, the mutant stand-in and the upset campaign (3 h 12 min on 15 cores in run rel-1.3, shared with other runs; the mutant stand-in took 95 min of it at six jobs) |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/mesh_router.toml`, writes the views and runs the own checks of the layout, the mutant stand-in and the upset campaign (1 h 4 min on 15 cores in run rel-1.4, beside its `--release` run; the mutant stand-in took 19 min of it at six jobs) |
 | `make views` | hand-off views under `build/pnr/handoff` (doc/integration.rst, section Hand-off views) |
 | `make check-vc-count` | every bench run at `NUM_VCS` = 6 (`VC_COUNT`) on a copy of the top, a step of `make signoff` |
 | `make model` | the Murphi models (needs rumur; outside CI) |
