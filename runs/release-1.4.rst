@@ -49,8 +49,9 @@ same way, failed the sign-off command's antenna check on one net and was
 stopped in its mutant stand-in. Its layout is rf6 (runs/rf-flush-layout.rst),
 and its clock report read 0.470 / 3.429 ns and 0.509 / 3.144 ns. The clean
 folder has no lock folder beside it, so both runs give the lock check N/A.
-``.ci/run`` on a fresh clone of 363dfd1 with an empty ``HOME`` gave
-``15 passed, 0 failed`` in 4 min 2 s.
+``.ci/run`` on fresh clones with an empty ``HOME`` gave ``15 passed,
+0 failed`` on 363dfd1 (4 min 2 s), e80303c (4 min 39 s) and 18f594a, this
+release with its records (4 min 38 s).
 
 Verdicts
 ========
