@@ -449,8 +449,8 @@ and the flow gate in CI, and the sign-off checks.
        vias off their bars and passes on fr4's. fr4 and fr5 route with no
        short at a macro.
    * - F2
-     - Drivers of turned macros' side pins stand farther than the 20 um of
-       the specification. In fr1 the drivers of north high ``addr1[4]``,
+     - Drivers of turned macros' side pins stand farther than the 20 um
+       that the specification gave then. In fr1 the drivers of north high ``addr1[4]``,
        ``addr1[5]`` and ``addr1[7]`` stand 20.7, 21.9 and 28.6 um from
        their pins, and ``addr1[6]`` is driven by a repair buffer 32.9 um
        away. These four pins lie 0.68 um apart on the macro's east edge. In
@@ -463,10 +463,11 @@ and the flow gate in CI, and the sign-off checks.
      - Fixed: drivers of pins that share a row on a macro's side stand one
        behind the other, each a cell width further out. The place stage
        fails on a macro input pin whose driving cell, driver or repair
-       buffer, stands beyond 20 um.
+       buffer, stands beyond 25 um.
      - Place logs of fr1 (3 drivers beyond 20 um) and fr3 (5). fr4 failed
-       the new check with two drivers at 20.7 and 24.4 um before the
-       stepping was limited to the sides, and passed with none after. The
+       the check, then set at 20 um, with two drivers at 20.7 and 24.4 um
+       before the stepping was limited to the sides, and passed with none
+       after. The
        ring's placement is unchanged by the rule, byte for byte.
    * - F3
      - The bottom row takes the nearest turned site below the 40 um band

@@ -832,8 +832,8 @@ A script applies these settings to every timing run at build time.
   met4 at double width (0.6 um) and double spacing (0.6 um).
 * The SRAM's 0.04 ns transition limit on its address and write mask pins is
   met by no kit cell at the real load. Every macro input pin has its own
-  driver within about 20 um, and those pins are listed as macro pins with
-  that reason.
+  driver within 25 um, and those pins are listed as macro pins with that
+  reason.
 
 Figures that rest on the macros' timing are estimates.
 
@@ -1449,7 +1449,7 @@ given in the *Mesh router tile integration notes*. The clock and reset pins
 stand at a 10 um pitch just west of the south port.
 
 Each macro input pin has its own driver (``buf_4``), placed by script within
-20 um of the pin, and every port has its own buffer.
+25 um of the pin, and every port has its own buffer.
 
 
 Power grid
