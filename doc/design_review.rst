@@ -450,9 +450,9 @@ and the flow gate in CI, and the sign-off checks.
        short at a macro.
    * - F2
      - Drivers of turned macros' side pins stand farther than the 20 um
-       that the specification gave then. In fr1 the drivers of north high ``addr1[4]``,
-       ``addr1[5]`` and ``addr1[7]`` stand 20.7, 21.9 and 28.6 um from
-       their pins, and ``addr1[6]`` is driven by a repair buffer 32.9 um
+       that the specification gave then. In fr1 the drivers of north high
+       ``addr1[4]``, ``addr1[5]`` and ``addr1[7]`` stand 20.7, 21.9 and
+       28.6 um from their pins, and ``addr1[6]`` is driven by a repair buffer 32.9 um
        away. These four pins lie 0.68 um apart on the macro's east edge. In
        fr3 west high ``din0[5]``, ``din0[9]``, ``din0[10]`` and
        ``din0[17]`` have their drivers 21.2 to 26.4 um away. The place stage
@@ -467,8 +467,7 @@ and the flow gate in CI, and the sign-off checks.
      - Place logs of fr1 (3 drivers beyond 20 um) and fr3 (5). fr4 failed
        the check, then set at 20 um, with two drivers at 20.7 and 24.4 um
        before the stepping was limited to the sides, and passed with none
-       after. The
-       ring's placement is unchanged by the rule, byte for byte.
+       after. The ring's placement is unchanged by the rule, byte for byte.
    * - F3
      - The bottom row takes the nearest turned site below the 40 um band
        that the settings ask for, so its macros stand at y 39.59 um, 28.7 um
